@@ -1,0 +1,274 @@
+Lomami-RRP specification
+========================
+
+Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It takes parsed request descriptors from the receive transport, keeps each queue pair's sequence state in SRAM, classes every request, and returns ACKs, NAKs, atomic acknowledgments and read responses on a 512-bit transmit stream in PSN order per QP. It is one flat ASAP7 block, ``lomami_rrp``, clocked at 1.0 GHz, with 22 SRAM macros. The NIC places two copies. What is seen at the ports and registers is in the interface note (doc/interface.rst). This note gives the design that produces it.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Name
+   * - level, top module, sign-off configuration
+     - ``lomami_rrp``
+   * - ECO revision configuration
+     - ``lomami_rrp_eco``
+   * - modes
+     - ``func``, ``shift``
+   * - core clock and reset
+     - ``core_clk``, ``core_rst_n``
+   * - fabric clock and reset
+     - ``fabric_clk``, ``fabric_rst_n``
+   * - sizing parameter
+     - ``ORDER_ENTRIES``, default 48, allowed 32 to 52
+
+Data flow
+---------
+
+A request enters at the west edge, passes the context pipeline, and leaves as a verdict and a response record. The record becomes an ordering table entry. ACK and NAK entries get a header beat written into the packet buffer, atomic entries get theirs when the original value is known, and read entries collect payload packets from the read-response stream. The merge picks the oldest entry that is ready and free of predecessors, the read sequencer reads its beats, and the framer puts the headers in front of the payload and drives the transmit stream at the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Memories
+   * - ingress
+     - ``rrp_ingress``
+     - input skid buffers for ``req_``, ``atomic_``, ``rresp_``; ready gating
+     -
+   * - context pipeline
+     - ``rrp_ctx_pipe``
+     - bank access, write-back queues, bypass, classification and update, sweep, commands
+     - 4 x fakeram_256x128
+   * - ACK coalescer
+     - ``rrp_ack_coalescer``
+     - folding, AETH syndrome, verdicts, response records
+     -
+   * - atomic unit
+     - ``rrp_atomic_unit``
+     - slot allocation, completion queue, replay log writes, duplicate lookup
+     - 2 x fakeram_256x128
+   * - ordering table
+     - ``rrp_order_table``
+     - ``ORDER_ENTRIES`` entries, predecessor vectors, age matrix, merge, header queues
+     -
+   * - buffer manager
+     - ``rrp_buffer_manager``, ``rrp_write_arbiter``
+     - beat allocation, beat lists, payload and header writes, read sequencer
+     - 16 x fakeram_256x64
+   * - egress framer
+     - ``rrp_egress_framer``
+     - header alignment, output queue, ``tx_`` outputs
+     -
+   * - configuration
+     - ``rrp_config``
+     - AHB-Lite slave, registers, interrupt, command handshake, core-side settings and counters
+     -
+   * - wrappers
+     - ``rrp_sram_256x128``, ``rrp_sram_256x64``, ``rrp_sync``, ``rrp_reset_sync``
+     - memories, synchronizer, reset synchronizer
+     -
+
+Clock gates are inserted by enable in synthesis, one ICG cell for each register enable, with the test enable on ``scan_en``, so the RTL carries no clock-gate instance.
+
+Request pipeline
+----------------
+
+The request path is a fixed pipeline of one stage per cycle. A stall holds stages 1 and 2 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - request input register (after the ingress skid buffer), command insertion
+   * - 2
+     - bank select, bypass and write-back queue search, SRAM read or write-back drain
+   * - 3
+     - SRAM read data registered
+   * - 4
+     - check bits, selection of the newest word among queue, older updates and memory
+   * - 5
+     - bypass from the previous cycle's update, classification, context update, coalescer decision, verdict
+   * - 6
+     - response record to the ordering table and atomic unit, verdict output register
+   * - 7
+     - header queue head read, write arbitration
+   * - 8
+     - header beat written, entry ready
+   * - 9
+     - merge selects the oldest eligible entry
+   * - 10
+     - buffer read
+   * - 11
+     - read data registered, bank multiplexer
+   * - 12
+     - framer alignment, output queue
+   * - 13
+     - ``tx_`` output register
+
+Stage 13 meets the 14-cycle ACK bound with one cycle to spare. The bench measures the figure, and a cycle added for wire delay must keep it at 14 or less.
+
+Bank access
+~~~~~~~~~~~
+
+The context of QP ``q`` is in bank ``q[1:0]`` at row ``q[9:2]``. Each bank is one single-port macro, so a cycle gives it either one read or one write.
+
+- In stage 2 a request reads its row, unless its QP is held in stages 3 to 5, in the recent-update registers or in its bank's write-back queue. It then skips the read and takes the newest word from there.
+- Every update in stage 5 is registered (the recent-update registers keep the last four) and enters its bank's write-back queue. A write to a row that is already queued replaces the queued word, so a QP holds at most one place.
+- A bank's queue drains its oldest place in any cycle in which stage 2 does not read that bank.
+- The queue has 14 places. Stage 2 holds for a cycle when a request must read a bank whose queue has fewer free places than the updates still in flight to it, so the queue never overflows. ``req_in_ready`` falls while any queue has fewer than 8 free places, which covers the requests between the skid buffer and stage 5.
+
+A hot QP therefore costs one write a request and no read, and distinct QPs of one bank cost a read and a write each, one request every two cycles.
+
+Classification and update
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage 5 is the loop that cannot be pipelined: a request there takes the word from the previous cycle's update when the QPs match, classes the request and computes the new word in the same cycle. Stage 4 has already checked the word's check bits and chosen among the queue, the older updates and the memory, so stage 5 has a single two-way multiplexer ahead of its logic. The rules are those of the interface note. The number of read packets is computed in stage 2 from the DMA length and the MTU select.
+
+A check-bit error moves the QP to the error state: stage 5 writes back the word as read with state 3 and fresh check bits.
+
+Coalescer
+~~~~~~~~~
+
+The coalescer decides in stage 5 whether a new send or write without AckReq is folded. It compares the request's QP with the valid requests in stages 1 to 4. On a match, and while the QP's coalescing count plus one is below the configured limit, the ACK is folded and the count rises. Otherwise the ACK is sent and the count returns to 0. Every response clears the count. The verdict is registered in stage 6.
+
+Flow control
+~~~~~~~~~~~~
+
+``req_in_ready`` is registered. It is 1 only when the ordering table's free entries, the ACK header queue's free places and the atomic unit's free lookup jobs each exceed the number of requests that can still reach them (those in stages 1 to 6 and one in the input register), and every write-back queue has 8 free places. Each owner gives its count as a register, so the counts may lag by one cycle, and the margin covers it.
+
+Commands and sweep
+~~~~~~~~~~~~~~~~~~
+
+Context commands (read, write, add credits) enter stage 1 in place of a request and pass the same bypasses, so they stay in order with requests. They make no verdict and no response. ``cmd_done`` pulses in stage 6 with the result.
+
+After reset the pipeline writes zeros with valid check bits into all 256 rows of the four banks, one row a cycle, and then raises ``sweep_done``. The atomic unit sweeps its two banks in the same way.
+
+Atomic unit and replay log
+--------------------------
+
+The replay log is circular. Slot ``s`` is in bank ``s[0]`` at row ``s[8:1]``, and the allocation pointer steps by one for every new atomic, so the log holds the 512 most recent new atomics.
+
+- A new atomic takes ``alloc_slot`` in stage 5, and the QP's newest replay slot becomes that slot. In stage 6 the atomic unit writes the slot with the QPN, PSN, the QP's previous slot and the pending bit, and queues the completion job (ordering entry, slot, tag).
+- A completion on ``atomic_`` pops the oldest job, writes the value into its slot with pending clear, and gives the ordering table the atomic result. A tag that does not match the job's is counted, and the value is still used.
+- A duplicate atomic queues a lookup job with its entry, QPN, PSN and the QP's newest slot. The lookup reads that slot and follows the previous-slot links, one read a step. It stops on a hit (QPN and PSN equal), or on a miss when the slot belongs to another QP, its PSN is before the wanted PSN, its link is invalid, or the linked slot's PSN is not before the current slot's. There is no step limit. A hit whose slot is pending waits until the completion for that slot arrives and takes its value. A miss gives a NAK invalid request and a check-bit error a NAK remote operational error.
+- Writes to a bank take precedence over lookup reads, so a slot is always written before a later duplicate can read it.
+
+Ordering table and merge
+------------------------
+
+Each entry holds its kind, QPN, requester QPN, PSN, MSN, syndrome, a rewrite generation, a ready bit and its predecessor vector. A read entry also holds the packets not yet claimed, the PSN of the next packet to arrive, the count of complete packets buffered and whether its first packet has been sent.
+
+- Insert: the new QPN is compared with every valid entry that is not retiring in that cycle, and the matches form the new entry's predecessor vector. A retire clears its column in every stored vector and in the one being written. An entry is eligible when it is ready and its vector is clear.
+- Replacement: an ACK or NAK record whose QP's newest entry holds an ACK (not a NAK) that still has a predecessor replaces that entry's PSN, MSN and syndrome, raises its generation and clears its ready bit. Otherwise the record takes a new entry. The ready bit is set again only when the header beat of the newest generation has been written.
+- Merge: an age matrix picks the oldest eligible entry every cycle. Selection and retire form one loop of one cycle. A read entry is selected once per buffered packet and retires with its last packet.
+- Header queues: ACK and NAK records (entry, generation) wait in a queue of 16, atomic results (entry, value or NAK code) in a queue of 8. The head's header beat is built from the entry's fields. A record whose generation is stale is dropped at the head.
+
+Packet buffer
+-------------
+
+The buffer is 512 beats of 64 bytes in two banks of 256 rows. Each bank is eight 256x64 macros side by side, one for each 8-byte lane. Beat ``b`` is in bank ``b[0]`` at row ``b[8:1]``.
+
+- Rows are allocated per bank from a free map. Every write goes to a bank that the read sequencer is not reading in that cycle, at that bank's lowest free row, and the beat's bank and row are recorded in the beat list. A read never waits for a write, and a write waits only when the other bank has no free row.
+- Each beat has a list entry with the next beat of its entry and a last-of-packet bit. An ACK or atomic entry has one header beat. A read entry has a list of its payload beats in arrival order, and the buffer keeps the byte count of the last beat written for it, which is the last beat of its final packet.
+- Read payload may hold 448 beats. The other 64 are left for header beats, and since ``ORDER_ENTRIES`` is at most 52 a header always finds a row.
+- The write arbiter (``rrp_write_arbiter``) grants one write a cycle. In this revision read payload always wins over ACK headers, and ACK headers over atomic headers. The ECO revision adds an age counter to each header source, and a header that has waited 8 cycles wins the next slot.
+- The read sequencer takes the selected entry, reads its beats one a cycle, frees each row as it is read, and starts the next entry's first beat in the next cycle. When the next packet belongs to the same read entry it continues from its own list pointer. A flush beat, where the header pushes the last payload bytes into one more beat, costs one cycle without a read.
+
+Egress framer
+-------------
+
+The framer receives beats with their header and byte counts. A header beat leaves as it is, with 16 or 24 bytes kept. A read packet's first beat leaves with the 16-byte (First, Last, Only) or 12-byte (Middle) header in front, and the rest of the payload is shifted by the header length, with the carried bytes taken from the previous beat. The output queue of 8 beats feeds the ``tx_`` register. The read sequencer holds a credit for each free place, so ``tx_tready`` never reaches the read path in one cycle.
+
+Configuration
+-------------
+
+The AHB-Lite slave and its registers run on ``fabric_clk``. Commands cross to ``core_clk`` by a four-phase request and acknowledge handshake, through two-stage synchronizers.
+
+- The fabric side sets the command registers, raises the request, and holds the AHB transfer with wait states. The core side sees the request rise, copies the command registers, runs the command, stores the result and raises the acknowledge. The fabric side copies the result, ends the transfer with OKAY and drops the request, and the core drops the acknowledge once the request is low.
+- Core ready (both sweeps done, out of reset) is synchronized to the fabric side. A CMD write that finds it low ends with ERROR at once. If it falls while the request is high, the fabric side drops the request and ends the transfer with ERROR, and raises no new request until the acknowledge is low.
+- After either reset the core side takes a new command only after it has seen the request low. The command registers are not reset, so a command already seen by the core runs as written.
+- Core-domain events reach IRQ_STATUS through toggle synchronizers.
+
+The core-side half of ``rrp_config`` holds the settings of the set-configuration command, the inject requests and the event counters.
+
+Check bits
+----------
+
+Context and replay words carry eight check bits following the embedded-memory scheme of "Concurrent error detection for finite state machines implemented with embedded memory blocks of SRAM-based FPGAs" (section 4). Bit ``g`` is the parity of data bits ``g``, ``g + 8``, ``g + 16`` and so on up to bit 119, and of row address bit ``g``. The parity groups are interleaved, so any error confined to eight adjacent bits is detected, and folding in the row address detects a read of the wrong row. The function is ``check_bits`` in ``lomami_pkg``.
+
+Unit interfaces
+---------------
+
+Every signal named here is registered at its source unless stated otherwise, and every pulse lasts one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Contract
+   * - ingress to pipeline, atomic unit, buffer
+     - ``*_in_valid``, data, ``*_in_ready``
+     - valid/ready; the skid buffer registers the port-side ready
+   * - pipeline to table and atomic unit
+     - ``resp_valid``, ``resp``
+     - one record a cycle at most; the receivers always accept; the pipeline only sends when the counts allow
+   * - table to atomic unit
+     - ``insert_entry``
+     - combinational, the entry that a non-replacing insert takes in this cycle
+   * - pipeline and atomic unit
+     - ``alloc_slot``, ``alloc_take``
+     - the slot is registered; a take in stage 5 steps it for the next cycle
+   * - atomic unit to table
+     - ``atomic_result_valid``, ``atomic_result``, ``atomic_result_ready``
+     - valid/ready
+   * - table to buffer
+     - ``ack_hdr_*``, ``atomic_hdr_*`` with ``*_grant``
+     - valid and data stay until granted; a grant is the write of that header in this cycle
+   * - buffer to table
+     - ``hdr_done_valid``, ``hdr_done_entry``, ``hdr_done_gen``
+     - pulse in the cycle the header beat is written; the entry may be selected in the next cycle
+   * - buffer and table
+     - ``claim_valid``, ``claim_qpn``, ``claim_psn``; ``claim_hit``, ``claim_entry``
+     - a claim names a packet's first beat; the answer is registered and valid in the next cycle; the table counts the packet as claimed in the claim's cycle
+   * - buffer to table
+     - ``packet_done_valid``, ``packet_done_entry``
+     - pulse when the last beat of a claimed packet is written
+   * - table to buffer
+     - ``sel_valid``, ``sel_*``; ``sel_take``
+     - the selection is registered; a take in a cycle with ``sel_valid`` consumes it, the table updates or retires the entry in that cycle and offers a selection that allows for it in the next
+   * - buffer to framer
+     - ``beat_*``; ``credit_return``
+     - a beat a cycle at most, no back-pressure; the framer returns a credit when a beat leaves on ``tx_``
+
+``sel_header`` is the 16-byte header of a read packet (its first 12 bytes for a Middle packet), ``sel_hdr_bytes`` its length (12 or 16), or for a header beat the length to keep (16 or 24). ``sel_final`` marks a read entry's last packet.
+
+Floorplan
+---------
+
+The outline is a rectangle about twice as wide as tall, at 52% starting utilization. The first estimate was 340 x 170 um of core for 19,663 um2 of macros and about 10,000 um2 of cells. It is set from the measured cell area and fixed at RTL freeze.
+
+- Macros sit on the north and south edges, flush with the core, in facing pairs whose pin edges face a channel (about 12 um for 256x64, 16 um for 256x128). Pairs abut back to back. The channels carry routing only, under a hard placement blockage, because their rows are too short for taps, so pin buffers sit at the channel mouths.
+- North edge, west to east: the two context pairs, then buffer bank 1 (four pairs), 280.6 um in all. South edge: buffer bank 0 from about x = 40 um, under the context row, then the replay pair under bank 1, 231.2 um in all. Two 84 um macros never face each other, so a band of at least 44 um runs from the west pins to the east pins for the 512-bit datapath.
+- The context pipeline and coalescer sit under the context banks next to the request pins. The atomic unit sits by the replay pair. The write staging, bank multiplexers, read register and ordering table fill the band between the buffer rows. The write arbiter sits at the channel mouths, with local density held low for the ECO.
+- An east column of about 38 um, full height, holds the framer and the transmit output registers next to the ``tx_`` pins.
+- West and east pins use M4 and M6, north pins M5 and M7. Stream pins keep bit order, with each ``tkeep`` bit beside its byte lane.
+
+Power and clock
+---------------
+
+- M1 and M2 follow-pins, sparse M5 straps that also reach the macros' M4 pins, and wide M8 and M9 straps. Signals use M1 to M7 only. The block is fed at flip-chip bumps on its M9 straps at a 50 um pitch per rail. IR drop is judged at those points at the SS corner, with 4 mW per 256x64 and 6 mW per 256x128 macro.
+- ``core_clk`` enters at the middle of the north edge. One tree serves registers, clock gates and macro clock pins, and the 22 macro clock pins are scheduled about 30 ps early for hold at FF. ``fabric_clk`` serves only the configuration unit next to the AHB pins.
+
+Test
+----
+
+- Full scan with 16 chains: fifteen of core-clock registers and one of fabric-clock registers, so no chain changes clock. ASAP7's scan flops have no asynchronous reset, so every register uses a synchronous reset from its domain's reset synchronizer. Only the synchronizers' own flops are asynchronous, and they are left out of the chains.
+- ``test_mode`` bypasses the reset synchronizers and holds the SRAM chip enables low. ``scan_en`` drives the clock gates' test enable.
