@@ -415,7 +415,7 @@ Resets
 
 Each domain's reset asserts at once and is released on the domain's own clock after two edges. Both clocks run during reset.
 
-- ``core_rst_n`` low for at least 4 ``core_clk`` cycles is a full core reset. It clears every core-domain register, including the configuration set by command and the counters. ``req_ready``, ``atomic_ready``, ``rresp_tready`` and ``tx_tvalid`` fall in the same cycle as ``core_rst_n``, so no core-side port accepts a transfer in reset, and a ``tx_`` packet in flight is cut. The neighbors on ``tx_`` and ``rresp_`` take the same reset. After release the block writes every context and replay row with zeros and valid check bits (a sweep of 256 cycles), which leaves every QP in state reset, and only then raises the readies and STATUS core ready.
+- ``core_rst_n`` low for at least 4 ``core_clk`` cycles is a full core reset. It clears every core-domain register, including the configuration set by command and the counters. ``req_ready``, ``atomic_ready``, ``rresp_tready`` and ``tx_tvalid`` fall in the same cycle as ``core_rst_n``, so no core-side port accepts a transfer in reset, and a ``tx_`` packet in flight is cut. The neighbors on ``tx_``, ``rresp_`` and ``atomic_`` take the same reset, so no payload or completion of a request from before the reset arrives after it. After release the block writes every context and replay row with zeros and valid check bits (a sweep of 256 cycles), which leaves every QP in state reset, and only then raises the readies and STATUS core ready.
 - ``fabric_rst_n`` low for at least 4 ``fabric_clk`` cycles clears the AHB slave, IRQ_STATUS, IRQ_ENABLE and RESULT. CMD_DATA keeps its contents. A command that the core has already taken runs as written, and the next command waits until its handshake has closed. The core side is not disturbed.
 - Both together behave as each alone.
 

@@ -1,0 +1,187 @@
+Lomami-RRP integration notes
+============================
+
+Lomami-RRP (``lomami_rrp``) is the responder side of one RoCEv2 port. It sits between the receive transport, the host-memory atomic engine, the DMA read path and the transmit path of the NIC, and it is one flat ASAP7 block at 1.0 GHz with 22 SRAM macros. The NIC places two copies, one per port. Every figure in these notes is for one copy. The behavior at the ports and registers is in the interface note (doc/interface.rst), and the design behind it is in the specification (doc/specification.rst).
+
+Two revisions are delivered. The base revision (``lomami_rrp``) and the ECO revision (``lomami_rrp_eco``) have the same pins, macros, clock tree and power grid. They differ only in how the buffer's write slots are divided between read payload and headers, which changes response timing under load and nothing else at the ports.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Serves
+   * - ``core_clk``
+     - 1.0 GHz
+     - 10 ns
+     - every core-side port, the request pipeline, the buffer and the 22 macros
+   * - ``fabric_clk``
+     - 500 MHz, asynchronous to ``core_clk``
+     - 10 ns
+     - the AHB-Lite slave, its registers and ``irq``
+
+The two clocks may come from unrelated sources. Every crossing between them is inside the block, through synchronizers.
+
+Resets
+------
+
+Both resets are active low and asynchronous. Each one asserts at once and is released inside the block on its own clock after two edges, so no timing relation to either clock is needed at the pin. Both clocks must run while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Shortest pulse
+     - Clears
+     - Keeps
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - every core-domain register, the configuration set by command and the counters
+     - the fabric side
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` cycles
+     - the AHB slave, IRQ_STATUS, IRQ_ENABLE and RESULT
+     - CMD_DATA and the whole core side
+
+When ``core_rst_n`` is asserted, ``req_ready``, ``atomic_ready``, ``rresp_tready`` and ``tx_tvalid`` fall in the same cycle, and a ``tx_`` packet in flight is cut. The DMA read-response side and the transmit sink must therefore take the same ``core_rst_n``, so that both ends of ``rresp_`` and ``tx_`` start again at a packet boundary. After release the block sweeps its context and replay memories for 256 cycles, leaving every QP in state reset, and only then raises the readies and STATUS core ready. Firmware must poll core ready and then write the contexts and the configuration again, because a CMD write ends with ERROR until the sweep has finished.
+
+A core reset also loses the requests that had no verdict yet and the atomics that had no completion yet. The atomic engine must not return, after a core reset, a completion for an atomic whose verdict came before it.
+
+A fabric reset alone does not disturb the core side. A command that the core had already taken runs as written, and the next one waits until the handshake has closed. IRQ_ENABLE is 0 afterwards, so firmware must enable the interrupts again. Both resets together behave as each alone.
+
+Neighbors
+---------
+
+Each neighbor must keep the rules below. Every valid/ready port follows the AXI4-Stream rules, so a source never withdraws valid or changes its data before the transfer.
+
+Receive transport (``req_``, ``req_verdict_``):
+
+- It sends one descriptor per parsed request and receives exactly one verdict for each, in request order, at most 8 cycles after the request was accepted. The verdict port has no back-pressure, so every verdict must be taken in the cycle it is valid.
+- It acts on the verdict before touching host memory. Only atomics whose verdict is new go to the atomic engine, and a duplicate atomic is never executed.
+- It starts the DMA read for every read whose verdict is new or duplicate, because a duplicate read is answered again from fresh DMA data.
+- It drops the payload of duplicate sends and writes, and drops out-of-sequence and rejected requests.
+
+DMA read-response side (``rresp_``):
+
+- It delivers each read response packet as one ``rresp_`` packet, with ``{psn, qpn}`` in ``rresp_tuser`` on the first beat.
+- The packets of one QP come in the order of that QP's read requests, duplicates included. Packets of different QPs may come in any order.
+- ``rresp_tkeep`` is all ones on every beat except the last beat of a read's final packet, where it is a run from byte 0.
+- ``rresp_tready`` falls while the 448-beat payload buffer is full. A packet whose QP has no read awaiting packets, or whose PSN is not the next one that read awaits, is accepted and dropped, and it is counted as a read-response drop (IRQ_STATUS bit 2).
+
+Atomic engine (``atomic_``):
+
+- It returns one completion for every atomic whose verdict was new, in verdict order, with that request's tag and the 64-bit original value. A completion may come at any time after the verdict.
+- A completion whose tag does not match is counted (IRQ_STATUS bit 3), and its value is still used, so the order must hold.
+
+Transmit sink (``tx_``):
+
+- It receives an AXI4-Stream in which every packet is one IB transport packet, from the BTH to the end of the payload, with the local QPN in ``tx_tuser``. It adds the Ethernet, IP and UDP headers and the ICRC.
+- ``tx_tvalid`` may fall between packets and inside one. The block reaches one beat per cycle (512 Gb/s) only while ``tx_tready`` is held at 1.
+
+Pins
+----
+
+Inside the block, signals use M1 to M7 and the power grid uses M8 and M9. The outline is about twice as wide as it is tall. The first estimate is 340 x 170 um of core, and the size is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+   * - west
+     - M4, M6
+     - from north to south, ``req_``, ``req_verdict_``, ``atomic_`` and ``rresp_``
+   * - east
+     - M4, M6
+     - ``tx_``
+   * - north
+     - M5, M7
+     - ``ahb_``, ``irq``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``, with ``core_clk``, ``fabric_clk``, ``core_rst_n`` and ``fabric_rst_n`` in the middle
+   * - south
+     -
+     - none
+
+Both 512-bit streams keep bit order along their edge, and each ``tkeep`` bit is placed beside its byte lane, so ``rresp_tkeep[i]`` sits next to ``rresp_tdata[8i+7:8i]`` and ``tx_tkeep[i]`` next to ``tx_tdata[8i+7:8i]``. The neighbors should place their stream pins in the same order to avoid crossing the buses between blocks.
+
+Port timing
+-----------
+
+A budget is the external delay of a port, counted from the mean clock arrival at the block's port registers. The neighbor's launch or capture and the wire between the blocks must fit in it, and the block keeps the rest of the cycle. Each ready signal takes its own stream's budget. Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input budget
+     - Output budget
+   * - ``req_valid``, ``req_data``, ``req_ready``, ``req_verdict_*``
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+   * - ``rresp_t*`` with ``rresp_tready``
+     - ``core_clk``
+     - 450 ps
+     - 450 ps
+   * - ``atomic_*`` with ``atomic_ready``
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+   * - ``tx_t*`` with ``tx_tready``
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+   * - ``ahb_*``, ``irq``
+     - ``fabric_clk``
+     - 1.0 ns
+     - 1.0 ns
+   * - ``scan_*``, ``test_mode`` (functional mode)
+     -
+     - 500 ps
+     - 500 ps
+
+In shift mode both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and every port has a budget of 2.0 ns. The resets have no budget, since both are synchronized inside.
+
+Power
+-----
+
+The block is fed at flip-chip bumps on its M9 straps, placed 50 um apart for each rail (VDD and VSS). The static IR drop is limited to 3% per rail at the SS corner (0.63 V, so 18.9 mV), measured from those bumps. The drop in the package and bump network of the chip comes on top of it and must be budgeted at chip level.
+
+The drop is computed with the macros at full load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Power each
+     - Total
+   * - ``fakeram_256x64``
+     - 16
+     - 4 mW
+     - 64 mW
+   * - ``fakeram_256x128``
+     - 6
+     - 6 mW
+     - 36 mW
+
+The cell power will come from the activity of the workload run, once that run and the layout exist.
+
+Scan
+----
+
+The block has full scan with 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``). Fifteen chains hold core-clock registers and one holds the fabric-clock registers, so no chain changes clock. The chains are stitched after placement, and ``scan_out`` is 0 until then.
+
+- ``scan_en`` selects shift and drives the test enable of every clock gate.
+- ``test_mode`` bypasses both reset synchronizers, so the reset pins reach the logic directly, and holds the SRAM chip enables low.
+- In functional use ``scan_en`` and ``test_mode`` must be held at 0.
+
+Hand-off views
+--------------
+
+The views for integration are GDS, LEF, Liberty, the netlist, SPEF and SDC (by mode, ``func`` and ``shift``), for both revisions. Each will be built by a ``make`` target from a clean checkout, and the views will be listed here with their targets when the flow produces them. The Liberty of the kit's SRAM macros is typical only, so the timing in the block's Liberty view through the macros is an estimate.
