@@ -112,7 +112,7 @@ A read asks for ``N`` response packets, where ``N`` is ``length`` divided by the
 Verdicts
 --------
 
-Each accepted request gets exactly one verdict, in request order, at most 8 cycles after it was accepted. Configuration commands get none.
+Each accepted request gets exactly one verdict, in request order, at most 16 cycles after it was accepted. The block takes a request only when every queue behind the pipeline has room for it, so a full ordering table or header queue lowers ``req_ready`` and never delays a verdict. Only the context banks' own conflicts (see Order) hold a request inside the pipeline. Configuration commands get none.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +194,7 @@ Folding and replacement
 Two rules let the block send fewer ACKs than requests. Both depend on timing, so a checker treats them as allowed omissions.
 
 - Folding: the ACK of a new send or write without AckReq is not sent when a later request on the same QP is already in the pipeline behind it (accepted within about 4 cycles after it) and fewer than ``coalesce_limit - 1`` ACKs in a row have been folded on that QP. The later request's response then acknowledges it. A limit of 0 or 1 turns folding off.
-- Replacement: when a QP's newest pending response is an ACK (not a NAK) that still waits behind an earlier read or atomic response of that QP, a new ACK or NAK of that QP takes its place and the older ACK is never sent.
+- Replacement: when a QP's newest pending response is an ACK (not a NAK) that has not started to leave and still waits behind an earlier read response or atomic acknowledgment of that QP, a new ACK or NAK of that QP takes its place and the older ACK is never sent. An ACK that waits only behind other ACKs or NAKs is never replaced.
 
 So an ACK may be missing from the transmit stream only when the next response sent on its QP is a later ACK, NAK, read response or atomic acknowledgment, and an ACK requested with AckReq may be missing only by replacement. The idle latency bound below holds for every ACK that is sent.
 

@@ -120,9 +120,9 @@ Bank access
 The context of QP ``q`` is in bank ``q[1:0]`` at row ``q[9:2]``. Each bank is one single-port macro, so a cycle gives it either one read or one write.
 
 - In stage 2 a request reads its row, unless its QP is held in stages 3 to 5, in the recent-update registers or in its bank's write-back queue. It then skips the read and takes the newest word from there.
-- Every update in stage 5 is registered (the recent-update registers keep the last four) and enters its bank's write-back queue. A write to a row that is already queued replaces the queued word, so a QP holds at most one place.
+- Every update in stage 5 is registered (the recent-update registers keep the last four) and enters its bank's write-back queue. A write to a row that is already queued replaces the queued word, so a QP holds at most one place. When that place drains in the same cycle, the update takes a new place instead, so the drain moves on past a hot row.
 - A bank's queue drains its oldest place in any cycle in which stage 2 does not read that bank.
-- The queue has 14 places. Stage 2 holds for a cycle when a request must read a bank whose queue has fewer free places than the updates still in flight to it, so the queue never overflows. ``req_in_ready`` falls while any queue has fewer than 8 free places, which covers the requests between the skid buffer and stage 5.
+- The queue has 14 places. Stage 2 holds for a cycle when a request must read a bank whose queue cannot take the updates still in flight to it, the request's own update and one spare place, so the queue never overflows. The spare is needed because the queue picks its free place a cycle ahead. The hold is decided from a register set in the cycle before. The port takes requests only while every queue has room for all that can reach it (see Flow control), so a request taken at the port never meets the hold.
 
 A hot QP therefore costs one write a request and no read, and distinct QPs of one bank cost a read and a write each, one request every two cycles.
 
@@ -141,7 +141,23 @@ The coalescer decides in stage 5 whether a new send or write without AckReq is f
 Flow control
 ~~~~~~~~~~~~
 
-``req_in_ready`` is registered. It is 1 only when the ordering table's free entries, the ACK header queue's free places and the atomic unit's free lookup jobs each exceed the number of requests that can still reach them (those in stages 1 to 6 and one in the input register), and every write-back queue has 8 free places. Each owner gives its count as a register, so the counts may lag by one cycle, and the margin covers it.
+``req_ready`` is the skid buffer's registered ready gated by ``req_admit``, a register of the pipeline. A request is taken only when every queue behind the pipeline has room for it, so stage 1 never waits for room. The verdict register is set by the fifth edge after acceptance, or the sixth when a command enters stage 2 first. After the sweep ``req_admit`` is 1 while each count exceeds its need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Need
+   * - ordering table free entries, ACK header queue free places
+     - 2 + requests in stages 2 to 5 + the record in stage 6
+   * - free lookup jobs
+     - 2 + atomics in stages 2 to 5 + the lookup job made in stage 6
+   * - free places of each write-back queue
+     - 4 + requests in stages 2 to 5 + the update in stage 6
+
+Each owner gives its count as a register, which shows a record or update one cycle after stage 6, so stage 6 is counted. The 2 stands for the two places of the skid buffer. The skid buffer takes a request only while its spare place is empty, so the requests held there and the one taken in the cycle in which ``req_admit`` is computed are at most two. A write-back queue also keeps a place for the one command in flight, which does not pass the port, and the spare place of the stage 2 hold. Only a duplicate atomic makes a lookup job, so other requests past the skid buffer are left out of that need.
+
+With every stage full the port needs 8 free table entries and ACK header places, and 10 free places in each write-back queue.
 
 Commands and sweep
 ~~~~~~~~~~~~~~~~~~
@@ -166,7 +182,7 @@ Ordering table and merge
 Each entry holds its kind, QPN, requester QPN, PSN, MSN, syndrome, a rewrite generation, a ready bit and its predecessor vector. A read entry also holds the packets not yet claimed, the PSN of the next packet to arrive, the count of complete packets buffered and whether its first packet has been sent.
 
 - Insert: the new QPN is compared with every valid entry that is not retiring in that cycle, and the matches form the new entry's predecessor vector. A retire clears its column in every stored vector and in the one being written. An entry is eligible when it is ready and its vector is clear.
-- Replacement: an ACK or NAK record whose QP's newest entry holds an ACK (not a NAK) that still has a predecessor replaces that entry's PSN, MSN and syndrome, raises its generation and clears its ready bit. Otherwise the record takes a new entry. The ready bit is set again only when the header beat of the newest generation has been written.
+- Replacement: an ACK or NAK record whose QP's newest entry holds an ACK (not a NAK) and still has a read or atomic entry among its predecessors replaces that entry's PSN, MSN and syndrome, raises its generation and clears its ready bit. Otherwise the record takes a new entry. The ready bit is set again only when the header beat of the newest generation has been written. The generation has five bits, because up to 16 queued records and one in the write stage can name one entry, so a stale record is never taken for the newest.
 - Merge: an age matrix picks the oldest eligible entry every cycle. Selection and retire form one loop of one cycle. A read entry is selected once per buffered packet and retires with its last packet.
 - Header queues: ACK and NAK records (entry, generation) wait in a queue of 16, atomic results (entry, value or NAK code) in a queue of 8. The head's header beat is built from the entry's fields. A record whose generation is stale is dropped at the head.
 
@@ -217,6 +233,9 @@ Every signal named here is registered at its source unless stated otherwise, and
    * - ingress to pipeline, atomic unit, buffer
      - ``*_in_valid``, data, ``*_in_ready``
      - valid/ready; the skid buffer registers the port-side ready
+   * - pipeline to ingress
+     - ``req_admit``
+     - registered; gates ``req_ready`` (see Flow control)
    * - pipeline to table and atomic unit
      - ``resp_valid``, ``resp``
      - one record a cycle at most; the receivers always accept; the pipeline only sends when the counts allow

@@ -9,7 +9,7 @@ package lomami_pkg;
   localparam int SLOT_W = 9;                 // replay log slot, bank slot[0], row slot[8:1]
   localparam int PTR_W = 9;                  // buffer beat, bank ptr[0], row ptr[8:1]
   localparam int PKT_W = 12;                 // read response packets per request
-  localparam int GEN_W = 4;                  // header rewrite generation
+  localparam int GEN_W = 5;                  // header rewrite generation
   localparam int ROW_W = 8;
   localparam int CHECK_W = 8;
   localparam int PAYLOAD_BEATS = 448;        // beats that read payload may hold

@@ -91,6 +91,7 @@ module lomami_rrp
   logic req_in_valid;
   logic [127:0] req_in_data;
   logic req_in_ready;
+  logic req_admit;
 
   logic atomic_in_valid;
   logic [63:0] atomic_in_data;
@@ -191,6 +192,7 @@ module lomami_rrp
     .req_valid       (req_valid),
     .req_data        (req_data),
     .req_ready       (req_ready),
+    .req_admit       (req_admit),
     .atomic_valid    (atomic_valid),
     .atomic_data     (atomic_data),
     .atomic_tag      (atomic_tag),
@@ -224,6 +226,7 @@ module lomami_rrp
     .req_in_valid        (req_in_valid),
     .req_in_data         (req_in_data),
     .req_in_ready        (req_in_ready),
+    .req_admit           (req_admit),
     .req_verdict_valid   (req_verdict_valid),
     .req_verdict_tag     (req_verdict_tag),
     .req_verdict_class   (req_verdict_class),
