@@ -1,0 +1,123 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/lomami_rrp
+NUM_CORES := 8
+
+BUILD_DIR := $(CURDIR)/$(BUILD)
+RESULTS := $(BUILD_DIR)/results
+KEYS := $(BUILD_DIR)/keys
+SDC := flow/constraints/lomami_rrp.sdc
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# ORFS
+# The platform sets DONT_USE_CELLS itself, so the list is given on the command line. DFFHQx4 has no
+# scan twin, so synthesis must map every flop to DFFHQN.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(BUILD_DIR) RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD_DIR)/logs \
+	REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) \
+	YOSYS_EXE=$(shell command -v yosys) \
+	$(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)') \
+	$(if $(FROZEN_CELL_AREA_UM2),FROZEN_CELL_AREA_UM2=$(FROZEN_CELL_AREA_UM2))
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
+
+# STAGE KEYS
+# Stages follow the content of their inputs, since a new checkout gives every source a new date.
+# Each key also holds the command-line settings and the tool versions, but no path.
+export STAGE_SETTINGS := $(DONT_USE) $(VERILOG_FILES) $(FROZEN_CELL_AREA_UM2) \
+	$(shell openroad -version 2>/dev/null; yosys -V)
+KEY = flow/scripts/stage_key.sh $@
+
+$(KEYS)/yosys.key: FORCE
+	@$(KEY) "DESIGN|LIBRARIES|SYNTHESIS" design.json $(or $(VERILOG_FILES),$(RTL)) flow/scripts/synth.tcl
+
+$(KEYS)/constraints.key: FORCE
+	@$(KEY) "DESIGN|LIBRARIES" $(SDC)
+
+$(KEYS)/floorplan.key: FORCE
+	@$(KEY) "DESIGN|LIBRARIES|FLOORPLAN" flow/constraints/lomami_rrp.pins flow/scripts/outline.tcl \
+		flow/scripts/pin_order.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl \
+		flow/scripts/pdn.tcl flow/scripts/check_supply.tcl
+
+$(KEYS)/place.key: FORCE
+	@$(KEY) "DESIGN|LIBRARIES|PLACEMENT"
+
+$(KEYS)/cts.key: FORCE
+	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE" flow/scripts/post_cts.tcl $(SDC)
+
+$(KEYS)/route.key: FORCE
+	@$(KEY) "DESIGN|LIBRARIES|ROUTING"
+
+$(KEYS)/final.key: FORCE
+	@$(KEY) "DESIGN|LIBRARIES|FINISHING" flow/scripts/upper_layer_rc.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# STAGES
+.PHONY: synth floorplan place cts route final
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/1_2_yosys.v: $(KEYS)/yosys.key
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(KEYS)/constraints.key
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(KEYS)/floorplan.key
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(KEYS)/place.key
+	$(ORFS) do-place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(KEYS)/cts.key
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(KEYS)/route.key
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(KEYS)/final.key
+	$(ORFS) do-finish
+
+# CHECKS
+# Each check runs in the flow's own environment, which gives it the libraries and the settings.
+CHECK := $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts
+PLACED := $(RESULTS)/3_place.odb
+
+.PHONY: check-constraints check-floorplan test-check-floorplan place-checks
+check-constraints: $(PLACED)
+	CHECK_ODB=$(PLACED) $(CHECK)/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_flow
+	CHECK_ODB=$(PLACED) SIGNOFF_MODE=func $(CHECK)/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_func
+	CHECK_ODB=$(PLACED) SIGNOFF_MODE=shift $(CHECK)/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_shift
+
+check-floorplan: $(PLACED)
+	CHECK_ODB=$(PLACED) SYNTH_ODB=$(RESULTS)/1_synth.odb $(CHECK)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# The check must reject a placement with one context bank moved off the north row.
+test-check-floorplan: $(PLACED)
+	mkdir -p $(BUILD_DIR)/tests
+	CHECK_ODB=$(PLACED) BAD_ODB=$(BUILD_DIR)/tests/moved_macro.odb \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/moved_macro.tcl RUN_LOG_NAME_STEM=moved_macro
+	! CHECK_ODB=$(BUILD_DIR)/tests/moved_macro.odb SYNTH_ODB=$(RESULTS)/1_synth.odb \
+		$(CHECK)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_moved_macro
+	grep -q "^FAIL macro u_ctx_pipe" $(BUILD_DIR)/logs/check_floorplan_moved_macro.log
+	grep -q "^FLOORPLAN FAIL" $(BUILD_DIR)/logs/check_floorplan_moved_macro.log
+
+place-checks: check-constraints check-floorplan
+
+# SIGN-OFF
+.PHONY: signoff-source signoff-early ci
+signoff-source:
+	signoff run signoff/lomami_rrp.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/lomami_rrp.source
+
+signoff-early: $(PLACED)
+	signoff run signoff/lomami_rrp.toml --early $(PLACED) -j $(NUM_CORES) --out build/signoff/lomami_rrp.early
+
+ci: signoff-source place place-checks signoff-early test-check-floorplan

@@ -1,0 +1,67 @@
+# DESIGN
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = lomami_rrp
+export DESIGN_NICKNAME = lomami_rrp
+export PLATFORM = asap7
+
+# The source list is kept once, in design.json.
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+export PROJECT_SDC = $(PROJECT_DIR)/flow/constraints/lomami_rrp.sdc
+export SDC_FILE = $(PROJECT_SDC)
+export SYNTH_HDL_FRONTEND = slang
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MACRO_NAMES = fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# The SRAMs have only a typical view, so it stands in at both corners under the SDC's derate.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/outline.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/pins.tcl
+export PIN_ORDER_FILE = $(PROJECT_DIR)/flow/constraints/lomami_rrp.pins
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/check_supply.tcl
+
+export UTILIZATION_PCT = 52
+export FROZEN_CELL_AREA_UM2 ?=
+export CORE_ASPECT = 2
+export MIN_BAND_UM = 44
+export EAST_COLUMN_UM = 38
+export SOUTH_ROW_START_UM = 40
+
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+# Repair buffers on nets that cross a macro row start on the macro, up to 42 um from a row, so
+# legalization may move a cell 60 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/upper_layer_rc.tcl

@@ -1,0 +1,3 @@
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
+set_layer_rc -layer M8 -resistance 8.4e-03
+set_layer_rc -layer M9 -resistance 8.9e-03
