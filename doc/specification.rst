@@ -22,7 +22,7 @@ Names
    * - fabric clock and reset
      - ``fabric_clk``, ``fabric_rst_n``
    * - sizing parameter
-     - ``ORDER_ENTRIES``, default 48, allowed 32 to 52
+     - ``ORDER_ENTRIES``, default 32, allowed 32 to 52
 
 Data flow
 ---------

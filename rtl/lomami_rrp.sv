@@ -2,7 +2,7 @@
 module lomami_rrp
   import lomami_pkg::*;
 #(
-  parameter int ORDER_ENTRIES = 48
+  parameter int ORDER_ENTRIES = 32
 ) (
   // CLOCKS AND RESETS
   input  logic core_clk,

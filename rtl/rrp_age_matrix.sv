@@ -1,11 +1,12 @@
-// Age matrix that grants the oldest requesting entry.
+// Age matrix that grants the oldest requesting entry of each request vector.
 module rrp_age_matrix #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 48,
+  parameter int REQUESTS = 1
 ) (
   input  logic clk,
-  input  logic [ENTRIES-1:0] insert,         // one-hot, the entry becomes the youngest
-  input  logic [ENTRIES-1:0] request,
-  output logic [ENTRIES-1:0] grant
+  input  logic [ENTRIES-1:0] insert,                        // one-hot, the entry becomes the youngest
+  input  logic [REQUESTS-1:0][ENTRIES-1:0] request,
+  output logic [REQUESTS-1:0][ENTRIES-1:0] grant
 );
 
   localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
@@ -32,19 +33,25 @@ module rrp_age_matrix #(
   end
 
   // OLDEST REQUEST
-  always_comb begin
-    for (int b = 0; b < ENTRIES; b++) begin
-      logic blocked;
-      blocked = 1'b0;
-      for (int a = 0; a < ENTRIES; a++) begin
-        if (a < b) begin
-          blocked = blocked | (request[a] & older_q[pair_index(a, b)]);
-        end else if (a > b) begin
-          blocked = blocked | (request[a] & ~older_q[pair_index(b, a)]);
+  for (genvar r = 0; r < REQUESTS; r++) begin : g_request
+    logic [ENTRIES-1:0] oldest;
+
+    always_comb begin
+      for (int b = 0; b < ENTRIES; b++) begin
+        logic blocked;
+        blocked = 1'b0;
+        for (int a = 0; a < ENTRIES; a++) begin
+          if (a < b) begin
+            blocked = blocked | (request[r][a] & older_q[pair_index(a, b)]);
+          end else if (a > b) begin
+            blocked = blocked | (request[r][a] & ~older_q[pair_index(b, a)]);
+          end
         end
+        oldest[b] = request[r][b] & ~blocked;
       end
-      grant[b] = request[b] & ~blocked;
     end
+
+    assign grant[r] = oldest;
   end
 
 endmodule

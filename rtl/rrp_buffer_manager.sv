@@ -445,7 +445,6 @@ module rrp_buffer_manager
   logic [4:0] packet_hdr_bytes;
   logic [QPN_W-1:0] packet_qpn;
   logic continuing;
-  logic take_slot;
   logic [PTR_W-1:0] next_ptr;
   logic next_last;
   logic next_issue;
@@ -456,12 +455,17 @@ module rrp_buffer_manager
   logic [6:0] take_bytes;
   logic take_flush;
   logic spent;
+  logic take_ready;                          // a selection can be taken in this cycle
+  logic [3:0] credits_next;
+  logic read_enable_next;
+  logic read_pending_next;
+  logic read_last_next;
+  logic packet_flush_next;
 
   assign payload_read = read_enable & ~packet_header_beat;
   assign credit_sum = {1'b0, credits} + 5'(credit_return);
   assign continuing = read_pending | (read_enable & ~read_last);
-  assign take_slot = ~read_pending & (~read_enable | (read_last & ~packet_flush));
-  assign sel_take = sel_valid & take_slot & (credit_sum >= 5'd2);
+  assign sel_take = sel_valid & take_ready;
 
   // Next beat of the packet
   assign next_ptr = read_pending ? read_ptr : link_ptr;
@@ -494,6 +498,23 @@ module rrp_buffer_manager
   assign flush_slot = read_enable & read_last & packet_flush;
   assign spent = (continuing & next_issue) | sel_take | flush_slot;
 
+  // Sequencer state
+  always_comb begin
+    credits_next = 4'(credit_sum - 5'(spent));
+    if (continuing) begin
+      read_enable_next = next_issue;
+      read_pending_next = ~next_issue;
+      read_last_next = next_last;
+    end else begin
+      read_enable_next = sel_take;
+      read_pending_next = 1'b0;
+      read_last_next = sel_take ? take_last : read_last;
+    end
+    packet_flush_next = sel_take ? take_flush : packet_flush;
+  end
+
+  // The take is decided a cycle ahead from the next sequencer state. Credits returned in the
+  // take's own cycle are not counted, so a take may wait one cycle more than it strictly must.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
@@ -501,30 +522,27 @@ module rrp_buffer_manager
       credits <= 4'(CREDITS);
       packet_flush <= 1'b0;
       packet_header_beat <= 1'b0;
+      take_ready <= 1'b1;
     end else begin
-      credits <= 4'(credit_sum - 5'(spent));
-      if (continuing) begin
-        read_enable <= next_issue;
-        read_pending <= ~next_issue;
-      end else begin
-        read_enable <= sel_take;
-        read_pending <= 1'b0;
-      end
+      credits <= credits_next;
+      read_enable <= read_enable_next;
+      read_pending <= read_pending_next;
+      packet_flush <= packet_flush_next;
       if (sel_take) begin
-        packet_flush <= take_flush;
         packet_header_beat <= take_header_kind;
       end
+      take_ready <= ~read_pending_next & (~read_enable_next | (read_last_next & ~packet_flush_next))
+                    & (credits_next >= 4'd2);
     end
   end
 
   always_ff @(posedge clk) begin
+    read_last <= read_last_next;
     if (continuing) begin
       read_ptr <= next_ptr;
-      read_last <= next_last;
       read_first <= 1'b0;
     end else if (sel_take) begin
       read_ptr <= take_ptr;
-      read_last <= take_last;
       read_first <= 1'b1;
     end
     if (sel_take) begin

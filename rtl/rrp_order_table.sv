@@ -74,7 +74,7 @@ module rrp_order_table
     return swapped;
   endfunction
 
-  // BTH and AETH, byte 0 in bits 7:0.
+  // BTH and AETH, byte 0 in bits 7:0
   function automatic logic [127:0] build_header(
     input logic [7:0] opcode,
     input logic [15:0] partition_key,
@@ -161,9 +161,7 @@ module rrp_order_table
   logic [ENTRIES-1:0] read_waiting;
   logic [ENTRIES-1:0] more_complete;
   logic [ENTRIES-1:0] last_packet;
-  logic [ENTRIES-1:0] middle_packet;
   logic [ENTRIES-1:0] long_header;                 // atomic acknowledgment, 24 bytes
-  logic [ENTRIES-1:0] retire_on_take;
   logic [GEN_W-1:0] next_gen [ENTRIES];
 
   always_comb begin
@@ -175,9 +173,7 @@ module rrp_order_table
       read_waiting[i] = valid_q[i] & (kind_q[i] == KIND_READ) & (unclaimed_q[i] != '0);
       more_complete[i] = |complete_q[i][COMPLETE_W-1:1];
       last_packet[i] = (remaining_q[i] == PKT_W'(1));
-      middle_packet[i] = (kind_q[i] == KIND_READ) & first_sent_q[i] & ~last_packet[i];
       long_header[i] = (kind_q[i] == KIND_ATOMIC) & (syndrome_q[i][7:5] == SYN_ACK);
-      retire_on_take[i] = (kind_q[i] != KIND_READ) | last_packet[i];
       next_gen[i] = gen_q[i] + 1'b1;
     end
   end
@@ -189,7 +185,8 @@ module rrp_order_table
   logic [ENTRIES-1:0] free_onehot;
   logic [ENTRIES-1:0] insert_write;
   logic [ENTRIES-1:0] insert_onehot;
-  logic qp_response_waits;
+  logic [ENTRIES-1:0] response_waits;              // a read or atomic predecessor stays
+  logic [ENTRIES-1:0] replace_ready;
   logic replacing;
   logic insert_new;
   logic ack_push;
@@ -203,10 +200,16 @@ module rrp_order_table
     end
   end
 
-  // Every other entry of the QP is a predecessor of its newest one, so one QP-wide term tells whether
-  // a read or atomic entry still stands in front of it after this cycle's retire.
-  assign qp_response_waits = |(insert_pred & response_kind);
-  assign replace_hit = {ENTRIES{resp_valid & (resp.kind == KIND_ACK) & qp_response_waits}} & qpn_match & replaceable;
+  // Every other entry of the QP is a predecessor of its newest one, so the newest entry's own vector
+  // tells whether a read or atomic entry still stands in front of it after this cycle's retire.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      response_waits[i] = |(pred_q[i] & response_kind & ~retire_column);
+      replace_ready[i] = replaceable[i] & response_waits[i];
+    end
+  end
+
+  assign replace_hit = {ENTRIES{resp_valid & (resp.kind == KIND_ACK)}} & qpn_match & replace_ready;
 
   always_comb begin
     logic taken;
@@ -269,11 +272,11 @@ module rrp_order_table
   end
 
   // ELIGIBILITY AFTER THIS CYCLE
-  // Both outcomes of sel_take are prepared, so the take only selects between them at the end.
+  // Both outcomes of sel_take are arbitrated, so the take only selects between the two grants.
   // A replacement is left out because its entry keeps a predecessor and so cannot be eligible.
   logic [ENTRIES-1:0] eligible_kept;
   logic [ENTRIES-1:0] eligible_taken;
-  logic [ENTRIES-1:0] eligible;
+  logic [1:0][ENTRIES-1:0] grant;
   logic [ENTRIES-1:0] winner;
 
   always_comb begin
@@ -287,99 +290,119 @@ module rrp_order_table
     end
   end
 
-  assign eligible = take ? eligible_taken : eligible_kept;
-
   rrp_age_matrix #(
-    .ENTRIES (ENTRIES)
+    .ENTRIES  (ENTRIES),
+    .REQUESTS (2)
   ) u_age (
     .clk     (clk),
     .insert  (insert_write),
-    .request (eligible),
-    .grant   (winner)
+    .request ({eligible_taken, eligible_kept}),
+    .grant   (grant)
   );
 
+  assign winner = take ? grant[1] : grant[0];
+
+  // SEND STATE AFTER THIS CYCLE
+  // A read entry taken in this cycle stores its new send state only at the end of it, so its
+  // fields are replaced here before the lookup and no bypass follows the grant.
+  logic last_after_take;
+  logic [ENTRIES-1:0] send_first_sent;
+  logic [ENTRIES-1:0] send_last;
+  logic [PSN_W-1:0] send_psn [ENTRIES];
+  logic [PKT_W-1:0] send_remaining [ENTRIES];
+
+  assign last_after_take = (sel_remaining_q == PKT_W'(2));
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (take_column[i]) begin
+        send_first_sent[i] = 1'b1;
+        send_last[i] = last_after_take;
+        send_psn[i] = sent_psn;
+        send_remaining[i] = sent_remaining;
+      end else begin
+        send_first_sent[i] = first_sent_q[i];
+        send_last[i] = last_packet[i];
+        send_psn[i] = psn_q[i];
+        send_remaining[i] = remaining_q[i];
+      end
+    end
+  end
+
+  // Offer fields per entry
+  logic [7:0] offer_opcode [ENTRIES];
+  logic [4:0] offer_hdr_bytes [ENTRIES];
+  logic [ENTRIES-1:0] offer_aeth;                  // AETH present, so not a middle packet
+  logic [ENTRIES-1:0] offer_retire;
+  logic [ENTRIES-1:0] offer_final;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic middle;
+      middle = (kind_q[i] == KIND_READ) & send_first_sent[i] & ~send_last[i];
+      case ({send_first_sent[i], send_last[i]})
+        2'b00: offer_opcode[i] = OP_READ_RESP_FIRST;
+        2'b01: offer_opcode[i] = OP_READ_RESP_ONLY;
+        2'b10: offer_opcode[i] = OP_READ_RESP_MIDDLE;
+        default: offer_opcode[i] = OP_READ_RESP_LAST;
+      endcase
+      if (middle) begin
+        offer_hdr_bytes[i] = 5'd12;
+      end else if (long_header[i]) begin
+        offer_hdr_bytes[i] = 5'd24;
+      end else begin
+        offer_hdr_bytes[i] = 5'd16;
+      end
+      offer_aeth[i] = ~middle;
+      offer_retire[i] = (kind_q[i] != KIND_READ) | send_last[i];
+      offer_final[i] = (kind_q[i] == KIND_READ) & send_last[i];
+    end
+  end
+
   // NEXT SELECTION
+  logic [5:0] pick_entry;
   logic [1:0] pick_kind;
   logic [QPN_W-1:0] pick_qpn;
   logic [23:0] pick_dest_qpn;
   logic [PSN_W-1:0] pick_psn;
   logic [MSN_W-1:0] pick_msn;
   logic [7:0] pick_syndrome;
+  logic [7:0] pick_opcode;
+  logic [4:0] pick_hdr_bytes;
   logic [PKT_W-1:0] pick_remaining;
-  logic pick_first_sent;
-  logic pick_last;
-  logic pick_middle;
-  logic pick_long_header;
   logic pick_retire;
+  logic pick_final;
 
   always_comb begin
+    pick_entry = '0;
     pick_kind = '0;
     pick_qpn = '0;
     pick_dest_qpn = '0;
     pick_psn = '0;
     pick_msn = '0;
     pick_syndrome = '0;
+    pick_opcode = '0;
+    pick_hdr_bytes = '0;
     pick_remaining = '0;
-    pick_first_sent = 1'b0;
-    pick_last = 1'b0;
-    pick_middle = 1'b0;
-    pick_long_header = 1'b0;
     pick_retire = 1'b0;
+    pick_final = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (winner[i]) begin
+        pick_entry = pick_entry | 6'(i);
         pick_kind = pick_kind | kind_q[i];
         pick_qpn = pick_qpn | qpn_q[i];
         pick_dest_qpn = pick_dest_qpn | dest_qpn_q[i];
-        pick_psn = pick_psn | psn_q[i];
+        pick_psn = pick_psn | send_psn[i];
+        pick_opcode = pick_opcode | offer_opcode[i];
+        pick_hdr_bytes = pick_hdr_bytes | offer_hdr_bytes[i];
+        pick_remaining = pick_remaining | send_remaining[i];
+        pick_retire = pick_retire | offer_retire[i];
+        pick_final = pick_final | offer_final[i];
+      end
+      if (winner[i] & offer_aeth[i]) begin
         pick_msn = pick_msn | msn_q[i];
         pick_syndrome = pick_syndrome | syndrome_q[i];
-        pick_remaining = pick_remaining | remaining_q[i];
-        pick_first_sent = pick_first_sent | first_sent_q[i];
-        pick_last = pick_last | last_packet[i];
-        pick_middle = pick_middle | middle_packet[i];
-        pick_long_header = pick_long_header | long_header[i];
-        pick_retire = pick_retire | retire_on_take[i];
       end
-    end
-  end
-
-  // A read entry taken in this cycle and picked again has not stored its new send state yet.
-  logic reselect;
-  logic reselect_last;
-  logic [PSN_W-1:0] next_psn;
-  logic [PKT_W-1:0] next_remaining;
-  logic next_first_sent;
-  logic next_last;
-  logic next_middle;
-  logic next_retire;
-  logic [7:0] next_opcode;
-  logic [4:0] next_hdr_bytes;
-
-  assign reselect = take & |(winner & sel_onehot_q);
-  assign reselect_last = (sel_remaining_q == PKT_W'(2));
-  assign next_psn = reselect ? sent_psn : pick_psn;
-  assign next_remaining = reselect ? sent_remaining : pick_remaining;
-  assign next_first_sent = reselect | pick_first_sent;
-  assign next_last = reselect ? reselect_last : pick_last;
-  assign next_middle = reselect ? ~reselect_last : pick_middle;
-  assign next_retire = reselect ? reselect_last : pick_retire;
-
-  always_comb begin
-    case ({next_first_sent, next_last})
-      2'b00: next_opcode = OP_READ_RESP_FIRST;
-      2'b01: next_opcode = OP_READ_RESP_ONLY;
-      2'b10: next_opcode = OP_READ_RESP_MIDDLE;
-      default: next_opcode = OP_READ_RESP_LAST;
-    endcase
-  end
-
-  always_comb begin
-    if (next_middle) begin
-      next_hdr_bytes = 5'd12;
-    end else if (~reselect & pick_long_header) begin
-      next_hdr_bytes = 5'd24;
-    end else begin
-      next_hdr_bytes = 5'd16;
     end
   end
 
@@ -387,22 +410,21 @@ module rrp_order_table
     if (!rst_n) begin
       sel_valid_q <= 1'b0;
     end else begin
-      sel_valid_q <= |eligible;
+      sel_valid_q <= take ? |eligible_taken : |eligible_kept;
     end
   end
 
   always_ff @(posedge clk) begin
     sel_onehot_q <= winner;
-    sel_entry_q <= entry_index(winner);
+    sel_entry_q <= pick_entry;
     sel_kind_q <= pick_kind;
     sel_qpn_q <= pick_qpn;
-    sel_retire_q <= next_retire;
-    sel_final_q <= (pick_kind == KIND_READ) & next_last;
-    sel_hdr_bytes_q <= next_hdr_bytes;
-    sel_header_q <= build_header(next_opcode, pkey, pick_dest_qpn, next_psn,
-                                 next_middle ? 8'h00 : pick_syndrome, next_middle ? '0 : pick_msn);
-    sel_psn_q <= next_psn;
-    sel_remaining_q <= next_remaining;
+    sel_retire_q <= pick_retire;
+    sel_final_q <= pick_final;
+    sel_hdr_bytes_q <= pick_hdr_bytes;
+    sel_header_q <= build_header(pick_opcode, pkey, pick_dest_qpn, pick_psn, pick_syndrome, pick_msn);
+    sel_psn_q <= pick_psn;
+    sel_remaining_q <= pick_remaining;
   end
 
   assign sel_valid = sel_valid_q;
@@ -516,7 +538,6 @@ module rrp_order_table
   assign atomic_nak_onehot = entry_decode(atomic_result.entry) & {ENTRIES{atomic_push & atomic_result.nak}};
 
   // OFFER CONTROL
-  // One lookup of entry fields serves both queues, since the buffer writes at most one header a cycle.
   // The queues take turns when both need it. A record that has reached its offer register stays there
   // until granted, even if its entry is replaced meanwhile.
   logic ack_wants;
@@ -540,25 +561,40 @@ module rrp_order_table
   assign ack_store_push = ack_push & ~ack_load_record;
 
   // ENTRY FIELD LOOKUP
-  logic [ENTRIES-1:0] lookup_onehot;
-  logic [23:0] lookup_dest_qpn;
-  logic [PSN_W-1:0] lookup_psn;
-  logic [MSN_W-1:0] lookup_msn;
-  logic [7:0] lookup_syndrome;
+  // Each queue has its own lookup, so the grants and the turn only pick which offer register loads.
+  logic [ENTRIES-1:0] atomic_onehot;
+  logic [23:0] ack_dest_qpn;
+  logic [PSN_W-1:0] ack_psn;
+  logic [MSN_W-1:0] ack_msn;
+  logic [7:0] ack_syndrome;
+  logic [23:0] atomic_dest_qpn;
+  logic [PSN_W-1:0] atomic_psn;
+  logic [MSN_W-1:0] atomic_msn;
+  logic [7:0] atomic_syndrome;
 
-  assign lookup_onehot = atomic_load ? entry_decode(atomic_record.entry) : ack_head_onehot;
+  assign atomic_onehot = entry_decode(atomic_record.entry);
 
   always_comb begin
-    lookup_dest_qpn = '0;
-    lookup_psn = '0;
-    lookup_msn = '0;
-    lookup_syndrome = '0;
+    ack_dest_qpn = '0;
+    ack_psn = '0;
+    ack_msn = '0;
+    ack_syndrome = '0;
+    atomic_dest_qpn = '0;
+    atomic_psn = '0;
+    atomic_msn = '0;
+    atomic_syndrome = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (lookup_onehot[i]) begin
-        lookup_dest_qpn = lookup_dest_qpn | dest_qpn_q[i];
-        lookup_psn = lookup_psn | psn_q[i];
-        lookup_msn = lookup_msn | msn_q[i];
-        lookup_syndrome = lookup_syndrome | syndrome_q[i];
+      if (ack_head_onehot[i]) begin
+        ack_dest_qpn = ack_dest_qpn | dest_qpn_q[i];
+        ack_psn = ack_psn | psn_q[i];
+        ack_msn = ack_msn | msn_q[i];
+        ack_syndrome = ack_syndrome | syndrome_q[i];
+      end
+      if (atomic_onehot[i]) begin
+        atomic_dest_qpn = atomic_dest_qpn | dest_qpn_q[i];
+        atomic_psn = atomic_psn | psn_q[i];
+        atomic_msn = atomic_msn | msn_q[i];
+        atomic_syndrome = atomic_syndrome | syndrome_q[i];
       end
     end
   end
@@ -590,7 +626,7 @@ module rrp_order_table
     if (ack_load_head) begin
       ack_hdr_entry <= ack_head_entry;
       ack_hdr_gen <= ack_head_gen;
-      ack_hdr_data <= build_header(OP_ACKNOWLEDGE, pkey, lookup_dest_qpn, lookup_psn, lookup_syndrome, lookup_msn);
+      ack_hdr_data <= build_header(OP_ACKNOWLEDGE, pkey, ack_dest_qpn, ack_psn, ack_syndrome, ack_msn);
     end else if (ack_load_record) begin
       ack_hdr_entry <= ack_push_entry;
       ack_hdr_gen <= ack_push_gen;
@@ -624,12 +660,12 @@ module rrp_order_table
     if (atomic_load) begin
       atomic_hdr_entry <= atomic_record.entry;
       if (atomic_record.nak) begin
-        atomic_hdr_data <= {64'h0, build_header(OP_ACKNOWLEDGE, pkey, lookup_dest_qpn, lookup_psn,
-                                                {SYN_NAK, atomic_record.nak_code}, lookup_msn)};
+        atomic_hdr_data <= {64'h0, build_header(OP_ACKNOWLEDGE, pkey, atomic_dest_qpn, atomic_psn,
+                                                {SYN_NAK, atomic_record.nak_code}, atomic_msn)};
       end else begin
         atomic_hdr_data <= {swap64(atomic_record.value),
-                            build_header(OP_ATOMIC_ACKNOWLEDGE, pkey, lookup_dest_qpn, lookup_psn,
-                                         lookup_syndrome, lookup_msn)};
+                            build_header(OP_ATOMIC_ACKNOWLEDGE, pkey, atomic_dest_qpn, atomic_psn,
+                                         atomic_syndrome, atomic_msn)};
       end
     end
   end
