@@ -1,0 +1,50 @@
+# Lomami-RRP
+
+Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It classes every parsed request against its queue pair's context, returns a verdict to the receive transport, and sends ACKs, NAKs, atomic acknowledgments and read responses on a 512-bit transmit stream in PSN order per QP. The block is `lomami_rrp`, one flat ASAP7 design at 1.0 GHz with 22 SRAM macros: four context banks and two replay-log banks of `fakeram_256x128`, and a 32 KB packet buffer of sixteen `fakeram_256x64`. The NIC carries two copies.
+
+![placed trial](runs/trial-2-placement-small.png)
+
+The block is not signed off. It has been taken through placement; clock tree, routing and GDS are still to come.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 (placement goal -50 ps) | WNS -450.82 ps after placement | trial-2 |
+| fabric clock at SS, setup | 500 MHz | met after placement (worst +212.8 ps) | trial-2 |
+| hold at FF | slack at least 0 | not run (needs the clock tree) | |
+| idle ACK latency | at most 14 cycles | 13 cycles | sign-off bench, commit 182382d |
+| transmit throughput | 512 Gb/s | 492.93 Gb/s (open) | sign-off bench, commit 182382d |
+| cells | about 50,000 | 161,974 at `ORDER_ENTRIES` 48 | trial-2 |
+| macro area | 19,662 um2 | 19,663 um2 | trial-2 |
+| starting utilization | 52% | 52.00% | trial-2 |
+| SLVT share | at most 35% | 5.6% | trial-2 |
+| static IR drop | 3% per rail | not run | |
+| routing layers | signals M1 to M7, power M8 and M9 | set in the flow, not routed yet | |
+
+The cell count is three times the plan's, because the state the plan asks for is held in flip-flops (runs/trial-1.rst). `ORDER_ENTRIES` is therefore 32, the allowed size nearest the planned count.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench`, synthesis, floorplan and placement, the constraint and floorplan checks on the placed database, `signoff run --early` on it, and the floorplan check against a planted bad floorplan. Other targets: `make synth`, `make floorplan`, `make place`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
+
+Tools the project needs, all installed on the build machine: the `signoff` command, which is the project's sign-off; OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform; Yosys with `read_slang`; Verilator 5; rumur for `make model` (Debian package `rumur`); Python 3 with PyYAML for the flow's scripts.
+
+## Documents
+
+- doc/specification.rst: the design, floorplan and clocking
+- doc/interface.rst: ports, formats, registers and the rules at every port
+- doc/integration.rst: notes for chip integration
+- doc/design_review.rst: review findings, their fixes and the runs that cover them
+- doc/models.rst: the Murphi models and what they decided
+- runs/: the table of runs and a record of each run that decided something
+
+## Open
+
+- Timing after placement is 450 ps short. The ordering table's selection loop has been rebuilt since (commit 182382d) and has not been placed yet.
+- The transmit stream reaches 492.93 Gb/s in the workload run, because read payload wins every buffer write slot in this revision (doc/design_review.rst, R19). It stands in signoff/pending.
+- Scan flops are swapped in, but the chains are not stitched. The clock tree, routing, GDS, the whole sign-off run and the ECO revision are still to come.
