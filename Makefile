@@ -115,7 +115,7 @@ place-checks: check-constraints check-floorplan
 # SIGN-OFF
 .PHONY: signoff-source signoff-early ci
 signoff-source:
-	signoff run signoff/lomami_rrp.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/lomami_rrp.source
+	signoff run signoff/lomami_rrp.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/lomami_rrp.source
 
 signoff-early: $(PLACED)
 	signoff run signoff/lomami_rrp.toml --early $(PLACED) -j $(NUM_CORES) --out build/signoff/lomami_rrp.early

@@ -1350,6 +1350,9 @@ module lomami_rrp_tb;
     void'(issue_at(46, oldest.psn, OP_FETCH_ADD));
     wait_quiet();
     if (board.sent[46][$].opcode != OP_ATOMIC_ACK) fail("the oldest of 512 atomics was not found");
+
+    // The slot is reused by another QP at the same PSN, so only the QPN tells the two apart
+    setup_qp(47, oldest.psn);
     void'(issue(47, OP_FETCH_ADD));
     wait_quiet();
     void'(issue_at(46, oldest.psn, OP_FETCH_ADD));

@@ -30,7 +30,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench`, synthesis, floorplan and placement, the constraint and floorplan checks on the placed database, `signoff run --early` on it, and the floorplan check against a planted bad floorplan. Other targets: `make synth`, `make floorplan`, `make place`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
+It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,mutants`, synthesis, floorplan and placement, the constraint and floorplan checks on the placed database, `signoff run --early` on it, and the floorplan check against a planted bad floorplan. Other targets: `make synth`, `make floorplan`, `make place`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
 
 Tools the project needs, all installed on the build machine: the `signoff` command, which is the project's sign-off; OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform; Yosys with `read_slang`; Verilator 5; rumur for `make model` (Debian package `rumur`); Python 3 with PyYAML for the flow's scripts.
 
