@@ -119,8 +119,8 @@ Bank access
 
 The context of QP ``q`` is in bank ``q[1:0]`` at row ``q[9:2]``. Each bank is one single-port macro, so a cycle gives it either one read or one write.
 
-- In stage 2 a request reads its row, unless its QP is held in stages 3 to 5, in the recent-update registers or in its bank's write-back queue. It then skips the read and takes the newest word from there.
-- Every update in stage 5 is registered (the recent-update registers keep the last four) and enters its bank's write-back queue. A write to a row that is already queued replaces the queued word, so a QP holds at most one place. When that place drains in the same cycle, the update takes a new place instead, so the drain moves on past a hot row.
+- In stage 2 a request reads its row, unless its QP is held in stages 3 to 5, in the stage-6 update register or in its bank's write-back queue. It then skips the read and takes the newest word from there. Match flags taken as the request enters stage 2 pick the single update register at each later stage, so the pipeline needs no file of recent updates.
+- Every update in stage 5 is registered in stage 6 and enters its bank's write-back queue. A write to a row that is already queued replaces the queued word, so a QP holds at most one place. When that place drains in the same cycle, the update takes a new place instead, so the drain moves on past a hot row.
 - A bank's queue drains its oldest place in any cycle in which stage 2 does not read that bank.
 - The queue has 14 places. Stage 2 holds for a cycle when a request must read a bank whose queue cannot take the updates still in flight to it, the request's own update and one spare place, so the queue never overflows. The spare is needed because the queue picks its free place a cycle ahead. The hold is decided from a register set in the cycle before. The port takes requests only while every queue has room for all that can reach it (see Flow control), so a request taken at the port never meets the hold.
 
@@ -269,13 +269,26 @@ Every signal named here is registered at its source unless stated otherwise, and
 
 ``sel_header`` is the 16-byte header of a read packet (its first 12 bytes for a Middle packet), ``sel_hdr_bytes`` its length (12 or 16), or for a header beat the length to keep (16 or 24). ``sel_final`` marks a read entry's last packet.
 
+Decided by the models
+---------------------
+
+The Murphi models (doc/models.rst) settled these points, which the RTL follows.
+
+- An update whose row sits in the place that drains in the same cycle takes a new place.
+- In a retire cycle the selection uses the stored predecessor vectors, so a successor is offered one cycle later.
+- Replacement tests the newest entry's stored vector for a read or atomic predecessor, and clears the ready bit in the same cycle.
+- A header-done pulse is compared with the generation after any rewrite in the same cycle. The generation has more values than the ACK queue has places.
+- A NAK that rewrites an ACK entry makes it a NAK entry, which is never rewritten.
+- A read entry is eligible while it holds a complete packet. A packet is claimed by its first beat and counts as complete after its last.
+- A duplicate atomic whose slot is pending holds the head of the lookup queue.
+
 Floorplan
 ---------
 
-The outline is a rectangle about twice as wide as tall, at 52% starting utilization. The first estimate was 340 x 170 um of core for 19,663 um2 of macros and about 10,000 um2 of cells. It is set from the measured cell area and fixed at RTL freeze.
+The outline is a rectangle about twice as wide as tall, at 52% starting utilization. The first estimate was 340 x 170 um of core for 19,663 um2 of macros and about 10,000 um2 of cells. The outline is computed by the floorplan script from the synthesized cell area, so that cells and macros fill 52% of a core twice as wide as tall, and it is fixed at RTL freeze. The second trial measured 26,791 um2 of cells and gave 89,339 um2 of core (runs/trial-2.rst).
 
 - Macros sit on the north and south edges, flush with the core, in facing pairs whose pin edges face a channel (about 12 um for 256x64, 16 um for 256x128). Pairs abut back to back. The channels carry routing only, under a hard placement blockage, because their rows are too short for taps, so pin buffers sit at the channel mouths.
-- North edge, west to east: the two context pairs, then buffer bank 1 (four pairs), 280.6 um in all. South edge: buffer bank 0 from about x = 40 um, under the context row, then the replay pair under bank 1, 231.2 um in all. Two 84 um macros never face each other, so a band of at least 44 um runs from the west pins to the east pins for the 512-bit datapath.
+- North edge, west to east: the two context pairs, then buffer bank 1 (four pairs), 280.6 um in all, ending at the east column. With the measured cell area the core is about 420 x 213 um, so the context banks start about 100 um from the west edge, and the context pipeline fills the space between them and the request pins. South edge: buffer bank 0 from about x = 40 um, under the context row, then the replay pair under bank 1, 231.2 um in all. Two 84 um macros never face each other, so a band of at least 44 um runs from the west pins to the east pins for the 512-bit datapath.
 - The context pipeline and coalescer sit under the context banks next to the request pins. The atomic unit sits by the replay pair. The write staging, bank multiplexers, read register and ordering table fill the band between the buffer rows. The write arbiter sits at the channel mouths, with local density held low for the ECO.
 - An east column of about 38 um, full height, holds the framer and the transmit output registers next to the ``tx_`` pins.
 - West and east pins use M4 and M6, north pins M5 and M7. Stream pins keep bit order, with each ``tkeep`` bit beside its byte lane.
