@@ -39,3 +39,14 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - not run
      - not run
      - 89,339
+   * - trial-3
+     - 182382d
+     - 32
+     - detailed placement
+     - 138,822
+     - -177.99
+     - -27.9
+     - -14.9
+     - not run
+     - not run
+     - 82,349

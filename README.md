@@ -2,7 +2,7 @@
 
 Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It classes every parsed request against its queue pair's context, returns a verdict to the receive transport, and sends ACKs, NAKs, atomic acknowledgments and read responses on a 512-bit transmit stream in PSN order per QP. The block is `lomami_rrp`, one flat ASAP7 design at 1.0 GHz with 22 SRAM macros: four context banks and two replay-log banks of `fakeram_256x128`, and a 32 KB packet buffer of sixteen `fakeram_256x64`. The NIC carries two copies.
 
-![placed trial](runs/trial-2-placement-small.png)
+![placed trial 3, cells and macros on M1 and M4 with the channel blockages](runs/trial-3-placement-small.png)
 
 The block is not signed off. It has been taken through placement; clock tree, routing and GDS are still to come.
 
@@ -10,19 +10,20 @@ The block is not signed off. It has been taken through placement; clock tree, ro
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 (placement goal -50 ps) | WNS -450.82 ps after placement | trial-2 |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 (placement goal -50 ps) | WNS -177.99 ps, TNS -27.9 ns after placement | trial-3 |
 | fabric clock at SS, setup | 500 MHz | met after placement (worst +212.8 ps) | trial-2 |
 | hold at FF | slack at least 0 | not run (needs the clock tree) | |
 | idle ACK latency | at most 14 cycles | 13 cycles | sign-off bench, commit 182382d |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | sign-off mutants, runs/mutants.rst |
 | transmit throughput | 512 Gb/s | 492.93 Gb/s (open) | sign-off bench, commit 182382d |
-| cells | about 50,000 | 161,974 at `ORDER_ENTRIES` 48 | trial-2 |
-| macro area | 19,662 um2 | 19,663 um2 | trial-2 |
-| starting utilization | 52% | 52.00% | trial-2 |
-| SLVT share | at most 35% | 5.6% | trial-2 |
+| cells | about 50,000 | 161,974 at `ORDER_ENTRIES` 48, 138,822 at 32 | trial-2, trial-3 |
+| macro area | 19,662 um2 | 19,663 um2 | trial-3 |
+| starting utilization | 52% | 52.00% (82,349 um2 of core) | trial-3 |
+| SLVT share | at most 35% | 5.9% | trial-3 |
 | static IR drop | 3% per rail | not run | |
 | routing layers | signals M1 to M7, power M8 and M9 | set in the flow, not routed yet | |
 
-The cell count is three times the plan's, because the state the plan asks for is held in flip-flops (runs/trial-1.rst). `ORDER_ENTRIES` is therefore 32, the allowed size nearest the planned count.
+The cell count is 2.8 times the plan's, because the state the plan asks for is held in flip-flops (runs/trial-1.rst). `ORDER_ENTRIES` is therefore 32, the allowed size nearest the planned count. Trial 3, with 32 entries and the rebuilt selection loop, has 23,152 fewer cells than trial 2 at 48 (runs/trial-3.rst).
 
 ## Building and testing
 
@@ -41,10 +42,10 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 - doc/integration.rst: notes for chip integration
 - doc/design_review.rst: review findings, their fixes and the runs that cover them
 - doc/models.rst: the Murphi models and what they decided
-- runs/: the table of runs and a record of each run that decided something
+- runs/: the table of runs, a record of each run that decided something, and the mutant survivors
 
 ## Open
 
-- Timing after placement is 450 ps short. The ordering table's selection loop has been rebuilt since (commit 182382d) and has not been placed yet.
+- Timing after placement is 178 ps short (trial-3). The worst path is now in the context write-back queue's free count, which is the next RTL change.
 - The transmit stream reaches 492.93 Gb/s in the workload run, because read payload wins every buffer write slot in this revision (doc/design_review.rst, R19). It stands in signoff/pending.
 - Scan flops are swapped in, but the chains are not stitched. The clock tree, routing, GDS, the whole sign-off run and the ECO revision are still to come.
