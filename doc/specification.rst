@@ -304,3 +304,5 @@ Test
 
 - Full scan with 16 chains: fifteen of core-clock registers and one of fabric-clock registers, so no chain changes clock. ASAP7's scan flops have no asynchronous reset, so every register uses a synchronous reset from its domain's reset synchronizer. Only the synchronizers' own flops are asynchronous, and they are left out of the chains.
 - ``test_mode`` bypasses the reset synchronizers and holds the SRAM chip enables low. ``scan_en`` drives the clock gates' test enable.
+- Synthesis maps every flop straight to the scan flop, with its scan enable on ``scan_en`` and its scan input tied low until the chains are stitched after placement. A swap of the flops in the database after the floorplan was tried first, but OpenSTA then dropped the recreated pins from the crossing exceptions, which turned them into clock-wide exceptions.
+- The flow holds ``scan_en`` at 0 for now. Once the chains are stitched it must be left free again, with its setup excluded, so that hold is repaired on the shift paths, whose scan-input checks apply only with the enable high.

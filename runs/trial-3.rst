@@ -1,7 +1,7 @@
 Trial 3: 32 entries and the rebuilt selection loop
 ==================================================
 
-The RTL of commit 182382d: ``ORDER_ENTRIES`` set to 32, the take decided a cycle ahead in the buffer manager, both outcomes of a take arbitrated in parallel in the ordering table, and a registered one-hot grant. This was the run of ``make ci``, so it also covers the CI checks.
+The RTL of commit 182382d: ``ORDER_ENTRIES`` set to 32, the take decided a cycle ahead in the buffer manager, both outcomes of a take arbitrated in parallel in the ordering table, and a registered one-hot grant. This was a run of ``make ci`` on 8 threads: synthesis took 4:47, the floorplan 3:05, global placement 12:14, resizing 4:41 and detailed placement 5:37, about 27 minutes through placement. Its early sign-off step failed on exception reasons because the SDC was being edited while it ran. The same step on the same database with the committed SDC passed lock, placement, constrained, exceptions and sdc.
 
 .. list-table::
    :header-rows: 1
