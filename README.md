@@ -48,4 +48,6 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 - Timing after placement is 178 ps short (trial-3). The worst path is now in the context write-back queue's free count, which is the next RTL change.
 - The transmit stream reaches 492.93 Gb/s in the workload run, because read payload wins every buffer write slot in this revision (doc/design_review.rst, R19). It stands in signoff/pending.
-- Scan flops are swapped in, but the chains are not stitched. The clock tree, routing, GDS, the whole sign-off run and the ECO revision are still to come.
+- Scan flops are mapped in synthesis rather than swapped by a database script after the floorplan (doc/specification.rst, Test), and the chains are not stitched. The clock tree, routing, GDS, the whole sign-off run and the ECO revision are still to come.
+- CI takes about 40 minutes through placement and the checks on 8 threads, against an aim of 20. Global placement and the flow's metric reports take most of it.
+- No congestion summary has been committed yet: global routing has not been run in the flow.
