@@ -617,7 +617,10 @@ module rrp_ctx_pipe
 
     assign insert = update_write & (update_qpn[1:0] == 2'(b));
     assign bank_free = ~sweep_active & ~read_bank[b];
-    assign read_bank[b] = read_go & (s2_bank == 2'(b));
+    // Only the request's own bank can hold its row, so the read is decided
+    // from that bank's search alone and the other banks stay off its path.
+    assign read_bank[b] = s2_context & (s2_bank == 2'(b)) & ~(s2_hit3 | s2_hit4 | s2_hit5 | s2_hit6)
+                        & ~queue_hit[b] & queue_room[b];
     assign drain_write[b] = bank_free & drain_valid[b];
 
     rrp_ctx_wbq u_wbq (
@@ -725,6 +728,7 @@ module rrp_ctx_pipe
     if (rst_n) begin
       assert (!(s2_request && s2_command));
       assert (!(read_go && !s2_go));
+      assert (read_bank == (read_go ? BANKS'(1) << s2_bank : '0));
       assert (!(sweep_active && (s2_valid || s3_context || s4_context || s5_context)));
     end
   end

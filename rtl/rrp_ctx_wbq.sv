@@ -36,24 +36,33 @@ module rrp_ctx_wbq
   logic [PLACES-1:0] search_match;           // registered, for the request in stage 2
   logic [PLACES-1:0] insert_hit;             // registered, the place of the stage 6 row
   logic [PLACES-1:0] place;                  // registered, a free place for a push
+  logic search_any;                          // registered, some place matches the request in stage 2
+  logic choice_any;                          // registered, the rotation has a place to offer
 
   logic [PLACES-1:0] pick;
   logic [PLACES-1:0] next_turn;
   logic [PLACES-1:0] after_search;
   logic [PLACES-1:0] after_choice;
   logic pop;
-  logic [PLACES-1:0] popped;
   logic [PLACES-1:0] next_insert_hit;
   logic [PLACES-1:0] target;
   logic [PLACES-1:0] kept;
+  logic [PLACES-1:0] kept_idle;
+  logic [PLACES-1:0] kept_pop;
   logic [PLACES-1:0] open;
   logic hit_valid;
   logic hit_picked;
-  logic merge;
   logic push;
+  logic push_idle;
+  logic push_pop;
+  logic [PLACES-1:0] enter_row_match;
+  logic [PLACES-1:0] next_row_match;
   logic [PLACES-1:0] enter_match;
+  logic enter_any;
+  logic [3:0] free_idle;
+  logic [3:0] free_pop;
 
-  assign search_hit = |search_match;
+  assign search_hit = search_any;
 
   // First place of a set at or after a one-hot start, wrapping around.
   function automatic logic [PLACES-1:0] first_from(input logic [PLACES-1:0] set, input logic [PLACES-1:0] start);
@@ -68,7 +77,7 @@ module rrp_ctx_wbq
   // Otherwise places drain in rotation. The rotation choice is made a cycle
   // ahead from registered state, which keeps the priority logic off the bank
   // address and write data, so a word pushed in the last cycle waits one more.
-  assign pick = search_hit ? search_match : choice;
+  assign pick = search_any ? search_match : choice;
   assign next_turn = {pick[PLACES-2:0], pick[PLACES-1]};
 
   // The place after each candidate is found from registers, so the search hit
@@ -87,9 +96,8 @@ module rrp_ctx_wbq
     end
   end
 
-  assign drain_valid = |pick;
+  assign drain_valid = search_any | choice_any;
   assign pop = bank_free & drain_valid;
-  assign popped = pop ? pick : '0;
 
   // MERGE OR PUSH
   // Both the merge target and the free place are found a cycle ahead, while
@@ -101,37 +109,43 @@ module rrp_ctx_wbq
   // chosen from those neither in use nor offered to this update, and the
   // stage 2 hold keeps one more place open than the updates in flight, so
   // such a place always exists.
+  // The pop depends on the bank read decision and arrives late, so every
+  // next state is formed for both outcomes and the pop selects at the end.
   assign hit_valid = insert_valid & (|insert_hit);
-  assign hit_picked = insert_valid & (|(insert_hit & pick));
-  assign merge = hit_valid & ~(pop & hit_picked);
-  assign push = insert_valid & ~merge;
+  assign hit_picked = insert_valid & (search_any ? |(insert_hit & search_match) : |(insert_hit & choice));
+  assign push_idle = insert_valid & ~hit_valid;
+  assign push_pop = insert_valid & ~(hit_valid & ~hit_picked);
+  assign push = pop ? push_pop : push_idle;
   assign target = insert_valid ? (insert_hit | place) : '0;
-  assign kept = (valid & ~popped) | (push ? place : '0);
+  assign kept_idle = valid | (push_idle ? place : '0);
+  assign kept_pop = (valid & ~pick) | (push_pop ? place : '0);
+  assign kept = pop ? kept_pop : kept_idle;
   assign open = ~(valid | target);
 
   always_comb begin
     for (int i = 0; i < PLACES; i++) begin
       if (target[i]) begin
-        next_insert_hit[i] = next_insert_valid & kept[i] & (insert_row == next_insert_row);
+        next_row_match[i] = (insert_row == next_insert_row);
+        enter_row_match[i] = (insert_row == enter_row);
       end else begin
-        next_insert_hit[i] = next_insert_valid & kept[i] & (rows[i] == next_insert_row);
+        next_row_match[i] = (rows[i] == next_insert_row);
+        enter_row_match[i] = (rows[i] == enter_row);
       end
     end
   end
+
+  assign next_insert_hit = next_insert_valid ? (pop ? (kept_pop & next_row_match) : (kept_idle & next_row_match)) : '0;
 
   // SEARCH, ONE CYCLE AHEAD
   // The entering row is compared with the places as they will be after this
   // cycle's insert and drain, so stage 2 starts from a registered match.
   // A request that stays in stage 2 is waiting for a read and has no place.
-  always_comb begin
-    for (int i = 0; i < PLACES; i++) begin
-      if (target[i]) begin
-        enter_match[i] = enter_valid & kept[i] & (insert_row == enter_row);
-      end else begin
-        enter_match[i] = enter_valid & kept[i] & (rows[i] == enter_row);
-      end
-    end
-  end
+  assign enter_match = enter_valid ? (pop ? (kept_pop & enter_row_match) : (kept_idle & enter_row_match)) : '0;
+  assign enter_any = enter_valid & (pop ? |(kept_pop & enter_row_match) : |(kept_idle & enter_row_match));
+
+  // FREE COUNT
+  assign free_idle = push_idle ? free - 4'd1 : free;
+  assign free_pop = push_pop ? free : free + 4'd1;
 
   // PLACES
   always_ff @(posedge clk) begin
@@ -149,24 +163,26 @@ module rrp_ctx_wbq
       turn <= PLACES'(1);
       free <= 4'(PLACES);
       search_match <= '0;
+      search_any <= 1'b0;
       choice <= '0;
+      choice_any <= 1'b0;
       insert_hit <= '0;
       place <= PLACES'(1);
     end else begin
       valid <= kept;
       search_match <= enter_match;
+      search_any <= enter_any;
       insert_hit <= next_insert_hit;
       place <= open & (~open + 1'b1);
       if (pop) begin
         turn <= next_turn;
-        choice <= search_hit ? after_search : after_choice;
+        choice <= search_any ? after_search : after_choice;
+        choice_any <= search_any ? |(valid & ~search_match) : |(valid & ~choice);
+        free <= free_pop;
       end else begin
         choice <= first_from(valid, turn);
-      end
-      if (push && !pop) begin
-        free <= free - 4'd1;
-      end else if (pop && !push) begin
-        free <= free + 4'd1;
+        choice_any <= |valid;
+        free <= free_idle;
       end
     end
   end
@@ -178,6 +194,8 @@ module rrp_ctx_wbq
       assert ((place & valid) == '0);
       assert ((search_match & ~valid) == '0);
       assert ((choice & ~valid) == '0);
+      assert (search_any == (|search_match));
+      assert (choice_any == (|choice));
       assert ((enter_match & (enter_match - 1'b1)) == '0);
       assert ((insert_hit & (insert_hit - 1'b1)) == '0);
     end

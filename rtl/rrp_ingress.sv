@@ -46,15 +46,26 @@ module rrp_ingress
   localparam int RRESP_W = 512 + 64 + 1 + 34;
 
   logic req_skid_ready;
-  logic atomic_skid_ready;
   logic rresp_skid_ready;
+  logic port_open;                           // registered copy of accept beside the ports
+  logic atomic_room;
 
   // READY GATING
   // The synchronized reset asserts without a clock, so the readies drop in the
-  // cycle the reset pin falls and are defined before the first edge.
-  assign req_ready = req_skid_ready & req_admit & accept & rst_n;
-  assign atomic_ready = atomic_skid_ready & accept & rst_n;
-  assign rresp_tready = rresp_skid_ready & accept & rst_n;
+  // cycle the reset pin falls and are defined before the first edge. Accept
+  // rises once after the sweep and falls only with the reset, so a copy one
+  // cycle late is enough and keeps the sweep flags' fanout off the ports.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= accept;
+    end
+  end
+
+  assign req_ready = req_skid_ready & req_admit & port_open & rst_n;
+  assign atomic_ready = atomic_room & port_open & rst_n;
+  assign rresp_tready = rresp_skid_ready & port_open & rst_n;
 
   // REQUESTS
   rrp_skid #(
@@ -71,17 +82,44 @@ module rrp_ingress
   );
 
   // ATOMIC COMPLETIONS
-  rrp_skid #(
-    .WIDTH (ATOMIC_W)
-  ) u_atomic_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (atomic_valid & atomic_ready),
-    .in_data   ({atomic_tag, atomic_data}),
-    .in_ready  (atomic_skid_ready),
-    .out_valid (atomic_in_valid),
-    .out_data  ({atomic_in_tag, atomic_in_data}),
-    .out_ready (atomic_in_ready)
+  // The atomic unit sits by the replay banks, far from the west pins, so a
+  // completion is first registered beside the pins and then queued. The
+  // ready stays up while the queue keeps a place for the registered transfer
+  // and one more, and it ignores this cycle's pop to stay a local register.
+  localparam int ATOMIC_PLACES = 4;
+
+  logic atomic_stage_valid;
+  logic [ATOMIC_W-1:0] atomic_stage_data;
+  logic [2:0] atomic_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      atomic_stage_valid <= 1'b0;
+      atomic_room <= 1'b0;
+    end else begin
+      atomic_stage_valid <= atomic_valid & atomic_ready;
+      atomic_room <= atomic_free - 3'(atomic_stage_valid) >= 3'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (atomic_valid && atomic_ready) begin
+      atomic_stage_data <= {atomic_tag, atomic_data};
+    end
+  end
+
+  rrp_fifo #(
+    .WIDTH (ATOMIC_W),
+    .DEPTH (ATOMIC_PLACES)
+  ) u_atomic_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (atomic_stage_valid),
+    .push_data  (atomic_stage_data),
+    .pop        (atomic_in_ready),
+    .head       ({atomic_in_tag, atomic_in_data}),
+    .head_valid (atomic_in_valid),
+    .free       (atomic_free)
   );
 
   // READ-RESPONSE STREAM
@@ -97,5 +135,12 @@ module rrp_ingress
     .out_data  ({rresp_in_user, rresp_in_last, rresp_in_keep, rresp_in_data}),
     .out_ready (rresp_in_ready)
   );
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!atomic_stage_valid || atomic_free != '0);
+    end
+  end
 
 endmodule

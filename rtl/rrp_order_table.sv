@@ -99,6 +99,21 @@ module rrp_order_table
     return index;
   endfunction
 
+  // Pairwise tree, so the depth grows with the log of the width
+  function automatic logic exactly_one(input logic [ENTRIES-1:0] vector);
+    logic [63:0] any;
+    logic [63:0] many;
+    any = 64'(vector);
+    many = '0;
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int k = 0; k < width; k++) begin
+        many[k] = many[2 * k] | many[2 * k + 1] | (any[2 * k] & any[2 * k + 1]);
+        any[k] = any[2 * k] | any[2 * k + 1];
+      end
+    end
+    return any[0] & ~many[0];
+  endfunction
+
   function automatic logic [ENTRIES-1:0] entry_decode(input logic [5:0] index);
     logic [ENTRIES-1:0] onehot;
     for (int i = 0; i < ENTRIES; i++) begin
@@ -155,7 +170,11 @@ module rrp_order_table
 
   // ENTRY TERMS
   logic [ENTRIES-1:0] pred_any;
-  logic [ENTRIES-1:0] pred_unselected;             // a predecessor other than the selected entry
+  logic [ENTRIES-1:0] pred_single;                 // exactly one predecessor
+  logic [ENTRIES-1:0] selected_pred;               // the selected entry is a predecessor
+  logic [ENTRIES-1:0] response_pred_any;           // a read or atomic predecessor
+  logic [ENTRIES-1:0] response_pred_single;
+  logic sel_response;
   logic [ENTRIES-1:0] replaceable;
   logic [ENTRIES-1:0] response_kind;               // read or atomic
   logic [ENTRIES-1:0] read_waiting;
@@ -164,10 +183,17 @@ module rrp_order_table
   logic [ENTRIES-1:0] long_header;                 // atomic acknowledgment, 24 bytes
   logic [GEN_W-1:0] next_gen [ENTRIES];
 
+  // The selected entry is the oldest of its QP, so it is a predecessor of
+  // every other entry of that QP. A QPN compare against the selected entry
+  // finds those entries without a reduction over the selection vector,
+  // which keeps the selection register's fanout short in the select loop.
+  assign sel_response = (sel_kind_q == KIND_READ) | (sel_kind_q == KIND_ATOMIC);
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       pred_any[i] = |pred_q[i];
-      pred_unselected[i] = |(pred_q[i] & ~sel_onehot_q);
+      pred_single[i] = exactly_one(pred_q[i]);
+      selected_pred[i] = ~sel_onehot_q[i] & (qpn_q[i] == sel_qpn_q);
       replaceable[i] = valid_q[i] & newest_q[i] & (kind_q[i] == KIND_ACK) & (syndrome_q[i][7:5] == SYN_ACK);
       response_kind[i] = (kind_q[i] == KIND_READ) | (kind_q[i] == KIND_ATOMIC);
       read_waiting[i] = valid_q[i] & (kind_q[i] == KIND_READ) & (unclaimed_q[i] != '0);
@@ -204,7 +230,10 @@ module rrp_order_table
   // tells whether a read or atomic entry still stands in front of it after this cycle's retire.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      response_waits[i] = |(pred_q[i] & response_kind & ~retire_column);
+      response_pred_any[i] = |(pred_q[i] & response_kind);
+      response_pred_single[i] = exactly_one(pred_q[i] & response_kind);
+      response_waits[i] = response_pred_any[i]
+                        & ~(retire & sel_response & selected_pred[i] & response_pred_single[i]);
       replace_ready[i] = replaceable[i] & response_waits[i];
     end
   end
@@ -286,7 +315,7 @@ module rrp_order_table
       eligible_kept[i] = valid_q[i] & (ready_q[i] | becomes_ready) & ~pred_any[i];
       eligible_taken[i] = valid_q[i] & ~(sel_onehot_q[i] & sel_retire_q)
                         & ((ready_q[i] & ~(sel_onehot_q[i] & ~more_complete[i])) | becomes_ready)
-                        & (~pred_any[i] | (~pred_unselected[i] & sel_retire_q));
+                        & (~pred_any[i] | (pred_single[i] & selected_pred[i] & sel_retire_q));
     end
   end
 
@@ -789,10 +818,16 @@ module rrp_order_table
   endfunction
 
   logic [ENTRIES-1:0] dangling_pred;
+  logic [ENTRIES-1:0] selected_in_vector;
+  logic [ENTRIES-1:0] response_waits_direct;
+  logic [ENTRIES-1:0] single_direct;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       dangling_pred[i] = valid_q[i] & |(pred_q[i] & ~valid_q);
+      selected_in_vector[i] = |(pred_q[i] & sel_onehot_q);
+      response_waits_direct[i] = |(pred_q[i] & response_kind & ~retire_column);
+      single_direct[i] = at_most_one(pred_q[i]);
     end
   end
 
@@ -806,6 +841,9 @@ module rrp_order_table
       assert (at_most_one(claim_candidate));
       assert (at_most_one(replace_hit));
       assert (dangling_pred == '0);
+      assert (!sel_valid_q || ((selected_pred ^ selected_in_vector) & valid_q) == '0);
+      assert (((response_waits ^ response_waits_direct) & valid_q) == '0);
+      assert (pred_single == (pred_any & single_direct));
       assert (!hdr_done_valid || (hdr_done_onehot & valid_q) != '0);
       assert (!packet_done_valid || (packet_complete & valid_q) != '0);
       assert (!atomic_push || (entry_decode(atomic_result.entry) & valid_q) != '0);
