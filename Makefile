@@ -6,6 +6,7 @@ BUILD_DIR := $(CURDIR)/$(BUILD)
 RESULTS := $(BUILD_DIR)/results
 KEYS := $(BUILD_DIR)/keys
 SDC := flow/constraints/lomami_rrp.sdc
+SOURCES := signoff/lomami_rrp.sources.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # ORFS
@@ -41,13 +42,13 @@ $(KEYS)/floorplan.key: FORCE
 		flow/scripts/pdn.tcl flow/scripts/check_supply.tcl
 
 $(KEYS)/place.key: FORCE
-	@$(KEY) "DESIGN|LIBRARIES|PLACEMENT"
+	@$(KEY) "DESIGN|LIBRARIES|PLACEMENT" flow/scripts/scan_chains.tcl
 
 $(KEYS)/cts.key: FORCE
-	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE" flow/scripts/post_cts.tcl $(SDC)
+	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE" flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl $(SDC)
 
 $(KEYS)/route.key: FORCE
-	@$(KEY) "DESIGN|LIBRARIES|ROUTING"
+	@$(KEY) "DESIGN|LIBRARIES|ROUTING" flow/scripts/global_route.tcl
 
 $(KEYS)/final.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES|FINISHING" flow/scripts/upper_layer_rc.tcl
@@ -56,13 +57,14 @@ $(KEYS)/final.key: FORCE
 FORCE:
 
 # STAGES
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route final power-sources
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.odb
+final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+power-sources: $(SOURCES)
 
 $(RESULTS)/1_2_yosys.v: $(KEYS)/yosys.key
 	$(ORFS) do-yosys-canonicalize do-yosys
@@ -85,6 +87,16 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(KEYS)/route.key
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(KEYS)/final.key
 	$(ORFS) do-finish
+
+# The GDS is streamed from the DEF that the final step wrote, in its own folder, because the
+# technology file finds the LEFs relative to it.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# Sign-off's IR check is fed at the bumps, which follow the outline of the final database.
+$(SOURCES): $(RESULTS)/6_final.odb flow/scripts/power_sources.tcl
+	SOURCES_ODB=$< SOURCES_TOML=$@ $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/power_sources.tcl \
+		RUN_LOG_NAME_STEM=power_sources
 
 # CHECKS
 # Each check runs in the flow's own environment, which gives it the libraries and the settings.
@@ -113,11 +125,32 @@ test-check-floorplan: $(PLACED)
 place-checks: check-constraints check-floorplan
 
 # SIGN-OFF
-.PHONY: signoff-source signoff-early ci
+# In CI the source checks run beside the flow, so they take 4 of the 15 cores.
+SOURCE_JOBS ?= $(NUM_CORES)
+
+.PHONY: signoff-source signoff-early ci ci-steps
 signoff-source:
-	signoff run signoff/lomami_rrp.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/lomami_rrp.source
+	signoff run signoff/lomami_rrp.toml --only lock,design,bench,mutants -j $(SOURCE_JOBS) --out build/signoff/lomami_rrp.source
 
 signoff-early: $(PLACED)
 	signoff run signoff/lomami_rrp.toml --early $(PLACED) -j $(NUM_CORES) --out build/signoff/lomami_rrp.early
 
-ci: signoff-source place place-checks signoff-early test-check-floorplan
+ci:
+	$(MAKE) -j 3 SOURCE_JOBS=4 ci-steps
+
+ci-steps: signoff-source place place-checks signoff-early test-check-floorplan four-state test-four-state
+
+# LAYOUT PICTURE
+# Outlines of cells, macros and blockages from any database, drawn by KLayout.
+PICTURE_ODB ?= $(PLACED)
+PICTURE ?= $(BUILD_DIR)/layout.png
+PICTURE_WIDTH ?= 1200
+
+.PHONY: picture
+picture:
+	CHECK_ODB=$(PICTURE_ODB) BOXES_FILE=$(BUILD_DIR)/picture.boxes openroad -no_init -exit flow/scripts/picture_boxes.tcl
+	klayout -zz -r flow/scripts/picture.py -rd boxes=$(BUILD_DIR)/picture.boxes -rd png=$(PICTURE) -rd width=$(PICTURE_WIDTH)
+
+# OWN CHECKS
+include flow/final_checks.mk
+include flow/scan.mk

@@ -38,7 +38,7 @@ A request enters at the west edge, passes the context pipeline, and leaves as a 
      - Memories
    * - ingress
      - ``rrp_ingress``
-     - input skid buffers for ``req_``, ``atomic_``, ``rresp_``; ready gating
+     - input skid buffers for ``req_`` and ``rresp_``, an input register and a four-place queue for ``atomic_``, ready gating
      -
    * - context pipeline
      - ``rrp_ctx_pipe``
@@ -232,7 +232,7 @@ Every signal named here is registered at its source unless stated otherwise, and
      - Contract
    * - ingress to pipeline, atomic unit, buffer
      - ``*_in_valid``, data, ``*_in_ready``
-     - valid/ready; the skid buffer registers the port-side ready
+     - valid/ready; each port-side ready is a register beside the pins, gated only by the synchronized reset
    * - pipeline to ingress
      - ``req_admit``
      - registered; gates ``req_ready`` (see Flow control)
@@ -302,7 +302,8 @@ Power and clock
 Test
 ----
 
-- Full scan with 16 chains: fifteen of core-clock registers and one of fabric-clock registers, so no chain changes clock. ASAP7's scan flops have no asynchronous reset, so every register uses a synchronous reset from its domain's reset synchronizer. Only the synchronizers' own flops are asynchronous, and they are left out of the chains.
+- Full scan with 16 chains: fifteen of core-clock registers and one of fabric-clock registers, so no chain changes clock. ASAP7's scan flops have no asynchronous reset, so every register uses a synchronous reset from its domain's reset synchronizer. Only the reset synchronizers' flops are asynchronous. Both stages of every synchronizer, data and reset, are left out of the chains.
 - ``test_mode`` bypasses the reset synchronizers and holds the SRAM chip enables low. ``scan_en`` drives the clock gates' test enable.
 - Synthesis maps every flop straight to the scan flop, with its scan enable on ``scan_en`` and its scan input tied low until the chains are stitched after placement. A swap of the flops in the database after the floorplan was tried first, but OpenSTA then dropped the recreated pins from the crossing exceptions, which turned them into clock-wide exceptions.
+- The chains are stitched right after global placement. The core-clock flops are cut into fifteen vertical stripes of equal flop count, to within one flop, and each chain runs down one half of its stripe and back up the other, so that both of its ends return to the scan pins on the north edge. Every stage inverts, because the SDFH has only a QN output. The stitch writes the order of every chain into the run's results, and a shift simulation of the netlist written from the final database is checked against it.
 - The flow holds ``scan_en`` at 0 for now. Once the chains are stitched it must be left free again, with its setup excluded, so that hold is repaired on the shift paths, whose scan-input checks apply only with the enable high.

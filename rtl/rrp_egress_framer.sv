@@ -169,13 +169,18 @@ module rrp_egress_framer
   end
 
   // TRANSMIT REGISTER
+  // The last flag is a control output, so it is reset with the valid.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_valid <= 1'b0;
+      tx_tlast <= 1'b0;
       credit_return <= 1'b0;
     end else begin
       if (tx_free) begin
         tx_valid <= ~queue_empty | out_valid;
+      end
+      if (tx_free & (~queue_empty | out_valid)) begin
+        tx_tlast <= next_last;
       end
       credit_return <= tx_valid & tx_tready;
     end
@@ -184,7 +189,6 @@ module rrp_egress_framer
   always_ff @(posedge clk) begin
     if (tx_free & (~queue_empty | out_valid)) begin
       tx_tdata <= next_data;
-      tx_tlast <= next_last;
       tx_tuser <= next_qpn;
       for (int i = 0; i < 64; i++) begin
         tx_tkeep[i] <= 7'(i) < next_count;

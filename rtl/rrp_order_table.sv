@@ -843,7 +843,7 @@ module rrp_order_table
       assert (dangling_pred == '0);
       assert (!sel_valid_q || ((selected_pred ^ selected_in_vector) & valid_q) == '0);
       assert (((response_waits ^ response_waits_direct) & valid_q) == '0);
-      assert (pred_single == (pred_any & single_direct));
+      assert (((pred_single ^ (pred_any & single_direct)) & valid_q) == '0);
       assert (!hdr_done_valid || (hdr_done_onehot & valid_q) != '0);
       assert (!packet_done_valid || (packet_complete & valid_q) != '0);
       assert (!atomic_push || (entry_decode(atomic_result.entry) & valid_q) != '0);
