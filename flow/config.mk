@@ -39,6 +39,7 @@ export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/pins.tcl
 export PIN_ORDER_FILE = $(PROJECT_DIR)/flow/constraints/lomami_rrp.pins
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
+export M5_STRAP_PITCH_UM = 10.8
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/check_supply.tcl
 
 export UTILIZATION_PCT = 52
@@ -54,14 +55,29 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_chains.tcl
 # Repair buffers on nets that cross a macro row start on the macro, up to 42 um from a row, so
 # legalization may move a cell 60 um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_GATE_SPAN_UM = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export POST_CTS_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export HOLD_SLACK_MARGIN = 20
+# Design review R12: the SRAM clock pins run this far ahead of the registers at FF.
+export MACRO_CLOCK_LEAD_PS = 30
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route.tcl
+export GLOBAL_ROUTE_ADJUSTMENT = 0.25
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/upper_layer_rc.tcl
+# Supply bumps for sign-off's IR check, on the M9 straps of each rail.
+export POWER_BUMP_PITCH_UM = 50
+export POWER_BUMP_PAD_UM = 16

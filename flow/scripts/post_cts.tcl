@@ -1,9 +1,201 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ARRIVALS AND TAPS
+# Hold at the SRAM inputs binds at the fast corner, so the early arrival sets the schedule.
+proc early_arrival {pin} {
+  return [get_property $pin arrival_min_rise]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [$iterm getName]]
+}
+
+proc register_clock_pins {clock} {
+  set macros {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} { lappend macros [$master getName] }
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+    if {[get_property [$pin instance] ref_name] ni $macros} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc register_mean {clock} {
+  set pins [register_clock_pins $clock]
+  if {![llength $pins]} { utl::error FLW 852 "no register is clocked by [get_name $clock]" }
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [early_arrival $pin]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Every buffer input below the root with no clock gate in between is a place to branch from.
+proc tree_taps {root} {
+  set is_buffer {}
+  set taps {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $is_buffer $master]} {
+        set cell [lindex [get_lib_cells -quiet */$master] 0]
+        dict set is_buffer $master [expr {$cell ne "" && [get_property $cell is_buffer]}]
+      }
+      if {![dict get $is_buffer $master]} continue
+      lappend taps $iterm
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $taps
+}
+
+# A micron of extra wire counts as 0.2 ps, so that the nearer of two taps with about the same
+# arrival wins.
+proc nearest_tap {taps x y want reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_cost 1e30
+  foreach tap $taps {
+    lassign [$tap getAvgXY] found tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    if {$distance > $reach} continue
+    set cost [expr {abs([early_arrival [sta_pin $tap]] - $want) + 0.2 * $distance}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# SRAM CLOCK SCHEDULE
+# Design review R12: balanced clocks leave the SRAM inputs short of the macros' 50 ps hold at FF,
+# and the read side has setup to spare. Each SRAM clock pin gets a buffer of its own at the channel
+# mouth, fed from the tree net whose arrival lies MACRO_CLOCK_LEAD_PS ahead of the registers.
+if {![info exists ::macro_clock_pins]} {
+  utl::error FLW 860 "the SRAM clock pins were not recorded; PRE_CTS_TCL must run in the same session"
+}
+set lead $::env(MACRO_CLOCK_LEAD_PS)
+set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
+set reach 60
+set core_south [[$block getCoreArea] yMin]
+set sram_buffers {}
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name port_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL"} { utl::error FLW 853 "$inst_name was clocked from $port_name, which is not a port" }
+  set root [$port getNet]
+  set clock ""
+  foreach candidate [all_clocks] {
+    foreach source [get_property $candidate sources] {
+      if {[get_full_name $source] eq [$port getName]} { set clock $candidate }
+    }
+  }
+  if {$clock eq ""} { utl::error FLW 853 "no clock is defined on port [$port getName]" }
+  set clock_name [get_name $clock]
+  if {![info exists target($clock_name)]} {
+    set target($clock_name) [expr {[register_mean $clock] - $lead}]
+    set taps($clock_name) [tree_taps $root]
+    utl::info FLW 855 [format "post_cts: %s, %d tree buffers, register mean %.1f ps at FF" \
+      $clock_name [llength $taps($clock_name)] [expr {$target($clock_name) + $lead}]]
+  }
+
+  # The mouth is on the macro edge that faces the band, level with the pin's column.
+  set box [$inst getBBox]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set mouth_y [expr {[$box yMin] == $core_south ? [$box yMax] + 2 * $dbu : [$box yMin] - 2 * $dbu}]
+  set tap [nearest_tap $taps($clock_name) $pin_x $mouth_y $target($clock_name) $reach]
+  if {$tap eq ""} { utl::error FLW 854 "no tree buffer within $reach um of $inst_name" }
+
+  # The buffer is made in the database, because insert_buffer stops with EST-0104 once the macro
+  # pin has been joined there.
+  set name [string map {\\ "" [ _ ] _ . _} $inst_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] sram_clkbuf_$name]
+  $buffer setLocation $pin_x $mouth_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clk_$name]
+  $net setSigType CLOCK
+  foreach buffer_iterm [$buffer getITerms] {
+    if {[$buffer_iterm isInputSignal]} { $buffer_iterm connect [$tap getNet] }
+    if {[$buffer_iterm isOutputSignal]} { $buffer_iterm connect $net }
+  }
+  $iterm connect $net
+  lappend sram_buffers [list $inst_name $iterm $buffer $clock_name $pin_x $mouth_y]
+}
+
+global_connect
+
+# The first choice ignores the new buffer's own delay. Once it is known, each buffer is moved
+# to the tap that makes up for it.
+estimate_parasitics -placement
+foreach entry $sram_buffers {
+  lassign $entry inst_name iterm buffer clock_name x y
+  foreach buffer_iterm [$buffer getITerms] {
+    if {[$buffer_iterm isInputSignal]} { set input $buffer_iterm }
+  }
+  set delay [expr {[early_arrival [sta_pin $iterm]] - [early_arrival [sta_pin $input]]}]
+  set tap [nearest_tap $taps($clock_name) $x $y [expr {$target($clock_name) - $delay}] $reach]
+  if {[$tap getNet] ne [$input getNet]} {
+    $input disconnect
+    $input connect [$tap getNet]
+  }
+}
+
+estimate_parasitics -placement
+foreach entry $sram_buffers {
+  lassign $entry inst_name iterm buffer clock_name
+  set pin [sta_pin $iterm]
+  utl::info FLW 856 [format "post_cts: %s at %.1f ps FF early (%+.1f ps from target), %.1f ps SS late" \
+    $inst_name [early_arrival $pin] [expr {[early_arrival $pin] - $target($clock_name)}] \
+    [get_property $pin arrival_max_rise]]
+}
+
 # PORT BUDGETS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
+# TIMING REPAIR
+proc clock_summary {} {
+  foreach clock [all_clocks] {
+    set early {}
+    set late {}
+    foreach pin [register_clock_pins $clock] {
+      lappend early [get_property $pin arrival_min_rise]
+      lappend late [get_property $pin arrival_max_rise]
+    }
+    set early [lsort -real $early]
+    set late [lsort -real $late]
+    utl::info FLW 858 [format "post_cts: %s, %d registers, arrival %.1f to %.1f ps at FF early, %.1f to %.1f ps at SS late" \
+      [get_name $clock] [llength $early] [lindex $early 0] [lindex $early end] [lindex $late 0] [lindex $late end]]
+  }
+}
+
+proc timing_summary {label} {
+  utl::info FLW 859 [format "post_cts: %s, %d instances, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+    $label [llength [[ord::get_db_block] getInsts]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+}
+
+clock_summary
+timing_summary "before repair"
 repair_timing_helper
-detailed_placement
+detailed_placement {*}$::env(POST_CTS_PLACEMENT_ARGS)
 check_placement -verbose
+estimate_parasitics -placement
+timing_summary "after repair"
