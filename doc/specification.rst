@@ -151,11 +151,11 @@ Flow control
    * - ordering table free entries, ACK header queue free places
      - 2 + requests in stages 2 to 5 + the record in stage 6
    * - free lookup jobs
-     - 2 + atomics in stages 2 to 5 + the lookup job made in stage 6
+     - 3 + atomics in stages 2 to 5 + the lookup job made in stage 6, one cycle earlier
    * - free places of each write-back queue
      - 4 + requests in stages 2 to 5 + the update in stage 6
 
-Each owner gives its count as a register, which shows a record or update one cycle after stage 6, so stage 6 is counted. The 2 stands for the two places of the skid buffer. The skid buffer takes a request only while its spare place is empty, so the requests held there and the one taken in the cycle in which ``req_admit`` is computed are at most two. A write-back queue also keeps a place for the one command in flight, which does not pass the port, and the spare place of the stage 2 hold. Only a duplicate atomic makes a lookup job, so other requests past the skid buffer are left out of that need.
+Each owner gives its count as a register, which shows a record or update one cycle after stage 6, so stage 6 is counted. The 2 stands for the two places of the skid buffer. The skid buffer takes a request only while its spare place is empty, so the requests held there and the one taken in the cycle in which ``req_admit`` is computed are at most two. A write-back queue also keeps a place for the one command in flight, which does not pass the port, and the spare place of the stage 2 hold. Only a duplicate atomic makes a lookup job, so other requests past the skid buffer are left out of that need. The atomic unit sits at the far end of the band, so its comparison is registered a cycle before ``req_admit``. A free count less its need falls by at most one a cycle, so the one extra place covers that cycle.
 
 With every stage full the port needs 8 free table entries and ACK header places, and 10 free places in each write-back queue.
 

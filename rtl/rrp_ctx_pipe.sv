@@ -711,14 +711,22 @@ module rrp_ctx_pipe
     end
   end
 
+  // The atomic unit sits at the far end of the band, so its comparison is registered first and
+  // joins req_admit a cycle later. Its free count less the need falls by at most one a cycle (one
+  // request enters stage 2 a cycle, and a job moves from the need to the queue), so one more
+  // place than the need covers the stale cycle.
+  logic lookup_room;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      lookup_room <= 1'b0;
       req_admit <= 1'b0;
     end else begin
+      lookup_room <= lookup_free > 4'(lookup_need) + 4'd1;
       req_admit <= sweep_done
                  & (table_free > 7'(record_need))
                  & (ack_queue_free > 5'(record_need))
-                 & (lookup_free > 4'(lookup_need))
+                 & lookup_room
                  & queue_room_all;
     end
   end

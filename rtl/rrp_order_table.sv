@@ -99,21 +99,6 @@ module rrp_order_table
     return index;
   endfunction
 
-  // Pairwise tree, so the depth grows with the log of the width
-  function automatic logic exactly_one(input logic [ENTRIES-1:0] vector);
-    logic [63:0] any;
-    logic [63:0] many;
-    any = 64'(vector);
-    many = '0;
-    for (int width = 32; width >= 1; width = width / 2) begin
-      for (int k = 0; k < width; k++) begin
-        many[k] = many[2 * k] | many[2 * k + 1] | (any[2 * k] & any[2 * k + 1]);
-        any[k] = any[2 * k] | any[2 * k + 1];
-      end
-    end
-    return any[0] & ~many[0];
-  endfunction
-
   function automatic logic [ENTRIES-1:0] entry_decode(input logic [5:0] index);
     logic [ENTRIES-1:0] onehot;
     for (int i = 0; i < ENTRIES; i++) begin
@@ -140,18 +125,16 @@ module rrp_order_table
   logic [COMPLETE_W-1:0] complete_q [ENTRIES];     // packets buffered and not yet sent
   logic [PSN_W-1:0] arrival_psn_q [ENTRIES];       // PSN the next claim must carry
 
-  // SELECTION REGISTERS
+  // SELECTION
+  // Only the one-hot selection is registered. The selected entry's fields are read from the entry
+  // in the next cycle, which keeps the wide field multiplexer out of the select loop. An eligible
+  // entry has no predecessor and so is never replaced, and a take updates the entry at the same
+  // edge at which the next selection is registered, so the fields read are those of the selection.
   logic sel_valid_q;
   logic [ENTRIES-1:0] sel_onehot_q;
-  logic [5:0] sel_entry_q;
-  logic [1:0] sel_kind_q;
-  logic sel_retire_q;
-  logic sel_final_q;
-  logic [127:0] sel_header_q;
-  logic [4:0] sel_hdr_bytes_q;
-  logic [QPN_W-1:0] sel_qpn_q;
-  logic [PSN_W-1:0] sel_psn_q;
-  logic [PKT_W-1:0] sel_remaining_q;
+  logic selected_retire;                           // the selected entry retires when taken
+  logic [PSN_W-1:0] selected_psn;
+  logic [PKT_W-1:0] selected_remaining;
 
   // TAKE AND RETIRE
   logic take;
@@ -161,20 +144,18 @@ module rrp_order_table
   logic [PSN_W-1:0] sent_psn;
   logic [PKT_W-1:0] sent_remaining;
 
+  logic [ENTRIES-1:0] offer_retire;
+
   assign take = sel_valid_q & sel_take;
-  assign retire = take & sel_retire_q;
+  assign retire = take & selected_retire;
   assign take_column = sel_onehot_q & {ENTRIES{take}};
-  assign retire_column = sel_onehot_q & {ENTRIES{retire}};
-  assign sent_psn = sel_psn_q + 1'b1;
-  assign sent_remaining = sel_remaining_q - 1'b1;
+  assign retire_column = take_column & offer_retire;
+  assign sent_psn = selected_psn + 1'b1;
+  assign sent_remaining = selected_remaining - 1'b1;
 
   // ENTRY TERMS
   logic [ENTRIES-1:0] pred_any;
-  logic [ENTRIES-1:0] pred_single;                 // exactly one predecessor
-  logic [ENTRIES-1:0] selected_pred;               // the selected entry is a predecessor
-  logic [ENTRIES-1:0] response_pred_any;           // a read or atomic predecessor
-  logic [ENTRIES-1:0] response_pred_single;
-  logic sel_response;
+  logic [ENTRIES-1:0] pred_unselected;             // a predecessor other than the selected entry
   logic [ENTRIES-1:0] replaceable;
   logic [ENTRIES-1:0] response_kind;               // read or atomic
   logic [ENTRIES-1:0] read_waiting;
@@ -183,17 +164,10 @@ module rrp_order_table
   logic [ENTRIES-1:0] long_header;                 // atomic acknowledgment, 24 bytes
   logic [GEN_W-1:0] next_gen [ENTRIES];
 
-  // The selected entry is the oldest of its QP, so it is a predecessor of
-  // every other entry of that QP. A QPN compare against the selected entry
-  // finds those entries without a reduction over the selection vector,
-  // which keeps the selection register's fanout short in the select loop.
-  assign sel_response = (sel_kind_q == KIND_READ) | (sel_kind_q == KIND_ATOMIC);
-
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       pred_any[i] = |pred_q[i];
-      pred_single[i] = exactly_one(pred_q[i]);
-      selected_pred[i] = ~sel_onehot_q[i] & (qpn_q[i] == sel_qpn_q);
+      pred_unselected[i] = |(pred_q[i] & ~sel_onehot_q);
       replaceable[i] = valid_q[i] & newest_q[i] & (kind_q[i] == KIND_ACK) & (syndrome_q[i][7:5] == SYN_ACK);
       response_kind[i] = (kind_q[i] == KIND_READ) | (kind_q[i] == KIND_ATOMIC);
       read_waiting[i] = valid_q[i] & (kind_q[i] == KIND_READ) & (unclaimed_q[i] != '0);
@@ -230,10 +204,7 @@ module rrp_order_table
   // tells whether a read or atomic entry still stands in front of it after this cycle's retire.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      response_pred_any[i] = |(pred_q[i] & response_kind);
-      response_pred_single[i] = exactly_one(pred_q[i] & response_kind);
-      response_waits[i] = response_pred_any[i]
-                        & ~(retire & sel_response & selected_pred[i] & response_pred_single[i]);
+      response_waits[i] = |(pred_q[i] & response_kind & ~retire_column);
       replace_ready[i] = replaceable[i] & response_waits[i];
     end
   end
@@ -313,9 +284,9 @@ module rrp_order_table
       logic becomes_ready;
       becomes_ready = header_done[i] | packet_complete[i];
       eligible_kept[i] = valid_q[i] & (ready_q[i] | becomes_ready) & ~pred_any[i];
-      eligible_taken[i] = valid_q[i] & ~(sel_onehot_q[i] & sel_retire_q)
+      eligible_taken[i] = valid_q[i] & ~(sel_onehot_q[i] & offer_retire[i])
                         & ((ready_q[i] & ~(sel_onehot_q[i] & ~more_complete[i])) | becomes_ready)
-                        & (~pred_any[i] | (pred_single[i] & selected_pred[i] & sel_retire_q));
+                        & (~pred_any[i] | (~pred_unselected[i] & selected_retire));
     end
   end
 
@@ -331,45 +302,17 @@ module rrp_order_table
 
   assign winner = take ? grant[1] : grant[0];
 
-  // SEND STATE AFTER THIS CYCLE
-  // A read entry taken in this cycle stores its new send state only at the end of it, so its
-  // fields are replaced here before the lookup and no bypass follows the grant.
-  logic last_after_take;
-  logic [ENTRIES-1:0] send_first_sent;
-  logic [ENTRIES-1:0] send_last;
-  logic [PSN_W-1:0] send_psn [ENTRIES];
-  logic [PKT_W-1:0] send_remaining [ENTRIES];
-
-  assign last_after_take = (sel_remaining_q == PKT_W'(2));
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (take_column[i]) begin
-        send_first_sent[i] = 1'b1;
-        send_last[i] = last_after_take;
-        send_psn[i] = sent_psn;
-        send_remaining[i] = sent_remaining;
-      end else begin
-        send_first_sent[i] = first_sent_q[i];
-        send_last[i] = last_packet[i];
-        send_psn[i] = psn_q[i];
-        send_remaining[i] = remaining_q[i];
-      end
-    end
-  end
-
-  // Offer fields per entry
+  // OFFER FIELDS PER ENTRY
   logic [7:0] offer_opcode [ENTRIES];
   logic [4:0] offer_hdr_bytes [ENTRIES];
   logic [ENTRIES-1:0] offer_aeth;                  // AETH present, so not a middle packet
-  logic [ENTRIES-1:0] offer_retire;
   logic [ENTRIES-1:0] offer_final;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       logic middle;
-      middle = (kind_q[i] == KIND_READ) & send_first_sent[i] & ~send_last[i];
-      case ({send_first_sent[i], send_last[i]})
+      middle = (kind_q[i] == KIND_READ) & first_sent_q[i] & ~last_packet[i];
+      case ({first_sent_q[i], last_packet[i]})
         2'b00: offer_opcode[i] = OP_READ_RESP_FIRST;
         2'b01: offer_opcode[i] = OP_READ_RESP_ONLY;
         2'b10: offer_opcode[i] = OP_READ_RESP_MIDDLE;
@@ -383,58 +326,56 @@ module rrp_order_table
         offer_hdr_bytes[i] = 5'd16;
       end
       offer_aeth[i] = ~middle;
-      offer_retire[i] = (kind_q[i] != KIND_READ) | send_last[i];
-      offer_final[i] = (kind_q[i] == KIND_READ) & send_last[i];
+      offer_retire[i] = (kind_q[i] != KIND_READ) | last_packet[i];
+      offer_final[i] = (kind_q[i] == KIND_READ) & last_packet[i];
+    end
+  end
+
+  // SELECTED ENTRY'S FIELDS
+  logic [5:0] selected_entry;
+  logic [1:0] selected_kind;
+  logic [QPN_W-1:0] selected_qpn;
+  logic [23:0] selected_dest_qpn;
+  logic [MSN_W-1:0] selected_msn;
+  logic [7:0] selected_syndrome;
+  logic [7:0] selected_opcode;
+  logic [4:0] selected_hdr_bytes;
+  logic selected_final;
+
+  always_comb begin
+    selected_entry = '0;
+    selected_kind = '0;
+    selected_qpn = '0;
+    selected_dest_qpn = '0;
+    selected_psn = '0;
+    selected_msn = '0;
+    selected_syndrome = '0;
+    selected_opcode = '0;
+    selected_hdr_bytes = '0;
+    selected_remaining = '0;
+    selected_retire = 1'b0;
+    selected_final = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (sel_onehot_q[i]) begin
+        selected_entry = selected_entry | 6'(i);
+        selected_kind = selected_kind | kind_q[i];
+        selected_qpn = selected_qpn | qpn_q[i];
+        selected_dest_qpn = selected_dest_qpn | dest_qpn_q[i];
+        selected_psn = selected_psn | psn_q[i];
+        selected_opcode = selected_opcode | offer_opcode[i];
+        selected_hdr_bytes = selected_hdr_bytes | offer_hdr_bytes[i];
+        selected_remaining = selected_remaining | remaining_q[i];
+        selected_retire = selected_retire | offer_retire[i];
+        selected_final = selected_final | offer_final[i];
+      end
+      if (sel_onehot_q[i] & offer_aeth[i]) begin
+        selected_msn = selected_msn | msn_q[i];
+        selected_syndrome = selected_syndrome | syndrome_q[i];
+      end
     end
   end
 
   // NEXT SELECTION
-  logic [5:0] pick_entry;
-  logic [1:0] pick_kind;
-  logic [QPN_W-1:0] pick_qpn;
-  logic [23:0] pick_dest_qpn;
-  logic [PSN_W-1:0] pick_psn;
-  logic [MSN_W-1:0] pick_msn;
-  logic [7:0] pick_syndrome;
-  logic [7:0] pick_opcode;
-  logic [4:0] pick_hdr_bytes;
-  logic [PKT_W-1:0] pick_remaining;
-  logic pick_retire;
-  logic pick_final;
-
-  always_comb begin
-    pick_entry = '0;
-    pick_kind = '0;
-    pick_qpn = '0;
-    pick_dest_qpn = '0;
-    pick_psn = '0;
-    pick_msn = '0;
-    pick_syndrome = '0;
-    pick_opcode = '0;
-    pick_hdr_bytes = '0;
-    pick_remaining = '0;
-    pick_retire = 1'b0;
-    pick_final = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (winner[i]) begin
-        pick_entry = pick_entry | 6'(i);
-        pick_kind = pick_kind | kind_q[i];
-        pick_qpn = pick_qpn | qpn_q[i];
-        pick_dest_qpn = pick_dest_qpn | dest_qpn_q[i];
-        pick_psn = pick_psn | send_psn[i];
-        pick_opcode = pick_opcode | offer_opcode[i];
-        pick_hdr_bytes = pick_hdr_bytes | offer_hdr_bytes[i];
-        pick_remaining = pick_remaining | send_remaining[i];
-        pick_retire = pick_retire | offer_retire[i];
-        pick_final = pick_final | offer_final[i];
-      end
-      if (winner[i] & offer_aeth[i]) begin
-        pick_msn = pick_msn | msn_q[i];
-        pick_syndrome = pick_syndrome | syndrome_q[i];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sel_valid_q <= 1'b0;
@@ -445,25 +386,16 @@ module rrp_order_table
 
   always_ff @(posedge clk) begin
     sel_onehot_q <= winner;
-    sel_entry_q <= pick_entry;
-    sel_kind_q <= pick_kind;
-    sel_qpn_q <= pick_qpn;
-    sel_retire_q <= pick_retire;
-    sel_final_q <= pick_final;
-    sel_hdr_bytes_q <= pick_hdr_bytes;
-    sel_header_q <= build_header(pick_opcode, pkey, pick_dest_qpn, pick_psn, pick_syndrome, pick_msn);
-    sel_psn_q <= pick_psn;
-    sel_remaining_q <= pick_remaining;
   end
 
   assign sel_valid = sel_valid_q;
-  assign sel_entry = sel_entry_q;
-  assign sel_kind = sel_kind_q;
-  assign sel_retire = sel_retire_q;
-  assign sel_final = sel_final_q;
-  assign sel_header = sel_header_q;
-  assign sel_hdr_bytes = sel_hdr_bytes_q;
-  assign sel_qpn = sel_qpn_q;
+  assign sel_entry = selected_entry;
+  assign sel_kind = selected_kind;
+  assign sel_retire = selected_retire;
+  assign sel_final = selected_final;
+  assign sel_header = build_header(selected_opcode, pkey, selected_dest_qpn, selected_psn, selected_syndrome, selected_msn);
+  assign sel_hdr_bytes = selected_hdr_bytes;
+  assign sel_qpn = selected_qpn;
 
   // PAYLOAD CLAIMS
   logic [ENTRIES-1:0] claim_candidate;             // oldest read of the QP still awaiting packets
@@ -818,16 +750,10 @@ module rrp_order_table
   endfunction
 
   logic [ENTRIES-1:0] dangling_pred;
-  logic [ENTRIES-1:0] selected_in_vector;
-  logic [ENTRIES-1:0] response_waits_direct;
-  logic [ENTRIES-1:0] single_direct;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       dangling_pred[i] = valid_q[i] & |(pred_q[i] & ~valid_q);
-      selected_in_vector[i] = |(pred_q[i] & sel_onehot_q);
-      response_waits_direct[i] = |(pred_q[i] & response_kind & ~retire_column);
-      single_direct[i] = at_most_one(pred_q[i]);
     end
   end
 
@@ -841,9 +767,7 @@ module rrp_order_table
       assert (at_most_one(claim_candidate));
       assert (at_most_one(replace_hit));
       assert (dangling_pred == '0);
-      assert (!sel_valid_q || ((selected_pred ^ selected_in_vector) & valid_q) == '0);
-      assert (((response_waits ^ response_waits_direct) & valid_q) == '0);
-      assert (((pred_single ^ (pred_any & single_direct)) & valid_q) == '0);
+      assert (!sel_valid_q || (sel_onehot_q & (insert_write | replace_hit | atomic_nak_onehot)) == '0);
       assert (!hdr_done_valid || (hdr_done_onehot & valid_q) != '0);
       assert (!packet_done_valid || (packet_complete & valid_q) != '0);
       assert (!atomic_push || (entry_decode(atomic_result.entry) & valid_q) != '0);
