@@ -50,3 +50,14 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - not run
      - not run
      - 82,349
+   * - trial-4
+     - 9d1576b
+     - 32
+     - detailed placement
+     - 140,548
+     - -188.67
+     - -59.2
+     - -15.4
+     - not run
+     - not run
+     - 82,933
