@@ -130,7 +130,7 @@ SOURCE_JOBS ?= $(NUM_CORES)
 
 .PHONY: signoff-source signoff-early ci ci-steps
 signoff-source:
-	signoff run signoff/lomami_rrp.toml --only lock,design,bench,mutants -j $(SOURCE_JOBS) --out build/signoff/lomami_rrp.source
+	signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants -j $(SOURCE_JOBS) --out build/signoff/lomami_rrp.source
 
 signoff-early: $(PLACED)
 	signoff run signoff/lomami_rrp.toml --early $(PLACED) -j $(NUM_CORES) --out build/signoff/lomami_rrp.early

@@ -89,3 +89,24 @@ reason = "command registers, held while the request is high and copied by the co
 scheme = "qualified"
 from = ["u_config.result"]
 reason = "command result, held by the core while the acknowledge is high and copied by the fabric side once its synchronized acknowledge has risen"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "rrp_ahb_slave"
+text = ["default: begin"]
+reason = "the transfer state has six named codes in three bits, and reset and every transition assign a named code, so the two spare codes never occur"
+
+[[coverage.exclude]]
+module = "rrp_config_core"
+text = ["default: begin"]
+reason = "the handshake state has six named codes in three bits, and reset and every transition assign a named code, so the two spare codes never occur"
+
+[[coverage.exclude]]
+module = "rrp_replay_lookup"
+text = ["default: begin"]
+reason = "the lookup state has six named codes in three bits, and reset and every transition assign a named code, so the two spare codes never occur"
+
+[[coverage.exclude]]
+module = "rrp_atomic_unit"
+text = ["default: begin"]
+reason = "the log-write state has three named codes in two bits, and reset and every transition assign a named code, so the spare code never occurs"

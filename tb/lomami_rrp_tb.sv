@@ -291,6 +291,7 @@ module lomami_rrp_tb;
   dma_packet_t dma_current = '{default: 0};
   int dma_beat = 0;
   int dma_beats = 0;
+  longint rresp_beats_total = 0;
 
   function automatic void dma_push(dma_packet_t job);
     if (dma_jobs[job.qpn].size() == 0) dma_qps.push_back(job.qpn);
@@ -382,6 +383,7 @@ module lomami_rrp_tb;
     if (rresp_tvalid && rresp_tready) begin
       dma_offering = 0;
       dma_beat++;
+      rresp_beats_total++;
       last_progress = cycle;
       if (dma_beat == dma_beats) dma_sending = 0;
     end
@@ -691,6 +693,16 @@ module lomami_rrp_tb;
     cmd_armed = 1;
     ahb_access(1'b1, REG_CMD, {6'b0, 10'(index), 12'b0, op}, unused, result);
     cmd_fabric_cycles = longint'(($realtime - start) / 2.0);
+  endtask
+
+  task automatic load_cmd_data(logic [127:0] data);
+    for (int i = 0; i < 4; i++) begin
+      if (!cmd_data_known[i] || cmd_data_shadow[i] !== data[32*i +: 32]) begin
+        reg_write(REG_CMD_DATA + 8'(4 * i), data[32*i +: 32]);
+        cmd_data_shadow[i] = data[32*i +: 32];
+        cmd_data_known[i] = 1;
+      end
+    end
   endtask
 
   task automatic command_ok(input logic [3:0] op, input int index, input logic [127:0] data, output bit done);
@@ -1159,6 +1171,33 @@ module lomami_rrp_tb;
         fail($sformatf("gap %0d: qp 6 sent %0d packets, expected its read response and the NAK at psn %0d", gaps[g], board.sent[6].size(), nak.psn));
       end
     end
+
+    // Reads of QP 11 whose data is held keep the lower table entries taken, so the read, the
+    // replaced ACK and the packet claim of QP 12 land in a different entry each time. A packet
+    // at a wrong PSN comes ahead of the read's own and must be dropped.
+    for (int taken = 0; taken <= 25; taken++) begin
+      rrp_request second;
+      dma_packet_t stray;
+      board.clear_log();
+      dma_hold[11] = 1;
+      dma_hold[12] = 1;
+      for (int i = 0; i < taken; i++) void'(issue(11, OP_READ, 0, 48));
+      read = issue(12, OP_READ, 0, 48);
+      void'(issue(12, OP_WRITE_ONLY, 1));
+      second = issue(12, OP_WRITE_ONLY, 1);
+      wait_verdicts();
+      dma_stray(12, read.psn + 24'd3, 48);
+      stray = dma_jobs[12].pop_back();
+      dma_jobs[12].push_front(stray);
+      dma_hold[11] = 0;
+      dma_hold[12] = 0;
+      wait_quiet();
+      if (board.sent[12].size() != 2 || board.sent[12][0].opcode != OP_READ_ONLY || board.sent[12][1].opcode != OP_ACK ||
+          board.sent[12][1].psn != second.psn) begin
+        fail($sformatf("%0d entries taken: qp 12 sent %0d packets, expected its read response and one ACK at psn %0d",
+                       taken, board.sent[12].size(), second.psn));
+      end
+    end
     check_contexts(qpns, "after the ordering run");
   endtask
 
@@ -1367,6 +1406,48 @@ module lomami_rrp_tb;
     wait_quiet();
     void'(issue_at(48, write.psn, OP_CMP_SWAP));
     wait_quiet();
+
+    // The completion is released at every cycle around the duplicate, while two new atomics of
+    // another QP take the next slots at every nearby cycle, so the completion's write to the
+    // pending slot also lands while the duplicate's lookup reads or judges it
+    for (int completion_step = -4; completion_step <= 12; completion_step++) begin
+      for (int atomics_step = -2; atomics_step <= 8; atomics_step++) begin
+        engine_hold = 1;
+        pending = issue(45, OP_FETCH_ADD);
+        wait_verdicts();
+        cycles(4);
+        for (int step = -4; step <= 12; step++) begin
+          if (step == completion_step) engine_hold = 0;
+          if (step == 0) void'(issue_at(45, pending.psn, OP_FETCH_ADD));
+          if (step == atomics_step) begin
+            void'(issue(44, OP_FETCH_ADD));
+            void'(issue(44, OP_FETCH_ADD));
+          end
+          @(posedge core_clk);
+        end
+        engine_hold = 0;
+        wait_quiet();
+        if (board.sent[45][$].opcode != OP_ATOMIC_ACK || board.sent[45][$].psn != pending.psn) begin
+          fail($sformatf("completion at %0d, new atomics at %0d: the duplicate of a pending atomic was not answered with its value", completion_step, atomics_step));
+        end
+      end
+    end
+
+    // Atomic results pile up while read payload takes the buffer's write slots, so finished
+    // lookups wait for room behind completions
+    setup_qp(49, 24'h04_0000, 8'd8);
+    chain.delete();
+    for (int q = 40; q <= 43; q++) chain.push_back(issue(q, OP_CMP_SWAP));
+    wait_quiet();
+    dma_delay_min = 1;
+    dma_delay_max = 2;
+    void'(issue(49, OP_READ, 0, 65536));
+    cycles(80);
+    for (int k = 0; k < 14; k++) void'(issue(44 + k % 4, OP_FETCH_ADD));
+    cycles(30);
+    foreach (chain[k]) void'(issue_at(chain[k].qpn, chain[k].psn, chain[k].opcode));
+    wait_quiet();
+    qpns.push_back(49);
     check_contexts(qpns, "after the atomics run");
     check_counters("after the atomics run");
   endtask
@@ -1454,6 +1535,32 @@ module lomami_rrp_tb;
     reg_write(REG_IRQ_STATUS, 32'hA);
     reg_expect(REG_IRQ_STATUS, 32'h0, "all cleared");
     expect_irq(1'b0, "all cleared");
+
+    // Two drops in consecutive cycles still set the status bit, at both phases of the fabric clock
+    for (int shift = 0; shift < 4; shift++) begin
+      reg_write(REG_IRQ_STATUS, 32'hF);
+      reg_expect(REG_IRQ_STATUS, 32'h0, "cleared before two drops");
+      cycles(shift);
+      dma_stray(53, 24'h000900 + 24'(2 * shift), 48);
+      dma_stray(53, 24'h000901 + 24'(2 * shift), 48);
+      wait_quiet();
+      repeat (10) @(posedge fabric_clk);
+      reg_expect(REG_IRQ_STATUS, 32'h4, $sformatf("two drops in a row, shifted by %0d cycles", shift));
+    end
+    reg_write(REG_IRQ_STATUS, 32'hF);
+
+    // A later context check error sets its status bit again after the first one was cleared
+    others.pop_back();
+    inject(1, 0, 6);
+    setup_qp(57, 24'h00_7000, 8'd32);
+    flush_updates(others);
+    board.model.context_corrupt[57] = 1;
+    void'(issue_at(57, next_psn[57], OP_WRITE_ONLY, 1));
+    wait_quiet();
+    repeat (10) @(posedge fabric_clk);
+    reg_expect(REG_IRQ_STATUS, 32'h1, "second context check error");
+    expect_irq(1'b1, "second context check error enabled");
+    reg_write(REG_IRQ_STATUS, 32'h1);
     check_contexts(qpns, "after the check-bit run");
     check_counters("after the check-bit run");
   endtask
@@ -1577,6 +1684,29 @@ module lomami_rrp_tb;
     ahb_ignored_transfers();
     reg_expect(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE after ignored transfers");
 
+    // A CMD write that starts while the previous handshake closes waits for it, and both run in order
+    begin
+      int first_result;
+      int second_result;
+      logic [127:0] back;
+      probe = '0;
+      probe.state = STATE_READY;
+      probe.epsn = 24'h42_4242;
+      probe.dest_qpn = 24'($urandom);
+      probe.credits = 8'd17;
+      load_cmd_data({8'h0, probe});
+      ahb_command_pair(CMD_WRITE_CONTEXT, 42, CMD_READ_CONTEXT, 42, first_result, second_result);
+      if (first_result != AHB_OKAY || second_result != AHB_OKAY) begin
+        fail($sformatf("back-to-back CMD writes ended with %0d and %0d", first_result, second_result));
+      end
+      if (first_result == AHB_OKAY) board.model.write_context(10'd42, probe);
+      read_result(back);
+      if (back[119:0] !== probe || back[127:120] !== check_bits(probe, 8'(42 >> 2))) begin
+        fail($sformatf("read context right behind a write context gave %032h", back));
+      end
+      check_context(42, "after back-to-back commands");
+    end
+
     // Context words round trip through every bank
     foreach (corners[i]) begin
       context_word_t w;
@@ -1626,6 +1756,21 @@ module lomami_rrp_tb;
     end
     check_counters("counters over a known mix", 1);
 
+    // A request of another QP offered at every core cycle of a command's handshake
+    for (int k = 0; k < 40; k++) begin
+      fork
+        add_credits(7, 1);
+        begin
+          @(cmd_address_taken);
+          repeat (k) @(posedge core_clk);
+          void'(issue(6, OP_WRITE_ONLY, 1));
+        end
+      join
+      wait_quiet();
+    end
+    check_context(6, "requests beside commands");
+    check_context(7, "credits added beside requests");
+
     // Configuration reaches headers, read sizes and RNR NAKs
     set_config(1, 0, 17, 16'hC0DE);
     void'(issue(6, OP_READ, 0, 1000));
@@ -1673,6 +1818,50 @@ module lomami_rrp_tb;
     do @(posedge fabric_clk); while (!ahb_hready);
     if (ahb_hresp) fail("pipelined read ended with ERROR");
     rdata = ahb_hrdata;
+    ahb_edge_time = $realtime;
+  endtask
+
+  // Two CMD writes, the second address phase held on the bus through the first one's wait states,
+  // so it is taken at the edge that ends the first while the handshake is still closing.
+  task automatic ahb_command_pair(logic [3:0] first_op, int first_index, logic [3:0] second_op, int second_index,
+                                  output int first_result, output int second_result);
+    int waits;
+    ahb_align();
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= REG_CMD;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'd2;
+    do @(posedge fabric_clk); while (!ahb_hready);
+    #(DRIVE_SKEW);
+    ahb_hwdata <= {6'b0, 10'(first_index), 12'b0, first_op};
+
+    waits = 0;
+    do begin
+      @(posedge fabric_clk);
+      waits++;
+      if (waits > AHB_TIMEOUT) begin
+        fail("first CMD write of a back-to-back pair never ended");
+        $display("BENCH FAIL AHB hang");
+        $finish;
+      end
+    end while (!ahb_hreadyout);
+    first_result = ahb_hresp ? AHB_ERROR : AHB_OKAY;
+    #(DRIVE_SKEW);
+    ahb_hwdata <= {6'b0, 10'(second_index), 12'b0, second_op};
+    ahb_idle();
+
+    waits = 0;
+    do begin
+      @(posedge fabric_clk);
+      waits++;
+      if (waits > AHB_TIMEOUT) begin
+        fail("second CMD write of a back-to-back pair never ended");
+        $display("BENCH FAIL AHB hang");
+        $finish;
+      end
+    end while (!ahb_hreadyout);
+    second_result = ahb_hresp ? AHB_ERROR : AHB_OKAY;
     ahb_edge_time = $realtime;
   endtask
 
@@ -1818,6 +2007,35 @@ module lomami_rrp_tb;
       check_context(85, $sformatf("offset %0d: next command", k));
     end
 
+    // A core reset that falls up to two fabric cycles before a CMD address phase, in quarter-nanosecond steps.
+    // Core ready is then low before the core can answer, so every such write must end with ERROR.
+    for (int step = 1; step <= 16; step++) begin
+      realtime lead;
+      lead = 0.25 * step;
+      word.epsn = 24'h89_0000 + 24'(step);
+      load_cmd_data({8'h0, word});
+      @(posedge fabric_clk);
+      ahb_edge_time = $realtime;
+      fork
+        begin
+          logic [31:0] unused;
+          @(posedge fabric_clk);
+          ahb_edge_time = $realtime;
+          ahb_access(1'b1, REG_CMD, {6'b0, 10'd89, 12'b0, CMD_WRITE_CONTEXT}, unused, result);
+        end
+        begin
+          #(4.0 - lead);
+          core_rst_n = 1'b0;
+          repeat (4) @(posedge core_clk);
+          #(core_period * 0.3);
+          core_rst_n = 1'b1;
+        end
+      join
+      if (result != AHB_ERROR) fail($sformatf("CMD with a core reset %0.2f ns before its address phase ended with %0d", lead, result));
+      wait_core_ready();
+      check_context(89, $sformatf("core reset %0.2f ns before the CMD address phase", lead));
+    end
+
     // A fabric reset at every fabric cycle of one command handshake
     for (int k = 0; k <= handshake + 3; k++) begin
       previous_word = board.model.contexts[87];
@@ -1947,6 +2165,14 @@ module lomami_rrp_tb;
     end
     for (int i = 0; i < 48; i++) void'(issue(1 + i % 3, OP_WRITE_ONLY, i % 4 == 0));
     wait_quiet();
+
+    // Commands to a fifth QP of the bank while the rotation runs at the full rate
+    setup_qp(20, 24'h00_5000, 8'd10);
+    for (int i = 0; i < 160; i++) void'(issue(rotation[i % 4], i % 7 == 3 ? OP_READ : OP_WRITE_ONLY, i % 2, 64));
+    for (int i = 0; i < 6; i++) add_credits(20, 3);
+    wait_quiet();
+    check_context(20, "credits added during the rotation");
+    check_contexts(rotation_qpns, "rotation beside commands");
     check_contexts(qpns, "after the bank run");
   endtask
 
@@ -2000,6 +2226,38 @@ module lomami_rrp_tb;
     void'(issue(71, OP_READ, 0, 0));
     void'(issue(71, OP_WRITE_ONLY, 1));
     wait_quiet();
+
+    // With the transmit stream stopped, payload fills the buffer and rresp_tready stays low.
+    // One-beat packets come last, so the beats left waiting at the port are first beats.
+    set_config(4, 0, 1, 16'hFFFF);
+    tx_ready_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      longint beats_before;
+      longint taken;
+      int stalled;
+      int waited;
+      beats_before = rresp_beats_total;
+      for (int q = 80; q < 84; q++) void'(issue(q, OP_READ, 0, 7168 + 256 * round));
+      for (int q = 84; q < 100; q++) void'(issue(q, OP_READ, 0, 48 - 16 * round));
+      void'(issue(100, OP_WRITE_ONLY, 1));
+      stalled = 0;
+      waited = 0;
+      while (stalled < 200 && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+        if (rresp_tvalid && !rresp_tready) stalled++;
+        else stalled = 0;
+      end
+      taken = rresp_beats_total - beats_before;
+      if (stalled < 200) fail($sformatf("round %0d: rresp_tready never stayed low with tx_tready held low", round));
+      if (taken < 448 || taken >= 512) fail($sformatf("round %0d: %0d payload beats taken with nothing sent, expected 448 to 511", round, taken));
+      note($sformatf("buffer full after %0d payload beats", taken));
+      tx_ready_percent = 100;
+      wait_quiet();
+      tx_ready_percent = 0;
+    end
+    tx_ready_percent = 100;
+    read_qpns = '{60, 61, 62, 63, 70, 71, 80, 81, 82, 83, 84, 99};
     check_contexts(read_qpns, "after the buffer run");
     check_counters("after the buffer run");
   endtask
