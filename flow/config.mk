@@ -56,6 +56,8 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_chains.tcl
+# The platform's buffer setting is not passed to the global placement step.
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L A Y
 # Repair buffers on nets that cross a macro row start on the macro, up to 42 um from a row, so
 # legalization may move a cell 60 um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}

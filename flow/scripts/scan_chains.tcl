@@ -216,9 +216,9 @@ dict set chains $::scan_fabric_chain [order_stripe $fabric_flops]
 # STITCH
 # An SDFH has only a QN output, so every stage inverts the bit shifted through it. The tie cell on
 # each scan input is removed once its net has no load left.
-set buffer_master [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
-set buffer_in [lindex $::env(MIN_BUF_CELL_AND_PORTS) 1]
-set buffer_out [lindex $::env(MIN_BUF_CELL_AND_PORTS) 2]
+set buffer_master [lindex $::env(SCAN_OUT_BUFFER) 0]
+set buffer_in [lindex $::env(SCAN_OUT_BUFFER) 1]
+set buffer_out [lindex $::env(SCAN_OUT_BUFFER) 2]
 set buffer [[ord::get_db] findMaster $buffer_master]
 if {$buffer eq "NULL"} {
   scan_error 859 "buffer $buffer_master not found"
