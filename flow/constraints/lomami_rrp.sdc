@@ -84,9 +84,16 @@ budget input $fabric $delay [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_
 budget output $fabric $delay [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
 
 # SCAN
+# Chain 15 holds the fabric-clock registers, so its ports belong to the fabric clock.
 set delay [expr {$shift ? 2000 : 500}]
-budget input $core $delay [get_ports {scan_en scan_in[*] test_mode}]
-budget output $core $delay [get_ports {scan_out[*]}]
+budget input $core $delay [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+    scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
+    scan_in[13] scan_in[14] test_mode}]
+budget output $core $delay [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+    scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+    scan_out[12] scan_out[13] scan_out[14]}]
+budget input $fabric $delay [get_ports {scan_in[15]}]
+budget output $fabric $delay [get_ports {scan_out[15]}]
 
 # RESETS
 if {$shift} {
