@@ -570,13 +570,16 @@ module rrp_ctx_pipe
   );
 
   // CHECK-BIT INJECTION
-  // The flip is offered to the lowest bank that has a queued word, whether or
-  // not that bank writes in this cycle, so that the read and drain decisions
-  // stay off the write data path. It is spent when that bank writes.
+  // The flip is offered to the lowest bank that had a queued word in the cycle
+  // before, whether or not that bank writes now, so that the read and drain
+  // decisions and the queue counts stay off the write data path. It is spent
+  // when that bank writes, and offered again while it is not.
   logic inject_seen;
   logic inject_armed;
+  logic inject_next;
   logic inject_applied;
   logic [BANKS-1:0] queue_used;
+  logic [BANKS-1:0] flip_offer;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -584,17 +587,20 @@ module rrp_ctx_pipe
     end
   end
 
-  assign flip_bank = inject_armed ? (queue_used & ~(queue_used - 1'b1)) : '0;
+  assign flip_bank = flip_offer;
   assign inject_applied = |(flip_bank & drain_write);
+  assign inject_next = (inject_context & ~inject_seen) | (inject_armed & ~inject_applied);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inject_seen <= 1'b0;
       inject_armed <= 1'b0;
+      flip_offer <= '0;
       inject_context_done <= 1'b0;
     end else begin
       inject_seen <= inject_context;
-      inject_armed <= (inject_context & ~inject_seen) | (inject_armed & ~inject_applied);
+      inject_armed <= inject_next;
+      flip_offer <= inject_next ? (queue_used & ~(queue_used - 1'b1)) : '0;
       inject_context_done <= inject_applied;
     end
   end
@@ -608,6 +614,8 @@ module rrp_ctx_pipe
 
   for (genvar b = 0; b < BANKS; b++) begin : bank_g
     logic insert;
+    logic bank_sweep;                        // copy of sweep_active beside the bank
+    logic [CHECK_W-1:0] flip_pattern;        // decoded inject_bit beside the bank
     logic bank_free;
     logic sram_ce;
     logic sram_we;
@@ -616,7 +624,27 @@ module rrp_ctx_pipe
     logic [CHECK_W-1:0] flip_mask;
 
     assign insert = update_write & (update_qpn[1:0] == 2'(b));
-    assign bank_free = ~sweep_active & ~read_bank[b];
+    // The sweep flag and the inject bit reach every bank's address and data
+    // multiplexers, so each bank keeps its own registered copy of them.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_sweep <= 1'b1;
+      end else begin
+        bank_sweep <= sweep_active & (sweep_row != '1);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      flip_pattern <= CHECK_W'(1) << inject_bit;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (bank_sweep == sweep_active);
+      end
+    end
+
+    assign bank_free = ~bank_sweep & ~read_bank[b];
     // Only the request's own bank can hold its row, so the read is decided
     // from that bank's search alone and the other banks stay off its path.
     assign read_bank[b] = s2_context & (s2_bank == 2'(b)) & ~(s2_hit3 | s2_hit4 | s2_hit5 | s2_hit6)
@@ -641,14 +669,14 @@ module rrp_ctx_pipe
       .free              (queue_free[b])
     );
 
-    assign flip_mask = flip_bank[b] ? (CHECK_W'(1) << inject_bit) : '0;
-    assign sram_ce = rst_n & (sweep_active | read_bank[b] | drain_write[b]);
+    assign flip_mask = flip_bank[b] ? flip_pattern : '0;
+    assign sram_ce = rst_n & (bank_sweep | read_bank[b] | drain_write[b]);
     assign sram_we = ~read_bank[b];
 
     always_comb begin
       if (read_bank[b]) begin
         sram_addr = s2_row;
-      end else if (sweep_active) begin
+      end else if (bank_sweep) begin
         sram_addr = sweep_row;
       end else begin
         sram_addr = drain_row[b];
@@ -656,7 +684,7 @@ module rrp_ctx_pipe
     end
 
     always_comb begin
-      if (sweep_active) begin
+      if (bank_sweep) begin
         sram_wdata = {check_bits('0, sweep_row), 120'b0};
       end else begin
         sram_wdata = drain_word[b] ^ {flip_mask, 120'b0};
