@@ -347,7 +347,6 @@ module lomami_rrp
     .ack_hdr_valid     (ack_hdr_valid),
     .ack_hdr_entry     (ack_hdr_entry),
     .ack_hdr_gen       (ack_hdr_gen),
-    .ack_hdr_data      (ack_hdr_data),
     .ack_hdr_grant     (ack_hdr_grant),
     .atomic_hdr_valid  (atomic_hdr_valid),
     .atomic_hdr_entry  (atomic_hdr_entry),

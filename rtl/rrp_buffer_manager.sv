@@ -27,7 +27,6 @@ module rrp_buffer_manager
   input  logic ack_hdr_valid,
   input  logic [5:0] ack_hdr_entry,
   input  logic [GEN_W-1:0] ack_hdr_gen,
-  input  logic [127:0] ack_hdr_data,
   output logic ack_hdr_grant,
   input  logic atomic_hdr_valid,
   input  logic [5:0] atomic_hdr_entry,
@@ -129,6 +128,7 @@ module rrp_buffer_manager
   logic payload_request;
   logic payload_grant;
   logic payload_wins_next;
+  logic slot_ack_grant;
   logic any_grant;
 
   assign slot_free = ~write_valid | write_fire;
@@ -142,12 +142,15 @@ module rrp_buffer_manager
     .ack_valid         (ack_hdr_valid),
     .atomic_valid      (atomic_hdr_valid),
     .payload_grant     (payload_grant),
-    .ack_grant         (ack_hdr_grant),
+    .ack_grant         (slot_ack_grant),
     .atomic_grant      (atomic_hdr_grant),
     .payload_wins_next (payload_wins_next)
   );
 
-  assign any_grant = payload_grant | ack_hdr_grant | atomic_hdr_grant;
+  // An ACK or NAK beat is sent from the selection header and needs no write, so an ACK that loses
+  // the slot to payload is granted all the same. Only payload and atomic headers enter the write stage.
+  assign ack_hdr_grant = slot_ack_grant | (payload_grant & ack_hdr_valid);
+  assign any_grant = payload_grant | atomic_hdr_grant;
   assign decide_go = decide_valid & (~decide_hit_now | payload_grant);
   assign arrive_go = arrive_valid & (~decide_valid | decide_go);
 
@@ -212,15 +215,19 @@ module rrp_buffer_manager
   logic write_header;
   logic write_last;
   logic [5:0] write_entry;
-  logic [GEN_W-1:0] write_gen;
   logic [6:0] write_bytes;
   logic [511:0] write_data;
+  logic [5:0] header_entry;                  // ACK or atomic header granted last
+  logic [GEN_W-1:0] header_gen;
+  logic ack_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+      ack_done <= 1'b0;
     end else begin
       write_valid <= (write_valid & ~write_fire) | any_grant;
+      ack_done <= ack_hdr_grant;
     end
   end
 
@@ -230,14 +237,20 @@ module rrp_buffer_manager
       write_entry <= decide_entry_now;
       write_last <= decide_last;
       write_bytes <= decide_bytes;
-    end else if (ack_hdr_grant) begin
-      write_header <= 1'b1;
-      write_entry <= ack_hdr_entry;
-      write_gen <= ack_hdr_gen;
     end else if (atomic_hdr_grant) begin
       write_header <= 1'b1;
-      write_entry <= atomic_hdr_entry;
-      write_gen <= '0;
+    end
+  end
+
+  // Grants stop while an atomic header waits in the write stage, and an ACK is never granted
+  // with an atomic header, so the done pulses never meet and one register serves both.
+  always_ff @(posedge clk) begin
+    if (ack_hdr_grant) begin
+      header_entry <= ack_hdr_entry;
+      header_gen <= ack_hdr_gen;
+    end else if (atomic_hdr_grant) begin
+      header_entry <= atomic_hdr_entry;
+      header_gen <= '0;
     end
   end
 
@@ -245,8 +258,6 @@ module rrp_buffer_manager
   always_ff @(posedge clk) begin
     if (payload_grant) begin
       write_data <= decide_data;
-    end else if (ack_hdr_grant) begin
-      write_data[127:0] <= ack_hdr_data;
     end else if (atomic_hdr_grant) begin
       write_data[191:0] <= atomic_hdr_data;
     end
@@ -283,6 +294,7 @@ module rrp_buffer_manager
 
   // WRITE PLACEMENT
   // A write never goes to the bank being read, and with no read it takes the emptier bank.
+  logic bank_access;                         // the read in this cycle uses a bank
   logic [PTR_W-1:0] read_ptr;
   logic [7:0] bank_row [2];
   logic bank_row_valid [2];
@@ -292,7 +304,7 @@ module rrp_buffer_manager
   logic [PTR_W-1:0] write_ptr;
 
   always_comb begin
-    if (read_enable) begin
+    if (bank_access) begin
       write_bank = ~read_ptr[0];
       write_fire = write_valid & bank_row_valid[~read_ptr[0]];
     end else begin
@@ -312,49 +324,24 @@ module rrp_buffer_manager
   end
 
   // WRITE COMPLETION
-  assign hdr_done_valid = write_fire & write_header;
-  assign hdr_done_entry = write_entry;
-  assign hdr_done_gen = write_gen;
+  assign hdr_done_valid = (write_fire & write_header) | ack_done;
+  assign hdr_done_entry = header_entry;
+  assign hdr_done_gen = header_gen;
   assign packet_done_valid = write_fire & ~write_header & write_last;
   assign packet_done_entry = write_entry;
 
   // ENTRY HEADER BEATS AND BYTE COUNTS
+  // Only atomic entries have a header beat, and each is written once, so no beat is ever replaced.
   logic [PTR_W-1:0] header_ptr [ENTRIES];
-  logic [ENTRIES-1:0] header_valid;
   logic [6:0] last_bytes [ENTRIES];
-  logic stale_valid;                         // replaced header beat, freed a cycle late
-  logic [PTR_W-1:0] stale_ptr;
   logic take_header_kind;
 
   always_ff @(posedge clk) begin
     if (write_fire & write_header) begin
-      header_ptr[write_entry] <= write_ptr;
+      header_ptr[header_entry] <= write_ptr;
     end
     if (write_fire & ~write_header) begin
       last_bytes[write_entry] <= write_bytes;
-    end
-    if (write_fire & write_header) begin
-      stale_ptr <= header_ptr[write_entry];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (!rst_n) begin
-        header_valid[e] <= 1'b0;
-      end else if (write_fire & write_header & (write_entry == 6'(e))) begin
-        header_valid[e] <= 1'b1;
-      end else if (sel_take & take_header_kind & (sel_entry == 6'(e))) begin
-        header_valid[e] <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stale_valid <= 1'b0;
-    end else begin
-      stale_valid <= write_fire & write_header & header_valid[write_entry];
     end
   end
 
@@ -398,7 +385,7 @@ module rrp_buffer_manager
     logic bank_read;
     logic bank_write;
 
-    assign bank_read = read_enable & (read_ptr[0] == 1'(bank));
+    assign bank_read = bank_access & (read_ptr[0] == 1'(bank));
     assign bank_write = write_fire & (write_bank == 1'(bank));
 
     rrp_row_alloc u_alloc (
@@ -407,8 +394,6 @@ module rrp_buffer_manager
       .alloc           (bank_write),
       .read_free_valid (bank_read),
       .read_free_row   (read_ptr[PTR_W-1:1]),
-      .late_free_valid (stale_valid & (stale_ptr[0] == 1'(bank))),
-      .late_free_row   (stale_ptr[PTR_W-1:1]),
       .row             (bank_row[bank]),
       .row_valid       (bank_row_valid[bank]),
       .free_count      (bank_free_count[bank]),
@@ -456,6 +441,8 @@ module rrp_buffer_manager
   logic take_flush;
   logic spent;
   logic take_ready;                          // a selection can be taken in this cycle
+  logic take_ack;
+  logic packet_ack;                          // ACK or NAK beat, sent from the selection header
   logic [3:0] credits_next;
   logic read_enable_next;
   logic read_pending_next;
@@ -476,6 +463,7 @@ module rrp_buffer_manager
   // The head of the entry read last is only updated at the end of this cycle, so a take of
   // that entry right behind its previous packet follows the link of the beat just read.
   assign take_header_kind = sel_kind != KIND_READ;
+  assign take_ack = sel_kind == KIND_ACK;
   assign same_list = packet_end & (sel_entry == packet_entry);
 
   always_comb begin
@@ -522,14 +510,18 @@ module rrp_buffer_manager
       credits <= 4'(CREDITS);
       packet_flush <= 1'b0;
       packet_header_beat <= 1'b0;
+      packet_ack <= 1'b0;
+      bank_access <= 1'b0;
       take_ready <= 1'b1;
     end else begin
       credits <= credits_next;
       read_enable <= read_enable_next;
+      bank_access <= read_enable_next & ~(sel_take ? take_ack : packet_ack);
       read_pending <= read_pending_next;
       packet_flush <= packet_flush_next;
       if (sel_take) begin
         packet_header_beat <= take_header_kind;
+        packet_ack <= take_ack;
       end
       take_ready <= ~read_pending_next & (~read_enable_next | (read_last_next & ~packet_flush_next))
                     & (credits_next >= 4'd2);
@@ -561,6 +553,7 @@ module rrp_buffer_manager
   logic fetch_first;
   logic fetch_last;
   logic fetch_header_beat;
+  logic fetch_ack;
   logic [6:0] fetch_bytes;
   logic [127:0] fetch_header;
   logic [4:0] fetch_hdr_bytes;
@@ -582,6 +575,7 @@ module rrp_buffer_manager
       fetch_first <= read_first;
       fetch_last <= read_last;
       fetch_header_beat <= packet_header_beat;
+      fetch_ack <= packet_ack;
       fetch_bytes <= (read_last | packet_header_beat) ? packet_last_bytes : 7'd64;
       fetch_hdr_bytes <= packet_hdr_bytes;
       fetch_qpn <= packet_qpn;
@@ -589,8 +583,11 @@ module rrp_buffer_manager
     if (read_enable & read_first) begin
       fetch_header <= packet_header;
     end
+    // The selection header of an ACK entry carries a read-response opcode, so byte 0 is replaced.
+    // The framer keeps only the low 16 bytes of a header beat, so the upper lanes need no select.
     if (fetch_valid) begin
-      beat_data <= bank_data[fetch_bank];
+      beat_data[511:128] <= bank_data[fetch_bank][511:128];
+      beat_data[127:0] <= fetch_ack ? {fetch_header[127:8], OP_ACKNOWLEDGE} : bank_data[fetch_bank][127:0];
       beat_first <= fetch_first;
       beat_last <= fetch_last;
       beat_is_header <= fetch_header_beat;
@@ -620,13 +617,13 @@ module rrp_buffer_manager
   a_payload_budget: assert property (@(posedge clk) disable iff (!rst_n) payload_used <= 9'(PAYLOAD_BEATS));
   a_credits_bound: assert property (@(posedge clk) disable iff (!rst_n) credit_sum <= 5'(CREDITS));
   a_credits_spent: assert property (@(posedge clk) disable iff (!rst_n) credit_sum >= 5'(spent));
-  a_take_header: assert property (@(posedge clk) disable iff (!rst_n)
-    !(sel_take & take_header_kind) || header_valid[sel_entry]);
   a_take_list: assert property (@(posedge clk) disable iff (!rst_n)
     !(sel_take & ~take_header_kind & ~same_list) || head_valid);
   a_take_retire: assert property (@(posedge clk) disable iff (!rst_n)
     !sel_take || (sel_retire == (take_header_kind | sel_final)));
   a_header_once: assert property (@(posedge clk) disable iff (!rst_n)
-    !(sel_take & take_header_kind & write_fire & write_header) || (sel_entry != write_entry));
+    !(sel_take & take_header_kind & write_fire & write_header) || (sel_entry != header_entry));
+  a_done_once: assert property (@(posedge clk) disable iff (!rst_n) !(ack_done & write_fire & write_header));
+  a_bank_access: assert property (@(posedge clk) disable iff (!rst_n) bank_access == (read_enable & ~packet_ack));
 
 endmodule

@@ -5,8 +5,6 @@ module rrp_row_alloc (
   input  logic alloc,                        // row is written in this cycle
   input  logic read_free_valid,
   input  logic [7:0] read_free_row,
-  input  logic late_free_valid,
-  input  logic [7:0] late_free_row,
   output logic [7:0] row,
   output logic row_valid,
   output logic [8:0] free_count,
@@ -25,16 +23,13 @@ module rrp_row_alloc (
     if (read_free_valid) begin
       released[read_free_row] = 1'b1;
     end
-    if (late_free_valid) begin
-      released[late_free_row] = 1'b1;
-    end
     free_rows_next = released;
     if (alloc) begin
       free_rows_next[row] = 1'b0;
     end
   end
 
-  assign free_count_next = free_count - 9'(alloc) + 9'(read_free_valid) + 9'(late_free_valid);
+  assign free_count_next = free_count - 9'(alloc) + 9'(read_free_valid);
 
   // LOWEST FREE ROW
   // Binary tree, so the search is eight levels deep rather than a 256-long chain.
@@ -79,10 +74,6 @@ module rrp_row_alloc (
   a_alloc_valid: assert property (@(posedge clk) disable iff (!rst_n) !alloc || row_valid);
   a_read_free_used: assert property (@(posedge clk) disable iff (!rst_n)
     !read_free_valid || !free_rows[read_free_row]);
-  a_late_free_used: assert property (@(posedge clk) disable iff (!rst_n)
-    !late_free_valid || !free_rows[late_free_row]);
-  a_frees_distinct: assert property (@(posedge clk) disable iff (!rst_n)
-    !(read_free_valid & late_free_valid) || (read_free_row != late_free_row));
   a_count_matches: assert property (@(posedge clk) disable iff (!rst_n)
     row_valid == (free_count != 9'd0));
 
