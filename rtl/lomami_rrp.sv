@@ -121,7 +121,6 @@ module lomami_rrp
   logic ack_hdr_valid;
   logic [5:0] ack_hdr_entry;
   logic [GEN_W-1:0] ack_hdr_gen;
-  logic [127:0] ack_hdr_data;
   logic ack_hdr_grant;
   logic atomic_hdr_valid;
   logic [5:0] atomic_hdr_entry;
@@ -272,7 +271,6 @@ module lomami_rrp
     .ack_hdr_valid       (ack_hdr_valid),
     .ack_hdr_entry       (ack_hdr_entry),
     .ack_hdr_gen         (ack_hdr_gen),
-    .ack_hdr_data        (ack_hdr_data),
     .ack_hdr_grant       (ack_hdr_grant),
     .atomic_hdr_valid    (atomic_hdr_valid),
     .atomic_hdr_entry    (atomic_hdr_entry),

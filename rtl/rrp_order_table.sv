@@ -26,7 +26,6 @@ module rrp_order_table
   output logic ack_hdr_valid,
   output logic [5:0] ack_hdr_entry,
   output logic [GEN_W-1:0] ack_hdr_gen,
-  output logic [127:0] ack_hdr_data,
   input  logic ack_hdr_grant,
   output logic atomic_hdr_valid,
   output logic [5:0] atomic_hdr_entry,
@@ -522,12 +521,8 @@ module rrp_order_table
   assign ack_store_push = ack_push & ~ack_load_record;
 
   // ENTRY FIELD LOOKUP
-  // Each queue has its own lookup, so the grants and the turn only pick which offer register loads.
+  // ACK beats are sent from the selection header, so only the atomic queue looks up its entry.
   logic [ENTRIES-1:0] atomic_onehot;
-  logic [23:0] ack_dest_qpn;
-  logic [PSN_W-1:0] ack_psn;
-  logic [MSN_W-1:0] ack_msn;
-  logic [7:0] ack_syndrome;
   logic [23:0] atomic_dest_qpn;
   logic [PSN_W-1:0] atomic_psn;
   logic [MSN_W-1:0] atomic_msn;
@@ -536,21 +531,11 @@ module rrp_order_table
   assign atomic_onehot = entry_decode(atomic_record.entry);
 
   always_comb begin
-    ack_dest_qpn = '0;
-    ack_psn = '0;
-    ack_msn = '0;
-    ack_syndrome = '0;
     atomic_dest_qpn = '0;
     atomic_psn = '0;
     atomic_msn = '0;
     atomic_syndrome = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (ack_head_onehot[i]) begin
-        ack_dest_qpn = ack_dest_qpn | dest_qpn_q[i];
-        ack_psn = ack_psn | psn_q[i];
-        ack_msn = ack_msn | msn_q[i];
-        ack_syndrome = ack_syndrome | syndrome_q[i];
-      end
       if (atomic_onehot[i]) begin
         atomic_dest_qpn = atomic_dest_qpn | dest_qpn_q[i];
         atomic_psn = atomic_psn | psn_q[i];
@@ -587,11 +572,9 @@ module rrp_order_table
     if (ack_load_head) begin
       ack_hdr_entry <= ack_head_entry;
       ack_hdr_gen <= ack_head_gen;
-      ack_hdr_data <= build_header(OP_ACKNOWLEDGE, pkey, ack_dest_qpn, ack_psn, ack_syndrome, ack_msn);
     end else if (ack_load_record) begin
       ack_hdr_entry <= ack_push_entry;
       ack_hdr_gen <= ack_push_gen;
-      ack_hdr_data <= build_header(OP_ACKNOWLEDGE, pkey, resp.dest_qpn, resp.psn, resp.syndrome, resp.msn);
     end
   end
 
