@@ -214,9 +214,11 @@ package rrp_bench;
       end
 
       // Identical ACKs in a row leave open which one was sent, so the later copies are absorbed.
+      // Copies absorbed before stay owed when the packet repeats the last one, since the packet
+      // that matched may itself be one of them.
       void'(expected[qpn].pop_front());
       waiting--;
-      absorbed[qpn] = 0;
+      if (!same_bytes(bytes, last_bytes[qpn])) absorbed[qpn] = 0;
       while (expected[qpn].size() > 0) begin
         rrp_response copy;
         copy = expected[qpn][0];
