@@ -129,6 +129,8 @@ module rrp_buffer_manager
   logic payload_grant;
   logic payload_wins_next;
   logic slot_ack_grant;
+  logic slot_atomic_grant;
+  logic side_grant;                          // atomic header written beside the payload
   logic any_grant;
 
   assign slot_free = ~write_valid | write_fire;
@@ -143,14 +145,16 @@ module rrp_buffer_manager
     .atomic_valid      (atomic_hdr_valid),
     .payload_grant     (payload_grant),
     .ack_grant         (slot_ack_grant),
-    .atomic_grant      (atomic_hdr_grant),
+    .atomic_grant      (slot_atomic_grant),
     .payload_wins_next (payload_wins_next)
   );
 
   // An ACK or NAK beat is sent from the selection header and needs no write, so an ACK that loses
-  // the slot to payload is granted all the same. Only payload and atomic headers enter the write stage.
-  assign ack_hdr_grant = slot_ack_grant | (payload_grant & ack_hdr_valid);
-  assign any_grant = payload_grant | atomic_hdr_grant;
+  // the slot to payload is granted all the same, unless an atomic header goes beside the payload.
+  // Only payload and slot-granted atomic headers enter the write stage.
+  assign ack_hdr_grant = slot_ack_grant | (payload_grant & ack_hdr_valid & ~side_grant);
+  assign atomic_hdr_grant = slot_atomic_grant | side_grant;
+  assign any_grant = payload_grant | slot_atomic_grant;
   assign decide_go = decide_valid & (~decide_hit_now | payload_grant);
   assign arrive_go = arrive_valid & (~decide_valid | decide_go);
 
@@ -220,6 +224,10 @@ module rrp_buffer_manager
   logic [5:0] header_entry;                  // ACK or atomic header granted last
   logic [GEN_W-1:0] header_gen;
   logic ack_done;
+  logic side_valid;
+  logic side_bank;
+  logic [191:0] side_data;
+  logic [511:0] side_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -237,7 +245,7 @@ module rrp_buffer_manager
       write_entry <= decide_entry_now;
       write_last <= decide_last;
       write_bytes <= decide_bytes;
-    end else if (atomic_hdr_grant) begin
+    end else if (slot_atomic_grant) begin
       write_header <= 1'b1;
     end
   end
@@ -258,7 +266,7 @@ module rrp_buffer_manager
   always_ff @(posedge clk) begin
     if (payload_grant) begin
       write_data <= decide_data;
-    end else if (atomic_hdr_grant) begin
+    end else if (slot_atomic_grant) begin
       write_data[191:0] <= atomic_hdr_data;
     end
   end
@@ -324,7 +332,8 @@ module rrp_buffer_manager
   end
 
   // WRITE COMPLETION
-  assign hdr_done_valid = (write_fire & write_header) | ack_done;
+  assign side_bank = ~write_bank;
+  assign hdr_done_valid = (write_fire & write_header) | side_valid | ack_done;
   assign hdr_done_entry = header_entry;
   assign hdr_done_gen = header_gen;
   assign packet_done_valid = write_fire & ~write_header & write_last;
@@ -339,6 +348,8 @@ module rrp_buffer_manager
   always_ff @(posedge clk) begin
     if (write_fire & write_header) begin
       header_ptr[header_entry] <= write_ptr;
+    end else if (side_valid) begin
+      header_ptr[header_entry] <= {bank_row[side_bank], side_bank};
     end
     if (write_fire & ~write_header) begin
       last_bytes[write_entry] <= write_bytes;
@@ -384,14 +395,16 @@ module rrp_buffer_manager
   for (genvar bank = 0; bank < 2; bank++) begin : bank_g
     logic bank_read;
     logic bank_write;
+    logic bank_side;
 
     assign bank_read = bank_access & (read_ptr[0] == 1'(bank));
     assign bank_write = write_fire & (write_bank == 1'(bank));
+    assign bank_side = side_valid & (side_bank == 1'(bank));
 
     rrp_row_alloc u_alloc (
       .clk             (clk),
       .rst_n           (rst_n),
-      .alloc           (bank_write),
+      .alloc           (bank_write | bank_side),
       .read_free_valid (bank_read),
       .read_free_row   (read_ptr[PTR_W-1:1]),
       .row             (bank_row[bank]),
@@ -400,19 +413,25 @@ module rrp_buffer_manager
       .free_count_next (bank_free_count_next[bank])
     );
 
+    // A side header fills the three low lanes only.
     for (genvar lane = 0; lane < 8; lane++) begin : lane_g
+      logic lane_side;
+
+      assign lane_side = bank_side & (lane < 3);
+
       rrp_sram_256x64 u_sram (
         .clk       (clk),
         .test_mode (test_mode),
-        .ce        (bank_read | bank_write),
-        .we        (bank_write),
-        .addr      (bank_write ? bank_row[bank] : read_ptr[PTR_W-1:1]),
-        .wdata     (write_data[64 * lane +: 64]),
+        .ce        (bank_read | bank_write | lane_side),
+        .we        (bank_write | lane_side),
+        .addr      ((bank_write | bank_side) ? bank_row[bank] : read_ptr[PTR_W-1:1]),
+        .wdata     (lane_side ? side_beat[64 * lane +: 64] : write_data[64 * lane +: 64]),
         .rdata     (bank_data[bank][64 * lane +: 64])
       );
     end
 
     a_bank_single: assert property (@(posedge clk) disable iff (!rst_n) !(bank_read & bank_write));
+    a_bank_side: assert property (@(posedge clk) disable iff (!rst_n) !(bank_side & (bank_read | bank_write)));
   end
 
   // READ SEQUENCER
@@ -546,6 +565,29 @@ module rrp_buffer_manager
     end
   end
 
+  // SIDE WRITE
+  // When payload wins the slot and the sequencer will read no bank in the next cycle, the atomic
+  // header offered now is written then as well, in the bank the payload does not take. Each bank
+  // must have two free rows now, so both still have one when the two writes land.
+  assign side_grant = payload_grant & atomic_hdr_valid & ~continuing & (~sel_take | take_ack)
+                      & (bank_free_count[0] >= 9'd2) & (bank_free_count[1] >= 9'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_valid <= 1'b0;
+    end else begin
+      side_valid <= side_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_grant) begin
+      side_data <= atomic_hdr_data;
+    end
+  end
+
+  assign side_beat = {320'd0, side_data};
+
   // FETCH STAGE
   // Read data is only valid in the cycle after the read, so it is registered there.
   logic fetch_valid;
@@ -623,7 +665,10 @@ module rrp_buffer_manager
     !sel_take || (sel_retire == (take_header_kind | sel_final)));
   a_header_once: assert property (@(posedge clk) disable iff (!rst_n)
     !(sel_take & take_header_kind & write_fire & write_header) || (sel_entry != header_entry));
-  a_done_once: assert property (@(posedge clk) disable iff (!rst_n) !(ack_done & write_fire & write_header));
+  a_done_once: assert property (@(posedge clk) disable iff (!rst_n)
+    (32'(ack_done) + 32'(side_valid) + 32'(write_fire & write_header)) <= 1);
+  a_side_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !side_valid || (~bank_access & write_fire & bank_row_valid[side_bank]));
   a_bank_access: assert property (@(posedge clk) disable iff (!rst_n) bank_access == (read_enable & ~packet_ack));
 
 endmodule
