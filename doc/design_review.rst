@@ -38,7 +38,7 @@ The tests are bench runs of the top-level testbench, named by their run, the Mur
      - serious
      - The plan started each packet in the bank after the previous packet's last write and recorded the start bank per page. That fix is superseded by R15.
      - bench runs ``workload`` (odd-beat packets, ``FIGURE tx_gbps``) and ``buffer``
-     - bench passed; ``tx_gbps`` 492.93 against 512, see R19
+     - bench passed; ``tx_gbps`` 512 since R19
    * - R5
      - The throughput figure was taken as 512 times the beats per ns over a window in which the output was saturated. It reads 512 Gb/s for any design, the 384 Gb/s buffer of R4 included, so it can never fail.
      - serious
@@ -124,8 +124,8 @@ The tests are bench runs of the top-level testbench, named by their run, the Mur
      - bench run ``atomics``
      - bench passed (commit 182382d)
    * - R19
-     - With every source valid, read payload wins every write slot, so ACK and atomic header records wait until the 448 payload beats are full. Read entries of the same QPs then wait behind those ACKs, the sequencer finds nothing eligible in about 2% of the cycles, and the workload run reads 492.93 Gb/s against 512.
+     - With every source valid, read payload wins every write slot, so ACK and atomic headers are written only in gaps of the read-response stream. Each ACK beat also takes a write slot and a row for fields that the table already holds, and with one write per output beat a slot is never spare. Counters bound into the workload run showed that ACK entries waited 30.6 cycles on average for their header and atomic entries 73.1, about 5 entries waited for a header and 12 more behind them, and the sequencer found nothing eligible in 123 of the 4,000 cycles of the window. The run read 492.93 Gb/s against 512. The payload never came near its budget of 448 beats and ``rresp_tready`` never fell, which is why a smaller budget changed nothing.
      - serious
-     - Open. The base revision's rule (payload always wins) is what the ECO changes, and with an 8-cycle age rule in a scratch copy of the arbiter the same run read 509.95 Gb/s. Candidates for the base revision are a second write in cycles where the sequencer reads no bank, and a smaller payload budget.
-     - bench run ``workload``
-     - open, ``bench_tx_gbps`` 492.93 (sign-off bench run on commit 182382d)
+     - ACK and NAK beats are sent from the selection header with no buffer write or read. An ACK record is marked done one cycle after it is granted, and it is granted whenever the write stage can take a grant, also when payload wins the slot. An atomic header that loses the slot to payload is written beside it, in the other bank, when the sequencer reads no bank in the next cycle. The arbiter and its rule are unchanged.
+     - bench runs ``workload`` (``+seed=1`` to 30), ``random`` (``+seed=1`` to 100), ``ordering``, ``sequence``, ``buffer``, ``banks``
+     - bench passed, ``bench_tx_gbps`` 512 and ACK latency 13 cycles (sign-off bench run on commit 99e9c90); message model not rerun

@@ -27,7 +27,7 @@ Names
 Data flow
 ---------
 
-A request enters at the west edge, passes the context pipeline, and leaves as a verdict and a response record. The record becomes an ordering table entry. ACK and NAK entries get a header beat written into the packet buffer, atomic entries get theirs when the original value is known, and read entries collect payload packets from the read-response stream. The merge picks the oldest entry that is ready and free of predecessors, the read sequencer reads its beats, and the framer puts the headers in front of the payload and drives the transmit stream at the east edge.
+A request enters at the west edge, passes the context pipeline, and leaves as a verdict and a response record. The record becomes an ordering table entry. ACK and NAK entries are ready as soon as their record has passed the ACK header queue, atomic entries get a header beat written into the packet buffer when the original value is known, and read entries collect payload packets from the read-response stream. The merge picks the oldest entry that is ready and free of predecessors, the read sequencer reads its beats from the buffer or, for an ACK or NAK, takes the beat from the selection header, and the framer puts the headers in front of the payload and drives the transmit stream at the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -100,11 +100,11 @@ The request path is a fixed pipeline of one stage per cycle. A stall holds stage
    * - 7
      - header queue head read, write arbitration
    * - 8
-     - header beat written, entry ready
+     - ACK record marked done, entry ready
    * - 9
      - merge selects the oldest eligible entry
    * - 10
-     - buffer read
+     - sequencer issues the beat (no buffer read for an ACK)
    * - 11
      - read data registered, bank multiplexer
    * - 12
@@ -182,9 +182,9 @@ Ordering table and merge
 Each entry holds its kind, QPN, requester QPN, PSN, MSN, syndrome, a rewrite generation, a ready bit and its predecessor vector. A read entry also holds the packets not yet claimed, the PSN of the next packet to arrive, the count of complete packets buffered and whether its first packet has been sent.
 
 - Insert: the new QPN is compared with every valid entry that is not retiring in that cycle, and the matches form the new entry's predecessor vector. A retire clears its column in every stored vector and in the one being written. An entry is eligible when it is ready and its vector is clear.
-- Replacement: an ACK or NAK record whose QP's newest entry holds an ACK (not a NAK) and still has a read or atomic entry among its predecessors replaces that entry's PSN, MSN and syndrome, raises its generation and clears its ready bit. Otherwise the record takes a new entry. The ready bit is set again only when the header beat of the newest generation has been written. The generation has five bits, because up to 16 queued records and one in the write stage can name one entry, so a stale record is never taken for the newest.
+- Replacement: an ACK or NAK record whose QP's newest entry holds an ACK (not a NAK) and still has a read or atomic entry among its predecessors replaces that entry's PSN, MSN and syndrome, raises its generation and clears its ready bit. Otherwise the record takes a new entry. The ready bit is set again only when the record of the newest generation has been marked done. The generation has five bits, because up to 16 queued records and one in the write stage can name one entry, so a stale record is never taken for the newest.
 - Merge: an age matrix picks the oldest eligible entry every cycle. Selection and retire form one loop of one cycle. A read entry is selected once per buffered packet and retires with its last packet.
-- Header queues: ACK and NAK records (entry, generation) wait in a queue of 16, atomic results (entry, value or NAK code) in a queue of 8. The head's header beat is built from the entry's fields. A record whose generation is stale is dropped at the head.
+- Header queues: ACK and NAK records (entry, generation) wait in a queue of 16, atomic results (entry, value or NAK code) in a queue of 8. The atomic head's header beat is built from the entry's fields. An ACK or NAK beat is built at selection from the same fields, as a read packet's header is, so an ACK record carries no data. A record whose generation is stale is dropped at the head.
 
 Packet buffer
 -------------
@@ -192,10 +192,13 @@ Packet buffer
 The buffer is 512 beats of 64 bytes in two banks of 256 rows. Each bank is eight 256x64 macros side by side, one for each 8-byte lane. Beat ``b`` is in bank ``b[0]`` at row ``b[8:1]``.
 
 - Rows are allocated per bank from a free map. Every write goes to a bank that the read sequencer is not reading in that cycle, at that bank's lowest free row, and the beat's bank and row are recorded in the beat list. A read never waits for a write, and a write waits only when the other bank has no free row.
-- Each beat has a list entry with the next beat of its entry and a last-of-packet bit. An ACK or atomic entry has one header beat. A read entry has a list of its payload beats in arrival order, and the buffer keeps the byte count of the last beat written for it, which is the last beat of its final packet.
-- Read payload may hold 448 beats. The other 64 are left for header beats, and since ``ORDER_ENTRIES`` is at most 52 a header always finds a row.
+- Each beat has a list entry with the next beat of its entry and a last-of-packet bit. An atomic entry has one header beat, and an ACK or NAK entry has none. A read entry has a list of its payload beats in arrival order, and the buffer keeps the byte count of the last beat written for it, which is the last beat of its final packet.
+- Read payload may hold 448 beats. The other 64 are left for atomic header beats, and since ``ORDER_ENTRIES`` is at most 52 a header always finds a row. Each atomic header is written once, so no header row is ever replaced.
 - The write arbiter (``rrp_write_arbiter``) grants one write a cycle. In this revision read payload always wins over ACK headers, and ACK headers over atomic headers. The ECO revision adds an age counter to each header source, and a header that has waited 8 cycles wins the next slot.
+- An ACK or NAK record needs no write. It is granted in every cycle in which the write stage can take a grant, whether the arbiter gives it the slot or payload wins, and its done pulse follows in the next cycle.
+- An atomic header that loses the slot to payload is written beside the payload in the next cycle when the sequencer will then read no bank (it sends an ACK beat or nothing) and each bank has two free rows now. It goes to the three low lanes of the bank that the payload write does not take. An ACK is not granted in that cycle, so at most one done pulse is given a cycle.
 - The read sequencer takes the selected entry, reads its beats one a cycle, frees each row as it is read, and starts the next entry's first beat in the next cycle. When the next packet belongs to the same read entry it continues from its own list pointer. A flush beat, where the header pushes the last payload bytes into one more beat, costs one cycle without a read.
+- An ACK or NAK beat is taken from the selection header, with the opcode byte set to ACK, and reads no bank, so both banks are free for writes in its cycle. Its P_Key is the one configured when the entry is selected, as for read responses.
 
 Egress framer
 -------------
@@ -250,10 +253,10 @@ Every signal named here is registered at its source unless stated otherwise, and
      - valid/ready
    * - table to buffer
      - ``ack_hdr_*``, ``atomic_hdr_*`` with ``*_grant``
-     - valid and data stay until granted; a grant is the write of that header in this cycle
+     - valid and data stay until granted; a grant takes an atomic header into a write, or marks an ACK record done
    * - buffer to table
      - ``hdr_done_valid``, ``hdr_done_entry``, ``hdr_done_gen``
-     - pulse in the cycle the header beat is written; the entry may be selected in the next cycle
+     - pulse in the cycle an atomic header beat is written or in the cycle after an ACK grant, at most one a cycle; the entry may be selected in the next cycle
    * - buffer and table
      - ``claim_valid``, ``claim_qpn``, ``claim_psn``; ``claim_hit``, ``claim_entry``
      - a claim names a packet's first beat; the answer is registered and valid in the next cycle; the table counts the packet as claimed in the claim's cycle
@@ -267,7 +270,7 @@ Every signal named here is registered at its source unless stated otherwise, and
      - ``beat_*``; ``credit_return``
      - a beat a cycle at most, no back-pressure; the framer returns a credit when a beat leaves on ``tx_``
 
-``sel_header`` is the 16-byte header of a read packet (its first 12 bytes for a Middle packet), ``sel_hdr_bytes`` its length (12 or 16), or for a header beat the length to keep (16 or 24). ``sel_final`` marks a read entry's last packet.
+``sel_header`` is the 16-byte header of a read packet (its first 12 bytes for a Middle packet), ``sel_hdr_bytes`` its length (12 or 16), or for a header beat the length to keep (16 or 24). For an ACK or NAK entry ``sel_header`` is the beat to send, apart from its opcode byte. ``sel_final`` marks a read entry's last packet.
 
 Decided by the models
 ---------------------

@@ -15,7 +15,7 @@ The block is not signed off. It has been taken through placement; clock tree, ro
 | hold at FF | slack at least 0 | not run (needs the clock tree) | |
 | idle ACK latency | at most 14 cycles | 13 cycles | sign-off bench, commit 182382d |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | sign-off mutants, runs/mutants.rst |
-| transmit throughput | 512 Gb/s | 492.93 Gb/s (open) | sign-off bench, commit 182382d |
+| transmit throughput | 512 Gb/s | 512 Gb/s | sign-off bench, commit 99e9c90 |
 | cells | about 50,000 | 161,974 at `ORDER_ENTRIES` 48, 138,822 at 32 | trial-2, trial-3 |
 | macro area | 19,662 um2 | 19,663 um2 | trial-3 |
 | starting utilization | 52% | 52.00% (82,349 um2 of core) | trial-3 |
@@ -47,7 +47,6 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 ## Open
 
 - Timing after placement is 178 ps short (trial-3). The worst path is now in the context write-back queue's free count, which is the next RTL change.
-- The transmit stream reaches 492.93 Gb/s in the workload run, because read payload wins every buffer write slot in this revision (doc/design_review.rst, R19). It stands in signoff/pending.
 - Scan flops are mapped in synthesis rather than swapped by a database script after the floorplan (doc/specification.rst, Test), and the chains are not stitched. The clock tree, routing, GDS, the whole sign-off run and the ECO revision are still to come.
 - CI takes about 40 minutes through placement and the checks on 8 threads, against an aim of 20. Global placement and the flow's metric reports take most of it.
 - No congestion summary has been committed yet: global routing has not been run in the flow.
