@@ -174,6 +174,8 @@ Generation count equal to the ACK queue depth (pipeline fault 7)
 Replacement without a predecessor (message fault 1)
    An earlier version of the design replaced any unsent ACK entry and kept it ready. In the shortest trace a write at PSN 14 gets an ACK entry with no predecessor and its header is written. The resent write is judged a duplicate, and its ACK replaces that entry. The merge sends the entry with the header built for the first ACK. Both headers carry PSN 14 here. With resends disabled the shortest trace loses a NAK instead. On QP 1 an ACK at PSN 3 waits behind the read and the failing write's NAK at PSN 4 rewrites it. When the read has left, the entry goes out with the ACK header and the NAK is never sent. Fix: replace only while the entry has a read or atomic predecessor, clear ready, and raise the generation. Bench cases: a write with AckReq on QP 2 and its duplicate, with the gap swept from 1 to 8 cycles, must give two ACKs at the write's PSN. A read on QP 7 with its data held back, a write with AckReq and a write with ``status`` 2 on QP 7 must give the read response and then one NAK (remote access error) at the failing write's PSN and no ACK.
 
+Since the models were run, ACK and NAK beats are sent from the selection header and are no longer written into the packet buffer (doc/design_review.rst, R19). Both models still write an ACK header beat and wait for its header-done event, as the earlier design did. The order, replacement and generation rules that they check are unchanged, but the models have not been run again on the new buffer rules.
+
 Decisions
 ---------
 
