@@ -29,11 +29,16 @@ if {$shift} {
 } else {
     # Functional use keeps the reset synchronizers and the SRAM enables in service.
     set_case_analysis 0 [get_ports test_mode]
-    # Scan enable is low in functional use, so the flops take their data inputs. The flow holds it
-    # too, because at 1 GHz its net to every scan enable pin would be repaired as a functional path.
-    # The scan flops' hold checks at SI stay in force under this case, so the flow still repairs
-    # the shift paths.
+}
+if {$mode eq "func"} {
+    # Scan enable is low in functional use, so the flops take their data inputs.
     set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "flow"} {
+    # The flow leaves scan enable free, because the resizer leaves a constant net unbuffered and it
+    # reaches every scan flop and clock gate. It changes only between shift and capture with the
+    # clocks stopped, so none of its paths is timed at 1 GHz.
+    set_false_path -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
