@@ -36,8 +36,8 @@ if {$mode eq "func"} {
 }
 if {$mode eq "flow"} {
     # The flow leaves scan enable free, because the resizer leaves a constant net unbuffered and it
-    # reaches every scan flop and clock gate. It changes only between shift and capture with the
-    # clocks stopped, so none of its paths is timed at 1 GHz.
+    # reaches every scan flop and clock gate. It changes only between shift and capture, which the
+    # tester spaces by whole 10 ns shift cycles, so none of its paths is timed at 1 GHz.
     set_false_path -from [get_ports scan_en]
 }
 

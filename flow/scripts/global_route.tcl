@@ -3,3 +3,41 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
+
+# CLOCK NET RULES
+# The tree builder gives the root net of every clock gate's subtree a double-spacing rule, and it
+# stacks many of those roots in rows across the band, where they alone overflowed the horizontal
+# layers. Only the trunk from each clock port, down to the clock gates, keeps its rule.
+set block [ord::get_db_block]
+set is_buffer {}
+set trunk {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} continue
+    set nets [list [$port getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      dict set trunk [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![dict exists $is_buffer [$master getName]]} {
+          set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+          dict set is_buffer [$master getName] [expr {$cell ne "" && [get_property $cell is_buffer]}]
+        }
+        if {![dict get $is_buffer [$master getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+}
+set released 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [dict exists $trunk [$net getName]]} continue
+  $net setNonDefaultRule NULL
+  incr released
+}
+utl::info FLW 861 "global_route: non-default rule kept on [dict size $trunk] trunk nets, taken off $released others"
