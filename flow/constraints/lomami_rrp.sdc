@@ -35,10 +35,11 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 if {$mode eq "flow"} {
-    # The flow leaves scan enable free, because the resizer leaves a constant net unbuffered and it
-    # reaches every scan flop and clock gate. It changes only between shift and capture, which the
-    # tester spaces by whole 10 ns shift cycles, so none of its paths is timed at 1 GHz.
-    set_false_path -from [get_ports scan_en]
+    # The flow leaves scan enable free and times its setup, because the resizer leaves a constant
+    # net unbuffered and it reaches every scan flop and clock gate. It changes only between shift
+    # and capture, which the tester spaces by whole shift cycles, so it has no hold relation to
+    # the clock and gets no hold buffers.
+    set_false_path -hold -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
