@@ -103,7 +103,7 @@ $(SOURCES): $(RESULTS)/6_final.odb flow/scripts/power_sources.tcl
 CHECK := $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts
 PLACED := $(RESULTS)/3_place.odb
 
-.PHONY: check-constraints check-floorplan test-check-floorplan place-checks
+.PHONY: check-constraints check-floorplan test-check-floorplan test-check-chains place-checks
 check-constraints: $(PLACED)
 	CHECK_ODB=$(PLACED) $(CHECK)/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_flow
 	CHECK_ODB=$(PLACED) SIGNOFF_MODE=func $(CHECK)/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_func
@@ -121,6 +121,16 @@ test-check-floorplan: $(PLACED)
 		$(CHECK)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_moved_macro
 	grep -q "^FAIL macro u_ctx_pipe" $(BUILD_DIR)/logs/check_floorplan_moved_macro.log
 	grep -q "^FLOORPLAN FAIL" $(BUILD_DIR)/logs/check_floorplan_moved_macro.log
+
+# It must also reject a placement in which one flop of chain 3 is bypassed.
+test-check-chains: $(PLACED)
+	mkdir -p $(BUILD_DIR)/tests
+	CHECK_ODB=$(PLACED) CHAIN_FILE=$(RESULTS)/scan_chains.txt BAD_ODB=$(BUILD_DIR)/tests/broken_chain.odb \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/scan_broken_link.tcl RUN_LOG_NAME_STEM=broken_chain
+	! CHECK_ODB=$(BUILD_DIR)/tests/broken_chain.odb SYNTH_ODB=$(RESULTS)/1_synth.odb \
+		$(CHECK)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_broken_chain
+	grep -q "^FAIL scan flop .* is on no chain" $(BUILD_DIR)/logs/check_floorplan_broken_chain.log
+	grep -q "^FLOORPLAN FAIL" $(BUILD_DIR)/logs/check_floorplan_broken_chain.log
 
 place-checks: check-constraints check-floorplan
 
@@ -149,7 +159,8 @@ signoff: final $(SOURCES)
 
 own-checks: scan-shift test-scan-shift four-state test-four-state check-final test-check-final
 
-ci-steps: signoff-source place place-checks signoff-early test-check-floorplan four-state test-four-state
+ci-steps: signoff-source place place-checks signoff-early test-check-floorplan test-check-chains four-state\
+	test-four-state
 
 # LAYOUT PICTURE
 # Outlines of cells, macros and blockages from any database, drawn by KLayout.

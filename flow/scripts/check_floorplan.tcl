@@ -267,6 +267,100 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $flops scan flops"
 
+# CHAINS
+# Each scan_out leads back through SI pins to the scan_in of the same number. Chains 0 to 14 hold
+# core-clock flops and chain 15 fabric-clock flops, the core chains within two flops of each other.
+# A scan flop on no chain must be a synchronizer stage with its SI tied off.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[$net getBTermCount] > 0} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc upstream_net {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_inst $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+set chained {}
+set core_lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [upstream_net [$port getNet]]
+  set length 0
+  set clocks {}
+  while {$net ne "NULL" && [driver_inst $net] ne ""} {
+    set flop [driver_inst $net]
+    if {![string match SDFH* [[$flop getMaster] getName]] || [dict exists $chained [$flop getName]]} {
+      break
+    }
+    dict set chained [$flop getName] $chain
+    dict set clocks [clock_port $flop] 1
+    incr length
+    set net [upstream_net [[$flop findITerm SI] getNet]]
+  }
+  set start [expr {$net eq "NULL" || [$net getBTermCount] == 0 ? "" : [[lindex [$net getBTerms] 0] getName]}]
+  set clock [expr {$chain == 15 ? "fabric_clk" : "core_clk"}]
+  if {$start ne "scan_in\[$chain\]"} {
+    fail "scan chain $chain does not lead back to scan_in\[$chain\] (stops after $length flops)"
+  } elseif {[dict keys $clocks] ne [list $clock]} {
+    fail "scan chain $chain has flops on [join [dict keys $clocks] {, }], not only $clock"
+  }
+  if {$chain < 15} { lappend core_lengths $length }
+  puts "chain $chain: $length flops on [join [dict keys $clocks] {, }]"
+}
+set core_lengths [lsort -integer $core_lengths]
+if {[lindex $core_lengths end] - [lindex $core_lengths 0] > 2} {
+  fail "core chains hold [lindex $core_lengths 0] to [lindex $core_lengths end] flops"
+}
+# A synchronizer's second stage is named after the net it drives, so it is found as the flop whose D
+# comes from a first stage through buffers or inverters.
+proc register_behind {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_inst $net]
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set left_out 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $chained [$inst getName]]} continue
+  incr left_out
+  set first [expr {[string match *_sync.first* [$inst getName]]}]
+  set second [string match *_sync.first* [register_behind [[$inst findITerm D] getNet]]]
+  set driver [driver_inst [[$inst findITerm SI] getNet]]
+  if {!($first || $second) || $driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} {
+    fail "scan flop [$inst getName] is on no chain"
+  }
+}
+puts "chains: [dict size $chained] flops on 16 chains, $left_out synchronizer flops left out"
+
 # THRESHOLD VOLTAGES
 set cells 0
 set slvt 0
