@@ -73,6 +73,26 @@ module lomami_rrp
     .rst_out_n (core_rst_sync_n)
   );
 
+  // RESET COPIES
+  // Each large unit takes its synchronous reset from a register of its own, placed beside it, so
+  // the synchronizer drives only these copies, the configuration unit and the port gating. The
+  // copies assert and release one cycle after the synchronizer. The readies and tx_tvalid are
+  // gated by the synchronizer itself, so they still fall in the cycle core_rst_n does. The keep
+  // attribute stops synthesis from merging the equal registers back into one.
+  logic ingress_rst_n;
+  logic pipe_rst_n;
+  logic table_rst_n;
+  logic atomic_rst_n;
+  logic buffer_rst_n;
+  logic framer_rst_n;
+
+  (* keep *) always_ff @(posedge core_clk) ingress_rst_n <= core_rst_sync_n;
+  (* keep *) always_ff @(posedge core_clk) pipe_rst_n <= core_rst_sync_n;
+  (* keep *) always_ff @(posedge core_clk) table_rst_n <= core_rst_sync_n;
+  (* keep *) always_ff @(posedge core_clk) atomic_rst_n <= core_rst_sync_n;
+  (* keep *) always_ff @(posedge core_clk) buffer_rst_n <= core_rst_sync_n;
+  (* keep *) always_ff @(posedge core_clk) framer_rst_n <= core_rst_sync_n;
+
   rrp_reset_sync u_fabric_reset (
     .clk       (fabric_clk),
     .rst_in_n  (fabric_rst_n),
@@ -186,7 +206,8 @@ module lomami_rrp
   // INGRESS
   rrp_ingress u_ingress (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (ingress_rst_n),
+    .port_rst_n      (core_rst_sync_n),
     .accept          (core_ready),
     .req_valid       (req_valid),
     .req_data        (req_data),
@@ -220,7 +241,7 @@ module lomami_rrp
   // CONTEXT PIPELINE AND ACK COALESCER
   rrp_ctx_pipe u_ctx_pipe (
     .clk                 (core_clk),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (pipe_rst_n),
     .test_mode           (test_mode),
     .req_in_valid        (req_in_valid),
     .req_in_data         (req_in_data),
@@ -258,7 +279,7 @@ module lomami_rrp
     .ENTRIES (ORDER_ENTRIES)
   ) u_order_table (
     .clk                 (core_clk),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (table_rst_n),
     .pkey                (pkey),
     .resp_valid          (resp_valid),
     .resp                (resp),
@@ -302,7 +323,7 @@ module lomami_rrp
     .ENTRIES (ORDER_ENTRIES)
   ) u_atomic (
     .clk                 (core_clk),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (atomic_rst_n),
     .test_mode           (test_mode),
     .resp_valid          (resp_valid),
     .resp                (resp),
@@ -327,7 +348,7 @@ module lomami_rrp
   // PACKET BUFFER, WRITE ARBITER AND READ SEQUENCER
   rrp_buffer_manager u_buffer (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (buffer_rst_n),
     .test_mode         (test_mode),
     .rresp_in_valid    (rresp_in_valid),
     .rresp_in_data     (rresp_in_data),
@@ -378,7 +399,8 @@ module lomami_rrp
   // EGRESS FRAMER
   rrp_egress_framer u_framer (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (framer_rst_n),
+    .port_rst_n     (core_rst_sync_n),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_first     (beat_first),

@@ -4,6 +4,7 @@ module rrp_egress_framer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,                   // the synchronizer's output, for the valid gating
 
   // BEATS FROM THE BUFFER
   input  logic beat_valid,
@@ -197,7 +198,7 @@ module rrp_egress_framer
   end
 
   // The reset synchronizer asserts at once, so tx_tvalid falls in the cycle core_rst_n does.
-  assign tx_tvalid = tx_valid & rst_n;
+  assign tx_tvalid = tx_valid & port_rst_n;
 
   // CHECKS
   a_flush_gap: assert property (@(posedge clk) disable iff (!rst_n) !flush_pending || !beat_valid);

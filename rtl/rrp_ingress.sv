@@ -4,6 +4,7 @@ module rrp_ingress
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,                   // the synchronizer's output, for the ready gating
   input  logic accept,
   input  logic req_admit,                    // registered, room behind the pipeline
 
@@ -63,9 +64,9 @@ module rrp_ingress
     end
   end
 
-  assign req_ready = req_skid_ready & req_admit & port_open & rst_n;
-  assign atomic_ready = atomic_room & port_open & rst_n;
-  assign rresp_tready = rresp_skid_ready & port_open & rst_n;
+  assign req_ready = req_skid_ready & req_admit & port_open & port_rst_n;
+  assign atomic_ready = atomic_room & port_open & port_rst_n;
+  assign rresp_tready = rresp_skid_ready & port_open & port_rst_n;
 
   // REQUESTS
   rrp_skid #(
