@@ -300,6 +300,7 @@ Power and clock
 ---------------
 
 - M1 and M2 follow-pins, sparse M5 straps that also reach the macros' M4 pins, and wide M8 and M9 straps. Signals use M1 to M7 only. The block is fed at flip-chip bumps on its M9 straps at a 50 um pitch per rail. IR drop is judged at those points at the SS corner, with 4 mW per 256x64 and 6 mW per 256x128 macro.
+- The core reset synchronizer drives six registered copies, one beside each large unit (ingress, context pipeline, ordering table, atomic unit, buffer manager, framer), the configuration unit and the gating of the readies and ``tx_tvalid``. The units' resets therefore assert and release one cycle after the synchronizer's, while the ports still close in the cycle ``core_rst_n`` falls. A single net to every register with a reset missed the period by 72 ps after placement (runs/trial-6.rst).
 - ``core_clk`` enters at the middle of the north edge. One tree serves registers, clock gates and macro clock pins, and the 22 macro clock pins are scheduled about 30 ps early for hold at FF. ``fabric_clk`` serves only the configuration unit next to the AHB pins.
 
 Test
