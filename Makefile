@@ -170,6 +170,7 @@ PICTURE_WIDTH ?= 1200
 
 .PHONY: picture
 picture:
+	mkdir -p $(BUILD_DIR)
 	CHECK_ODB=$(PICTURE_ODB) BOXES_FILE=$(BUILD_DIR)/picture.boxes openroad -no_init -exit flow/scripts/picture_boxes.tcl
 	klayout -zz -r flow/scripts/picture.py -rd boxes=$(BUILD_DIR)/picture.boxes -rd png=$(PICTURE) -rd width=$(PICTURE_WIDTH)
 

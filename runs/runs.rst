@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, newest last. Times and slacks are at the SS corner with 5% OCV and 30 ps of setup uncertainty, from the flow's own reports unless the record says otherwise. Hold is with ideal clocks until the clock tree is built. Overflow and DRC count need global and detailed routing, which no run has reached yet.
+Every run that decided something, newest last. Times and slacks are at the SS corner with 5% OCV and 30 ps of setup uncertainty, from the flow's own reports unless the record says otherwise. Hold is with ideal clocks until the clock tree is built. Overflow needs global routing, which only the probe on trial 3 has reached (runs/probe-trial-3-route.rst); no run has reached detailed routing, so there is no DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +61,37 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - not run
      - not run
      - 82,933
+   * - trial-5
+     - 1f5bc1c
+     - 32
+     - clock tree (repair unfinished)
+     - 136,430
+     - -315.65 (placed), -288 (after the tree)
+     - -11.5 (placed)
+     - -106.2 before repair
+     - not run
+     - not run
+     - 82,095
+   * - trial-6
+     - a6e7e40
+     - 32
+     - detailed placement
+     - 133,458
+     - -72.45
+     - -2.2
+     - -2.9
+     - not run
+     - not run
+     - 81,314
+   * - probe on trial-3
+     - 182382d
+     - 32
+     - global route (9 overflows)
+     - 138,822
+     - -259.5 (after the tree)
+     - -226.8
+     - -13.5
+     - 9
+     - not run
+     - 82,349
+
