@@ -1,7 +1,7 @@
 Trial 6: the transmit fix and the bank-local copies, at placement
 ==================================================================
 
-The RTL of commit a6e7e40: trial 5's RTL with each context bank's registered sweep flag and inject pattern (commit bd8c30b), and the transmit fix of R19 (ACK and NAK beats from the selection header, atomic headers written beside payload). Placement only, on 6 threads, in its own build folder, with the SDC of commit c14b2e5. Synthesis took 12:35, global placement 5:09 of timing-driven work inside its total, resizing 6:01 and detailed placement 5:09.
+The RTL of commit a6e7e40: trial 5's RTL with each context bank's registered sweep flag and inject pattern (commit bd8c30b), and the transmit fix of R19 (ACK and NAK beats from the selection header, atomic headers written beside payload). Placement only, on 6 threads, in its own build folder, with the SDC of commit c14b2e5. Synthesis took 5:09, the first floorplan step 2:34, global placement 12:35, resizing 5:09 and detailed placement 6:01.
 
 .. list-table::
    :header-rows: 1
