@@ -175,7 +175,7 @@ The cell power will come from the activity of the workload run, once that run an
 Scan
 ----
 
-The block has full scan with 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``). Fifteen chains hold core-clock registers and one holds the fabric-clock registers, so no chain changes clock. The chains are stitched after placement, and ``scan_out`` is 0 until then.
+The block has full scan with 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``). Fifteen chains hold core-clock registers and one holds the fabric-clock registers, so no chain changes clock. The chains are stitched by location after global placement. Every scan flop is an SDFH with only a QN output, so each stage inverts the shifted bit. The order of each chain is written with the run's results (``scan_chains.txt``) for the tester.
 
 - ``scan_en`` selects shift and drives the test enable of every clock gate.
 - ``test_mode`` bypasses both reset synchronizers, so the reset pins reach the logic directly, and holds the SRAM chip enables low.

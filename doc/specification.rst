@@ -309,5 +309,6 @@ Test
 - Full scan with 16 chains: fifteen of core-clock registers and one of fabric-clock registers, so no chain changes clock. ASAP7's scan flops have no asynchronous reset, so every register uses a synchronous reset from its domain's reset synchronizer. Only the reset synchronizers' flops are asynchronous. Both stages of every synchronizer, data and reset, are left out of the chains.
 - ``test_mode`` bypasses the reset synchronizers and holds the SRAM chip enables low. ``scan_en`` drives the clock gates' test enable.
 - Synthesis maps every flop straight to the scan flop, with its scan enable on ``scan_en`` and its scan input tied low until the chains are stitched after placement. A swap of the flops in the database after the floorplan was tried first, but OpenSTA then dropped the recreated pins from the crossing exceptions, which turned them into clock-wide exceptions.
-- The chains are stitched right after global placement. The core-clock flops are cut into fifteen vertical stripes of equal flop count, to within one flop, and each chain runs down one half of its stripe and back up the other, so that both of its ends return to the scan pins on the north edge. Every stage inverts, because the SDFH has only a QN output. The stitch writes the order of every chain into the run's results, and a shift simulation of the netlist written from the final database is checked against it.
-- The flow holds ``scan_en`` at 0 for now. Once the chains are stitched it must be left free again, with its setup excluded, so that hold is repaired on the shift paths, whose scan-input checks apply only with the enable high.
+- The chains are stitched right after global placement. The core-clock flops are cut into fifteen vertical stripes of equal flop count, to within one flop, and each chain runs down one half of its stripe and back up the other, so that both of its ends return to the north edge. Every stage inverts, because the SDFH has only a QN output. The stitch writes the order of every chain into the run's results, and a shift simulation of the netlist written from the final database is checked against it.
+- The flow leaves ``scan_en`` free and times its setup with the input budget, so that the resizer buffers its net to every scan flop and clock gate. Its hold is excluded, because it changes only between shift and capture. The scan-input hold checks stay in force, so hold is repaired on the shift paths. Sign-off's modes hold ``scan_en`` at 0 (``func``) or 1 (``shift``).
+- The stripes span the whole core while the scan pins sit at the north-east corner, so a western chain's last flop is up to 300 um from its ``scan_out`` pin. In the functional mode those paths missed their 500 ps budget by up to 85 ps after placement (runs/trial-5.rst, runs/trial-6.rst).
