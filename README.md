@@ -2,28 +2,30 @@
 
 Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It classes every parsed request against its queue pair's context, returns a verdict to the receive transport, and sends ACKs, NAKs, atomic acknowledgments and read responses on a 512-bit transmit stream in PSN order per QP. The block is `lomami_rrp`, one flat ASAP7 design at 1.0 GHz with 22 SRAM macros: four context banks and two replay-log banks of `fakeram_256x128`, and a 32 KB packet buffer of sixteen `fakeram_256x64`. The NIC carries two copies.
 
-![placed trial 3, cells and macros on M1 and M4 with the channel blockages](runs/trial-3-placement-small.png)
+![placed trial 6: standard cells grey, macros blue, pin channels red](runs/trial-6-placement-small.png)
 
-The block is not signed off. It has been taken through placement; clock tree, routing and GDS are still to come.
+The block is not signed off. It has been placed with its scan chains stitched, and the clock tree and global route have been tried; detailed routing, GDS and a whole sign-off run have not been reached. The RTL is not frozen.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 (placement goal -50 ps) | WNS -177.99 ps, TNS -27.9 ns after placement | trial-3 |
-| fabric clock at SS, setup | 500 MHz | met after placement (worst +212.8 ps) | trial-2 |
-| hold at FF | slack at least 0 | not run (needs the clock tree) | |
-| idle ACK latency | at most 14 cycles | 13 cycles | sign-off bench, commit 182382d |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | sign-off mutants, runs/mutants.rst |
-| transmit throughput | 512 Gb/s | 512 Gb/s | sign-off bench, commit 99e9c90 |
-| cells | about 50,000 | 161,974 at `ORDER_ENTRIES` 48, 138,822 at 32 | trial-2, trial-3 |
-| macro area | 19,662 um2 | 19,663 um2 | trial-3 |
-| starting utilization | 52% | 52.00% (82,349 um2 of core) | trial-3 |
-| SLVT share | at most 35% | 5.9% | trial-3 |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 (placement goal -50 ps) | WNS -72.45 ps, TNS -2.2 ns after placement | trial-6 |
+| fabric clock at SS, setup | 500 MHz | met after placement | trial-6 |
+| hold at FF | slack at least 0 | -13.5 ps after the tree and repair (trial-3 netlist) | probe on trial-3 |
+| idle ACK latency | at most 14 cycles | 13 cycles | sign-off bench lead_t7, commit c72cac1 |
+| transmit throughput | 512 Gb/s | 512 Gb/s | sign-off bench lead_t7, commit c72cac1 |
+| coverage | 90% of lines and branches | 100% of lines, 99.58% of branches | sign-off coverage cov8, commit 311ffd7 |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | sign-off mutants mut3, commit 311ffd7 |
+| cells | about 50,000 (ceiling 150,000 synthesized) | 133,458 synthesized | trial-6 |
+| macro area | 19,662 um2 | 19,663 um2 | trial-6 |
+| starting utilization | 52% | 52.0% (81,314 um2 of core, 402.6 x 202.0 um) | trial-6 |
+| SLVT share | at most 35% | 9.0% | trial-5 |
+| global-route overflow | none | 9 (trial-3 netlist) | probe on trial-3 |
 | static IR drop | 3% per rail | not run | |
-| routing layers | signals M1 to M7, power M8 and M9 | set in the flow, not routed yet | |
+| routing layers | signals M1 to M7, power M8 and M9 | set in the flow; only global routing has run | probe on trial-3 |
 
-The cell count is 2.8 times the plan's, because the state the plan asks for is held in flip-flops (runs/trial-1.rst). `ORDER_ENTRIES` is therefore 32, the allowed size nearest the planned count. Trial 3, with 32 entries and the rebuilt selection loop, has 23,152 fewer cells than trial 2 at 48 (runs/trial-3.rst).
+The cell count is 2.7 times the plan's, because the state the plan asks for is held in flip-flops (runs/trial-1.rst). `ORDER_ENTRIES` is therefore 32, the allowed size nearest the planned count.
 
 ## Building and testing
 
@@ -31,9 +33,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,mutants`, synthesis, floorplan and placement, the constraint and floorplan checks on the placed database, `signoff run --early` on it, and the floorplan check against a planted bad floorplan. Other targets: `make synth`, `make floorplan`, `make place`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
+It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the placed database, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input.
 
-Tools the project needs, all installed on the build machine: the `signoff` command, which is the project's sign-off; OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform; Yosys with `read_slang`; Verilator 5; rumur for `make model` (Debian package `rumur`); Python 3 with PyYAML for the flow's scripts.
+`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml` and the project's own checks (scan shift simulation, four-state simulation, final-database check); it has not yet been run to its end. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make picture`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
+
+Tools the project needs, all installed on the build machine: the `signoff` command, which is the project's sign-off; OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform; Yosys with `read_slang`; Verilator 5; Icarus Verilog (Debian package `iverilog`) for the four-state simulation; KLayout for the GDS and the layout pictures; rumur for `make model` (Debian package `rumur`); Python 3 with PyYAML for the flow's scripts.
 
 ## Documents
 
@@ -46,7 +50,8 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-- Timing after placement is 178 ps short (trial-3). The worst path is now in the context write-back queue's free count, which is the next RTL change.
-- Scan flops are mapped in synthesis rather than swapped by a database script after the floorplan (doc/specification.rst, Test), and the chains are not stitched. The clock tree, routing, GDS, the whole sign-off run and the ECO revision are still to come.
-- CI takes about 40 minutes through placement and the checks on 8 threads, against an aim of 20. Global placement and the flow's metric reports take most of it.
-- No congestion summary has been committed yet: global routing has not been run in the flow.
+- Placed timing is 72 ps short (trial-6). The core reset's fanout, its worst group, is split into registered copies in commit c72cac1. The scan-out paths of the western chains (up to 67 ps short) are not addressed: the chains run in stripes across the core while the scan pins sit at the north-east corner.
+- The clock tree (trial-5) leaves clock-gate enables up to 288 ps short after repair, and hold repair on the shift paths had not finished after two hours.
+- Global routing of the trial-3 netlist ended with 9 overflows; detailed routing, fill, GDS, IR drop and the whole sign-off run in both modes have not been reached, so no sign-off check beyond the source checks and `--early` has a result.
+- RTL freeze, the ECO revision and the hand-off views are still to come.
+- CI takes about 45 minutes, against an aim of 20. Placement takes most of it.
