@@ -31,3 +31,10 @@ Survivors of that run, which remain weaknesses of the bench:
    * - ``rrp_order_table.sv:718``
      - one entry's complete-packet count not decremented on a take
      - it needs a multi-packet read in that entry whose later packets arrive while earlier ones are sent
+
+On commit c72cac1, after the transmit fix and the reset copies, the check caught 28 of 30 and 15 of 20 (run lead_src7, 829 s at 4 jobs), with one mutant over all modules and three in control logic proved equivalent. Two survivors are new against the table above:
+
+- ``rrp_buffer_manager.sv:426``, bank 0 lane 2's write enable stuck at 1. The kit memory returns the old word on a write, so a read still gets its data, and the write lands only in the row being read, which that read frees. This is reasoned from the memory model and the free map and was not checked by a run.
+- ``rrp_config_core.sv:96``, a state bit inverted in the arm where ``cmd_ready`` is low. Coverage also finds that arm never taken (its else branch is the one uncovered branch there); a command is taken only after core ready, and the previous command's done clears busy first, so the arm may be unreachable. No proof was run.
+
+The order-table survivor at line 718 was not drawn in this run.
