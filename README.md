@@ -15,8 +15,8 @@ The block is not signed off. It has been placed with its scan chains stitched, a
 | hold at FF | slack at least 0 | -13.5 ps after the tree and repair (trial-3 netlist) | probe on trial-3 |
 | idle ACK latency | at most 14 cycles | 13 cycles | sign-off bench lead_t7, commit c72cac1 |
 | transmit throughput | 512 Gb/s | 512 Gb/s | sign-off bench lead_t7, commit c72cac1 |
-| coverage | 90% of lines and branches | 100% of lines, 99.58% of branches | sign-off coverage cov8, commit 311ffd7 |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | sign-off mutants mut3, commit 311ffd7 |
+| coverage | 90% of lines and branches | 100% of lines, 99.58% of branches | sign-off lead_src7, commit c72cac1 |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | sign-off lead_src7, commit c72cac1 |
 | cells | about 50,000 (ceiling 150,000 synthesized) | 133,458 synthesized | trial-6 |
 | macro area | 19,662 um2 | 19,663 um2 | trial-6 |
 | starting utilization | 52% | 52.0% (81,314 um2 of core, 402.6 x 202.0 um) | trial-6 |
