@@ -86,7 +86,7 @@ The tests are bench runs of the top-level testbench, named by their run, the Mur
      - minor
      - The 22 macro clock pins are clocked about 30 ps early, and the hold cells that remain are kept in the cell budget.
      - hold at FF after the clock tree, count of hold buffers in that run
-     - not yet run (needs the clock tree)
+     - tried on the trial-3 netlist (runs/probe-trial-3-route.rst): SRAM clocks 17 to 34 ps ahead at FF, hold -13.5 ps after about 10,640 hold buffers. The lead grows to 30 to 187 ps at SS and costs setup on the SRAM write side, which is still open.
    * - R13
      - QP 3 has a read pending and behind it an ACK for PSN 11 whose header beat is written and ready. A NAK for PSN 12 replaces it and queues a rewrite, payload wins every write slot, the read retires and the ACK leaves with its old header. The NAK is lost, and the late rewrite lands in a beat that has already been freed.
      - serious
