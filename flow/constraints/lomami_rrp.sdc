@@ -100,6 +100,11 @@ budget output $core $delay [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_
     scan_out[12] scan_out[13] scan_out[14]}]
 budget input $fabric $delay [get_ports {scan_in[15]}]
 budget output $fabric $delay [get_ports {scan_out[15]}]
+if {$mode eq "flow"} {
+    # In the flow scan enable gets the whole cycle for its buffer tree. Its functional budget does
+    # not apply, because sign-off's functional mode holds it at 0.
+    set_input_delay {*}$core 0 [get_ports scan_en]
+}
 
 # RESETS
 if {$shift} {
