@@ -94,4 +94,15 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - 9
      - not run
      - 82,349
+   * - trial-7
+     - c72cac1
+     - 32
+     - detailed placement
+     - 133,921
+     - -85.97 (functional mode)
+     - -1.2
+     - -4.0
+     - not run
+     - not run
+     - 81,444
 

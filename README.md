@@ -10,7 +10,7 @@ The block is not signed off. It has been placed with its scan chains stitched, a
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 (placement goal -50 ps) | WNS -72.45 ps, TNS -2.2 ns after placement | trial-6 |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 (placement goal -50 ps) | WNS -72.45 ps, TNS -2.2 ns after placement (trial-7, with the reset copies: -85.97 ps, -1.2 ns) | trial-6, trial-7 |
 | fabric clock at SS, setup | 500 MHz | met after placement | trial-6 |
 | hold at FF | slack at least 0 | -13.5 ps after the tree and repair (trial-3 netlist) | probe on trial-3 |
 | idle ACK latency | at most 14 cycles | 13 cycles | sign-off bench lead_t7, commit c72cac1 |
@@ -50,7 +50,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-- Placed timing is 72 ps short (trial-6). The core reset's fanout, its worst group, is split into registered copies in commit c72cac1. The scan-out paths of the western chains (up to 67 ps short) are not addressed: the chains run in stripes across the core while the scan pins sit at the north-east corner.
+- Placed timing is 72 ps short (trial-6) and 86 ps short (trial-7). The core reset's fanout is split into registered copies (commit c72cac1) and no longer appears. Left are the write-back queue's pop decision into its free count (-86 ps in bank 3) and the scan-out paths of the western chains (-82 ps): the chains run in stripes across the core while the scan pins sit at the north-east corner.
 - The clock tree (trial-5) leaves clock-gate enables up to 288 ps short after repair, and hold repair on the shift paths had not finished after two hours.
 - Global routing of the trial-3 netlist ended with 9 overflows; detailed routing, fill, GDS, IR drop and the whole sign-off run in both modes have not been reached, so no sign-off check beyond the source checks and `--early` has a result.
 - RTL freeze, the ECO revision and the hand-off views are still to come.
