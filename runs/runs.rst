@@ -64,7 +64,7 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - trial-5
      - 1f5bc1c
      - 32
-     - clock tree (repair unfinished)
+     - clock tree, stopped in hold repair (RSZ-0060)
      - 136,430
      - -315.65 (placed), -288 (after the tree)
      - -11.5 (placed)

@@ -61,10 +61,18 @@ The clock-tree stage ran on this placement with the hooks of commit b90c294 (SRA
     post_cts: core_clk, 36188 registers, arrival 240.9 to 328.0 ps at FF early, 486.0 to 617.6 ps at SS late
     post_cts: before repair, 156576 instances, setup WNS -709.7 ps TNS -286052.5 ps, hold WNS -106.2 ps TNS -185909.4 ps
 
-Setup repair stopped at -288 ps on a copied clock gate's enable. Clock gates sit high in the tree, so their enables get a cycle less the difference of insertion delay, which reached 130 ps at SS. Hold repair was still running after two hours, at 13,700 buffers, most of them on scan-input pins of the shift paths. The run was not taken further: routing and GDS were not reached in this session.
+Setup repair stopped at -288 ps on a copied clock gate's enable. Clock gates sit high in the tree, so their enables get a cycle less the difference of insertion delay, which reached 130 ps at SS. Hold repair then worked on the shift paths, whose scan-input pins sit a hop of about 1.4 um from the previous flop while the two clocks can differ by up to 87 ps at FF. It stopped the stage after 2 hours and 40 minutes:
+
+::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 31370 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+No clock-tree database was written, so routing and GDS were not reached.
 
 What the run showed, for the next pass:
 
 - The scan enable was one unbuffered net to 38,134 pins, because the flow held it constant and the resizer leaves such a net alone. The flow SDC now times its setup and excludes only its hold (commit 164a6b3).
 - The clock-gate enables need either gates placed at the leaves with a small subtree, or enables computed a cycle earlier.
-- Hold on the shift paths needs a decision on the scan-chain hops (lockup or delay cells) before the next tree.
+- Hold on the shift paths needs a decision before the next tree: chains ordered by clock leaf, so that neighbors in a chain share a leaf, or a stitch after the tree, rather than 31,000 hold buffers.

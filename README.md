@@ -51,7 +51,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 ## Open
 
 - Placed timing is 72 ps short (trial-6) and 86 ps short (trial-7). The core reset's fanout is split into registered copies (commit c72cac1) and no longer appears. Left are the write-back queue's pop decision into its free count (-86 ps in bank 3) and the scan-out paths of the western chains (-82 ps): the chains run in stripes across the core while the scan pins sit at the north-east corner.
-- The clock tree (trial-5) leaves clock-gate enables up to 288 ps short after repair, and hold repair on the shift paths had not finished after two hours.
+- The clock tree (trial-5) leaves clock-gate enables up to 288 ps short after repair, and hold repair on the shift paths stopped at the resizer's buffer limit after 31,370 hold buffers (RSZ-0060), so the stage wrote no database. The chains' order must follow the clock leaves, or be stitched after the tree.
 - Global routing of the trial-3 netlist ended with 9 overflows; detailed routing, fill, GDS, IR drop and the whole sign-off run in both modes have not been reached, so no sign-off check beyond the source checks and `--early` has a result.
 - RTL freeze, the ECO revision and the hand-off views are still to come.
 - CI takes about 45 minutes, against an aim of 20. Placement takes most of it.
