@@ -21,7 +21,8 @@ ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 	YOSYS_EXE=$(shell command -v yosys) \
 	$(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)') \
 	$(if $(FROZEN_CELL_AREA_UM2),FROZEN_CELL_AREA_UM2=$(FROZEN_CELL_AREA_UM2))
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
+# The flow runs its steps one at a time; -j 1 keeps the jobs of make ci out of its goal list.
+ORFS := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 # STAGE KEYS
 # Stages follow the content of their inputs, since a new checkout gives every source a new date.
