@@ -46,7 +46,8 @@ $(KEYS)/place.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES|PLACEMENT" flow/scripts/scan_chains.tcl
 
 $(KEYS)/cts.key: FORCE
-	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE" flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl $(SDC)
+	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE" flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
+		flow/scripts/scan_restitch.tcl $(SDC)
 
 $(KEYS)/route.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES|ROUTING" flow/scripts/global_route.tcl
@@ -77,8 +78,15 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(KEYS)/constraints.key
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(KEYS)/floorplan.key
 	$(ORFS) do-floorplan
 
+# The flow's own repair step after detailed placement, with ideal clocks, is part of the stage. On
+# trial 8 it took the worst slack from -118.95 ps to -3.31 ps by resizing 103 cells: the misses were
+# weak buffers on long nets to the SRAM pins, which repair_design had sized for slew alone. Timing
+# repair on the global placement instead, ahead of legalization, came to -87.58 ps, because
+# legalization then moved the repaired cells.
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(KEYS)/place.key
 	$(ORFS) do-place
+	$(ORFS) do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $@
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(KEYS)/cts.key
 	$(ORFS) do-cts

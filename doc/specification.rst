@@ -311,4 +311,5 @@ Test
 - Synthesis maps every flop straight to the scan flop, with its scan enable on ``scan_en`` and its scan input tied low until the chains are stitched after placement. A swap of the flops in the database after the floorplan was tried first, but OpenSTA then dropped the recreated pins from the crossing exceptions, which turned them into clock-wide exceptions.
 - The chains are stitched right after global placement. The core-clock flops are cut into fifteen vertical stripes of equal flop count, to within one flop, and each chain runs down one half of its stripe and back up the other, so that both of its ends return to the north edge. Every stage inverts, because the SDFH has only a QN output. The stitch writes the order of every chain into the run's results, and a shift simulation of the netlist written from the final database is checked against it.
 - The flow leaves ``scan_en`` free and times its setup with the input budget, so that the resizer buffers its net to every scan flop and clock gate. Its hold is excluded, because it changes only between shift and capture. The scan-input hold checks stay in force, so hold is repaired on the shift paths. Sign-off's modes hold ``scan_en`` at 0 (``func``) or 1 (``shift``).
-- The stripes span the whole core while the scan pins sit at the north-east corner, so a western chain's last flop is up to 300 um from its ``scan_out`` pin. In the functional mode those paths missed their 500 ps budget by up to 85 ps after placement (runs/trial-5.rst, runs/trial-6.rst).
+- Each core chain's ``scan_in`` and ``scan_out`` pins sit on the north edge above the macro row, west of the clock pins for chains 0 to 6 and east of them for chains 7 to 14, in chain order and never above a channel. A chain's ends therefore sit below its own pins, across the north macros at most. With all scan pins at the north-east corner, the western chains' last hops missed their 500 ps budget by up to 85 ps after placement (runs/trial-5.rst to runs/trial-7.rst); with the pins over the row, no scan port path is among the misses (runs/trial-8.rst). The fabric chain's pins, ``test_mode`` and ``scan_en`` stay over the east column.
+- After the clock tree is built, each chain is visited again leaf by leaf: it keeps its flops and both ends, and takes the flops of one clock leaf one after another, leaves in the order of their flops' mean place in the first order. A hop between two flops of one leaf has almost no skew, so hold repair on the shift paths is left with the hops between leaves. The new order is written beside the first, and the shift simulation of the final netlist reads it. On trial 8 the leaf changes along the chains fell from 29,794 to 6,491 (runs/trial-8.rst).

@@ -70,13 +70,19 @@ export CLOCK_GATE_SPAN_UM = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export POST_CTS_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
-export HOLD_SLACK_MARGIN = 20
+# Hold repair aims this far beyond the SDC's 10 ps of hold uncertainty.
+export HOLD_SLACK_MARGIN = 10
 # Design review R12: the SRAM clock pins run this far ahead of the registers at FF.
 export MACRO_CLOCK_LEAD_PS = 30
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route.tcl
 export GLOBAL_ROUTE_ADJUSTMENT = 0.25
+# On trial 3's placement, 30 rounds of congestion repair left 9 overflows in 10.5 million tracks and
+# the stage stopped with GRT-0116 after 95 minutes (runs/probe-trial-3-route.rst). The stage now
+# hands such a remainder to detailed routing, which clears it or reports it as shorts, and the
+# overflow is recorded with the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/upper_layer_rc.tcl

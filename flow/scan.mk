@@ -2,7 +2,7 @@
 # The shift simulation runs on a netlist written from a placed or routed database and checks it
 # against the chain file that the stitch wrote into the same run.
 SCAN_ODB ?= $(RESULTS)/6_final.odb
-SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+SCAN_CHAINS ?= $(RESULTS)/scan_chains_cts.txt
 SCAN_DIR := $(BUILD_DIR)/scan
 SCAN_MACROS := fakeram_256x128 fakeram_256x64
 SCAN_MACRO_MODELS := $(foreach macro,$(SCAN_MACROS),tb/models/$(macro).sv)

@@ -3,7 +3,8 @@
 # east pins are listed from south to north, north pins from west to east. The pins that follow
 # "spread" share the whole edge evenly. On the north edge, "west" and "east" spread them over the
 # stretch beyond the macro row at that end, and "middle PITCH" places them PITCH um apart about the
-# middle. A pin is a port, a bus range "name[first:last]" in listed order, or "lanes DATA KEEP
+# middle. "over" spreads them above the north macros' bodies, off the channels, on the side of the
+# middle group where it is listed. A pin is a port, a bus range "name[first:last]" in listed order, or "lanes DATA KEEP
 # FIRST LAST", which lists each byte lane of DATA from bit 0 up, followed by its KEEP bit.
 proc read_pin_order {path} {
   set edges {}
@@ -17,7 +18,7 @@ proc read_pin_order {path} {
         dict set edges $side layers [lrange $words 2 3]
         dict set edges $side groups {}
       }
-      spread - west - middle - east {
+      spread - west - middle - over - east {
         dict with edges $side { lappend groups [list [lindex $words 0] [lindex $words 1] {}] }
       }
       lanes {

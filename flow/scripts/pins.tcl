@@ -44,6 +44,55 @@ proc track_position {block layer position horizontal} {
   return [expr {$origin + $index * $step}]
 }
 
+# Pins over the north row sit above macro bodies, never above a channel, and clear of the middle
+# group by 2 um: an "over" group before the middle group in the file takes the row west of it, one
+# after it the row east of it.
+proc middle_span {edges dbu die north_macros} {
+  if {![dict exists $edges north]} { return {} }
+  foreach group [dict get $edges north groups] {
+    lassign $group anchor pitch names
+    if {$anchor ne "middle"} continue
+    set pitch [expr {$pitch * $dbu}]
+    set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+    foreach macro $north_macros {
+      if {[lindex $macro 0] <= $centre && $centre <= [lindex $macro 1]} {
+        set centre [expr {([lindex $macro 0] + [lindex $macro 1]) / 2}]
+      }
+    }
+    set half [expr {([llength $names] - 1) * $pitch / 2}]
+    return [list [expr {$centre - $half}] [expr {$centre + $half}]]
+  }
+  return {}
+}
+
+proc over_positions {count low high north_macros inset} {
+  set spans {}
+  set total 0.0
+  foreach macro $north_macros {
+    set west [expr {max($low, [lindex $macro 0] + $inset)}]
+    set east [expr {min($high, [lindex $macro 1] - $inset)}]
+    if {$east <= $west} continue
+    lappend spans [list $west $east]
+    set total [expr {$total + $east - $west}]
+  }
+  if {$total <= 0} { return {} }
+  set positions {}
+  for {set slot 0} {$slot < $count} {incr slot} {
+    set left [expr {($slot + 0.5) * $total / $count}]
+    foreach span $spans {
+      lassign $span west east
+      if {$left <= $east - $west} {
+        lappend positions [expr {round($west + $left)}]
+        break
+      }
+      set left [expr {$left - ($east - $west)}]
+    }
+  }
+  return $positions
+}
+
+set middle [middle_span $edges $dbu $die $north_macros]
+
 dict for {side edge} $edges {
   set horizontal [expr {$side in {west east}}]
   if {$horizontal} {
@@ -56,10 +105,29 @@ dict for {side edge} $edges {
   set layers [lmap name [dict get $edge layers] { $tech findLayer $name }]
   set index 0
   set used {}
+  set seen_middle 0
   foreach group [dict get $edge groups] {
     lassign $group anchor pitch names
     set count [llength $names]
+    set positions {}
     switch -- $anchor {
+      over {
+        if {$side ne "north" || ![llength $middle]} {
+          utl::error FLW 804 "pin order: an over group needs the north edge and a middle group"
+        }
+        set gap [expr {2 * $dbu}]
+        if {$seen_middle} {
+          set span [list [expr {[lindex $middle 1] + $gap}] [lindex $north_macros end 1]]
+        } else {
+          set span [list [lindex $north_macros 0 0] [expr {[lindex $middle 0] - $gap}]]
+        }
+        set positions [over_positions $count {*}$span $north_macros $dbu]
+        if {[llength $positions] != $count} {
+          utl::error FLW 802 "pin order: the over group of the $side edge does not fit"
+        }
+        set first [lindex $positions 0]
+        set pitch 1
+      }
       spread {
         set pitch [expr {double($high - $low) / $count}]
         set first [expr {$low + $pitch / 2}]
@@ -81,16 +149,20 @@ dict for {side edge} $edges {
           }
         }
         set first [expr {$centre - ($count - 1) * $pitch / 2}]
+        set seen_middle 1
       }
     }
-    if {$pitch <= 0 || $first < $low || $first + ($count - 1) * $pitch > $high} {
+    if {![llength $positions]} {
+      for {set slot 0} {$slot < $count} {incr slot} { lappend positions [expr {round($first + $slot * $pitch)}] }
+    }
+    if {$pitch <= 0 || [lindex $positions 0] < $low || [lindex $positions end] > $high} {
       utl::error FLW 802 "pin order: the $anchor group of the $side edge does not fit"
     }
 
     set slot 0
     foreach name $names {
       set layer [lindex $layers [expr {$index % 2}]]
-      set along [track_position $block $layer [expr {round($first + $slot * $pitch)}] $horizontal]
+      set along [track_position $block $layer [lindex $positions $slot] $horizontal]
       if {[dict exists $used [$layer getName],$along]} {
         utl::error FLW 803 "pin order: $name and [dict get $used [$layer getName],$along] share a track"
       }

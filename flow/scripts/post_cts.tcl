@@ -163,6 +163,10 @@ foreach entry $sram_buffers {
     [get_property $pin arrival_max_rise]]
 }
 
+# SCAN ORDER
+# The chains are reordered by clock leaf before hold repair sees the shift paths.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # PORT BUDGETS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
@@ -194,6 +198,9 @@ proc timing_summary {label} {
 
 clock_summary
 timing_summary "before repair"
+# The platform bars every cell named *xp*, which takes the delay cells HB1xp67 to HB4xp67 with it.
+# Hold repair may use them: one of them does the work of several buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement {*}$::env(POST_CTS_PLACEMENT_ARGS)
 check_placement -verbose
