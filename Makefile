@@ -50,7 +50,7 @@ $(KEYS)/cts.key: FORCE
 		flow/scripts/scan_restitch.tcl $(SDC)
 
 $(KEYS)/route.key: FORCE
-	@$(KEY) "DESIGN|LIBRARIES|ROUTING" flow/scripts/global_route.tcl
+	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE|ROUTING" flow/scripts/global_route.tcl
 
 $(KEYS)/final.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES|FINISHING" flow/scripts/upper_layer_rc.tcl

@@ -72,6 +72,10 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export POST_CTS_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 # Hold repair aims this far beyond the SDC's 10 ps of hold uncertainty.
 export HOLD_SLACK_MARGIN = 10
+# Setup repair after the tree and after global route covers this share of the violating endpoints.
+export LAYOUT_TNS_END_PERCENT = 10
+# Setup repair after the tree: off until the tree's skew is mended (see post_cts.tcl).
+export LAYOUT_SETUP_REPAIR = 0
 # Design review R12: the SRAM clock pins run this far ahead of the registers at FF.
 export MACRO_CLOCK_LEAD_PS = 30
 

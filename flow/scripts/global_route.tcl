@@ -41,3 +41,8 @@ foreach net [$block getNets] {
   incr released
 }
 utl::info FLW 861 "global_route: non-default rule kept on [dict size $trunk] trunk nets, taken off $released others"
+
+# REPAIR EFFORT
+# The stage's setup repair after global route covers the same share of violating endpoints as the
+# repair after the tree.
+set ::env(TNS_END_PERCENT) $::env(LAYOUT_TNS_END_PERCENT)

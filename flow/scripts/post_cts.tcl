@@ -198,10 +198,29 @@ proc timing_summary {label} {
 
 clock_summary
 timing_summary "before repair"
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
+# DESIGN RULES
+# The clock-gate copies share their enable net, which now runs to every copy unbuffered, and the
+# reordered chains and the SRAM clock buffers add loads of their own. On trial 8 one enable gate
+# drove 58 fF at a slew of 890 ps, which cost its gates 140 ps of setup time.
+repair_design_helper
+timing_summary "after design repair"
 # The platform bars every cell named *xp*, which takes the delay cells HB1xp67 to HB4xp67 with it.
 # Hold repair may use them: one of them does the work of several buffers.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_helper
+# Setup repair works through the violating endpoints one by one, and trial 8 had 5,862 of them
+# after the tree and design repair. On the worst 10% it began at 20 moves a minute and fell to 6,
+# with the worst slack held at -124 ps for 40 minutes, and -max_iterations did not bound it. Most
+# of those misses come from the tree itself (clock gates high in the tree, 120 ps of register skew
+# at SS, the SRAM clock lead), which repair cannot mend. LAYOUT_SETUP_REPAIR = 0 leaves setup to the
+# repair after global route; hold repair always runs.
+set ::env(TNS_END_PERCENT) $::env(LAYOUT_TNS_END_PERCENT)
+if {$::env(LAYOUT_SETUP_REPAIR)} {
+  repair_timing_helper -setup
+  timing_summary "after setup repair"
+}
+repair_timing_helper -hold
 detailed_placement {*}$::env(POST_CTS_PLACEMENT_ARGS)
 check_placement -verbose
 estimate_parasitics -placement
