@@ -1,7 +1,7 @@
 Lomami-RRP design review
 ========================
 
-We reviewed the design plan by working concrete cases through it step by step, at normal load, at its limits, under errors and resets, and against the floorplan, timing and power budgets. Only faults that a case could show were kept. Each finding below gives its failing case, its severity, the fix or the reason for none, and the test or run that covers it. Findings R1 to R12 came from the first pass over the plan. Findings R13 to R18 came from further cases worked through the fixed design. The specification (doc/specification.rst) and the interface note (doc/interface.rst) carry every fix.
+The design plan was worked through concrete cases step by step, at normal load, at its limits, under errors and resets, and against the floorplan, timing and power budgets. Only faults that a case could show were kept. Each finding below gives its failing case, its severity, the fix or the reason for none, and the test or run that covers it. Findings R1 to R12 came from the first pass over the plan. Findings R13 to R18 came from further cases worked through the fixed design. The specification (doc/specification.rst) and the interface note (doc/interface.rst) carry every fix.
 
 The tests are bench runs of the top-level testbench, named by their run, the Murphi models of the pipeline and of the messages (doc/models.rst), and runs of the flow and of sign-off. The status column names the commit or run that gave each result.
 
@@ -86,7 +86,7 @@ The tests are bench runs of the top-level testbench, named by their run, the Mur
      - minor
      - The 22 macro clock pins are clocked about 30 ps early, and the hold cells that remain are kept in the cell budget.
      - hold at FF after the clock tree, count of hold buffers in that run
-     - tried on the trial-3 netlist (runs/probe-trial-3-route.rst): SRAM clocks 17 to 34 ps ahead at FF, hold -13.5 ps after about 10,640 hold buffers. The lead grows to 30 to 187 ps at SS and costs setup on the SRAM write side, which is still open.
+     - tried on the trial-3 netlist (runs/probe-trial-3-route.rst): SRAM clocks 17 to 34 ps ahead at FF, hold -13.5 ps after about 10,640 hold buffers. Trial 8 (runs/trial-8.rst): SRAM clocks 20 to 30 ps ahead at FF; before repair 73 SRAM inputs missed hold by at most 21 ps, and hold was met after 6,201 hold buffers in all. The lead grows to 13 to 189 ps at SS, where 664 SRAM inputs missed setup by up to 192 ps before repair; the SS side is still open.
    * - R13
      - QP 3 has a read pending and behind it an ACK for PSN 11 whose header beat is written and ready. A NAK for PSN 12 replaces it and queues a rewrite, payload wins every write slot, the read retires and the ACK leaves with its old header. The NAK is lost, and the late rewrite lands in a beat that has already been freed.
      - serious

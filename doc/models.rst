@@ -148,7 +148,7 @@ The times are for two threads on a development machine shared with other jobs. O
 Counterexamples
 ---------------
 
-Both models pass as they stand. Each counterexample below comes from a fault variant that is kept in the model. Faults 1 to 3 of the pipeline and fault 1 of the messages are faults of earlier versions of the design. Faults 4 to 7 of the pipeline are readings of the specification that we rejected, and the reading we kept is listed under Decisions.
+Both models pass as they stand. Each counterexample below comes from a fault variant that is kept in the model. Faults 1 to 3 of the pipeline and fault 1 of the messages are faults of earlier versions of the design. Faults 4 to 7 of the pipeline are readings of the specification that the design does not follow; the reading it follows is listed under Decisions.
 
 Retire not cleared in the vector being written (pipeline fault 1)
    Five data requests on one QP. Entry 1 retires in the cycle the third request's record is inserted into entry 0, and the new vector keeps bit 1. The fourth request, already in the pipeline, then takes entry 1 with a bit for entry 0. Entries 0 and 1 wait on each other and no entry is ever selected again. Fix: the insert compares only with entries not retiring in the cycle, and the retire clears its column in the vector being written. Bench case: AckReq writes W1 and W2 and then an atomic A on one QP into an otherwise idle block, with W2 accepted 4 cycles after W1 (its stage 6 meets W1's retire in stage 10) and the gap swept from 1 to 8 cycles. Both ACKs and the atomic acknowledgment must leave, and ``req_ready`` must not stay low.

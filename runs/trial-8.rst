@@ -63,3 +63,30 @@ No scan port is among them. The worst of them ends in a BUFx3 driving 43 fF over
 Timing repair on the global placement, ahead of legalization, was also tried on the same database: it reached +0.16 ps before legalization and -87.58 ps after it, because legalization moved the repaired cells up to 60 um. The step after detailed placement was kept.
 
 These figures come from a report of the placed database in the functional mode with the committed SDC (scan enable held at 0), at SS with 5% OCV and 30 ps of setup uncertainty, with ideal clocks.
+
+Clock tree
+----------
+
+The clock-tree stage ran on the repaired placement, on 8 threads, with the flow's metrics report skipped (SKIP_REPORT_METRICS=1 on the command line; that report took over 8 minutes at this size). It took 23:16 in its final form. Two earlier tries on the same placement were stopped in setup repair, as recorded below.
+
+::
+
+    pre_cts: 483 clock gate copies added to 1143 gates
+    CTS-0037 Total number of delay buffers: 677
+    scan restitch: 16 chains, 6462 leaf groups, leaf changes 29659 before and 6447 after, 29395 scan inputs moved
+    post_cts: core_clk, 36042 registers, arrival 246.6 to 344.4 ps at FF early, 496.4 to 628.8 ps at SS late
+    post_cts: fabric_clk, 318 registers, arrival 174.7 to 180.9 ps at FF early, 331.4 to 344.7 ps at SS late
+    post_cts: before repair, 154905 instances, setup WNS -597.1 ps TNS -384036.0 ps, hold WNS -104.1 ps TNS -59612.9 ps
+    post_cts: after design repair, 155265 instances, setup WNS -295.4 ps TNS -318273.2 ps, hold WNS -104.1 ps TNS -59644.9 ps
+    RSZ-0032 Inserted 6201 hold buffers.        (15 minutes, HB delay cells allowed)
+    post_cts: after repair, 161466 instances, setup WNS -293.2 ps TNS -320793.0 ps, hold WNS 9.9 ps TNS 0.0 ps
+
+The SRAM clock pins were hung 0.3 to 10.5 ps from their target of 30 ps ahead of the register mean at FF (281.8 ps); at SS they arrive at 440 to 483 ps, 13 to 189 ps ahead of the registers.
+
+What the tree showed, from a report of the database before repair in the functional mode (5,851 setup endpoints failing):
+
+- 1,056 clock-gate enables, worst -599 ps. The worst began at ``tx_tready`` and ended at copies of the transmit registers' gates. The gate copies share their enable net, which ran unbuffered to every copy: one AND3 drove 58 fF at 888 ps of slew, and the gates' setup time grew to 142 ps. The post-tree hook now runs repair_design first, which took the worst slack to -295 ps. The gates also sit high in the tree: the worst copy's clock pin is reached at 350 ps at SS against the registers' 565 ps.
+- 4,131 register endpoints, worst -473 ps, and 664 SRAM input pins, worst -192 ps. Registers reach from 496 to 629 ps at SS, so 130 ps of skew, and the SRAM clock lead, chosen at FF, grows at SS.
+- Hold: 1,662 scan inputs (worst -104 ps, the hops between clock leaves that the reorder leaves), 1,925 other register inputs (worst -59 ps) and 73 SRAM inputs (worst -21 ps). Trial 5's chains, ordered by location alone, took 31,370 hold buffers and stopped the stage; these took 6,201.
+
+Setup repair after the tree was tried twice and stopped by hand. Over the worst 10% of the endpoints it began at 20 moves a minute and fell to 6, and the worst slack stayed at -124 ps for 40 minutes (the first try, without design repair) and at -146 ps for 10 (the second, where -max_iterations 250 did not bound it). The misses come from the tree (gates high in the tree, skew, the SRAM lead), which repair cannot mend, so setup repair after the tree is off (LAYOUT_SETUP_REPAIR = 0) until the tree is.
