@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, newest last. Times and slacks are at the SS corner with 5% OCV and 30 ps of setup uncertainty, from the flow's own reports unless the record says otherwise. Hold is with ideal clocks until the clock tree is built. Overflow needs global routing, which only the probe on trial 3 has reached (runs/probe-trial-3-route.rst); no run has reached detailed routing, so there is no DRC count.
+Every run that decided something, newest last. Times and slacks are at the SS corner with 5% OCV and 30 ps of setup uncertainty, from the flow's own reports unless the record says otherwise. Hold is with ideal clocks until the clock tree is built. Overflow needs global routing, which the probe on trial 3 (runs/probe-trial-3-route.rst) and trial 8 have reached; no run has reached detailed routing, so there is no DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +106,14 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - not run
      - 81,444
 
+   * - trial-8
+     - c72cac1
+     - 32
+     - global route (0 overflow after 30 extra iterations)
+     - 143,917 placed, 161,466 after the tree
+     - -3.31 (placed, after the repair step), -293.2 (after the tree)
+     - -0.005 (placed), -320.8 (after the tree)
+     - +9.9 after the tree
+     - 0
+     - not run
+     - 81,445

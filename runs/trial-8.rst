@@ -90,3 +90,41 @@ What the tree showed, from a report of the database before repair in the functio
 - Hold: 1,662 scan inputs (worst -104 ps, the hops between clock leaves that the reorder leaves), 1,925 other register inputs (worst -59 ps) and 73 SRAM inputs (worst -21 ps). Trial 5's chains, ordered by location alone, took 31,370 hold buffers and stopped the stage; these took 6,201.
 
 Setup repair after the tree was tried twice and stopped by hand. Over the worst 10% of the endpoints it began at 20 moves a minute and fell to 6, and the worst slack stayed at -124 ps for 40 minutes (the first try, without design repair) and at -146 ps for 10 (the second, where -max_iterations 250 did not bound it). The misses come from the tree (gates high in the tree, skew, the SRAM lead), which repair cannot mend, so setup repair after the tree is off (LAYOUT_SETUP_REPAIR = 0) until the tree is.
+
+Global route
+------------
+
+Global routing started from the clock-tree database on 12 threads, with SKIP_INCREMENTAL_REPAIR=1 and SKIP_REPORT_METRICS=1 on the command line to save time in this first pass, so the stage's repair after global route did not run. The non-default rule was kept on 1,382 trunk nets and taken off 3,188 others. The congestion reports that the router writes every fifth extra iteration counted these overflowing gcells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extra iteration
+     - 5
+     - 10
+     - 15
+     - 20
+     - 25
+   * - gcells over capacity
+     - 3,219
+     - 508
+     - 64
+     - 103
+     - 6
+
+All six left at iteration 25 are horizontal, each one track over, in the band between the rows (x = 132 to 228 um). The extra iterations slowed from about 2 to about 5 minutes each. After the 30th the overflow was gone, and the stage wrote its database after 1:37:49, of which the router took 1:30:27:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1560307        779809           49.98%             0 /  0 /  0
+    M3             2226603       1083489           48.66%             0 /  0 /  0
+    M4             1697739        814983           48.00%             0 /  0 /  0
+    M5             1879150        665115           35.39%             0 /  0 /  0
+    M6             1512518        514229           34.00%             0 /  0 /  0
+    M7             1523448        193351           12.69%             0 /  0 /  0
+    Total         10399765       4050976           38.95%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2760470 um
+    [INFO GRT-0014] Routed nets: 154845
+
+Antenna repair found nothing (ASAP7 has no antenna rules). Timing with global-route parasitics was not reported, since the metrics report was skipped. Detailed routing was not started in this session, so the layout has no GDS and no whole sign-off run yet. The picture of the clock-tree database (runs/trial-8-cts.png) shows two dense horizontal lines of cells in the band, at about y = 85 and y = 120 um; a count of the clock-tree cells (tree and delay buffers, gate copies) by 2 um of height in that database gives 532 at y = 86 um and 586 at y = 116 um, against 125 to 365 in the other bins of the band. The probe on trial 3 had its hot spot on such a line.

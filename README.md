@@ -2,28 +2,28 @@
 
 Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It classes every parsed request against its queue pair's context, returns a verdict to the receive transport, and sends ACKs, NAKs, atomic acknowledgments and read responses on a 512-bit transmit stream in PSN order per QP. The block is `lomami_rrp`, one flat ASAP7 design at 1.0 GHz with 22 SRAM macros: four context banks and two replay-log banks of `fakeram_256x128`, and a 32 KB packet buffer of sixteen `fakeram_256x64`. The NIC carries two copies.
 
-![placed trial 6: standard cells grey, macros blue, pin channels red](runs/trial-6-placement-small.png)
+![trial 8 after the clock tree: standard cells grey, macros blue, pin channels red](runs/trial-8-cts-small.png)
 
-The block is not signed off. It has been placed with its scan chains stitched, and the clock tree and global route have been tried; detailed routing, GDS and a whole sign-off run have not been reached. The RTL is not frozen.
+The block is not signed off. Trial 8 has been placed with its scan chains stitched, taken through the clock tree with hold repaired, and globally routed with no overflow; detailed routing, GDS and a whole sign-off run have not been reached. The RTL is not frozen.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 (placement goal -50 ps) | WNS -72.45 ps, TNS -2.2 ns after placement (trial-7, with the reset copies: -85.97 ps, -1.2 ns) | trial-6, trial-7 |
-| fabric clock at SS, setup | 500 MHz | met after placement | trial-6 |
-| hold at FF | slack at least 0 | -13.5 ps after the tree and repair (trial-3 netlist) | probe on trial-3 |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 (placement goal -50 ps) | after placement and the flow's repair step: WNS -3.31 ps, TNS -4.6 ps (functional mode, ideal clocks); after the clock tree, before setup repair: WNS -293.2 ps, TNS -320.8 ns | trial-8 |
+| fabric clock at SS, setup | 500 MHz | met after placement | trial-8 |
+| hold at FF | slack at least 0 | +9.9 ps after the tree and 6,201 hold buffers (placement parasitics) | trial-8 |
 | idle ACK latency | at most 14 cycles | 13 cycles | sign-off bench lead_t7, commit c72cac1 |
 | transmit throughput | 512 Gb/s | 512 Gb/s | sign-off bench lead_t7, commit c72cac1 |
 | coverage | 90% of lines and branches | 100% of lines, 99.58% of branches | sign-off lead_src7, commit c72cac1 |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | sign-off lead_src7, commit c72cac1 |
-| cells | about 50,000 (ceiling 150,000 synthesized) | 133,458 synthesized | trial-6 |
-| macro area | 19,662 um2 | 19,663 um2 | trial-6 |
-| starting utilization | 52% | 52.0% (81,314 um2 of core, 402.6 x 202.0 um) | trial-6 |
-| SLVT share | at most 35% | 9.0% | trial-5 |
-| global-route overflow | none | 9 (trial-3 netlist) | probe on trial-3 |
+| cells | about 50,000 (ceiling 150,000 synthesized) | 133,921 synthesized; 143,917 placed, 161,466 after the tree | trial-8 |
+| macro area | 19,662 um2 | 19,663 um2 | trial-8 |
+| starting utilization | 52% | 52.0% (81,445 um2 of core, 403.3 x 202.0 um) | trial-8 |
+| SLVT share | at most 35% | 6.2% after placement | trial-8 |
+| global-route overflow | none | 0 (38.95% usage, 2,760,470 um of wire) | trial-8 |
 | static IR drop | 3% per rail | not run | |
-| routing layers | signals M1 to M7, power M8 and M9 | set in the flow; only global routing has run | probe on trial-3 |
+| routing layers | signals M1 to M7, power M8 and M9 | set in the flow; only global routing has run (M2 to M7) | trial-8 |
 
 The cell count is 2.7 times the plan's, because the state the plan asks for is held in flip-flops (runs/trial-1.rst). `ORDER_ENTRIES` is therefore 32, the allowed size nearest the planned count.
 
@@ -50,8 +50,9 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-- Placed timing is 72 ps short (trial-6) and 86 ps short (trial-7). The core reset's fanout is split into registered copies (commit c72cac1) and no longer appears. Left are the write-back queue's pop decision into its free count (-86 ps in bank 3) and the scan-out paths of the western chains (-82 ps): the chains run in stripes across the core while the scan pins sit at the north-east corner.
-- The clock tree (trial-5) leaves clock-gate enables up to 288 ps short after repair, and hold repair on the shift paths stopped at the resizer's buffer limit after 31,370 hold buffers (RSZ-0060), so the stage wrote no database. The chains' order must follow the clock leaves, or be stitched after the tree.
-- Global routing of the trial-3 netlist ended with 9 overflows; detailed routing, fill, GDS, IR drop and the whole sign-off run in both modes have not been reached, so no sign-off check beyond the source checks and `--early` has a result.
+- The placement goal is met in trial 8 (-3.31 ps, runs/trial-8.rst) once the flow's repair step follows detailed placement. Before that step, weak buffers on long nets to the SRAM pins and the write-back queue's search hit were up to 119 ps short.
+- The clock tree (trial 8) leaves setup at -293 ps: clock gates sit high in the tree, registers arrive over 130 ps at SS, and the SRAM clock lead chosen at FF grows to as much as 189 ps at SS (design review R12). Setup repair after the tree is off, because it did not converge against those. The tree needs gates near their leaves and less skew before repair can close it.
+- Hold after the tree is met with placement parasitics, after 6,201 hold buffers; the chains are reordered by clock leaf after the tree, and 1,662 scan hops between leaves still needed buffers.
+- Trial 8's global route ran without the stage's timing repair (to save time), so its slack with routed parasitics is not known. Detailed routing, fill, GDS, IR drop and the whole sign-off run in both modes have not been reached, so no sign-off check beyond the source checks and `--early` has a result, and signoff/pending has no rows yet.
 - RTL freeze, the ECO revision and the hand-off views are still to come.
-- CI takes about 45 minutes, against an aim of 20. Placement takes most of it.
+- CI takes about 55 minutes, against an aim of 20. Placement and its repair step take most of it.
