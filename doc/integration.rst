@@ -85,7 +85,7 @@ Transmit sink (``tx_``):
 Pins
 ----
 
-Inside the block, signals use M1 to M7 and the power grid uses M8 and M9. The outline is about twice as wide as it is tall. The first estimate is 340 x 170 um of core, and the size is fixed at RTL freeze.
+Inside the block, signals use M1 to M7 and the power grid uses M8 and M9. The outline was fixed at RTL freeze (commit c72cac1): a die of 405.432 x 204.12 um around a core of 403.272 x 201.96 um. The supply bumps that sign-off's IR check assumes are listed in signoff/lomami_rrp.sources.toml: one 16 um pad for each rail every 50 um, on the rail's M9 straps, the two lattices interleaved.
 
 .. list-table::
    :header-rows: 1

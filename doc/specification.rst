@@ -288,7 +288,7 @@ The Murphi models (doc/models.rst) settled these points, which the RTL follows.
 Floorplan
 ---------
 
-The outline is a rectangle about twice as wide as tall, at 52% starting utilization. The first estimate was 340 x 170 um of core for 19,663 um2 of macros and about 10,000 um2 of cells. The outline is computed by the floorplan script from the synthesized cell area, so that cells and macros fill 52% of a core twice as wide as tall, and it is fixed at RTL freeze. The second trial measured 26,791 um2 of cells and gave 89,339 um2 of core (runs/trial-2.rst).
+The outline is a rectangle about twice as wide as tall, at 52% starting utilization. The first estimate was 340 x 170 um of core for 19,663 um2 of macros and about 10,000 um2 of cells. The outline is computed by the floorplan script from the synthesized cell area, so that cells and macros fill 52% of a core twice as wide as tall, and it is fixed at RTL freeze. The second trial measured 26,791 um2 of cells and gave 89,339 um2 of core (runs/trial-2.rst). The RTL was frozen at commit c72cac1, whose synthesized netlist (trial 8) has 22,683.17 um2 of cells: the flow now takes that figure (``FROZEN_CELL_AREA_UM2``) in place of the measured area, so the core stays at 403.272 x 201.96 um (81,445 um2, 52.0% with the 19,662.72 um2 of macros) and the die at 405.432 x 204.12 um, with four rows (1.08 um) of margin on each side.
 
 - Macros sit on the north and south edges, flush with the core, in facing pairs whose pin edges face a channel (about 12 um for 256x64, 16 um for 256x128). Pairs abut back to back. The channels carry routing only, under a hard placement blockage, because their rows are too short for taps, so pin buffers sit at the channel mouths.
 - North edge, west to east: the two context pairs, then buffer bank 1 (four pairs), 280.6 um in all, ending at the east column. With the measured cell area the core is about 420 x 213 um, so the context banks start about 100 um from the west edge, and the context pipeline fills the space between them and the request pins. South edge: buffer bank 0 from about x = 40 um, under the context row, then the replay pair under bank 1, 231.2 um in all. Two 84 um macros never face each other, so a band of at least 44 um runs from the west pins to the east pins for the 512-bit datapath.

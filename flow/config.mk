@@ -43,7 +43,9 @@ export M5_STRAP_PITCH_UM = 10.8
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/check_supply.tcl
 
 export UTILIZATION_PCT = 52
-export FROZEN_CELL_AREA_UM2 ?=
+# RTL freeze at commit c72cac1: the cell area of its synthesized netlist (1_synth.odb of trial 8),
+# which gives a core of 403.272 x 201.96 um at 52.0%.
+export FROZEN_CELL_AREA_UM2 ?= 22683.17
 export CORE_ASPECT = 2
 export MIN_BAND_UM = 44
 export EAST_COLUMN_UM = 38
@@ -87,6 +89,9 @@ export GLOBAL_ROUTE_ADJUSTMENT = 0.25
 # hands such a remainder to detailed routing, which clears it or reports it as shorts, and the
 # overflow is recorded with the run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Detailed routing stops after 20 rounds, in place of the flow's 64, so that a route that does not
+# converge ends within the session and its remaining markers are recorded with the run.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/upper_layer_rc.tcl

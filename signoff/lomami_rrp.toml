@@ -1,5 +1,7 @@
-include = "signoff/lomami_rrp.limits.toml"
+include = ["signoff/lomami_rrp.limits.toml", "signoff/lomami_rrp.sources.toml"]
 design = "design.json"
+# About 160,000 cells after the tree, flat: every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/lomami_rrp/results/1_2_yosys.v"

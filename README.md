@@ -4,7 +4,7 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 ![trial 8 after the clock tree: standard cells grey, macros blue, pin channels red](runs/trial-8-cts-small.png)
 
-The block is not signed off. Trial 8 has been placed with its scan chains stitched, taken through the clock tree with hold repaired, and globally routed with no overflow; detailed routing, GDS and a whole sign-off run have not been reached. The RTL is not frozen.
+The block is not signed off. Trial 8 has been placed with its scan chains stitched, taken through the clock tree with hold repaired, and globally routed with no overflow; detailed routing, GDS and a whole sign-off run have not been reached. The RTL is frozen (below).
 
 ## Targets and results
 
@@ -27,6 +27,10 @@ The block is not signed off. Trial 8 has been placed with its scan chains stitch
 
 The cell count is 2.7 times the plan's, because the state the plan asks for is held in flip-flops (runs/trial-1.rst). `ORDER_ENTRIES` is therefore 32, the allowed size nearest the planned count.
 
+## RTL freeze
+
+The RTL is frozen at commit c72cac1. Its synthesized netlist (trial 8) has 133,921 cells and 22,683.17 um2 of cell area, which with the 22 macros' 19,662.72 um2 fills 52.0% of a core of 403.272 x 201.96 um (81,445 um2), in a die of 405.432 x 204.12 um. The flow now takes that frozen cell area (`FROZEN_CELL_AREA_UM2` in flow/config.mk) in place of the measured one, so the outline stays put through the ECO revision; it gives the same outline as the measured area did. At freeze the bench passed with 100% of lines and 99.58% of branches covered (sign-off run lead_src7; CI runs the coverage check at every stop), and the functional setup slack after placement was -3.31 ps with ideal clocks (trial 8). The setup misses after the clock tree are traced in runs/trial-8.rst to the tree's clock gates, skew and SRAM clock lead; no RTL change was made for them.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`:
@@ -36,6 +40,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the placed database, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input.
 
 `make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml` and the project's own checks (scan shift simulation, four-state simulation, final-database check); it has not yet been run to its end. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make picture`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
+
+Detailed routing of trial 8 (about 160,000 instances) grew past the 48 GiB of the build machine in its first round and was stopped twice by the kernel; it was started a third time with a 40 GB swap file added (`fallocate`, `mkswap`, `swapon`, outside the repository). `make signoff` needs such a machine. CI stops after placement and needs no swap.
 
 Tools the project needs, all installed on the build machine: the `signoff` command, which is the project's sign-off; OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform; Yosys with `read_slang`; Verilator 5; Icarus Verilog (Debian package `iverilog`) for the four-state simulation; KLayout for the GDS and the layout pictures; rumur for `make model` (Debian package `rumur`); Python 3 with PyYAML for the flow's scripts.
 
