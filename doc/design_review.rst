@@ -68,7 +68,7 @@ The tests are bench runs of the top-level testbench, named by their run, the Mur
      - serious
      - ``req_ready``, ``atomic_ready``, ``rresp_tready`` and ``tx_tvalid`` are gated by the reset synchronizer output, which asserts at once.
      - bench run ``resets`` (each reset asserted with valid at 1), four-state reset simulation
-     - bench passed (commit 182382d); four-state simulation not yet run
+     - bench passed (commit 182382d); four-state simulation of the synthesized netlist of commit c72cac1 passed (9 control outputs known in every cycle after release, ``make four-state``, trial 8's build), and its planted fault fails
    * - R10
      - The north edge held six 256x128 macros (148.3 um) and buffer bank 1 (181.8 um), which with the 38 um east column needs 368 um of a 340 um core.
      - serious
@@ -86,7 +86,7 @@ The tests are bench runs of the top-level testbench, named by their run, the Mur
      - minor
      - The 22 macro clock pins are clocked about 30 ps early, and the hold cells that remain are kept in the cell budget.
      - hold at FF after the clock tree, count of hold buffers in that run
-     - tried on the trial-3 netlist (runs/probe-trial-3-route.rst): SRAM clocks 17 to 34 ps ahead at FF, hold -13.5 ps after about 10,640 hold buffers. Trial 8 (runs/trial-8.rst): SRAM clocks 20 to 30 ps ahead at FF; before repair 73 SRAM inputs missed hold by at most 21 ps, and hold was met after 6,201 hold buffers in all. The lead grows to 13 to 189 ps at SS, where 664 SRAM inputs missed setup by up to 192 ps before repair; the SS side is still open.
+     - tried on the trial-3 netlist (runs/probe-trial-3-route.rst): SRAM clocks 17 to 34 ps ahead at FF, hold -13.5 ps after about 10,640 hold buffers. Trial 8 (runs/trial-8.rst): SRAM clocks 20 to 30 ps ahead at FF; before repair 73 SRAM inputs missed hold by at most 21 ps, and hold was met after 6,201 hold buffers in all. The lead grows to 13 to 189 ps at SS, where 664 SRAM inputs missed setup by up to 192 ps before repair; the SS side is still open. Sign-off on the routed trial 8: at FF 173 of the 2,012 SRAM inputs miss hold, by up to 65 ps, and at SS 1,067 miss setup, by up to 1.081 ns; open.
    * - R13
      - QP 3 has a read pending and behind it an ACK for PSN 11 whose header beat is written and ready. A NAK for PSN 12 replaces it and queues a rewrite, payload wins every write slot, the read retires and the ACK leaves with its old header. The NAK is lost, and the late rewrite lands in a beat that has already been freed.
      - serious

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, newest last. Times and slacks are at the SS corner with 5% OCV and 30 ps of setup uncertainty, from the flow's own reports unless the record says otherwise. Hold is with ideal clocks until the clock tree is built. Overflow needs global routing, which the probe on trial 3 (runs/probe-trial-3-route.rst) and trial 8 have reached; no run has reached detailed routing, so there is no DRC count.
+Every run that decided something, newest last. Times and slacks are at the SS corner with 5% OCV and 30 ps of setup uncertainty, from the flow's own reports unless the record says otherwise. Hold is with ideal clocks until the clock tree is built. Overflow needs global routing, which the probe on trial 3 (runs/probe-trial-3-route.rst) and trial 8 have reached. Trial 8 is the first routed run: its slacks and DRC come from the whole sign-off run signoff-t8 (runs/signoff.csv), where DRC counts the markers that sign-off judges.
 
 .. list-table::
    :header-rows: 1
@@ -109,11 +109,11 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - trial-8
      - c72cac1
      - 32
-     - global route (0 overflow after 30 extra iterations)
-     - 143,917 placed, 161,466 after the tree
-     - -3.31 (placed, after the repair step), -293.2 (after the tree)
+     - GDS and a whole sign-off run (SIGNOFF FAIL)
+     - 143,917 placed, 161,466 after the tree, 155,034 logic cells final
+     - -3.31 (placed, after the repair step), -293.2 (after the tree), -1,354 (routed, sign-off)
      - -0.005 (placed), -320.8 (after the tree)
-     - +9.9 after the tree
+     - +9.9 after the tree; routed -305 at SS, -170 at FF (sign-off)
      - 0
-     - not run
+     - 238 judged markers in 2 rules (sign-off, 173 windows); router 0
      - 81,445

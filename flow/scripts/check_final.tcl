@@ -184,7 +184,8 @@ foreach clock [all_clocks] {
 }
 
 # Reset inputs reach every register through the synchronizers' asynchronous arcs, so they are left
-# out, as are the clocks and the inputs that the constraints hold constant.
+# out, as are the clocks and the inputs that the constraints hold constant. The scan ports are left
+# out too: scan_en reaches every scan flop, and the flow's SDC leaves it free.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -211,7 +212,7 @@ set skipped {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
   set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
-  if {$name in $clock_ports || [string match *_rst_n $name] || $value in {0 1}} {
+  if {$name in $clock_ports || [string match *_rst_n $name] || [string match scan_* $name] || $value in {0 1}} {
     lappend skipped $name
     continue
   }
@@ -220,6 +221,7 @@ foreach port [all_inputs] {
   }
 }
 foreach port [all_outputs] {
+  if {[string match scan_* [get_full_name $port]]} continue
   foreach inst [get_fanin -to $port -flat -startpoints_only -only_cells] {
     note_port_register $inst
   }

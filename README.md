@@ -2,29 +2,33 @@
 
 Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It classes every parsed request against its queue pair's context, returns a verdict to the receive transport, and sends ACKs, NAKs, atomic acknowledgments and read responses on a 512-bit transmit stream in PSN order per QP. The block is `lomami_rrp`, one flat ASAP7 design at 1.0 GHz with 22 SRAM macros: four context banks and two replay-log banks of `fakeram_256x128`, and a 32 KB packet buffer of sixteen `fakeram_256x64`. The NIC carries two copies.
 
-![trial 8 after the clock tree: standard cells grey, macros blue, pin channels red](runs/trial-8-cts-small.png)
+![trial 8 after detailed routing and fill: standard cells grey, macros blue, pin channels red](runs/trial-8-route-small.png)
 
-The block is not signed off. Trial 8 has been placed with its scan chains stitched, taken through the clock tree with hold repaired, and globally routed with no overflow; detailed routing, GDS and a whole sign-off run have not been reached. The RTL is frozen (below).
+The block is not signed off. Trial 8, on the frozen RTL, has been taken to a routed, filled database and its GDS, and the whole `signoff run signoff/lomami_rrp.toml` has run on it in both modes (`func` and `shift`): its verdict is SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figures and cause in signoff/pending and in runs/trial-8.rst. Its main figures are in runs/signoff.csv. The project's own checks pass on the final database.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 (placement goal -50 ps) | after placement and the flow's repair step: WNS -3.31 ps, TNS -4.6 ps (functional mode, ideal clocks); after the clock tree, before setup repair: WNS -293.2 ps, TNS -320.8 ns | trial-8 |
-| fabric clock at SS, setup | 500 MHz | met after placement | trial-8 |
-| hold at FF | slack at least 0 | +9.9 ps after the tree and 6,201 hold buffers (placement parasitics) | trial-8 |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -1.354 ns, 13,162 of 76,338 endpoints failing (-1.095 ns at TT, -0.932 ns at FF); after placement -3.31 ps with ideal clocks | sign-off signoff-t8 on trial-8 |
+| fabric clock at SS, setup | 500 MHz | met: no fabric_clk path among the misses | sign-off signoff-t8 |
+| hold | slack at least 0 at every corner | routed: -0.305 ns at SS (216 endpoints), -0.170 ns at FF (905) | sign-off signoff-t8 |
+| port-register skew | at most 50 ps | core_clk 149.6 ps at SS, 125.0 ps at FF | sign-off signoff-t8 |
 | idle ACK latency | at most 14 cycles | 13 cycles | sign-off bench lead_t7, commit c72cac1 |
 | transmit throughput | 512 Gb/s | 512 Gb/s | sign-off bench lead_t7, commit c72cac1 |
 | coverage | 90% of lines and branches | 100% of lines, 99.58% of branches | sign-off lead_src7, commit c72cac1 |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | sign-off lead_src7, commit c72cac1 |
-| cells | about 50,000 (ceiling 150,000 synthesized) | 133,921 synthesized; 143,917 placed, 161,466 after the tree | trial-8 |
+| cells | about 50,000 (ceiling 150,000 synthesized) | 133,921 synthesized; 143,917 placed, 161,466 after the tree, 155,034 logic cells in the final database besides 214,141 fill, decap and tap cells | trial-8 |
 | macro area | 19,662 um2 | 19,663 um2 | trial-8 |
-| starting utilization | 52% | 52.0% (81,445 um2 of core, 403.3 x 202.0 um) | trial-8 |
-| SLVT share | at most 35% | 6.2% after placement | trial-8 |
-| global-route overflow | none | 0 (38.95% usage, 2,760,470 um of wire) | trial-8 |
-| static IR drop | 3% per rail | not run | |
-| routing layers | signals M1 to M7, power M8 and M9 | set in the flow; only global routing has run (M2 to M7) | trial-8 |
-
+| starting utilization | 52% | 51.99% (81,445 um2 of core, 403.272 x 201.96 um); 57% after routing | trial-8, make check-final |
+| SLVT share | at most 35% | 6.46% in the final database | trial-8, make check-final |
+| static IR drop | 3% per rail | VDD 7.82%, VSS 7.04%, both at buffer SRAMs | sign-off signoff-t8 |
+| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, power on M1, M2, M5, M8 and M9; no router marker left after 8 rounds | trial-8 |
+| DRC | clean | 180 markers of M6.W.2 and 58 of V7.M7.EN.1 at the power grid's M5-to-M8 via stacks (173 of 861 windows); the router's own check is clean | sign-off signoff-t8 |
+| LVS | clean | 7 of 7 items pass (metal and vias traced; the kit has no LVS deck) | sign-off signoff-t8 |
+| power | none set | 208.93 mW at SS on the sign-off workload, SRAMs at their stated power | sign-off signoff-t8 |
+| scan shift on the final netlist | every chain | 16 chains, 36,340 flops, no mismatch | trial-8, make scan-shift |
+| control outputs after reset | none unknown | 9 of 9 known in every cycle (synthesized netlist) | trial-8, make four-state |
 The cell count is 2.7 times the plan's, because the state the plan asks for is held in flip-flops (runs/trial-1.rst). `ORDER_ENTRIES` is therefore 32, the allowed size nearest the planned count.
 
 ## RTL freeze
@@ -39,7 +43,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the placed database, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input.
 
-`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml` and the project's own checks (scan shift simulation, four-state simulation, final-database check); it has not yet been run to its end. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make picture`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
+`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml` and the project's own checks (scan shift simulation, four-state simulation, final-database check); it has not yet been run from a clean checkout: trial 8 reached GDS through the flow's own steps on a kept build, and the sign-off command and the own checks then ran on it. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make picture`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
 
 Detailed routing of trial 8 (about 160,000 instances) grew past the 48 GiB of the build machine in its first round and was stopped twice by the kernel; it was started a third time with a 40 GB swap file added (`fallocate`, `mkswap`, `swapon`, outside the repository). `make signoff` needs such a machine. CI stops after placement and needs no swap.
 
@@ -56,9 +60,12 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-- The placement goal is met in trial 8 (-3.31 ps, runs/trial-8.rst) once the flow's repair step follows detailed placement. Before that step, weak buffers on long nets to the SRAM pins and the write-back queue's search hit were up to 119 ps short.
-- The clock tree (trial 8) leaves setup at -293 ps: clock gates sit high in the tree, registers arrive over 130 ps at SS, and the SRAM clock lead chosen at FF grows to as much as 189 ps at SS (design review R12). Setup repair after the tree is off, because it did not converge against those. The tree needs gates near their leaves and less skew before repair can close it.
-- Hold after the tree is met with placement parasitics, after 6,201 hold buffers; the chains are reordered by clock leaf after the tree, and 1,662 scan hops between leaves still needed buffers.
-- Trial 8's global route ran without the stage's timing repair (to save time), so its slack with routed parasitics is not known. Detailed routing, fill, GDS, IR drop and the whole sign-off run in both modes have not been reached, so no sign-off check beyond the source checks and `--early` has a result, and signoff/pending has no rows yet.
-- RTL freeze, the ECO revision and the hand-off views are still to come.
-- CI takes about 55 minutes, against an aim of 20. Placement and its repair step take most of it.
+Every failing sign-off check has a row in signoff/pending with its figures; runs/trial-8.rst has the paths and reports behind them.
+
+- Timing after routing (trial 8): setup -1.354 ns and hold -0.305 ns at SS, hold -0.170 ns at FF, 3,939 slew and 28 capacitance misses, port-register skew 149.6 ps. The worst setup path loses 0.95 ns on one detoured net; the worst hold path and the worst slews sit behind ICGx1 clock gates driving long gated-clock nets. Neither the repair after global routing nor any repair after routing has run yet, and setup repair after the tree is off (LAYOUT_SETUP_REPAIR = 0). The last violations are meant to be fixed by a scripted ECO stage on the routed database, which does not exist yet.
+- Static IR drop is 7.82% on VDD and 7.04% on VSS against 3%, worst at the buffer SRAMs: the grid has nothing between the M5 straps and M8.
+- The rtl check reports 10,606 registers and 717 SRAM inputs as differing from the RTL; 5,098 registers of the synthesized netlist carry generated names. The equivalence of the final and the synthesized netlist, and the bench on both netlists, pass. The cause is not analysed yet.
+- DRC: the power grid's via stacks from M5 to M8 break the M6 width and V7 enclosure rules (238 markers in a fifth of the die), and pdngen's via stacks also carry most of the markers that sign-off does not judge.
+- The ECO revision and the hand-off views are still to come.
+- Detailed routing needs about 48 GB of memory at this size (above); CI takes about 50 minutes, against an aim of 20.
+- The project's final check reports the clock arrival at the port registers, and leaves the scan ports out of that set, since scan_en reaches every scan flop. The SDC sets no clock-path slew limit, so there is no clock-slew check of the project's own; sign-off judges clock slew at TT (see above).
