@@ -4,7 +4,7 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 ![trial 8 after detailed routing and fill: standard cells grey, macros blue, pin channels red](runs/trial-8-route-small.png)
 
-The block is not signed off. Trial 8, on the frozen RTL, has been taken to a routed, filled database and its GDS, and the whole `signoff run signoff/lomami_rrp.toml` has run on it in both modes (`func` and `shift`): its verdict is SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figures and cause in signoff/pending and in runs/trial-8.rst. Its main figures are in runs/signoff.csv. The project's own checks pass on the final database.
+The block is not signed off. Trial 8, on the frozen RTL, has been taken to a routed, filled database and its GDS, and the whole `signoff run signoff/lomami_rrp.toml` has run on it in both modes (`func` and `shift`): its verdict is SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figures and cause in signoff/pending and in runs/trial-8.rst. Its main figures are in runs/signoff.csv. The project's own checks pass: the scan shift simulation and the final-database check on the final database, the four-state simulation on the synthesized netlist.
 
 ## Targets and results
 
@@ -29,6 +29,7 @@ The block is not signed off. Trial 8, on the frozen RTL, has been taken to a rou
 | power | none set | 208.93 mW at SS on the sign-off workload, SRAMs at their stated power | sign-off signoff-t8 |
 | scan shift on the final netlist | every chain | 16 chains, 36,340 flops, no mismatch | trial-8, make scan-shift |
 | control outputs after reset | none unknown | 9 of 9 known in every cycle (synthesized netlist) | trial-8, make four-state |
+
 The cell count is 2.7 times the plan's, because the state the plan asks for is held in flip-flops (runs/trial-1.rst). `ORDER_ENTRIES` is therefore 32, the allowed size nearest the planned count.
 
 ## RTL freeze
@@ -62,10 +63,10 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 Every failing sign-off check has a row in signoff/pending with its figures; runs/trial-8.rst has the paths and reports behind them.
 
-- Timing after routing (trial 8): setup -1.354 ns and hold -0.305 ns at SS, hold -0.170 ns at FF, 3,939 slew and 28 capacitance misses, port-register skew 149.6 ps. The worst setup path loses 0.95 ns on one detoured net; the worst hold path and the worst slews sit behind ICGx1 clock gates driving long gated-clock nets. Neither the repair after global routing nor any repair after routing has run yet, and setup repair after the tree is off (LAYOUT_SETUP_REPAIR = 0). The last violations are meant to be fixed by a scripted ECO stage on the routed database, which does not exist yet.
+- Timing after routing (trial 8): setup -1.354 ns and hold -0.305 ns at SS, hold -0.170 ns at FF, 3,939 slew and 28 capacitance misses, port-register skew 149.6 ps. The worst setup path loses 0.95 ns on one detoured net, and the worst slew (2.19 ns) is at the end of a two-pin net; the worst hold path passes an ICGx1 clock gate whose routed gated-clock net has 578 ps of slew. Neither the repair after global routing nor any repair after routing has run yet, and setup repair after the tree is off (LAYOUT_SETUP_REPAIR = 0). The last violations are meant to be fixed by a scripted ECO stage on the routed database, which does not exist yet.
 - Static IR drop is 7.82% on VDD and 7.04% on VSS against 3%, worst at the buffer SRAMs: the grid has nothing between the M5 straps and M8.
 - The rtl check reports 10,606 registers and 717 SRAM inputs as differing from the RTL; 5,098 registers of the synthesized netlist carry generated names. The equivalence of the final and the synthesized netlist, and the bench on both netlists, pass. The cause is not analysed yet.
-- DRC: the power grid's via stacks from M5 to M8 break the M6 width and V7 enclosure rules (238 markers in a fifth of the die), and pdngen's via stacks also carry most of the markers that sign-off does not judge.
+- DRC: the power grid's via stacks from M5 to M8 break the M6 width and V7 enclosure rules (238 markers in a fifth of the die), and they also carry about 20,000 of the 93,201 markers that sign-off does not judge (runs/trial-8.rst).
 - The ECO revision and the hand-off views are still to come.
 - Detailed routing needs about 48 GB of memory at this size (above); CI takes about 50 minutes, against an aim of 20.
-- The project's final check reports the clock arrival at the port registers, and leaves the scan ports out of that set, since scan_en reaches every scan flop. The SDC sets no clock-path slew limit, so there is no clock-slew check of the project's own; sign-off judges clock slew at TT (see above).
+- The project's final check reports the clock arrival at the port registers, and leaves the scan ports out of that set, since scan_en reaches every scan flop. The SDC sets no clock-path slew limit, so there is no clock-slew check of the project's own; sign-off judges clock slew at TT (signoff/pending).
