@@ -14,10 +14,10 @@ The block is not signed off. Trial 8, on the frozen RTL, has been taken to a rou
 | fabric clock at SS, setup | 500 MHz | met: no fabric_clk path among the misses | sign-off signoff-t8 |
 | hold | slack at least 0 at every corner | routed: -0.305 ns at SS (216 endpoints), -0.170 ns at FF (905) | sign-off signoff-t8 |
 | port-register skew | at most 50 ps | core_clk 149.6 ps at SS, 125.0 ps at FF | sign-off signoff-t8 |
-| idle ACK latency | at most 14 cycles | 13 cycles | sign-off bench lead_t7, commit c72cac1 |
-| transmit throughput | 512 Gb/s | 512 Gb/s | sign-off bench lead_t7, commit c72cac1 |
-| coverage | 90% of lines and branches | 100% of lines, 99.58% of branches | sign-off lead_src7, commit c72cac1 |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | sign-off lead_src7, commit c72cac1 |
+| idle ACK latency | at most 14 cycles | 13 cycles | sign-off signoff-t8 (bench, commit c72cac1 RTL) |
+| transmit throughput | 512 Gb/s | 512 Gb/s | sign-off signoff-t8 |
+| coverage | 90% of lines and branches | 100% of lines, 99.58% of branches | sign-off signoff-t8 |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | sign-off signoff-t8 |
 | cells | about 50,000 (ceiling 150,000 synthesized) | 133,921 synthesized; 143,917 placed, 161,466 after the tree, 155,034 logic cells in the final database besides 214,141 fill, decap and tap cells | trial-8 |
 | macro area | 19,662 um2 | 19,663 um2 | trial-8 |
 | starting utilization | 52% | 51.99% (81,445 um2 of core, 403.272 x 201.96 um); 57% after routing | trial-8, make check-final |
@@ -26,7 +26,7 @@ The block is not signed off. Trial 8, on the frozen RTL, has been taken to a rou
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, power on M1, M2, M5, M8 and M9; no router marker left after 8 rounds | trial-8 |
 | DRC | clean | 180 markers of M6.W.2 and 58 of V7.M7.EN.1 at the power grid's M5-to-M8 via stacks (173 of 861 windows); the router's own check is clean | sign-off signoff-t8 |
 | LVS | clean | 7 of 7 items pass (metal and vias traced; the kit has no LVS deck) | sign-off signoff-t8 |
-| power | none set | 208.93 mW at SS on the sign-off workload, SRAMs at their stated power | sign-off signoff-t8 |
+| power | none set | 208.93 mW at SS on the sign-off workload, 164.22 mW of it in the SRAMs, 17.44 mW in the clock network, 5.48 mW leakage | sign-off signoff-t8 |
 | scan shift on the final netlist | every chain | 16 chains, 36,340 flops, no mismatch | trial-8, make scan-shift |
 | control outputs after reset | none unknown | 9 of 9 known in every cycle (synthesized netlist) | trial-8, make four-state |
 
