@@ -65,7 +65,7 @@ Every failing sign-off check has a row in signoff/pending with its figures; runs
 
 - Timing after routing (trial 8): setup -1.354 ns and hold -0.305 ns at SS, hold -0.170 ns at FF, 3,939 slew and 28 capacitance misses, port-register skew 149.6 ps. The worst setup path loses 0.95 ns on one detoured net, and the worst slew (2.19 ns) is at the end of a two-pin net; the worst hold path passes an ICGx1 clock gate whose routed gated-clock net has 578 ps of slew. Neither the repair after global routing nor any repair after routing has run yet, and setup repair after the tree is off (LAYOUT_SETUP_REPAIR = 0). The last violations are meant to be fixed by a scripted ECO stage on the routed database, which does not exist yet.
 - Static IR drop is 7.82% on VDD and 7.04% on VSS against 3%, worst at the buffer SRAMs: the grid has nothing between the M5 straps and M8.
-- The rtl check reports 10,606 registers and 717 SRAM inputs as differing from the RTL; 5,098 registers of the synthesized netlist carry generated names. The equivalence of the final and the synthesized netlist, and the bench on both netlists, pass. The cause is not analysed yet.
+- The rtl check reports 10,606 registers and 717 SRAM inputs as differing from the RTL; 5,098 registers of the synthesized netlist carry generated names. The equivalence of the final and the synthesized netlist, and the bench on both netlists, pass. The cause is not analysed yet; in a small Yosys test (outside the repository) the flow's synthesis steps named the flops of a two-dimensional array by flattened word and bit (`links[1][4]` for word 1, bit 4), which would not pair with the RTL's names, but that has not been checked on the design.
 - DRC: the power grid's via stacks from M5 to M8 break the M6 width and V7 enclosure rules (238 markers in a fifth of the die), and they also carry about 20,000 of the 93,201 markers that sign-off does not judge (runs/trial-8.rst).
 - The ECO revision and the hand-off views are still to come.
 - Detailed routing needs about 48 GB of memory at this size (above); CI takes about 50 minutes, against an aim of 20.
