@@ -50,7 +50,12 @@ $(KEYS)/cts.key: FORCE
 		flow/scripts/scan_restitch.tcl $(SDC)
 
 $(KEYS)/route.key: FORCE
-	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE|ROUTING" flow/scripts/global_route.tcl
+	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE|ROUTING" flow/scripts/global_route.tcl \
+		flow/scripts/global_route_report.tcl flow/scripts/stage_summary.tcl
+
+$(KEYS)/route_repair.key: FORCE
+	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE|ROUTING|REPAIR AFTER ROUTING" flow/scripts/route_repair.tcl \
+		flow/scripts/stage_summary.tcl
 
 $(KEYS)/final.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES|FINISHING" flow/scripts/upper_layer_rc.tcl
@@ -59,11 +64,14 @@ $(KEYS)/final.key: FORCE
 FORCE:
 
 # STAGES
-.PHONY: synth floorplan place cts route final power-sources
+.PHONY: synth floorplan global-place place cts global-route route final power-sources
+GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
+global-place: $(GLOBAL_PLACED)
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 power-sources: $(SOURCES)
@@ -78,21 +86,32 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(KEYS)/constraints.key
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(KEYS)/floorplan.key
 	$(ORFS) do-floorplan
 
+$(GLOBAL_PLACED): $(RESULTS)/2_floorplan.odb $(KEYS)/place.key
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
 # The flow's own repair step after detailed placement, with ideal clocks, is part of the stage. On
 # trial 8 it took the worst slack from -118.95 ps to -3.31 ps by resizing 103 cells: the misses were
 # weak buffers on long nets to the SRAM pins, which repair_design had sized for slew alone. Timing
 # repair on the global placement instead, ahead of legalization, came to -87.58 ps, because
 # legalization then moved the repaired cells.
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(KEYS)/place.key
-	$(ORFS) do-place
+$(RESULTS)/3_place.odb: $(GLOBAL_PLACED)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS) do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $@
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(KEYS)/cts.key
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(KEYS)/route.key
-	$(ORFS) do-route
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(KEYS)/route.key
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/route.key
+	$(ORFS) do-5_2_route
+
+# The repair after routing runs as the hook ahead of the filler cells (PRE_FILLCELL_TCL), so a change
+# to it reruns only that step.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(KEYS)/route_repair.key
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(KEYS)/final.key
 	$(ORFS) do-finish
@@ -111,6 +130,7 @@ $(SOURCES): $(RESULTS)/6_final.odb flow/scripts/power_sources.tcl
 # Each check runs in the flow's own environment, which gives it the libraries and the settings.
 CHECK := $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts
 PLACED := $(RESULTS)/3_place.odb
+CHECK_LEGALITY := 1
 
 .PHONY: check-constraints check-floorplan test-check-floorplan test-check-chains place-checks
 check-constraints: $(PLACED)
@@ -119,7 +139,8 @@ check-constraints: $(PLACED)
 	CHECK_ODB=$(PLACED) SIGNOFF_MODE=shift $(CHECK)/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_shift
 
 check-floorplan: $(PLACED)
-	CHECK_ODB=$(PLACED) SYNTH_ODB=$(RESULTS)/1_synth.odb $(CHECK)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	CHECK_ODB=$(PLACED) SYNTH_ODB=$(RESULTS)/1_synth.odb CHECK_LEGALITY=$(CHECK_LEGALITY) \
+		$(CHECK)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # The check must reject a placement with one context bank moved off the north row.
 test-check-floorplan: $(PLACED)
@@ -154,8 +175,9 @@ signoff-source:
 signoff-early: $(PLACED)
 	signoff run signoff/lomami_rrp.toml --early $(PLACED) -j $(NUM_CORES) --out build/signoff/lomami_rrp.early
 
+# CI stops at global placement, and its checks leave the legality of that placement to make signoff.
 ci:
-	$(MAKE) -j 3 SOURCE_JOBS=4 ci-steps
+	$(MAKE) -j 3 SOURCE_JOBS=4 PLACED=$(GLOBAL_PLACED) CHECK_LEGALITY=0 ci-steps
 
 # The whole sign-off run and the project's own checks all run, and the target fails if any of them
 # failed.
@@ -168,7 +190,7 @@ signoff: final $(SOURCES)
 
 own-checks: scan-shift test-scan-shift four-state test-four-state check-final test-check-final
 
-ci-steps: signoff-source place place-checks signoff-early test-check-floorplan test-check-chains four-state\
+ci-steps: signoff-source $(PLACED) place-checks signoff-early test-check-floorplan test-check-chains four-state\
 	test-four-state
 
 # LAYOUT PICTURE

@@ -299,7 +299,47 @@ The outline is a rectangle about twice as wide as tall, at 52% starting utilizat
 Power and clock
 ---------------
 
-- M1 and M2 follow-pins, sparse M5 straps that also reach the macros' M4 pins, and wide M8 and M9 straps. Signals use M1 to M7 only. The block is fed at flip-chip bumps on its M9 straps at a 50 um pitch per rail. IR drop is judged at those points at the SS corner, with 4 mW per 256x64 and 6 mW per 256x128 macro.
+- The block is fed at flip-chip bumps on its M9 straps at a 50 um pitch per rail. IR drop is judged at those points at the SS corner, with 4 mW per 256x64 and 6 mW per 256x128 macro. The budget is 3% of 0.63 V, 18.9 mV per rail. Trial 8's sign-off run measured 208.93 mW (164.22 mW of it in the SRAMs), about 330 mA per rail, so every layer of the grid must be sized for current, not only for connection.
+- Every layer from M5 to M9 is about 0.4 ohm a square in ASAP7, and the M1 and M2 follow-pins (18 nm) about 0.8 to 1.3 ohm a square. The follow-pins therefore carry current only a few microns to the nearest M5 strap, and the straps above carry it to the bumps. Signals use M1 to M7 only.
+- Core grid: M1 and M2 follow-pins, M5 straps of 0.408 um, M6 straps of 0.544 um and M7 straps of 0.544 um, one pair of each every 10.8 um, then M8 straps of 1.6 um every 20 um and M9 straps of 1.6 um every 25 um. Each via stack joins two adjacent layers inside their straps. Trial 8 had 0.12 um M5 straps joined straight to M8, which left M6 and M7 pads as tall as the M8 strap (over M6's 640 nm width limit) and put all the current of a strap through one stack.
+- Macro grid: M5 straps of 0.408 um every 2.16 um over each SRAM, across all of its M4 rails, joined to the core grid's M6. The SRAMs were the worst points of trial 8 (7.82% on VDD), fed only where the sparse M5 straps crossed their rails.
+- Before the grid was chosen, OpenROAD's drop analysis on trial 8's placement (bumps of 16 um at 50 um, the SRAMs at 4 and 6 mW) compared the candidates. The table gives the worst drop on VDD. These are the flow's own estimates, which read lower than sign-off's, so only the comparison counts.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Grid
+       - Worst SRAM
+       - Worst cell
+       - Median cell
+       - Cells over 18.9 mV
+       - Area of M5, M6, M7
+     * - trial 8 (M5 straight to M8)
+       - 27.5 mV
+       - 29.1 mV
+       - 3.1 mV
+       - 109
+       - 2.1%, 0.1%, 0%
+     * - M6 and M7 straps every 21.6 um
+       - 41.9 mV
+       - 32.2 mV
+       - 7.2 mV
+       - 880
+       - 7.3%, 4.9%, 4.6%
+     * - M6 and M7 straps every 10.8 um
+       - 18.5 mV
+       - 22.7 mV
+       - 2.3 mV
+       - 13
+       - 7.4%, 9.7%, 9.3%
+     * - the same, with the macro grid (chosen)
+       - 11.5 mV
+       - 22.4 mV
+       - 2.2 mV
+       - 13
+       - 14.1%, 9.7%, 9.3%
+
+- The 13 cells over budget in the chosen grid sit in the short rows of a context channel mouth (x = 114 to 116 um, y = 118.5 um), whose nearest M5 strap is 9 um away along the follow-pins. A macro grid with a 2 um halo took the M5 straps off the rows next to every SRAM and raised the worst cell to 43.5 mV, so the macro grid has no halo.
 - The core reset synchronizer drives six registered copies, one beside each large unit (ingress, context pipeline, ordering table, atomic unit, buffer manager, framer), the configuration unit and the gating of the readies and ``tx_tvalid``. The units' resets therefore assert and release one cycle after the synchronizer's, while the ports still close in the cycle ``core_rst_n`` falls. A single net to every register with a reset missed the period by 72 ps after placement (runs/trial-6.rst).
 - ``core_clk`` enters at the middle of the north edge. One tree serves registers, clock gates and macro clock pins, and the 22 macro clock pins are scheduled about 30 ps early for hold at FF. ``fabric_clk`` serves only the configuration unit next to the AHB pins.
 

@@ -41,6 +41,9 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
 export M5_STRAP_PITCH_UM = 10.8
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/check_supply.tcl
+# The flow's metrics reports took over 8 minutes a stage at this size. Each stage's own hook
+# reports its timing instead.
+export SKIP_REPORT_METRICS = 1
 
 export UTILIZATION_PCT = 52
 # RTL freeze at commit c72cac1: the cell area of its synthesized netlist (1_synth.odb of trial 8),
@@ -67,8 +70,14 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# The tree builder's obstruction mode takes each macro row, with its channel blockages, as one
+# rectangle. On trial 8 it moved the branch buffers of gated subtrees in the band to the rows' bounding
+# edges, at y = 86 and 116 um, where 1,000 buffers each lined up and global routing overflowed.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_obstruction_aware
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_GATE_SPAN_UM = 40
+export CLOCK_GATE_TREE_CELL = ICGx2_ASAP7_75t_R
+export CLOCK_GATE_SLEW_PS = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export POST_CTS_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
@@ -76,8 +85,9 @@ export POST_CTS_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export HOLD_SLACK_MARGIN = 10
 # Setup repair after the tree and after global route covers this share of the violating endpoints.
 export LAYOUT_TNS_END_PERCENT = 10
-# Setup repair after the tree: off until the tree's skew is mended (see post_cts.tcl).
-export LAYOUT_SETUP_REPAIR = 0
+# Setup repair after the tree runs one pass over this share of the violating endpoints.
+export LAYOUT_SETUP_REPAIR = 1
+export CTS_TNS_END_PERCENT = 5
 # Design review R12: the SRAM clock pins run this far ahead of the registers at FF.
 export MACRO_CLOCK_LEAD_PS = 30
 
@@ -89,9 +99,17 @@ export GLOBAL_ROUTE_ADJUSTMENT = 0.25
 # hands such a remainder to detailed routing, which clears it or reports it as shorts, and the
 # overflow is recorded with the run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_REPAIR_MAX_PASSES = 4
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route_report.tcl
 # Detailed routing stops after 20 rounds, in place of the flow's 64, so that a route that does not
 # converge ends within the session and its remaining markers are recorded with the run.
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# REPAIR AFTER ROUTING
+# Runs ahead of the filler cells, on extracted parasitics, and routes the changed nets again.
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/scripts/route_repair.tcl
+export ROUTE_REPAIR_TNS_END_PERCENT = 100
+export ROUTE_REPAIR_MAX_PASSES = 10
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/upper_layer_rc.tcl

@@ -97,3 +97,9 @@ min = 512.0
 [[goal]]
 figure = "bench_max_ack_latency_cycles"
 max = 14.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"          # fixed at RTL freeze: die 405.432 x 204.12 um
+min = 82756.0
+max = 82758.0

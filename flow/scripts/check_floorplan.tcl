@@ -56,7 +56,10 @@ foreach inst [$block getInsts] {
 if {[llength $unplaced]} {
   fail "[llength $unplaced] instances are not placed: [lrange $unplaced 0 4]"
 }
-if {[catch { check_placement -verbose } message]} {
+# A global placement is not legalized yet, so its legality is left to the later stages.
+if {[info exists ::env(CHECK_LEGALITY)] && !$::env(CHECK_LEGALITY)} {
+  puts "NOTE legality not checked: [file tail $::env(CHECK_ODB)] is a global placement"
+} elseif {[catch { check_placement -verbose } message]} {
   fail "check_placement: $message"
 }
 

@@ -46,3 +46,13 @@ utl::info FLW 861 "global_route: non-default rule kept on [dict size $trunk] tru
 # The stage's setup repair after global route covers the same share of violating endpoints as the
 # repair after the tree.
 set ::env(TNS_END_PERCENT) $::env(LAYOUT_TNS_END_PERCENT)
+
+# BOUNDED SETUP REPAIR
+# The stage's repair after global routing calls the flow's helper with no bound, and setup repair
+# after the tree of trial 8 ran 40 minutes without gaining. Its passes are bounded here.
+if {[info commands ::repair_timing_unbounded] eq ""} {
+  rename ::repair_timing_helper ::repair_timing_unbounded
+}
+proc ::repair_timing_helper {args} {
+  ::repair_timing_unbounded -max_passes $::env(GLOBAL_ROUTE_REPAIR_MAX_PASSES) {*}$args
+}

@@ -200,6 +200,33 @@ clock_summary
 timing_summary "before repair"
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
+# CLOCK GATE SIZES
+# On trial 8 an ICGx1 drove its routed gated clock at 578 ps of slew. Each gate steps up one size
+# while its output slew at SS is over CLOCK_GATE_SLEW_PS, since the resizer leaves clock nets and
+# the gates alone.
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+for {set pass 0} {$pass < [llength $gate_sizes]} {incr pass} {
+  set resized 0
+  foreach inst [$block getInsts] {
+    set size [lsearch -exact $gate_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $gate_sizes] - 1} continue
+    if {[get_property [get_pins [$inst getName]/GCLK] slew_max] <= $::env(CLOCK_GATE_SLEW_PS)} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes [expr {$size + 1}]]]
+    incr resized
+  }
+  if {!$resized} break
+  estimate_parasitics -placement
+  utl::info FLW 862 "post_cts: $resized clock gates one size up"
+}
+set gate_count {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $gate_sizes $master] >= 0} { dict incr gate_count $master }
+}
+utl::info FLW 863 "post_cts: clock gates by size: $gate_count"
+clock_summary
+timing_summary "after gate sizing"
+
 # DESIGN RULES
 # The clock-gate copies share their enable net, which now runs to every copy unbuffered, and the
 # reordered chains and the SRAM clock buffers add loads of their own. On trial 8 one enable gate
@@ -209,17 +236,16 @@ timing_summary "after design repair"
 # The platform bars every cell named *xp*, which takes the delay cells HB1xp67 to HB4xp67 with it.
 # Hold repair may use them: one of them does the work of several buffers.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# Setup repair works through the violating endpoints one by one, and trial 8 had 5,862 of them
-# after the tree and design repair. On the worst 10% it began at 20 moves a minute and fell to 6,
-# with the worst slack held at -124 ps for 40 minutes, and -max_iterations did not bound it. Most
-# of those misses come from the tree itself (clock gates high in the tree, 120 ps of register skew
-# at SS, the SRAM clock lead), which repair cannot mend. LAYOUT_SETUP_REPAIR = 0 leaves setup to the
-# repair after global route; hold repair always runs.
-set ::env(TNS_END_PERCENT) $::env(LAYOUT_TNS_END_PERCENT)
+# Setup repair works through the violating endpoints one by one, at about 35 moves a minute at this
+# size. On trial 8's placement with the present tree, one unfinished pass over the worst 10% took
+# the worst slack from -265 ps to -195 ps in 17 minutes, so it runs for one pass over the worst
+# CTS_TNS_END_PERCENT.
 if {$::env(LAYOUT_SETUP_REPAIR)} {
-  repair_timing_helper -setup
+  set ::env(TNS_END_PERCENT) $::env(CTS_TNS_END_PERCENT)
+  repair_timing_helper -setup -max_passes 1
   timing_summary "after setup repair"
 }
+set ::env(TNS_END_PERCENT) $::env(LAYOUT_TNS_END_PERCENT)
 repair_timing_helper -hold
 detailed_placement {*}$::env(POST_CTS_PLACEMENT_ARGS)
 check_placement -verbose

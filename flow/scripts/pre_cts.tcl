@@ -93,6 +93,14 @@ foreach gate $gates {
 global_connect
 utl::info FLW 848 "pre_cts: $clones clock gate copies added to [llength $gates] gates"
 
+# Synthesis maps every gate to ICGx1, which the tree builder then balances as it finds it. Each gate
+# takes the tree size here, so the tree allows for its delay, and post_cts.tcl sizes up the few that
+# still drive a slow edge.
+set tree_gate [[ord::get_db] findMaster $::env(CLOCK_GATE_TREE_CELL)]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $gate_master} { $inst swapMaster $tree_gate }
+}
+
 # ROOT BUFFERS
 # The clock pins sit above the north macro row, and the tree builder puts its latency buffers next
 # to the pin, on the macros, where they can't be legalized. Each clock port therefore drives a

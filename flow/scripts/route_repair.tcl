@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] stage_summary.tcl]
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# ROUTED PARASITICS
+# Nets that repair changes are estimated from their global routes until the detailed router has
+# redrawn them, hence the estimate ahead of the extraction.
+proc routed_parasitics {} {
+  estimate_parasitics -global_routing
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+proc placement_snapshot {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+routed_parasitics
+stage_summary route_repair "routed, before repair"
+
+# REPAIR
+# The flow's helpers take the stage's margins and move lists from the environment. Setup repair is
+# bounded by passes, since after routing it works endpoint by endpoint.
+set before [placement_snapshot]
+global_route -start_incremental
+repair_design_helper
+stage_summary route_repair "after design repair"
+if {$::env(ROUTE_REPAIR_MAX_PASSES) > 0} {
+  set ::env(TNS_END_PERCENT) $::env(ROUTE_REPAIR_TNS_END_PERCENT)
+  repair_timing_helper -setup -max_passes $::env(ROUTE_REPAIR_MAX_PASSES)
+  stage_summary route_repair "after setup repair"
+}
+repair_timing_helper -hold
+stage_summary route_repair "after hold repair"
+detailed_placement {*}$::env(DETAILED_PLACEMENT_ARGS)
+check_placement -verbose
+
+# REROUTE
+# Every net on a new, moved or resized cell loses its wires, and the router draws them again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 871 "route_repair: [dict size $touched] nets touched, wires removed from $rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  utl::error FLW 872 "route_repair: nets are left unrouted after the repair"
+}
+
+routed_parasitics
+stage_summary route_repair "after repair and routing"
+orfs_write_db $::env(RESULTS_DIR)/5_2_repair.odb
