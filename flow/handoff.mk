@@ -24,7 +24,7 @@ define handoff_run
 	cat $(BUILD_DIR)/logs/$(1).time
 endef
 
-.PHONY: handoff
+.PHONY: handoff handoff-check test-handoff-check
 handoff: $(HANDOFF_VIEWS)
 
 # LAYOUT AND NETLIST
@@ -59,7 +59,36 @@ $(HANDOFF_MODELS)/model_%.lib: $(RESULTS)/6_final.odb $(HANDOFF_MODEL_SDC) $(HAN
 	$(call handoff_run,handoff_lib_$*,handoff_model.tcl,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_MODEL_SDC) \
 		HANDOFF_SPEF=$(HANDOFF)_$*.spef HANDOFF_LIBRARY=$(HANDOFF_NAME)_$* HANDOFF_LIB=$@)
 
+.PRECIOUS: $(HANDOFF_MODELS)/model_%.lib
+
 # The model gives the supply ports as plain inputs, which the top would take for unconnected
 # signals, so they become pg_pins.
 $(HANDOFF)_%.lib: $(HANDOFF_MODELS)/model_%.lib flow/scripts/liberty_supplies.py
 	python3 flow/scripts/liberty_supplies.py --power VDD --ground VSS $< $@
+
+# PORT AGREEMENT
+HANDOFF_CHECK = python3 flow/scripts/check_handoff.py --pins $(HANDOFF_PINS)
+HANDOFF_TESTS := $(BUILD_DIR)/tests/handoff
+
+handoff-check: $(HANDOFF).lef $(HANDOFF).v $(HANDOFF_LIBERTY)
+	mkdir -p $(BUILD_DIR)/logs
+	$(HANDOFF_CHECK) --lef $(HANDOFF).lef --netlist $(HANDOFF).v $(HANDOFF_LIBERTY) \
+		> $(BUILD_DIR)/logs/handoff_check.log || (cat $(BUILD_DIR)/logs/handoff_check.log; exit 1)
+	cat $(BUILD_DIR)/logs/handoff_check.log
+
+# The check must reject a LEF with one north pin moved to the west edge, and a Liberty view that
+# has lost one port.
+test-handoff-check: $(HANDOFF).lef $(HANDOFF).v $(HANDOFF_LIBERTY)
+	mkdir -p $(HANDOFF_TESTS)
+	python3 tests/cases/handoff_bad_views.py --lef $(HANDOFF).lef --liberty $(HANDOFF)_SS.lib \
+		--move-pin irq --edge west --drop-port tx_tready --output $(HANDOFF_TESTS)
+	! $(HANDOFF_CHECK) --lef $(HANDOFF_TESTS)/moved_pin.lef --netlist $(HANDOFF).v $(HANDOFF_LIBERTY) \
+		> $(HANDOFF_TESTS)/moved_pin.log
+	cat $(HANDOFF_TESTS)/moved_pin.log
+	grep -q '^FAIL pin irq is on the west edge, not north' $(HANDOFF_TESTS)/moved_pin.log
+	grep -q '^HANDOFF FAIL' $(HANDOFF_TESTS)/moved_pin.log
+	! $(HANDOFF_CHECK) --lef $(HANDOFF).lef --netlist $(HANDOFF).v $(HANDOFF_TESTS)/missing_port.lib \
+		$(HANDOFF)_TT.lib $(HANDOFF)_FF.lib > $(HANDOFF_TESTS)/missing_port.log
+	cat $(HANDOFF_TESTS)/missing_port.log
+	grep -q '^FAIL port tx_tready is missing from .*missing_port.lib' $(HANDOFF_TESTS)/missing_port.log
+	grep -q '^HANDOFF FAIL' $(HANDOFF_TESTS)/missing_port.log
