@@ -184,4 +184,66 @@ The block has full scan with 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``)
 Hand-off views
 --------------
 
-The views for integration are GDS, LEF, Liberty, the netlist, SPEF and SDC (by mode, ``func`` and ``shift``), for both revisions. Each will be built by a ``make`` target from a clean checkout, and the views will be listed here with their targets when the flow produces them. The Liberty of the kit's SRAM macros is typical only, so the timing in the block's Liberty view through the macros is an estimate.
+The views of a revision are written from its final database by ``make handoff``, into ``build/lomami_rrp/handoff/`` for the base revision and, with ``BUILD=build/lomami_rrp_eco``, into ``build/lomami_rrp_eco/handoff/`` for the ECO revision. Every file is named after the revision. ``make handoff-check`` then checks that the LEF, the three Liberty models and the netlist have the same ports, directions, bus widths and supplies, and that every pin is on the edge and layer that the pin order gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Contents
+     - Written by
+   * - ``.odb``, ``.gds``
+     - routed database and layout
+     - copies of the flow's final results
+   * - ``.lef``
+     - abstract with pins, supply straps and obstructions
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``.v``
+     - final netlist
+     - copy of the flow's final netlist
+   * - ``_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models of the functional mode
+     - ``write_timing_model``, one session per corner
+   * - ``_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics
+     - the flow's extraction
+   * - ``_func.sdc``, ``_shift.sdc``
+     - the block's constraints in each mode
+     - ``write_sdc`` after the project SDC, with the slow and fast corners loaded
+
+In the LEF, every layer that the block uses (M1 to M9) is blocked over the whole block, so the top routes around it. Signal routing fills M1 to M7 across the core, and a top wire between the M8 straps would couple to the block's M7 nets, which the block's SPEF does not contain. The supply pins ``VDD`` and ``VSS`` are the M9 straps.
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction, and only the Liberty differs between corners. In the SDC files each port budget counts from one register of the routed tree near the mean clock arrival (``-reference_pin``). Sign-off chooses that register again in each corner's own session, so it may name another register of the same tree.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session that loads only its own corner's Liberty. With several corners loaded, a fast model takes the slow corner's clock-to-output, which hides hold misses at the top. The kit's SRAMs have only a typical view, which every corner uses, so the timing through the macros is an estimate.
+
+The models come from the ``func`` SDC with every ``set_driving_cell`` removed, because ``write_timing_model`` counts a port's driving cell into every arc, the clock port's too. The top's timer adds its own drivers. The models describe the functional mode, with ``scan_en`` and ``test_mode`` at 0, so the scan ports have no arcs. ``write_timing_model`` gives the supply ports as plain inputs, and they are rewritten as ``pg_pin`` groups with the corner's voltage.
+
+The models carry no derate, so the top must derate the block's arcs as it derates its own cells. Each output has one clock-to-output arc per corner, and it is the late one. Hold at the block's outputs must therefore be closed in flat timing with the netlist and SPEF, because the model can be far longer than the early path. The sign-off tool's notes ('signoff help closing', ASAP7 at 20,000 cells and more) give hold inside an ASAP7 block as 4 to 6 ps worse in flat timing than in the block alone, so the top should keep at least 6 ps of hold slack on every path into or out of the block.
+
+The figures below are from trial 8's final database (``make handoff``, ``build/lomami_rrp``). Insertion is the models' clock-tree path from the clock port, and clock-to-output is the median over all 653 output arcs at the smallest load of the table (1.44 fF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` insertion
+     - ``fabric_clk`` insertion
+     - Clock-to-output, median
+   * - SS
+     - 352 to 850 ps
+     - 292 to 326 ps
+     - 603 ps
+   * - TT
+     - 281 to 625 ps
+     - 240 to 261 ps
+     - 448 ps
+   * - FF
+     - 241 to 506 ps
+     - 211 to 226 ps
+     - 359 ps
+
+Against flat timing of the same database at SS with the derates removed, the SS model's clock-to-output at 4 fF was 1 to 26 ps shorter than the late arrival on ``tx_tvalid``, ``req_ready`` and ``irq``, and 424 ps longer than the early arrival on ``req_ready`` (738 ps).
