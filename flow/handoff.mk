@@ -43,7 +43,8 @@ $(HANDOFF)_%.spef: $(RESULTS)/6_final.spef
 
 # CONSTRAINTS BY MODE
 $(HANDOFF)_%.sdc: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(SDC) flow/scripts/handoff_sdc.tcl
-	$(call handoff_run,handoff_sdc_$*,handoff_sdc.tcl,SIGNOFF_MODE=$* HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_SDC=$@)
+	$(call handoff_run,handoff_sdc_$*,handoff_sdc.tcl,SIGNOFF_MODE=$* HANDOFF_SPEF=$(RESULTS)/6_final.spef \
+		HANDOFF_SDC=$@)
 
 # TIMING MODELS
 # The models are of the functional mode. write_timing_model counts a port's driving cell into every

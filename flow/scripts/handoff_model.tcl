@@ -1,6 +1,6 @@
 # LIBRARIES OF ONE CORNER
-# Only the corner's own Liberty is loaded. With the slow corner in the same session, the fast view
-# took the slow clock-to-output.
+# Only the corner's own Liberty is loaded, because with several corners in one session a fast model
+# takes the slow corner's clock-to-output.
 set lists {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES}
 set corner $::env(HANDOFF_CORNER)
 foreach file [concat $::env([dict get $lists $corner]) $::env(ADDITIONAL_LIBS)] {
