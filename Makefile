@@ -179,13 +179,14 @@ signoff-early: $(PLACED)
 ci:
 	$(MAKE) -j 3 SOURCE_JOBS=4 PLACED=$(GLOBAL_PLACED) CHECK_LEGALITY=0 ci-steps
 
-# The whole sign-off run and the project's own checks all run, and the target fails if any of them
-# failed.
+# The whole sign-off run, the project's own checks and the hand-off views all run, and the target
+# fails if any of them failed.
 .PHONY: signoff own-checks
 signoff: final $(SOURCES)
 	status=0; \
 	signoff run signoff/lomami_rrp.toml -j $(NUM_CORES) --out build/signoff/lomami_rrp || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k handoff handoff-check test-handoff-check || status=1; \
 	exit $$status
 
 own-checks: scan-shift test-scan-shift four-state test-four-state check-final test-check-final
