@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/lomami_rrp
 NUM_CORES := 8
+ROUTE_CORES := 8
 
 BUILD_DIR := $(CURDIR)/$(BUILD)
 RESULTS := $(BUILD_DIR)/results
@@ -50,7 +51,7 @@ $(KEYS)/cts.key: FORCE
 		flow/scripts/scan_restitch.tcl $(SDC)
 
 $(KEYS)/route.key: FORCE
-	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE|ROUTING" flow/scripts/global_route.tcl \
+	@STAGE_SETTINGS="$$STAGE_SETTINGS $(ROUTE_CORES)" $(KEY) "DESIGN|LIBRARIES|CLOCK TREE|ROUTING" flow/scripts/global_route.tcl \
 		flow/scripts/global_route_report.tcl flow/scripts/stage_summary.tcl
 
 $(KEYS)/route_repair.key: FORCE
@@ -105,8 +106,11 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(KEYS)/cts.key
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(KEYS)/route.key
 	$(ORFS) do-5_1_grt
 
+# Detailed routing of trial 8 on 14 threads grew to 47.8 GB in its first round and kept 39 GB to the
+# end. The router now runs on ROUTE_CORES threads, pinned because its result depends on the count,
+# and with glibc's per-thread malloc arenas capped. The run records give the peak that results.
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/route.key
-	$(ORFS) do-5_2_route
+	MALLOC_ARENA_MAX=2 $(ORFS) do-5_2_route NUM_CORES=$(ROUTE_CORES)
 
 # The repair after routing runs as the hook ahead of the filler cells (PRE_FILLCELL_TCL), so a change
 # to it reruns only that step.
