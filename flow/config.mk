@@ -99,7 +99,7 @@ export GLOBAL_ROUTE_ADJUSTMENT = 0.25
 # hands such a remainder to detailed routing, which clears it or reports it as shorts, and the
 # overflow is recorded with the run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export GLOBAL_ROUTE_REPAIR_MAX_PASSES = 4
+export GLOBAL_ROUTE_REPAIR_MAX_PASSES = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route_report.tcl
 # Detailed routing stops after 20 rounds, in place of the flow's 64, so that a route that does not
 # converge ends within the session and its remaining markers are recorded with the run.
@@ -108,8 +108,8 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # REPAIR AFTER ROUTING
 # Runs ahead of the filler cells, on extracted parasitics, and routes the changed nets again.
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/scripts/route_repair.tcl
-export ROUTE_REPAIR_TNS_END_PERCENT = 100
-export ROUTE_REPAIR_MAX_PASSES = 10
+export ROUTE_REPAIR_TNS_END_PERCENT = 10
+export ROUTE_REPAIR_MAX_PASSES = 1
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/upper_layer_rc.tcl

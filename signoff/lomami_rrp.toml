@@ -3,10 +3,14 @@ design = "design.json"
 # About 160,000 cells after the tree, flat: every tool gets three times its usual time.
 patience = 3
 
+# A run on another build folder names it with -D results=FOLDER.
+[vars]
+results = "build/lomami_rrp/results"
+
 [files]
-synth = "build/lomami_rrp/results/1_2_yosys.v"
-odb = "build/lomami_rrp/results/6_final.odb"
-gds = "build/lomami_rrp/results/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # MACROS
 [[macro]]

@@ -56,16 +56,18 @@ foreach inst [$block getInsts] {
 if {[llength $unplaced]} {
   fail "[llength $unplaced] instances are not placed: [lrange $unplaced 0 4]"
 }
-# A global placement is not legalized yet, so its legality is left to the later stages.
-if {[info exists ::env(CHECK_LEGALITY)] && !$::env(CHECK_LEGALITY)} {
-  puts "NOTE legality not checked: [file tail $::env(CHECK_ODB)] is a global placement"
+# A global placement is not legalized yet, so its legality is left to the later stages, and its
+# cells do not sit on the follow-pins.
+set legal [expr {![info exists ::env(CHECK_LEGALITY)] || $::env(CHECK_LEGALITY)}]
+if {!$legal} {
+  puts "NOTE legality and the cells' supply pins not checked: [file tail $::env(CHECK_ODB)] is a global placement"
 } elseif {[catch { check_placement -verbose } message]} {
   fail "check_placement: $message"
 }
 
 # SUPPLIES
 foreach net {VDD VSS} {
-  if {[catch { check_power_grid -net $net } message]} {
+  if {[catch { check_power_grid -net $net {*}[expr {$legal ? {} : {-floorplanning}}] } message]} {
     fail "$net: $message"
   }
 }
