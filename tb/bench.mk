@@ -2,6 +2,7 @@ BENCH_DIR ?= build/bench
 BENCH_BIN := $(BENCH_DIR)/obj_dir/lomami_rrp_tb
 PERIOD_NS ?= 1.0
 VERILATOR ?= verilator
+BUILD_JOBS ?= 4
 
 # RTL FILES AND RUNS
 # design.json names them when it exists, and the lists below stand in until then.
@@ -34,7 +35,7 @@ bench-build: $(BENCH_BIN)
 $(BENCH_BIN): $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module lomami_rrp_tb \
-	  --Mdir $(BENCH_DIR)/obj_dir -o lomami_rrp_tb -j 4 \
+	  --Mdir $(BENCH_DIR)/obj_dir -o lomami_rrp_tb -j $(BUILD_JOBS) \
 	  $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 # RUNS

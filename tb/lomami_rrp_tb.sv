@@ -292,6 +292,7 @@ module lomami_rrp_tb;
   int dma_beat = 0;
   int dma_beats = 0;
   longint rresp_beats_total = 0;
+  longint rresp_last_beat[bit [33:0]];       // cycle of each packet's last beat, by {psn, qpn}
 
   function automatic void dma_push(dma_packet_t job);
     if (dma_jobs[job.qpn].size() == 0) dma_qps.push_back(job.qpn);
@@ -385,7 +386,10 @@ module lomami_rrp_tb;
       dma_beat++;
       rresp_beats_total++;
       last_progress = cycle;
-      if (dma_beat == dma_beats) dma_sending = 0;
+      if (dma_beat == dma_beats) begin
+        dma_sending = 0;
+        rresp_last_beat[{dma_current.psn, 10'(dma_current.qpn)}] = cycle;
+      end
     end
     if (dma_offering) return;
     if (!dma_sending) dma_sending = dma_pick();
@@ -1059,6 +1063,11 @@ module lomami_rrp_tb;
     longint beats_after;
     real gbps;
     int qpns[$];
+    longint delays[$];
+    longint delay_min;
+    longint delay_max;
+    real delay_mean;
+    real delay_variance;
     start_test(30000);
     set_config(4, 4, 1, 16'h8A3C);
     for (int q = 1; q <= 16; q++) begin
@@ -1071,6 +1080,7 @@ module lomami_rrp_tb;
     dma_delay_max = 2;
     tx_ready_percent = 100;
     generator_kind = GEN_WORKLOAD;
+    board.keep_log = 1;
 
     // The window is fixed from the first offered request and every source stays valid,
     // so a bubble per packet shows in the figure
@@ -1088,6 +1098,38 @@ module lomami_rrp_tb;
     note($sformatf("window of %0d cycles: tx_tvalid low %0d, rresp_tvalid low %0d, rresp_tready low %0d, req_ready low %0d",
                    window_cycles, window_tx_idle, window_rresp_idle, window_rresp_stalled, window_req_stalled));
     $display("FIGURE tx_gbps %0.2f", gbps);
+    if (gbps < 512.0) fail($sformatf("transmit stream carried %0.2f Gb/s in the window, below 512", gbps));
+
+    // Read-response delay from the last rresp_ beat to the first tx_ beat, for packets whose
+    // last beat came inside the window
+    foreach (board.sent[q]) begin
+      foreach (board.sent[q][i]) begin
+        rrp_response p;
+        bit [33:0] key;
+        p = board.sent[q][i];
+        if (p.kind != RESP_READ) continue;
+        key = {p.psn, p.qpn};
+        if (!rresp_last_beat.exists(key)) begin
+          fail($sformatf("no rresp_ packet recorded for the read response at psn %0d on qp %0d", p.psn, p.qpn));
+          continue;
+        end
+        if (rresp_last_beat[key] < start + 2000 || rresp_last_beat[key] >= start + 6000) continue;
+        delays.push_back(p.sent_cycle - rresp_last_beat[key]);
+      end
+    end
+    if (delays.size() < 500) fail($sformatf("only %0d read responses measured in the window", delays.size()));
+    delay_min = delays.min()[0];
+    delay_max = delays.max()[0];
+    delay_mean = 0.0;
+    foreach (delays[i]) delay_mean += real'(delays[i]);
+    delay_mean /= real'(delays.size());
+    delay_variance = 0.0;
+    foreach (delays[i]) delay_variance += (real'(delays[i]) - delay_mean) ** 2;
+    delay_variance /= real'(delays.size());
+    note($sformatf("read-response delay over %0d packets: min %0d, max %0d, mean %0.2f cycles",
+                   delays.size(), delay_min, delay_max, delay_mean));
+    $display("FIGURE rresp_delay_spread_cycles %0d", delay_max - delay_min);
+    $display("FIGURE rresp_delay_stddev_cycles %0.2f", $sqrt(delay_variance));
     check_counters("after the workload");
     check_contexts(qpns, "after the workload");
   endtask
