@@ -234,6 +234,7 @@ module lomami_rrp_tb;
   completion_t engine_jobs[$];
   bit engine_offering = 0;
   bit engine_offer_bad = 0;
+  longint completion_cycle = -1;             // last completion taken on atomic_
 
   function automatic void engine_schedule(rrp_request r);
     completion_t job;
@@ -257,6 +258,7 @@ module lomami_rrp_tb;
       end
       void'(engine_jobs.pop_front());
       engine_offering = 0;
+      completion_cycle = cycle;
       last_progress = cycle;
     end
     if (engine_offering) return;
@@ -560,10 +562,23 @@ module lomami_rrp_tb;
     if (req_valid && !req_ready) window_req_stalled++;
   endtask
 
+  // STREAM WATCH
+  // Counts refused rresp_ beats until the first cycle in which no beat is offered.
+  bit stream_watch = 0;
+  longint stream_refused = 0;
+  longint stream_gap = -1;
+
+  task automatic stream_count();
+    if (!stream_watch || stream_gap >= 0) return;
+    if (!rresp_tvalid) stream_gap = cycle;
+    else if (!rresp_tready) stream_refused++;
+  endtask
+
   // CORE CYCLE
   always @(posedge core_clk) begin
     board.now = cycle;
     window_count();
+    stream_count();
     tx_monitor();
     verdict_monitor();
     request_driver();
@@ -2218,9 +2233,41 @@ module lomami_rrp_tb;
     check_contexts(qpns, "after the bank run");
   endtask
 
+  // HEADER WAIT UNDER PAYLOAD
+  // The atomic request comes ahead of every read of the stream, so its entry is the oldest and
+  // leaves as soon as its header is written. One-beat reads over four banks keep rresp_ offered
+  // and the read sequencer busy in every cycle, so no header can go beside the payload.
+  task automatic header_wait(bit under_payload, output longint delay, output longint refused, output longint offered);
+    rrp_request atomic;
+    longint beats_before;
+    engine_hold = 1;
+    atomic = issue(105, OP_FETCH_ADD);
+    wait_verdicts();
+    if (under_payload) begin
+      beats_before = rresp_beats_total;
+      for (int i = 0; i < 400; i++) void'(issue(106 + i % 4, OP_READ, 0, 48, 1));
+      while (rresp_beats_total < beats_before + 100) @(posedge core_clk);
+    end
+    completion_cycle = -1;
+    stream_refused = 0;
+    stream_gap = -1;
+    stream_watch = under_payload;
+    engine_hold = 0;
+    while (completion_cycle < 0) @(posedge core_clk);
+    wait_quiet();
+    stream_watch = 0;
+    delay = atomic.responses[0].sent_cycle - completion_cycle;
+    refused = stream_refused;
+    offered = stream_gap - completion_cycle;
+  endtask
+
   // PACKET BUFFER
   task automatic test_buffer();
     rrp_request first;
+    longint idle_delay;
+    longint delay;
+    longint refused;
+    longint offered;
     int read_qpns[$] = '{60, 61, 62, 63, 70, 71};
     int qpns[$];
     start_test(60000);
@@ -2299,7 +2346,18 @@ module lomami_rrp_tb;
       tx_ready_percent = 0;
     end
     tx_ready_percent = 100;
-    read_qpns = '{60, 61, 62, 63, 70, 71, 80, 81, 82, 83, 84, 99};
+
+    // Payload takes every write slot while it is offered in every cycle, so an atomic header
+    // waits for the end of the stream
+    for (int q = 105; q <= 109; q++) setup_qp(q, 24'h00_3000 + 24'(q), 8'd4);
+    header_wait(0, idle_delay, refused, offered);
+    header_wait(1, delay, refused, offered);
+    note($sformatf("atomic ACK %0d cycles after its completion alone, %0d under payload offered for %0d cycles, %0d beats refused",
+                   idle_delay, delay, offered, refused));
+    if (offered < 200) fail($sformatf("payload was offered in every cycle for only %0d cycles after the completion", offered));
+    if (refused != 0) fail($sformatf("payload lost %0d write slots while offered in every cycle", refused));
+    if (delay <= offered) fail($sformatf("atomic header written while payload was offered in every cycle, its ACK %0d cycles after the completion", delay));
+    read_qpns = '{60, 61, 62, 63, 70, 71, 80, 81, 82, 83, 84, 99, 105, 106, 107, 108, 109};
     check_contexts(read_qpns, "after the buffer run");
     check_counters("after the buffer run");
   endtask
