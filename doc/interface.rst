@@ -211,7 +211,7 @@ Read-response stream
 
 The DMA side delivers each read response packet as one ``rresp_`` packet. ``rresp_tuser`` carries ``{psn, qpn}`` (PSN in bits 33:10, QPN in bits 9:0) on the first beat and is ignored on the others. Byte ``i`` of a beat is ``tdata[8i+7:8i]``, and ``tkeep`` is all ones on every beat except the last of the read's final packet, where it is a contiguous run from byte 0. Packets of one QP come in the order of that QP's read requests, duplicates included, and each packet belongs to the oldest read of its QP that still awaits packets. A packet whose QP has no read awaiting packets, or whose PSN is not the next one that read awaits, is accepted and dropped, and it counts as a read-response drop.
 
-The buffer holds 448 payload beats. ``rresp_tready`` falls while it is full, and a response that has to wait for earlier responses of its QP can wait there.
+The buffer holds 448 payload beats. ``rresp_tready`` falls while it is full, and a response that has to wait for earlier responses of its QP can wait there. In the ECO revision it also falls for one cycle each time an ACK or atomic header that has waited 8 cycles takes a buffer write slot from the payload.
 
 Transmit stream
 ---------------

@@ -194,11 +194,54 @@ The buffer is 512 beats of 64 bytes in two banks of 256 rows. Each bank is eight
 - Rows are allocated per bank from a free map. Every write goes to a bank that the read sequencer is not reading in that cycle, at that bank's lowest free row, and the beat's bank and row are recorded in the beat list. A read never waits for a write, and a write waits only when the other bank has no free row.
 - Each beat has a list entry with the next beat of its entry and a last-of-packet bit. An atomic entry has one header beat, and an ACK or NAK entry has none. A read entry has a list of its payload beats in arrival order, and the buffer keeps the byte count of the last beat written for it, which is the last beat of its final packet.
 - Read payload may hold 448 beats. The other 64 are left for atomic header beats, and since ``ORDER_ENTRIES`` is at most 52 a header always finds a row. Each atomic header is written once, so no header row is ever replaced.
-- The write arbiter (``rrp_write_arbiter``) grants one write a cycle. In this revision read payload always wins over ACK headers, and ACK headers over atomic headers. The ECO revision adds an age counter to each header source, and a header that has waited 8 cycles wins the next slot.
+- The write arbiter (``rrp_write_arbiter``) grants one write a cycle. In this revision read payload always wins over ACK headers, and ACK headers over atomic headers. The ECO revision adds an age counter to each header source, and a header that has waited 8 cycles wins the next slot (see ECO write arbiter below).
 - An ACK or NAK record needs no write. It is granted in every cycle in which the write stage can take a grant, whether the arbiter gives it the slot or payload wins, and its done pulse follows in the next cycle.
 - An atomic header that loses the slot to payload is written beside the payload in the next cycle when the sequencer will then read no bank (it sends an ACK beat or nothing) and each bank has two free rows now. It goes to the three low lanes of the bank that the payload write does not take. An ACK is not granted in that cycle, so at most one done pulse is given a cycle.
 - The read sequencer takes the selected entry, reads its beats one a cycle, frees each row as it is read, and starts the next entry's first beat in the next cycle. When the next packet belongs to the same read entry it continues from its own list pointer. A flush beat, where the header pushes the last payload bytes into one more beat, costs one cycle without a read.
 - An ACK or NAK beat is taken from the selection header, with the opcode byte set to ACK, and reads no bank, so both banks are free for writes in its cycle. Its P_Key is the one configured when the entry is selected, as for read responses.
+
+ECO write arbiter
+~~~~~~~~~~~~~~~~~
+
+The ECO revision changes the arbiter and the two nets that feed it, and nothing else. Each header source has a four-bit age. It rises by one in every cycle in which the source's offer is valid and not granted, holds at 8, and returns to 0 in any other cycle and in reset. A grant here is the buffer manager's own ``ack_hdr_grant`` or ``atomic_hdr_grant``, which also covers the ACK granted beside payload and the atomic header written beside it. Those grants depend on the read sequencer, which the arbiter does not see, so the two nets become arbiter inputs (``ack_taken``, ``atomic_taken``). Without them a header taken beside payload would hand its age on to the next record of its queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Base revision
+     - ECO revision
+   * - ``ack_waits``
+     -
+     - ``ack_valid & ~ack_taken``
+   * - ``ack_age_next[3]``
+     -
+     - ``ack_waits & (ack_age[3] | ack_age[2] & ack_age[1] & ack_age[0])``
+   * - ``ack_age_next[2:0]``
+     -
+     - ``ack_waits & ~ack_age[3] ? ack_age[2:0] + 1 : 0``
+   * - ``ack_old``
+     -
+     - ``ack_valid & ack_age[3]``
+   * - ``payload_grant``
+     - ``slot_free & payload_valid``
+     - ``slot_free & payload_valid & ~ack_old & ~atomic_old``
+   * - ``ack_grant``
+     - ``slot_free & ack_valid & ~payload_valid``
+     - ``slot_free & ack_valid & (ack_old | ~payload_valid & ~atomic_old)``
+   * - ``atomic_grant``
+     - ``slot_free & atomic_valid & ~payload_valid & ~ack_valid``
+     - ``slot_free & atomic_valid & ~ack_old & (atomic_old | ~payload_valid & ~ack_valid)``
+   * - ``payload_wins_next``
+     - 1
+     - ``~ack_age_next[3] & ~atomic_age_next[3]``
+
+The atomic terms are the ACK terms with ``atomic`` in place of ``ack``. Each age register is loaded with its next value in every cycle, and with 0 while ``rst_n`` is low.
+
+- An old header wins the slot from payload, and an old ACK wins over an old atomic header, which then goes first in the next free slot.
+- ``payload_wins_next`` falls in the cycle before a header is old, so the registered ``rresp_in_ready`` is low in the cycle payload loses its slot. The skid buffer at the port takes the beat in flight, and ``rresp_tready`` falls for one cycle after it. Each old header therefore costs read payload one beat of input.
+- The ACK granted beside payload and the side write of an atomic header both need ``payload_grant``, which an old header clears, so neither happens in the cycle an old header wins. An old header is granted alone, so at most one done pulse is still given a cycle.
+- An ACK is granted beside payload, so it waits only while the write stage is held or while atomic headers go beside payload. An old ACK takes a slot that it does not write. A counter added to the arbiter for one trial saw no ACK become old in the twelve bench runs, nor in 160 more runs of the random, back-pressure, workload and reset tests with other seeds, so the ACK half of the rule is not yet exercised.
 
 Egress framer
 -------------
