@@ -70,7 +70,7 @@ DMA read-response side (``rresp_``):
 - It delivers each read response packet as one ``rresp_`` packet, with ``{psn, qpn}`` in ``rresp_tuser`` on the first beat.
 - The packets of one QP come in the order of that QP's read requests, duplicates included. Packets of different QPs may come in any order.
 - ``rresp_tkeep`` is all ones on every beat except the last beat of a read's final packet, where it is a run from byte 0.
-- ``rresp_tready`` falls while the 448-beat payload buffer is full. A packet whose QP has no read awaiting packets, or whose PSN is not the next one that read awaits, is accepted and dropped, and it is counted as a read-response drop (IRQ_STATUS bit 2).
+- ``rresp_tready`` falls while the 448-beat payload buffer is full, and in the ECO revision also for single cycles under load (see Revisions). A packet whose QP has no read awaiting packets, or whose PSN is not the next one that read awaits, is accepted and dropped, and it is counted as a read-response drop (IRQ_STATUS bit 2).
 
 Atomic engine (``atomic_``):
 
@@ -180,6 +180,57 @@ The block has full scan with 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``)
 - ``scan_en`` selects shift and drives the test enable of every clock gate.
 - ``test_mode`` bypasses both reset synchronizers, so the reset pins reach the logic directly, and holds the SRAM chip enables low.
 - In functional use ``scan_en`` and ``test_mode`` must be held at 0.
+
+Revisions
+---------
+
+The base and ECO revisions differ only in the arbiter of the packet buffer's write slot (specification, ECO write arbiter). In the base revision read payload wins every slot, so an atomic acknowledgment waits for as long as payload arrives in every cycle and the read sequencer is busy. In the ECO revision an ACK or atomic header that has waited 8 cycles takes the next slot. Each such slot costs the read-response stream one input beat, so ``rresp_tready`` falls for one cycle. The DMA side must accept this, as it accepts any low ``rresp_tready``.
+
+We measured both revisions with the same bench runs. The base figures come from ``make -f tb/bench.mk bench`` (build/bench_base) and the ECO figures from ``make eco-bench`` (build/eco/bench), on the frozen RTL of commit c72cac1 and on the same RTL with eco/rtl.patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Base
+     - ECO
+   * - idle ACK latency
+     - ``latency``
+     - 13 cycles
+     - 13 cycles
+   * - transmit throughput in the window
+     - ``workload``
+     - 512.00 Gb/s
+     - 512.00 Gb/s
+   * - read-response delay, least and most
+     - ``workload``
+     - 35 and 80 cycles
+     - 26 and 77 cycles
+   * - read-response delay, spread (``rresp_delay_spread_cycles``)
+     - ``workload``
+     - 45 cycles
+     - 51 cycles
+   * - read-response delay, standard deviation (``rresp_delay_stddev_cycles``)
+     - ``workload``
+     - 8.11 cycles
+     - 8.72 cycles
+   * - read-response delay, mean
+     - ``workload``
+     - 57.21 cycles
+     - 55.38 cycles
+   * - cycles with ``rresp_tready`` low in the window
+     - ``workload``
+     - 0
+     - 63
+   * - atomic acknowledgment after its completion, alone and behind about 300 cycles of payload
+     - ``buffer``
+     - 10 and 308 cycles
+     - 10 and 18 cycles
+
+The read-response delay is counted for each read-response packet from the cycle its last ``rresp_`` beat is taken to the first cycle of its first ``tx_`` beat. The workload run counts the packets whose last beat falls in its fixed window of 4,000 cycles (869 packets in the base revision, 851 in the ECO revision). In this run the ECO revision widens the spread by 6 cycles and the deviation by 0.61 cycles, while the mean falls by 1.83 cycles.
+
+The change is smaller than the spread between seeds. Over the workload run with seeds 1 to 30 on each revision, the spread averaged 48.90 cycles in the base revision and 46.93 in the ECO revision, and the deviation 8.73 and 8.39 cycles. Those runs used bench builds compiled without C++ optimization from the same sources, and every one passed with 512.00 Gb/s.
 
 Hand-off views
 --------------
