@@ -44,7 +44,7 @@ The tests are bench runs of the top-level testbench, named by their run, the Mur
      - serious
      - Beats are counted between two fixed cycles of the workload run after warm-up, with every source valid, ``tx_tready`` held at 1 and a named mix of read responses of odd and even beat counts, ACKs and atomic acknowledgments.
      - bench run ``workload``, and the same run with a planted fault that adds one bubble per packet, which must fail the throughput goal
-     - window fixed in the bench; a bubble per packet, planted by hand, read 364 Gb/s; not yet a committed fault
+     - window fixed in the bench, and the run fails below 512 Gb/s; the bubble per packet is planted by tests/cases/packet_bubble.patch, and with it the run read 362.75 Gb/s and failed (``make eco-bench-test``)
    * - R6
      - A1 retires from entry 0 in the cycle in which A2 of the same QP is inserted. A2 keeps a predecessor bit for entry 0, A3 then takes entry 0 with a bit for A2, and A2 and A3 wait for each other until the table is full and the block stops.
      - serious

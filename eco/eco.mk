@@ -28,7 +28,8 @@ eco-bench: $(ECO_SRC)/design.json
 
 # EXPECTED FAILURES
 # Each bench's buffer run must fail on the other revision's RTL, and the ECO run must also fail on
-# an arbiter whose headers go first after 7 cycles. These builds only have to fail, so they are
+# an arbiter whose headers go first after 7 cycles. The workload run must fail on a read sequencer
+# that leaves one idle cycle after every packet. These builds only have to fail, so they are
 # compiled without optimization, which takes minutes where the bench's own build takes a quarter
 # of an hour.
 ECO_CROSS := $(ECO_DIR)/cross
@@ -44,10 +45,12 @@ define eco_expect_fail
 	grep '$(3)' $(1)/bench/run.log
 endef
 
-eco-bench-test: $(ECO_INPUTS) eco/rtl.patch eco/tb.patch tests/cases/eco_age7.patch
+eco-bench-test: $(ECO_INPUTS) eco/rtl.patch eco/tb.patch tests/cases/eco_age7.patch tests/cases/packet_bubble.patch
 	$(call eco_tree,$(ECO_CROSS)/base_rtl,eco/tb.patch)
 	$(call eco_expect_fail,$(ECO_CROSS)/base_rtl,+test=buffer,took a write slot after waiting [0-9]* cycles under payload)
 	$(call eco_tree,$(ECO_CROSS)/base_bench,eco/rtl.patch)
 	$(call eco_expect_fail,$(ECO_CROSS)/base_bench,+test=buffer,payload lost 1 write slots while offered in every cycle)
 	$(call eco_tree,$(ECO_CROSS)/age7,eco/rtl.patch tests/cases/eco_age7.patch eco/tb.patch)
 	$(call eco_expect_fail,$(ECO_CROSS)/age7,+test=buffer,took a write slot after waiting 7 cycles under payload)
+	$(call eco_tree,$(ECO_CROSS)/bubble,tests/cases/packet_bubble.patch)
+	$(call eco_expect_fail,$(ECO_CROSS)/bubble,+test=workload,Gb/s in the window)
