@@ -1,7 +1,7 @@
 # ECO REVISION
 # The ECO revision is the frozen RTL with eco/rtl.patch and the bench with eco/tb.patch, in a copy
 # under build/eco/src that has its own design.json. Hunks must apply exactly, so patch runs without
-# fuzz.
+# fuzz and never offers to reverse a patch.
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_INPUTS := design.json eco/copy_design.py $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.mk tb/models/*.sv)
@@ -12,7 +12,8 @@ define eco_tree
 	rm -rf $(1)
 	mkdir -p $(1)
 	cp -r rtl tb $(1)/
-	set -e; for patch_file in $(2); do patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(1) < $$patch_file; done
+	set -e; for patch_file in $(2); do \
+		patch -p1 --fuzz=0 --forward --no-backup-if-mismatch --quiet -d $(1) -i $(CURDIR)/$$patch_file; done
 	python3 eco/copy_design.py $(CURDIR) $(1)
 endef
 
