@@ -214,3 +214,4 @@ picture:
 include flow/final_checks.mk
 include flow/scan.mk
 include flow/handoff.mk
+include eco/eco.mk

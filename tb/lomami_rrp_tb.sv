@@ -234,6 +234,7 @@ module lomami_rrp_tb;
   completion_t engine_jobs[$];
   bit engine_offering = 0;
   bit engine_offer_bad = 0;
+  longint completion_cycle = -1;             // last completion taken on atomic_
 
   function automatic void engine_schedule(rrp_request r);
     completion_t job;
@@ -257,6 +258,7 @@ module lomami_rrp_tb;
       end
       void'(engine_jobs.pop_front());
       engine_offering = 0;
+      completion_cycle = cycle;
       last_progress = cycle;
     end
     if (engine_offering) return;
@@ -292,6 +294,7 @@ module lomami_rrp_tb;
   int dma_beat = 0;
   int dma_beats = 0;
   longint rresp_beats_total = 0;
+  longint rresp_last_beat[bit [33:0]];       // cycle of each packet's last beat, by {psn, qpn}
 
   function automatic void dma_push(dma_packet_t job);
     if (dma_jobs[job.qpn].size() == 0) dma_qps.push_back(job.qpn);
@@ -385,7 +388,10 @@ module lomami_rrp_tb;
       dma_beat++;
       rresp_beats_total++;
       last_progress = cycle;
-      if (dma_beat == dma_beats) dma_sending = 0;
+      if (dma_beat == dma_beats) begin
+        dma_sending = 0;
+        rresp_last_beat[{dma_current.psn, 10'(dma_current.qpn)}] = cycle;
+      end
     end
     if (dma_offering) return;
     if (!dma_sending) dma_sending = dma_pick();
@@ -556,10 +562,23 @@ module lomami_rrp_tb;
     if (req_valid && !req_ready) window_req_stalled++;
   endtask
 
+  // STREAM WATCH
+  // Counts refused rresp_ beats until the first cycle in which no beat is offered.
+  bit stream_watch = 0;
+  longint stream_refused = 0;
+  longint stream_gap = -1;
+
+  task automatic stream_count();
+    if (!stream_watch || stream_gap >= 0) return;
+    if (!rresp_tvalid) stream_gap = cycle;
+    else if (!rresp_tready) stream_refused++;
+  endtask
+
   // CORE CYCLE
   always @(posedge core_clk) begin
     board.now = cycle;
     window_count();
+    stream_count();
     tx_monitor();
     verdict_monitor();
     request_driver();
@@ -1059,6 +1078,11 @@ module lomami_rrp_tb;
     longint beats_after;
     real gbps;
     int qpns[$];
+    longint delays[$];
+    longint delay_min;
+    longint delay_max;
+    real delay_mean;
+    real delay_variance;
     start_test(30000);
     set_config(4, 4, 1, 16'h8A3C);
     for (int q = 1; q <= 16; q++) begin
@@ -1071,6 +1095,7 @@ module lomami_rrp_tb;
     dma_delay_max = 2;
     tx_ready_percent = 100;
     generator_kind = GEN_WORKLOAD;
+    board.keep_log = 1;
 
     // The window is fixed from the first offered request and every source stays valid,
     // so a bubble per packet shows in the figure
@@ -1088,6 +1113,38 @@ module lomami_rrp_tb;
     note($sformatf("window of %0d cycles: tx_tvalid low %0d, rresp_tvalid low %0d, rresp_tready low %0d, req_ready low %0d",
                    window_cycles, window_tx_idle, window_rresp_idle, window_rresp_stalled, window_req_stalled));
     $display("FIGURE tx_gbps %0.2f", gbps);
+    if (gbps < 512.0) fail($sformatf("transmit stream carried %0.2f Gb/s in the window, below 512", gbps));
+
+    // Read-response delay from the last rresp_ beat to the first tx_ beat, for packets whose
+    // last beat came inside the window
+    foreach (board.sent[q]) begin
+      foreach (board.sent[q][i]) begin
+        rrp_response p;
+        bit [33:0] key;
+        p = board.sent[q][i];
+        if (p.kind != RESP_READ) continue;
+        key = {p.psn, p.qpn};
+        if (!rresp_last_beat.exists(key)) begin
+          fail($sformatf("no rresp_ packet recorded for the read response at psn %0d on qp %0d", p.psn, p.qpn));
+          continue;
+        end
+        if (rresp_last_beat[key] < start + 2000 || rresp_last_beat[key] >= start + 6000) continue;
+        delays.push_back(p.sent_cycle - rresp_last_beat[key]);
+      end
+    end
+    if (delays.size() < 500) fail($sformatf("only %0d read responses measured in the window", delays.size()));
+    delay_min = delays.min()[0];
+    delay_max = delays.max()[0];
+    delay_mean = 0.0;
+    foreach (delays[i]) delay_mean += real'(delays[i]);
+    delay_mean /= real'(delays.size());
+    delay_variance = 0.0;
+    foreach (delays[i]) delay_variance += (real'(delays[i]) - delay_mean) ** 2;
+    delay_variance /= real'(delays.size());
+    note($sformatf("read-response delay over %0d packets: min %0d, max %0d, mean %0.2f cycles",
+                   delays.size(), delay_min, delay_max, delay_mean));
+    $display("FIGURE rresp_delay_spread_cycles %0d", delay_max - delay_min);
+    $display("FIGURE rresp_delay_stddev_cycles %0.2f", $sqrt(delay_variance));
     check_counters("after the workload");
     check_contexts(qpns, "after the workload");
   endtask
@@ -2176,9 +2233,41 @@ module lomami_rrp_tb;
     check_contexts(qpns, "after the bank run");
   endtask
 
+  // HEADER WAIT UNDER PAYLOAD
+  // The atomic request comes ahead of every read of the stream, so its entry is the oldest and
+  // leaves as soon as its header is written. One-beat reads over four banks keep rresp_ offered
+  // and the read sequencer busy in every cycle, so no header can go beside the payload.
+  task automatic header_wait(bit under_payload, output longint delay, output longint refused, output longint offered);
+    rrp_request atomic;
+    longint beats_before;
+    engine_hold = 1;
+    atomic = issue(105, OP_FETCH_ADD);
+    wait_verdicts();
+    if (under_payload) begin
+      beats_before = rresp_beats_total;
+      for (int i = 0; i < 400; i++) void'(issue(106 + i % 4, OP_READ, 0, 48, 1));
+      while (rresp_beats_total < beats_before + 100) @(posedge core_clk);
+    end
+    completion_cycle = -1;
+    stream_refused = 0;
+    stream_gap = -1;
+    stream_watch = under_payload;
+    engine_hold = 0;
+    while (completion_cycle < 0) @(posedge core_clk);
+    wait_quiet();
+    stream_watch = 0;
+    delay = atomic.responses[0].sent_cycle - completion_cycle;
+    refused = stream_refused;
+    offered = stream_gap - completion_cycle;
+  endtask
+
   // PACKET BUFFER
   task automatic test_buffer();
     rrp_request first;
+    longint idle_delay;
+    longint delay;
+    longint refused;
+    longint offered;
     int read_qpns[$] = '{60, 61, 62, 63, 70, 71};
     int qpns[$];
     start_test(60000);
@@ -2257,7 +2346,18 @@ module lomami_rrp_tb;
       tx_ready_percent = 0;
     end
     tx_ready_percent = 100;
-    read_qpns = '{60, 61, 62, 63, 70, 71, 80, 81, 82, 83, 84, 99};
+
+    // Payload takes every write slot while it is offered in every cycle, so an atomic header
+    // waits for the end of the stream
+    for (int q = 105; q <= 109; q++) setup_qp(q, 24'h00_3000 + 24'(q), 8'd4);
+    header_wait(0, idle_delay, refused, offered);
+    header_wait(1, delay, refused, offered);
+    note($sformatf("atomic ACK %0d cycles after its completion alone, %0d under payload offered for %0d cycles, %0d beats refused",
+                   idle_delay, delay, offered, refused));
+    if (offered < 200) fail($sformatf("payload was offered in every cycle for only %0d cycles after the completion", offered));
+    if (refused != 0) fail($sformatf("payload lost %0d write slots while offered in every cycle", refused));
+    if (delay <= offered) fail($sformatf("atomic header written while payload was offered in every cycle, its ACK %0d cycles after the completion", delay));
+    read_qpns = '{60, 61, 62, 63, 70, 71, 80, 81, 82, 83, 84, 99, 105, 106, 107, 108, 109};
     check_contexts(read_qpns, "after the buffer run");
     check_counters("after the buffer run");
   endtask
