@@ -333,8 +333,8 @@ Floorplan
 
 The outline is a rectangle about twice as wide as tall, at 52% starting utilization. The first estimate was 340 x 170 um of core for 19,663 um2 of macros and about 10,000 um2 of cells. The outline is computed by the floorplan script from the synthesized cell area, so that cells and macros fill 52% of a core twice as wide as tall, and it is fixed at RTL freeze. The second trial measured 26,791 um2 of cells and gave 89,339 um2 of core (runs/trial-2.rst). The RTL was frozen at commit c72cac1, whose synthesized netlist (trial 8) has 22,683.17 um2 of cells: the flow now takes that figure (``FROZEN_CELL_AREA_UM2``) in place of the measured area, so the core stays at 403.272 x 201.96 um (81,445 um2, 52.0% with the 19,662.72 um2 of macros) and the die at 405.432 x 204.12 um, with four rows (1.08 um) of margin on each side.
 
-- Macros sit on the north and south edges, flush with the core, in facing pairs whose pin edges face a channel (about 12 um for 256x64, 16 um for 256x128). Pairs abut back to back. The channels carry routing only, under a hard placement blockage, because their rows are too short for taps, so pin buffers sit at the channel mouths.
-- North edge, west to east: the two context pairs, then buffer bank 1 (four pairs), 280.6 um in all, ending at the east column. With the measured cell area the core is about 420 x 213 um, so the context banks start about 100 um from the west edge, and the context pipeline fills the space between them and the request pins. South edge: buffer bank 0 from about x = 40 um, under the context row, then the replay pair under bank 1, 231.2 um in all. Two 84 um macros never face each other, so a band of at least 44 um runs from the west pins to the east pins for the 512-bit datapath.
+- Macros sit on the north and south edges, flush with the core, in facing pairs whose pin edges face a channel (12 um for 256x64, 24 um for 256x128; trial 9's global route overflowed mostly in the 256x128 channels at 16 um). Pairs abut back to back. The channels carry routing only, under a hard placement blockage, because their rows are too short for taps, so pin buffers sit at the channel mouths.
+- North edge, west to east: the two context pairs, then buffer bank 1 (four pairs), 296.6 um in all, ending at the east column. In the frozen core of 403.3 x 202.0 um the context banks start about 70 um from the west edge, and the context pipeline fills the space between them and the request pins. South edge: buffer bank 0 from x = 40 um, under the context row, then the replay pair under bank 1, 239.2 um in all. Two 84 um macros never face each other, so a band of at least 44 um runs from the west pins to the east pins for the 512-bit datapath.
 - The context pipeline and coalescer sit under the context banks next to the request pins. The atomic unit sits by the replay pair. The write staging, bank multiplexers, read register and ordering table fill the band between the buffer rows. The write arbiter sits at the channel mouths, with local density held low for the ECO.
 - An east column of about 38 um, full height, holds the framer and the transmit output registers next to the ``tx_`` pins.
 - West and east pins use M4 and M6, north pins M5 and M7. Stream pins keep bit order, with each ``tkeep`` bit beside its byte lane.
@@ -385,6 +385,8 @@ Power and clock
 - The 13 cells over budget in the chosen grid sit in the short rows of a context channel mouth (x = 114 to 116 um, y = 118.5 um), whose nearest M5 strap is 9 um away along the follow-pins. A macro grid with a 2 um halo took the M5 straps off the rows next to every SRAM and raised the worst cell to 43.5 mV, so the macro grid has no halo.
 - The core reset synchronizer drives six registered copies, one beside each large unit (ingress, context pipeline, ordering table, atomic unit, buffer manager, framer), the configuration unit and the gating of the readies and ``tx_tvalid``. The units' resets therefore assert and release one cycle after the synchronizer's, while the ports still close in the cycle ``core_rst_n`` falls. A single net to every register with a reset missed the period by 72 ps after placement (runs/trial-6.rst).
 - ``core_clk`` enters at the middle of the north edge. One tree serves registers, clock gates and macro clock pins, and the 22 macro clock pins are scheduled about 30 ps early for hold at FF. ``fabric_clk`` serves only the configuration unit next to the AHB pins.
+- A clock gate whose registers spread over more than 40 um gets a copy at the centre of each further 40 um square of them. Every gate starts at ICGx2, and after the tree each one is sized up until its output slew at SS is 40 ps or less (trial 8's ICGx1 gates drove routed gated clocks at up to 578 ps).
+- The tree is built without the tree builder's obstruction mode, which takes each macro row with its channel blockages as one rectangle and moves every buffer inside it to the rectangle's edge. On trial 8 that lined up the buffers of the gated subtrees at y = 86 and 116 um, where global routing overflowed last (runs/trial-9.rst).
 
 Test
 ----

@@ -98,3 +98,41 @@ Two further changes were tried on trial 8's placement before this trial's tree w
 - Balancing the 2,086 core-clock port registers after the tree, by moving late ones up their own branch and giving early ones a delay buffer. The moved registers loaded the nets above the leaves, and the arrival range at SS grew from 81.5 ps (525.9 to 607.4 ps) to 100.8 ps (525.7 to 626.5 ps).
 
 On trial 8's placement with the first form of this tree (gates sized only after the tree), the port registers' arrival at SS spread over 96.8 ps after the stage (510.7 to 607.4 ps), against 122.3 ps for trial 8's tree, and their histogram shows 2,078 of them between 510 and 580 ps.
+
+The stage took 50:05 on 8 threads with a peak of 4.6 GB (trial 8: 23:16 without setup repair). The figures after it, from the stage's own summaries with placement parasitics (SS late and FF early for arrivals, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial 8
+     - Trial 9
+   * - clock gates (with copies) and their sizes
+     - 1,630 ICGx1 (483 copies)
+     - 1,495 ICGx2, 113 ICGx3, 17 ICGx4, 5 ICGx5 (487 copies)
+   * - register clock arrival at SS
+     - 496.4 to 628.8 ps
+     - 442.5 to 567.2 ps
+   * - register clock arrival at FF
+     - 246.6 to 344.4 ps
+     - 223.8 to 308.8 ps
+   * - SRAM clock pins at SS
+     - 440 to 483 ps
+     - 418 to 447 ps
+   * - setup WNS and TNS after design repair
+     - -295.4 ps, -318.3 ns
+     - -250.0 ps, -249.7 ns
+   * - after setup repair (one pass over the worst 5%)
+     - not run
+     - -93.4 ps, -27.0 ns
+   * - after hold repair
+     - -293.2 ps, -320.8 ns, hold +9.9 ps
+     - -93.6 ps, -27.4 ns, hold +5.2 ps
+   * - hold buffers
+     - 6,201
+     - 5,212
+   * - instances after the stage
+     - 161,466
+     - 160,513
+
+The worst setup endpoints after the tree are still clock-gate enables (the worst at ``_224037_/ENA``): with a subtree of two levels below each gate, a gate is clocked about two buffer delays before its registers.

@@ -114,8 +114,16 @@ if {$shift} {
     # Both resets assert asynchronously and are released by their own synchronizers, so only the
     # delay from the pin to the synchronizer flops is bounded.
     set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
-    # The release is timed by the synchronizers, so the pins need no hold relation to a clock.
-    set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+    if {$mode eq "flow"} {
+        # The flow keeps the shift mode's hold relation on the pins, where test_mode hands them past
+        # the synchronizers, so that hold repair meets removal at the synchronizer flops. Trial 8
+        # missed it in sign-off's shift mode by up to 73 ps.
+        set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+        set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
+    } else {
+        # The release is timed by the synchronizers, so the pins need no hold relation to a clock.
+        set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+    }
 }
 
 # CLOCK CROSSINGS

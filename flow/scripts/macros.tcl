@@ -37,10 +37,11 @@ foreach key [lsort -integer [dict keys $buffer_south]] { lappend south [dict get
 foreach key [lsort -integer [dict keys $replay]] { lappend south [dict get $replay $key] }
 
 # Pins are on the macro's west edge. The first macro of a pair is mirrored so that the two pin
-# edges face across the channel; pairs abut back to back.
+# edges face across the channel; pairs abut back to back. Global routing of trial 9 overflowed
+# mostly in the three 16 um channels of the 256x128 pairs, so those are 24 um wide.
 proc channel {inst} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set width [dict get {fakeram_256x128 16.0 fakeram_256x64 12.0} [[$inst getMaster] getName]]
+  set width [dict get {fakeram_256x128 24.0 fakeram_256x64 12.0} [[$inst getMaster] getName]]
   return [expr {round($width * $dbu)}]
 }
 
