@@ -35,7 +35,7 @@ if {$::env(ROUTE_REPAIR_MAX_PASSES) > 0} {
 }
 repair_timing_helper -hold
 stage_summary route_repair "after hold repair"
-detailed_placement {*}$::env(DETAILED_PLACEMENT_ARGS)
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
 
 # REROUTE
