@@ -41,7 +41,8 @@ $(KEYS)/constraints.key: FORCE
 $(KEYS)/floorplan.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES|FLOORPLAN" flow/constraints/lomami_rrp.pins flow/scripts/outline.tcl \
 		flow/scripts/pin_order.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl \
-		flow/scripts/pdn.tcl flow/scripts/check_supply.tcl
+		flow/scripts/pdn.tcl flow/scripts/check_supply.tcl \
+		flow/scripts/channel_straps.tcl
 
 $(KEYS)/place.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES|PLACEMENT" flow/scripts/scan_chains.tcl

@@ -4,31 +4,34 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 ![trial 8 after detailed routing and fill: standard cells grey, macros blue, pin channels red](runs/trial-8-route-small.png)
 
-The block is not signed off. Trial 8, on the frozen RTL, has been taken to a routed, filled database and its GDS, and the whole `signoff run signoff/lomami_rrp.toml` has run on it in both modes (`func` and `shift`): its verdict is SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figures and cause in signoff/pending and in runs/trial-8.rst. Its main figures are in runs/signoff.csv. The project's own checks pass: the scan shift simulation and the final-database check on the final database, the four-state simulation on the synthesized netlist.
+The block is not signed off. Two revisions are built from one frozen RTL (commit c72cac1): the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9 and 10 rebuild the base layout with a new power grid, clock tree and repair stages (runs/trial-9.rst, runs/trial-10.rst); neither has reached detailed routing yet, so the sign-off figures below are still trial 8's. The ECO revision has passed its bench; its layout is scripted (eco/) but has not been signed off.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Figures name the run that made them. "signoff-t8" is the whole sign-off run on trial 8's routed database; trial 9 and trial 10 figures come from the flow's own stage reports before routing, with placement parasitics.
+
+| Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -1.354 ns, 13,162 of 76,338 endpoints failing (-1.095 ns at TT, -0.932 ns at FF); after placement -3.31 ps with ideal clocks | sign-off signoff-t8 on trial-8 |
-| fabric clock at SS, setup | 500 MHz | met: no fabric_clk path among the misses | sign-off signoff-t8 |
-| hold | slack at least 0 at every corner | routed: -0.305 ns at SS (216 endpoints), -0.170 ns at FF (905) | sign-off signoff-t8 |
-| port-register skew | at most 50 ps | core_clk 149.6 ps at SS, 125.0 ps at FF | sign-off signoff-t8 |
-| idle ACK latency | at most 14 cycles | 13 cycles | sign-off signoff-t8 (bench, commit c72cac1 RTL) |
-| transmit throughput | 512 Gb/s | 512 Gb/s | sign-off signoff-t8 |
-| coverage | 90% of lines and branches | 100% of lines, 99.58% of branches | sign-off signoff-t8 |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | sign-off signoff-t8 |
-| cells | about 50,000 (ceiling 150,000 synthesized) | 133,921 synthesized; 143,917 placed, 161,466 after the tree, 155,034 logic cells in the final database besides 214,141 fill, decap and tap cells | trial-8 |
-| macro area | 19,662 um2 | 19,663 um2 | trial-8 |
-| starting utilization | 52% | 51.99% (81,445 um2 of core, 403.272 x 201.96 um); 57% after routing | trial-8, make check-final |
-| SLVT share | at most 35% | 6.46% in the final database | trial-8, make check-final |
-| static IR drop | 3% per rail | VDD 7.82%, VSS 7.04%, both at buffer SRAMs | sign-off signoff-t8 |
-| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, power on M1, M2, M5, M8 and M9; no router marker left after 8 rounds | trial-8 |
-| DRC | clean | 180 markers of M6.W.2 and 58 of V7.M7.EN.1 at the power grid's M5-to-M8 via stacks (173 of 861 windows); the router's own check is clean | sign-off signoff-t8 |
-| LVS | clean | 7 of 7 items pass (metal and vias traced; the kit has no LVS deck) | sign-off signoff-t8 |
-| power | none set | 208.93 mW at SS on the sign-off workload, 164.22 mW of it in the SRAMs, 17.44 mW in the clock network, 5.48 mW leakage | sign-off signoff-t8 |
-| scan shift on the final netlist | every chain | 16 chains, 36,340 flops, no mismatch | trial-8, make scan-shift |
-| control outputs after reset | none unknown | 9 of 9 known in every cycle (synthesized netlist) | trial-8, make four-state |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -1.354 ns, 13,162 endpoints failing (signoff-t8); after the tree: -93.6 ps (trial 9), -72.0 ps before hold repair (trial 10) | not built |
+| fabric clock at SS, setup | 500 MHz | met (signoff-t8) | not built |
+| hold | slack at least 0 at every corner | routed: -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the tree +5.2 ps (trial 9) | not built |
+| port-register skew | at most 50 ps | 149.6 ps at SS (signoff-t8) | not built |
+| idle ACK latency | at most 14 cycles | 13 cycles (signoff-t8 bench) | 13 cycles (make eco-bench) |
+| transmit throughput | 512 Gb/s | 512 Gb/s (signoff-t8 bench) | 512.00 Gb/s (make eco-bench) |
+| read-response delay spread under load | none set, stated for the customer | 45 cycles, deviation 8.11 (bench workload run) | 51 cycles, deviation 8.72 (make eco-bench) |
+| coverage | 90% of lines and branches | 100% of lines, 99.58% of branches (signoff-t8) | not run |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 (signoff-t8) | not run |
+| cells | about 50,000 (ceiling 150,000 synthesized) | 133,921 synthesized; 160,513 after the tree (trial 9) | not built |
+| die outline | 82,756 to 82,758 um2 | 82,756.8 um2, 405.432 x 204.12 um (signoff-t8) | the same outline |
+| starting utilization | 52% | 51.99% (trial 8, make check-final) | not built |
+| SLVT share | at most 35% | 6.46% (trial 8, make check-final) | not built |
+| static IR drop | 3% per rail | VDD 7.82%, VSS 7.04% (signoff-t8); the new grid is judged only by the flow's estimate so far (runs/trial-9.rst) | not built |
+| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (trial 8) | not built |
+| DRC | no class beyond a stock block's | 180 M6.W.2 and 58 V7.M7.EN.1 markers at the old grid's via stacks (signoff-t8) | not built |
+| LVS | clean | 7 of 7 items (signoff-t8; the kit has no LVS deck) | not built |
+| power | none set | 208.93 mW at SS on the sign-off workload (signoff-t8) | not built |
+| scan shift on the final netlist | every chain | 16 chains, 36,340 flops, no mismatch (trial 8, make scan-shift) | not built |
+| control outputs after reset | none unknown | 9 of 9 known (trial 8, make four-state) | not run |
 
 The cell count is 2.7 times the plan's, because the state the plan asks for is held in flip-flops (runs/trial-1.rst). `ORDER_ENTRIES` is therefore 32, the allowed size nearest the planned count.
 
@@ -42,13 +45,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the placed database, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input.
+It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit 7806a56 ran `.ci/run` with an empty HOME in 27.9 minutes on the build machine (against the aim of 20); the stop before, which ran through detailed placement, took 43.5.
 
-`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml` and the project's own checks (scan shift simulation, four-state simulation, final-database check); it has not yet been run from a clean checkout: trial 8 reached GDS through the flow's own steps on a kept build, and the sign-off command and the own checks then ran on it. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make picture`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
+`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics with the changed nets routed again, then fill) and `final`. Detailed routing runs on a pinned 8 threads with glibc's malloc arenas capped; trial 8's route, on 14 threads, grew to 47.8 GB and needed a swap file added outside the repository, and the peak at 8 threads has not been measured yet.
 
-Detailed routing of trial 8 (about 160,000 instances) grew past the 48 GiB of the build machine in its first round and was stopped twice by the kernel; it was started a third time with a 40 GB swap file added (`fallocate`, `mkswap`, `swapon`, outside the repository). `make signoff` needs such a machine. CI stops after placement and needs no swap.
+The ECO revision: `make eco-src` applies eco/rtl.patch and eco/tb.patch to a copy of the RTL and bench in build/eco/src, `make eco-bench` runs its bench, and `make eco-bench-test` shows each revision's buffer-arbitration check failing on the other revision's RTL and on an arbiter whose headers go after 7 cycles. Other targets: `make picture`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
 
-Tools the project needs, all installed on the build machine: the `signoff` command, which is the project's sign-off; OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform; Yosys with `read_slang`; Verilator 5; Icarus Verilog (Debian package `iverilog`) for the four-state simulation; KLayout for the GDS and the layout pictures; rumur for `make model` (Debian package `rumur`); Python 3 with PyYAML for the flow's scripts.
+Tools the project needs, all installed on the build machine: the `signoff` command, which is the project's sign-off; OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform; Yosys with `read_slang`; Verilator 5; Icarus Verilog (Debian package `iverilog`) for the four-state simulation; `patch` for the ECO revision's copy; KLayout for the GDS and the layout pictures; rumur for `make model` (Debian package `rumur`); Python 3 with PyYAML for the flow's scripts.
 
 ## Documents
 
