@@ -2,6 +2,15 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# ARRAYS
+# Arrays are mapped to word registers before synth, as sign-off's rtl check reads the RTL, so that
+# each flop keeps the RTL's word and bit. synth drops unused bits from the words, merges an array's
+# constant-address ports and widens its words (word 15, bit 22 of psn_q came out as psn_q[0][382]),
+# and adds address registers with generated names to some read ports.
+yosys proc
+memory_collect
+memory_map
+
 # COARSE AND FINE SYNTHESIS
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$synth_args
