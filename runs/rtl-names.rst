@@ -70,7 +70,7 @@ We also tried keeping synth's memory passes and running ``memory_share`` with ``
 Results
 -------
 
-The check ran with ``signoff run build/rtl_base.toml --only rtl -j 1 --out build/rtlcheck_base`` on trial 8's synthesized database, and with ``signoff run build/rtl_synth.toml --only rtl -j 1 --out build/rtlcheck`` on the database of ``make BUILD=build/synth synth`` with the fix. Both configurations are copies of signoff/lomami_rrp.toml whose ``synth`` and ``odb`` point at 1_2_yosys.v and 1_synth.odb of that build, without a GDS. The check needs no layout.
+The check ran with ``signoff run build/rtl_base.toml --only rtl -j 1 --out build/rtlcheck_base`` on trial 8's synthesized database, and with ``signoff run build/rtl_synth.toml --only rtl -j 1 --out build/rtlcheck`` on the database of ``make BUILD=build/synth synth`` with the fix. Both configurations are copies of signoff/lomami_rrp.toml whose ``synth`` and ``odb`` point at 1_2_yosys.v and 1_synth.odb of that build, without a GDS. The check needs no layout. The script as committed gives the same 1_2_yosys.v byte for byte (build/synth_commit).
 
 .. list-table::
    :header-rows: 1
@@ -177,4 +177,4 @@ Open
 - The fix costs 0.30 ps of WNS and 31 ps of TNS after placement repair. The clock tree, routing and their repairs were not run on the fixed netlist, where trial 8 lost 1.35 ns.
 - The final database is still trial 8's, whose netlist carries the old names, so the check keeps failing on it until a layout from the new synthesis has run.
 - gatesim and equiv were not run on the new netlist.
-- Yosys now reports 1,766 wires of the read multiplexers as undriven in synth's own ``check`` (the unused ends of arrays whose size is not a power of two). The final ``check -assert`` finds no problem.
+- Yosys now reports 1,766 wires of the read multiplexers as undriven in synth's own ``check`` (the unused ends of arrays whose size is not a power of two). The final ``check -assert`` finds no problem, and sign-off's structure check on the new synthesized netlist (run structure) finds no undriven net. It fails there only on the 16 scan outputs and 16 scan inputs, which are tied off until the chains are stitched after placement.
