@@ -136,3 +136,32 @@ The stage took 50:05 on 8 threads with a peak of 4.6 GB (trial 8: 23:16 without 
      - 160,513
 
 The worst setup endpoints after the tree are still clock-gate enables (the worst at ``_224037_/ENA``): with a subtree of two levels below each gate, a gate is clocked about two buffer delays before its registers.
+
+Global route
+------------
+
+Global routing started from the tree database on 8 threads; pin access took 536 s. The router's resources were 10 to 13% lower than trial 8's on M5 to M7, where the new straps run (M5 2.23 against 2.57 million tracks, M6 2.02 against 2.25, M7 2.03 against 2.26). The congestion reports written every fifth extra iteration counted these overflowing routing cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extra iteration
+     - 5
+     - 10
+     - 15
+     - 20
+     - 25
+   * - trial 8
+     - 3,219
+     - 508
+     - 64
+     - 103
+     - 6
+   * - trial 9
+     - 4,753
+     - 1,242
+     - 1,105
+     - 935
+     - 371
+
+Nearly all of them (4,702 of 4,753 at iteration 5, 1,082 of 1,105 at iteration 15) are horizontal. At iteration 5 they crowd the three channels of the 256x128 pairs (x = 90 to 100, 165 to 180 and 255 to 265 um); by iteration 15 what is left lies in and below the second context channel and over the macro east of it (x = 165 to 180 um, y = 108 to 160 um). Trial 8 had its hot spots in the same places but cleared them. After the 30th iteration the router took the non-default rule off a trunk net (GRT-0273) and began a second round of 30 iterations. The stage was stopped in that round's eighth iteration, after 1:58, because trial 10 and then trial 12 had started with fixes for the channels; so trial 9 has no timing after global routing and was not routed further.
