@@ -117,3 +117,66 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - 0
      - 238 judged markers in 2 rules (sign-off, 173 windows); router 0
      - 81,445
+   * - trial-9
+     - c72cac1
+     - 32
+     - global route, stopped in its second round
+     - 160,513 after the tree
+     - +0.31 (placed, after the repair step), -93.6 (after the tree)
+     - -27.4 (after the tree)
+     - +5.2 after the tree
+     - 371 at extra iteration 25 of the first round
+     - not run
+     - 81,445
+   * - trial-10
+     - c72cac1
+     - 32
+     - global route
+     - 158,367 after the tree
+     - +0.35 (placed, after the repair step), -73.9 (after the tree)
+     - -13.5 (after the tree)
+     - +9.5 after the tree
+     - 2,072 at extra iteration 10
+     - not run
+     - 81,445
+
+Stage times and peak memory
+---------------------------
+
+Wall-clock time and peak resident memory of each stage, from GNU time and the flow's own log lines, on the 15-core, 48 GiB build machine with 8 threads unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - trial-8
+     - trial-9
+     - trial-10
+   * - floorplan
+     - 3:23, 1.5 GB
+     - 2:00, 1.5 GB
+     - 2:05, 1.5 GB
+   * - global placement
+     - 15:18, 3.1 GB
+     - 18:17, 3.1 GB
+     - 10:16, 3.1 GB
+   * - resizing, detailed placement, repair step
+     - 4:37, 4:45, 5:47
+     - 1:19, 2:29, 1:21
+     - 1:13, 3:24, 1:22
+   * - clock tree and its repair
+     - 23:16, 4.2 GB (no setup repair)
+     - 49:42, 4.6 GB
+     - 34:47, 4.2 GB
+   * - global route
+     - 1:37:49, 6.0 GB (12 threads, no repair)
+     - stopped after 1:59 (5.2 GB resident when last read)
+     - see runs/trial-10.rst
+   * - detailed route
+     - 1:48:11, 49.0 GB (14 threads, 40 GB of swap added)
+     - not run
+     - not run
+   * - fill, final report, GDS
+     - 0:21, 8:29 (6.5 GB), 0:24
+     - not run
+     - not run

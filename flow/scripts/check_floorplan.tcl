@@ -6,7 +6,7 @@ set band_um 44.0                           ;# between the north and the south ro
 set east_column_um 38.0                    ;# free of macros, about
 set south_row_start_um 40.0                ;# from the core's west edge, about
 set about_um 2.0                           ;# what "about" allows
-set channel_um {fakeram_256x128 16.0 fakeram_256x64 12.0}
+set channel_um {fakeram_256x128 24.0 fakeram_256x64 12.0}
 set slvt_pct 35.0
 set top_signal_layer M7
 set supply_layers {M8 M9}

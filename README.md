@@ -39,6 +39,8 @@ The cell count is 2.7 times the plan's, because the state the plan asks for is h
 
 The RTL is frozen at commit c72cac1. Its synthesized netlist (trial 8) has 133,921 cells and 22,683.17 um2 of cell area, which with the 22 macros' 19,662.72 um2 fills 52.0% of a core of 403.272 x 201.96 um (81,445 um2), in a die of 405.432 x 204.12 um. The flow now takes that frozen cell area (`FROZEN_CELL_AREA_UM2` in flow/config.mk) in place of the measured one, so the outline stays put through the ECO revision; it gives the same outline as the measured area did. At freeze the bench passed with 100% of lines and 99.58% of branches covered (sign-off run lead_src7; CI runs the coverage check at every stop), and the functional setup slack after placement was -3.31 ps with ideal clocks (trial 8). The setup misses after the clock tree are traced in runs/trial-8.rst to the tree's clock gates, skew and SRAM clock lead; no RTL change was made for them.
 
+Since the freeze, synthesis maps the RTL's arrays to word registers before its memory passes, so that every register keeps its RTL name (runs/rtl-names.rst). The synthesized netlist then has 133,470 cells and 22,655.60 um2; the frozen cell area still sets the outline.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`:
@@ -64,12 +66,12 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-Every failing sign-off check has a row in signoff/pending with its figures; runs/trial-8.rst has the paths and reports behind them.
+Every failing sign-off check has a row in signoff/pending with its figure and what has been done since; runs/trial-8.rst has the paths and reports behind trial 8's figures.
 
-- Timing after routing (trial 8): setup -1.354 ns and hold -0.305 ns at SS, hold -0.170 ns at FF, 3,939 slew and 28 capacitance misses, port-register skew 149.6 ps. The worst setup path loses 0.95 ns on one detoured net, and the worst slew (2.19 ns) is at the end of a two-pin net; the worst hold path passes an ICGx1 clock gate whose routed gated-clock net has 578 ps of slew. Neither the repair after global routing nor any repair after routing has run yet, and setup repair after the tree is off (LAYOUT_SETUP_REPAIR = 0). The last violations are meant to be fixed by a scripted ECO stage on the routed database, which does not exist yet.
-- Static IR drop is 7.82% on VDD and 7.04% on VSS against 3%, worst at the buffer SRAMs: the grid has nothing between the M5 straps and M8.
-- The rtl check reports 10,606 registers and 717 SRAM inputs as differing from the RTL; 5,098 registers of the synthesized netlist carry generated names. The equivalence of the final and the synthesized netlist, and the bench on both netlists, pass. The cause is not analysed yet; in a small Yosys test (outside the repository) the flow's synthesis steps named the flops of a two-dimensional array by flattened word and bit (`links[1][4]` for word 1, bit 4), which would not pair with the RTL's names, but that has not been checked on the design.
-- DRC: the power grid's via stacks from M5 to M8 break the M6 width and V7 enclosure rules (238 markers in a fifth of the die), and they also carry about 20,000 of the 93,201 markers that sign-off does not judge (runs/trial-8.rst).
-- The ECO revision and the hand-off views are still to come.
-- Detailed routing needs about 48 GB of memory at this size (above); CI takes about 50 minutes, against an aim of 20.
+- Timing after routing is still trial 8's (setup -1.354 ns, hold -0.305 ns at SS, 3,939 slew misses). Since then setup repair runs after the tree and after global routing, and a repair stage after routing (flow/scripts/route_repair.tcl) repairs on extracted parasitics and routes the changed nets again. Trial 10's tree left -73.9 ps of setup with placement parasitics, against trial 8's -293.2 ps, but no new layout has been routed.
+- Global routing does not converge yet. Trials 9 and 10 overflowed in and beside the macro channels on the horizontal layers, where the new grid's M6 straps take capacity (runs/trial-9.rst, runs/trial-10.rst); trial 12 (commit 7a56a68) stops the M6 straps at the channels and is the next to judge at global route.
+- Static IR drop and DRC are trial 8's figures; the new grid has had only the flow's own drop estimate. The rtl check passes on the new synthesized netlist (runs/rtl-names.rst), but on no layout yet.
+- Port-register skew is 111.3 ps after trial 10's tree against the 50 ps limit; the clock-gate enables are the worst setup endpoints after the tree, because each gate is clocked two buffer levels before its registers.
+- The ECO revision's layout stage is scripted but has not reached sign-off, and the hand-off views have been built only from trial 8's database.
+- The flow from a clean checkout to sign-off takes longer than a session: on trial 8's routed database the repair stage after routing spent 15 minutes in design repair and an hour in hold repair before routing again. Detailed routing's peak at 8 threads is not measured yet, so `make signoff` without swap is unproven. CI takes 27.9 minutes against the aim of 20.
 - The project's final check reports the clock arrival at the port registers, and leaves the scan ports out of that set, since scan_en reaches every scan flop. The SDC sets no clock-path slew limit, so there is no clock-slew check of the project's own; sign-off judges clock slew at TT (signoff/pending).
