@@ -131,12 +131,12 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - trial-10
      - c72cac1
      - 32
-     - global route
+     - global route, stopped in its first round
      - 158,367 after the tree
      - +0.35 (placed, after the repair step), -73.9 (after the tree)
      - -13.5 (after the tree)
      - +9.5 after the tree
-     - 2,072 at extra iteration 10
+     - 494 at extra iteration 25, stopped there
      - not run
      - 81,445
 
@@ -171,7 +171,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
    * - global route
      - 1:37:49, 6.0 GB (12 threads, no repair)
      - stopped after 1:59 (5.2 GB resident when last read)
-     - see runs/trial-10.rst
+     - stopped after 1:17
    * - detailed route
      - 1:48:11, 49.0 GB (14 threads, 40 GB of swap added)
      - not run

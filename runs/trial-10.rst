@@ -60,3 +60,34 @@ Each stage ran through make on 8 threads in its own build folder. Times and peak
    * - instances after the stage
      - 160,513
      - 158,367
+
+Global route
+------------
+
+The wider channels did not help. The congestion reports counted these overflowing routing cells, nearly all horizontal (2,044 of 2,072 at iteration 10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - extra iteration
+     - 5
+     - 10
+     - 15
+     - 20
+     - 25
+   * - trial 9
+     - 4,753
+     - 1,242
+     - 1,105
+     - 935
+     - 371
+   * - trial 10
+     - 4,789
+     - 2,072
+     - 1,194
+     - 1,196
+     - 494
+
+At iteration 10 the hot spot is the second context pair and its mouth (x = 165 to 180 um, y = 108 to 160 um), the same place as in trial 9, with smaller ones in the replay channel and beside the south row. Over a macro only M5 to M7 are free, and M6 is the one horizontal layer there. Each 0.544 um M6 strap of the new grid fills the M6 capacity of a whole routing cell row, one row in about ten, where trial 8's grid had no M6 straps. Trial 12 therefore stops the M6 straps at the channels (flow/scripts/channel_straps.tcl) and keeps the wider channels.
+
+The stage was stopped in its 25th extra iteration, after 1:17, to free the machine for trial 12; trial 10 has no timing after global routing.

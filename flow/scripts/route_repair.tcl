@@ -35,7 +35,18 @@ if {$::env(ROUTE_REPAIR_MAX_PASSES) > 0} {
 }
 repair_timing_helper -hold
 stage_summary route_repair "after hold repair"
+# Only the new and resized cells may move: on trial 8's routed database, legalizing with every cell
+# free moved cells all over the die and cost the wires of 9,449 nets.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # REROUTE
