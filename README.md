@@ -47,7 +47,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit 7806a56 ran `.ci/run` with an empty HOME in 27.9 minutes on the build machine (against the aim of 20); the stop before, which ran through detailed placement, took 43.5.
+It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit c7c0b12 ran `.ci/run` with an empty HOME in 24.2 minutes on the build machine (against the aim of 20); the last landing, which ran through detailed placement, took 43.5.
 
 `make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics with the changed nets routed again, then fill) and `final`. Detailed routing runs on a pinned 8 threads with glibc's malloc arenas capped; trial 8's route, on 14 threads, grew to 47.8 GB and needed a swap file added outside the repository, and the peak at 8 threads has not been measured yet.
 
@@ -73,5 +73,5 @@ Every failing sign-off check has a row in signoff/pending with its figure and wh
 - Static IR drop and DRC are trial 8's figures; the new grid has had only the flow's own drop estimate. The rtl check passes on the new synthesized netlist (runs/rtl-names.rst), but on no layout yet.
 - Port-register skew is 111.3 ps after trial 10's tree against the 50 ps limit; the clock-gate enables are the worst setup endpoints after the tree, because each gate is clocked two buffer levels before its registers.
 - The ECO revision's layout stage is scripted but has not reached sign-off, and the hand-off views have been built only from trial 8's database.
-- The flow from a clean checkout to sign-off takes longer than a session: on trial 8's routed database the repair stage after routing spent 15 minutes in design repair and an hour in hold repair before routing again. Detailed routing's peak at 8 threads is not measured yet, so `make signoff` without swap is unproven. CI takes 27.9 minutes against the aim of 20.
+- The flow from a clean checkout to sign-off takes longer than a session: on trial 8's routed database the repair stage after routing spent 15 minutes in design repair and an hour in hold repair before routing again. Detailed routing's peak at 8 threads is not measured yet, so `make signoff` without swap is unproven. CI takes 24.2 minutes against the aim of 20.
 - The project's final check reports the clock arrival at the port registers, and leaves the scan ports out of that set, since scan_en reaches every scan flop. The SDC sets no clock-path slew limit, so there is no clock-slew check of the project's own; sign-off judges clock slew at TT (signoff/pending).
