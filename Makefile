@@ -186,3 +186,4 @@ picture:
 # OWN CHECKS
 include flow/final_checks.mk
 include flow/scan.mk
+include flow/eco.mk

@@ -4,6 +4,7 @@
 SCAN_ODB ?= $(RESULTS)/6_final.odb
 SCAN_CHAINS ?= $(RESULTS)/scan_chains_cts.txt
 SCAN_DIR := $(BUILD_DIR)/scan
+SCAN_RUN ?= final
 SCAN_MACROS := fakeram_256x128 fakeram_256x64
 SCAN_MACRO_MODELS := $(foreach macro,$(SCAN_MACROS),tb/models/$(macro).sv)
 SCAN_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -25,11 +26,11 @@ endef
 
 .PHONY: scan-shift test-scan-shift
 scan-shift: $(SCAN_ODB) $(SCAN_CHAINS) $(SCAN_DIR)/cells.v
-	$(call scan_shift_build,$(SCAN_ODB),$(SCAN_DIR)/final)
-	$(SCAN_DIR)/final/obj/scan_shift +chains=$(SCAN_CHAINS) > $(SCAN_DIR)/final/shift.log 2>&1 \
-		|| (cat $(SCAN_DIR)/final/shift.log; exit 1)
-	cat $(SCAN_DIR)/final/shift.log
-	grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/final/shift.log
+	$(call scan_shift_build,$(SCAN_ODB),$(SCAN_DIR)/$(SCAN_RUN))
+	$(SCAN_DIR)/$(SCAN_RUN)/obj/scan_shift +chains=$(SCAN_CHAINS) > $(SCAN_DIR)/$(SCAN_RUN)/shift.log 2>&1 \
+		|| (cat $(SCAN_DIR)/$(SCAN_RUN)/shift.log; exit 1)
+	cat $(SCAN_DIR)/$(SCAN_RUN)/shift.log
+	grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/$(SCAN_RUN)/shift.log
 
 # The simulation must reject a netlist in which the middle flop of chain 3 is bypassed.
 test-scan-shift: $(SCAN_ODB) $(SCAN_CHAINS) $(SCAN_DIR)/cells.v

@@ -1,0 +1,63 @@
+# ECO
+# The ECO starts from a routed base, which it only reads, and writes its database and chain file
+# into a build folder of its own. ECO_BASE may name another run's results folder.
+ECO_BUILD ?= build/lomami_rrp_eco
+ECO_BASE ?= $(RESULTS)
+ECO_PATCH ?= eco/rtl.patch
+ECO_DIR := $(CURDIR)/$(ECO_BUILD)
+ECO_RESULTS := $(ECO_DIR)/results
+ECO_BASE_ODB := $(ECO_BASE)/6_final.odb
+ECO_ODB ?= $(ECO_RESULTS)/6_final.odb
+ECO_ORFS := $(ORFS) WORK_HOME=$(ECO_DIR) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_DIR)/logs \
+	REPORTS_DIR=$(ECO_DIR)/reports OBJECTS_DIR=$(ECO_DIR)/objects
+ECO_CHECK := $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts
+
+.PHONY: eco eco-synth eco-compare test-eco-compare eco-scan-shift
+eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
+
+# The stage writes 6_1_fill.odb, so that the flow's final report and GDS steps take it from there.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE_ODB) $(ECO_BASE)/scan_chains_cts.txt flow/scripts/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_CHAINS=$(ECO_BASE)/scan_chains_cts.txt \
+		$(ECO_CHECK)/eco.tcl RUN_LOG_NAME_STEM=eco
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_RESULTS)/scan_chains_cts.txt: $(ECO_RESULTS)/6_1_fill.odb ;
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+
+# The RTL with the patch applied, synthesized by the flow's own script in the ECO's folder.
+eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_PATCH) $(RTL) design.json flow/scripts/synth.tcl
+	rm -rf $(ECO_DIR)/source
+	mkdir -p $(ECO_DIR)/source
+	cp --parents $(RTL) $(ECO_DIR)/source
+	patch -d $(ECO_DIR)/source -p1 --forward < $(ECO_PATCH)
+	$(ECO_ORFS) VERILOG_FILES='$(addprefix $(ECO_DIR)/source/,$(RTL))' do-yosys-canonicalize do-yosys
+
+# COMPARISON
+eco-compare: $(ECO_ODB)
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_ODB) ECO_COMPARE_REPORT=$(ECO_DIR)/reports/compare_eco.rpt \
+		$(ECO_CHECK)/compare_eco.tcl RUN_LOG_NAME_STEM=compare_eco
+
+# The comparison must reject an ECO that moves a buffer SRAM and a clock leaf buffer and adds 151 cells.
+test-eco-compare: $(ECO_BASE_ODB)
+	mkdir -p $(ECO_DIR)/tests
+	CHECK_ODB=$(ECO_BASE_ODB) BAD_ODB=$(ECO_DIR)/tests/eco_breach.odb \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/eco_breach.tcl RUN_LOG_NAME_STEM=eco_breach
+	! ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_DIR)/tests/eco_breach.odb \
+		$(ECO_CHECK)/compare_eco.tcl RUN_LOG_NAME_STEM=compare_eco_breach
+	grep -q "^FAIL macro u_buffer.bank_g.*lane_g.*moved" $(ECO_DIR)/logs/compare_eco_breach.log
+	grep -q "^FAIL clock tree cell clkbuf_leaf_.* moved" $(ECO_DIR)/logs/compare_eco_breach.log
+	grep -q "^FAIL 151 cells added, over the limit of 150" $(ECO_DIR)/logs/compare_eco_breach.log
+	grep -q "^ECO COMPARE FAIL" $(ECO_DIR)/logs/compare_eco_breach.log
+
+# SCAN SHIFT
+eco-scan-shift: $(ECO_ODB) $(ECO_RESULTS)/scan_chains_cts.txt
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_ODB) SCAN_CHAINS=$(ECO_RESULTS)/scan_chains_cts.txt SCAN_RUN=eco
