@@ -12,15 +12,31 @@ ECO_ORFS := $(ORFS) WORK_HOME=$(ECO_DIR) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(EC
 	REPORTS_DIR=$(ECO_DIR)/reports OBJECTS_DIR=$(ECO_DIR)/objects
 ECO_CHECK := $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts
 
+# The detailed route is only started with this much memory available (GB).
+ECO_ROUTE_FREE_GB ?= 30
+
 .PHONY: eco eco-synth eco-compare test-eco-compare eco-scan-shift
 eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 
-# The stage writes 6_1_fill.odb, so that the flow's final report and GDS steps take it from there.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE_ODB) $(ECO_BASE)/scan_chains_cts.txt flow/scripts/eco.tcl
+# The base is copied in, so that the comparison and sign-off's frozen check read the very database
+# that the ECO started from.
+$(ECO_RESULTS)/base.odb: $(ECO_BASE_ODB)
 	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_CHAINS=$(ECO_BASE)/scan_chains_cts.txt \
-		$(ECO_CHECK)/eco.tcl RUN_LOG_NAME_STEM=eco
+	cp $< $@
+
+$(ECO_RESULTS)/base_scan_chains.txt: $(ECO_BASE)/scan_chains_cts.txt
+	mkdir -p $(ECO_RESULTS)
+	cp $< $@
+
+$(ECO_RESULTS)/5_route.sdc: $(ECO_BASE)/6_final.sdc
+	mkdir -p $(ECO_RESULTS)
+	cp $< $@
+
+# The stage writes 6_1_fill.odb, so that the flow's final report and GDS steps take it from there.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/base.odb $(ECO_RESULTS)/base_scan_chains.txt $(ECO_RESULTS)/5_route.sdc \
+		flow/scripts/eco.tcl
+	ECO_BASE_ODB=$(ECO_RESULTS)/base.odb ECO_BASE_CHAINS=$(ECO_RESULTS)/base_scan_chains.txt \
+		ECO_ROUTE_FREE_GB=$(ECO_ROUTE_FREE_GB) $(ECO_CHECK)/eco.tcl RUN_LOG_NAME_STEM=eco
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/scan_chains_cts.txt: $(ECO_RESULTS)/6_1_fill.odb ;
@@ -42,8 +58,8 @@ $(ECO_RESULTS)/1_2_yosys.v: $(ECO_PATCH) $(RTL) design.json flow/scripts/synth.t
 	$(ECO_ORFS) VERILOG_FILES='$(addprefix $(ECO_DIR)/source/,$(RTL))' do-yosys-canonicalize do-yosys
 
 # COMPARISON
-eco-compare: $(ECO_ODB)
-	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_ODB) ECO_COMPARE_REPORT=$(ECO_DIR)/reports/compare_eco.rpt \
+eco-compare: $(ECO_RESULTS)/base.odb $(ECO_ODB)
+	ECO_BASE_ODB=$(ECO_RESULTS)/base.odb ECO_ODB=$(ECO_ODB) ECO_COMPARE_REPORT=$(ECO_DIR)/reports/compare_eco.rpt \
 		$(ECO_CHECK)/compare_eco.tcl RUN_LOG_NAME_STEM=compare_eco
 
 # The comparison must reject an ECO that moves a buffer SRAM and a clock leaf buffer and adds 151 cells.

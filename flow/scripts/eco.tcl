@@ -1,0 +1,556 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set started [clock seconds]
+
+proc eco_error {id message} {
+  utl::error FLW $id "eco: $message"
+}
+
+proc eco_info {message} {
+  utl::info FLW 900 [format "eco: %s (%d s)" $message [expr {[clock seconds] - $::started}]]
+}
+
+# BASE DATABASE
+foreach name {ECO_BASE_ODB ECO_BASE_CHAINS} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    eco_error 901 "$name is not set or not readable"
+  }
+}
+read_db $::env(ECO_BASE_ODB)
+read_sdc $::env(RESULTS_DIR)/5_route.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+
+# The base was filled after routing, so the fill comes out before the new cells go in.
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
+global_route -start_incremental
+eco_info "base read, fill removed, incremental global route started"
+
+# NETLIST QUERIES
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    eco_error 902 "no instance $name in the base"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    eco_error 903 "[$inst getName]/$pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
+proc is_inverter {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_inverter]}]
+}
+
+# The net that a repair buffer chain starts from.
+proc unbuffered {net} {
+  while {[set driver [driver_of $net]] ne "NULL" && [is_buffer [$driver getInst]]} {
+    set net [pin_net [$driver getInst] A]
+  }
+  return $net
+}
+
+# NEW CELLS
+# Every net that a new cell or a moved pin touches is remembered, since its wire has to be rerouted.
+set new_cells {}
+set touched [dict create]
+
+proc touch {net} {
+  dict set ::touched [$net getName] $net
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} {
+    eco_error 904 "net $name exists already"
+  }
+  touch $net
+  return $net
+}
+
+# A new cell starts at the mean place of the base cells on its nets, or on the anchor when its nets
+# are all new, and is legalized later.
+proc add_cell {master name connections} {
+  set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  if {$cell eq "NULL"} {
+    eco_error 905 "cannot create $name of $master"
+  }
+  set xs {}
+  set ys {}
+  foreach {pin net} $connections {
+    set iterm [$cell findITerm $pin]
+    if {$iterm eq "NULL"} {
+      eco_error 906 "$master has no pin $pin"
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ni $::new_cells && [$inst isPlaced]} {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    $iterm connect $net
+    touch $net
+  }
+  if {[llength $xs]} {
+    $cell setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  } else {
+    $cell setLocation {*}$::anchor
+  }
+  $cell setPlacementStatus PLACED
+  lappend ::new_cells $cell
+  return $cell
+}
+
+proc move_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+# Nets that carry one signal through repair buffers and inverters, each with 1 where it carries the
+# signal itself and 0 where it carries the complement.
+proc family {net} {
+  set members [dict create [$net getName] 1]
+  set queue [list [list $net 1]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry current polarity
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        set next $polarity
+      } elseif {[is_inverter $inst]} {
+        set next [expr {!$polarity}]
+      } else {
+        continue
+      }
+      set output [pin_net $inst Y]
+      dict set members [$output getName] $next
+      lappend queue [list $output $next]
+    }
+  }
+  return $members
+}
+
+proc in_family {members net} {
+  return [expr {$net ne "NULL" && [dict exists $members [$net getName]]}]
+}
+
+# Logic loads of a family, as instance, pin and polarity.
+proc family_loads {members} {
+  set loads {}
+  dict for {name polarity} $members {
+    foreach iterm [[$::block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [is_buffer $inst] || [is_inverter $inst]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {SI SE}} continue
+      lappend loads [list $inst $pin $polarity]
+    }
+  }
+  return $loads
+}
+
+proc input_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+# ARBITER IN THE BASE
+# The arbiter's nets lost their names in synthesis. The named net u_buffer.any_grant is the slot
+# (slot_free) and'ed with payload_request or an atomic header without an ACK, so both terms are
+# found from its driver, and the header registers from their surviving names.
+set ack_register [find_inst {ack_hdr_valid$_SDFFE_PN0P_}]
+set atomic_register [find_inst {atomic_hdr_valid$_SDFFE_PN0P_}]
+set reset_register [find_inst {buffer_rst_n$_DFF_P_}]
+set ready_register [find_inst {rresp_in_ready$_SDFF_PN0_}]
+set arrive_register [find_inst {u_buffer.arrive_valid$_SDFF_PN0_}]
+set decide_register [find_inst {u_buffer.decide_valid$_SDFF_PN0_}]
+set reference_register $ack_register
+set anchor [$ack_register getLocation]
+
+set not_ack [pin_net $ack_register QN]
+set not_atomic [pin_net $atomic_register QN]
+set reset [pin_net $reset_register QN]               ;# the buffer manager's reset, asserted high
+set ack_family [family $not_ack]
+set atomic_family [family $not_atomic]
+
+set any_grant [$block findNet u_buffer.any_grant]
+set side_grant [$block findNet u_buffer.side_grant]
+if {$any_grant eq "NULL" || $side_grant eq "NULL"} {
+  eco_error 920 "u_buffer.any_grant or u_buffer.side_grant is gone from the base"
+}
+set any_gate [[driver_of $any_grant] getInst]
+set header_gate ""
+foreach pin {A B} {
+  set gate [[driver_of [pin_net $any_gate $pin]] getInst]
+  if {[string match AO21* [[$gate getMaster] getName]] && [in_family $ack_family [input_net $gate A2]]} {
+    set header_gate $gate
+  } else {
+    set slot_free [unbuffered [pin_net $any_gate $pin]]
+  }
+}
+if {$header_gate eq "" || ![in_family $atomic_family [input_net $header_gate A1]]} {
+  eco_error 921 "u_buffer.any_grant is not driven by the slot and the header term"
+}
+set payload_request [unbuffered [pin_net $header_gate B]]
+set slot_family [family $slot_free]
+set payload_family [family $payload_request]
+set side_driver [[driver_of $side_grant] getInst]
+if {![is_inverter $side_driver]} {
+  eco_error 922 "u_buffer.side_grant is not driven by an inverter"
+}
+set side_family [family [unbuffered [pin_net $side_driver A]]]
+eco_info "slot [$slot_free getName], payload request [$payload_request getName]"
+
+# ACK VALID IN THE ARBITER
+# Gates that combine ack_valid with the slot or the payload request belong to the arbiter, and take
+# the arbiter's view of ack_valid, which an old atomic header clears. The one exception is the
+# order table's free offer, ~ack_valid | (slot & ~side_grant), in which the slot term stands for the
+# ACK grant: it takes the new ACK grant on both of those inputs instead.
+set arbiter_pins {}
+set offer_gate ""
+set ack_grant_gate ""
+foreach load [family_loads $ack_family] {
+  lassign $load inst pin polarity
+  set classes {}
+  foreach other [$inst getITerms] {
+    if {![$other isInputSignal] || [[$other getMTerm] getName] eq $pin || [$other getNet] eq "NULL"} continue
+    foreach {class members} [list slot $slot_family payload $payload_family side $side_family] {
+      if {[in_family $members [$other getNet]]} { lappend classes $class }
+    }
+  }
+  set classes [lsort $classes]
+  if {"slot" ni $classes && "payload" ni $classes} continue
+  set master [[$inst getMaster] getName]
+  if {[string match AO21* $master] && $pin eq "B" && $classes eq {side slot}} {
+    set offer_gate $inst
+    continue
+  }
+  if {[string match AND3* $master] && $polarity == 0 && $classes eq {side slot}} {
+    set ack_grant_gate $inst
+  }
+  lappend arbiter_pins $load
+}
+if {$offer_gate eq "" || $ack_grant_gate eq "" || [llength $arbiter_pins] != 4} {
+  eco_error 923 "the arbiter's use of ack_valid is not four gates and the free offer"
+}
+set ack_grant [pin_net $ack_grant_gate Y]
+foreach load $arbiter_pins {
+  lassign $load inst pin polarity
+  eco_info "arbiter gate [$inst getName] ([[$inst getMaster] getName]) takes [expr {$polarity ? "~" : ""}]ack_valid on $pin"
+}
+
+# The atomic header's grant is complemented by the OA21 that takes payload_request and ~side_grant,
+# and the atomic offer nands it with atomic_valid.
+set atomic_grant_not ""
+foreach load [family_loads $payload_family] {
+  lassign $load inst pin
+  if {[string match OA21* [[$inst getMaster] getName]] && $pin eq "A1" && [in_family $side_family [input_net $inst B]]} {
+    set atomic_grant_not [pin_net $inst Y]
+  }
+}
+set atomic_offer_gate ""
+if {$atomic_grant_not ne ""} {
+  foreach load [family_loads [dict create [$atomic_grant_not getName] 1]] {
+    lassign $load inst pin
+    foreach other {A B} {
+      if {$other ne $pin && [string match NAND2* [[$inst getMaster] getName]] &&
+          [in_family $atomic_family [input_net $inst $other]] && [dict get $atomic_family [[input_net $inst $other] getName]] == 0} {
+        set atomic_offer_gate $inst
+      }
+    }
+  }
+}
+if {$atomic_offer_gate eq ""} {
+  eco_error 924 "no atomic offer gate on the atomic grant"
+}
+eco_info "ACK grant [$ack_grant getName], ACK offer [[pin_net $offer_gate Y] getName], atomic offer [[pin_net $atomic_offer_gate Y] getName]"
+
+# HEADER AGES
+# Each count runs while its offer waits and stops at 8. An offer waits while its free offer is
+# low, so that net serves as the count's inverted enable. The registers take the names that
+# synthesis gives the revised RTL, and their QN gives each bit inverted.
+set new_flops {}
+proc age_counter {source offer_not} {
+  set bits {}
+  foreach bit {0 1 2 3} {
+    lappend bits [new_net eco_${source}_age_$bit]
+    lappend nexts [new_net eco_${source}_age_next_$bit]
+  }
+  foreach bit {0 1 2 3} {
+    set flop [add_cell SDFHx1_ASAP7_75t_L "u_buffer.u_arbiter.${source}_age\\\[$bit\\\]\$_SDFF_PN0_" \
+      [list D [lindex $nexts $bit] QN [lindex $bits $bit]]]
+    lappend ::new_flops $flop
+  }
+  lassign $bits not0 not1 not2 not3
+  lassign $nexts next0 next1 next2 next3
+  set counting [new_net eco_${source}_counting]
+  set stepping [new_net eco_${source}_stepping]
+  set toggle1 [new_net eco_${source}_toggle_1]
+  set carry1 [new_net eco_${source}_carry_1]
+  set toggle2 [new_net eco_${source}_toggle_2]
+  set full [new_net eco_${source}_full]
+  set old [new_net eco_${source}_old]
+  add_cell NOR2x1_ASAP7_75t_R eco_${source}_counting_gate [list A $offer_not B $::reset Y $counting]
+  add_cell AND2x2_ASAP7_75t_R eco_${source}_stepping_gate [list A $counting B $not3 Y $stepping]
+  add_cell AND2x2_ASAP7_75t_R eco_${source}_next_0_gate [list A $stepping B $not0 Y $next0]
+  add_cell XOR2x1_ASAP7_75t_R eco_${source}_toggle_1_gate [list A $not1 B $not0 Y $toggle1]
+  add_cell AND2x2_ASAP7_75t_R eco_${source}_next_1_gate [list A $stepping B $toggle1 Y $next1]
+  add_cell NOR2x1_ASAP7_75t_R eco_${source}_carry_1_gate [list A $not1 B $not0 Y $carry1]
+  add_cell XNOR2x1_ASAP7_75t_R eco_${source}_toggle_2_gate [list A $not2 B $carry1 Y $toggle2]
+  add_cell AND2x2_ASAP7_75t_R eco_${source}_next_2_gate [list A $stepping B $toggle2 Y $next2]
+  add_cell NOR3x1_ASAP7_75t_R eco_${source}_full_gate [list A $not0 B $not1 C $not2 Y $full]
+  add_cell INVx1_ASAP7_75t_R eco_${source}_old_gate [list A $not3 Y $old]
+  add_cell OA21x2_ASAP7_75t_R eco_${source}_next_3_gate [list A1 $old A2 $full B $counting Y $next3]
+  return [list $not3 $next3]
+}
+lassign [age_counter ack [pin_net $offer_gate Y]] ack_young ack_next_old
+lassign [age_counter atomic [pin_net $atomic_offer_gate Y]] atomic_young atomic_next_old
+
+# GRANT
+# An old header is a valid one whose age has reached 8. Payload_request is and'ed with neither
+# header being old, at its root, so that every copy of it changes. The arbiter's ack_valid is
+# cleared by an old atomic header unless the ACK is old too.
+set atomic_old [new_net eco_atomic_header_old]
+set atomic_old_not [new_net eco_atomic_header_old_n]
+set ack_old_not [new_net eco_ack_header_old_n]
+set ack_arbiter_not [new_net eco_ack_valid_arbiter_n]
+set ack_arbiter [new_net eco_ack_valid_arbiter]
+set payload_raw [new_net eco_payload_request_raw]
+add_cell NOR2x1_ASAP7_75t_R eco_atomic_header_old_gate [list A $not_atomic B $atomic_young Y $atomic_old]
+add_cell OR2x2_ASAP7_75t_R eco_atomic_header_old_n_gate [list A $not_atomic B $atomic_young Y $atomic_old_not]
+add_cell OR2x2_ASAP7_75t_R eco_ack_header_old_n_gate [list A $not_ack B $ack_young Y $ack_old_not]
+add_cell AO21x1_ASAP7_75t_R eco_ack_valid_arbiter_n_gate [list A1 $atomic_old A2 $ack_young B $not_ack Y $ack_arbiter_not]
+add_cell INVx1_ASAP7_75t_R eco_ack_valid_arbiter_gate [list A $ack_arbiter_not Y $ack_arbiter]
+
+set driver [driver_of $payload_request]
+move_pin [$driver getInst] [[$driver getMTerm] getName] $payload_raw
+add_cell AND3x1_ASAP7_75t_R eco_payload_request_gate \
+  [list A $payload_raw B $ack_old_not C $atomic_old_not Y $payload_request]
+
+foreach load $arbiter_pins {
+  lassign $load inst pin polarity
+  move_pin $inst $pin [expr {$polarity ? $ack_arbiter_not : $ack_arbiter}]
+}
+move_pin $offer_gate A1 $ack_grant
+move_pin $offer_gate A2 $ack_grant
+
+# INPUT READY
+# Ready rises only when the decide stage is sure to move, and payload_wins_next now joins that
+# condition. The register's old input is rst_n & (~arrive_next | ~decide_next | assured), and the
+# arrive and decide registers take rst_n & arrive_next and rst_n & decide_next, so the new input is
+# the old one and'ed with ~(header_next_old & arrive input & decide input).
+set header_next_old [new_net eco_header_next_old]
+set ready_hold_not [new_net eco_ready_hold_n]
+set ready_next [new_net eco_ready_next]
+set ready_old [pin_net $ready_register D]
+add_cell OR2x2_ASAP7_75t_R eco_header_next_old_gate [list A $ack_next_old B $atomic_next_old Y $header_next_old]
+add_cell NAND3x1_ASAP7_75t_R eco_ready_hold_n_gate [list A $header_next_old B [pin_net $arrive_register D] \
+  C [pin_net $decide_register D] Y $ready_hold_not]
+move_pin $ready_register D $ready_next
+add_cell AND2x2_ASAP7_75t_R eco_ready_next_gate [list A $ready_old B $ready_hold_not Y $ready_next]
+eco_info "[llength $new_cells] cells added, [llength $new_flops] of them registers"
+
+# PLACEMENT
+# Every cell of the base is locked while the detailed placer legalizes the new ones, so that
+# nothing else moves, and is set back to PLACED afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {40 20}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+eco_info "[llength $new_cells] new cells placed, [llength $locked] cells held"
+
+# CLOCK LEAVES
+# A new flop takes the clock from the nearest leaf buffer of the reference register's clock that
+# has no clock gate above it, since the counters must see every edge.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports] == 1} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || ![is_buffer $inst]} break
+    set net [pin_net $inst A]
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set clock_name [clock_port [pin_net $reference_register CLK]]
+if {$clock_name eq ""} {
+  eco_error 910 "the clock of [$reference_register getName] does not reach a port ungated"
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]] && [clock_port [pin_net $inst A]] eq $clock_name} {
+    lappend leaves $inst
+  }
+}
+eco_info "[llength $leaves] ungated leaf buffers of $clock_name"
+
+foreach flop $new_flops {
+  set best ""
+  foreach leaf $leaves {
+    if {$best eq "" || [distance $leaf $flop] < [distance $best $flop]} { set best $leaf }
+  }
+  [$flop findITerm CLK] connect [pin_net $best Y]
+  touch [pin_net $best Y]
+  eco_info [format "%s on %s, %.1f um away" [$flop getName] [[pin_net $best Y] getName] \
+    [expr {[distance $best $flop] / double($dbu)}]]
+}
+
+# SCAN CHAINS
+# Each new flop goes into the nearest link of a chain whose next flop hangs on the same clock
+# leaf, so that the new hop adds no skew. It takes over that flop's scan input and scan enable,
+# and drives its scan input from its own QN.
+set chains [dict create]
+set file [open $::env(ECO_BASE_CHAINS)]
+while {[gets $file line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] != 4} {
+    eco_error 911 "unparsed line in $::env(ECO_BASE_CHAINS): $line"
+  }
+  lassign $words chain position name inverting
+  dict lappend chains $chain [list [find_inst $name] $inverting]
+}
+close $file
+
+foreach flop $new_flops {
+  set leaf_net [pin_net $flop CLK]
+  set best ""
+  dict for {chain members} $chains {
+    for {set position 1} {$position < [llength $members]} {incr position} {
+      set next [lindex $members $position 0]
+      if {[pin_net $next CLK] ne $leaf_net} continue
+      set cost [distance $next $flop]
+      if {$best eq "" || $cost < [lindex $best 2]} { set best [list $chain $position $cost] }
+    }
+  }
+  if {$best eq ""} {
+    eco_error 912 "no chain passes leaf [$leaf_net getName] of [$flop getName]"
+  }
+  lassign $best chain position
+  set next [lindex [dict get $chains $chain] $position 0]
+  [$flop findITerm SE] connect [pin_net $next SE]
+  touch [pin_net $next SE]
+  set link [pin_net $next SI]
+  move_pin $next SI [pin_net $flop QN]
+  [$flop findITerm SI] connect $link
+  dict set chains $chain [linsert [dict get $chains $chain] $position [list $flop 1]]
+  eco_info "[$flop getName] spliced into chain $chain at position $position, ahead of [$next getName]"
+}
+
+set file [open $::env(RESULTS_DIR)/scan_chains_cts.txt w]
+puts $file "# scan chains written by flow/scripts/eco.tcl from $::env(ECO_BASE_CHAINS)"
+puts $file "# chain position instance inverting"
+dict for {chain members} $chains {
+  set position 0
+  foreach member $members {
+    lassign $member inst inverting
+    puts $file "$chain $position [$inst getName] $inverting"
+    incr position
+  }
+}
+close $file
+
+# ROUTING
+# The wires of every touched net are destroyed, so that both routers take the net afresh.
+global_connect
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+eco_info "[dict size $touched] nets routed globally"
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+proc sta_pins {cells pin} {
+  return [lmap cell $cells { get_pins [[$cell findITerm $pin] getName] }]
+}
+report_checks -path_delay min_max -to [sta_pins $new_flops D] -digits 1
+report_checks -path_delay min_max -from [sta_pins $new_flops CLK] -digits 1
+report_checks -path_delay max -through [get_pins [[[$block findInst eco_payload_request_gate] findITerm Y] getName]] -digits 1
+report_checks -path_delay min_max -to [sta_pins [list $ready_register] D] -digits 1
+
+# The router holds the whole block, and on trial 8 its first round grew past 20 GB, so it is only
+# started with ECO_ROUTE_FREE_GB of memory available.
+set available 0
+set meminfo [open /proc/meminfo]
+while {[gets $meminfo line] >= 0} {
+  if {[regexp {^MemAvailable:\s+(\d+) kB} $line -> kilobytes]} { set available [expr {$kilobytes / 1048576}] }
+}
+close $meminfo
+if {$available < $::env(ECO_ROUTE_FREE_GB)} {
+  eco_error 913 "$available GB available, detailed routing needs $::env(ECO_ROUTE_FREE_GB) GB"
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {![design_is_routed]} {
+  eco_error 914 "nets are left unrouted"
+}
+eco_info "detailed route done"
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+eco_info "written to $::env(RESULTS_DIR)/6_1_fill.odb"
