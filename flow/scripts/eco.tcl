@@ -68,6 +68,17 @@ proc is_inverter {inst} {
   return [expr {$cell ne "" && [get_property $cell is_inverter]}]
 }
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
 # The net that a repair buffer chain starts from.
 proc unbuffered {net} {
   while {[set driver [driver_of $net]] ne "NULL" && [is_buffer [$driver getInst]]} {
@@ -203,7 +214,6 @@ set anchor [$ack_register getLocation]
 
 set not_ack [pin_net $ack_register QN]
 set not_atomic [pin_net $atomic_register QN]
-set reset [pin_net $reset_register QN]               ;# the buffer manager's reset, asserted high
 set ack_family [family $not_ack]
 set atomic_family [family $not_atomic]
 
@@ -299,6 +309,26 @@ if {$atomic_offer_gate eq ""} {
 }
 eco_info "ACK grant [$ack_grant getName], ACK offer [[pin_net $offer_gate Y] getName], atomic offer [[pin_net $atomic_offer_gate Y] getName]"
 
+# RESET
+# The ages clear with the buffer manager's reset register, which sits by the bank logic. The counts
+# tap the nearest net of its tree instead, through an inverter where that net carries rst_n.
+set reset ""
+dict for {name polarity} [family [pin_net $reset_register QN]] {
+  set net [$block findNet $name]
+  set distance [distance [[driver_of $net] getInst] $ack_register]
+  if {$reset eq "" || $distance < $reset_distance} {
+    set reset $net
+    set reset_polarity $polarity
+    set reset_distance $distance
+  }
+}
+if {!$reset_polarity} {
+  set rst_n $reset
+  set reset [new_net eco_reset]
+  add_cell INVx2_ASAP7_75t_R eco_reset_gate [list A $rst_n Y $reset]
+}
+eco_info [format "reset from %s, %.1f um from the arbiter" [$reset getName] [expr {$reset_distance / double($dbu)}]]
+
 # HEADER AGES
 # Each count runs while its offer waits and stops at 8. An offer waits while its free offer is
 # low, so that net serves as the count's inverted enable. The registers take the names that
@@ -324,7 +354,7 @@ proc age_counter {source offer_not} {
   set toggle2 [new_net eco_${source}_toggle_2]
   set full [new_net eco_${source}_full]
   set old [new_net eco_${source}_old]
-  add_cell NOR2x1_ASAP7_75t_R eco_${source}_counting_gate [list A $offer_not B $::reset Y $counting]
+  add_cell NOR2x2_ASAP7_75t_R eco_${source}_counting_gate [list A $offer_not B $::reset Y $counting]
   add_cell AND2x2_ASAP7_75t_R eco_${source}_stepping_gate [list A $counting B $not3 Y $stepping]
   add_cell AND2x2_ASAP7_75t_R eco_${source}_next_0_gate [list A $stepping B $not0 Y $next0]
   add_cell XOR2x1_ASAP7_75t_R eco_${source}_toggle_1_gate [list A $not1 B $not0 Y $toggle1]
@@ -351,14 +381,14 @@ set ack_arbiter_not [new_net eco_ack_valid_arbiter_n]
 set ack_arbiter [new_net eco_ack_valid_arbiter]
 set payload_raw [new_net eco_payload_request_raw]
 add_cell NOR2x1_ASAP7_75t_R eco_atomic_header_old_gate [list A $not_atomic B $atomic_young Y $atomic_old]
-add_cell OR2x2_ASAP7_75t_R eco_atomic_header_old_n_gate [list A $not_atomic B $atomic_young Y $atomic_old_not]
-add_cell OR2x2_ASAP7_75t_R eco_ack_header_old_n_gate [list A $not_ack B $ack_young Y $ack_old_not]
+add_cell OR2x4_ASAP7_75t_R eco_atomic_header_old_n_gate [list A $not_atomic B $atomic_young Y $atomic_old_not]
+add_cell OR2x4_ASAP7_75t_R eco_ack_header_old_n_gate [list A $not_ack B $ack_young Y $ack_old_not]
 add_cell AO21x1_ASAP7_75t_R eco_ack_valid_arbiter_n_gate [list A1 $atomic_old A2 $ack_young B $not_ack Y $ack_arbiter_not]
 add_cell INVx1_ASAP7_75t_R eco_ack_valid_arbiter_gate [list A $ack_arbiter_not Y $ack_arbiter]
 
 set driver [driver_of $payload_request]
 move_pin [$driver getInst] [[$driver getMTerm] getName] $payload_raw
-add_cell AND3x1_ASAP7_75t_R eco_payload_request_gate \
+add_cell AND3x2_ASAP7_75t_R eco_payload_request_gate \
   [list A $payload_raw B $ack_old_not C $atomic_old_not Y $payload_request]
 
 foreach load $arbiter_pins {
@@ -373,14 +403,23 @@ move_pin $offer_gate A2 $ack_grant
 # condition. The register's old input is rst_n & (~arrive_next | ~decide_next | assured), and the
 # arrive and decide registers take rst_n & arrive_next and rst_n & decide_next, so the new input is
 # the old one and'ed with ~(header_next_old & arrive input & decide input).
+#
+# The register sits by the input port, 260 um from the decide stage, and its input comes through
+# repair buffers. The new gate goes in at the root of that chain, beside the arrive and decide
+# registers, so that the buffers carry the new input.
 set header_next_old [new_net eco_header_next_old]
 set ready_hold_not [new_net eco_ready_hold_n]
 set ready_next [new_net eco_ready_next]
+set ready_load [list $ready_register D]
 set ready_old [pin_net $ready_register D]
-add_cell OR2x2_ASAP7_75t_R eco_header_next_old_gate [list A $ack_next_old B $atomic_next_old Y $header_next_old]
-add_cell NAND3x1_ASAP7_75t_R eco_ready_hold_n_gate [list A $header_next_old B [pin_net $arrive_register D] \
+while {[set driver [driver_of $ready_old]] ne "NULL" && [is_buffer [$driver getInst]]} {
+  set ready_load [list [$driver getInst] A]
+  set ready_old [pin_net [$driver getInst] A]
+}
+add_cell OR2x4_ASAP7_75t_R eco_header_next_old_gate [list A $ack_next_old B $atomic_next_old Y $header_next_old]
+add_cell NAND3x2_ASAP7_75t_R eco_ready_hold_n_gate [list A $header_next_old B [pin_net $arrive_register D] \
   C [pin_net $decide_register D] Y $ready_hold_not]
-move_pin $ready_register D $ready_next
+move_pin {*}$ready_load $ready_next
 add_cell AND2x2_ASAP7_75t_R eco_ready_next_gate [list A $ready_old B $ready_hold_not Y $ready_next]
 eco_info "[llength $new_cells] cells added, [llength $new_flops] of them registers"
 
@@ -417,17 +456,6 @@ proc clock_port {net} {
     set net [pin_net $inst A]
   }
   return ""
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  lassign [centre $a] ax ay
-  lassign [centre $b] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
 set clock_name [clock_port [pin_net $reference_register CLK]]
