@@ -216,3 +216,4 @@ include flow/final_checks.mk
 include flow/scan.mk
 include flow/handoff.mk
 include eco/eco.mk
+include flow/eco.mk

@@ -2,8 +2,8 @@
 # The ECO revision is the frozen RTL with eco/rtl.patch and the bench with eco/tb.patch, in a copy
 # under build/eco/src that has its own design.json. Hunks must apply exactly, so patch runs without
 # fuzz and never offers to reverse a patch.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
+ECO_COPY_DIR := build/eco
+ECO_SRC := $(ECO_COPY_DIR)/src
 ECO_INPUTS := design.json eco/copy_design.py $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.mk tb/models/*.sv)
 ECO_BUILD_JOBS ?= 3
 
@@ -25,7 +25,7 @@ $(ECO_SRC)/design.json: $(ECO_INPUTS) eco/rtl.patch eco/tb.patch
 	$(call eco_tree,$(ECO_SRC),eco/rtl.patch eco/tb.patch)
 
 eco-bench: $(ECO_SRC)/design.json
-	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench BENCH_DIR=$(CURDIR)/$(ECO_DIR)/bench BUILD_JOBS=$(ECO_BUILD_JOBS)
+	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench BENCH_DIR=$(CURDIR)/$(ECO_COPY_DIR)/bench BUILD_JOBS=$(ECO_BUILD_JOBS)
 
 # EXPECTED FAILURES
 # Each bench's buffer run must fail on the other revision's RTL, and the ECO run must also fail on
@@ -33,7 +33,7 @@ eco-bench: $(ECO_SRC)/design.json
 # that leaves one idle cycle after every packet. These builds only have to fail, so they are
 # compiled without optimization, which takes minutes where the bench's own build takes a quarter
 # of an hour.
-ECO_CROSS := $(ECO_DIR)/cross
+ECO_CROSS := $(ECO_COPY_DIR)/cross
 ECO_FAST_VERILATOR := verilator -MAKEFLAGS OPT_FAST=-O0
 
 # $(1) tree, $(2) run, $(3) message the run must print
