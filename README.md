@@ -4,7 +4,7 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 ![trial 8 after detailed routing and fill: standard cells grey, macros blue, pin channels red](runs/trial-8-route-small.png)
 
-The block is not signed off. Two revisions are built from one frozen RTL (commit c72cac1): the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9 and 10 rebuild the base layout with a new power grid, clock tree and repair stages (runs/trial-9.rst, runs/trial-10.rst); neither has reached detailed routing yet, so the sign-off figures below are still trial 8's. The ECO revision has passed its bench; its layout is scripted (eco/) but has not been signed off.
+The block is not signed off. Two revisions are built from one frozen RTL (commit c72cac1): the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9, 10 and 12 rebuild the base layout with a new power grid, clock tree and repair stages (runs/trial-9.rst, runs/trial-10.rst, runs/trial-12.rst); none has passed global routing yet, so the sign-off figures below are still trial 8's. The ECO revision has passed its bench; its layout stage (flow/eco.mk, flow/scripts/eco.tcl) has been tried on trial 8's routed database but has not been signed off.
 
 ## Targets and results
 
@@ -69,9 +69,9 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 Every failing sign-off check has a row in signoff/pending with its figure and what has been done since; runs/trial-8.rst has the paths and reports behind trial 8's figures.
 
 - Timing after routing is still trial 8's (setup -1.354 ns, hold -0.305 ns at SS, 3,939 slew misses). Since then setup repair runs after the tree and after global routing, and a repair stage after routing (flow/scripts/route_repair.tcl) repairs on extracted parasitics and routes the changed nets again. Trial 10's tree left -73.9 ps of setup with placement parasitics, against trial 8's -293.2 ps, but no new layout has been routed.
-- Global routing does not converge yet. Trials 9 and 10 overflowed in and beside the macro channels on the horizontal layers, where the new grid's M6 straps take capacity (runs/trial-9.rst, runs/trial-10.rst); trial 12 (commit 7a56a68) stops the M6 straps at the channels and is the next to judge at global route.
+- Global routing does not converge yet. Trials 9, 10 and 12 overflowed on the horizontal layers in and beside the 256x128 channels and over the macros next to them, where M6 is the only horizontal layer and the new grid's M6 straps take about a tenth of it (runs/trial-9.rst, runs/trial-10.rst, runs/trial-12.rst). Wider channels (trial 10) and M6 straps stopped at the channels (trial 12) did not lower the overflow at the fifth extra iteration (4,753, 4,789, 4,993). Trial 12, with the synthesis that keeps register names, is the base for the next grid change.
 - Static IR drop and DRC are trial 8's figures; the new grid has had only the flow's own drop estimate. The rtl check passes on the new synthesized netlist (runs/rtl-names.rst), but on no layout yet.
 - Port-register skew is 111.3 ps after trial 10's tree against the 50 ps limit; the clock-gate enables are the worst setup endpoints after the tree, because each gate is clocked two buffer levels before its registers.
-- The ECO revision's layout stage is scripted but has not reached sign-off, and the hand-off views have been built only from trial 8's database.
+- The ECO revision's layout stage and its comparison with the base (`make eco`, `make eco-compare`, `make test-eco-compare`) have been tried only on trial 8's routed database, and the ECO revision has no sign-off configuration yet. The hand-off views have been built only from trial 8's database.
 - The flow from a clean checkout to sign-off takes longer than a session: on trial 8's routed database the repair stage after routing spent 15 minutes in design repair and an hour in hold repair before routing again. Detailed routing's peak at 8 threads is not measured yet, so `make signoff` without swap is unproven. CI takes 24.2 minutes against the aim of 20.
 - The project's final check reports the clock arrival at the port registers, and leaves the scan ports out of that set, since scan_en reaches every scan flop. The SDC sets no clock-path slew limit, so there is no clock-slew check of the project's own; sign-off judges clock slew at TT (signoff/pending).
