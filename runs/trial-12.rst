@@ -56,7 +56,7 @@ The placement repair step started from a worse slack than trial 10's (-128.57 ps
 Global route
 ------------
 
-Pin access and the first routing took 13 minutes. The router's M6 resources rose by 1.5% over trial 10's (2,050,680 against 2,020,020 tracks), and the first congestion report gave no relief:
+Pin access took 412 s, and the fifth extra iteration was reached 11 minutes after the stage began. The router's M6 resources rose by 1.5% over trial 10's (2,050,680 against 2,020,020 tracks), and the first congestion report gave no relief:
 
 .. list-table::
    :header-rows: 1
