@@ -345,6 +345,7 @@ Power and clock
 - The block is fed at flip-chip bumps on its M9 straps at a 50 um pitch per rail. IR drop is judged at those points at the SS corner, with 4 mW per 256x64 and 6 mW per 256x128 macro. The budget is 3% of 0.63 V, 18.9 mV per rail. Trial 8's sign-off run measured 208.93 mW (164.22 mW of it in the SRAMs), about 330 mA per rail, so every layer of the grid must be sized for current, not only for connection.
 - Every layer from M5 to M9 is about 0.4 ohm a square in ASAP7, and the M1 and M2 follow-pins (18 nm) about 0.8 to 1.3 ohm a square. The follow-pins therefore carry current only a few microns to the nearest M5 strap, and the straps above carry it to the bumps. Signals use M1 to M7 only.
 - Core grid: M1 and M2 follow-pins, M5 straps of 0.408 um, M6 straps of 0.544 um and M7 straps of 0.544 um, one pair of each every 10.8 um, then M8 straps of 1.6 um every 20 um and M9 straps of 1.6 um every 25 um. Each via stack joins two adjacent layers inside their straps. Trial 8 had 0.12 um M5 straps joined straight to M8, which left M6 and M7 pads as tall as the M8 strap (over M6's 640 nm width limit) and put all the current of a strap through one stack.
+- The M6 straps stop at the edges of the macro channels, which hold no cells, so that the channels keep their M6 tracks for the SRAM pins (trial 12). The grid stays joined through M5 and M7 on either side.
 - Macro grid: M5 straps of 0.408 um every 2.16 um over each SRAM, across all of its M4 rails, joined to the core grid's M6. The SRAMs were the worst points of trial 8 (7.82% on VDD), fed only where the sparse M5 straps crossed their rails.
 - Before the grid was chosen, OpenROAD's drop analysis on trial 8's placement (bumps of 16 um at 50 um, the SRAMs at 4 and 6 mW) compared the candidates. The table gives the worst drop on VDD. These are the flow's own estimates, which read lower than sign-off's, so only the comparison counts.
 

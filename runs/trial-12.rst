@@ -56,19 +56,23 @@ The placement repair step started from a worse slack than trial 10's (-128.57 ps
 Global route
 ------------
 
-Pin access took 412 s, and the fifth extra iteration was reached 11 minutes after the stage began. The router's M6 resources rose by 1.5% over trial 10's (2,050,680 against 2,020,020 tracks), and the first congestion report gave no relief:
+Pin access took 412 s, and the fifth extra iteration was reached 11 minutes after the stage began. The router's M6 resources rose by 1.5% over trial 10's (2,050,680 against 2,020,020 tracks), and the congestion reports gave no relief:
 
 .. list-table::
    :header-rows: 1
 
-   * - extra iteration 5
+   * - extra iteration
      - trial 9
      - trial 10
      - trial 12
-   * - overflowing routing cells
+   * - 5
      - 4,753
      - 4,789
      - 4,993
+   * - 10
+     - 1,242
+     - 2,072
+     - 2,070
 
 4,897 of them are horizontal. They now lie over the macros beside the 256x128 channels rather than in the channels: over the west macro of the first context pair (x = 72 to 95 um), over the east macro of the second pair and bank 3's corner (x = 165 to 180 um, y = 108 to 190 um) and over the east replay macro (x = 265 to 280 um, y = 0 to 60 um). Over a macro the cells' layers M1 to M4 are blocked, so M6 is the only horizontal routing layer, and the grid's M6 straps there (two of 0.544 um in every 10.8 um, to take the SRAM current from the macro grid's M5) take about a tenth of it. Trial 8's grid had no M6 straps and the same spots cleared by iteration 25. The next step is a grid that leaves M6 over the macros freer, for example M6 straps over the SRAMs at twice the pitch, judged again by the drop estimate and at global route.
 
