@@ -94,6 +94,12 @@ export MACRO_CLOCK_LEAD_PS = 30
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route.tcl
 export GLOBAL_ROUTE_ADJUSTMENT = 0.25
+# Over the macros M6 is the only horizontal layer, and M6 and M7 hold no cell pins, so their reserve
+# is smaller. On trial 12's tree a routing probe overflowed by 8,928 at the fifth congestion round
+# with 0.25 on every layer, and by 1,715 with 0.10 on M6 and M7, down to 74 at the tenth
+# (runs/trial-13.rst).
+export UPPER_ROUTE_LAYERS = M6-M7
+export UPPER_ROUTE_ADJUSTMENT = 0.10
 # On trial 3's placement, 30 rounds of congestion repair left 9 overflows in 10.5 million tracks and
 # the stage stopped with GRT-0116 after 95 minutes (runs/probe-trial-3-route.rst). The stage now
 # hands such a remainder to detailed routing, which clears it or reports it as shorts, and the
