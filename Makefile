@@ -192,6 +192,15 @@ signoff: final $(SOURCES)
 	signoff run signoff/lomami_rrp.toml -j $(NUM_CORES) --out build/signoff/lomami_rrp || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -k handoff handoff-check test-handoff-check || status=1; \
+	$(MAKE) --no-print-directory -k signoff-eco || status=1; \
+	exit $$status
+
+# The ECO revision starts from the base's final database.
+.PHONY: signoff-eco
+signoff-eco: eco eco-src eco-synth
+	status=0; \
+	signoff run signoff/lomami_rrp_eco.toml -j $(NUM_CORES) --out build/signoff/lomami_rrp_eco || status=1; \
+	$(MAKE) --no-print-directory -k eco-compare test-eco-compare eco-scan-shift || status=1; \
 	exit $$status
 
 own-checks: scan-shift test-scan-shift four-state test-four-state check-final test-check-final
