@@ -2,7 +2,9 @@
 # The read register and its bank multiplexer take one 64-bit slice from each of the sixteen buffer
 # macros. Left free, the placer drew them to the framer in the east column, and bank 0's read data
 # then ran along the south edge over the abutted macros, where M6 is the only horizontal layer
-# (runs/trial-13.rst). A fence at the centroid of the two banks' pin channels keeps them in the band.
+# (runs/trial-13.rst). They are placed here in a square at the centroid of the two banks' pin
+# channels and held there through global placement, so that the rest is placed around them.
+# The placer's own fences diverged on this design (GPL-0305), so the cells are placed by rows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -70,23 +72,78 @@ for {set depth 0} {$depth < $max_depth} {incr depth} {
   set frontier $next
 }
 
-# FENCE
-# Sized for the cells at half density, square, and centred on the channels.
+# SQUARE
+# Sized for the cells at READ_PATH_DENSITY and centred on the channels.
 set area 0
+set width 0
 dict for {name inst} $members {
   set master [$inst getMaster]
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  set width [expr {$width + [$master getWidth]}]
 }
 set side [expr {int(sqrt($area / $::env(READ_PATH_DENSITY)))}]
 set x0 [expr {$centre_x - $side / 2}]
 set y0 [expr {$centre_y - $side / 2}]
-set region [odb::dbRegion_create $block read_path]
-odb::dbBox_create $region $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]
-$region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region read_path]
-dict for {name inst} $members {
-  $group addInst $inst
+set x1 [expr {$x0 + $side}]
+set y1 [expr {$y0 + $side}]
+
+# ROWS AND TAPS
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+    lappend rows $row
+  }
 }
-utl::info FLW 873 [format "read path region: %d cells (%d registers), %.1f um square at (%.1f, %.1f)" \
+set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER}} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# PLACEMENT BY ROWS
+# Each row takes an equal share of the cells' width, spread evenly along it on the site grid.
+set cells [lsort -dictionary [dict keys $members]]
+set share [expr {double($width) / [llength $rows]}]
+set next 0
+foreach row $rows {
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set origin [$box xMin]
+  set row_cells {}
+  set row_width 0
+  while {$next < [llength $cells] && ($row_width < $share || $row eq [lindex $rows end])} {
+    set inst [dict get $members [lindex $cells $next]]
+    lappend row_cells $inst
+    incr row_width [[$inst getMaster] getWidth]
+    incr next
+  }
+  if {![llength $row_cells]} continue
+  set gap [expr {double($side - $row_width) / ([llength $row_cells] + 1)}]
+  set x [expr {double($x0)}]
+  foreach inst $row_cells {
+    set x [expr {$x + $gap}]
+    set cell_width [[$inst getMaster] getWidth]
+    set left [expr {$origin + int(ceil(($x - $origin) / $site)) * $site}]
+    foreach box $taken {
+      lassign $box tap_x0 tap_y0 tap_x1 tap_y1
+      if {$tap_y0 < [[$row getBBox] yMax] && $tap_y1 > [[$row getBBox] yMin] &&
+          $left < $tap_x1 && $left + $cell_width > $tap_x0} {
+        set left [expr {$origin + int(ceil(double($tap_x1 - $origin) / $site)) * $site}]
+      }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [[$row getBBox] yMin]
+    $inst setPlacementStatus LOCKED
+    set x [expr {$left + $cell_width}]
+  }
+}
+if {$next < [llength $cells]} {
+  utl::error FLW 874 "read path region: [expr {[llength $cells] - $next}] cells left over"
+}
+utl::info FLW 873 [format "read path region: %d cells (%d registers) held in a %.1f um square at (%.1f, %.1f)" \
   [dict size $members] $registers [expr {double($side) / $dbu}] \
   [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
