@@ -50,6 +50,7 @@ $(KEYS)/place.key: FORCE
 
 $(KEYS)/cts.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE" flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
+		flow/scripts/port_clock_balance.tcl \
 		flow/scripts/scan_restitch.tcl $(SDC)
 
 $(KEYS)/route.key: FORCE

@@ -84,6 +84,12 @@ export CLOCK_GATE_TREE_CELL = ICGx2_ASAP7_75t_R
 export CLOCK_GATE_SLEW_PS = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+# Port registers more than PORT_CLOCK_EARLY_PS before their mean at SS get a buffer level of their
+# own. On trial 12's tree one pass took the core clock's port registers from 463.2 to 571.2 ps
+# to 494.6 to 571.2 ps, with 22 buffers (runs/trial-13.rst).
+export PORT_CLOCK_EARLY_PS = 35
+export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export PORT_CLOCK_PASSES = 2
 export POST_CTS_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 # Hold repair aims this far beyond the SDC's 10 ps of hold uncertainty.
 export HOLD_SLACK_MARGIN = 10

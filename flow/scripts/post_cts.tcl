@@ -227,6 +227,9 @@ utl::info FLW 863 "post_cts: clock gates by size: $gate_count"
 clock_summary
 timing_summary "after gate sizing"
 
+source [file join [file dirname [info script]] port_clock_balance.tcl]
+timing_summary "after port clock balance"
+
 # DESIGN RULES
 # The clock-gate copies share their enable net, which now runs to every copy unbuffered, and the
 # reordered chains and the SRAM clock buffers add loads of their own. On trial 8 one enable gate
