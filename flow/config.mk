@@ -85,8 +85,9 @@ export CLOCK_GATE_SLEW_PS = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 # Port registers more than PORT_CLOCK_EARLY_PS before their mean at SS get a buffer level of their
-# own. On trial 12's tree one pass took the core clock's port registers from 463.2 to 571.2 ps
-# to 494.6 to 571.2 ps, with 22 buffers (runs/trial-13.rst).
+# own. With 40 ps, one pass on trial 12's tree took the core clock's port registers from 463.2 to
+# 571.2 ps to 494.6 to 571.2 ps at SS with 22 buffers (runs/trial-13.rst); 35 ps leaves more room
+# for routing, which widened trial 8's spread by 18 ps.
 export PORT_CLOCK_EARLY_PS = 35
 export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export PORT_CLOCK_PASSES = 2
