@@ -45,8 +45,7 @@ $(KEYS)/floorplan.key: FORCE
 		flow/scripts/channel_straps.tcl
 
 $(KEYS)/place.key: FORCE
-	@$(KEY) "DESIGN|LIBRARIES|PLACEMENT" flow/scripts/read_path_region.tcl flow/scripts/post_global_place.tcl \
-		flow/scripts/scan_chains.tcl
+	@$(KEY) "DESIGN|LIBRARIES|PLACEMENT" flow/scripts/scan_chains.tcl
 
 $(KEYS)/cts.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE" flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \

@@ -60,11 +60,7 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/read_path_region.tcl
-# The read path's square is sized at this density: 1,024 read-data nets and 512 register outputs
-# meet in it.
-export READ_PATH_DENSITY = 0.35
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_chains.tcl
 # The platform's buffer setting is not passed to the global placement step.
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L A Y
 # Repair buffers on nets that cross a macro row start on the macro, up to 42 um from a row, so
