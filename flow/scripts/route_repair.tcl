@@ -25,6 +25,10 @@ stage_summary route_repair "routed, before repair"
 # The flow's helpers take the stage's margins and move lists from the environment. Setup repair is
 # bounded by passes, since after routing it works endpoint by endpoint.
 set before [placement_snapshot]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment $::env(UPPER_ROUTE_LAYERS) $::env(UPPER_ROUTE_ADJUSTMENT)
 global_route -start_incremental
 repair_design_helper
 stage_summary route_repair "after design repair"
