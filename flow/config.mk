@@ -113,6 +113,7 @@ export UPPER_ROUTE_ADJUSTMENT = 0.10
 # overflow is recorded with the run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export GLOBAL_ROUTE_REPAIR_MAX_PASSES = 1
+export ROUTE_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route_report.tcl
 # Detailed routing stops after 20 rounds, in place of the flow's 64, so that a route that does not
 # converge ends within the session and its remaining markers are recorded with the run.

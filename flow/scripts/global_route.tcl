@@ -48,6 +48,19 @@ utl::info FLW 861 "global_route: non-default rule kept on [dict size $trunk] tru
 # repair after the tree.
 set ::env(TNS_END_PERCENT) $::env(LAYOUT_TNS_END_PERCENT)
 
+# LEGALIZATION REACH
+# The stage legalizes its repair buffers with the placer's default reach of 27 um. On trial 13,
+# 17 of the long-wire buffers that design repair put over the 84 um macros lay farther than that
+# from a row, and the stage stopped with DPL-0036. Its calls without arguments take the reach of
+# the other stages instead.
+if {[info commands ::detailed_placement_default] eq ""} {
+  rename ::detailed_placement ::detailed_placement_default
+}
+proc ::detailed_placement {args} {
+  if {![llength $args]} { set args $::env(ROUTE_PLACEMENT_ARGS) }
+  ::detailed_placement_default {*}$args
+}
+
 # BOUNDED SETUP REPAIR
 # The stage's repair after global routing calls the flow's helper with no bound, and setup repair
 # after the tree of trial 8 ran 40 minutes without gaining. Its passes are bounded here.
