@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement {*}$::env(ROUTE_PLACEMENT_ARGS)
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
