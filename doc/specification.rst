@@ -338,6 +338,7 @@ The outline is a rectangle about twice as wide as tall, at 52% starting utilizat
 - The context pipeline and coalescer sit under the context banks next to the request pins. The atomic unit sits by the replay pair. The write staging, bank multiplexers, read register and ordering table fill the band between the buffer rows. The write arbiter sits at the channel mouths, with local density held low for the ECO.
 - An east column of about 38 um, full height, holds the framer and the transmit output registers next to the ``tx_`` pins.
 - West and east pins use M4 and M6, north pins M5 and M7. Stream pins keep bit order, with each ``tkeep`` bit beside its byte lane.
+- Over a macro M1 to M4 are blocked, so M6 is the only horizontal routing layer there, and every net from the south row's read data to the east runs over the abutted buffer and replay macros. Global routing keeps 25% of M2 to M5 in reserve for the detailed router, as the platform does, but only 10% of M6 and M7, which hold no cell pins. With 25% on every layer trials 9, 10 and 12 did not converge over the 84 um macros, and with 10% on M6 and M7 trial 13 converged in 20 rounds (runs/trial-13.rst).
 
 Power and clock
 ---------------
@@ -387,6 +388,7 @@ Power and clock
 - The core reset synchronizer drives six registered copies, one beside each large unit (ingress, context pipeline, ordering table, atomic unit, buffer manager, framer), the configuration unit and the gating of the readies and ``tx_tvalid``. The units' resets therefore assert and release one cycle after the synchronizer's, while the ports still close in the cycle ``core_rst_n`` falls. A single net to every register with a reset missed the period by 72 ps after placement (runs/trial-6.rst).
 - ``core_clk`` enters at the middle of the north edge. One tree serves registers, clock gates and macro clock pins, and the 22 macro clock pins are scheduled about 30 ps early for hold at FF. ``fabric_clk`` serves only the configuration unit next to the AHB pins.
 - A clock gate whose registers spread over more than 40 um gets a copy at the centre of each further 40 um square of them. Every gate starts at ICGx2, and after the tree each one is sized up until its output slew at SS is 40 ps or less (trial 8's ICGx1 gates drove routed gated clocks at up to 578 ps).
+- After the tree, port registers more than 35 ps before the mean clock arrival of all port registers at SS get a buffer level of their own (BUFx4). Sign-off holds them within 50 ps of that mean, and the tree builder left the transmit data registers behind the framer's clock gate copies 50 to 58 ps early on trial 12, since each copy drives its registers without a buffer level.
 - The tree is built without the tree builder's obstruction mode, which takes each macro row with its channel blockages as one rectangle and moves every buffer inside it to the rectangle's edge. On trial 8 that lined up the buffers of the gated subtrees at y = 86 and 116 um, where global routing overflowed last (runs/trial-9.rst).
 
 Test

@@ -1,0 +1,89 @@
+Trial 13: a smaller routing reserve on M6 and M7
+=================================================
+
+Trial 13 is trial 12's database from its clock tree on, routed with one change to global routing (commit 648dd41): the reserve that the router keeps back on M6 and M7 falls from 25% to 10%, while M2 to M5 keep 25%. The synthesis, floorplan, placement and tree are trial 12's own files, copied into the trial's build folder, and make found their stage keys unchanged.
+
+Cause
+-----
+
+Trials 9, 10 and 12 overflowed in global routing on the horizontal layers, and the overflow did not clear in 30 congestion rounds. Mapped against the macros, trial 12's overflow lay over the 84 um macros and the abutted buffer row beside them: over the east replay macro at the south edge, and over the east macro of the second context pair. Over a macro M1 to M4 are blocked, so M6 is the only horizontal layer there. The router's table showed what was left of it:
+
+::
+
+   Layer     Direction    Resources     Derated      Reduction (%)
+   M6        Horizontal    2050680       1387275          32.35%
+   M7        Vertical      2027452       1372383          32.31%
+
+A quarter of that is the flow's reserve for the detailed router, which the platform sets on every layer alike. M6 and M7 hold no cell pins, so none of their reserve goes to pin access, and after global routing M7 was only 9% used.
+
+Probes
+------
+
+Two global routes of trial 12's tree were run outside the flow, 15 congestion rounds each, on 4 threads, with no pin access step and with every clock rule taken off (so their counts are a little worse than the flow's own). They differ only in the reserve on M6 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overflow
+     - 0.25 on every layer
+     - 0.10 on M6 and M7
+   * - extra iteration 5
+     - 8,928
+     - 1,715
+   * - extra iteration 10
+     - 2,744
+     - 74
+   * - extra iteration 15
+     - 1,551
+     - 10
+   * - after the last round
+     - 1,444 (885 on M6)
+     - 22
+   * - global route time
+     - 32:36
+     - 13:15
+
+Global route
+------------
+
+The flow's own stage on 8 threads (pin access 466 s) then converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extra iteration
+     - trial 12
+     - trial 13
+   * - 5
+     - 4,993
+     - 1,603
+   * - 10
+     - 2,070
+     - 86
+   * - 15
+     - not reported
+     - 21
+   * - last
+     - not reached
+     - 0 after 20 rounds, 26:33
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1571022        741409           47.19%             0 /  0 /  0
+   M3             2123527        998231           47.01%             0 /  0 /  0
+   M4             1698395        769488           45.31%             0 /  0 /  0
+   M5             1645913        580239           35.25%             0 /  0 /  0
+   M6             1806883        630718           34.91%             0 /  0 /  0
+   M7             1784642        184296           10.33%             0 /  0 /  0
+   Total         10630382       3904381           36.73%             0 /  0 /  0
+
+The stage's design repair then found 819 slew and 2 capacitance misses and inserted 1,351 buffers on 818 nets in 19 minutes. Its legalization stopped with DPL-0036 on 17 of those buffers:
+
+::
+
+   [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+   [INFO DPL-0034] Detailed placement failed on the following 17 instances:
+   [INFO DPL-0035]  wire87081
+
+The stage's own calls give the placer no reach, so it moves a cell at most 27 um, and long-wire buffers over the middle of an 84 um macro or its abutted neighbours lie farther than that from a row. The stage's calls now take the 60 um reach that placement and the tree already use (commit 75a9a81), and the stage was run again.
