@@ -73,12 +73,34 @@ module lomami_rrp
     .rst_out_n (core_rst_sync_n)
   );
 
+  // PORT RESET SYNCHRONIZERS
+  // The readies on the west edge and tx_tvalid on the east edge close through synchronizers of
+  // their own, placed by their pins, since one synchronizer in the middle of the die missed the
+  // output budget of atomic_ready by 179 ps (trial 8). They close in the cycle core_rst_n falls.
+  // Their release may differ from the core synchronizer's by a cycle, which is harmless, because
+  // each port also waits for a register of the unit behind it that is cleared by the unit's reset.
+  logic west_rst_sync_n;
+  logic east_rst_sync_n;
+
+  rrp_reset_sync u_west_reset (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (west_rst_sync_n)
+  );
+
+  rrp_reset_sync u_east_reset (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (east_rst_sync_n)
+  );
+
   // RESET COPIES
   // Each large unit takes its synchronous reset from a register of its own, placed beside it, so
-  // the synchronizer drives only these copies, the configuration unit and the port gating. The
-  // copies assert and release one cycle after the synchronizer. The readies and tx_tvalid are
-  // gated by the synchronizer itself, so they still fall in the cycle core_rst_n does. The keep
-  // attribute stops synthesis from merging the equal registers back into one.
+  // the synchronizer drives only these copies and the configuration unit. The copies assert and
+  // release one cycle after the synchronizer. The keep attribute stops synthesis from merging the
+  // equal registers back into one.
   logic ingress_rst_n;
   logic pipe_rst_n;
   logic table_rst_n;
@@ -207,7 +229,7 @@ module lomami_rrp
   rrp_ingress u_ingress (
     .clk             (core_clk),
     .rst_n           (ingress_rst_n),
-    .port_rst_n      (core_rst_sync_n),
+    .port_rst_n      (west_rst_sync_n),
     .accept          (core_ready),
     .req_valid       (req_valid),
     .req_data        (req_data),
@@ -400,7 +422,7 @@ module lomami_rrp
   rrp_egress_framer u_framer (
     .clk            (core_clk),
     .rst_n          (framer_rst_n),
-    .port_rst_n     (core_rst_sync_n),
+    .port_rst_n     (east_rst_sync_n),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_first     (beat_first),

@@ -8,7 +8,8 @@ module rrp_reset_sync (
 
   logic [1:0] stages;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
+  // The keep attribute stops synthesis from merging synchronizers of one reset pin.
+  (* keep *) always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stages <= 2'b00;
     end else begin
