@@ -58,7 +58,7 @@ $(KEYS)/route.key: FORCE
 
 $(KEYS)/route_repair.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE|ROUTING|REPAIR AFTER ROUTING" flow/scripts/route_repair.tcl \
-		flow/scripts/stage_summary.tcl
+		flow/scripts/port_clock_balance.tcl flow/scripts/stage_summary.tcl
 
 $(KEYS)/final.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES|FINISHING" flow/scripts/upper_layer_rc.tcl

@@ -139,6 +139,50 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - 494 at extra iteration 25, stopped there
      - not run
      - 81,445
+   * - trial-12
+     - c72cac1, synthesis of d84785e
+     - 32
+     - global route, stopped in its second round
+     - 161,317 after the tree
+     - +0.08 (placed, after the repair step), -112.9 (after the tree)
+     - -19.0 (after the tree)
+     - +7.1 after the tree
+     - 2,070 at extra iteration 10 of the first round
+     - not run
+     - 81,445
+   * - trial-13
+     - as trial 12
+     - 32
+     - trial 12's tree routed with a smaller reserve on M6 and M7; see runs/trial-13.rst
+     - 161,317 after the tree
+     - -595.96 after the global route stage's setup repair (global-route parasitics)
+     - -465.5
+     - see runs/trial-13.rst
+     - 0 after 20 rounds
+     - see runs/trial-13.rst
+     - 81,445
+   * - trial-14
+     - as trial 12
+     - 32
+     - placement repair step, stopped
+     - not counted
+     - -528.66 at the start of the placement repair step
+     - -1,226.6
+     -
+     - not run
+     - not run
+     - 81,445
+   * - trial-15
+     - as trial 12
+     - 32
+     - clock tree, stopped before global route
+     - 161,315 after the tree
+     - -112.9 (after the tree)
+     - -17.3 (after the tree)
+     - +7.1 after the tree
+     - not run
+     - not run
+     - 81,445
 
 Stage times and peak memory
 ---------------------------

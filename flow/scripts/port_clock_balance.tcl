@@ -3,7 +3,8 @@
 # registers. The tree builder balances all registers alike, and on trial 12 the transmit data
 # registers behind the framer's clock gate copies came out 50 to 58 ps early at SS, because each
 # copy drives its registers without a buffer level. Each such leaf net gets a buffer in front of
-# its early port registers, in up to PORT_CLOCK_PASSES passes.
+# its early port registers, in up to port_clock_passes passes. The caller gives the passes and
+# the parasitics to take between them (port_clock_parasitics).
 proc port_register_pins {clock} {
   set clock_ports {}
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -41,7 +42,7 @@ set balance_cell $::env(PORT_CLOCK_BUFFER)
 foreach clock [all_clocks] {
   set pins [port_register_pins $clock]
   if {[llength $pins] < 2} continue
-  for {set pass 0} {$pass < $::env(PORT_CLOCK_PASSES)} {incr pass} {
+  for {set pass 0} {$pass < $::port_clock_passes} {incr pass} {
     set total 0.0
     foreach pin $pins { set total [expr {$total + [late_arrival $pin]}] }
     set mean [expr {$total / [llength $pins]}]
@@ -67,8 +68,9 @@ foreach clock [all_clocks] {
         incr x $load_x
         incr y $load_y
       }
-      set name port_clkbuf_[incr ::port_clock_buffers]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_cell] $name]
+      while {[$block findInst port_clkbuf_[incr ::port_clock_buffers]] ne "NULL"} {}
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_cell] \
+        port_clkbuf_$::port_clock_buffers]
       $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
       $buffer setPlacementStatus PLACED
       set leaf [odb::dbNet_create $block port_clk_$::port_clock_buffers]
@@ -83,6 +85,8 @@ foreach clock [all_clocks] {
       }
     }
     global_connect
-    estimate_parasitics -placement
+    if {$pass + 1 < $::port_clock_passes} {
+      port_clock_parasitics
+    }
   }
 }

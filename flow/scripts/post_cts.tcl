@@ -227,9 +227,6 @@ utl::info FLW 863 "post_cts: clock gates by size: $gate_count"
 clock_summary
 timing_summary "after gate sizing"
 
-source [file join [file dirname [info script]] port_clock_balance.tcl]
-timing_summary "after port clock balance"
-
 # DESIGN RULES
 # The clock-gate copies share their enable net, which now runs to every copy unbuffered, and the
 # reordered chains and the SRAM clock buffers add loads of their own. On trial 8 one enable gate
@@ -251,6 +248,18 @@ if {$::env(LAYOUT_SETUP_REPAIR)} {
 set ::env(TNS_END_PERCENT) $::env(LAYOUT_TNS_END_PERCENT)
 repair_timing_helper -hold
 detailed_placement {*}$::env(POST_CTS_PLACEMENT_ARGS)
-check_placement -verbose
 estimate_parasitics -placement
 timing_summary "after repair"
+
+# The port registers are balanced on the placement that the stage hands on. On trial 15 a pass
+# ahead of the repairs left them 52 ps early again once the repairs had moved their cells.
+proc port_clock_parasitics {} {
+  estimate_parasitics -placement
+}
+set ::port_clock_passes $::env(PORT_CLOCK_PASSES)
+source [file join [file dirname [info script]] port_clock_balance.tcl]
+detailed_placement {*}$::env(POST_CTS_PLACEMENT_ARGS)
+check_placement -verbose
+estimate_parasitics -placement
+clock_summary
+timing_summary "after port clock balance"

@@ -30,6 +30,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
 set_global_routing_layer_adjustment $::env(UPPER_ROUTE_LAYERS) $::env(UPPER_ROUTE_ADJUSTMENT)
 global_route -start_incremental
+
+# PORT REGISTER CLOCKS
+# The tree's last balance is judged on extracted parasitics, in one pass, since the new clock nets
+# have no wires until the reroute below.
+set ::port_clock_passes 1
+source [file join [file dirname [info script]] port_clock_balance.tcl]
+
 repair_design_helper
 stage_summary route_repair "after design repair"
 if {$::env(ROUTE_REPAIR_MAX_PASSES) > 0} {
