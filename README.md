@@ -4,18 +4,18 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 ![trial 8 after detailed routing and fill: standard cells grey, macros blue, pin channels red](runs/trial-8-route-small.png)
 
-The block is not signed off. Two revisions are built from one frozen RTL (commit c72cac1): the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9, 10 and 12 rebuild the base layout with a new power grid, clock tree and repair stages (runs/trial-9.rst, runs/trial-10.rst, runs/trial-12.rst); none has passed global routing yet, so the sign-off figures below are still trial 8's. The ECO revision has passed its bench; its layout stage (flow/eco.mk, flow/scripts/eco.tcl) has been tried on trial 8's routed database but has not been signed off.
+The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9 to 13 rebuild the base layout with a new power grid, clock tree and repair stages. Trial 13 is the first of them to pass global routing, with no overflow after 20 rounds once the router's reserve on M6 and M7 was cut to 10% (runs/trial-13.rst); its detailed route was still running when this was written, so the sign-off figures below are still trial 8's. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst). The ECO revision has passed its bench and has a sign-off configuration; its layout stage has been tried only on trial 8's routed database.
 
 ## Targets and results
 
-Figures name the run that made them. "signoff-t8" is the whole sign-off run on trial 8's routed database; trial 9 and trial 10 figures come from the flow's own stage reports before routing, with placement parasitics.
+Figures name the run that made them. "signoff-t8" is the whole sign-off run on trial 8's routed database; figures of trials 9 to 15 come from the flow's own stage reports, or from probes on a stage's database outside the flow, before detailed routing; they use placement parasitics unless the row says global-route parasitics.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -1.354 ns, 13,162 endpoints failing (signoff-t8); after the tree: -93.6 ps (trial 9), -72.0 ps before hold repair (trial 10) | not built |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -1.354 ns, 13,162 endpoints failing (signoff-t8); after the tree: -72.0 ps before hold repair (trial 10), -112.9 ps (trial 12); after the global route stage's repair, with global-route parasitics: -595.9 ps (trial 13) | not built |
 | fabric clock at SS, setup | 500 MHz | met (signoff-t8) | not built |
-| hold | slack at least 0 at every corner | routed: -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the tree +5.2 ps (trial 9) | not built |
-| port-register skew | at most 50 ps | 149.6 ps at SS (signoff-t8) | not built |
+| hold | slack at least 0 at every corner | routed: -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the tree +7.1 ps (trial 12); after the global route stage's repair -79.0 ps at SS, -125.5 ps at FF (trial 13) | not built |
+| port-register skew | at most 50 ps | 149.6 ps at SS (signoff-t8); on trial 15's tree with the port buffer level, 491.4 to 571.2 ps at SS, 46.6 ps from the mean at most (placement parasitics, probe) | not built |
 | idle ACK latency | at most 14 cycles | 13 cycles (signoff-t8 bench) | 13 cycles (make eco-bench) |
 | transmit throughput | 512 Gb/s | 512 Gb/s (signoff-t8 bench) | 512.00 Gb/s (make eco-bench) |
 | read-response delay spread under load | none set, stated for the customer | 45 cycles, deviation 8.11 (bench workload run) | 51 cycles, deviation 8.72 (make eco-bench) |
@@ -47,9 +47,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit c7c0b12 ran `.ci/run` with an empty HOME in 24.2 minutes on the build machine (against the aim of 20); the last landing, which ran through detailed placement, took 43.5.
+It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit c42cb7c ran `.ci/run` with an empty HOME in 24.3 minutes on the build machine, against the aim of 20.
 
-`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics with the changed nets routed again, then fill) and `final`. Detailed routing runs on a pinned 8 threads with glibc's malloc arenas capped; trial 8's route, on 14 threads, grew to 47.8 GB and needed a swap file added outside the repository, and the peak at 8 threads has not been measured yet.
+`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation (`make signoff-eco`). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics with the changed nets routed again, then fill) and `final`. Detailed routing runs on a pinned 8 threads with glibc's malloc arenas capped; trial 8's route, on 14 threads, grew to 47.8 GB and needed a swap file added outside the repository, and the peak at 8 threads has not been measured yet.
 
 The ECO revision: `make eco-src` applies eco/rtl.patch and eco/tb.patch to a copy of the RTL and bench in build/eco/src, `make eco-bench` runs its bench, and `make eco-bench-test` shows each revision's buffer-arbitration check failing on the other revision's RTL and on an arbiter whose headers go after 7 cycles. Other targets: `make picture`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
 
@@ -68,10 +68,11 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 Every failing sign-off check has a row in signoff/pending with its figure and what has been done since; runs/trial-8.rst has the paths and reports behind trial 8's figures.
 
-- Timing after routing is still trial 8's (setup -1.354 ns, hold -0.305 ns at SS, 3,939 slew misses). Since then setup repair runs after the tree and after global routing, and a repair stage after routing (flow/scripts/route_repair.tcl) repairs on extracted parasitics and routes the changed nets again. Trial 10's tree left -73.9 ps of setup with placement parasitics, against trial 8's -293.2 ps, but no new layout has been routed.
-- Global routing does not converge yet. Trials 9, 10 and 12 overflowed on the horizontal layers in and beside the 256x128 channels and over the macros next to them, where M6 is the only horizontal layer and the new grid's M6 straps take about a tenth of it (runs/trial-9.rst, runs/trial-10.rst, runs/trial-12.rst). Wider channels (trial 10) and M6 straps stopped at the channels (trial 12) did not lower the overflow at the fifth extra iteration (4,753, 4,789, 4,993). Trial 12, with the synthesis that keeps register names, is the base for the next grid change.
+- Timing after routing is still trial 8's (setup -1.354 ns, hold -0.305 ns at SS, 3,939 slew misses). Setup repair now runs after the tree and in the global route stage, and a repair stage after routing (flow/scripts/route_repair.tcl) repairs on extracted parasitics and routes the changed nets again. Trial 13 shows the gap that remains: -112.9 ps after its tree with placement parasitics, but -595.9 ps at SS after the global route stage's own repair with global-route parasitics (8,487 endpoints, the worst at buffer SRAM write data). Why the routed estimate is so much worse is not traced yet.
+- Global routing converges since the reserve on M6 and M7 was cut to 10% (trial 13: 0 overflow after 20 rounds, against 2,070 at round 10 for trial 12). Holding the buffer's read register at the centre of its banks instead (trial 14) pulled the ordering table apart and was taken out.
 - Static IR drop and DRC are trial 8's figures; the new grid has had only the flow's own drop estimate. The rtl check passes on the new synthesized netlist (runs/rtl-names.rst), but on no layout yet.
-- Port-register skew is 111.3 ps after trial 10's tree against the 50 ps limit; the clock-gate enables are the worst setup endpoints after the tree, because each gate is clocked two buffer levels before its registers.
-- The ECO revision's layout stage and its comparison with the base (`make eco`, `make eco-compare`, `make test-eco-compare`) have been tried only on trial 8's routed database, and the ECO revision has no sign-off configuration yet. The hand-off views have been built only from trial 8's database.
-- The flow from a clean checkout to sign-off takes longer than a session: on trial 8's routed database the repair stage after routing spent 15 minutes in design repair and an hour in hold repair before routing again. Detailed routing's peak at 8 threads is not measured yet, so `make signoff` without swap is unproven. CI takes 24.2 minutes against the aim of 20.
+- Port-register skew: 149.6 ps at sign-off on trial 8. The port registers more than 35 ps early now get a buffer level at the end of the tree stage and in the repair stage after routing; on trial 15's tree a probe of that step left them within 46.6 ps of their mean at SS with placement parasitics. The clock-gate enables are among the worst setup endpoints after the tree, because each gate is clocked two buffer levels before its registers.
+- The port reset synchronizers (runs/port-resets.rst) have passed the bench only; no layout of that RTL has been routed. Trial 16 starts from it.
+- The ECO revision's layout stage and its comparison with the base (`make eco`, `make eco-compare`, `make test-eco-compare`) have been tried only on trial 8's routed database. Its sign-off configuration (signoff/lomami_rrp_eco.toml) is written and reads as valid, but has not been run. The hand-off views have been built only from trial 8's database, and `make signoff` does not yet build the ECO revision's views.
+- The flow from a clean checkout to sign-off takes longer than a session. Trial 13's global route stage took 1:44 (pin access 7 minutes, routing 25 minutes, design repair 18 minutes, one pass of setup and hold repair 49 minutes). On trial 8's routed database the repair stage after routing spent 15 minutes in design repair and an hour in hold repair before routing again. Detailed routing's peak at 8 threads is not measured yet, so `make signoff` without swap is unproven.
 - The project's final check reports the clock arrival at the port registers, and leaves the scan ports out of that set, since scan_en reaches every scan flop. The SDC sets no clock-path slew limit, so there is no clock-slew check of the project's own; sign-off judges clock slew at TT (signoff/pending).
