@@ -196,31 +196,39 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - trial-8
      - trial-9
      - trial-10
+     - trials 12 and 13
    * - floorplan
      - 3:23, 1.5 GB
      - 2:00, 1.5 GB
      - 2:05, 1.5 GB
+     - 1:51, 1.5 GB
    * - global placement
      - 15:18, 3.1 GB
      - 18:17, 3.1 GB
      - 10:16, 3.1 GB
+     - 14:19, 3.1 GB
    * - resizing, detailed placement, repair step
      - 4:37, 4:45, 5:47
      - 1:19, 2:29, 1:21
      - 1:13, 3:24, 1:22
+     - 1:04, 2:36, 1:50
    * - clock tree and its repair
      - 23:16, 4.2 GB (no setup repair)
      - 49:42, 4.6 GB
      - 34:47, 4.2 GB
+     - 56:28, 4.4 GB
    * - global route
      - 1:37:49, 6.0 GB (12 threads, no repair)
      - stopped after 1:59 (5.2 GB resident when last read)
      - stopped after 1:17
+     - 1:44:12, 6.3 GB (trial 13, with its repair)
    * - detailed route
      - 1:48:11, 49.0 GB (14 threads, 40 GB of swap added)
      - not run
      - not run
+     - running when this was written (trial 13)
    * - fill, final report, GDS
      - 0:21, 8:29 (6.5 GB), 0:24
+     - not run
      - not run
      - not run

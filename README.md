@@ -39,7 +39,7 @@ The cell count is 2.7 times the plan's, because the state the plan asks for is h
 
 The RTL is frozen at commit c72cac1. Its synthesized netlist (trial 8) has 133,921 cells and 22,683.17 um2 of cell area, which with the 22 macros' 19,662.72 um2 fills 52.0% of a core of 403.272 x 201.96 um (81,445 um2), in a die of 405.432 x 204.12 um. The flow now takes that frozen cell area (`FROZEN_CELL_AREA_UM2` in flow/config.mk) in place of the measured one, so the outline stays put through the ECO revision; it gives the same outline as the measured area did. At freeze the bench passed with 100% of lines and 99.58% of branches covered (sign-off run lead_src7; CI runs the coverage check at every stop), and the functional setup slack after placement was -3.31 ps with ideal clocks (trial 8). The setup misses after the clock tree are traced in runs/trial-8.rst to the tree's clock gates, skew and SRAM clock lead; no RTL change was made for them.
 
-Since the freeze, synthesis maps the RTL's arrays to word registers before its memory passes, so that every register keeps its RTL name (runs/rtl-names.rst). The synthesized netlist then has 133,470 cells and 22,655.60 um2; the frozen cell area still sets the outline.
+Since the freeze, synthesis maps the RTL's arrays to word registers before its memory passes, so that every register keeps its RTL name (runs/rtl-names.rst). The synthesized netlist then has 133,470 cells and 22,655.60 um2; the frozen cell area still sets the outline. The west readies and `tx_tvalid` now close through reset synchronizers of their own by their pins, because the core synchronizer in the middle of the die missed the output budget of `atomic_ready` by 179 ps (commit a0d3ee7, runs/port-resets.rst); the ports' behaviour is unchanged, and the bench passes 12 of 12 runs.
 
 ## Building and testing
 
