@@ -87,3 +87,37 @@ The stage's design repair then found 819 slew and 2 capacitance misses and inser
    [INFO DPL-0035]  wire87081
 
 The stage's own calls give the placer no reach, so it moves a cell at most 27 um, and long-wire buffers over the middle of an 84 um macro or its abutted neighbours lie farther than that from a row. The stage's calls now take the 60 um reach that placement and the tree already use (commit 75a9a81), and the stage was run again.
+
+Second global route
+-------------------
+
+The stage ran again from the same tree (6252 s, 6.3 GB peak, 8 threads). Routing converged as before, to 0 overflow after 20 rounds in 24:30, and the repair steps then ran to the end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - design repair
+     - 18:14
+     - 819 slew and 2 capacitance misses found, 1,351 buffers on 818 nets, 56 cells resized
+   * - legalization (60 um reach), incremental route
+     - 0:22, 1:50
+     - every cell placed, largest move 41.7 um
+   * - setup repair, one pass over 1,322 of 13,226 failing endpoints
+     - 48:35 with hold repair
+     - -721.2 ps to -596.0 ps, 8,487 endpoints still failing; 1,289 cells resized (933 of them to another threshold voltage), 117 buffers added, 82 removed, 21 cells cloned
+   * - hold repair, 1,180 failing endpoints
+     - (in the line above)
+     - -149.3 ps to -124.5 ps worst, 317 hold buffers; the worst, a scan input of the buffer's free-row map, did not move
+   * - whole stage
+     - 1:44:12
+     - 164,467 instances, 0 overflow
+
+::
+
+   [INFO FLW-0870] global_route: after the stage's repair, 164467 instances, slow setup -595.9 hold -79.0,
+   fast setup -241.5 hold -125.5; setup TNS -1293711.5 ps; 412 slew and 0 capacitance misses
+
+The setup slack with global-route parasitics is 483 ps worse than the tree stage's -112.9 ps with placement parasitics, and the worst endpoints are write-data pins of buffer bank 1's SRAMs (``u_buffer.bank_g[1].lane_g[1]``, ``wd_in``). Global routing does not store its parasitics, so a later session that reads the guides back falls back to placement estimates (GRT-0008) and reports -86.2 ps on the same database. The paths have not been traced on routed parasitics yet; the detailed route that would give them was still running when this record was written, with pin access alone past 25 minutes on 8 threads at 2.6 GB.
