@@ -120,7 +120,7 @@ The stage ran again from the same tree (6252 s, 6.3 GB peak, 8 threads). Routing
    [INFO FLW-0870] global_route: after the stage's repair, 164467 instances, slow setup -595.9 hold -79.0,
    fast setup -241.5 hold -125.5; setup TNS -1293711.5 ps; 412 slew and 0 capacitance misses
 
-The setup slack with global-route parasitics is 483 ps worse than the tree stage's -112.9 ps with placement parasitics, and the worst endpoints are write-data pins of buffer bank 1's SRAMs (``u_buffer.bank_g[1].lane_g[1]``, ``wd_in``). Global routing does not store its parasitics, so a later session that reads the guides back falls back to placement estimates (GRT-0008) and reports -86.2 ps on the same database. A second probe routed the stage's database again in a session of its own (one thread, the same layers and reserves) and timed it with those routes: -582.2 ps at SS for setup and -167.5 ps for hold, with 10,454 register, 974 clock-gate enable, 671 SRAM input and 1 scan-enable endpoint failing setup. Its worst path runs from the buffer's row-valid register of bank 0's row allocator to the allocator's row register, through 1,421 ps of logic and wire buffers, and its launch clock arrives at 679.6 ps against the capture clock's 548.2 ps:
+The setup slack with global-route parasitics is 483 ps worse than the tree stage's -112.9 ps with placement parasitics, and the worst endpoints are write-data pins of buffer bank 1's SRAMs (``u_buffer.bank_g[1].lane_g[1]``, ``wd_in``). Global routing does not store its parasitics, so a later session that reads the guides back falls back to placement estimates (GRT-0008) and reports -86.2 ps on the same database. A second probe routed the stage's database again in a session of its own (one thread, the same layers and reserves) and timed it with those routes: -582.2 ps at SS for setup and -167.5 ps for hold, with 10,454 register, 974 clock-gate enable, 671 SRAM input and 1 scan-enable endpoint failing setup. Its worst path runs from the buffer's row-valid register of bank 0's row allocator to the allocator's row register, through 1,421 ps of logic and wire buffers, and its launch clock arrives at 679.6 ps (late, with the 5% derate) against the capture clock's 548.2 ps (early, with its derate):
 
 ::
 
@@ -129,4 +129,4 @@ The setup slack with global-route parasitics is 483 ps worse than the tree stage
          1548.2 ^ u_buffer.bank_g[0].u_alloc.row[0]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
          -582.2   slack (VIOLATED)
 
-So the tree that the tree stage judged within 445 to 566 ps at SS spreads further once its wires follow global routes, and 131 ps of that skew lands on one of the longest paths. Both points are for the next trials: the tree's spread on routed wires, and the allocator's path length. The detailed route that would give extracted figures was still running when this record was written, with pin access alone past 35 minutes on 8 threads at 2.6 GB.
+So the tree that the tree stage judged within 445 to 566 ps at SS spreads further once its wires follow global routes, and 131 ps of arrival difference, derates included, lands on one of the longest paths. Both points are for the next trials: the tree's spread on routed wires, and the allocator's path length. The detailed route that would give extracted figures was still running when this record was written, with pin access alone past 35 minutes on 8 threads at 2.6 GB.
