@@ -12,8 +12,12 @@ ECO_ORFS := $(ORFS) WORK_HOME=$(ECO_DIR) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(EC
 	REPORTS_DIR=$(ECO_DIR)/reports OBJECTS_DIR=$(ECO_DIR)/objects
 ECO_CHECK := $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts
 
-# The detailed route is only started with this much memory available (GB).
-ECO_ROUTE_FREE_GB ?= 30
+# The window that the touched nets are routed in reaches this far beyond them (um). Held nets that
+# the router runs into are released in the window for up to ECO_ROUTE_ROUNDS rounds, and those that
+# do not lie whole in it are ripped up in the next of up to ECO_PASSES passes.
+ECO_WINDOW_MARGIN_UM ?= 5
+ECO_ROUTE_ROUNDS ?= 3
+ECO_PASSES ?= 3
 
 .PHONY: eco eco-synth eco-compare test-eco-compare eco-scan-shift
 eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
@@ -33,10 +37,24 @@ $(ECO_RESULTS)/5_route.sdc: $(ECO_BASE)/6_final.sdc
 	cp $< $@
 
 # The stage writes 6_1_fill.odb, so that the flow's final report and GDS steps take it from there.
+# eco.tcl edits, places and routes globally, and cuts the window. eco_route.tcl routes it, a session
+# a round, and copies the wires back once no violation is left.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/base.odb $(ECO_RESULTS)/base_scan_chains.txt $(ECO_RESULTS)/5_route.sdc \
-		flow/scripts/eco.tcl
-	ECO_BASE_ODB=$(ECO_RESULTS)/base.odb ECO_BASE_CHAINS=$(ECO_RESULTS)/base_scan_chains.txt \
-		ECO_ROUTE_FREE_GB=$(ECO_ROUTE_FREE_GB) $(ECO_CHECK)/eco.tcl RUN_LOG_NAME_STEM=eco
+		flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_reach.tcl
+	rm -f $@ $(ECO_RESULTS)/eco_release.txt
+	for pass in $$(seq $(ECO_PASSES)); do \
+		rm -f $(ECO_RESULTS)/eco_pass; \
+		ECO_BASE_ODB=$(ECO_RESULTS)/base.odb ECO_BASE_CHAINS=$(ECO_RESULTS)/base_scan_chains.txt \
+			ECO_WINDOW_MARGIN_UM=$(ECO_WINDOW_MARGIN_UM) $(ECO_CHECK)/eco.tcl RUN_LOG_NAME_STEM=eco_$$pass || exit 1; \
+		for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
+			ECO_WINDOW_MARGIN_UM=$(ECO_WINDOW_MARGIN_UM) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_PASSES=$(ECO_PASSES) \
+				ECO_PASS=$$pass ECO_ROUND=$$round $(ECO_CHECK)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$${pass}_$$round \
+				|| exit 1; \
+			if [ -f $@ ] || [ -f $(ECO_RESULTS)/eco_pass ]; then break; fi; \
+		done; \
+		if [ -f $@ ]; then break; fi; \
+	done; \
+	test -f $@
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/scan_chains_cts.txt: $(ECO_RESULTS)/6_1_fill.odb ;

@@ -105,9 +105,9 @@ proc new_net {name} {
   return $net
 }
 
-# A new cell starts at the mean place of the base cells on its nets, or on the anchor when its nets
-# are all new, and is legalized later.
-proc add_cell {master name connections} {
+# A new cell starts beside a given cell, or else at the mean place of the base cells on its nets, or
+# on the anchor when its nets are all new, and is legalized later.
+proc add_cell {master name connections {beside ""}} {
   set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
   if {$cell eq "NULL"} {
     eco_error 905 "cannot create $name of $master"
@@ -130,7 +130,9 @@ proc add_cell {master name connections} {
     $iterm connect $net
     touch $net
   }
-  if {[llength $xs]} {
+  if {$beside ne ""} {
+    $cell setLocation {*}[$beside getLocation]
+  } elseif {[llength $xs]} {
     $cell setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
       [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
   } else {
@@ -311,23 +313,25 @@ eco_info "ACK grant [$ack_grant getName], ACK offer [[pin_net $offer_gate Y] get
 
 # RESET
 # The ages clear with the buffer manager's reset register, which sits by the bank logic. The counts
-# tap the nearest net of its tree instead, through an inverter where that net carries rst_n.
+# tap the net of its tree whose farthest pin is nearest the arbiter, since a tapped net is routed
+# afresh, through an inverter beside the arbiter where that net carries rst_n.
 set reset ""
 dict for {name polarity} [family [pin_net $reset_register QN]] {
   set net [$block findNet $name]
-  set distance [distance [[driver_of $net] getInst] $ack_register]
-  if {$reset eq "" || $distance < $reset_distance} {
+  set farthest [tcl::mathfunc::max {*}[lmap iterm [$net getITerms] { distance [$iterm getInst] $ack_register }]]
+  if {$reset eq "" || $farthest < $reset_reach} {
     set reset $net
     set reset_polarity $polarity
-    set reset_distance $distance
+    set reset_reach $farthest
   }
 }
+eco_info [format "reset from %s, all of its pins within %.1f um of the arbiter" [$reset getName] \
+  [expr {$reset_reach / double($dbu)}]]
 if {!$reset_polarity} {
   set rst_n $reset
   set reset [new_net eco_reset]
-  add_cell INVx2_ASAP7_75t_R eco_reset_gate [list A $rst_n Y $reset]
+  add_cell INVx2_ASAP7_75t_R eco_reset_gate [list A $rst_n Y $reset] $ack_register
 }
-eco_info [format "reset from %s, %.1f um from the arbiter" [$reset getName] [expr {$reset_distance / double($dbu)}]]
 
 # HEADER AGES
 # Each count runs while its offer waits and stops at 8. An offer waits while its free offer is
@@ -354,7 +358,8 @@ proc age_counter {source offer_not} {
   set toggle2 [new_net eco_${source}_toggle_2]
   set full [new_net eco_${source}_full]
   set old [new_net eco_${source}_old]
-  add_cell NOR2x2_ASAP7_75t_R eco_${source}_counting_gate [list A $offer_not B $::reset Y $counting]
+  add_cell NOR2x2_ASAP7_75t_R eco_${source}_counting_gate [list A $offer_not B $::reset Y $counting] \
+    $::ack_register
   add_cell AND2x2_ASAP7_75t_R eco_${source}_stepping_gate [list A $counting B $not3 Y $stepping]
   add_cell AND2x2_ASAP7_75t_R eco_${source}_next_0_gate [list A $stepping B $not0 Y $next0]
   add_cell XOR2x1_ASAP7_75t_R eco_${source}_toggle_1_gate [list A $not1 B $not0 Y $toggle1]
@@ -433,7 +438,11 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# The new cells are padded by two sites a side, so that they spread over the gaps that the fill
+# left and their pins find free tracks above them.
+set_placement_padding -instances [get_cells [lmap cell $new_cells { $cell getName }]] -left 2 -right 2
 detailed_placement -max_displacement {40 20}
+set_placement_padding -instances [get_cells [lmap cell $new_cells { $cell getName }]] -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -558,27 +567,103 @@ report_checks -path_delay min_max -from [sta_pins $new_flops CLK] -digits 1
 report_checks -path_delay max -through [get_pins [[[$block findInst eco_payload_request_gate] findITerm Y] getName]] -digits 1
 report_checks -path_delay min_max -to [sta_pins [list $ready_register] D] -digits 1
 
-# The router holds the whole block, and on trial 8 its first round grew past 20 GB, so it is only
-# started with ECO_ROUTE_FREE_GB of memory available.
-set available 0
-set meminfo [open /proc/meminfo]
-while {[gets $meminfo line] >= 0} {
-  if {[regexp {^MemAvailable:\s+(\d+) kB} $line -> kilobytes]} { set available [expr {$kilobytes / 1048576}] }
-}
-close $meminfo
-if {$available < $::env(ECO_ROUTE_FREE_GB)} {
-  eco_error 913 "$available GB available, detailed routing needs $::env(ECO_ROUTE_FREE_GB) GB"
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-if {![design_is_routed]} {
-  eco_error 914 "nets are left unrouted"
-}
-eco_info "detailed route done"
-
 # FILL
+# Fill goes in before the detailed route. It has no signal pins, so the router does not see it.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-eco_info "written to $::env(RESULTS_DIR)/6_1_fill.odb"
+
+# RELEASED NETS
+# Nets that ran into the new wiring in an earlier pass of the window route, and could not be
+# rerouted there, are ripped up here and routed with the touched ones.
+set release_file $::env(RESULTS_DIR)/eco_release.txt
+if {[file exists $release_file]} {
+  set file [open $release_file]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      eco_error 907 "released net $name is not a signal net of the base"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    touch $net
+  }
+  eco_info "[llength $names] nets released from the window route's earlier passes"
+}
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+
+# WINDOW
+# A detailed route of the whole block reroutes every net: on trial 8 it grew past 25 GB within ten
+# minutes and was stopped. The touched nets are routed instead by eco_route.tcl in a copy of the
+# block cut down to the reach of their guides and pins, ECO_WINDOW_MARGIN_UM around them. Cells out
+# of reach are removed, and every other net within reach is held as it is.
+source [file join [file dirname [info script]] eco_reach.tcl]
+set margin [expr {round($::env(ECO_WINDOW_MARGIN_UM) * $dbu)}]
+reach_build [dict values $touched] $margin
+
+set removed 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![within_reach [$box xMin] [$box yMin] [$box xMax] [$box yMax] $margin]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+
+set held 0
+set held_shapes 0
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  set kept {}
+  if {$wire ne "NULL"} {
+    set shapes [odb::dbWirePathItr]
+    $shapes begin $wire
+    while {[$shapes getNextPath $path]} {
+      while {[$shapes getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {![within_reach [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $margin]} continue
+        if {[$shape isVia]} {
+          lappend kept [list [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}] {*}[$shape getViaXY]]
+        } else {
+          lappend kept [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  if {![llength $kept]} {
+    odb::dbNet_destroy $net
+    continue
+  }
+
+  # A held net keeps its pins and becomes special, with its wires as special wires, so that its
+  # shapes still merge with its pins and the router leaves it alone.
+  odb::dbWire_destroy $wire
+  $net clearGuides
+  $net setSpecial
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach shape $kept {
+    odb::dbSBox_create $special {*}$shape NONE
+  }
+  incr held
+  incr held_shapes [llength $kept]
+}
+
+# The base's pin access points belong to cell patterns that the window no longer holds all of, and
+# the router crashed updating them (SIGSEGV in dbITerm::setAccessPoint), so they are cleared and the
+# router computes its own.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+write_db $::env(RESULTS_DIR)/eco_window.odb
+eco_info "reach of [reach_size] boxes: $removed cells removed, $held nets held with $held_shapes shapes, written to $::env(RESULTS_DIR)/eco_window.odb"
