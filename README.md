@@ -4,7 +4,7 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 ![trial 8 after detailed routing and fill: standard cells grey, macros blue, pin channels red](runs/trial-8-route-small.png)
 
-The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9 to 13 rebuild the base layout with a new power grid, clock tree and repair stages. Trial 13 is the first of them to pass global routing, with no overflow after 20 rounds once the router's reserve on M6 and M7 was cut to 10% (runs/trial-13.rst); its detailed route was still running when this was written, so the sign-off figures below are still trial 8's. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst). The ECO revision has passed its bench and has a sign-off configuration; its layout stage has been tried only on trial 8's routed database.
+The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9 to 13 rebuild the base layout with a new power grid, clock tree and repair stages. Trial 13 is the first of them to pass global routing, with no overflow after 20 rounds once the router's reserve on M6 and M7 was cut to 10% (runs/trial-13.rst); its detailed route was still running when this was written, so the sign-off figures below are still trial 8's. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst). The ECO revision has passed its bench and has a sign-off configuration; its layout stage has run only on trial 8's routed database, where the comparison with the base and sign-off's frozen check passed.
 
 ## Targets and results
 
@@ -73,6 +73,6 @@ Every failing sign-off check has a row in signoff/pending with its figure and wh
 - Static IR drop and DRC are trial 8's figures; the new grid has had only the flow's own drop estimate. The rtl check passes on the new synthesized netlist (runs/rtl-names.rst), but on no layout yet.
 - Port-register skew: 149.6 ps at sign-off on trial 8. The port registers more than 35 ps early now get a buffer level at the end of the tree stage and in the repair stage after routing; on trial 15's tree a probe of that step left them within 46.6 ps of their mean at SS with placement parasitics. The clock-gate enables are among the worst setup endpoints after the tree, because each gate is clocked two buffer levels before its registers.
 - The port reset synchronizers (runs/port-resets.rst) have passed the bench only; no layout of that RTL has been routed. Trial 16 starts from it.
-- The ECO revision's layout stage and its comparison with the base (`make eco`, `make eco-compare`, `make test-eco-compare`) have been tried only on trial 8's routed database. Its sign-off configuration (signoff/lomami_rrp_eco.toml) is written and reads as valid, but has not been run. The hand-off views have been built only from trial 8's database, and `make signoff` does not yet build the ECO revision's views.
+- The ECO revision's layout stage routes the touched nets in a cut-down copy of the block, since a detailed route of the whole block grew past 25 GB. On trial 8's routed database it added 39 cells and moved none, and `make eco-compare`, the ECO netlist's scan shift simulation and sign-off's frozen check with signoff/lomami_rrp_eco.toml passed (runs/eco-trial-8.rst). The ECO's new paths miss setup after routing behind the base's slow nets, its equivalence against the patched RTL is not shown, and the rest of its sign-off has not been run. The hand-off views have been built only from trial 8's database, and `make signoff` does not yet build the ECO revision's views.
 - The flow from a clean checkout to sign-off takes longer than a session. Trial 13's global route stage took 1:44 (pin access 7 minutes, routing 25 minutes, design repair 18 minutes, one pass of setup and hold repair 49 minutes). On trial 8's routed database the repair stage after routing spent 15 minutes in design repair and an hour in hold repair before routing again. Detailed routing's peak at 8 threads is not measured yet, so `make signoff` without swap is unproven.
 - The project's final check reports the clock arrival at the port registers, and leaves the scan ports out of that set, since scan_en reaches every scan flop. The SDC sets no clock-path slew limit, so there is no clock-slew check of the project's own; sign-off judges clock slew at TT (signoff/pending).
