@@ -133,5 +133,5 @@ Open
 ----
 
 - The new paths miss setup after routing, behind the base's slow nets above. No repair ran.
-- equiv against the fresh synthesis cannot pass while that synthesis pairs so badly with the routed netlist. The figures above are its differences to the base's, not a proof.
+- equiv against the fresh synthesis cannot pass while that synthesis pairs so badly with the routed netlist. The figures above are its differences to the base's, not a proof. The committed ECO configuration's own equiv check on the ECO database (run eco_t8, 1,098 s) gave the same picture: 12,682 of 35,824 registers and 164 of 2,034 macro inputs differ, with 597 and 686 registers unpaired on either side. Trial 8 predates the synthesis that keeps the RTL's register names (runs/rtl-names.rst), so the check has to be repeated on an ECO of a base built with it.
 - The route stage takes two passes of two rounds on trial 8. The released nets change from round to round, so another placement or base can need the third pass that ECO_PASSES allows, or more.
