@@ -263,7 +263,7 @@ foreach inst [$block getInsts] {
       fail "scan flop [$inst getName] has no SI connection"
     }
   } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
-    if {![regexp {^DFFASRHQN} $master] || ![regexp {^u_(core|fabric)_reset\.} [$inst getName]]} {
+    if {![regexp {^DFFASRHQN} $master] || ![regexp {^u_[a-z]+_reset\.stages} [$inst getName]]} {
       fail "flop [$inst getName] ($master) is not a scan flop"
     }
   } elseif {[string match ICG* $master] && [buffered_from [[$inst findITerm SE] getNet]] ne $scan_enable} {
