@@ -153,13 +153,13 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - trial-13
      - as trial 12
      - 32
-     - trial 12's tree routed with a smaller reserve on M6 and M7; see runs/trial-13.rst
-     - 161,317 after the tree
-     - -595.96 after the global route stage's setup repair (global-route parasitics)
-     - -465.5
-     - see runs/trial-13.rst
+     - global route with its repair; detailed route running
+     - 161,317 after the tree, 164,467 after global route
+     - -595.9 (global-route parasitics)
+     - -1,293.7 (global route)
+     - -79.0 at SS, -125.5 at FF after global route
      - 0 after 20 rounds
-     - see runs/trial-13.rst
+     - not run
      - 81,445
    * - trial-14
      - as trial 12
@@ -181,6 +181,17 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - -17.3 (after the tree)
      - +7.1 after the tree
      - not run
+     - not run
+     - 81,445
+   * - trial-16
+     - a0d3ee7
+     - 32
+     - global route with its repair
+     - 160,465 after the tree, 162,413 after global route
+     - +0.54 (placed, after the repair step), -141.2 (after the tree), -255.5 (global-route parasitics)
+     - -26.8 (after the tree), -500.7 (global route)
+     - +9.7 after the tree; -62.6 at SS, -104.0 at FF after global route
+     - 0 after 15 rounds
      - not run
      - 81,445
 

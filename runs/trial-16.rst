@@ -37,4 +37,36 @@ Trial 16 is the first build of the RTL with the port reset synchronizers (commit
      - 56:28 (8 threads)
      - 46:20 (6 threads), 4.0 GB
 
-The global route stage was started on 6 threads when this record was written.
+Global route
+------------
+
+The global route stage ran on 6 threads with the flow of commit 31f7583 (1:27:20, 6.2 GB peak):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - pin access
+     - 11:06
+     -
+   * - routing
+     - 18:23
+     - 0 overflow after 15 rounds; 33.61% of the resources used
+   * - design repair
+     - 12:19
+     - legalized in 8 s
+   * - setup and hold repair, one pass
+     - 40:10
+     -
+   * - whole stage
+     - 1:27:20
+     - 162,413 instances; 329 slew misses
+
+::
+
+   [INFO FLW-0870] global_route: after the stage's repair, 162413 instances, slow setup -255.5 hold -62.6,
+   fast setup 34.2 hold -104.0; setup TNS -500701.2 ps; 329 slew and 0 capacitance misses
+
+With global-route parasitics setup at SS is 340 ps better than trial 13's (-595.9 ps) and TNS less than half (-500.7 ns against -1,293.7 ns), from a tree that was 28 ps worse with placement parasitics. The two placements differ in more than the port synchronizers (global placement took 8:50 on 6 threads against 14:19 on 8), so the gain cannot be laid to one change. Detailed routing has not started; the machine's memory was taken by trial 13's.

@@ -12,9 +12,9 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -1.354 ns, 13,162 endpoints failing (signoff-t8); after the tree: -72.0 ps before hold repair (trial 10), -112.9 ps (trial 12); after the global route stage's repair, with global-route parasitics: -595.9 ps (trial 13) | not built |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -1.354 ns, 13,162 endpoints failing (signoff-t8); after the tree: -72.0 ps before hold repair (trial 10), -112.9 ps (trial 12); after the global route stage's repair, with global-route parasitics: -595.9 ps (trial 13), -255.5 ps (trial 16) | not built |
 | fabric clock at SS, setup | 500 MHz | met (signoff-t8) | not built |
-| hold | slack at least 0 at every corner | routed: -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the tree +7.1 ps (trial 12); after the global route stage's repair -79.0 ps at SS, -125.5 ps at FF (trial 13) | not built |
+| hold | slack at least 0 at every corner | routed: -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the tree +7.1 ps (trial 12); after the global route stage's repair -79.0 ps at SS, -125.5 ps at FF (trial 13), -62.6 ps at SS, -104.0 ps at FF (trial 16) | not built |
 | port-register skew | at most 50 ps | 149.6 ps at SS (signoff-t8); on trial 15's tree with the port buffer level, 491.4 to 571.2 ps at SS, 46.6 ps from the mean at most (placement parasitics, probe) | not built |
 | idle ACK latency | at most 14 cycles | 13 cycles (signoff-t8 bench) | 13 cycles (make eco-bench) |
 | transmit throughput | 512 Gb/s | 512 Gb/s (signoff-t8 bench) | 512.00 Gb/s (make eco-bench) |
@@ -72,7 +72,7 @@ Every failing sign-off check has a row in signoff/pending with its figure and wh
 - Global routing converges since the reserve on M6 and M7 was cut to 10% (trial 13: 0 overflow after 20 rounds, against 2,070 at round 10 for trial 12). Holding the buffer's read register at the centre of its banks instead (trial 14) pulled the ordering table apart and was taken out.
 - Static IR drop and DRC are trial 8's figures; the new grid has had only the flow's own drop estimate. The rtl check passes on the new synthesized netlist (runs/rtl-names.rst), but on no layout yet.
 - Port-register skew: 149.6 ps at sign-off on trial 8. The port registers more than 35 ps early now get a buffer level at the end of the tree stage and in the repair stage after routing; on trial 15's tree a probe of that step left them within 46.6 ps of their mean at SS with placement parasitics. The clock-gate enables are among the worst setup endpoints after the tree, because each gate is clocked two buffer levels before its registers.
-- The port reset synchronizers (runs/port-resets.rst) have passed the bench only; no layout of that RTL has been routed. Trial 16 starts from it.
+- The port reset synchronizers (runs/port-resets.rst) have passed the bench only; no layout of that RTL has been routed in detail. Trial 16, built from it, passed global routing with no overflow and -255.5 ps of setup at SS on global-route parasitics (runs/trial-16.rst).
 - The ECO revision's layout stage routes the touched nets in a cut-down copy of the block, since a detailed route of the whole block grew past 25 GB. On trial 8's routed database it added 39 cells and moved none, and `make eco-compare`, the ECO netlist's scan shift simulation and sign-off's frozen check with signoff/lomami_rrp_eco.toml passed (runs/eco-trial-8.rst). The ECO's new paths miss setup after routing behind the base's slow nets, its equivalence against the patched RTL is not shown, and the rest of its sign-off has not been run. The hand-off views have been built only from trial 8's database, and `make signoff` does not yet build the ECO revision's views.
 - The flow from a clean checkout to sign-off takes longer than a session. Trial 13's global route stage took 1:44 (pin access 7 minutes, routing 25 minutes, design repair 18 minutes, one pass of setup and hold repair 49 minutes). On trial 8's routed database the repair stage after routing spent 15 minutes in design repair and an hour in hold repair before routing again. Detailed routing's peak at 8 threads is not measured yet, so `make signoff` without swap is unproven.
 - The project's final check reports the clock arrival at the port registers, and leaves the scan ports out of that set, since scan_en reaches every scan flop. The SDC sets no clock-path slew limit, so there is no clock-slew check of the project's own; sign-off judges clock slew at TT (signoff/pending).
