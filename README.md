@@ -4,7 +4,7 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 ![trial 8 after detailed routing and fill: standard cells grey, macros blue, pin channels red](runs/trial-8-route-small.png)
 
-The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9 to 13 rebuild the base layout with a new power grid, clock tree and repair stages. Trial 13 is the first of them to pass global routing, with no overflow after 20 rounds once the router's reserve on M6 and M7 was cut to 10% (runs/trial-13.rst); its detailed route was still running when this was written, so the sign-off figures below are still trial 8's. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst). The ECO revision has passed its bench and has a sign-off configuration; its layout stage has run only on trial 8's routed database, where the comparison with the base and sign-off's frozen check passed.
+The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9 to 13 rebuild the base layout with a new power grid, clock tree and repair stages. Trials 13 and 16 are the first of them to pass global routing, with no overflow after 20 and 15 rounds once the router's reserve on M6 and M7 was cut to 10% (runs/trial-13.rst, runs/trial-16.rst); trial 13's detailed route was still running when this was written, so the sign-off figures below are still trial 8's. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst). The ECO revision has passed its bench and has a sign-off configuration; its layout stage has run only on trial 8's routed database, where the comparison with the base and sign-off's frozen check passed.
 
 ## Targets and results
 
@@ -68,7 +68,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 Every failing sign-off check has a row in signoff/pending with its figure and what has been done since; runs/trial-8.rst has the paths and reports behind trial 8's figures.
 
-- Timing after routing is still trial 8's (setup -1.354 ns, hold -0.305 ns at SS, 3,939 slew misses). Setup repair now runs after the tree and in the global route stage, and a repair stage after routing (flow/scripts/route_repair.tcl) repairs on extracted parasitics and routes the changed nets again. Trial 13 shows the gap that remains: -112.9 ps after its tree with placement parasitics, but -595.9 ps at SS after the global route stage's own repair with global-route parasitics (8,487 endpoints, the worst at buffer SRAM write data). Why the routed estimate is so much worse is not traced yet.
+- Timing after routing is still trial 8's (setup -1.354 ns, hold -0.305 ns at SS, 3,939 slew misses). Setup repair now runs after the tree and in the global route stage, and a repair stage after routing (flow/scripts/route_repair.tcl) repairs on extracted parasitics and routes the changed nets again. Trial 13 shows the gap that remains: -112.9 ps after its tree with placement parasitics, but -595.9 ps at SS after the global route stage's own repair with global-route parasitics (8,487 endpoints, the worst at buffer SRAM write data). Trial 16, from another placement, came to -255.5 ps there. Why the routed estimate is so much worse than the placement one is not traced yet.
 - Global routing converges since the reserve on M6 and M7 was cut to 10% (trial 13: 0 overflow after 20 rounds, against 2,070 at round 10 for trial 12). Holding the buffer's read register at the centre of its banks instead (trial 14) pulled the ordering table apart and was taken out.
 - Static IR drop and DRC are trial 8's figures; the new grid has had only the flow's own drop estimate. The rtl check passes on the new synthesized netlist (runs/rtl-names.rst), but on no layout yet.
 - Port-register skew: 149.6 ps at sign-off on trial 8. The port registers more than 35 ps early now get a buffer level at the end of the tree stage and in the repair stage after routing; on trial 15's tree a probe of that step left them within 46.6 ps of their mean at SS with placement parasitics. The clock-gate enables are among the worst setup endpoints after the tree, because each gate is clocked two buffer levels before its registers.
