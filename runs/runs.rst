@@ -237,7 +237,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - 1:48:11, 49.0 GB (14 threads, 40 GB of swap added)
      - not run
      - not run
-     - running when this was written (trial 13)
+     - trial 13: pin access 47:59, first round at 60% after 70 minutes, 36.8 GB so far (8 threads); running when this was written
    * - fill, final report, GDS
      - 0:21, 8:29 (6.5 GB), 0:24
      - not run

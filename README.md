@@ -74,5 +74,5 @@ Every failing sign-off check has a row in signoff/pending with its figure and wh
 - Port-register skew: 149.6 ps at sign-off on trial 8. The port registers more than 35 ps early now get a buffer level at the end of the tree stage and in the repair stage after routing; on trial 15's tree a probe of that step left them within 46.6 ps of their mean at SS with placement parasitics. The clock-gate enables are among the worst setup endpoints after the tree, because each gate is clocked two buffer levels before its registers.
 - The port reset synchronizers (runs/port-resets.rst) have passed the bench only; no layout of that RTL has been routed in detail. Trial 16, built from it, passed global routing with no overflow and -255.5 ps of setup at SS on global-route parasitics (runs/trial-16.rst).
 - The ECO revision's layout stage routes the touched nets in a cut-down copy of the block, since a detailed route of the whole block grew past 25 GB. On trial 8's routed database it added 39 cells and moved none, and `make eco-compare`, the ECO netlist's scan shift simulation and sign-off's frozen check with signoff/lomami_rrp_eco.toml passed (runs/eco-trial-8.rst). The ECO's new paths miss setup after routing behind the base's slow nets, its equivalence against the patched RTL is not shown, and the rest of its sign-off has not been run. The hand-off views have been built only from trial 8's database, and `make signoff` does not yet build the ECO revision's views.
-- The flow from a clean checkout to sign-off takes longer than a session. Trial 13's global route stage took 1:44 (pin access 7 minutes, routing 25 minutes, design repair 18 minutes, one pass of setup and hold repair 49 minutes). On trial 8's routed database the repair stage after routing spent 15 minutes in design repair and an hour in hold repair before routing again. Detailed routing's peak at 8 threads is not measured yet, so `make signoff` without swap is unproven.
+- The flow from a clean checkout to sign-off takes longer than a session. Trial 13's global route stage took 1:44 (pin access 7 minutes, routing 25 minutes, design repair 18 minutes, one pass of setup and hold repair 49 minutes). On trial 8's routed database the repair stage after routing spent 15 minutes in design repair and an hour in hold repair before routing again. Trial 13's detailed route reached 36.8 GB on 8 threads in its first round, and its pin access alone took 48 minutes (runs/trial-13.rst), so `make signoff` without swap is unproven.
 - The project's final check reports the clock arrival at the port registers, and leaves the scan ports out of that set, since scan_en reaches every scan flop. The SDC sets no clock-path slew limit, so there is no clock-slew check of the project's own; sign-off judges clock slew at TT (signoff/pending).
