@@ -49,7 +49,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit c42cb7c ran `.ci/run` with an empty HOME in 24.3 minutes on the build machine, against the aim of 20.
 
-`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation (`make signoff-eco`). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics with the changed nets routed again, then fill) and `final`. Detailed routing runs on a pinned 8 threads with glibc's malloc arenas capped; trial 8's route, on 14 threads, grew to 47.8 GB and needed a swap file added outside the repository, and the peak at 8 threads has not been measured yet.
+`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation (`make signoff-eco`). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics with the changed nets routed again, then fill) and `final`. Detailed routing runs on a pinned 8 threads with glibc's malloc arenas capped; trial 8's route, on 14 threads, grew to 47.8 GB and needed a swap file added outside the repository, and trial 13's, on 8 threads, reached 36.8 GB in its first round.
 
 The ECO revision: `make eco-src` applies eco/rtl.patch and eco/tb.patch to a copy of the RTL and bench in build/eco/src, `make eco-bench` runs its bench, and `make eco-bench-test` shows each revision's buffer-arbitration check failing on the other revision's RTL and on an arbiter whose headers go after 7 cycles. Other targets: `make picture`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
 
