@@ -1,5 +1,5 @@
 ECO on trial 8: header ages in the write arbiter
-===============================================
+================================================
 
 The ECO revision of the write arbiter (eco/rtl.patch) lets an ACK or atomic header that has waited 8 cycles take the next write slot. We took it into trial 8's routed database with the scripted stage of commit 886a98f, on 4 threads, in build/lomami_rrp_eco:
 

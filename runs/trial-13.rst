@@ -129,7 +129,9 @@ The setup slack with global-route parasitics is 483 ps worse than the tree stage
          1548.2 ^ u_buffer.bank_g[0].u_alloc.row[0]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
          -582.2   slack (VIOLATED)
 
-So the tree that the tree stage judged within 445 to 566 ps at SS spreads further once its wires follow global routes, and 131 ps of arrival difference, derates included, lands on one of the longest paths. Both points are for the next trials: the tree's spread on routed wires, and the allocator's path length. Detailed route
+So the tree that the tree stage judged within 445 to 566 ps at SS spreads further once its wires follow global routes, and 131 ps of arrival difference, derates included, lands on one of the longest paths. Both points are for the next trials: the tree's spread on routed wires, and the allocator's path length.
+
+Detailed route
 --------------
 
 The detailed route runs on 8 threads with glibc's malloc arenas capped, beside other runs. Its pin access took 47:59 (3:51:58 of CPU time, against 1:02:57 for trial 8's), at 2.7 GB. The first round then grew to 32.2 GB in 18 minutes and stayed between 30 and 37 GB, with 38,656 violations at 60% of the round after 70 minutes. The route was still running when this record was written, so the stage's time, its final peak and the markers are not known yet. With 36.8 GB resident at 8 threads, a whole make signoff without swap on the 48 GiB machine is not yet shown, and the other runs of this session had to keep to the memory that was left.
