@@ -339,6 +339,7 @@ The outline is a rectangle about twice as wide as tall, at 52% starting utilizat
 - An east column of about 38 um, full height, holds the framer and the transmit output registers next to the ``tx_`` pins.
 - West and east pins use M4 and M6, north pins M5 and M7. Stream pins keep bit order, with each ``tkeep`` bit beside its byte lane.
 - Over a macro M1 to M4 are blocked, so M6 is the only horizontal routing layer there, and every net from the south row's read data to the east runs over the abutted buffer and replay macros. Global routing keeps 25% of M2 to M5 in reserve for the detailed router, as the platform does, but only 10% of M6 and M7, which hold no cell pins. With 25% on every layer trials 9, 10 and 12 did not converge over the 84 um macros, and with 10% on M6 and M7 trial 13 converged in 20 rounds (runs/trial-13.rst).
+- Global routing chooses layers by resistance for the critical nets. M2 is about 30% more resistive than M3 and M6 about 70% less, and the placement estimate takes roughly M3's value for every wire, so a long net left on M2 to M4 was much slower than placement predicted. On trial 17's tree the stock layer choice gave -372.6 ps of setup at SS before repair, and the resistance-aware one -95.1 ps (runs/trial-17.rst).
 
 Power and clock
 ---------------

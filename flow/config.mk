@@ -112,8 +112,14 @@ export UPPER_ROUTE_ADJUSTMENT = 0.10
 # hands such a remainder to detailed routing, which clears it or reports it as shorts, and the
 # overflow is recorded with the run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The placement estimate takes about M3's resistance for every wire, and the stock router left long
+# nets on M2 to M4. Resistance-aware routing moves the critical nets' long runs up: on trial 17's tree
+# setup at SS before repair went from -372.6 ps (-881 ns TNS) to -95.1 ps (-43 ns), with no overflow.
+export ENABLE_RESISTANCE_AWARE = 1
 export GLOBAL_ROUTE_REPAIR_MAX_PASSES = 1
-export ROUTE_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
+# Trial 17's design repair after global routing left a long-wire buffer more than 60 um from any
+# row, and legalization stopped with DPL-0036. The stages after the tree reach 150 um instead.
+export ROUTE_PLACEMENT_ARGS = -max_displacement {150 150}
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route_report.tcl
 # Detailed routing stops after 20 rounds, in place of the flow's 64, so that a route that does not
 # converge ends within the session and its remaining markers are recorded with the run.

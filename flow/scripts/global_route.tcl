@@ -51,8 +51,8 @@ set ::env(TNS_END_PERCENT) $::env(LAYOUT_TNS_END_PERCENT)
 # LEGALIZATION REACH
 # The stage legalizes its repair buffers with the placer's default reach of 27 um. On trial 13,
 # 17 of the long-wire buffers that design repair put over the 84 um macros lay farther than that
-# from a row, and the stage stopped with DPL-0036. Its calls without arguments take the reach of
-# the other stages instead.
+# from a row, and the stage stopped with DPL-0036. Its calls without arguments take
+# ROUTE_PLACEMENT_ARGS instead.
 if {[info commands ::detailed_placement_default] eq ""} {
   rename ::detailed_placement ::detailed_placement_default
 }
