@@ -389,7 +389,8 @@ Power and clock
 - The core reset synchronizer drives six registered copies, one beside each large unit (ingress, context pipeline, ordering table, atomic unit, buffer manager, framer), and the configuration unit. The units' resets therefore assert and release one cycle after the synchronizer's. A single net to every register with a reset missed the period by 72 ps after placement (runs/trial-6.rst).
 - The readies on the west edge and ``tx_tvalid`` on the east edge are gated by two more synchronizers of ``core_rst_n``, one by each edge's pins, so the ports close in the cycle ``core_rst_n`` falls. Gated by the core synchronizer in the middle of the die, ``atomic_ready`` missed its output budget by 179 ps (trial 8). A port synchronizer may release a cycle before or after the core synchronizer, which cannot open a port early, because each port also waits for a register of its unit (``port_open`` in the ingress, ``tx_valid`` in the framer) that the unit's own reset copy clears.
 - ``core_clk`` enters at the middle of the north edge. One tree serves registers, clock gates and macro clock pins, and the 22 macro clock pins are scheduled about 30 ps early for hold at FF. ``fabric_clk`` serves only the configuration unit next to the AHB pins.
-- A clock gate whose registers spread over more than 40 um gets a copy at the centre of each further 40 um square of them. Every gate starts at ICGx2, and after the tree each one is sized up until its output slew at SS is 40 ps or less (trial 8's ICGx1 gates drove routed gated clocks at up to 578 ps).
+- The registers of each clock gate are split into groups of at most 16 within 16 um, and each group gets a copy of the gate at its centre. The tree is built down to the gates and the ungated registers only, and each gate drives its group without buffers, so a gate's clock pin runs one gate delay ahead of its registers. With a subtree under every gate (two buffer levels, even under gates of a few registers) the gates ran about 110 ps ahead, the enables missed setup by up to 141 ps after the tree's repair, and the ungated registers waited behind ten delay buffers (trial 17). Synthesis gives 1,144 gates, which become 4,751 (runs/trial-18.rst).
+- Every gate starts at ICGx2, and after the tree each one is sized up until its output slew at SS is 40 ps or less (trial 8's ICGx1 gates drove routed gated clocks at up to 578 ps).
 - After the tree, port registers more than 35 ps before the mean clock arrival of all port registers at SS get a buffer level of their own (BUFx4). Sign-off holds them within 50 ps of that mean, and the tree builder left the transmit data registers behind the framer's clock gate copies 50 to 58 ps early on trial 12, since each copy drives its registers without a buffer level.
 - The tree is built without the tree builder's obstruction mode, which takes each macro row with its channel blockages as one rectangle and moves every buffer inside it to the rectangle's edge. On trial 8 that lined up the buffers of the gated subtrees at y = 86 and 116 um, where global routing overflowed last (runs/trial-9.rst).
 

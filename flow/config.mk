@@ -75,7 +75,10 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # edges, at y = 86 and 116 um, where 1,000 buffers each lined up and global routing overflowed.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_obstruction_aware
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
-export CLOCK_GATE_SPAN_UM = 40
+# Each clock gate drives at most CLOCK_GATE_MAX_SINKS registers within CLOCK_GATE_SPAN_UM, without a
+# tree of its own, so that its clock pin is one gate delay ahead of its registers (runs/trial-18.rst).
+export CLOCK_GATE_SPAN_UM = 16
+export CLOCK_GATE_MAX_SINKS = 16
 export CLOCK_GATE_TREE_CELL = ICGx2_ASAP7_75t_R
 export CLOCK_GATE_SLEW_PS = 40
 export SKIP_CTS_REPAIR_TIMING = 1

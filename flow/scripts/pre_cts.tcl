@@ -30,11 +30,24 @@ utl::info FLW 851 "pre_cts: [llength $::macro_clock_pins] SRAM clock pins taken 
 
 # CLOCK GATE CLONES
 # Synthesis gives each enable one gate, and some gates clock registers spread over the whole buffer
-# row. The subtree under such a gate sets the insertion delay, and the tree builder then delays every
-# other branch to match it. A gate whose registers spread further than CLOCK_GATE_SPAN_UM therefore
-# has them split into squares of that size, and every square beyond the largest gets a copy of the
-# gate at its centre.
+# row. The tree builder puts two buffer levels under every gate, whatever its size, so each gate's
+# clock pin ran about 110 ps ahead of its registers on trial 17, and its enable lost that time.
+# The registers of each gate are therefore split, by halving the longer side, into groups of at most
+# CLOCK_GATE_MAX_SINKS within CLOCK_GATE_SPAN_UM, and each group gets its own copy of the gate at its
+# centre, which drives it without a tree.
 set span [expr {round($::env(CLOCK_GATE_SPAN_UM) * $dbu)}]
+set max_sinks $::env(CLOCK_GATE_MAX_SINKS)
+proc split_sinks {sinks span max_sinks} {
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= $max_sinks && max($width, $height) <= $span} { return [list $sinks] }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $max_sinks] \
+    [split_sinks [lrange $sorted $half end] $span $max_sinks]]
+}
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set gates {}
 foreach inst [$block getInsts] {
@@ -53,14 +66,11 @@ foreach gate $gates {
     lassign [$sink getAvgXY] found x y
     lappend sinks [list $sink $x $y]
   }
-  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-  if {![llength $sinks] || max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) <= $span} continue
+  if {![llength $sinks]} continue
+  set groups [split_sinks $sinks $span $max_sinks]
+  if {[llength $groups] < 2} continue
   set squares {}
-  foreach sink $sinks {
-    lassign $sink iterm x y
-    dict lappend squares "[expr {($x - [lindex $xs 0]) / $span}],[expr {($y - [lindex $ys 0]) / $span}]" $sink
-  }
+  foreach group $groups { dict set squares [dict size $squares] $group }
   set keys [lsort [dict keys $squares]]
   set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
     [concat {*}[lmap key $keys {list $key [llength [dict get $squares $key]]}]]] 0]
@@ -145,3 +155,21 @@ foreach clock [all_clocks] {
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
 }
+
+# TREE NETS
+# The tree is built from the root buffers down to the gates and the ungated registers. A gated net
+# left out of the list gets no tree of its own.
+set tree_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    if {$port eq "NULL"} continue
+    foreach iterm [[$port getNet] getITerms] {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend tree_nets [[$output getNet] getName] }
+      }
+    }
+  }
+}
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
+utl::info FLW 865 "pre_cts: tree built on $tree_nets"
