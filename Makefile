@@ -108,11 +108,14 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(KEYS)/cts.key
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(KEYS)/route.key
 	$(ORFS) do-5_1_grt
 
-# Detailed routing of trial 8 on 14 threads grew to 47.8 GB in its first round and kept 39 GB to the
-# end. The router now runs on ROUTE_CORES threads, pinned because its result depends on the count,
-# and with glibc's per-thread malloc arenas capped. The run records give the peak that results.
+# The router runs on ROUTE_CORES threads, pinned because its result depends on the count. With
+# glibc's allocator trial 8 grew to 47.8 GB on 14 threads, and with its arenas capped at two the
+# threads queued on the allocator: trial 18's pin access had used 130 minutes of CPU time for half
+# its rows after 27 minutes. With jemalloc it took 5:55 and 46 minutes of CPU time (runs/trial-18.rst).
+JEMALLOC := /lib/x86_64-linux-gnu/libjemalloc.so.2
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/route.key
-	MALLOC_ARENA_MAX=2 $(ORFS) do-5_2_route NUM_CORES=$(ROUTE_CORES)
+	test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)" >&2; exit 1; }
+	LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route NUM_CORES=$(ROUTE_CORES)
 
 # The repair after routing runs as the hook ahead of the filler cells (PRE_FILLCELL_TCL), so a change
 # to it reruns only that step.

@@ -194,6 +194,28 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - 0 after 15 rounds
      - not run
      - 81,445
+   * - trial-17
+     - a0d3ee7
+     - 32
+     - global route with its repair
+     - 160,487 after the tree, 161,375 after global route
+     - -141.2 (after the tree), -44.0 (global-route parasitics)
+     - -26.4 (after the tree), -2.03 (global route)
+     - -5.7 after the tree; +15.6 at SS, -1.6 at FF after global route
+     - 0
+     - not run
+     - 81,445
+   * - trial-18
+     - a0d3ee7
+     - 32
+     - detailed route started
+     - 153,946 after the tree, 154,640 after global route
+     - -169.9 (after the tree), -4.7 (global-route parasitics)
+     - -19.8 (after the tree), -0.018 (global route)
+     - -5.1 after the tree; +14.8 at SS, +4.7 at FF after global route
+     - 0 after 12 extra rounds
+     - not run
+     - 81,445
 
 Stage times and peak memory
 ---------------------------
@@ -208,38 +230,46 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - trial-9
      - trial-10
      - trials 12 and 13
+     - trials 17 and 18
    * - floorplan
      - 3:23, 1.5 GB
      - 2:00, 1.5 GB
      - 2:05, 1.5 GB
      - 1:51, 1.5 GB
+     - 2:07, 1.5 GB (trial 17)
    * - global placement
      - 15:18, 3.1 GB
      - 18:17, 3.1 GB
      - 10:16, 3.1 GB
      - 14:19, 3.1 GB
+     - 11:11, 3.1 GB
    * - resizing, detailed placement, repair step
      - 4:37, 4:45, 5:47
      - 1:19, 2:29, 1:21
      - 1:13, 3:24, 1:22
      - 1:04, 2:36, 1:50
+     - 1:23, 3:47, 1:48
    * - clock tree and its repair
      - 23:16, 4.2 GB (no setup repair)
      - 49:42, 4.6 GB
      - 34:47, 4.2 GB
      - 56:28, 4.4 GB
+     - 49:00, 4.0 GB (trial 17); 37:20, 4.2 GB (trial 18)
    * - global route
      - 1:37:49, 6.0 GB (12 threads, no repair)
      - stopped after 1:59 (5.2 GB resident when last read)
      - stopped after 1:17
      - 1:44:12, 6.3 GB (trial 13, with its repair)
+     - 1:36:17, 6.8 GB (trial 17); 1:09:56, 6.7 GB (trial 18), both with the resistance-aware layer choice and their repair
    * - detailed route
      - 1:48:11, 49.0 GB (14 threads, 40 GB of swap added)
      - not run
      - not run
-     - trial 13: pin access 47:59, first round at 60% after 70 minutes, 36.8 GB so far (8 threads); running when this was written
+     - trial 13: pin access 47:59, first round at 60% after 70 minutes, 36.8 GB (8 threads); stopped in its second round when the machine was replaced
+     - trial 18 (jemalloc): pin access 5:55, first round 32:55 (85,052 violations), second 38:41 (24,399), peak 46.1 GB with no swap (8 threads); stopped in its third round
    * - fill, final report, GDS
      - 0:21, 8:29 (6.5 GB), 0:24
+     - not run
      - not run
      - not run
      - not run

@@ -135,3 +135,31 @@ Trial 16 had ended the same stage at -255.5 ps and -500.7 ns with the stock laye
 
 .. image:: trial-18-grt.png
    :alt: trial 18 after the global route stage: standard cells grey, macros blue, pin channels red
+
+Detailed route
+--------------
+
+Trial 18's detailed route ran on 8 threads beside a CI run for part of its first round. It started with glibc's allocator capped at two arenas, as trials 13 and 16 had been set up, and its pin access was stopped after 27 minutes, at 40,000 of 91,537 instance rows with 130 minutes of CPU time. The global route stage's own pin access, with the default allocator, had done the whole of the same work in 8:23 (1:03:42 of CPU time). The threads were queueing on the allocator's two arenas, which also explains trial 13's 48 minutes. The route was started again with jemalloc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route, 8 threads
+     - Trial 13 (glibc, two arenas)
+     - Trial 18 (jemalloc)
+   * - pin access
+     - 47:59, 3:51:58 of CPU time
+     - 5:55, 46:28 of CPU time
+   * - first round
+     - 60% after 70 minutes, 89,311 violations at its end
+     - 32:55, 4:10:30 of CPU time, 85,052 violations
+   * - peak memory in the first round
+     - 36.8 GB, with swap
+     - 45.0 GB by the router's count, 46.1 GB resident by the kernel's
+   * - second round
+     - running when the machine was replaced
+     - 38:41, 4:54:03 of CPU time, 24,399 violations, no new peak
+
+The route was stopped at the start of its third round so that the machine was free for the CI checks, so trial 18 has no routed database, no extraction and no sign-off figures.
+
+With jemalloc the memory rises by about 5 GB a minute through each tenth of a round and falls back to 8 to 12 GB between them. The first round's peaks were 32.5, 36.6, 42.3 and 46.1 GB, and at the last one the machine had 4 GB left, with no swap. Eight threads therefore fit the 48 GiB machine only just; whether the peak follows the thread count or the router's batches of work was not measured.

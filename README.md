@@ -4,24 +4,24 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 ![trial 8 after detailed routing and fill: standard cells grey, macros blue, pin channels red](runs/trial-8-route-small.png)
 
-The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9 to 13 rebuild the base layout with a new power grid, clock tree and repair stages. Trials 13 and 16 are the first of them to pass global routing, with no overflow after 20 and 15 rounds once the router's reserve on M6 and M7 was cut to 10% (runs/trial-13.rst, runs/trial-16.rst); trial 13's detailed route was still running when this was written, so the sign-off figures below are still trial 8's. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst). The ECO revision has passed its bench and has a sign-off configuration; its layout stage has run only on trial 8's routed database, where the comparison with the base and sign-off's frozen check passed.
+The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9 to 18 rebuild the base layout with a new power grid, clock tree and repair stages. Global routing converges since the router's reserve on M6 and M7 was cut to 10% (trial 13). Trial 17 found that the stock layer choice left long nets on the resistive lower layers, which made setup at global route up to 480 ps worse than at placement; routed by resistance, trial 18, whose clock gates now drive their registers directly, ends the global route stage at -4.7 ps of setup at SS (runs/trial-17.rst, runs/trial-18.rst). No layout of the new grid has finished detailed routing yet, so the sign-off figures below are still trial 8's. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst). The ECO revision has passed its bench and has a sign-off configuration; its layout stage has run only on trial 8's routed database, where the comparison with the base and sign-off's frozen check passed.
 
 ## Targets and results
 
-Figures name the run that made them. "signoff-t8" is the whole sign-off run on trial 8's routed database; figures of trials 9 to 15 come from the flow's own stage reports, or from probes on a stage's database outside the flow, before detailed routing; they use placement parasitics unless the row says global-route parasitics.
+Figures name the run that made them. "signoff-t8" is the whole sign-off run on trial 8's routed database; figures of trials 9 to 18 come from the flow's own stage reports, or from probes on a stage's database outside the flow, before detailed routing; they use placement parasitics unless the row says global-route parasitics.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -1.354 ns, 13,162 endpoints failing (signoff-t8); after the tree: -72.0 ps before hold repair (trial 10), -112.9 ps (trial 12); after the global route stage's repair, with global-route parasitics: -595.9 ps (trial 13), -255.5 ps (trial 16) | not built |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -1.354 ns, 13,162 endpoints failing (signoff-t8); after the tree: -72.0 ps before hold repair (trial 10), -112.9 ps (trial 12); after the global route stage's repair, with global-route parasitics: -595.9 ps (trial 13), -255.5 ps (trial 16), -4.7 ps and -18.4 ps TNS (trial 18) | not built |
 | fabric clock at SS, setup | 500 MHz | met (signoff-t8) | not built |
-| hold | slack at least 0 at every corner | routed: -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the tree +7.1 ps (trial 12); after the global route stage's repair -79.0 ps at SS, -125.5 ps at FF (trial 13), -62.6 ps at SS, -104.0 ps at FF (trial 16) | not built |
+| hold | slack at least 0 at every corner | routed: -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the tree +7.1 ps (trial 12); after the global route stage's repair -79.0 ps at SS, -125.5 ps at FF (trial 13), -62.6 ps at SS, -104.0 ps at FF (trial 16), +14.8 ps at SS, +4.7 ps at FF (trial 18) | not built |
 | port-register skew | at most 50 ps | 149.6 ps at SS (signoff-t8); on trial 15's tree with the port buffer level, 491.4 to 571.2 ps at SS, 46.6 ps from the mean at most (placement parasitics, probe) | not built |
 | idle ACK latency | at most 14 cycles | 13 cycles (signoff-t8 bench) | 13 cycles (make eco-bench) |
 | transmit throughput | 512 Gb/s | 512 Gb/s (signoff-t8 bench) | 512.00 Gb/s (make eco-bench) |
 | read-response delay spread under load | none set, stated for the customer | 45 cycles, deviation 8.11 (bench workload run) | 51 cycles, deviation 8.72 (make eco-bench) |
 | coverage | 90% of lines and branches | 100% of lines, 99.58% of branches (signoff-t8) | not run |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 (signoff-t8) | not run |
-| cells | about 50,000 (ceiling 150,000 synthesized) | 133,921 synthesized; 160,513 after the tree (trial 9) | not built |
+| cells | about 50,000 (ceiling 150,000 synthesized) | 133,921 synthesized; 160,513 after the tree (trial 9); 153,946 after the tree and 154,640 after global route (trial 18) | not built |
 | die outline | 82,756 to 82,758 um2 | 82,756.8 um2, 405.432 x 204.12 um (signoff-t8) | the same outline |
 | starting utilization | 52% | 51.99% (trial 8, make check-final) | not built |
 | SLVT share | at most 35% | 6.46% (trial 8, make check-final) | not built |
@@ -49,11 +49,11 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit c42cb7c ran `.ci/run` with an empty HOME in 24.3 minutes on the build machine, against the aim of 20.
 
-`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation (`make signoff-eco`). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics with the changed nets routed again, then fill) and `final`. Detailed routing runs on a pinned 8 threads with glibc's malloc arenas capped; trial 8's route, on 14 threads, grew to 47.8 GB and needed a swap file added outside the repository, and trial 13's, on 8 threads, reached 36.8 GB in its first round.
+`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation (`make signoff-eco`). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics with the changed nets routed again, then fill) and `final`. Detailed routing runs on a pinned 8 threads with jemalloc in place of glibc's allocator. Trial 8's route, on 14 threads with glibc, grew to 47.8 GB and needed a swap file added outside the repository; trial 13's, on 8 threads with glibc's arenas capped at two, reached 36.8 GB in its first round but spent most of its time waiting on the allocator.
 
 The ECO revision: `make eco-src` applies eco/rtl.patch and eco/tb.patch to a copy of the RTL and bench in build/eco/src, `make eco-bench` runs its bench, and `make eco-bench-test` shows each revision's buffer-arbitration check failing on the other revision's RTL and on an arbiter whose headers go after 7 cycles. Other targets: `make picture`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
 
-Tools the project needs, all installed on the build machine: the `signoff` command, which is the project's sign-off; OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform; Yosys with `read_slang`; Verilator 5; Icarus Verilog (Debian package `iverilog`) for the four-state simulation; `patch` for the ECO revision's copy; KLayout for the GDS and the layout pictures; rumur for `make model` (Debian package `rumur`); Python 3 with PyYAML for the flow's scripts.
+Tools the project needs, all installed on the build machine: the `signoff` command, which is the project's sign-off; OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform; Yosys with `read_slang`; Verilator 5; Icarus Verilog (Debian package `iverilog`) for the four-state simulation; `patch` for the ECO revision's copy; jemalloc (Debian package `libjemalloc2`) for the detailed router; KLayout for the GDS and the layout pictures; rumur for `make model` (Debian package `rumur`); Python 3 with PyYAML for the flow's scripts.
 
 ## Documents
 
@@ -68,11 +68,11 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 Every failing sign-off check has a row in signoff/pending with its figure and what has been done since; runs/trial-8.rst has the paths and reports behind trial 8's figures.
 
-- Timing after routing is still trial 8's (setup -1.354 ns, hold -0.305 ns at SS, 3,939 slew misses). Setup repair now runs after the tree and in the global route stage, and a repair stage after routing (flow/scripts/route_repair.tcl) repairs on extracted parasitics and routes the changed nets again. Trial 13 shows the gap that remains: -112.9 ps after its tree with placement parasitics, but -595.9 ps at SS after the global route stage's own repair with global-route parasitics (8,487 endpoints, the worst at buffer SRAM write data). Trial 16, from another placement, came to -255.5 ps there. Why the routed estimate is so much worse than the placement one is not traced yet.
+- Timing after routing is still trial 8's (setup -1.354 ns, hold -0.305 ns at SS, 3,939 slew misses). Setup repair now runs after the tree and in the global route stage, and a repair stage after routing (flow/scripts/route_repair.tcl) repairs on extracted parasitics and routes the changed nets again. The gap between placement and global route that trials 13 and 16 showed (-595.9 and -255.5 ps after the stage's repair) came from the router's layer choice, and trial 18 closes the stage at -4.7 ps at SS. How much of that survives detailed routing and extraction is not known yet.
 - Global routing converges since the reserve on M6 and M7 was cut to 10% (trial 13: 0 overflow after 20 rounds, against 2,070 at round 10 for trial 12). Holding the buffer's read register at the centre of its banks instead (trial 14) pulled the ordering table apart and was taken out.
 - Static IR drop and DRC are trial 8's figures; the new grid has had only the flow's own drop estimate. The rtl check passes on the new synthesized netlist (runs/rtl-names.rst), but on no layout yet.
 - Port-register skew: 149.6 ps at sign-off on trial 8. The port registers more than 35 ps early now get a buffer level at the end of the tree stage and in the repair stage after routing; on trial 15's tree a probe of that step left them within 46.6 ps of their mean at SS with placement parasitics. The clock-gate enables are among the worst setup endpoints after the tree, because each gate is clocked two buffer levels before its registers.
 - The port reset synchronizers (runs/port-resets.rst) have passed the bench only; no layout of that RTL has been routed in detail. Trial 16, built from it, passed global routing with no overflow and -255.5 ps of setup at SS on global-route parasitics (runs/trial-16.rst).
 - The ECO revision's layout stage routes the touched nets in a cut-down copy of the block, since a detailed route of the whole block grew past 25 GB. On trial 8's routed database it added 39 cells and moved none, and `make eco-compare`, the ECO netlist's scan shift simulation and sign-off's frozen check with signoff/lomami_rrp_eco.toml passed (runs/eco-trial-8.rst). The ECO's new paths miss setup after routing behind the base's slow nets, its equivalence against the patched RTL is not shown, and the rest of its sign-off has not been run. The hand-off views have been built only from trial 8's database, and `make signoff` does not yet build the ECO revision's views.
-- The flow from a clean checkout to sign-off takes longer than a session. Trial 13's global route stage took 1:44 (pin access 7 minutes, routing 25 minutes, design repair 18 minutes, one pass of setup and hold repair 49 minutes). On trial 8's routed database the repair stage after routing spent 15 minutes in design repair and an hour in hold repair before routing again. Trial 13's detailed route reached 36.8 GB on 8 threads in its first round, and its pin access alone took 48 minutes (runs/trial-13.rst), so `make signoff` without swap is unproven.
+- The flow from a clean checkout to sign-off takes longer than a session. On the new build machine trial 17 took 7 minutes to synthesize, 22 to place and 49 for the tree, and trial 18's global route stage took 1:10 (8 minutes of pin access, 28 of routing, 10 of design repair, 18 of setup and hold repair). Trial 18's detailed route, with jemalloc, took 5:55 for pin access and 32:55 and 38:41 for its first two rounds (85,052 and then 24,399 violations), and peaked at 46.1 GB with no swap, which leaves too little of the 48 GiB machine; it was stopped in its third round (runs/trial-18.rst). On trial 8's routed database the repair stage after routing spent 15 minutes in design repair and an hour in hold repair before routing again, so `make signoff` without swap is unproven.
 - The project's final check reports the clock arrival at the port registers, and leaves the scan ports out of that set, since scan_en reaches every scan flop. The SDC sets no clock-path slew limit, so there is no clock-slew check of the project's own; sign-off judges clock slew at TT (signoff/pending).
