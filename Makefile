@@ -118,9 +118,10 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/route.key
 	LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route NUM_CORES=$(ROUTE_CORES)
 
 # The repair after routing runs as the hook ahead of the filler cells (PRE_FILLCELL_TCL), so a change
-# to it reruns only that step.
+# to it reruns only that step. It ends with a detailed route, hence the same allocator.
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(KEYS)/route_repair.key
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)" >&2; exit 1; }
+	LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES)
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(KEYS)/final.key
 	$(ORFS) do-finish
