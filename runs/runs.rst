@@ -208,13 +208,13 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - trial-18
      - a0d3ee7
      - 32
-     - detailed route started
-     - 153,946 after the tree, 154,640 after global route
-     - -169.9 (after the tree), -4.7 (global-route parasitics)
-     - -19.8 (after the tree), -0.018 (global route)
-     - -5.1 after the tree; +14.8 at SS, +4.7 at FF after global route
+     - detailed route (70 markers left); the repair stage after it stopped at its first repair
+     - 153,946 after the tree, 154,640 after global route and detailed route
+     - -169.9 (after the tree), -4.7 (global-route parasitics), -132.4 (routed, signoff-t18-route)
+     - -19.8 (after the tree), -0.018 (global route), -96.45 (routed)
+     - -5.1 after the tree; +14.8 at SS, +4.7 at FF after global route; +9.3 at SS, -2.5 at FF routed
      - 0 after 12 extra rounds
-     - not run
+     - 70 router markers; the deck has not run
      - 81,445
 
 Stage times and peak memory
@@ -266,7 +266,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - not run
      - not run
      - trial 13: pin access 47:59, first round at 60% after 70 minutes, 36.8 GB (8 threads); stopped in its second round when the machine was replaced
-     - trial 18 (jemalloc): pin access 5:55, first round 32:55 (85,052 violations), second 38:41 (24,399), peak 46.1 GB with no swap (8 threads); stopped in its third round
+     - trial 18 (jemalloc, 8 threads): the first start was stopped in its third round; the second took 4:28:40 in all (pin access 7:14, rounds 0 to 2 about 38 minutes each, 20 rounds) and left 70 violations, peak 46.1 GB with no swap
    * - fill, final report, GDS
      - 0:21, 8:29 (6.5 GB), 0:24
      - not run

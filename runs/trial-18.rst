@@ -160,6 +160,165 @@ Trial 18's detailed route ran on 8 threads beside a CI run for part of its first
      - running when the machine was replaced
      - 38:41, 4:54:03 of CPU time, 24,399 violations, no new peak
 
-The route was stopped at the start of its third round so that the machine was free for the CI checks, so trial 18 has no routed database, no extraction and no sign-off figures.
+That start was stopped at the beginning of its third round so that the machine was free for the CI checks.
 
 With jemalloc the memory rises by about 5 GB a minute through each tenth of a round and falls back to 8 to 12 GB between them. The first round's peaks were 32.5, 36.6, 42.3 and 46.1 GB, and at the last one the machine had 4 GB left, with no swap. Eight threads therefore fit the 48 GiB machine only just; whether the peak follows the thread count or the router's batches of work was not measured.
+
+Second start, to the end
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route was started again from the same global route database, on the same machine, 8 threads and jemalloc, with nothing else running until its fourth round. It repeated the first start's first two rounds to the marker (85,052 and 24,399 violations), only slower (37:34 and 40:36), and stopped after its 20th round, the flow's limit, with 70 violations left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounds
+     - Violations at the end
+     - Time of the rounds
+   * - pin access
+     -
+     - 7:14
+   * - 0 to 2
+     - 85,052, 24,399, 23,305
+     - 37:34, 40:36, 36:19
+   * - 3 to 5
+     - 4,309, 2,091, 1,411
+     - 22:45, 12:27, 8:14
+   * - 6 to 10
+     - 1,075, 951, 682, 544, 304
+     - 5:33 to 7:13 each
+   * - 11 to 15
+     - 225, 154, 149, 134, 91
+     - about 7 minutes each
+   * - 16 to 20
+     - 75, 76, and 70 after the last
+     - 2 to 7 minutes each
+
+::
+
+   [INFO DRT-0199]   Number of violations = 70.
+   Viol/Layer          M2     M3
+   EOL                  2      0
+   Metal Spacing        0     12
+   Short                0     50
+   eolKeepOut           6      0
+   [INFO DRT-0267] cpu time = 23:26:50, elapsed time = 04:17:42, memory = 5307.57 (MB), peak = 44988.73 (MB)
+   Elapsed time: 4:28:40[h:]min:sec. CPU time: user 84741.05 sys 4001.98 (550%). Peak memory: 46068460KB.
+
+The 70 markers lie in the middle band, 17 of them around (145, 115) um and 29 between x = 240 and 260 um at y = 90 to 110 um, most of them M3 shorts of signal nets against VSS. After round 10 each round took about 7 minutes for 15 minutes of CPU time, so the router worked on fewer regions than it had threads. The route left 2,037,699 um of signal wire (M2 282,863, M3 475,175, M4 446,050, M5 239,699, M6 426,253, M7 167,656) and 2,200,616 vias. Against trial 8 that is 13% less wire, with 43% more of it on M6 and M7, which the resistance-aware global route chose. check_antennas found nothing.
+
+.. image:: trial-18-route.png
+   :alt: trial 18 after detailed routing: standard cells grey, macros blue, pin channels red
+
+Memory by thread count
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first round was repeated on the band from y = 80 to 130 um of the same global route database (67,221 instances, the rest removed and the grid drawn again), with jemalloc, once on 4 threads and once on 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, first round
+     - 4 threads
+     - 12 threads
+   * - time
+     - 31:14 (2:01:45 of CPU time)
+     - 14:49 (2:05:35 of CPU time)
+   * - violations at the end
+     - 31,116
+     - 31,116
+   * - peak by the router's count
+     - 20.6 GB
+     - 22.3 GB
+
+On both thread counts the memory rose and fell in the same steps, with its highs at the same tenths of the round. The peak therefore follows the router's batches of work, which cover a fixed share of the die, and only about 0.2 GB with each added thread. A third start of the band with jemalloc's dirty and muzzy decay set to 0 had the same 8.8 GB at its first tenth and was stopped there, so at that point the memory was live and not cached by the allocator. Its peak with that setting was not measured. For the whole block this puts 14 threads at about 46 GB by the router's count, on a machine with 46 GiB available, so the thread count stays at 8, and a round takes 35 to 40 minutes until the violations fall below about 5,000.
+
+
+Sign-off on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off ran its timing, electrical, equivalence, parasitics, power and IR checks on a copy of the routed database, before the repair stage after routing and before fill, as run signoff-t18-route (``signoff run --only`` on its own folder, 6 cores)::
+
+   FAIL  slack        42 of 48 items passed, 1512 s
+           fail setup/func/SS: -0.13238 ns (at least 0), u_order_table.kind_q[18][1]$_DFFE_PP_/QN to _223580_/ENA;
+                2628 of 79375 endpoints miss, by 96.45 ns in all
+           fail hold/func/FF: -0.002492 ns (at least 0), u_buffer.bank_g[0].u_alloc.free_rows[224]$_SDFF_PN1_/QN
+                to u_framer.u_queue.places[2][219]$_DFFE_PP_/SI; 3 of 79231 endpoints miss
+   OPEN  electrical   1 of 13 items passed, 1498 s
+           fail slew/func/SS: 535 pins over; worst _192816_/A 3.778 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst _157506_/Y 23.88 fF (at most 23.04)
+   PASS  equiv        6 of 6 items passed, 245 s
+   PASS  power        4 of 4 items passed, 1298 s
+   PASS  parasitics   3 of 3 items passed, 1505 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Trial 8, routed and filled (signoff-t8)
+     - Trial 18, routed, no repair after routing (signoff-t18-route)
+   * - setup WNS at SS, endpoints failing
+     - -1.354 ns, 13,162
+     - -132.4 ps, 2,628 (860 gate enables, 1,632 register inputs, 136 SRAM inputs)
+   * - setup TNS at SS
+     - not recorded
+     - -96.45 ns
+   * - setup WNS at TT and FF
+     - -1.095 ns, -0.932 ns
+     - +139.6 ps, +217.0 ps
+   * - hold WNS at SS and FF
+     - -0.305 ns, -0.170 ns
+     - +9.3 ps, -2.5 ps (3 endpoints)
+   * - output budgets and reset removal
+     - atomic_ready -179 ps, tx_tkeep hold -6 ps, removal -73 ps
+     - all met
+   * - slew misses at SS, capacitance misses
+     - 3,939, 28
+     - 535, 1
+
+The worst setup path starts at a register behind one clock gate and ends at the enable of another. The launching register's clock pin is reached at 456 ps and the capturing gate's at 321 ps, and 16 gates of enable logic take the rest::
+
+     12   10.9580    0.0428    0.0507    0.4532 ^ _222545_/GCLK (ICGx5_ASAP7_75t_R)
+                     0.0434    0.0031    0.4563 ^ u_order_table.kind_q[18][1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+     ...
+                     0.0761    0.0234    1.3815 v _223580_/ENA (ICGx3_ASAP7_75t_R)
+     ...
+                     0.0133    0.0005    1.3211 ^ _223580_/CLK (ICGx3_ASAP7_75t_R)
+                                        -0.1324   slack (VIOLATED)
+
+Setup fell from -4.7 ps on the global route stage's estimate to -132.4 ps after extraction, and the gate enables, which had no buffer level to spare, took most of the loss. The worst slews (3.78 ns at _192816_/A and two other pins on the same net, 1.39 ns at the test_mode port) were not traced.
+
+The IR check could not run on this copy. 697 cells that the global route stage's repair had added (hold and repair buffers) had no supply connection yet, since the flow joins new cells to the supply only in its final step. A copy with global_connect applied went to the IR check on its own.
+
+Repair stage after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair stage (flow/scripts/route_repair.tcl) then started on the routed database and stopped at its first command that changes the design::
+
+   [INFO FLW-0870] route_repair: routed, before repair, 154640 instances, slow setup -4.7 hold 14.8,
+   fast setup 215.7 hold 4.7; setup TNS -18.4 ps; 43 slew and 0 capacitance misses
+   repair_design -verbose
+   [ERROR EST-0104] inconsistent parasitics state
+
+Its figures before repair were the global route stage's to the tenth of a picosecond, so the extraction had not reached the timer. A probe on the routed database showed why: with no estimate loaded, the worst slack was the same before and after extract_parasitics, and every driver was unannotated. In this OpenROAD the extraction reaches the timer only through a SPEF, as the flow's final report does it, and the estimate from the global routes that the stage loaded first left the repair commands with two sources of parasitics. The stage now extracts, writes a SPEF and reads it for each corner, with no estimate. A second probe ran that sequence on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial 18, routed, before repair
+     - Sign-off, run signoff-t18-route
+     - Flow, SPEF for each corner
+   * - setup WNS at SS
+     - -132.4 ps
+     - -132.4 ps
+   * - setup TNS at SS
+     - -96.4 ns
+     - -107.4 ns
+   * - hold WNS at FF
+     - -2.5 ps
+     - -3.1 ps
+   * - setup WNS at FF
+     - +217.0 ps
+     - +187.2 ps
+
+repair_design then ran with the wire load warning for the nets that it changed (EST-0027) and took the flow's slew misses from 557 to 277. The rest of the stage (setup and hold repair, the reroute, fill and the final report) has not run on this layout.

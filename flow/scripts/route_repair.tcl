@@ -3,11 +3,16 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # ROUTED PARASITICS
-# Nets that repair changes are estimated from their global routes until the detailed router has
-# redrawn them, hence the estimate ahead of the extraction.
+# Extraction alone does not annotate the timer, and an estimate from the global routes ahead of it
+# stops repair_design with EST-0104, so the extraction goes through a SPEF, read for each corner.
+# Nets that repair adds or changes fall back to wire load models (EST-0027) until the reroute.
 proc routed_parasitics {} {
-  estimate_parasitics -global_routing
+  set spef $::env(RESULTS_DIR)/5_2_repair.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc placement_snapshot {} {

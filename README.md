@@ -2,9 +2,9 @@
 
 Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It classes every parsed request against its queue pair's context, returns a verdict to the receive transport, and sends ACKs, NAKs, atomic acknowledgments and read responses on a 512-bit transmit stream in PSN order per QP. The block is `lomami_rrp`, one flat ASAP7 design at 1.0 GHz with 22 SRAM macros: four context banks and two replay-log banks of `fakeram_256x128`, and a 32 KB packet buffer of sixteen `fakeram_256x64`. The NIC carries two copies.
 
-![trial 8 after detailed routing and fill: standard cells grey, macros blue, pin channels red](runs/trial-8-route-small.png)
+![trial 18 after detailed routing: standard cells grey, macros blue, pin channels red](runs/trial-18-route-small.png)
 
-The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9 to 18 rebuild the base layout with a new power grid, clock tree and repair stages. Global routing converges since the router's reserve on M6 and M7 was cut to 10% (trial 13). Trial 17 found that the stock layer choice left long nets on the resistive lower layers, which made setup at global route up to 480 ps worse than at placement; routed by resistance, trial 18, whose clock gates now drive their registers directly, ends the global route stage at -4.7 ps of setup at SS (runs/trial-17.rst, runs/trial-18.rst). No layout of the new grid has finished detailed routing yet, so the sign-off figures below are still trial 8's. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst). The ECO revision has passed its bench and has a sign-off configuration; its layout stage has run only on trial 8's routed database, where the comparison with the base and sign-off's frozen check passed.
+The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9 to 18 rebuild the base layout with a new power grid, clock tree and repair stages. Global routing converges since the router's reserve on M6 and M7 was cut to 10% (trial 13). Trial 17 found that the stock layer choice left long nets on the resistive lower layers, which made setup at global route up to 480 ps worse than at placement; routed by resistance, trial 18, whose clock gates now drive their registers directly, ends the global route stage at -4.7 ps of setup at SS (runs/trial-17.rst, runs/trial-18.rst). Trial 18 is the first layout of the new grid to finish detailed routing (70 router markers left after 20 rounds). Sign-off's timing, electrical, equivalence and power checks ran on it before the repair stage after routing (run signoff-t18-route, with --only): setup at SS is -132.4 ps against trial 8's -1.354 ns, hold misses by 2.5 ps at FF on 3 endpoints, and the port budgets and the reset removal checks pass. The repair stage after routing stopped at its first repair and has been mended, but has not run to its end, so no filled, final database of the new grid exists and IR drop, DRC, port skew and the rtl check are still trial 8's figures. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst). The ECO revision has passed its bench and has a sign-off configuration; its layout stage has run only on trial 8's routed database, where the comparison with the base and sign-off's frozen check passed.
 
 ## Targets and results
 
@@ -12,9 +12,9 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -1.354 ns, 13,162 endpoints failing (signoff-t8); after the tree: -72.0 ps before hold repair (trial 10), -112.9 ps (trial 12); after the global route stage's repair, with global-route parasitics: -595.9 ps (trial 13), -255.5 ps (trial 16), -4.7 ps and -18.4 ps TNS (trial 18) | not built |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -132.4 ps, 2,628 endpoints failing, before the repair stage after routing (trial 18, signoff-t18-route); -1.354 ns, 13,162 endpoints (signoff-t8); after the tree: -72.0 ps before hold repair (trial 10), -112.9 ps (trial 12); after the global route stage's repair, with global-route parasitics: -595.9 ps (trial 13), -255.5 ps (trial 16), -4.7 ps and -18.4 ps TNS (trial 18) | not built |
 | fabric clock at SS, setup | 500 MHz | met (signoff-t8) | not built |
-| hold | slack at least 0 at every corner | routed: -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the tree +7.1 ps (trial 12); after the global route stage's repair -79.0 ps at SS, -125.5 ps at FF (trial 13), -62.6 ps at SS, -104.0 ps at FF (trial 16), +14.8 ps at SS, +4.7 ps at FF (trial 18) | not built |
+| hold | slack at least 0 at every corner | routed: +9.3 ps at SS, -2.5 ps at FF on 3 endpoints (trial 18, signoff-t18-route); -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the tree +7.1 ps (trial 12); after the global route stage's repair -79.0 ps at SS, -125.5 ps at FF (trial 13), -62.6 ps at SS, -104.0 ps at FF (trial 16), +14.8 ps at SS, +4.7 ps at FF (trial 18) | not built |
 | port-register skew | at most 50 ps | 149.6 ps at SS (signoff-t8); on trial 15's tree with the port buffer level, 491.4 to 571.2 ps at SS, 46.6 ps from the mean at most (placement parasitics, probe) | not built |
 | idle ACK latency | at most 14 cycles | 13 cycles (signoff-t8 bench) | 13 cycles (make eco-bench) |
 | transmit throughput | 512 Gb/s | 512 Gb/s (signoff-t8 bench) | 512.00 Gb/s (make eco-bench) |
@@ -26,7 +26,7 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 | starting utilization | 52% | 51.99% (trial 8, make check-final) | not built |
 | SLVT share | at most 35% | 6.46% (trial 8, make check-final) | not built |
 | static IR drop | 3% per rail | VDD 7.82%, VSS 7.04% (signoff-t8); the new grid is judged only by the flow's estimate so far (runs/trial-9.rst) | not built |
-| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (trial 8) | not built |
+| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (trial 8; trial 18, 2,037,699 um with 29% on M6 and M7) | not built |
 | DRC | no class beyond a stock block's | 180 M6.W.2 and 58 V7.M7.EN.1 markers at the old grid's via stacks (signoff-t8) | not built |
 | LVS | clean | 7 of 7 items (signoff-t8; the kit has no LVS deck) | not built |
 | power | none set | 208.93 mW at SS on the sign-off workload (signoff-t8) | not built |
@@ -47,9 +47,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit c42cb7c ran `.ci/run` with an empty HOME in 24.3 minutes on the build machine, against the aim of 20.
+It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit 89f2ce6 ran `.ci/run` with an empty HOME in 22.8 minutes on the idle build machine, against the aim of 20, and one of commit 4b2aa51 in 31.4 minutes beside a detailed route and a routing probe.
 
-`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation (`make signoff-eco`). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics with the changed nets routed again, then fill) and `final`. Detailed routing runs on a pinned 8 threads with jemalloc in place of glibc's allocator. Trial 8's route, on 14 threads with glibc, grew to 47.8 GB and needed a swap file added outside the repository; trial 13's, on 8 threads with glibc's arenas capped at two, reached 36.8 GB in its first round but spent most of its time waiting on the allocator.
+`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation (`make signoff-eco`). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics with the changed nets routed again, then fill) and `final`. Detailed routing, and the reroute in the repair stage after it, run on a pinned 8 threads with jemalloc in place of glibc's allocator. Trial 8's route, on 14 threads with glibc, grew to 47.8 GB and needed a swap file added outside the repository; trial 13's, on 8 threads with glibc's arenas capped at two, reached 36.8 GB in its first round but spent most of its time waiting on the allocator.
 
 The ECO revision: `make eco-src` applies eco/rtl.patch and eco/tb.patch to a copy of the RTL and bench in build/eco/src, `make eco-bench` runs its bench, and `make eco-bench-test` shows each revision's buffer-arbitration check failing on the other revision's RTL and on an arbiter whose headers go after 7 cycles. Other targets: `make picture`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
 
@@ -68,11 +68,11 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 Every failing sign-off check has a row in signoff/pending with its figure and what has been done since; runs/trial-8.rst has the paths and reports behind trial 8's figures.
 
-- Timing after routing is still trial 8's (setup -1.354 ns, hold -0.305 ns at SS, 3,939 slew misses). Setup repair now runs after the tree and in the global route stage, and a repair stage after routing (flow/scripts/route_repair.tcl) repairs on extracted parasitics and routes the changed nets again. The gap between placement and global route that trials 13 and 16 showed (-595.9 and -255.5 ps after the stage's repair) came from the router's layer choice, and trial 18 closes the stage at -4.7 ps at SS. How much of that survives detailed routing and extraction is not known yet.
+- Timing after detailed routing, trial 18 before the repair stage (signoff-t18-route): setup -132.4 ps at SS on 2,628 endpoints, 860 of them clock-gate enables, hold -2.5 ps at FF on 3 endpoints, 535 slew misses at SS (worst 3.78 ns, not traced) and one capacitance miss. The global route stage had ended at -4.7 ps on its own estimate. The repair stage after routing (flow/scripts/route_repair.tcl) stopped with EST-0104 at its first repair, because this OpenROAD reaches the timer with an extraction only through a SPEF; it now reads one for each corner, and a probe of its first steps matched sign-off's setup slack to 0.1 ps. It has not yet run to its end, and the reroute that closes it may cost a detailed route of the whole block (runs/trial-18.rst).
 - Global routing converges since the reserve on M6 and M7 was cut to 10% (trial 13: 0 overflow after 20 rounds, against 2,070 at round 10 for trial 12). Holding the buffer's read register at the centre of its banks instead (trial 14) pulled the ordering table apart and was taken out.
 - Static IR drop and DRC are trial 8's figures; the new grid has had only the flow's own drop estimate. The rtl check passes on the new synthesized netlist (runs/rtl-names.rst), but on no layout yet.
 - Port-register skew: 149.6 ps at sign-off on trial 8. The port registers more than 35 ps early now get a buffer level at the end of the tree stage and in the repair stage after routing; on trial 15's tree a probe of that step left them within 46.6 ps of their mean at SS with placement parasitics. The clock-gate enables are among the worst setup endpoints after the tree, because each gate is clocked two buffer levels before its registers.
 - The port reset synchronizers (runs/port-resets.rst) have passed the bench only; no layout of that RTL has been routed in detail. Trial 16, built from it, passed global routing with no overflow and -255.5 ps of setup at SS on global-route parasitics (runs/trial-16.rst).
 - The ECO revision's layout stage routes the touched nets in a cut-down copy of the block, since a detailed route of the whole block grew past 25 GB. On trial 8's routed database it added 39 cells and moved none, and `make eco-compare`, the ECO netlist's scan shift simulation and sign-off's frozen check with signoff/lomami_rrp_eco.toml passed (runs/eco-trial-8.rst). The ECO's new paths miss setup after routing behind the base's slow nets, its equivalence against the patched RTL is not shown, and the rest of its sign-off has not been run. The hand-off views have been built only from trial 8's database, and `make signoff` does not yet build the ECO revision's views.
-- The flow from a clean checkout to sign-off takes longer than a session. On the new build machine trial 17 took 7 minutes to synthesize, 22 to place and 49 for the tree, and trial 18's global route stage took 1:10 (8 minutes of pin access, 28 of routing, 10 of design repair, 18 of setup and hold repair). Trial 18's detailed route, with jemalloc, took 5:55 for pin access and 32:55 and 38:41 for its first two rounds (85,052 and then 24,399 violations), and peaked at 46.1 GB with no swap, which leaves too little of the 48 GiB machine; it was stopped in its third round (runs/trial-18.rst). On trial 8's routed database the repair stage after routing spent 15 minutes in design repair and an hour in hold repair before routing again, so `make signoff` without swap is unproven.
+- The flow from a clean checkout to sign-off takes longer than a session. On the new build machine trial 17 took 7 minutes to synthesize, 22 to place and 49 for the tree, and trial 18's global route stage took 1:10 (8 minutes of pin access, 28 of routing, 10 of design repair, 18 of setup and hold repair). Trial 18's detailed route, with jemalloc on 8 threads, took 4:28:40 over 20 rounds and peaked at 46.1 GB with no swap, close to the machine's 48 GiB. On a band of the die its first round used 20.6 GB on 4 threads and 22.3 GB on 12, in 31 and 15 minutes, so the peak follows the router's batches and not the thread count, and more threads would shorten the route without lowering the risk much (runs/trial-18.rst). The repair stage after routing ends with another detailed route, so `make signoff` without swap is unproven.
 - The project's final check reports the clock arrival at the port registers, and leaves the scan ports out of that set, since scan_en reaches every scan flop. The SDC sets no clock-path slew limit, so there is no clock-slew check of the project's own; sign-off judges clock slew at TT (signoff/pending).
