@@ -288,7 +288,32 @@ The worst setup path starts at a register behind one clock gate and ends at the 
 
 Setup fell from -4.7 ps on the global route stage's estimate to -132.4 ps after extraction, and the gate enables, which had no buffer level to spare, took most of the loss. The worst slews (3.78 ns at _192816_/A and two other pins on the same net, 1.39 ns at the test_mode port) were not traced.
 
-The IR check could not run on this copy. 697 cells that the global route stage's repair had added (hold and repair buffers) had no supply connection yet, since the flow joins new cells to the supply only in its final step. A copy with global_connect applied went to the IR check on its own.
+The IR check could not run on this copy. 697 cells that the global route stage's repair had added (hold and repair buffers) had no supply connection yet, since the flow joins new cells to the supply only in its final step. A copy with global_connect applied went to the IR check on its own (run signoff-t18-route-ir), which took 20 minutes::
+
+   OPEN  ir           0 of 2 items passed, 1197 s
+           fail drop/VDD: 5.3711 % (at most 3), 33.8 mV at u_buffer.bank_g[0].lane_g[5].u_sram.u_ram (169.04, 21.912)
+           fail drop/VSS: 5.7808 % (at most 3), 36.4 mV at clkbuf_7_73_0_core_clk_root79275 (242.19, 85.86)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop at SS
+     - Trial 8, old grid (signoff-t8)
+     - Trial 18, new grid (signoff-t18-route-ir)
+   * - VDD, worst
+     - 7.82% at a buffer SRAM
+     - 5.37% at a buffer SRAM
+   * - VDD, worst standard cell and median
+     - 5.27%, not recorded
+     - 2.99%, 1.13%
+   * - VSS, worst
+     - 7.04% at a buffer SRAM
+     - 5.78% at two clock buffers
+   * - VSS, median
+     - not recorded
+     - 0.98%
+
+On VDD only SRAM supply pins are over 3%. On VSS the worst points are two clock buffers beside the left end cap of a short row at (242.2, 85.9) um, and 34 of the 49 standard-cell points over 3% lie within 50 um of them, so that row's ground rail is fed from far off. The drop has not been split by level, and the grid's share of M5 to M7 has not been measured.
 
 Repair stage after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

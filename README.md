@@ -4,7 +4,7 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 ![trial 18 after detailed routing: standard cells grey, macros blue, pin channels red](runs/trial-18-route-small.png)
 
-The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9 to 18 rebuild the base layout with a new power grid, clock tree and repair stages. Global routing converges since the router's reserve on M6 and M7 was cut to 10% (trial 13). Trial 17 found that the stock layer choice left long nets on the resistive lower layers, which made setup at global route up to 480 ps worse than at placement; routed by resistance, trial 18, whose clock gates now drive their registers directly, ends the global route stage at -4.7 ps of setup at SS (runs/trial-17.rst, runs/trial-18.rst). Trial 18 is the first layout of the new grid to finish detailed routing (70 router markers left after 20 rounds). Sign-off's timing, electrical, equivalence and power checks ran on it before the repair stage after routing (run signoff-t18-route, with --only): setup at SS is -132.4 ps against trial 8's -1.354 ns, hold misses by 2.5 ps at FF on 3 endpoints, and the port budgets and the reset removal checks pass. The repair stage after routing stopped at its first repair and has been mended, but has not run to its end, so no filled, final database of the new grid exists and IR drop, DRC, port skew and the rtl check are still trial 8's figures. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst). The ECO revision has passed its bench and has a sign-off configuration; its layout stage has run only on trial 8's routed database, where the comparison with the base and sign-off's frozen check passed.
+The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9 to 18 rebuild the base layout with a new power grid, clock tree and repair stages. Global routing converges since the router's reserve on M6 and M7 was cut to 10% (trial 13). Trial 17 found that the stock layer choice left long nets on the resistive lower layers, which made setup at global route up to 480 ps worse than at placement; routed by resistance, trial 18, whose clock gates now drive their registers directly, ends the global route stage at -4.7 ps of setup at SS (runs/trial-17.rst, runs/trial-18.rst). Trial 18 is the first layout of the new grid to finish detailed routing (70 router markers left after 20 rounds). Sign-off's timing, electrical, equivalence and power checks ran on it before the repair stage after routing (run signoff-t18-route, with --only): setup at SS is -132.4 ps against trial 8's -1.354 ns, hold misses by 2.5 ps at FF on 3 endpoints, and the port budgets and the reset removal checks pass. The repair stage after routing stopped at its first repair and has been mended, but has not run to its end, so no filled, final database of the new grid exists. Sign-off's IR check on a copy of the routed database gave 5.37% on VDD and 5.78% on VSS against 3% (run signoff-t18-route-ir, trial 8: 7.82% and 7.04%), while DRC, port skew and the rtl check are still trial 8's figures. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst). The ECO revision has passed its bench and has a sign-off configuration; its layout stage has run only on trial 8's routed database, where the comparison with the base and sign-off's frozen check passed.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 | die outline | 82,756 to 82,758 um2 | 82,756.8 um2, 405.432 x 204.12 um (signoff-t8) | the same outline |
 | starting utilization | 52% | 51.99% (trial 8, make check-final) | not built |
 | SLVT share | at most 35% | 6.46% (trial 8, make check-final) | not built |
-| static IR drop | 3% per rail | VDD 7.82%, VSS 7.04% (signoff-t8); the new grid is judged only by the flow's estimate so far (runs/trial-9.rst) | not built |
+| static IR drop | 3% per rail | VDD 5.37% at a buffer SRAM, VSS 5.78% at two clock buffers beside a short row's end (trial 18 routed, before the repair stage, signoff-t18-route-ir); VDD 7.82%, VSS 7.04% on the old grid (signoff-t8) | not built |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (trial 8; trial 18, 2,037,699 um with 29% on M6 and M7) | not built |
 | DRC | no class beyond a stock block's | 180 M6.W.2 and 58 V7.M7.EN.1 markers at the old grid's via stacks (signoff-t8) | not built |
 | LVS | clean | 7 of 7 items (signoff-t8; the kit has no LVS deck) | not built |
@@ -70,7 +70,7 @@ Every failing sign-off check has a row in signoff/pending with its figure and wh
 
 - Timing after detailed routing, trial 18 before the repair stage (signoff-t18-route): setup -132.4 ps at SS on 2,628 endpoints, 860 of them clock-gate enables, hold -2.5 ps at FF on 3 endpoints, 535 slew misses at SS (worst 3.78 ns, not traced) and one capacitance miss. The global route stage had ended at -4.7 ps on its own estimate. The repair stage after routing (flow/scripts/route_repair.tcl) stopped with EST-0104 at its first repair, because this OpenROAD reaches the timer with an extraction only through a SPEF; it now reads one for each corner, and a probe of its first steps matched sign-off's setup slack to 0.1 ps. It has not yet run to its end, and the reroute that closes it may cost a detailed route of the whole block (runs/trial-18.rst).
 - Global routing converges since the reserve on M6 and M7 was cut to 10% (trial 13: 0 overflow after 20 rounds, against 2,070 at round 10 for trial 12). Holding the buffer's read register at the centre of its banks instead (trial 14) pulled the ordering table apart and was taken out.
-- Static IR drop and DRC are trial 8's figures; the new grid has had only the flow's own drop estimate. The rtl check passes on the new synthesized netlist (runs/rtl-names.rst), but on no layout yet.
+- Static IR drop on the new grid is 5.37% on VDD and 5.78% on VSS (trial 18, signoff-t18-route-ir). VDD misses only at SRAM supply pins, and VSS worst at a short row whose ground rail is fed from far off. DRC is still trial 8's figure, since no GDS of the new grid exists. The rtl check passes on the new synthesized netlist (runs/rtl-names.rst), but on no layout yet.
 - Port-register skew: 149.6 ps at sign-off on trial 8. The port registers more than 35 ps early now get a buffer level at the end of the tree stage and in the repair stage after routing; on trial 15's tree a probe of that step left them within 46.6 ps of their mean at SS with placement parasitics. The clock-gate enables are among the worst setup endpoints after the tree, because each gate is clocked two buffer levels before its registers.
 - The port reset synchronizers (runs/port-resets.rst) have passed the bench only; no layout of that RTL has been routed in detail. Trial 16, built from it, passed global routing with no overflow and -255.5 ps of setup at SS on global-route parasitics (runs/trial-16.rst).
 - The ECO revision's layout stage routes the touched nets in a cut-down copy of the block, since a detailed route of the whole block grew past 25 GB. On trial 8's routed database it added 39 cells and moved none, and `make eco-compare`, the ECO netlist's scan shift simulation and sign-off's frozen check with signoff/lomami_rrp_eco.toml passed (runs/eco-trial-8.rst). The ECO's new paths miss setup after routing behind the base's slow nets, its equivalence against the patched RTL is not shown, and the rest of its sign-off has not been run. The hand-off views have been built only from trial 8's database, and `make signoff` does not yet build the ECO revision's views.
