@@ -250,6 +250,10 @@ Sign-off ran its timing, electrical, equivalence, parasitics, power and IR check
    PASS  equiv        6 of 6 items passed, 245 s
    PASS  power        4 of 4 items passed, 1298 s
    PASS  parasitics   3 of 3 items passed, 1505 s
+   FAIL  rtl          7 of 9 items passed, 2929 s
+           fail pending/registers: nothing fails under the pending row lomami_rrp:rtl:registers: remove the row
+           fail pending/macros: nothing fails under the pending row lomami_rrp:rtl:macros: remove the row
+           note: not a full proof: 215 of 111643 compare points rest on 20000 random cycles
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +279,9 @@ Sign-off ran its timing, electrical, equivalence, parasitics, power and IR check
    * - slew misses at SS, capacitance misses
      - 3,939, 28
      - 535, 1
+   * - rtl check
+     - 10,606 registers and 717 SRAM inputs differ
+     - passes, 215 of 111,643 points on random cycles
 
 The worst setup path starts at a register behind one clock gate and ends at the enable of another. The launching register's clock pin is reached at 456 ps and the capturing gate's at 321 ps, and 16 gates of enable logic take the rest::
 
