@@ -182,6 +182,59 @@ proc in_family {members net} {
   return [expr {$net ne "NULL" && [dict exists $members [$net getName]]}]
 }
 
+# The net at the head of a family, with 1 where it carries the signal and 0 for its complement.
+proc family_root {net} {
+  set polarity 1
+  while {[set driver [driver_of $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[is_inverter $inst]} {
+      set polarity [expr {!$polarity}]
+    } elseif {![is_buffer $inst]} {
+      break
+    }
+    set net [pin_net $inst A]
+  }
+  return [list $net $polarity]
+}
+
+# The family of a net together with that of its complement where synthesis built the complement
+# by a gate of its own from the same inputs (a NOR2 beside an OR2).
+proc family_with_twins {net} {
+  set members [family $net]
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return $members
+  }
+  set gate [$driver getInst]
+  if {![regexp {^(N?)(AND|OR)([0-9])x} [[$gate getMaster] getName] -> inverted kind size]} {
+    return $members
+  }
+  set inputs [lsort [lmap iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    [unbuffered [$iterm getNet]] getName
+  }]]
+  set twin_master [expr {$inverted eq "" ? "N$kind$size" : "$kind$size"}]
+  set first [$::block findNet [lindex $inputs 0]]
+  dict for {name polarity} [family $first] {
+    if {!$polarity} continue
+    foreach iterm [[$::block findNet $name] getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $gate || ![$iterm isInputSignal] ||
+          ![string match ${twin_master}x* [[$other getMaster] getName]]} continue
+      set other_inputs [lsort [lmap pin [$other getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+        [unbuffered [$pin getNet]] getName
+      }]]
+      if {$other_inputs ne $inputs} continue
+      dict for {twin_name twin_polarity} [family [pin_net $other Y]] {
+        dict set members $twin_name [expr {!$twin_polarity}]
+      }
+      eco_info "[[pin_net $other Y] getName] ([[$other getMaster] getName]) is the complement of [$net getName]"
+    }
+  }
+  return $members
+}
+
 # Logic loads of a family, as instance, pin and polarity.
 proc family_loads {members} {
   set loads {}
@@ -197,15 +250,30 @@ proc family_loads {members} {
   return $loads
 }
 
+# A gate's output value for given input values, from its Liberty function.
+proc output_value {inst values} {
+  set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+  set ports [$cell liberty_port_iterator]
+  set function ""
+  while {[$ports has_next]} {
+    set port [$ports next]
+    if {[$port function] ne ""} { set function [$port function] }
+  }
+  $ports finish
+  array set value $values
+  return [expr [string map {* && + ||} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$value(&)}]]]
+}
+
 proc input_net {inst pin} {
   set iterm [$inst findITerm $pin]
   return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
 # ARBITER IN THE BASE
-# The arbiter's nets lost their names in synthesis. The named net u_buffer.any_grant is the slot
-# (slot_free) and'ed with payload_request or an atomic header without an ACK, so both terms are
-# found from its driver, and the header registers from their surviving names.
+# The arbiter's nets lose their names in synthesis or to the repair buffers of the routed base
+# (u_buffer.payload_grant survives synthesis, but not repair). The named net u_buffer.any_grant is the slot (slot_free) and'ed with payload_request or an
+# atomic header without an ACK, so both terms are found from its driver, and the header
+# registers from their names.
 set ack_register [find_inst {ack_hdr_valid$_SDFFE_PN0P_}]
 set atomic_register [find_inst {atomic_hdr_valid$_SDFFE_PN0P_}]
 set reset_register [find_inst {buffer_rst_n$_DFF_P_}]
@@ -229,17 +297,19 @@ set any_gate [[driver_of $any_grant] getInst]
 set header_gate ""
 foreach pin {A B} {
   set gate [[driver_of [pin_net $any_gate $pin]] getInst]
-  if {[string match AO21* [[$gate getMaster] getName]] && [in_family $ack_family [input_net $gate A2]]} {
+  if {[string match AO21* [[$gate getMaster] getName]] &&
+      ([in_family $ack_family [input_net $gate A2]] && [in_family $atomic_family [input_net $gate A1]] ||
+       [in_family $ack_family [input_net $gate A1]] && [in_family $atomic_family [input_net $gate A2]])} {
     set header_gate $gate
   } else {
     set slot_free [unbuffered [pin_net $any_gate $pin]]
   }
 }
-if {$header_gate eq "" || ![in_family $atomic_family [input_net $header_gate A1]]} {
+if {$header_gate eq ""} {
   eco_error 921 "u_buffer.any_grant is not driven by the slot and the header term"
 }
 set payload_request [unbuffered [pin_net $header_gate B]]
-set slot_family [family $slot_free]
+set slot_family [family_with_twins $slot_free]
 set payload_family [family $payload_request]
 set side_driver [[driver_of $side_grant] getInst]
 if {![is_inverter $side_driver]} {
@@ -266,7 +336,10 @@ foreach load [family_loads $ack_family] {
     }
   }
   set classes [lsort $classes]
-  if {"slot" ni $classes && "payload" ni $classes} continue
+  if {"slot" ni $classes && "payload" ni $classes} {
+    eco_info "gate [$inst getName] ([[$inst getMaster] getName]) keeps ack_valid on $pin, outside the arbiter"
+    continue
+  }
   set master [[$inst getMaster] getName]
   if {[string match AO21* $master] && $pin eq "B" && $classes eq {side slot}} {
     set offer_gate $inst
@@ -277,8 +350,8 @@ foreach load [family_loads $ack_family] {
   }
   lappend arbiter_pins $load
 }
-if {$offer_gate eq "" || $ack_grant_gate eq "" || [llength $arbiter_pins] != 4} {
-  eco_error 923 "the arbiter's use of ack_valid is not four gates and the free offer"
+if {$offer_gate eq "" || $ack_grant_gate eq ""} {
+  eco_error 923 "no ACK grant gate or free offer on ack_valid"
 }
 set ack_grant [pin_net $ack_grant_gate Y]
 foreach load $arbiter_pins {
@@ -291,7 +364,7 @@ foreach load $arbiter_pins {
 set atomic_grant_not ""
 foreach load [family_loads $payload_family] {
   lassign $load inst pin
-  if {[string match OA21* [[$inst getMaster] getName]] && $pin eq "A1" && [in_family $side_family [input_net $inst B]]} {
+  if {[string match OA21* [[$inst getMaster] getName]] && $pin in {A1 A2} && [in_family $side_family [input_net $inst B]]} {
     set atomic_grant_not [pin_net $inst Y]
   }
 }
@@ -385,17 +458,108 @@ set atomic_old_not [new_net eco_atomic_header_old_n]
 set ack_old_not [new_net eco_ack_header_old_n]
 set ack_arbiter_not [new_net eco_ack_valid_arbiter_n]
 set ack_arbiter [new_net eco_ack_valid_arbiter]
-set payload_raw [new_net eco_payload_request_raw]
 add_cell NOR2x1_ASAP7_75t_R eco_atomic_header_old_gate [list A $not_atomic B $atomic_young Y $atomic_old]
 add_cell OR2x4_ASAP7_75t_R eco_atomic_header_old_n_gate [list A $not_atomic B $atomic_young Y $atomic_old_not]
 add_cell OR2x4_ASAP7_75t_R eco_ack_header_old_n_gate [list A $not_ack B $ack_young Y $ack_old_not]
 add_cell AO21x1_ASAP7_75t_R eco_ack_valid_arbiter_n_gate [list A1 $atomic_old A2 $ack_young B $not_ack Y $ack_arbiter_not]
 add_cell INVx1_ASAP7_75t_R eco_ack_valid_arbiter_gate [list A $ack_arbiter_not Y $ack_arbiter]
 
-set driver [driver_of $payload_request]
-move_pin [$driver getInst] [[$driver getMTerm] getName] $payload_raw
-add_cell AND3x2_ASAP7_75t_R eco_payload_request_gate \
-  [list A $payload_raw B $ack_old_not C $atomic_old_not Y $payload_request]
+set held_gates {}
+proc hold_for_old_headers {net polarity name} {
+  lappend ::held_gates eco_${name}_gate
+  set driver [driver_of $net]
+  set raw [new_net eco_${name}_raw]
+  move_pin [$driver getInst] [[$driver getMTerm] getName] $raw
+  if {$polarity} {
+    add_cell AND3x2_ASAP7_75t_R eco_${name}_gate [list A $raw B $::ack_old_not C $::atomic_old_not Y $net]
+  } else {
+    if {![info exists ::header_old]} {
+      set ::header_old [new_net eco_header_old]
+      add_cell NAND2x1_ASAP7_75t_R eco_header_old_gate [list A $::ack_old_not B $::atomic_old_not Y $::header_old]
+    }
+    add_cell OR2x2_ASAP7_75t_R eco_${name}_gate [list A $raw B $::header_old Y $net]
+  }
+}
+
+# Synthesis can also build payload_grant, slot & payload_request, from the slot and the terms of
+# payload_request rather than from that net. Trial 18 has ~payload_grant as an OR3 of ~slot and
+# the request's two terms. Such gates are found by their function and held at their outputs too.
+set request_gate [[driver_of $payload_request] getInst]
+set terms [dict create]
+foreach iterm [$request_gate getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    dict set terms [[lindex [family_root [$iterm getNet]] 0] getName] 1
+  }
+}
+set candidates [dict create]
+foreach term [dict keys $terms] {
+  dict for {name polarity} [family [$block findNet $term]] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && $inst ne $request_gate && ![is_buffer $inst] && ![is_inverter $inst]} {
+        dict set candidates [$inst getName] $inst
+      }
+    }
+  }
+}
+
+# The value of each input pin of a gate for given slot and term values, or nothing where an input
+# is neither.
+proc input_values {inst slot term_values} {
+  set values {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    lassign [family_root $net] root polarity
+    if {[in_family $::slot_family $net]} {
+      set value [expr {[dict get $::slot_family [$net getName]] ? $slot : !$slot}]
+    } elseif {[dict exists $term_values [$root getName]]} {
+      set value [expr {$polarity ? [dict get $term_values [$root getName]] : ![dict get $term_values [$root getName]]}]
+    } else {
+      return ""
+    }
+    lappend values [[$iterm getMTerm] getName] $value
+  }
+  return $values
+}
+
+set term_names [dict keys $terms]
+set width [expr {[llength $term_names] + 1}]
+set grant_roots {}
+dict for {name inst} $candidates {
+  set same 1
+  set inverse 1
+  for {set case 0} {$case < (1 << $width) && ($same || $inverse)} {incr case} {
+    set slot [expr {$case & 1}]
+    set term_values [dict create]
+    set bit 1
+    foreach term $term_names {
+      dict set term_values $term [expr {($case >> $bit) & 1}]
+      incr bit
+    }
+    set values [input_values $inst $slot $term_values]
+    if {$values eq ""} {
+      set same 0
+      set inverse 0
+      break
+    }
+    set grant [expr {$slot && [output_value $request_gate [input_values $request_gate $slot $term_values]]}]
+    set value [output_value $inst $values]
+    if {$value != $grant} { set same 0 }
+    if {$value == $grant} { set inverse 0 }
+  }
+  if {!$same && !$inverse} continue
+  set output [pin_net $inst Y]
+  eco_info "[expr {$same ? "" : "~"}]payload_grant [$output getName] from $name ([[$inst getMaster] getName])"
+  lappend grant_roots [list $output $same]
+}
+
+hold_for_old_headers $payload_request 1 payload_request
+set grant_gates 0
+foreach root $grant_roots {
+  hold_for_old_headers {*}$root payload_grant_$grant_gates
+  incr grant_gates
+}
 
 foreach load $arbiter_pins {
   lassign $load inst pin polarity
@@ -565,7 +729,9 @@ proc sta_pins {cells pin} {
 }
 report_checks -path_delay min_max -to [sta_pins $new_flops D] -digits 1
 report_checks -path_delay min_max -from [sta_pins $new_flops CLK] -digits 1
-report_checks -path_delay max -through [get_pins [[[$block findInst eco_payload_request_gate] findITerm Y] getName]] -digits 1
+foreach gate $held_gates {
+  report_checks -path_delay max -through [get_pins [[[$block findInst $gate] findITerm Y] getName]] -digits 1
+}
 report_checks -path_delay min_max -to [sta_pins [list $ready_register] D] -digits 1
 
 # FILL
