@@ -614,9 +614,25 @@ foreach inst $locked {
 check_placement -verbose
 eco_info "[llength $new_cells] new cells placed, [llength $locked] cells held"
 
+# SCAN CHAINS OF THE BASE
+set chains [dict create]
+set file [open $::env(ECO_BASE_CHAINS)]
+while {[gets $file line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] != 4} {
+    eco_error 911 "unparsed line in $::env(ECO_BASE_CHAINS): $line"
+  }
+  lassign $words chain position name inverting
+  dict lappend chains $chain [list [find_inst $name] $inverting]
+}
+close $file
+
 # CLOCK LEAVES
 # A new flop takes the clock from the nearest leaf buffer of the reference register's clock that
-# has no clock gate above it, since the counters must see every edge.
+# has no clock gate above it, since the counters must see every edge. The leaf must also clock a
+# chain flop that has a link ahead of it, for the splice below. Leaves that clock only clock gates
+# are common since the gates moved to the leaves (trial 18).
 proc clock_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set ports [$net getBTerms]
@@ -636,13 +652,20 @@ set clock_name [clock_port [pin_net $reference_register CLK]]
 if {$clock_name eq ""} {
   eco_error 910 "the clock of [$reference_register getName] does not reach a port ungated"
 }
+set chain_leaves [dict create]
+dict for {chain members} $chains {
+  foreach member [lrange $members 1 end] {
+    dict set chain_leaves [[pin_net [lindex $member 0] CLK] getName] 1
+  }
+}
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]] && [clock_port [pin_net $inst A]] eq $clock_name} {
+  if {[string match clkbuf_leaf_* [$inst getName]] && [dict exists $chain_leaves [[pin_net $inst Y] getName]] &&
+      [clock_port [pin_net $inst A]] eq $clock_name} {
     lappend leaves $inst
   }
 }
-eco_info "[llength $leaves] ungated leaf buffers of $clock_name"
+eco_info "[llength $leaves] ungated leaf buffers of $clock_name with chain flops"
 
 foreach flop $new_flops {
   set best ""
@@ -659,19 +682,6 @@ foreach flop $new_flops {
 # Each new flop goes into the nearest link of a chain whose next flop hangs on the same clock
 # leaf, so that the new hop adds no skew. It takes over that flop's scan input and scan enable,
 # and drives its scan input from its own QN.
-set chains [dict create]
-set file [open $::env(ECO_BASE_CHAINS)]
-while {[gets $file line] >= 0} {
-  if {[string match "#*" $line] || [string trim $line] eq ""} continue
-  set words [regexp -all -inline {\S+} $line]
-  if {[llength $words] != 4} {
-    eco_error 911 "unparsed line in $::env(ECO_BASE_CHAINS): $line"
-  }
-  lassign $words chain position name inverting
-  dict lappend chains $chain [list [find_inst $name] $inverting]
-}
-close $file
-
 foreach flop $new_flops {
   set leaf_net [pin_net $flop CLK]
   set best ""
