@@ -1,0 +1,215 @@
+ECO on trial 18: the arbiter after the new synthesis
+====================================================
+
+The ECO revision of the write arbiter (eco/rtl.patch) was taken into trial 18's routed database before the repair stage, whose netlist comes from the synthesis that keeps the RTL's register names (runs/rtl-names.rst). That database is routed but not filled, and the supply pins of its repair buffers are joined. The stage ran with trial 18's global-route SDC and the scan chain file of its tree stage, on 4 threads, in build/lomami_rrp_eco:
+
+::
+
+    make eco ECO_BASE=<trial 18 before repair> NUM_CORES=4
+    make eco-compare eco-scan-shift ECO_BASE=<trial 18 before repair> NUM_CORES=4
+
+The ECO netlist was proved against ``make eco-synth`` with sign-off's equiv check, and the layout compared with its start by the frozen check, each in its own folder under build/signoff.
+
+Cause
+-----
+
+The stage as written for trial 8 stopped after 30 s on trial 18 (FLW-0923). It found the slot, payload_request, the ACK grant and both offers, but only two of the gates where ack_valid meets the slot or the request, where it expected four. The new synthesis builds the arbiter differently in three ways:
+
+- ~slot_free has a gate of its own, a NOR2 on the same inputs as the slot's OR2 (_088041_ beside _087961_). Three gates that take ack_valid see the slot only through that NOR2, so they were not counted as the arbiter's.
+- payload_grant is not built from the payload_request net. Its complement is an OR3 of ~slot_free and the two terms whose NOR2 is payload_request (_128452_). Holding payload_request at its root, as on trial 8, leaves that grant unchanged, and with it side_grant, the decide and arrive stages and the ready register. The name u_buffer.payload_grant survives synthesis, but no net of that name is left in the routed database.
+- The clock gates now sit at the leaves, so most ungated leaves of core_clk drive only clock gates. The leaf nearest the age registers (clknet_leaf_1027_core_clk_root79275) clocks no chain flop, and the splice stopped there (FLW-0912).
+
+Fix
+---
+
+flow/scripts/eco.tcl now finds the arbiter as follows:
+
+- A slot's complement built by a gate of its own from the same inputs (AND or OR against NAND or NOR) joins the slot's family with the opposite polarity.
+- Every gate where ack_valid meets the slot or the request takes the arbiter's ack_valid, however many there are. Gates that keep ack_valid are listed in the log. On trial 18 there are five and none is kept.
+- Gates that read every term of payload_request's driver together with the slot are evaluated from their Liberty functions over all input values. A gate equal to slot & payload_request, or to its complement, is held like the request, with an OR2 of its output and "a header is old" where it carries the complement.
+- The header term of u_buffer.any_grant and the atomic grant's OA21 are accepted with their A1 and A2 pins swapped, which the repair stage may do.
+- A new flop takes the nearest ungated leaf of its clock that also clocks a chain flop with a link ahead of it. The chain file is read first for this.
+
+eco_route.tcl, eco_reach.tcl and compare_eco.tcl are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net or gate
+     - Trial 8
+     - Trial 18
+   * - slot
+     - _086656_
+     - _087961_, complement _088041_
+   * - payload_request
+     - _086666_
+     - _088081_
+   * - ACK grant
+     - _112068_
+     - _112566_
+   * - ACK offer and atomic offer
+     - _087487_, _087501_
+     - _088069_, _088085_
+   * - gates that take the arbiter's ack_valid
+     - 4
+     - 5 (_128484_, _155169_, _155171_, _202758_, _222025_)
+   * - payload grant held at its own root
+     - none
+     - ~payload_grant _088052_, from _128452_ (OR3)
+   * - reset tap
+     - QN of buffer_rst_n, 92.7 um reach
+     - net78234, 46.3 um reach
+   * - cells added
+     - 39
+     - 41
+
+The two new cells are the NAND2 that gives "a header is old" and the OR2 at the payload grant. The age registers hang on clknet_leaf_123_core_clk_root79275_regs, 1.5 to 5.6 um away, and join chain 7 among its flops on that leaf, at positions 1,310 to 1,324 of the new chain. Chain 7 grows from 2,400 to 2,408 flops.
+
+To check that the payload grant's hold is needed, eco.tcl was also run without it as far as its global-route database, and that database went to the equiv check (run eco18_equiv_nogrant). The unchanged base went to the same check (run eco18_equiv_base). Both fail, and the stage's own database passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database against ``make eco-synth``
+     - Run
+     - Registers that differ
+     - Verdict
+   * - trial 18 before repair, no ECO
+     - eco18_equiv_base
+     - 2,118 of 36,319, the 8 age registers unpaired
+     - FAIL
+   * - ECO without the payload grant's hold, global route
+     - eco18_equiv_nogrant
+     - 2,121 of 36,327
+     - FAIL
+   * - ECO, 6_final.odb
+     - eco18_equiv_2
+     - none of 36,327
+     - PASS
+
+Routing
+-------
+
+The incremental global route rerouted 62 touched nets. The window route needed all three passes that ECO_PASSES allows. The ICG enable _039742_, driven by one of the five arbiter gates, and net72574 reach beyond the window and were ripped up in passes 2 and 3. _043194_ was released in the window in every pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass, round
+     - Window
+     - Result
+     - Time (s)
+   * - 1, 1
+     - 6,653 nets held, 142,421 shapes
+     - 3 violations; _043194_ released, _039742_ and net72574 beyond
+     - 508
+   * - 1, 2
+     - same
+     - 2 violations; _061486_ released, _039742_ beyond
+     - 457
+   * - 1, 3
+     - same
+     - 1 violation, against _039742_
+     - 310
+   * - 2, 1
+     - _039742_ ripped up; 7,493 nets held, 163,111 shapes
+     - 2 violations; _043194_ released, net76164 beyond
+     - 443
+   * - 2, 2
+     - same
+     - 1 violation, against net72574
+     - 307
+   * - 3, 1
+     - _039742_ and net72574 ripped up; 12,564 nets held, 323,838 shapes
+     - 1 violation; _043194_ released
+     - 450
+   * - 3, 2
+     - same
+     - no violation; 63 nets copied back
+     - 141
+
+Sessions
+--------
+
+Times of eco.tcl and eco_route.tcl are their own log figures. Peaks are the resident size of the largest process: sampled every 2 s for the OpenROAD sessions of make eco and the frozen check, the flow's own figures for the final report and GDS merge, and /usr/bin/time for the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Time
+     - Peak
+   * - eco.tcl, passes 1 to 3
+     - 2:18, 2:04, 2:00
+     - not sampled, 3.84 GB, 3.91 GB
+   * - eco_route.tcl, 7 rounds
+     - 2:21 to 8:28, 43:36 in all
+     - 4.80 to 5.31 GB
+   * - final report, GDS merge
+     - 9:47, 0:23
+     - 6.65 GB, 1.36 GB
+   * - make eco, in all
+     - 63 minutes
+     -
+   * - make eco-synth
+     - 10:06
+     - 2.69 GB
+   * - make eco-scan-shift
+     - 2:18
+     - 2.35 GB
+   * - equiv, run eco18_equiv_2
+     - 1:12
+     - 1.96 GB
+   * - frozen, run eco18_frozen
+     - 222 s
+     - 1.30 GB
+
+Results
+-------
+
+::
+
+    eco compare: 41 cells added, 0 removed, 0 moved, 0 resized
+    eco compare: 6577 clock tree cells in the base; fill, decap and tap cells 6090 in the base and 205097 in the ECO
+    ECO COMPARE PASS
+    PASS  equiv        6 of 6 items passed, 67 s
+    PASS  frozen       11 of 11 items passed, 222 s
+    SCAN SHIFT PASS: 16 chains, 36303 flops, 4832 cycles
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Stage of trial 8, on trial 18
+     - Stage now, on trial 18
+   * - eco.tcl
+     - FLW-0923 after 30 s, no database
+     - 41 cells added, 8 of them registers
+   * - make eco-compare
+     - not reached
+     - 41 added, 0 removed, 0 moved, 0 resized; macros, 1,540 pins, 6,577 clock-tree cells and both grids unchanged: PASS
+   * - sign-off equiv, eco18_equiv_2
+     - not reached
+     - 637 of 637 outputs, 36,327 of 36,327 registers and 2,034 of 2,034 macro inputs proved: PASS
+   * - sign-off frozen, eco18_frozen
+     - not reached
+     - 11 of 11 items; cells_added 41, cells_moved 0, cells_resized 0, nets_rerouted 65: PASS
+   * - make eco-scan-shift
+     - not reached
+     - 16 chains, 36,303 flops, 4,832 cycles, no mismatch
+   * - make test-eco-compare
+     - not run
+     - rejects the moved SRAM, the moved leaf buffer and 151 added cells
+
+The first equiv run (eco18_equiv) proved the same 6 items but failed on signoff/pending, whose row for this check still held trial 8's failure. The row was removed, and eco18_equiv_2 is the run of record.
+
+With estimated global-route parasitics at SS, the paths to the age registers met setup by 314.2 ps and hold by 43.6 ps, the paths from them by 239.8 ps and 20.2 ps, and rresp_in_ready by 179.1 ps and 76.0 ps.
+
+Open
+----
+
+- The stage has not run on the final base (filled and repaired), which does not exist yet. Its search relies on cell functions rather than sizes, and on buffer and inverter chains, but a repair that clones or restructures an arbiter gate has not been tried.
+- The development base has no fill, so the ECO's fill covers the whole block (199,007 fill cells) rather than the gaps of a filled base.
+- Timing was not checked after routing, and no repair ran. On trial 8 the new paths met setup at global route and missed it once extracted, behind the base's slow nets.
+- The window route used all three passes, with _043194_ released in each. Another base can need more than ECO_PASSES allows.
+- The first eco.tcl session's peak memory was not sampled.

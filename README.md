@@ -4,7 +4,7 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 ![trial 18 after detailed routing: standard cells grey, macros blue, pin channels red](runs/trial-18-route-small.png)
 
-The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9 to 18 rebuild the base layout with a new power grid, clock tree and repair stages. Global routing converges since the router's reserve on M6 and M7 was cut to 10% (trial 13). Trial 17 found that the stock layer choice left long nets on the resistive lower layers, which made setup at global route up to 480 ps worse than at placement; routed by resistance, trial 18, whose clock gates now drive their registers directly, ends the global route stage at -4.7 ps of setup at SS (runs/trial-17.rst, runs/trial-18.rst). Trial 18 is the first layout of the new grid to finish detailed routing (70 router markers left after 20 rounds). Sign-off's timing, electrical, equivalence and power checks ran on it before the repair stage after routing (run signoff-t18-route, with --only): setup at SS is -132.4 ps against trial 8's -1.354 ns, hold misses by 2.5 ps at FF on 3 endpoints, and the port budgets and the reset removal checks pass. The repair stage after routing stopped at its first repair and has been mended, but has not run to its end, so no filled, final database of the new grid exists. Sign-off's IR check on a copy of the routed database gave 5.37% on VDD and 5.78% on VSS against 3% (run signoff-t18-route-ir, trial 8: 7.82% and 7.04%), The rtl check passes on the routed netlist, so the register names that synthesis now keeps have reached a layout (signoff-t18-route). DRC and port skew are still trial 8's figures. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst). The ECO revision has passed its bench and has a sign-off configuration; its layout stage has run only on trial 8's routed database, where the comparison with the base and sign-off's frozen check passed.
+The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions). The last whole sign-off run, on trial 8 of the base revision, gave SIGNOFF FAIL (run signoff-t8): 22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail, each with its figure and cause in signoff/pending. Trials 9 to 18 rebuild the base layout with a new power grid, clock tree and repair stages. Global routing converges since the router's reserve on M6 and M7 was cut to 10% (trial 13). Trial 17 found that the stock layer choice left long nets on the resistive lower layers, which made setup at global route up to 480 ps worse than at placement; routed by resistance, trial 18, whose clock gates now drive their registers directly, ends the global route stage at -4.7 ps of setup at SS (runs/trial-17.rst, runs/trial-18.rst). Trial 18 is the first layout of the new grid to finish detailed routing (70 router markers left after 20 rounds). Sign-off's timing, electrical, equivalence and power checks ran on it before the repair stage after routing (run signoff-t18-route, with --only): setup at SS is -132.4 ps against trial 8's -1.354 ns, hold misses by 2.5 ps at FF on 3 endpoints, and the port budgets and the reset removal checks pass. The repair stage after routing stopped at its first repair and has been mended, but has not run to its end, so no filled, final database of the new grid exists. Sign-off's IR check on a copy of the routed database gave 5.37% on VDD and 5.78% on VSS against 3% (run signoff-t18-route-ir, trial 8: 7.82% and 7.04%), The rtl check passes on the routed netlist, so the register names that synthesis now keeps have reached a layout (signoff-t18-route). DRC and port skew are still trial 8's figures. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst). The ECO revision has passed its bench and has a sign-off configuration. Its layout stage has run on trial 8's routed database and on trial 18's before the repair stage, and on trial 18's the comparison with the base, sign-off's frozen check and sign-off's equiv check against the patched RTL passed (runs/eco-trial-18.rst).
 
 ## Targets and results
 
@@ -73,6 +73,6 @@ Every failing sign-off check has a row in signoff/pending with its figure and wh
 - Static IR drop on the new grid is 5.37% on VDD and 5.78% on VSS (trial 18, signoff-t18-route-ir). VDD misses only at SRAM supply pins, and VSS worst at a short row whose ground rail is fed from far off. DRC is still trial 8's figure, since no GDS of the new grid exists. The rtl check passes on trial 18's routed netlist (signoff-t18-route), with 215 of 111,643 compare points resting on 20,000 random cycles instead of a proof.
 - Port-register skew: 149.6 ps at sign-off on trial 8. The port registers more than 35 ps early now get a buffer level at the end of the tree stage and in the repair stage after routing; on trial 15's tree a probe of that step left them within 46.6 ps of their mean at SS with placement parasitics. The clock-gate enables are among the worst setup endpoints after the tree, because each gate is clocked two buffer levels before its registers.
 - The port reset synchronizers (runs/port-resets.rst) have passed the bench only; no layout of that RTL has been routed in detail. Trial 16, built from it, passed global routing with no overflow and -255.5 ps of setup at SS on global-route parasitics (runs/trial-16.rst).
-- The ECO revision's layout stage routes the touched nets in a cut-down copy of the block, since a detailed route of the whole block grew past 25 GB. On trial 8's routed database it added 39 cells and moved none, and `make eco-compare`, the ECO netlist's scan shift simulation and sign-off's frozen check with signoff/lomami_rrp_eco.toml passed (runs/eco-trial-8.rst). The ECO's new paths miss setup after routing behind the base's slow nets, its equivalence against the patched RTL is not shown, and the rest of its sign-off has not been run. The hand-off views have been built only from trial 8's database, and `make signoff` does not yet build the ECO revision's views.
+- The ECO revision's layout stage routes the touched nets in a cut-down copy of the block, since a detailed route of the whole block grew past 25 GB. On trial 8's routed database it added 39 cells and moved none, and `make eco-compare`, the ECO netlist's scan shift simulation and sign-off's frozen check with signoff/lomami_rrp_eco.toml passed (runs/eco-trial-8.rst). On trial 18's routed database before the repair stage it added 41 cells and moved none, and the same checks passed, as did sign-off's equiv check against the patched RTL (runs/eco-trial-18.rst). On trial 8 the ECO's new paths miss setup after routing behind the base's slow nets, on trial 18 timing after routing was not checked, and the rest of its sign-off has not been run. The hand-off views have been built only from trial 8's database, and `make signoff` does not yet build the ECO revision's views.
 - The flow from a clean checkout to sign-off takes longer than a session. On the new build machine trial 17 took 7 minutes to synthesize, 22 to place and 49 for the tree, and trial 18's global route stage took 1:10 (8 minutes of pin access, 28 of routing, 10 of design repair, 18 of setup and hold repair). Trial 18's detailed route, with jemalloc on 8 threads, took 4:28:40 over 20 rounds and peaked at 46.1 GB with no swap, close to the machine's 48 GiB. On a band of the die its first round used 20.6 GB on 4 threads and 22.3 GB on 12, in 31 and 15 minutes, so the peak follows the router's batches and not the thread count, and more threads would shorten the route without lowering the risk much (runs/trial-18.rst). The repair stage after routing ends with another detailed route, so `make signoff` without swap is unproven.
 - The project's final check reports the clock arrival at the port registers, and leaves the scan ports out of that set, since scan_en reaches every scan flop. The SDC sets no clock-path slew limit, so there is no clock-slew check of the project's own; sign-off judges clock slew at TT (signoff/pending).
