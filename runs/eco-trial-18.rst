@@ -17,7 +17,7 @@ The stage as written for trial 8 stopped after 30 s on trial 18 (FLW-0923). It f
 
 - ~slot_free has a gate of its own, a NOR2 on the same inputs as the slot's OR2 (_088041_ beside _087961_). Three gates that take ack_valid see the slot only through that NOR2, so they were not counted as the arbiter's.
 - payload_grant is not built from the payload_request net. Its complement is an OR3 of ~slot_free and the two terms whose NOR2 is payload_request (_128452_). Holding payload_request at its root, as on trial 8, leaves that grant unchanged, and with it side_grant, the decide and arrive stages and the ready register. The name u_buffer.payload_grant survives synthesis, but no net of that name is left in the routed database.
-- The clock gates now sit at the leaves, so most ungated leaves of core_clk drive only clock gates. The leaf nearest the age registers (clknet_leaf_1027_core_clk_root79275) clocks no chain flop, and the splice stopped there (FLW-0912).
+- The clock gates now sit at the leaves, and 1,184 of the 1,321 ungated leaves of core_clk clock no chain flop. The leaf nearest the age registers (clknet_leaf_1027_core_clk_root79275) clocks no chain flop, and the splice stopped there (FLW-0912).
 
 Fix
 ---
@@ -131,7 +131,7 @@ The incremental global route rerouted 62 touched nets. The window route needed a
 Sessions
 --------
 
-Times of eco.tcl and eco_route.tcl are their own log figures. Peaks are the resident size of the largest process: sampled every 2 s for the OpenROAD sessions of make eco and the frozen check, the flow's own figures for the final report and GDS merge, and /usr/bin/time for the rest.
+Times of eco.tcl and eco_route.tcl are their own log figures. Peaks are the resident size of the largest process. They were sampled every 2 s for the OpenROAD sessions of make eco and the frozen check, and taken from the flow's own figures for the final report and GDS merge and from /usr/bin/time for the rest.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ Times of eco.tcl and eco_route.tcl are their own log figures. Peaks are the resi
      - 6.65 GB, 1.36 GB
    * - make eco, in all
      - 63 minutes
-     -
+     - 6.65 GB, in the final report
    * - make eco-synth
      - 10:06
      - 2.69 GB
