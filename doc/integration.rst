@@ -277,26 +277,26 @@ The models come from the ``func`` SDC with every ``set_driving_cell`` removed, b
 
 The models carry no derate, so the top must derate the block's arcs as it derates its own cells. Each output has one clock-to-output arc per corner, and it is the late one. Hold at the block's outputs must therefore be closed in flat timing with the netlist and SPEF, because the model can be far longer than the early path. The sign-off tool's notes ('signoff help closing', ASAP7 at 20,000 cells and more) give hold inside an ASAP7 block as 4 to 6 ps worse in flat timing than in the block alone, so the top should keep at least 6 ps of hold slack on every path into or out of the block.
 
-The figures below are from trial 8's final database (``make handoff``, ``build/lomami_rrp``). Insertion is the models' clock-tree path from the clock port, and clock-to-output is the median over all 653 output arcs at the smallest load of the table (1.44 fF).
+The figures below are from trial 18's final database, routed and filled without the repair stage after routing (t18nr, ``make handoff`` with that results folder). Clock arrival is the late arrival at the port registers' clock pins (``make check-final``, which times the slow and fast corners only), and clock-to-output is the median over all 653 output arcs of each model at the smallest load of its table (1.44 fF), the later of rise and fall.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``core_clk`` insertion
-     - ``fabric_clk`` insertion
+     - ``core_clk`` port registers
+     - ``fabric_clk`` port registers
      - Clock-to-output, median
    * - SS
-     - 352 to 850 ps
-     - 292 to 326 ps
-     - 603 ps
-   * - TT
-     - 281 to 625 ps
-     - 240 to 261 ps
+     - 401.9 to 462.7 ps
+     - 328.6 to 359.0 ps
      - 448 ps
+   * - TT
+     - not measured
+     - not measured
+     - 335 ps
    * - FF
-     - 241 to 506 ps
-     - 211 to 226 ps
-     - 359 ps
+     - 231.2 to 267.7 ps
+     - 189.6 to 205.4 ps
+     - 271 ps
 
-Against flat timing of the same database at SS with the derates removed, the SS model's clock-to-output at 4 fF was 1 to 26 ps shorter than the late arrival on ``tx_tvalid``, ``req_ready`` and ``irq``, and 424 ps longer than the early arrival on ``req_ready`` (738 ps).
+On trial 8's database the medians were 603, 448 and 359 ps. The comparison with flat timing has not been repeated on trial 18's: against flat timing of trial 8's database at SS with the derates removed, the SS model's clock-to-output at 4 fF was 1 to 26 ps shorter than the late arrival on ``tx_tvalid``, ``req_ready`` and ``irq``, and 424 ps longer than the early arrival on ``req_ready`` (738 ps).

@@ -353,4 +353,38 @@ Its figures before repair were the global route stage's to the tenth of a picose
      - +217.0 ps
      - +187.2 ps
 
-repair_design then ran with the wire load warning for the nets that it changed (EST-0027) and took the flow's slew misses from 557 to 277. The rest of the stage (setup and hold repair, the reroute, fill and the final report) has not run on this layout.
+repair_design then ran with the wire load warning for the nets that it changed (EST-0027) and took the flow's slew misses from 557 to 277.
+
+The whole stage then ran on the routed database (8 threads, jemalloc). Its own figures after each step, on the SPEF with wire load models for the changed nets, so those after repair are optimistic::
+
+   [INFO FLW-0870] route_repair: routed, before repair, 154640 instances, slow setup -132.4 hold 0.1, fast setup 187.2 hold -3.1; setup TNS -107439.5 ps; 557 slew and 1 capacitance misses
+   [INFO FLW-0870] route_repair: after design repair, 154781 instances, slow setup -132.4 hold 0.1, fast setup 187.2 hold -3.1; setup TNS -106616.2 ps; 277 slew and 0 capacitance misses
+   [INFO FLW-0870] route_repair: after setup repair, 154788 instances, slow setup -46.9 hold 0.1, fast setup 220.6 hold -6.4; setup TNS -695.7 ps; 274 slew and 0 capacitance misses
+   [INFO FLW-0870] route_repair: after hold repair, 154794 instances, slow setup -46.9 hold 12.0, fast setup 220.6 hold 0.3; setup TNS -695.7 ps; 274 slew and 0 capacitance misses
+   [INFO FLW-0871] route_repair: 3857 nets touched, wires removed from 3703
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Changes
+   * - extraction, SPEF, design repair
+     - about 25 minutes
+     - 140 buffers in 224 nets, 7 cells resized
+   * - setup repair, one pass over the worst 10%
+     - 1:21:19
+     - 1,578 cells resized (212 up a size, 1,366 to a faster flavor), 7 gates cloned, pins swapped on 33
+   * - hold repair
+     - 0:52
+     - 6 hold buffers
+
+The setup pass's own table ended at -46.9 ps and -41.2 ns over all endpoints. Then the reroute started, and the router did not keep to the 3,703 nets: it assigned tracks to all 836,294 vertical and 676,543 horizontal wires and began a round over the whole block, which grew from 8.2 to 20.7 GB in its first two minutes, as trial 18's first route had. With the sign-off run and a flow run due beside it, the stage was stopped, and its repaired database was lost with it, since the stage writes it only at the end.
+
+Two lessons go into the stage. The 1,366 flavor swaps keep their cell's footprint and pins, so their nets need no new wires, yet the stage counted them as changed cells and took the wires off their nets. And a detailed route of the whole block is no reroute, so the touched nets must be routed in windows, as the ECO stage routes its own (runs/eco-trial-18.rst).
+
+Sign-off of the routed database without the repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed database was then taken through fill, the final report and the GDS with the repair hook left out (``PRE_FILLCELL_TCL`` empty on the command line), in a folder of its own, as trial 18's final database of record (t18nr). The whole sign-off run and the project's own checks ran on it.
+
