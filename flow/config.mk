@@ -69,17 +69,21 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# The tree is built of SLVT cells only. On trial 18 setup repair swapped 29 of its L buffers to SL,
+# and the mixed flavors spread the clock arrival at the gates by 24 ps of the 90 ps between the
+# first and the last percentile (runs/trial-18.rst).
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 # The tree builder's obstruction mode takes each macro row, with its channel blockages, as one
 # rectangle. On trial 8 it moved the branch buffers of gated subtrees in the band to the rows' bounding
 # edges, at y = 86 and 116 um, where 1,000 buffers each lined up and global routing overflowed.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_obstruction_aware
-export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 # Each clock gate drives at most CLOCK_GATE_MAX_SINKS registers within CLOCK_GATE_SPAN_UM, without a
 # tree of its own, so that its clock pin is one gate delay ahead of its registers (runs/trial-18.rst).
 export CLOCK_GATE_SPAN_UM = 16
 export CLOCK_GATE_MAX_SINKS = 16
-export CLOCK_GATE_TREE_CELL = ICGx2_ASAP7_75t_R
+# An SLVT gate takes 25 ps at SS where the RVT gate took 40, and the enable gains that time.
+export CLOCK_GATE_TREE_CELL = ICGx2_ASAP7_75t_SL
 export CLOCK_GATE_SLEW_PS = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl

@@ -204,7 +204,8 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 # On trial 8 an ICGx1 drove its routed gated clock at 578 ps of slew. Each gate steps up one size
 # while its output slew at SS is over CLOCK_GATE_SLEW_PS, since the resizer leaves clock nets and
 # the gates alone.
-set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set gate_flavor [lindex [split $::env(CLOCK_GATE_TREE_CELL) _] end]
+set gate_sizes [lmap size {1 2 3 4 5} {format ICGx%d_ASAP7_75t_%s $size $gate_flavor}]
 for {set pass 0} {$pass < [llength $gate_sizes]} {incr pass} {
   set resized 0
   foreach inst [$block getInsts] {
