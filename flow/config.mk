@@ -85,6 +85,7 @@ export CLOCK_GATE_MAX_SINKS = 16
 # An SLVT gate takes 25 ps at SS where the RVT gate took 40, and the enable gains that time.
 export CLOCK_GATE_TREE_CELL = ICGx2_ASAP7_75t_SL
 export CLOCK_GATE_SLEW_PS = 40
+export TEST_MODE_BUFFER = BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 # Port registers more than PORT_CLOCK_EARLY_PS before their mean at SS get a buffer level of their

@@ -228,11 +228,27 @@ utl::info FLW 863 "post_cts: clock gates by size: $gate_count"
 clock_summary
 timing_summary "after gate sizing"
 
+# TEST MODE NET
+# The SDC holds test_mode at 0, and the resizer leaves a constant net alone: on trial 18 the pin
+# drove its 14 loads across the die at 3.78 ns of slew at SS. The net gets a buffer inside the pin
+# and goes through the design repair below with the constant lifted and a false path in its place.
+set test_port [get_ports test_mode]
+set core [$block getCoreArea]
+lassign [[$block findBTerm test_mode] getFirstPinLocation] found x y
+set x [expr {max([$core xMin], min([$core xMax], $x)) / double($dbu)}]
+set y [expr {max([$core yMin], min([$core yMax], $y)) / double($dbu)}]
+insert_buffer -buffer_cell $::env(TEST_MODE_BUFFER) -net [get_nets test_mode] -location [list $x $y] \
+  -buffer_name test_mode_buffer -net_name test_mode_buffered
+unset_case_analysis $test_port
+set_false_path -from $test_port
+estimate_parasitics -placement
+
 # DESIGN RULES
 # The clock-gate copies share their enable net, which now runs to every copy unbuffered, and the
 # reordered chains and the SRAM clock buffers add loads of their own. On trial 8 one enable gate
 # drove 58 fF at a slew of 890 ps, which cost its gates 140 ps of setup time.
 repair_design_helper
+set_case_analysis 0 $test_port
 timing_summary "after design repair"
 # The platform bars every cell named *xp*, which takes the delay cells HB1xp67 to HB4xp67 with it.
 # Hold repair may use them: one of them does the work of several buffers.
