@@ -125,6 +125,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # setup at SS before repair went from -372.6 ps (-881 ns TNS) to -95.1 ps (-43 ns), with no overflow.
 export ENABLE_RESISTANCE_AWARE = 1
 export GLOBAL_ROUTE_REPAIR_MAX_PASSES = 1
+export GLOBAL_ROUTE_SETUP_MARGIN = 50
 # Trial 17's design repair after global routing left a long-wire buffer more than 60 um from any
 # row, and legalization stopped with DPL-0036. The stages after the tree reach 150 um instead.
 export ROUTE_PLACEMENT_ARGS = -max_displacement {150 150}

@@ -43,10 +43,23 @@ foreach net [$block getNets] {
 }
 utl::info FLW 861 "global_route: non-default rule kept on [dict size $trunk] trunk nets, taken off $released others"
 
+# WIRE CAPACITANCE
+# The platform's layer capacitances fall short of the extraction on the layers that carry the long
+# nets. On trial 18's routes the extracted capacitance was 1.10 times the estimate on M2, 1.20 on
+# M4, 1.33 on M6 and 1.24 on M7, and the stage ended 128 ps above the routed setup slack at SS.
+# With these values the estimate on the same routes fell to -82.1 ps against the routed -132.4 ps.
+set_layer_rc -layer M2 -capacitance 0.203
+set_layer_rc -layer M4 -capacitance 0.227
+set_layer_rc -layer M6 -capacitance 0.234
+set_layer_rc -layer M7 -capacitance 0.182
+
 # REPAIR EFFORT
 # The stage's setup repair after global route covers the same share of violating endpoints as the
-# repair after the tree.
+# repair after the tree. Its margin covers the resistance to the far sinks of long nets, which the
+# estimate still misses: on trial 18, 99% of the routed misses lay within 50 ps of failing on the
+# scaled estimate.
 set ::env(TNS_END_PERCENT) $::env(LAYOUT_TNS_END_PERCENT)
+set ::env(SETUP_SLACK_MARGIN) $::env(GLOBAL_ROUTE_SETUP_MARGIN)
 
 # LEGALIZATION REACH
 # The stage legalizes its repair buffers with the placer's default reach of 27 um. On trial 13,
