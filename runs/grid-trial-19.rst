@@ -293,10 +293,17 @@ Grid M gives 13.46 mV (2.14%) on VDD and 12.27 mV (1.95%) on VSS, with the worst
 
 The grid was also built on trial 17's floorplan database (2_3_floorplan_tapcell.odb) as the flow's pdn step does, with channel_straps.tcl after it. check_power_grid -floorplanning found both nets connected, pdngen logged no warning, and the database grew from 88.3 to 94.4 MB. Trial 18's grid built the same way gives a database of exactly the size of trial 17's 2_4_floorplan_pdn.odb. M5_STRAP_PITCH_UM stays at 10.8 um, so the tapcell script removes the same short rows, and the M5 and M7 pitches are a third and a half of it.
 
+M9 as drawn
+-----------
+
+The deck limits M9 to 2.0 um (M9.W.5). Trial 19 asked pdngen for four 2.0 um straps a rail, 1.0 um apart, under each bump column, but pdngen drew only the first and third of each group, with no message, so each rail has two 2.0 um straps 4.0 um apart, 4 um of M9 in every 25 um. pdn.tcl now asks for those two, which gives the same grid shape for shape. The probe gave 2.74% on VDD and 2.57% on VSS with that M9 and the bump points of signoff/lomami_rrp.sources.toml. power_sources.tcl, run on trial 19's floorplan, puts its points on both straps of each group (576 a rail).
+
+A DRC run of the kit's deck on trial 19's floorplan (metal and via rules on the whole die) found no marker on M5 to M9 or V8 and none of M9.W.5 or M9.S.8. Its only markers are of the via rules V2.M3.AUX.2 to V7.M8.AUX.2, which sign-off counts among the classes that stock blocks break (runs/trial-19.rst).
+
 Not checked
 -----------
 
-- DRC. Trial 8's grid had 0.12 um M5 straps and trial 18's had 0.544 um M6 and M7 straps, but M6 at 0.288 um, M7 at 0.16 um, M8 at its width limit and the via arrays at the narrower crossings (0.078 um cut pitch on V5 to V7) have not been through DRC. The widths are all in the layers' width tables.
+- DRC with signal routing and fill, and the front-end rules and V1 outside a 60 um window.
 - Routing. The grid takes fewer tracks in total, but the core M5 straps now come every 1.8 um and the M7 straps every 2.7 um, alternating rails. Access to the north pins on M5 and M7 and the SRAM pins in the channels is judged only at trial 19's global route.
 - Electromigration. The narrower M5 to M7 straps carry more current per width, and no current limit was checked.
 - The drop was judged on trial 18's routed placement. Trial 19 will place and build its clock tree again, so its row ends may hold other cells, and sign-off's IR check runs on its routed layout.

@@ -9,8 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 carry follow-pins. M8 and M9 carry no signals, so they take the current from the bumps
-# across the die: M8 at its width limit of 2.0 um, M9 at 8 um a rail under each bump column of
-# signoff/lomami_rrp.sources.toml. M5 to M7 hold routing tracks, so their straps are narrow
+# across the die: M8 at its width limit of 2.0 um, M9 as two 2 um straps a rail under each bump
+# column of signoff/lomami_rrp.sources.toml. M5 to M7 hold routing tracks, so their straps are narrow
 # and, where the drop needs it, frequent. Their widths come from the layers' width tables.
 set strap_pitch $::env(M5_STRAP_PITCH_UM)
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -25,9 +25,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch $strap_pi
 # come twice as often as M6's.
 add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 2.54 -pitch [expr {$strap_pitch / 2}] -offset 1.35
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.5
-# M9 is capped at 2 um (M9.W.5), so each rail's 8 um of M9 is four straps 1 um apart under its bump
-# column, and each VDD strap is paired with a VSS strap 12.5 um further on.
-foreach offset {6.25 9.25 12.25 15.25} {
+# M9 is capped at 2 um (M9.W.5), so each rail has two 2 um straps 4 um apart under its bump column,
+# and each VDD strap is paired with a VSS strap 12.5 um further on. pdngen drops, without a message,
+# a strap that lies 1 um from another of its net, so a group of four 1 um apart came out as these two.
+foreach offset {6.25 12.25} {
   add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 10.5 -pitch 25.0 -offset $offset -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {M1 M2}
