@@ -200,12 +200,15 @@ signoff: final $(SOURCES)
 	$(MAKE) --no-print-directory -k signoff-eco || status=1; \
 	exit $$status
 
-# The ECO revision starts from the base's final database.
+# The ECO revision starts from the base's final database. Its hand-off views come from the database
+# that make eco wrote, which the base's rules for the final step must not remake.
 .PHONY: signoff-eco
 signoff-eco: eco eco-src eco-synth
 	status=0; \
 	signoff run signoff/lomami_rrp_eco.toml -j $(NUM_CORES) --out build/signoff/lomami_rrp_eco || status=1; \
 	$(MAKE) --no-print-directory -k eco-compare test-eco-compare eco-scan-shift || status=1; \
+	$(MAKE) --no-print-directory -k handoff handoff-check BUILD=$(ECO_BUILD) \
+		-o $(ECO_RESULTS)/6_final.odb -o $(ECO_RESULTS)/6_final.gds || status=1; \
 	exit $$status
 
 own-checks: scan-shift test-scan-shift four-state test-four-state check-final test-check-final

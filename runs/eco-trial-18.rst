@@ -205,11 +205,39 @@ The first equiv run (eco18_equiv) proved the same 6 items but failed on signoff/
 
 With estimated global-route parasitics at SS, the paths to the age registers met setup by 314.2 ps and hold by 43.6 ps, the paths from them by 239.8 ps and 20.2 ps, and rresp_in_ready by 179.1 ps and 76.0 ps.
 
+On trial 18's final database
+----------------------------
+
+The stage then ran unchanged on trial 18's final database of record (t18nr: routed, filled, without the repair stage after routing), as ``make eco eco-synth ECO_BASE=<t18nr results> NUM_CORES=4`` in the main build folder, 57 minutes with the ECO's synthesis. The fill came out first and went back in after the edit.
+
+::
+
+   [INFO FLW-0900] eco: reach of 1329 boxes: 343435 cells removed, 6653 nets held with 142421 shapes
+   [INFO FLW-0930] eco route: pass 3 round 2: window routed without violations, 1 held nets rerouted (122 s)
+   [INFO FLW-0930] eco route: 63 nets copied, written to .../6_1_fill.odb (125 s)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, ECO on trial 18's final database
+     - Result
+   * - make eco-compare
+     - 41 cells added, 0 removed, 0 moved, 0 resized: ECO COMPARE PASS
+   * - make test-eco-compare
+     - the breached database fails with 3 breaches
+   * - make eco-scan-shift
+     - 16 chains, 36,303 flops, 4,832 cycles, no mismatch
+   * - window route
+     - 3 passes, 7 rounds, violations 3, 2, 1, 2, 1, 1, 0
+   * - make handoff handoff-check (BUILD=build/lomami_rrp_eco)
+     - all views written; 41 ports (1,538 bits) agree in the LEF, the three Liberty models and the netlist, and every pin is on its edge
+
+The new registers went to clknet_leaf_123_core_clk_root79275_regs, 1.5 to 3.2 um away, and into chain 7, as on the development base. The ECO's whole sign-off run on this database is signoff-t18nr-eco.
+
 Open
 ----
 
-- The stage has not run on the final base (filled and repaired), which does not exist yet. Its search relies on cell functions rather than sizes, and on buffer and inverter chains, but a repair that clones or restructures an arbiter gate has not been tried.
-- The development base has no fill, so the ECO's fill covers the whole block (199,007 fill cells) rather than the gaps of a filled base.
+- The stage has run on trial 18's final database without the repair stage after routing. A repair that clones or restructures an arbiter gate has not been tried.
 - Timing was not checked after routing, and no repair ran. On trial 8 the new paths met setup at global route and missed it once extracted, behind the base's slow nets.
 - The window route used all three passes, with _043194_ released in each. Another base can need more than ECO_PASSES allows.
 - The first eco.tcl session's peak memory was not sampled.

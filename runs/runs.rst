@@ -208,13 +208,24 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - trial-18
      - a0d3ee7
      - 32
-     - detailed route (70 markers left); the repair stage after it stopped at its first repair
+     - GDS without the repair stage (t18nr; the repair stage's reroute was stopped), whole sign-off run signoff-t18nr
      - 153,946 after the tree, 154,640 after global route and detailed route
-     - -169.9 (after the tree), -4.7 (global-route parasitics), -132.4 (routed, signoff-t18-route)
+     - -169.9 (after the tree), -4.7 (global-route parasitics), -132.4 (routed, signoff-t18nr)
      - -19.8 (after the tree), -0.018 (global route), -96.45 (routed)
      - -5.1 after the tree; +14.8 at SS, +4.7 at FF after global route; +9.3 at SS, -2.5 at FF routed
      - 0 after 12 extra rounds
-     - 70 router markers; the deck has not run
+     - 70 router markers; no marker that sign-off judges; LVS finds 2 shorts
+     - 81,445
+   * - trial-19
+     - a0d3ee7
+     - 32
+     - global route with its repair (fitted capacitances, 50 ps margin)
+     - 153,450 after the tree, 153,952 after global route
+     - -54.9 (after the tree), -2.8 (global-route parasitics, fitted)
+     - -3.8 (after the tree), -0.003 (global route)
+     - -1.7 after the tree; +30.3 at SS, +2.7 at FF after global route
+     - 0 after 12 extra rounds
+     - the grid alone, before routing: no marker that sign-off judges
      - 81,445
 
 Stage times and peak memory
@@ -231,45 +242,60 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - trial-10
      - trials 12 and 13
      - trials 17 and 18
+     - trial 19
    * - floorplan
      - 3:23, 1.5 GB
      - 2:00, 1.5 GB
      - 2:05, 1.5 GB
      - 1:51, 1.5 GB
      - 2:07, 1.5 GB (trial 17)
+     - 2:13, 1.5 GB
    * - global placement
      - 15:18, 3.1 GB
      - 18:17, 3.1 GB
      - 10:16, 3.1 GB
      - 14:19, 3.1 GB
      - 11:11, 3.1 GB
+     - 9:46, 3.1 GB
    * - resizing, detailed placement, repair step
      - 4:37, 4:45, 5:47
      - 1:19, 2:29, 1:21
      - 1:13, 3:24, 1:22
      - 1:04, 2:36, 1:50
      - 1:23, 3:47, 1:48
+     - 1:02, 3:08, 1:37
    * - clock tree and its repair
      - 23:16, 4.2 GB (no setup repair)
      - 49:42, 4.6 GB
      - 34:47, 4.2 GB
      - 56:28, 4.4 GB
      - 49:00, 4.0 GB (trial 17); 37:20, 4.2 GB (trial 18)
+     - 31:48, 3.9 GB
    * - global route
      - 1:37:49, 6.0 GB (12 threads, no repair)
      - stopped after 1:59 (5.2 GB resident when last read)
      - stopped after 1:17
      - 1:44:12, 6.3 GB (trial 13, with its repair)
      - 1:36:17, 6.8 GB (trial 17); 1:09:56, 6.7 GB (trial 18), both with the resistance-aware layer choice and their repair
+     - 1:12:41, 6.6 GB, with the fitted capacitances and its repair
    * - detailed route
      - 1:48:11, 49.0 GB (14 threads, 40 GB of swap added)
      - not run
      - not run
      - trial 13: pin access 47:59, first round at 60% after 70 minutes, 36.8 GB (8 threads); stopped in its second round when the machine was replaced
      - trial 18 (jemalloc, 8 threads): the first start was stopped in its third round; the second took 4:28:40 in all (pin access 7:14, rounds 0 to 2 about 38 minutes each, 20 rounds) and left 70 violations, peak 46.1 GB with no swap
+     - not run
+   * - repair after routing
+     - not run
+     - not run
+     - not run
+     - not run
+     - trial 18: extraction and design repair about 25 minutes, setup repair 1:21:19, hold repair 0:52; its reroute of the whole block reached 20.7 GB in two minutes and was stopped
+     - not run
    * - fill, final report, GDS
      - 0:21, 8:29 (6.5 GB), 0:24
      - not run
      - not run
      - not run
+     - trial 18 without the repair stage: 0:23, 9:35 (6.7 GB), 0:25
      - not run

@@ -386,5 +386,31 @@ Two lessons go into the stage. The 1,366 flavor swaps keep their cell's footprin
 Sign-off of the routed database without the repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed database was then taken through fill, the final report and the GDS with the repair hook left out (``PRE_FILLCELL_TCL`` empty on the command line), in a folder of its own, as trial 18's final database of record (t18nr). The whole sign-off run and the project's own checks ran on it.
+The routed database was then taken through fill, the final report and the GDS with the repair hook left out (``PRE_FILLCELL_TCL`` empty on the command line), in a folder of its own, as trial 18's final database of record (t18nr). Fill took 0:23, the final report 9:35 at 6.7 GB and the GDS 0:25. The whole sign-off run (signoff-t18nr, 6 cores, 2:12:22 beside other runs) and the project's own checks ran on it::
+
+   SIGNOFF FAIL lomami_rrp (not signed off): 21 passed; failed: routing, drc, lvs, clocks; open: ir, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Trial 18 without the repair stage (signoff-t18nr)
+   * - slack
+     - setup -132.4 ps at SS, 2,628 endpoints, -96.45 ns; hold -2.5 ps at FF on 3 endpoints; TT, FF setup and SS hold pass
+   * - electrical
+     - 535 slew pins at SS (the 14 worst on the test_mode net, up to 3.78 ns; median of the rest 342 ps), one capacitance pin
+   * - clocks
+     - port-register skew of core_clk 63.5 ps at SS, 58.3 ps at TT, 55.7 ps at FF (2 of 2,108 registers over 50 ps); clock slew passes, so its pending row went; fabric_clk passes
+   * - ir
+     - VDD 5.37%, VSS 5.78%
+   * - drc
+     - no marker that sign-off judges in its 173 windows (233,149 markers of 17 rules that stock blocks break too); failed only on the two pending rows of trial 8's grid, which went
+   * - lvs
+     - 2 shorts, of VDD and of VSS to signal nets
+   * - routing
+     - the detailed route's 70 markers, and 47 shorts of signal nets to the supplies on M3
+   * - rtl, equiv, gatesim, bench, coverage, mutants, crossings, sdc, power, grid, macros, placement and the rest
+     - pass; power 210.38 mW at SS on the sign-off workload
+
+The own checks on the same database all passed: the scan shift simulation (16 chains, 36,295 flops, 4,816 cycles), the four-state simulation (9 of 9 control outputs known), the final-database check (SLVT 7.08%, cells and macros 51.94% of the core; port registers at SS 401.9 to 462.7 ps for core_clk) and each check's run on its bad input. The hand-off views were written from it (make handoff, 6 sessions of 24 s to 3:25 and at most 4.1 GB) and make handoff-check passed: 41 ports (1,538 bits) agree in the LEF, the three Liberty models and the netlist, and every pin is on its edge.
 

@@ -93,7 +93,7 @@ The grid's DRC was looked at ahead of routing: the floorplan database was stream
 Results
 -------
 
-Trial 19 ran from commit cc5cc91 on the branch that became this change, on 8 threads beside sign-off runs, from its floorplan to the end of the global route stage. Synthesis was the same as trial 18's.
+Trial 19 ran from commit cc5cc91 on the branch that became this change, on 8 threads beside sign-off runs, from its floorplan to the end of the global route stage. Its synthesized netlist is trial 18's, byte for byte.
 
 .. list-table::
    :header-rows: 1
