@@ -22,3 +22,17 @@ for path in design["files"] + design["bench"]["files"]:
 with open(os.path.join(tree, "design.json"), "w") as copy:
     json.dump(design, copy, indent=2)
     copy.write("\n")
+
+# Sign-off reads a design file's paths from the checkout's root, not from the file's own folder.
+# Its copy therefore names the sources by their path from the root: with the copy's own paths, the
+# ECO's bench, gate-level and rtl checks ran the base revision's RTL and bench.
+def inside(path):
+    return os.path.relpath(os.path.abspath(os.path.join(tree, path)), root)
+
+design["files"] = [inside(path) for path in design["files"]]
+design["inc"] = [inside(path) for path in design["inc"]]
+for key in ("files", "inc", "data"):
+    design["bench"][key] = [inside(path) for path in design["bench"][key]]
+with open(os.path.join(tree, "signoff_design.json"), "w") as copy:
+    json.dump(design, copy, indent=2)
+    copy.write("\n")

@@ -232,7 +232,36 @@ The stage then ran unchanged on trial 18's final database of record (t18nr: rout
    * - make handoff handoff-check (BUILD=build/lomami_rrp_eco)
      - all views written; 41 ports (1,538 bits) agree in the LEF, the three Liberty models and the netlist, and every pin is on its edge
 
-The new registers went to clknet_leaf_123_core_clk_root79275_regs, 1.5 to 3.2 um away, and into chain 7, as on the development base. The ECO's whole sign-off run on this database is signoff-t18nr-eco.
+The new registers went to clknet_leaf_123_core_clk_root79275_regs, 1.5 to 3.2 um away, and into chain 7, as on the development base.
+
+Sign-off of the ECO database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's whole sign-off run (signoff-t18nr-eco, 6 cores) was stopped after 45 minutes, once its timing, electrical and LVS checks had reported, to leave memory for the CI run; its clocks, IR, DRC, routing, rtl and mutants checks did not report. What it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ECO of trial 18's final database (signoff-t18nr-eco)
+   * - frozen
+     - 11 of 11 items pass
+   * - equiv
+     - 6 of 6 items pass
+   * - slack
+     - setup -154.6 ps at SS (base -132.4 ps), 2,683 endpoints, -101.5 ns; the worst path ends at rresp_in_ready through the ECO's eco_ready_next_gate; hold -2.5 ps at FF on the base's 3 endpoints
+   * - electrical
+     - 536 slew pins (base 535), the base's one capacitance pin
+   * - lvs
+     - 10 shorts: the base's 2 supply shorts and 8 on the ECO's own nets, such as eco_ack_age_next_1 with _001242_ and net69664 and with the inside of u_buffer.u_arbiter.ack_age[1]
+   * - gatesim
+     - 22 of 24: the buffer run fails on both netlists (payload lost 1 write slots while offered in every cycle), see below
+   * - bench, coverage, crossings, grid, power, parasitics, corners, structure, size, design
+     - pass
+
+The window route ended without a router violation in its last round, and its wires were copied back shape by shape, yet LVS finds eight shorts on the new nets. The window holds the nets within reach of the touched ones as special wiring and removes the cells beyond, so the router did not see every shape that the copied wires now meet. This has not been traced, and it means that the stage's own check of the copied wires is not enough: the ECO database needs LVS before it is handed on.
+
+The gate-level failure came from the configuration, not the netlist. The ECO's sign-off reads the design file that eco/copy_design.py writes into the patched copy, and sign-off takes the paths in a design file from the checkout's root, not from the file's folder. The copy's relative paths therefore named the base revision's RTL and bench: the bench, coverage and gate-level checks of signoff-t18nr-eco ran the base bench, which the ECO netlist fails as it should (the base bench's buffer run demands that payload win every slot). copy_design.py now also writes signoff_design.json, whose paths lead from the root into the copy, and signoff/lomami_rrp_eco.toml reads it. The checks that read the design were run again with it (signoff-t18nr-eco-src, --only design, bench, gatesim, rtl, coverage, mutants and equiv): RESULT_ECO_SRC
 
 Open
 ----

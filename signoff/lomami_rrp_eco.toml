@@ -3,8 +3,8 @@ include = [
   "signoff/lomami_rrp.sources.toml",
   "signoff/lomami_rrp.common.toml",
 ]
-# The patched copy of the RTL and bench that make eco-src writes.
-design = "build/eco/src/design.json"
+# The patched copy of the RTL and bench that make eco-src writes, with its paths from the root.
+design = "build/eco/src/signoff_design.json"
 
 # A run on another ECO folder names it with -D results=FOLDER.
 [vars]

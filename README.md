@@ -16,24 +16,24 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -132.4 ps, 2,628 endpoints failing, -96.45 ns (trial 18, signoff-t18nr); -1.354 ns, 13,162 endpoints (signoff-t8); after the tree: -169.9 ps (trial 18), -54.9 ps (trial 19); after the global route stage's repair: -4.7 ps on the platform's estimate (trial 18), -2.8 ps on the fitted estimate (trial 19) | ECO_SETUP |
-| fabric clock at SS, setup | 500 MHz | met (signoff-t18nr) | ECO_FABRIC |
-| hold | slack at least 0 at every corner | routed: +9.3 ps at SS, -2.5 ps at FF on 3 endpoints (trial 18, signoff-t18nr); -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the global route stage's repair +30.3 ps at SS, +2.7 ps at FF (trial 19) | ECO_HOLD |
-| port-register skew | at most 50 ps | 63.5 ps at SS, 58.3 ps at TT, 55.7 ps at FF, 2 of 2,108 registers over (trial 18, signoff-t18nr); 149.6 ps (signoff-t8) | ECO_SKEW |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -132.4 ps, 2,628 endpoints failing, -96.45 ns (trial 18, signoff-t18nr); -1.354 ns, 13,162 endpoints (signoff-t8); after the tree: -169.9 ps (trial 18), -54.9 ps (trial 19); after the global route stage's repair: -4.7 ps on the platform's estimate (trial 18), -2.8 ps on the fitted estimate (trial 19) | -154.6 ps, 2,683 endpoints (signoff-t18nr-eco) |
+| fabric clock at SS, setup | 500 MHz | met (signoff-t18nr) | met (signoff-t18nr-eco) |
+| hold | slack at least 0 at every corner | routed: +9.3 ps at SS, -2.5 ps at FF on 3 endpoints (trial 18, signoff-t18nr); -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the global route stage's repair +30.3 ps at SS, +2.7 ps at FF (trial 19) | -2.5 ps at FF on the base's 3 endpoints (signoff-t18nr-eco) |
+| port-register skew | at most 50 ps | 63.5 ps at SS, 58.3 ps at TT, 55.7 ps at FF, 2 of 2,108 registers over (trial 18, signoff-t18nr); 149.6 ps (signoff-t8) | not reported (signoff-t18nr-eco stopped) |
 | idle ACK latency | at most 14 cycles | 13 cycles (signoff-t18nr bench) | 13 cycles (make eco-bench) |
 | transmit throughput | 512 Gb/s | 512 Gb/s (signoff-t18nr bench) | 512.00 Gb/s (make eco-bench) |
 | read-response delay spread under load | none set, stated for the customer | 45 cycles, deviation 8.11 (bench workload run) | 51 cycles, deviation 8.72 (make eco-bench) |
-| coverage | 90% of lines and branches | 7 of 7 items (signoff-t18nr); 100% of lines, 99.58% of branches at freeze | ECO_COVERAGE |
-| mutants caught | 85% of 30, 70% of 20 in control | 2 of 2 items (signoff-t18nr); 28 of 30, 15 of 20 (signoff-t8) | ECO_MUTANTS |
+| coverage | 90% of lines and branches | 7 of 7 items (signoff-t18nr); 100% of lines, 99.58% of branches at freeze | ECO_SRC_COVERAGE |
+| mutants caught | 85% of 30, 70% of 20 in control | 2 of 2 items (signoff-t18nr); 28 of 30, 15 of 20 (signoff-t8) | ECO_SRC_MUTANTS |
 | cells | about 50,000 (ceiling 150,000 synthesized) | 133,470 synthesized; 154,640 after global route and detailed route (trial 18); 153,952 after global route (trial 19) | 41 added to trial 18's (make eco-compare) |
 | die outline | 82,756 to 82,758 um2 | 82,756.8 um2, 405.432 x 204.12 um (signoff-t18nr) | the same outline |
 | starting utilization | 52% | 51.94% (trial 18, make check-final) | the same |
 | SLVT share | at most 35% | 7.08% (trial 18, make check-final) | not counted |
-| static IR drop | 3% per rail | VDD 5.37% at a buffer SRAM, VSS 5.78% at two clock buffers beside a short row's end (trial 18, signoff-t18nr); trial 19's grid on trial 18's placement 2.74% and 2.57% (probe, runs/grid-trial-19.rst) | ECO_IR |
+| static IR drop | 3% per rail | VDD 5.37% at a buffer SRAM, VSS 5.78% at two clock buffers beside a short row's end (trial 18, signoff-t18nr); trial 19's grid on trial 18's placement 2.74% and 2.57% (probe, runs/grid-trial-19.rst) | not reported (signoff-t18nr-eco stopped) |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (trial 18, 2,037,699 um with 29% on M6 and M7) | the same |
-| DRC | no class beyond a stock block's | no marker judged in 173 windows; 233,149 markers of 17 rules that stock blocks break too (trial 18, signoff-t18nr) | ECO_DRC |
-| LVS | clean | 2 shorts to VDD and VSS, left by the detailed route (trial 18, signoff-t18nr; the kit has no LVS deck) | ECO_LVS |
-| power | none set | 210.38 mW at SS on the sign-off workload (signoff-t18nr) | ECO_POWER |
+| DRC | no class beyond a stock block's | no marker judged in 173 windows; 233,149 markers of 17 rules that stock blocks break too (trial 18, signoff-t18nr) | not reported (signoff-t18nr-eco stopped) |
+| LVS | clean | 2 shorts to VDD and VSS, left by the detailed route (trial 18, signoff-t18nr; the kit has no LVS deck) | 10 shorts, 8 of them on the ECO's new nets (signoff-t18nr-eco) |
+| power | none set | 210.38 mW at SS on the sign-off workload (signoff-t18nr) | not recorded |
 | scan shift on the final netlist | every chain | 16 chains, 36,295 flops, no mismatch (trial 18, make scan-shift) | 16 chains, 36,303 flops, no mismatch (make eco-scan-shift) |
 | control outputs after reset | none unknown | 9 of 9 known (trial 18, make four-state) | not run |
 
@@ -77,5 +77,5 @@ Every failing sign-off check has a row in signoff/pending with its figure, its c
 - Static IR drop: 5.37% on VDD and 5.78% on VSS on trial 18's grid (signoff-t18nr). The split by level put the SRAMs' drop in M8 and M9 and the VSS hot spot in the follow-pins of a short row fed from one strap. Trial 19's grid gave 2.74% and 2.57% in a probe on trial 18's placement (runs/grid-trial-19.rst) and has no DRC marker that sign-off judges before routing; sign-off has not measured it.
 - Port-register skew: 63.5 ps at SS on 2 of 2,108 registers (signoff-t18nr), against 149.6 ps on trial 8. The second balance of the port registers belongs to the repair stage after routing.
 - Run time: the flow from a clean checkout to sign-off does not fit a session. Trial 19 took about 2 minutes to floorplan, 16 to place, 32 for the tree and 1:13 for the global route stage; trial 18's detailed route took 4:28:40 at 46.1 GB on 8 threads, and its whole sign-off run about two hours with the other runs beside it. `make signoff` from a clean checkout has not been run.
-- The ECO revision was built from trial 18's final database: 41 cells added, none moved, and `make eco-compare`, `make eco-scan-shift` and its hand-off views pass (runs/eco-trial-18.rst). Its whole sign-off run is signoff-t18nr-eco. No release has been made.
+- The ECO revision was built from trial 18's final database: 41 cells added, none moved, and `make eco-compare`, `make eco-scan-shift`, sign-off's frozen and equiv checks and its hand-off views pass (runs/eco-trial-18.rst). Its sign-off run (signoff-t18nr-eco) found 8 shorts on the ECO's new nets that the window route's own check had not seen, and setup at -154.6 ps; it was stopped before its clocks, IR, DRC and routing checks. Until this session the ECO's sign-off had read the base revision's RTL and bench through its design file's paths; that is mended. No release has been made.
 - The rtl check passes with 215 of 111,643 compare points resting on 20,000 random cycles instead of a proof. The project's final check leaves the scan ports out of the port-register set, since scan_en reaches every scan flop.
