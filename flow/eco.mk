@@ -47,8 +47,9 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/base.odb $(ECO_RESULTS)/base_scan_ch
 		ECO_BASE_ODB=$(ECO_RESULTS)/base.odb ECO_BASE_CHAINS=$(ECO_RESULTS)/base_scan_chains.txt \
 			ECO_WINDOW_MARGIN_UM=$(ECO_WINDOW_MARGIN_UM) $(ECO_CHECK)/eco.tcl RUN_LOG_NAME_STEM=eco_$$pass || exit 1; \
 		for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
-			ECO_WINDOW_MARGIN_UM=$(ECO_WINDOW_MARGIN_UM) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_PASSES=$(ECO_PASSES) \
-				ECO_PASS=$$pass ECO_ROUND=$$round $(ECO_CHECK)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$${pass}_$$round \
+			WINDOW_STEM=eco WINDOW_BASE_ODB=$(ECO_RESULTS)/5_1_grt.odb WINDOW_OUTPUT_ODB=$@ \
+				WINDOW_MARGIN_UM=$(ECO_WINDOW_MARGIN_UM) WINDOW_ROUNDS=$(ECO_ROUTE_ROUNDS) WINDOW_PASSES=$(ECO_PASSES) \
+				WINDOW_PASS=$$pass WINDOW_ROUND=$$round $(ECO_CHECK)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$${pass}_$$round \
 				|| exit 1; \
 			if [ -f $@ ] || [ -f $(ECO_RESULTS)/eco_pass ]; then break; fi; \
 		done; \

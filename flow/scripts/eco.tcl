@@ -775,72 +775,9 @@ write_db $::env(RESULTS_DIR)/5_1_grt.odb
 # WINDOW
 # A detailed route of the whole block reroutes every net: on trial 8 it grew past 25 GB within ten
 # minutes and was stopped. The touched nets are routed instead by eco_route.tcl in a copy of the
-# block cut down to the reach of their guides and pins, ECO_WINDOW_MARGIN_UM around them. Cells out
-# of reach are removed, and every other net within reach is held as it is.
+# block cut down to the reach of their guides and pins, ECO_WINDOW_MARGIN_UM around them.
 source [file join [file dirname [info script]] eco_reach.tcl]
 set margin [expr {round($::env(ECO_WINDOW_MARGIN_UM) * $dbu)}]
-reach_build [dict values $touched] $margin
-
-set removed 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {![within_reach [$box xMin] [$box yMin] [$box xMax] [$box yMax] $margin]} {
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-}
-
-set held 0
-set held_shapes 0
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-  set wire [$net getWire]
-  set kept {}
-  if {$wire ne "NULL"} {
-    set shapes [odb::dbWirePathItr]
-    $shapes begin $wire
-    while {[$shapes getNextPath $path]} {
-      while {[$shapes getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {![within_reach [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $margin]} continue
-        if {[$shape isVia]} {
-          lappend kept [list [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}] {*}[$shape getViaXY]]
-        } else {
-          lappend kept [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-      }
-    }
-  }
-  if {![llength $kept]} {
-    odb::dbNet_destroy $net
-    continue
-  }
-
-  # A held net keeps its pins and becomes special, with its wires as special wires, so that its
-  # shapes still merge with its pins and the router leaves it alone.
-  odb::dbWire_destroy $wire
-  $net clearGuides
-  $net setSpecial
-  set special [odb::dbSWire_create $net ROUTED]
-  foreach shape $kept {
-    odb::dbSBox_create $special {*}$shape NONE
-  }
-  incr held
-  incr held_shapes [llength $kept]
-}
-
-# The base's pin access points belong to cell patterns that the window no longer holds all of, and
-# the router crashed updating them (SIGSEGV in dbITerm::setAccessPoint), so they are cleared and the
-# router computes its own.
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
-}
+lassign [window_cut [dict values $touched] $margin] removed held held_shapes
 write_db $::env(RESULTS_DIR)/eco_window.odb
 eco_info "reach of [reach_size] boxes: $removed cells removed, $held nets held with $held_shapes shapes, written to $::env(RESULTS_DIR)/eco_window.odb"

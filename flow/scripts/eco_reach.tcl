@@ -38,3 +38,81 @@ proc within_reach {x1 y1 x2 y2 grow} {
   }
   return 0
 }
+
+proc reach_tiles {} {
+  return [dict size $::reach]
+}
+
+# WINDOW
+# Cuts the block down to the reach of the given nets, margin around them. Cells out of reach are
+# removed, every other net within reach is held as it is, and nets with nothing in reach go. Returns
+# the counts of removed cells, held nets and held shapes.
+proc window_cut {nets margin} {
+  set block [ord::get_db_block]
+  reach_build $nets $margin
+  set routed [dict create]
+  foreach net $nets { dict set routed [$net getName] 1 }
+
+  set removed 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![within_reach [$box xMin] [$box yMin] [$box xMax] [$box yMax] $margin]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+
+  set held 0
+  set held_shapes 0
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
+    set wire [$net getWire]
+    set kept {}
+    if {$wire ne "NULL"} {
+      set shapes [odb::dbWirePathItr]
+      $shapes begin $wire
+      while {[$shapes getNextPath $path]} {
+        while {[$shapes getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {![within_reach [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $margin]} continue
+          if {[$shape isVia]} {
+            lappend kept [list [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}] {*}[$shape getViaXY]]
+          } else {
+            lappend kept [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+    }
+    if {![llength $kept]} {
+      odb::dbNet_destroy $net
+      continue
+    }
+
+    # A held net keeps its pins and becomes special, with its wires as special wires, so that its
+    # shapes still merge with its pins and the router leaves it alone.
+    odb::dbWire_destroy $wire
+    $net clearGuides
+    $net setSpecial
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach shape $kept {
+      odb::dbSBox_create $special {*}$shape NONE
+    }
+    incr held
+    incr held_shapes [llength $kept]
+  }
+
+  # The base's pin access points belong to cell patterns that the window no longer holds all of, and
+  # the router crashed updating them (SIGSEGV in dbITerm::setAccessPoint), so they are cleared and the
+  # router computes its own.
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  return [list $removed $held $held_shapes]
+}

@@ -1,45 +1,48 @@
 source [file join [file dirname [info script]] eco_reach.tcl]
 set started [clock seconds]
 
-proc eco_error {id message} {
-  utl::error FLW $id "eco route: $message"
+set stem $::env(WINDOW_STEM)
+
+proc window_error {id message} {
+  utl::error FLW $id "window $::stem: $message"
 }
 
-proc eco_info {message} {
-  utl::info FLW 930 [format "eco route: %s (%d s)" $message [expr {[clock seconds] - $::started}]]
+proc window_info {message} {
+  utl::info FLW 930 [format "window %s: %s (%d s)" $::stem $message [expr {[clock seconds] - $::started}]]
 }
 
 # DATABASES
 # The window holds the touched nets and the held nets released so far as its only regular nets.
-# It was cut from the filled database in the session that wrote both, so they hold the same
-# layers, vias, cells and pins under the same ids, and a wire can be appended from one to the other.
-read_db $::env(RESULTS_DIR)/eco_window.odb
+# It was cut from the base database (WINDOW_BASE_ODB) in the session that wrote both, so they hold
+# the same layers, vias, cells and pins under the same ids, and a wire can be appended from one to
+# the other.
+read_db $::env(RESULTS_DIR)/${stem}_window.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set filled [odb::dbDatabase_create]
-odb::read_db $filled $::env(RESULTS_DIR)/5_1_grt.odb
-set filled_block [[$filled getChip] getBlock]
+set base [odb::dbDatabase_create]
+odb::read_db $base $::env(WINDOW_BASE_ODB)
+set base_block [[$base getChip] getBlock]
 
 set touched {}
 set released [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  set whole [$filled_block findNet [$net getName]]
+  set whole [$base_block findNet [$net getName]]
   if {$whole eq "NULL"} {
-    eco_error 933 "net [$net getName] of the window is not in the filled database"
+    window_error 933 "net [$net getName] of the window is not in the base database"
   } elseif {[$whole getWire] eq "NULL"} {
     lappend touched $net
   } else {
     dict set released [$net getName] 1
   }
 }
-set margin [expr {round($::env(ECO_WINDOW_MARGIN_UM) * $dbu)}]
+set margin [expr {round($::env(WINDOW_MARGIN_UM) * $dbu)}]
 reach_build $touched $margin
 
 # A held net can be rerouted in the window when all of its pins are there and its guides in the
-# filled database keep two microns inside the reach, which keeps its new route there too.
+# base database keep two microns inside the reach, which keeps its new route there too.
 proc releasable {net} {
-  set whole [$::filled_block findNet [$net getName]]
+  set whole [$::base_block findNet [$net getName]]
   if {$whole eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] ||
       [llength [$net getITerms]] != [llength [$whole getITerms]] || [llength [$whole getBTerms]] ||
       ![llength [$whole getGuides]]} {
@@ -56,17 +59,19 @@ proc releasable {net} {
 
 # WINDOW ROUTE
 # Where the router is left with violations against held wiring, those held nets are released and
-# the window is written back for another round, ECO_ROUTE_ROUNDS at most. A second detailed route in
+# the window is written back for another round, WINDOW_ROUNDS at most. A second detailed route in
 # one session found the released nets' pins uncovered by their guides and stopped (DRT-0218), so
 # every round has a session of its own. A held net that does not lie whole in the window is listed
-# in eco_release.txt instead, for eco.tcl to rip up in the next pass, ECO_PASSES at most.
-set round $::env(ECO_ROUND)
-set pass $::env(ECO_PASS)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_${pass}_$round.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+# in ${stem}_release.txt instead, for the cut session (eco.tcl or route_window.tcl) to rip up in
+# the next pass, WINDOW_PASSES at most.
+set round $::env(WINDOW_ROUND)
+set pass $::env(WINDOW_PASS)
+set drc_report $::env(REPORTS_DIR)/${stem}_route_drc_${pass}_$round.rpt
+detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/${stem}_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
-  set report [open $::env(REPORTS_DIR)/eco_route_drc_${pass}_$round.rpt]
+  set report [open $drc_report]
   set names [regexp -all -inline {net:\S+} [read $report]]
   close $report
   set release {}
@@ -80,19 +85,19 @@ if {$violations > 0} {
       lappend outside [$net getName]
     }
   }
-  eco_info "pass $pass round $round: $violations violations, [llength $release] held nets released\
+  window_info "pass $pass round $round: $violations violations, [llength $release] held nets released\
     ([join [lmap net $release { $net getName }] {, }]), [llength $outside] reach beyond the window\
     ([join $outside {, }])"
-  if {[llength $outside] && (![llength $release] || $round >= $::env(ECO_ROUTE_ROUNDS)) &&
-      $pass < $::env(ECO_PASSES)} {
-    set file [open $::env(RESULTS_DIR)/eco_release.txt a]
+  if {[llength $outside] && (![llength $release] || $round >= $::env(WINDOW_ROUNDS)) &&
+      $pass < $::env(WINDOW_PASSES)} {
+    set file [open $::env(RESULTS_DIR)/${stem}_release.txt a]
     puts $file [join $outside "\n"]
     close $file
-    close [open $::env(RESULTS_DIR)/eco_pass w]
+    close [open $::env(RESULTS_DIR)/${stem}_pass w]
     exit 0
   }
-  if {![llength $release] || $round >= $::env(ECO_ROUTE_ROUNDS)} {
-    eco_error 931 "$violations violations left in the window (reports/eco_route_drc_${pass}_$round.rpt)"
+  if {![llength $release] || $round >= $::env(WINDOW_ROUNDS)} {
+    window_error 931 "$violations violations left in the window ($drc_report)"
   }
 
   # The released nets are routed globally afresh in the window, the rest with them, and the router
@@ -113,14 +118,14 @@ if {$violations > 0} {
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
   global_route -allow_congestion
-  write_db $::env(RESULTS_DIR)/eco_window.odb
+  write_db $::env(RESULTS_DIR)/${stem}_window.odb
   exit 0
 }
-eco_info "pass $pass round $round: window routed without violations, [dict size $released] held nets rerouted"
+window_info "pass $pass round $round: window routed without violations, [dict size $released] held nets rerouted"
 
-# COPY INTO THE FILLED DATABASE
+# COPY INTO THE BASE DATABASE
 # Each copy is checked shape by shape and pin by pin. Nothing was removed within
-# ECO_WINDOW_MARGIN_UM of a touched net's guides and pins, so every routed shape must keep a micron
+# WINDOW_MARGIN_UM of a touched net's guides and pins, so every routed shape must keep a micron
 # inside that.
 proc wire_shapes {wire} {
   set shapes [odb::dbWirePathItr]
@@ -155,18 +160,18 @@ proc wire_pins {wire} {
   return [lsort $pins]
 }
 
-if {[llength [$filled_block getVias]] != [llength [$block getVias]]} {
-  eco_error 932 "the window route made new vias, which the copy cannot carry"
+if {[llength [$base_block getVias]] != [llength [$block getVias]]} {
+  window_error 932 "the window route made new vias, which the copy cannot carry"
 }
 set clear [expr {$margin - $dbu}]
 set copied 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set target [$filled_block findNet $name]
+  set target [$base_block findNet $name]
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {[$net getWire] eq "NULL"} {
-    eco_error 934 "net $name was not routed in the window"
+    window_error 934 "net $name was not routed in the window"
   }
   if {[$target getWire] ne "NULL"} {
     odb::dbWire_destroy [$target getWire]
@@ -175,15 +180,15 @@ foreach net [$block getNets] {
   $wire append [$net getWire]
   set shapes [wire_shapes $wire]
   if {$shapes ne [wire_shapes [$net getWire]] || [wire_pins $wire] ne [wire_pins [$net getWire]]} {
-    eco_error 935 "net $name changed in the copy"
+    window_error 935 "net $name changed in the copy"
   }
   foreach shape $shapes {
     lassign [lrange $shape end-3 end] x1 y1 x2 y2
     if {[llength $shape] == 5 && ![within_reach $x1 $y1 $x2 $y2 $clear]} {
-      eco_error 936 "net $name was routed within a micron of the window's edge, at {$shape}"
+      window_error 936 "net $name was routed within a micron of the window's edge, at {$shape}"
     }
   }
   incr copied
 }
-odb::write_db $filled $::env(RESULTS_DIR)/6_1_fill.odb
-eco_info "$copied nets copied, written to $::env(RESULTS_DIR)/6_1_fill.odb"
+odb::write_db $base $::env(WINDOW_OUTPUT_ODB)
+window_info "$copied nets copied, written to $::env(WINDOW_OUTPUT_ODB)"
