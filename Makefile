@@ -58,7 +58,16 @@ $(KEYS)/route.key: FORCE
 
 $(KEYS)/route_repair.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE|ROUTING|REPAIR AFTER ROUTING" flow/scripts/route_repair.tcl \
-		flow/scripts/port_clock_balance.tcl flow/scripts/stage_summary.tcl
+		flow/scripts/port_clock_balance.tcl flow/scripts/stage_summary.tcl flow/scripts/routed_parasitics.tcl \
+		flow/scripts/eco_reach.tcl
+
+$(KEYS)/reroute.key: FORCE
+	@STAGE_SETTINGS="$$STAGE_SETTINGS $(ROUTE_CORES)" $(KEY) "DESIGN|LIBRARIES|ROUTING|REPAIR AFTER ROUTING" \
+		flow/scripts/route_window.tcl flow/scripts/eco_route.tcl flow/scripts/eco_reach.tcl
+
+$(KEYS)/route_fill.key: FORCE
+	@$(KEY) "DESIGN|LIBRARIES" flow/scripts/route_fill.tcl flow/scripts/routed_parasitics.tcl \
+		flow/scripts/stage_summary.tcl
 
 $(KEYS)/final.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES|FINISHING" flow/scripts/upper_layer_rc.tcl
@@ -117,11 +126,53 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/route.key
 	test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)" >&2; exit 1; }
 	LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route NUM_CORES=$(ROUTE_CORES)
 
-# The repair after routing runs as the hook ahead of the filler cells (PRE_FILLCELL_TCL), so a change
-# to it reruns only that step. It ends with a detailed route, hence the same allocator.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(KEYS)/route_repair.key
+# REPAIR AFTER ROUTING
+# The repair runs in a session of its own on extracted parasitics. It writes the repaired database,
+# in which the changed nets are routed only globally, and lists those nets by window.
+$(RESULTS)/5_2_repair.odb: $(RESULTS)/5_2_route.odb $(KEYS)/route_repair.key
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair
+
+$(RESULTS)/5_2_repair_nets.txt: $(RESULTS)/5_2_repair.odb ;
+
+# A detailed route of the whole block after the repair reroutes every net: on trial 18 its first
+# round grew from 8 to 20.7 GB in two minutes and was stopped. The changed nets are routed instead
+# in windows, one after another, each cut from the database that the last one wrote. Every window
+# takes up to ROUTE_WINDOW_PASSES passes of up to ROUTE_WINDOW_ROUNDS rounds, as in the ECO stage
+# (flow/eco.mk), with a session for each cut and for each round.
+REROUTE_RUN := LD_PRELOAD=$(JEMALLOC) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts NUM_CORES=$(ROUTE_CORES)
+$(RESULTS)/5_2_reroute.odb: $(RESULTS)/5_2_repair.odb $(RESULTS)/5_2_repair_nets.txt $(KEYS)/reroute.key
 	test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)" >&2; exit 1; }
-	LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES)
+	rm -f $@ $(RESULTS)/reroute_*
+	input=$(RESULTS)/5_2_repair.odb; \
+	for window in $$(cut -d' ' -f1 $(RESULTS)/5_2_repair_nets.txt | sort -nu); do \
+		stem=reroute_$$window; \
+		output=$(RESULTS)/$${stem}.odb; \
+		for pass in $$(seq $(ROUTE_WINDOW_PASSES)); do \
+			rm -f $(RESULTS)/$${stem}_pass; \
+			ROUTE_WINDOW=$$window ROUTE_WINDOW_INPUT=$$input WINDOW_STEM=$$stem WINDOW_PASS=$$pass \
+				WINDOW_MARGIN_UM=$(ROUTE_WINDOW_MARGIN_UM) $(REROUTE_RUN)/route_window.tcl \
+				RUN_LOG_NAME_STEM=$${stem}_cut_$$pass || exit 1; \
+			for round in $$(seq $(ROUTE_WINDOW_ROUNDS)); do \
+				WINDOW_STEM=$$stem WINDOW_BASE_ODB=$(RESULTS)/$${stem}_base.odb WINDOW_OUTPUT_ODB=$$output \
+					WINDOW_MARGIN_UM=$(ROUTE_WINDOW_MARGIN_UM) WINDOW_ROUNDS=$(ROUTE_WINDOW_ROUNDS) \
+					WINDOW_PASSES=$(ROUTE_WINDOW_PASSES) WINDOW_PASS=$$pass WINDOW_ROUND=$$round \
+					$(REROUTE_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=$${stem}_route_$${pass}_$$round || exit 1; \
+				if [ -f $$output ] || [ -f $(RESULTS)/$${stem}_pass ]; then break; fi; \
+			done; \
+			if [ -f $$output ]; then break; fi; \
+		done; \
+		test -f $$output || exit 1; \
+		input=$$output; \
+	done; \
+	cp $$input $@
+
+# Fill goes in once every window is routed, in a session that also reports the timing on the
+# parasitics of the new wires. The flow's copy steps then give 5_route.odb and 5_route.sdc.
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_reroute.odb $(KEYS)/route_fill.key
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(KEYS)/final.key
 	$(ORFS) do-finish

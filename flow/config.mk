@@ -129,10 +129,16 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route_report.t
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # REPAIR AFTER ROUTING
-# Runs ahead of the filler cells, on extracted parasitics, and routes the changed nets again.
-export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/scripts/route_repair.tcl
+# Runs on extracted parasitics, in a session of its own, ahead of the filler cells.
 export ROUTE_REPAIR_TNS_END_PERCENT = 10
 export ROUTE_REPAIR_MAX_PASSES = 1
+# The changed nets are routed again in windows, as in the ECO stage, one region of the die at a
+# time. A window reaches ROUTE_WINDOW_MARGIN_UM beyond its nets' guides and pins.
+export ROUTE_REPAIR_COLUMNS = 3
+export ROUTE_REPAIR_ROWS = 2
+export ROUTE_WINDOW_MARGIN_UM = 5
+export ROUTE_WINDOW_ROUNDS = 3
+export ROUTE_WINDOW_PASSES = 3
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/upper_layer_rc.tcl

@@ -1,19 +1,12 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_2_route.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] stage_summary.tcl]
+source [file join [file dirname [info script]] routed_parasitics.tcl]
+source [file join [file dirname [info script]] eco_reach.tcl]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
-
-# ROUTED PARASITICS
-# Extraction alone does not annotate the timer, and an estimate from the global routes ahead of it
-# stops repair_design with EST-0104, so the extraction goes through a SPEF, read for each corner.
-# Nets that repair adds or changes fall back to wire load models (EST-0027) until the reroute.
-proc routed_parasitics {} {
-  set spef $::env(RESULTS_DIR)/5_2_repair.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
 
 proc placement_snapshot {} {
   set places {}
@@ -23,7 +16,9 @@ proc placement_snapshot {} {
   return $places
 }
 
-routed_parasitics
+# ROUTED PARASITICS
+# Nets that repair adds or changes fall back to wire load models (EST-0027) until the reroute.
+routed_parasitics $::env(RESULTS_DIR)/5_2_repair.spef
 stage_summary route_repair "routed, before repair"
 
 # REPAIR
@@ -66,7 +61,8 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # REROUTE
-# Every net on a new, moved or resized cell loses its wires, and the router draws them again.
+# Every net on a new, moved or resized cell loses its wires and is routed globally again. The
+# detailed route follows in windows, in sessions of their own (route_window.tcl and eco_route.tcl).
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -88,13 +84,44 @@ dict for {name net} $touched {
 utl::info FLW 871 "route_repair: [dict size $touched] nets touched, wires removed from $rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  utl::error FLW 872 "route_repair: nets are left unrouted after the repair"
+# WINDOWS
+# The touched nets are split by region, ROUTE_REPAIR_COLUMNS by ROUTE_REPAIR_ROWS over the die,
+# each going with the region that holds the centre of its guides and pins. Windows are numbered
+# from the south-west, row by row, and routed in that order.
+set margin [expr {round($::env(ROUTE_WINDOW_MARGIN_UM) * $dbu)}]
+set die [$block getDieArea]
+set columns $::env(ROUTE_REPAIR_COLUMNS)
+set rows $::env(ROUTE_REPAIR_ROWS)
+set regions [dict create]
+dict for {name net} $touched {
+  set boxes [lmap guide [$net getGuides] { $guide getBox }]
+  foreach iterm [$net getITerms] { lappend boxes [[$iterm getInst] getBBox] }
+  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+  if {![llength $boxes]} continue
+  set x1 [lindex [lsort -integer [lmap box $boxes { $box xMin }]] 0]
+  set y1 [lindex [lsort -integer [lmap box $boxes { $box yMin }]] 0]
+  set x2 [lindex [lsort -integer [lmap box $boxes { $box xMax }]] end]
+  set y2 [lindex [lsort -integer [lmap box $boxes { $box yMax }]] end]
+  set column [expr {min($columns - 1, $columns * (($x1 + $x2) / 2 - [$die xMin]) / [$die dx])}]
+  set row [expr {min($rows - 1, $rows * (($y1 + $y2) / 2 - [$die yMin]) / [$die dy])}]
+  dict lappend regions [expr {$row * $columns + $column}] $net
 }
 
-routed_parasitics
-stage_summary route_repair "after repair and routing"
+set die_tiles [expr {double([$die dx]) * [$die dy] / (25.0 * $dbu * $dbu)}]
+reach_build [dict values $touched] $margin
+utl::info FLW 873 [format "route_repair: one window for all touched nets would cover %.1f%% of the die" \
+  [expr {100.0 * [reach_tiles] / $die_tiles}]]
+set file [open $::env(RESULTS_DIR)/5_2_repair_nets.txt w]
+set window 0
+foreach index [lsort -integer [dict keys $regions]] {
+  set nets [dict get $regions $index]
+  incr window
+  foreach net $nets {
+    puts $file "$window [$net getName]"
+  }
+  reach_build $nets $margin
+  utl::info FLW 874 [format "route_repair: window %d, region %d, %d nets, covers %.1f%% of the die" \
+    $window $index [llength $nets] [expr {100.0 * [reach_tiles] / $die_tiles}]]
+}
+close $file
 orfs_write_db $::env(RESULTS_DIR)/5_2_repair.odb
