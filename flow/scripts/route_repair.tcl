@@ -16,6 +16,24 @@ proc placement_snapshot {} {
   return $places
 }
 
+proc signal_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return ""
+  }
+  return [$net getName]
+}
+
+proc connection_snapshot {} {
+  set connections {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      dict set connections [$inst getName]/[[$iterm getMTerm] getName] [signal_net $iterm]
+    }
+  }
+  return $connections
+}
+
 # ROUTED PARASITICS
 # Nets that repair adds or changes fall back to wire load models (EST-0027) until the reroute.
 routed_parasitics $::env(RESULTS_DIR)/5_2_repair.spef
@@ -25,6 +43,7 @@ stage_summary route_repair "routed, before repair"
 # The flow's helpers take the stage's margins and move lists from the environment. Setup repair is
 # bounded by passes, since after routing it works endpoint by endpoint.
 set before [placement_snapshot]
+set connected [connection_snapshot]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
@@ -61,17 +80,34 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # REROUTE
-# Every net on a new, moved or resized cell loses its wires and is routed globally again. The
-# detailed route follows in windows, in sessions of their own (route_window.tcl and eco_route.tcl).
+# Every net on a new, moved or resized cell loses its wires and is routed globally again, and so
+# does every net that gained or lost a pin, which pin swaps and buffer removal do without moving a
+# cell. The detailed route follows in windows, in sessions of their own (route_window.tcl and
+# eco_route.tcl).
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne $now}]
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+    set pin $name/[[$iterm getMTerm] getName]
+    set net [signal_net $iterm]
+    set old ""
+    if {[dict exists $connected $pin]} {
+      set old [dict get $connected $pin]
+      dict unset connected $pin
+    }
+    if {!$moved && $net eq $old} continue
+    foreach changed [list $net $old] {
+      if {$changed ne "" && [$block findNet $changed] ne "NULL"} {
+        dict set touched $changed [$block findNet $changed]
+      }
+    }
+  }
+}
+dict for {pin old} $connected {
+  if {$old ne "" && [$block findNet $old] ne "NULL"} {
+    dict set touched $old [$block findNet $old]
   }
 }
 set rerouted 0
