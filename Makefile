@@ -57,12 +57,13 @@ $(KEYS)/route.key: FORCE
 		flow/scripts/global_route_report.tcl flow/scripts/stage_summary.tcl
 
 $(KEYS)/route_repair.key: FORCE
-	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE|ROUTING|REPAIR AFTER ROUTING" flow/scripts/route_repair.tcl \
+	@STAGE_SETTINGS="$$STAGE_SETTINGS $(ROUTE_WINDOW_MARGIN_UM)" $(KEY) "DESIGN|LIBRARIES|CLOCK TREE|ROUTING|REPAIR AFTER ROUTING" flow/scripts/route_repair.tcl \
 		flow/scripts/port_clock_balance.tcl flow/scripts/stage_summary.tcl flow/scripts/routed_parasitics.tcl \
 		flow/scripts/eco_reach.tcl
 
 $(KEYS)/reroute.key: FORCE
-	@STAGE_SETTINGS="$$STAGE_SETTINGS $(ROUTE_CORES)" $(KEY) "DESIGN|LIBRARIES|ROUTING|REPAIR AFTER ROUTING" \
+	@STAGE_SETTINGS="$$STAGE_SETTINGS $(ROUTE_CORES) $(ROUTE_WINDOW_MARGIN_UM) $(ROUTE_WINDOW_ROUNDS) $(ROUTE_WINDOW_PASSES)" \
+		$(KEY) "DESIGN|LIBRARIES|ROUTING|REPAIR AFTER ROUTING" \
 		flow/scripts/route_window.tcl flow/scripts/eco_route.tcl flow/scripts/eco_reach.tcl
 
 $(KEYS)/route_fill.key: FORCE
@@ -128,9 +129,15 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/route.key
 
 # REPAIR AFTER ROUTING
 # The repair runs in a session of its own on extracted parasitics. It writes the repaired database,
-# in which the changed nets are routed only globally, and lists those nets by window.
+# in which the changed nets are routed only globally, and lists those nets by window. A window
+# reaches ROUTE_WINDOW_MARGIN_UM beyond its nets' guides and pins. The window settings take the ECO
+# stage's values (flow/eco.mk), and are kept here because the reroute's loop needs them.
+ROUTE_WINDOW_MARGIN_UM ?= 5
+ROUTE_WINDOW_ROUNDS ?= 3
+ROUTE_WINDOW_PASSES ?= 3
 $(RESULTS)/5_2_repair.odb: $(RESULTS)/5_2_route.odb $(KEYS)/route_repair.key
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair
+	ROUTE_WINDOW_MARGIN_UM=$(ROUTE_WINDOW_MARGIN_UM) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl \
+		RUN_LOG_NAME_STEM=5_2_repair
 
 $(RESULTS)/5_2_repair_nets.txt: $(RESULTS)/5_2_repair.odb ;
 
@@ -139,7 +146,7 @@ $(RESULTS)/5_2_repair_nets.txt: $(RESULTS)/5_2_repair.odb ;
 # in windows, one after another, each cut from the database that the last one wrote. Every window
 # takes up to ROUTE_WINDOW_PASSES passes of up to ROUTE_WINDOW_ROUNDS rounds, as in the ECO stage
 # (flow/eco.mk), with a session for each cut and for each round.
-REROUTE_RUN := LD_PRELOAD=$(JEMALLOC) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts NUM_CORES=$(ROUTE_CORES)
+REROUTE_RUN := LD_PRELOAD=$(JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts
 $(RESULTS)/5_2_reroute.odb: $(RESULTS)/5_2_repair.odb $(RESULTS)/5_2_repair_nets.txt $(KEYS)/reroute.key
 	test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)" >&2; exit 1; }
 	rm -f $@ $(RESULTS)/reroute_*

@@ -133,12 +133,9 @@ export DETAILED_ROUTE_END_ITERATION = 20
 export ROUTE_REPAIR_TNS_END_PERCENT = 10
 export ROUTE_REPAIR_MAX_PASSES = 1
 # The changed nets are routed again in windows, as in the ECO stage, one region of the die at a
-# time. A window reaches ROUTE_WINDOW_MARGIN_UM beyond its nets' guides and pins.
+# time (the window settings are in the Makefile).
 export ROUTE_REPAIR_COLUMNS = 3
 export ROUTE_REPAIR_ROWS = 2
-export ROUTE_WINDOW_MARGIN_UM = 5
-export ROUTE_WINDOW_ROUNDS = 3
-export ROUTE_WINDOW_PASSES = 3
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/upper_layer_rc.tcl
