@@ -67,8 +67,12 @@ proc releasable {net} {
 set round $::env(WINDOW_ROUND)
 set pass $::env(WINDOW_PASS)
 set drc_report $::env(REPORTS_DIR)/${stem}_route_drc_${pass}_$round.rpt
+set iterations $::env(DETAILED_ROUTE_END_ITERATION)
+if {[info exists ::env(WINDOW_END_ITERATION)]} {
+  set iterations $::env(WINDOW_END_ITERATION)
+}
 detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/${stem}_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  -droute_end_iter $iterations -verbose 1
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
   set report [open $drc_report]
