@@ -39,8 +39,9 @@ proc within_reach {x1 y1 x2 y2 grow} {
   return 0
 }
 
-proc reach_tiles {} {
-  return [dict size $::reach]
+# The share of an area that the reach covers, counted in whole tiles.
+proc reach_share {area} {
+  return [expr {double([dict size $::reach]) * $::reach_tile * $::reach_tile / $area}]
 }
 
 # WINDOW

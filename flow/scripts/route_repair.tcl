@@ -143,10 +143,10 @@ dict for {name net} $touched {
   dict lappend regions [expr {$row * $columns + $column}] $net
 }
 
-set die_tiles [expr {double([$die dx]) * [$die dy] / (25.0 * $dbu * $dbu)}]
+set die_area [expr {double([$die dx]) * [$die dy]}]
 reach_build [dict values $touched] $margin
 utl::info FLW 873 [format "route_repair: one window for all touched nets would cover %.1f%% of the die" \
-  [expr {100.0 * [reach_tiles] / $die_tiles}]]
+  [expr {100 * [reach_share $die_area]}]]
 set file [open $::env(RESULTS_DIR)/5_2_repair_nets.txt w]
 set window 0
 foreach index [lsort -integer [dict keys $regions]] {
@@ -157,7 +157,7 @@ foreach index [lsort -integer [dict keys $regions]] {
   }
   reach_build $nets $margin
   utl::info FLW 874 [format "route_repair: window %d, region %d, %d nets, covers %.1f%% of the die" \
-    $window $index [llength $nets] [expr {100.0 * [reach_tiles] / $die_tiles}]]
+    $window $index [llength $nets] [expr {100 * [reach_share $die_area]}]]
 }
 close $file
 orfs_write_db $::env(RESULTS_DIR)/5_2_repair.odb

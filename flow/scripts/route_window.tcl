@@ -68,7 +68,7 @@ write_db $::env(RESULTS_DIR)/${stem}_base.odb
 set margin [expr {round($::env(WINDOW_MARGIN_UM) * $dbu)}]
 set die [$block getDieArea]
 lassign [window_cut $nets $margin] removed held held_shapes
-set covered [expr {100.0 * [reach_tiles] * 25 * $dbu * $dbu / ([$die dx] * double([$die dy]))}]
+set covered [expr {100 * [reach_share [expr {double([$die dx]) * [$die dy]}]]}]
 write_db $::env(RESULTS_DIR)/${stem}_window.odb
 window_info [format "pass %d, %d nets (%d released), reach of %d boxes over %.1f%% of the die: %d cells\
   removed, %d cells kept, %d nets held with %d shapes" $::env(WINDOW_PASS) [llength $nets] $released \
