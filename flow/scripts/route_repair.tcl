@@ -8,10 +8,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
+# A cell's place is its footprint, location and orientation. The kit's flavors of one cell share
+# their layout but for the implant, so a swap of flavor keeps its wires: on trial 18 the setup pass
+# swapped 1,366 cells that way, and taking the wires off their nets made the reroute far larger.
+proc cell_place {inst} {
+  set footprint [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]
+  return [list $footprint [$inst getLocation] [$inst getOrient]]
+}
+
 proc placement_snapshot {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set places [$inst getName] [cell_place $inst]
   }
   return $places
 }
@@ -71,7 +79,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  if {[dict get $before $name] ne [cell_place $inst]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -82,12 +90,12 @@ check_placement -verbose
 # REROUTE
 # Every net on a new, moved or resized cell loses its wires and is routed globally again, and so
 # does every net that gained or lost a pin, which pin swaps and buffer removal do without moving a
-# cell. The detailed route follows in windows, in sessions of their own (route_window.tcl and
-# eco_route.tcl).
+# cell. A change of flavor alone keeps the wires. The detailed route follows in windows, in
+# sessions of their own (route_window.tcl and eco_route.tcl).
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set now [cell_place $inst]
   set moved [expr {![dict exists $before $name] || [dict get $before $name] ne $now}]
   foreach iterm [$inst getITerms] {
     set pin $name/[[$iterm getMTerm] getName]
