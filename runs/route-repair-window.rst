@@ -247,5 +247,6 @@ What failed or was not checked
 - The run with the committed setup pass (rr19-p1) did not get past its repair session. It was started twice beside rr19-p0 and stopped both times by the memory watch. The first time it had finished design repair with trial 18's figures (154,781 instances, setup TNS -106,616.2 ps).
 - The machine was shared with a sign-off run, a flow run and an ECO run. Our sessions were started with at least 10 GB available and stopped whenever less than 4 GB was left, which happened nine times: the repair of rr19-p0 three times, that of rr19-p1 twice, the reroute of rr19-p0 three times and the run on window 1 alone once. Every restart of the reroute begins again at window 1, because the stage keeps no finished window across runs.
 - The rerouting of nets that gained or lost a pin without a cell moving did not come into play, because rr19-p0 ran no setup repair.
-- The refactored ECO stage was not rerun. Its cut wrote a byte-identical window on the sample above, and its route sessions differ only in names.
+- The refactored ECO stage was rerun on trial 18's final database in a build folder of its own (make eco, ECO_BUILD=build/eco_check). Its window database and the routed ECO database (6_1_fill.odb) came out byte for byte as those of the run with the code before the move (runs/eco-trial-18.rst).
 - route_window.tcl was seen to stop on a bad net list: an unparsed line (FLW-0881), a net that still has wires (FLW-0883) and a window with no nets (FLW-0884).
+- A cell whose flavor alone changed now keeps its place and its wires, since the kit's flavors share their layout (commit c001718). On trial 18 the setup pass made 1,366 such swaps among its 1,578 resized cells. The repair has not run with this change.
