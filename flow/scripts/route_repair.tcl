@@ -1,35 +1,57 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_2_route.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] stage_summary.tcl]
+source [file join [file dirname [info script]] routed_parasitics.tcl]
+source [file join [file dirname [info script]] eco_reach.tcl]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
-# ROUTED PARASITICS
-# Extraction alone does not annotate the timer, and an estimate from the global routes ahead of it
-# stops repair_design with EST-0104, so the extraction goes through a SPEF, read for each corner.
-# Nets that repair adds or changes fall back to wire load models (EST-0027) until the reroute.
-proc routed_parasitics {} {
-  set spef $::env(RESULTS_DIR)/5_2_repair.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# A cell's place is its footprint, location and orientation. The kit's flavors of one cell share
+# their layout but for the implant, so a swap of flavor keeps its wires: on trial 18 the setup pass
+# swapped 1,366 cells that way, and taking the wires off their nets made the reroute far larger.
+proc cell_place {inst} {
+  set footprint [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]
+  return [list $footprint [$inst getLocation] [$inst getOrient]]
 }
 
 proc placement_snapshot {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set places [$inst getName] [cell_place $inst]
   }
   return $places
 }
 
-routed_parasitics
+proc signal_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return ""
+  }
+  return [$net getName]
+}
+
+proc connection_snapshot {} {
+  set connections {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      dict set connections [$inst getName]/[[$iterm getMTerm] getName] [signal_net $iterm]
+    }
+  }
+  return $connections
+}
+
+# ROUTED PARASITICS
+# Nets that repair adds or changes fall back to wire load models (EST-0027) until the reroute.
+routed_parasitics $::env(RESULTS_DIR)/5_2_repair.spef
 stage_summary route_repair "routed, before repair"
 
 # REPAIR
 # The flow's helpers take the stage's margins and move lists from the environment. Setup repair is
 # bounded by passes, since after routing it works endpoint by endpoint.
 set before [placement_snapshot]
+set connected [connection_snapshot]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
@@ -57,7 +79,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  if {[dict get $before $name] ne [cell_place $inst]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -66,16 +88,34 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # REROUTE
-# Every net on a new, moved or resized cell loses its wires, and the router draws them again.
+# Every net on a new, moved or resized cell loses its wires and is routed globally again, and so
+# does every net that gained or lost a pin, which pin swaps and buffer removal do without moving a
+# cell. A change of flavor alone keeps the wires. The detailed route follows in windows, in
+# sessions of their own (route_window.tcl and eco_route.tcl).
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  set now [cell_place $inst]
+  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne $now}]
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+    set pin $name/[[$iterm getMTerm] getName]
+    set net [signal_net $iterm]
+    set old ""
+    if {[dict exists $connected $pin]} {
+      set old [dict get $connected $pin]
+      dict unset connected $pin
+    }
+    if {!$moved && $net eq $old} continue
+    foreach changed [list $net $old] {
+      if {$changed ne "" && [$block findNet $changed] ne "NULL"} {
+        dict set touched $changed [$block findNet $changed]
+      }
+    }
+  }
+}
+dict for {pin old} $connected {
+  if {$old ne "" && [$block findNet $old] ne "NULL"} {
+    dict set touched $old [$block findNet $old]
   }
 }
 set rerouted 0
@@ -88,13 +128,44 @@ dict for {name net} $touched {
 utl::info FLW 871 "route_repair: [dict size $touched] nets touched, wires removed from $rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  utl::error FLW 872 "route_repair: nets are left unrouted after the repair"
+# WINDOWS
+# The touched nets are split by region, ROUTE_REPAIR_COLUMNS by ROUTE_REPAIR_ROWS over the die,
+# each going with the region that holds the centre of its guides and pins. Windows are numbered
+# from the south-west, row by row, and routed in that order.
+set margin [expr {round($::env(ROUTE_WINDOW_MARGIN_UM) * $dbu)}]
+set die [$block getDieArea]
+set columns $::env(ROUTE_REPAIR_COLUMNS)
+set rows $::env(ROUTE_REPAIR_ROWS)
+set regions [dict create]
+dict for {name net} $touched {
+  set boxes [lmap guide [$net getGuides] { $guide getBox }]
+  foreach iterm [$net getITerms] { lappend boxes [[$iterm getInst] getBBox] }
+  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+  if {![llength $boxes]} continue
+  set x1 [lindex [lsort -integer [lmap box $boxes { $box xMin }]] 0]
+  set y1 [lindex [lsort -integer [lmap box $boxes { $box yMin }]] 0]
+  set x2 [lindex [lsort -integer [lmap box $boxes { $box xMax }]] end]
+  set y2 [lindex [lsort -integer [lmap box $boxes { $box yMax }]] end]
+  set column [expr {min($columns - 1, $columns * (($x1 + $x2) / 2 - [$die xMin]) / [$die dx])}]
+  set row [expr {min($rows - 1, $rows * (($y1 + $y2) / 2 - [$die yMin]) / [$die dy])}]
+  dict lappend regions [expr {$row * $columns + $column}] $net
 }
 
-routed_parasitics
-stage_summary route_repair "after repair and routing"
+set die_area [expr {double([$die dx]) * [$die dy]}]
+reach_build [dict values $touched] $margin
+utl::info FLW 873 [format "route_repair: one window for all touched nets would cover %.1f%% of the die" \
+  [expr {100 * [reach_share $die_area]}]]
+set file [open $::env(RESULTS_DIR)/5_2_repair_nets.txt w]
+set window 0
+foreach index [lsort -integer [dict keys $regions]] {
+  set nets [dict get $regions $index]
+  incr window
+  foreach net $nets {
+    puts $file "$window [$net getName]"
+  }
+  reach_build $nets $margin
+  utl::info FLW 874 [format "route_repair: window %d, region %d, %d nets, covers %.1f%% of the die" \
+    $window $index [llength $nets] [expr {100 * [reach_share $die_area]}]]
+}
+close $file
 orfs_write_db $::env(RESULTS_DIR)/5_2_repair.odb
