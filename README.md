@@ -53,7 +53,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit 89f2ce6 ran `.ci/run` with an empty HOME in 22.8 minutes on the idle build machine, against the aim of 20, and one of commit 4b2aa51 in 31.4 minutes beside a detailed route and a routing probe.
 
-`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation, and builds its hand-off views in build/lomami_rrp_eco/handoff/ (`make signoff-eco`). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics with the changed nets routed again, then fill) and `final`. Detailed routing, and the reroute in the repair stage after it, run on a pinned 8 threads with jemalloc in place of glibc's allocator. Trial 8's route, on 14 threads with glibc, grew to 47.8 GB and needed a swap file added outside the repository; trial 13's, on 8 threads with glibc's arenas capped at two, reached 36.8 GB in its first round but spent most of its time waiting on the allocator.
+`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation, and builds its hand-off views in build/lomami_rrp_eco/handoff/ (`make signoff-eco`). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics, with the changed nets routed again in windows as the ECO routes its own, then fill) and `final`. Detailed routing, and the reroute in the repair stage after it, run on a pinned 8 threads with jemalloc in place of glibc's allocator. Trial 8's route, on 14 threads with glibc, grew to 47.8 GB and needed a swap file added outside the repository; trial 13's, on 8 threads with glibc's arenas capped at two, reached 36.8 GB in its first round but spent most of its time waiting on the allocator.
 
 The ECO revision: `make eco-src` applies eco/rtl.patch and eco/tb.patch to a copy of the RTL and bench in build/eco/src, `make eco-bench` runs its bench, and `make eco-bench-test` shows each revision's buffer-arbitration check failing on the other revision's RTL and on an arbiter whose headers go after 7 cycles. Other targets: `make picture`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
 
@@ -73,7 +73,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 Every failing sign-off check has a row in signoff/pending with its figure, its cause and what has been done since.
 
 - Setup: -132.4 ps at SS on trial 18 (signoff-t18nr), 860 of the 2,628 failing endpoints clock-gate enables. The causes were traced on its routed database: the launching gate's own RVT delay and the tree's mix of flavors put the launching register 63 ps after the capturing gate on average, and the global route stage's estimate ended 128 ps above the routed slack on M4, M6 and M7 nets of 50 to 100 um (runs/trial-19.rst). Trial 19 carries the fixes and is judged only up to global route; its detailed route comes next.
-- The repair stage after routing works on extracted parasitics, but its reroute became a detailed route of the whole block (about 4.5 hours and 46 GB), and it took the wires off the nets of 1,366 cells whose only change was their flavor. A windowed reroute like the ECO's is being written for it (runs/trial-18.rst). Until it runs, hold at FF (-2.5 ps on 3 endpoints), 521 marginal slew misses and one capacitance miss stay open, and so do the 70 router markers, 2 of which LVS reports as shorts.
+- The repair stage after routing works on extracted parasitics, but on trial 18 its reroute became a detailed route of the whole block (about 4.5 hours and 46 GB), and it took the wires off the nets of 1,366 cells whose only change was their flavor (runs/trial-18.rst). It now keeps flavor swaps and reroutes the changed nets in windows of a 3 by 2 grid of the die, with the ECO's window route. Without its setup pass on trial 18 it touched 296 nets, but its first window did not close: the router's shorts to the supply grid name no held net, so the window route cannot release anything for them (runs/route-repair-window.rst). Until the stage runs to its end, hold at FF (-2.5 ps on 3 endpoints), 521 marginal slew misses and one capacitance miss stay open, and so do the 70 router markers and 47 supply shorts.
 - Static IR drop: 5.37% on VDD and 5.78% on VSS on trial 18's grid (signoff-t18nr). The split by level put the SRAMs' drop in M8 and M9 and the VSS hot spot in the follow-pins of a short row fed from one strap. Trial 19's grid gave 2.74% and 2.57% in a probe on trial 18's placement (runs/grid-trial-19.rst) and has no DRC marker that sign-off judges before routing; sign-off has not measured it.
 - Port-register skew: 63.5 ps at SS on 2 of 2,108 registers (signoff-t18nr), against 149.6 ps on trial 8. The second balance of the port registers belongs to the repair stage after routing.
 - Run time: the flow from a clean checkout to sign-off does not fit a session. Trial 19 took about 2 minutes to floorplan, 16 to place, 32 for the tree and 1:13 for the global route stage; trial 18's detailed route took 4:28:40 at 46.1 GB on 8 threads, and its whole sign-off run about two hours with the other runs beside it. `make signoff` from a clean checkout has not been run.
