@@ -44,7 +44,7 @@ Trial 19 builds the tree from BUFx12f_ASAP7_75t_SL with a BUFx16f_ASAP7_75t_SL r
 Test mode net
 -------------
 
-The 3.78 ns slews of trial 18 (535 pins over 320 ps at SS) all lie on the test_mode net. The SDC holds test_mode at 0 in the functional mode, so the resizer leaves it alone, and its pin drove 14 loads spread from x = 15 to 369 um. Under the constant, the timer reported 125 ps of slew at the tree stage; with the constant lifted and a buffer at the pin, the same net read 3.09 ns. post_cts.tcl now puts a BUFx4 inside the pin, lifts the constant, sets a false path from the pin in its place, and lets the stage's design repair buffer the net.
+The 3.78 ns slews of trial 18 (535 pins over 320 ps at SS) all lie on the test_mode net. The SDC holds test_mode at 0 in the functional mode, so the resizer leaves it alone, and its pin drove 14 loads spread from x = 15 to 369 um. Under the constant, the timer reported 125 ps of slew at the tree stage; with the constant lifted and a buffer at the pin, the same net read 3.09 ns. post_cts.tcl now puts a BUFx4 inside the pin, lifts the constant, sets a false path from the pin in its place, and lets the stage's design repair buffer the net. In trial 19's global route database the pin drives one buffer, and 7 buffers in all lead to the 14 loads.
 
 Global-route estimate
 ---------------------

@@ -23,8 +23,8 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 | idle ACK latency | at most 14 cycles | 13 cycles (signoff-t18nr bench) | 13 cycles (make eco-bench) |
 | transmit throughput | 512 Gb/s | 512 Gb/s (signoff-t18nr bench) | 512.00 Gb/s (make eco-bench) |
 | read-response delay spread under load | none set, stated for the customer | 45 cycles, deviation 8.11 (bench workload run) | 51 cycles, deviation 8.72 (make eco-bench) |
-| coverage | 90% of lines and branches | 7 of 7 items (signoff-t18nr); 100% of lines, 99.58% of branches at freeze | ECO_SRC_COVERAGE |
-| mutants caught | 85% of 30, 70% of 20 in control | 2 of 2 items (signoff-t18nr); 28 of 30, 15 of 20 (signoff-t8) | ECO_SRC_MUTANTS |
+| coverage | 90% of lines and branches | 7 of 7 items (signoff-t18nr); 100% of lines, 99.58% of branches at freeze | 7 of 7 items (signoff-t18nr-eco-src) |
+| mutants caught | 85% of 30, 70% of 20 in control | 2 of 2 items (signoff-t18nr); 28 of 30, 15 of 20 (signoff-t8) | 2 of 2 items (signoff-t18nr-eco-src) |
 | cells | about 50,000 (ceiling 150,000 synthesized) | 133,470 synthesized; 154,640 after global route and detailed route (trial 18); 153,952 after global route (trial 19) | 41 added to trial 18's (make eco-compare) |
 | die outline | 82,756 to 82,758 um2 | 82,756.8 um2, 405.432 x 204.12 um (signoff-t18nr) | the same outline |
 | starting utilization | 52% | 51.94% (trial 18, make check-final) | the same |
@@ -77,5 +77,5 @@ Every failing sign-off check has a row in signoff/pending with its figure, its c
 - Static IR drop: 5.37% on VDD and 5.78% on VSS on trial 18's grid (signoff-t18nr). The split by level put the SRAMs' drop in M8 and M9 and the VSS hot spot in the follow-pins of a short row fed from one strap. Trial 19's grid gave 2.74% and 2.57% in a probe on trial 18's placement (runs/grid-trial-19.rst) and has no DRC marker that sign-off judges before routing; sign-off has not measured it.
 - Port-register skew: 63.5 ps at SS on 2 of 2,108 registers (signoff-t18nr), against 149.6 ps on trial 8. The second balance of the port registers belongs to the repair stage after routing.
 - Run time: the flow from a clean checkout to sign-off does not fit a session. Trial 19 took about 2 minutes to floorplan, 16 to place, 32 for the tree and 1:13 for the global route stage; trial 18's detailed route took 4:28:40 at 46.1 GB on 8 threads, and its whole sign-off run about two hours with the other runs beside it. `make signoff` from a clean checkout has not been run.
-- The ECO revision was built from trial 18's final database: 41 cells added, none moved, and `make eco-compare`, `make eco-scan-shift`, sign-off's frozen and equiv checks and its hand-off views pass (runs/eco-trial-18.rst). Its sign-off run (signoff-t18nr-eco) found 8 shorts on the ECO's new nets that the window route's own check had not seen, and setup at -154.6 ps; it was stopped before its clocks, IR, DRC and routing checks. Until this session the ECO's sign-off had read the base revision's RTL and bench through its design file's paths; that is mended. No release has been made.
+- The ECO revision was built from trial 18's final database: 41 cells added, none moved, and `make eco-compare`, `make eco-scan-shift`, sign-off's frozen and equiv checks and its hand-off views pass (runs/eco-trial-18.rst). Its sign-off run (signoff-t18nr-eco) found 8 shorts on the ECO's new nets that the window route's own check had not seen, and setup at -154.6 ps; it was stopped before its clocks, IR, DRC and routing checks. The ECO's sign-off configuration had read the base revision's RTL and bench through its design file's paths. That is mended, and its bench, gate-level, coverage and mutant checks pass on the patched copy (signoff-t18nr-eco-src). No release has been made.
 - The rtl check passes with 215 of 111,643 compare points resting on 20,000 random cycles instead of a proof. The project's final check leaves the scan ports out of the port-register set, since scan_en reaches every scan flop.
