@@ -261,7 +261,9 @@ The ECO's whole sign-off run (signoff-t18nr-eco, 6 cores) was stopped after 45 m
 
 The window route ended without a router violation in its last round, and its wires were copied back shape by shape, yet LVS finds eight shorts on the new nets. The window holds the nets within reach of the touched ones as special wiring and removes the cells beyond, so the router did not see every shape that the copied wires now meet. This has not been traced, and it means that the stage's own check of the copied wires is not enough: the ECO database needs LVS before it is handed on.
 
-The gate-level failure came from the configuration, not the netlist. The ECO's sign-off reads the design file that eco/copy_design.py writes into the patched copy, and sign-off takes the paths in a design file from the checkout's root, not from the file's folder. The copy's relative paths therefore named the base revision's RTL and bench: the bench, coverage and gate-level checks of signoff-t18nr-eco ran the base bench, which the ECO netlist fails as it should (the base bench's buffer run demands that payload win every slot). copy_design.py now also writes signoff_design.json, whose paths lead from the root into the copy, and signoff/lomami_rrp_eco.toml reads it. The checks that read the design were run again with it (signoff-t18nr-eco-src, --only design, bench, gatesim, rtl, coverage, mutants and equiv): design, equiv, bench (16 of 16 runs of the patched bench, the buffer run among them), coverage (7 of 7), gatesim (24 of 24, on the ECO's synthesized and final netlists) and mutants (2 of 2) pass. Its rtl check was still running when this was written.
+The gate-level failure came from the configuration, not the netlist. The ECO's sign-off reads the design file that eco/copy_design.py writes into the patched copy, and sign-off takes the paths in a design file from the checkout's root, not from the file's folder. The copy's relative paths therefore named the base revision's RTL and bench: the bench, coverage and gate-level checks of signoff-t18nr-eco ran the base bench, which the ECO netlist fails as it should (the base bench's buffer run demands that payload win every slot). copy_design.py now also writes signoff_design.json, whose paths lead from the root into the copy, and signoff/lomami_rrp_eco.toml reads it. The checks that read the design were run again with it (signoff-t18nr-eco-src, --only design, bench, gatesim, rtl, coverage, mutants and equiv): design, equiv, bench (16 of 16 runs of the patched bench, the buffer run among them), coverage (7 of 7), gatesim (24 of 24, on the ECO's synthesized and final netlists), mutants (2 of 2) and rtl (7 of 7, the patched RTL against the ECO's final netlist) pass::
+
+   SIGNOFF PARTIAL lomami_rrp_eco (not signed off): 7 passed; not run: lock, size, structure, crossings, ...
 
 Open
 ----

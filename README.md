@@ -77,5 +77,5 @@ Every failing sign-off check has a row in signoff/pending with its figure, its c
 - Static IR drop: 5.37% on VDD and 5.78% on VSS on trial 18's grid (signoff-t18nr). The split by level put the SRAMs' drop in M8 and M9 and the VSS hot spot in the follow-pins of a short row fed from one strap. Trial 19's grid gave 2.74% and 2.57% in a probe on trial 18's placement (runs/grid-trial-19.rst) and has no DRC marker that sign-off judges before routing; sign-off has not measured it.
 - Port-register skew: 63.5 ps at SS on 2 of 2,108 registers (signoff-t18nr), against 149.6 ps on trial 8. The second balance of the port registers belongs to the repair stage after routing.
 - Run time: the flow from a clean checkout to sign-off does not fit a session. Trial 19 took about 2 minutes to floorplan, 16 to place, 32 for the tree and 1:13 for the global route stage; trial 18's detailed route took 4:28:40 at 46.1 GB on 8 threads, and its whole sign-off run about two hours with the other runs beside it. `make signoff` from a clean checkout has not been run.
-- The ECO revision was built from trial 18's final database: 41 cells added, none moved, and `make eco-compare`, `make eco-scan-shift`, sign-off's frozen and equiv checks and its hand-off views pass (runs/eco-trial-18.rst). Its sign-off run (signoff-t18nr-eco) found 8 shorts on the ECO's new nets that the window route's own check had not seen, and setup at -154.6 ps; it was stopped before its clocks, IR, DRC and routing checks. The ECO's sign-off configuration had read the base revision's RTL and bench through its design file's paths. That is mended, and its bench, gate-level, coverage and mutant checks pass on the patched copy (signoff-t18nr-eco-src). No release has been made.
+- The ECO revision was built from trial 18's final database: 41 cells added, none moved, and `make eco-compare`, `make eco-scan-shift`, sign-off's frozen and equiv checks and its hand-off views pass (runs/eco-trial-18.rst). Its sign-off run (signoff-t18nr-eco) found 8 shorts on the ECO's new nets that the window route's own check had not seen, and setup at -154.6 ps; it was stopped before its clocks, IR, DRC and routing checks. The ECO's sign-off configuration had read the base revision's RTL and bench through its design file's paths. That is mended, and its bench, gate-level, coverage, mutant and rtl checks pass on the patched copy (signoff-t18nr-eco-src). No release has been made.
 - The rtl check passes with 215 of 111,643 compare points resting on 20,000 random cycles instead of a proof. The project's final check leaves the scan ports out of the port-register set, since scan_en reaches every scan flop.
