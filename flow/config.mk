@@ -137,7 +137,11 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # REPAIR AFTER ROUTING
 # Runs on extracted parasitics, in a session of its own, ahead of the filler cells.
 export ROUTE_REPAIR_TNS_END_PERCENT = 10
-export ROUTE_REPAIR_MAX_PASSES = 1
+export ROUTE_REPAIR_MAX_PASSES = 3
+# Setup repair only swaps flavors here. The kit's flavors of a cell share their layout, so the
+# swaps need no reroute. On trial 18's routed database they took setup at SS from -132.4 to
+# -45.4 ps in 1,631 swaps (runs/route-repair-flavors.rst).
+export ROUTE_REPAIR_SETUP_SEQUENCE = vt_swap
 # The changed nets are routed again in windows, as in the ECO stage, one region of the die at a
 # time (the window settings are in the Makefile).
 export ROUTE_REPAIR_COLUMNS = 3

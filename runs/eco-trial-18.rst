@@ -259,16 +259,47 @@ The ECO's whole sign-off run (signoff-t18nr-eco, 6 cores) was stopped after 45 m
    * - bench, coverage, crossings, grid, power, parasitics, corners, structure, size, design
      - pass
 
-The window route ended without a router violation in its last round, and its wires were copied back shape by shape, yet LVS finds eight shorts on the new nets. The window holds the nets within reach of the touched ones as special wiring and removes the cells beyond, so the router did not see every shape that the copied wires now meet. This has not been traced, and it means that the stage's own check of the copied wires is not enough: the ECO database needs LVS before it is handed on.
+The window route ended without a router violation in its last round, and its wires were copied back shape by shape, yet LVS finds eight shorts on the new nets. The cause is traced in the next section.
 
 The gate-level failure came from the configuration, not the netlist. The ECO's sign-off reads the design file that eco/copy_design.py writes into the patched copy, and sign-off takes the paths in a design file from the checkout's root, not from the file's folder. The copy's relative paths therefore named the base revision's RTL and bench: the bench, coverage and gate-level checks of signoff-t18nr-eco ran the base bench, which the ECO netlist fails as it should (the base bench's buffer run demands that payload win every slot). copy_design.py now also writes signoff_design.json, whose paths lead from the root into the copy, and signoff/lomami_rrp_eco.toml reads it. The checks that read the design were run again with it (signoff-t18nr-eco-src, --only design, bench, gatesim, rtl, coverage, mutants and equiv): design, equiv, bench (16 of 16 runs of the patched bench, the buffer run among them), coverage (7 of 7), gatesim (24 of 24, on the ECO's synthesized and final netlists), mutants (2 of 2) and rtl (7 of 7, the patched RTL against the ECO's final netlist) pass::
 
    SIGNOFF PARTIAL lomami_rrp_eco (not signed off): 7 passed; not run: lock, size, structure, crossings, ...
 
+Shorts under the new registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new cells are legalized into the gaps that the fill left, and the base's wires pass over those gaps. The scan flops (SDFHx1) have M2 and V1 shapes inside. A script read the ECO's global-route database (5_1_grt.odb, where the touched nets have no wires yet) and listed the base nets whose wires meet a shape of a new cell's pins or obstructions. It found 11, among them the five base nets that LVS names: net69664 over ack_age[1] and atomic_age[2], net76089 over ack_age[0], _009014_ over atomic_age[1], _061486_ over atomic_age[0] and atomic_age[2], and _113406_ over atomic_age[0]. On the final database the vias of _001242_ and eco_ack_age_next_1 onto ack_age[1] land on net69664's M2 wire, and a via of eco_atomic_age_2 on _061486_'s, which gives the shorts between base and ECO nets.
+
+In the window every held net is special wiring, and the new cells are fixed. The router checks only what it routes, so a held wire over a new cell was never reported.
+
+The stage now adds to the touched nets every net whose wire comes within the M2 spacing of a new cell's pin or obstruction shape (nets_over_cells in eco_reach.tcl), and the repair stage after routing does the same for the cells that it places or resizes. A first version took each cell's whole outline on its layers: it listed 91 nets with a margin of 0.1 um and 39 with the M2 spacing, and the latter's window held 638,850 shapes, whose first two rounds took 23 and 35 minutes and ended with 6 and 19 violations. That run was stopped. With the cells' own shapes, 16 nets are listed, five of them the ECO's own:
+
+::
+
+   [INFO FLW-0900] eco: 16 nets with wires over the new cells: _009014_, _009220_, _029790_, _039742_, net72573, _061486_, net69664, _088069_, net76090, net76089, net78626, net78627, _113406_, _113491_, _223386__clone2066_gclk, clknet_leaf_123_core_clk_root79275_regs (98 s)
+   [INFO FLW-0900] eco: reach of 1757 boxes: 321062 cells removed, 18357 nets held with 447157 shapes
+   [INFO FLW-0930] window eco: pass 1 round 1: 1 violations, 1 held nets released (_043194_), 0 reach beyond the window () (911 s)
+   [INFO FLW-0930] window eco: pass 1 round 2: window routed without violations, 1 held nets rerouted (222 s)
+   [INFO FLW-0930] window eco: 73 nets copied, written to .../6_1_fill.odb (225 s)
+
+The window now holds three times the shapes of the first run (447,157 against 142,421), since the rerouted base nets reach farther, but it closed in one pass of two rounds instead of three passes of seven. One of the rerouted nets, _223386__clone2066_gclk, is a gated clock net of the base tree: its cells and pins stay, and only its wire is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO on trial 18's final database, with the wires over new cells rerouted (run eco-t18fix)
+     - Result
+   * - make eco, eco-compare
+     - 41 cells added, 0 removed, 0 moved, 0 resized: ECO COMPARE PASS; the stage, its final report, GDS and comparison took 36 minutes, beside trial 19's detailed route
+   * - signoff run --only lvs,frozen (t18fix-eco-lvs)
+     - frozen 11 of 11 items pass; lvs finds only the base's 2 supply shorts (VDD and VSS), against 10 shorts before
+
+The ECO database of this run is in its own build folder. Its whole sign-off run, its scan shift simulation and its hand-off views have not been run; the figures of signoff-t18nr-eco above belong to the first ECO database.
+
 Open
 ----
 
 - The stage has run on trial 18's final database without the repair stage after routing. A repair that clones or restructures an arbiter gate has not been tried.
-- Timing was not checked after routing, and no repair ran. On trial 8 the new paths met setup at global route and missed it once extracted, behind the base's slow nets.
-- The window route used all three passes, with _043194_ released in each. Another base can need more than ECO_PASSES allows.
+- Timing after routing comes only from the stopped run signoff-t18nr-eco (-154.6 ps at SS), and no repair ran on the ECO. On trial 8 the new paths met setup at global route and missed it once extracted, behind the base's slow nets.
+- The first ECO database's window route used all three passes, with _043194_ released in each; run eco-t18fix closed in one pass. Another base can need more than ECO_PASSES allows.
 - The first eco.tcl session's peak memory was not sampled.

@@ -227,6 +227,17 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - 0 after 12 extra rounds
      - the grid alone, before routing: no marker that sign-off judges
      - 81,445
+   * - vt18, probe on trial 18's routed database
+     - a0d3ee7
+     - 32
+     - setup repair by flavor swaps alone on the routed database (runs/route-repair-flavors.rst)
+     - 154,640, of which 1,631 changed flavor
+     - -132.4 before, -45.4 after (the session's extraction)
+     - -107.4 before, -4.76 after
+     - +0.1 at SS, -3.1 at FF, unchanged
+     - 
+     - not run
+     - 81,445
 
 Stage times and peak memory
 ---------------------------

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_reach.tcl]
 set started [clock seconds]
 
 proc eco_error {id message} {
@@ -614,6 +615,14 @@ foreach inst $locked {
 check_placement -verbose
 eco_info "[llength $new_cells] new cells placed, [llength $locked] cells held"
 
+# Wires of the base that now lie over a new cell are routed afresh. On trial 18 base M2 wires
+# crossed five of the new age registers, and LVS found them as shorts after the window route.
+set covered [nets_over_cells $new_cells [[[$db getTech] findLayer M2] getSpacing]]
+foreach net $covered {
+  touch $net
+}
+eco_info "[llength $covered] nets with wires over the new cells: [join [lmap net $covered { $net getName }] {, }]"
+
 # SCAN CHAINS OF THE BASE
 set chains [dict create]
 set file [open $::env(ECO_BASE_CHAINS)]
@@ -776,7 +785,6 @@ write_db $::env(RESULTS_DIR)/5_1_grt.odb
 # A detailed route of the whole block reroutes every net: on trial 8 it grew past 25 GB within ten
 # minutes and was stopped. The touched nets are routed instead by eco_route.tcl in a copy of the
 # block cut down to the reach of their guides and pins, ECO_WINDOW_MARGIN_UM around them.
-source [file join [file dirname [info script]] eco_reach.tcl]
 set margin [expr {round($::env(ECO_WINDOW_MARGIN_UM) * $dbu)}]
 lassign [window_cut [dict values $touched] $margin] removed held held_shapes
 write_db $::env(RESULTS_DIR)/eco_window.odb

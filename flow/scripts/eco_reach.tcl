@@ -117,3 +117,101 @@ proc window_cut {nets margin} {
   }
   return [list $removed $held $held_shapes]
 }
+
+# CELLS UNDER WIRES
+# A cell placed after routing can land under a wire of another net that meets its pins or the
+# shapes inside it (the scan flops have M2 and V1 inside). The window holds that wire as fixed, and
+# the router never checks a fixed wire against a fixed cell, so such a net must be rerouted with
+# the touched ones. A wire counts when it comes within grow (the M2 spacing) of such a shape.
+proc cell_shapes {master} {
+  set shapes [lmap box [$master getObstructions] { list [[$box getTechLayer] getName] $box }]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] $box]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc nets_over_cells {cells grow} {
+  set tile [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set index [dict create]
+  foreach cell $cells {
+    set master [$cell getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set origin [$cell getBBox]
+    set x [$origin xMin]
+    set y [$origin yMin]
+    foreach shape [cell_shapes $master] {
+      lassign $shape layer box
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      switch [$cell getOrient] {
+        R0 { set placed [list $x1 $y1 $x2 $y2] }
+        MX { set placed [list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]] }
+        MY { set placed [list [expr {$width - $x2}] $y1 [expr {$width - $x1}] $y2] }
+        R180 { set placed [list [expr {$width - $x2}] [expr {$height - $y2}] [expr {$width - $x1}] [expr {$height - $y1}]] }
+        default { utl::error FLW 886 "cell [$cell getName] has orientation [$cell getOrient]" }
+      }
+      lassign $placed x1 y1 x2 y2
+      set entry [list $layer [expr {$x + $x1 - $grow}] [expr {$y + $y1 - $grow}] \
+        [expr {$x + $x2 + $grow}] [expr {$y + $y2 + $grow}]]
+      for {set tx [expr {[lindex $entry 1] / $tile}]} {$tx <= [lindex $entry 3] / $tile} {incr tx} {
+        for {set ty [expr {[lindex $entry 2] / $tile}]} {$ty <= [lindex $entry 4] / $tile} {incr ty} {
+          dict lappend index "$tx $ty" $entry
+        }
+      }
+    }
+  }
+
+  set found {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set shapes [odb::dbWirePathItr]
+    $shapes begin [$net getWire]
+    set hit 0
+    while {!$hit && [$shapes getNextPath $path]} {
+      while {!$hit && [$shapes getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set boxes {}
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          lassign [$shape getViaXY] vx vy
+          foreach box [$via getBoxes] {
+            lappend boxes [list [[$box getTechLayer] getName] [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+              [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
+          }
+        } else {
+          lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        foreach box $boxes {
+          lassign $box layer x1 y1 x2 y2
+          for {set tx [expr {$x1 / $tile}]} {!$hit && $tx <= $x2 / $tile} {incr tx} {
+            for {set ty [expr {$y1 / $tile}]} {!$hit && $ty <= $y2 / $tile} {incr ty} {
+              if {![dict exists $index "$tx $ty"]} continue
+              foreach entry [dict get $index "$tx $ty"] {
+                lassign $entry cell_layer bx1 by1 bx2 by2
+                if {$layer eq $cell_layer && $x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+                  set hit 1
+                  break
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}

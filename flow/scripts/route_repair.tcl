@@ -68,6 +68,8 @@ repair_design_helper
 stage_summary route_repair "after design repair"
 if {$::env(ROUTE_REPAIR_MAX_PASSES) > 0} {
   set ::env(TNS_END_PERCENT) $::env(ROUTE_REPAIR_TNS_END_PERCENT)
+  set ::env(SETUP_MOVE_SEQUENCE) $::env(ROUTE_REPAIR_SETUP_SEQUENCE)
+  set ::env(SKIP_LAST_GASP) 1
   repair_timing_helper -setup -max_passes $::env(ROUTE_REPAIR_MAX_PASSES)
   stage_summary route_repair "after setup repair"
 }
@@ -118,6 +120,21 @@ dict for {pin old} $connected {
     dict set touched $old [$block findNet $old]
   }
 }
+
+# Wires of other nets over a new, moved or resized cell are routed afresh too, since the window
+# route holds them as fixed and never checks them against the cell.
+set placed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [cell_place $inst]} {
+    lappend placed $inst
+  }
+}
+set covered [nets_over_cells $placed [[[ord::get_db_tech] findLayer M2] getSpacing]]
+foreach net $covered {
+  dict set touched [$net getName] $net
+}
+utl::info FLW 875 "route_repair: [llength $placed] cells placed, [llength $covered] nets with wires over them"
 set rerouted 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

@@ -6,7 +6,7 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions).
 
-The layout of record is trial 18, routed, filled and streamed to GDS without the repair stage after routing (t18nr). Its whole sign-off run, signoff-t18nr, gave SIGNOFF FAIL: setup at SS misses by 132.4 ps on 2,628 endpoints, hold at FF by 2.5 ps on 3, port-register skew at SS is 63.5 ps against 50 ps on 2 registers, 535 pins miss the slew limit and one the capacitance limit, the static drop is 5.37% on VDD and 5.78% on VSS against 3%, and LVS and the routing check find the 70 markers and 47 supply shorts that the detailed route left. Of its checks 21 passed, among them rtl, equiv, bench and crossings, and within the slack check the port budgets and the reset removal pass. DRC found no marker that it judges on the new grid and failed only on two pending rows of the old grid's markers, which are now removed, and the clocks check failed on port skew and on the pending row of clock slew, which now passes. The project's own checks pass on it, and the hand-off views of both revisions were built from it and from its ECO. Each miss stands in signoff/pending with its cause. The repair stage after routing brought the flow's own setup estimate from -132.4 to -46.9 ps, but its reroute turned into a detailed route of the whole block and was stopped (runs/trial-18.rst).
+The layout of record is trial 18, routed, filled and streamed to GDS without the repair stage after routing (t18nr). Its whole sign-off run, signoff-t18nr, gave SIGNOFF FAIL: setup at SS misses by 132.4 ps on 2,628 endpoints, hold at FF by 2.5 ps on 3, port-register skew at SS is 63.5 ps against 50 ps on 2 registers, 535 pins miss the slew limit and one the capacitance limit, the static drop is 5.37% on VDD and 5.78% on VSS against 3%, and LVS and the routing check find the 70 markers and 47 supply shorts that the detailed route left. Of its checks 21 passed, among them rtl, equiv, bench and crossings, and within the slack check the port budgets and the reset removal pass. DRC found no marker that it judges on the new grid and failed only on two pending rows of the old grid's markers, which are now removed, and the clocks check failed on port skew and on the pending row of clock slew, which now passes. The project's own checks pass on it, and the hand-off views of both revisions were built from it and from its ECO. Each miss stands in signoff/pending with its cause. The repair stage after routing brought the flow's own setup estimate from -132.4 to -46.9 ps, but its reroute turned into a detailed route of the whole block and was stopped (runs/trial-18.rst). Setup repair by flavor swaps alone, which changes no wire, then took the same routed database from -132.4 to -45.4 ps on the flow's own extraction (runs/route-repair-flavors.rst), and the stage's setup repair now uses only that move.
 
 Trial 19 takes the fixes that trial 18's reports called for: a clock tree and clock gates all in SLVT, a buffered test_mode net, a global-route estimate fitted to the extraction with a 50 ps setup margin, and a power grid that a probe on trial 18's placement put at 2.74% and 2.57%. It ended its tree stage at -54.9 ps (trial 18: -169.9 ps) and its global route stage at -2.8 ps on the fitted estimate, with no overflow, and has not been routed in detail (runs/trial-19.rst). Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst).
 
@@ -32,7 +32,7 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 | static IR drop | 3% per rail | VDD 5.37% at a buffer SRAM, VSS 5.78% at two clock buffers beside a short row's end (trial 18, signoff-t18nr); trial 19's grid on trial 18's placement 2.74% and 2.57% (probe, runs/grid-trial-19.rst) | not reported (signoff-t18nr-eco stopped) |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (trial 18, 2,037,699 um with 29% on M6 and M7) | the same |
 | DRC | no class beyond a stock block's | no marker judged in 173 windows; 233,149 markers of 17 rules that stock blocks break too (trial 18, signoff-t18nr) | not reported (signoff-t18nr-eco stopped) |
-| LVS | clean | 2 shorts to VDD and VSS, left by the detailed route (trial 18, signoff-t18nr; the kit has no LVS deck) | 10 shorts, 8 of them on the ECO's new nets (signoff-t18nr-eco) |
+| LVS | clean | 2 shorts to VDD and VSS, left by the detailed route (trial 18, signoff-t18nr; the kit has no LVS deck) | 2 shorts, the base's (ECO built again with the wires over its new cells rerouted, run eco-t18fix, checked by t18fix-eco-lvs); 10 before that change (signoff-t18nr-eco) |
 | power | none set | 210.38 mW at SS on the sign-off workload (signoff-t18nr) | not recorded |
 | scan shift on the final netlist | every chain | 16 chains, 36,295 flops, no mismatch (trial 18, make scan-shift) | 16 chains, 36,303 flops, no mismatch (make eco-scan-shift) |
 | control outputs after reset | none unknown | 9 of 9 known (trial 18, make four-state) | not run |
@@ -73,9 +73,9 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 Every failing sign-off check has a row in signoff/pending with its figure, its cause and what has been done since.
 
 - Setup: -132.4 ps at SS on trial 18 (signoff-t18nr), 860 of the 2,628 failing endpoints clock-gate enables. The causes were traced on its routed database: the launching gate's own RVT delay and the tree's mix of flavors put the launching register 63 ps after the capturing gate on average, and the global route stage's estimate ended 128 ps above the routed slack on M4, M6 and M7 nets of 50 to 100 um (runs/trial-19.rst). Trial 19 carries the fixes and is judged only up to global route; its detailed route comes next.
-- The repair stage after routing works on extracted parasitics, but on trial 18 its reroute became a detailed route of the whole block (about 4.5 hours and 46 GB), and it took the wires off the nets of 1,366 cells whose only change was their flavor (runs/trial-18.rst). It now keeps flavor swaps and reroutes the changed nets in windows of a 3 by 2 grid of the die, with the ECO's window route. Without its setup pass on trial 18 it touched 296 nets, but its first window did not close: the router's shorts to the supply grid name no held net, so the window route cannot release anything for them (runs/route-repair-window.rst). Until the stage runs to its end, hold at FF (-2.5 ps on 3 endpoints), 521 marginal slew misses and one capacitance miss stay open, and so do the 70 router markers and 47 supply shorts.
+- The repair stage after routing works on extracted parasitics, but on trial 18 its reroute became a detailed route of the whole block (about 4.5 hours and 46 GB), and it took the wires off the nets of 1,366 cells whose only change was their flavor (runs/trial-18.rst). It now keeps flavor swaps, repairs setup by flavor swaps alone (-132.4 to -45.4 ps on trial 18 in a probe, runs/route-repair-flavors.rst), and reroutes the nets of new cells in windows of a 3 by 2 grid of the die, with the ECO's window route. Without its setup pass on trial 18 it touched 296 nets, but its first window did not close: the router's shorts to the supply grid name no held net, so the window route cannot release anything for them (runs/route-repair-window.rst). Until the stage runs to its end, hold at FF (-2.5 ps on 3 endpoints), 521 marginal slew misses and one capacitance miss stay open, and so do the 70 router markers and 47 supply shorts.
 - Static IR drop: 5.37% on VDD and 5.78% on VSS on trial 18's grid (signoff-t18nr). The split by level put the SRAMs' drop in M8 and M9 and the VSS hot spot in the follow-pins of a short row fed from one strap. Trial 19's grid gave 2.74% and 2.57% in a probe on trial 18's placement (runs/grid-trial-19.rst) and has no DRC marker that sign-off judges before routing; sign-off has not measured it.
 - Port-register skew: 63.5 ps at SS on 2 of 2,108 registers (signoff-t18nr), against 149.6 ps on trial 8. The second balance of the port registers belongs to the repair stage after routing.
 - Run time: the flow from a clean checkout to sign-off does not fit a session. Trial 19 took about 2 minutes to floorplan, 16 to place, 32 for the tree and 1:13 for the global route stage; trial 18's detailed route took 4:28:40 at 46.1 GB on 8 threads, and its whole sign-off run about two hours with the other runs beside it. `make signoff` from a clean checkout has not been run.
-- The ECO revision was built from trial 18's final database: 41 cells added, none moved, and `make eco-compare`, `make eco-scan-shift`, sign-off's frozen and equiv checks and its hand-off views pass (runs/eco-trial-18.rst). Its sign-off run (signoff-t18nr-eco) found 8 shorts on the ECO's new nets that the window route's own check had not seen, and setup at -154.6 ps; it was stopped before its clocks, IR, DRC and routing checks. The ECO's sign-off configuration had read the base revision's RTL and bench through its design file's paths. That is mended, and its bench, gate-level, coverage, mutant and rtl checks pass on the patched copy (signoff-t18nr-eco-src). No release has been made.
+- The ECO revision was built from trial 18's final database: 41 cells added, none moved, and `make eco-compare`, `make eco-scan-shift`, sign-off's frozen and equiv checks and its hand-off views pass (runs/eco-trial-18.rst). Its sign-off run (signoff-t18nr-eco) found 8 shorts on the ECO's new nets that the window route's own check had not seen, and setup at -154.6 ps; it was stopped before its clocks, IR, DRC and routing checks. The shorts were base M2 wires over the new scan flops, held as fixed wiring in the window where the router does not check them. The stage now reroutes such wires, and the ECO built again that way (eco-t18fix) has only the base's 2 supply shorts in LVS and passes the frozen check; its other sign-off checks have not run. The ECO's sign-off configuration had read the base revision's RTL and bench through its design file's paths. That is mended, and its bench, gate-level, coverage, mutant and rtl checks pass on the patched copy (signoff-t18nr-eco-src). No release has been made.
 - The rtl check passes with 215 of 111,643 compare points resting on 20,000 random cycles instead of a proof. The project's final check leaves the scan ports out of the port-register set, since scan_en reaches every scan flop.
