@@ -219,13 +219,13 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - trial-19
      - a0d3ee7
      - 32
-     - global route with its repair (fitted capacitances, 50 ps margin)
-     - 153,450 after the tree, 153,952 after global route
-     - -54.9 (after the tree), -2.8 (global-route parasitics, fitted)
-     - -3.8 (after the tree), -0.003 (global route)
-     - -1.7 after the tree; +30.3 at SS, +2.7 at FF after global route
+     - detailed route (fill, GDS and sign-off started after the record)
+     - 153,450 after the tree, 153,952 after global route and detailed route
+     - -54.9 (after the tree), -2.8 (global-route parasitics, fitted), -151.3 (routed, flow's extraction, vt19)
+     - -3.8 (after the tree), -0.003 (global route), -59.6 (routed)
+     - -1.7 after the tree; +30.3 at SS, +2.7 at FF after global route; +6.7 at SS, -9.7 at FF routed
      - 0 after 12 extra rounds
-     - the grid alone, before routing: no marker that sign-off judges
+     - 62 router markers, 2 of them against VSS; sign-off not run
      - 81,445
    * - vt18, probe on trial 18's routed database
      - a0d3ee7
@@ -294,7 +294,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - not run
      - not run
      - trial 13: pin access 47:59, first round at 60% after 70 minutes, 36.8 GB (8 threads); stopped in its second round when the machine was replaced
-     - trial 18 (jemalloc, 8 threads): the first start was stopped in its third round; the second took 4:28:40 in all (pin access 7:14, rounds 0 to 2 about 38 minutes each, 20 rounds) and left 70 violations, peak 46.1 GB with no swap
+     - trial 18 (jemalloc, 8 threads): the first start was stopped in its third round; the second took 4:28:40 in all (pin access 7:14, rounds 0 to 2 about 38 minutes each, 20 rounds) and left 70 violations, peak 46.1 GB with no swap; trial 19 (jemalloc, 8 threads): 5:16:19 in all, rounds 0 to 2 took 42, 54 and 37 minutes and rounds 10 to 19 8 to 18 minutes each, 62 violations left, peak 47.2 GB with no swap
      - not run
    * - repair after routing
      - not run

@@ -181,9 +181,93 @@ Both trials end the stage near zero, but trial 19's figure is on the fitted capa
 .. image:: trial-19-grt.png
    :alt: trial 19 after the global route stage: standard cells grey, macros blue, pin channels red
 
+Detailed route
+--------------
+
+The detailed route ran from the global route stage's database on 8 threads with jemalloc, alone on the machine for its first three rounds and beside an ECO run, two probes and a CI run after that (run t19, make route of the worktree at commit 820bdc3, whose route key matches 49998e4's).
+
+::
+
+   [INFO DRT-0267] cpu time = 23:10:09, elapsed time = 05:06:55, memory = 5269.27 (MB), peak = 46058.69 (MB)
+   Elapsed time: 5:16:19[h:]min:sec. CPU time: user 83645.44 sys 3514.10 (459%). Peak memory: 47164096KB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route
+     - Trial 18
+     - Trial 19
+   * - whole step, peak resident memory
+     - 4:28:40, 46.1 GB
+     - 5:16:19, 47.2 GB
+   * - violations after rounds 0, 1, 2, 3
+     - 85,052, 24,399, not recorded, not recorded
+     - 92,716, 22,870, 20,141, 3,349
+   * - violations left after 20 rounds
+     - 70, 47 of them shorts and spacing against VDD and VSS on M3
+     - 62, 2 of them against VSS
+   * - signal wire, vias
+     - 2,037,699 um, 2,200,616
+     - 2,041,084 um, 2,201,366
+   * - antenna check
+     - no violation
+     - no violation
+
+The first three rounds took 42, 54 and 37 minutes and peaked at 47.2 GB, 1 GB short of the machine. Rounds 10 to 19 took 8 to 18 minutes each for the last 500 to 60 markers, 61 of which sit in one patch at x = 141 to 149 um, y = 113 to 115 um (15 end-of-line keep-out and 5 shorts on M2, 14 rechecks). The M3 shorts and spacing markers against the supply that trial 18 left are gone with trial 19's grid, and two spacing markers to VSS remain. Why the new grid's narrower M5 to M7 straps suit the router better was not traced.
+
+Timing on the routed database, from the flow's own extraction read at both corners (probe run vt19, before any repair after routing)::
+
+   [INFO FLW-0870] vt_probe: routed, 153952 instances, slow setup -151.3 hold 6.7, fast setup 92.1 hold -9.7; setup TNS -59647.2 ps; 1401 slew and 0 capacitance misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, before repair, flow's extraction
+     - Trial 18 (signoff-t18nr and vt18)
+     - Trial 19 (vt19)
+   * - setup WNS, TNS at SS
+     - -132.4 ps, -107.4 ns
+     - -151.3 ps, -59.6 ns
+   * - endpoints failing setup
+     - 2,796
+     - 2,018
+   * - hold WNS at SS, FF
+     - +0.1 ps, -3.1 ps
+     - +6.7 ps, -9.7 ps
+   * - slew misses
+     - 557
+     - 1,401
+   * - LVT, RVT, SLVT cells
+     - 59,118, 84,977, 10,523
+     - 57,485, 79,031, 17,414
+
+The global route stage had ended at -2.8 ps on the fitted capacitances, so the estimate was still 148 ps above the routed slack. The SLVT tree and gates halved the total and cut the failing endpoints by a quarter, but not the worst slack. This is the third well-founded attempt at the setup target after trials 8 and 18.
+
+.. image:: trial-19-route.png
+   :alt: trial 19 after detailed routing: standard cells grey, macros blue, pin channels red
+
+The two worst paths at SS on the routed database (probe t19paths, the same SPEF)::
+
+   Startpoint: u_buffer.decide_first$_DFFE_PP_      (clock arrives at 462.1 through gate _223224__clone1347)
+     8   37.8   19.7   56.6 1196.7 v wire79412/Y (BUFx16f_ASAP7_75t_R)
+    12   41.0   30.2  128.1 1324.8 v wire79411/Y (BUFx16f_ASAP7_75t_SL)
+               237.4   78.4 1403.2 v _223267__clone1797/ENA (ICGx2_ASAP7_75t_SL)
+   Endpoint: _223267__clone1797                     (clock arrives at 333.5)
+                            -151.3   slack (VIOLATED)
+
+   Startpoint: u_ctx_pipe.s3_bank[0]$_DFFE_PP_
+    61   55.2  151.8  120.3  703.4 ^ place75924/Y (BUFx5_ASAP7_75t_L)
+    78   80.0  182.6  112.7  816.1 ^ place75923/Y (BUFx6f_ASAP7_75t_L)
+     1   20.7  244.7  198.3 1014.4 v _176219_/Y (NAND2x1_ASAP7_75t_R)
+     1   34.6  226.1  214.8 1229.2 v _176220_/Y (OA211x2_ASAP7_75t_R)
+   Endpoint: u_ctx_pipe.s4_word[118]$_DFFE_PP_
+                            -141.1   slack (VIOLATED)
+
+The worst is again a clock-gate enable: the launching register sits behind a gate and is clocked 129 ps after the capturing gate, and the enable's last long-wire buffer drives 41 fF to a slew of 237 ps at the pin. The second is the bank select of the context pipe, whose placement buffers drive 61 and 78 loads and leave RVT gates with slews of 226 to 245 ps. Both are slews that design repair after routing addresses, and the stage's count of 1,401 slew misses says the same. Neither had been seen at global route.
+
 Not run or not checked
 ----------------------
 
-- Detailed routing, the repair stage after routing, fill, the final report and sign-off. A detailed route takes about four and a half hours and 46 GB on this machine, and could not run beside this session's sign-off runs.
+- The repair stage after routing, and sign-off. The flavor-swap probe (vt19), the fill, final report and GDS with and without its swaps (t19vt, t19nr), and a sign-off run of the layout checks on t19vt were started after this record was written.
 - The test_mode net's new buffers have not been timed after routing.
 - The IR drop of trial 19's own grid and placement (the figures above are probes on trial 18's placement), and its DRC with signal routing and fill.
