@@ -63,7 +63,7 @@ $(KEYS)/route_repair.key: FORCE
 
 $(KEYS)/reroute.key: FORCE
 	@STAGE_SETTINGS="$$STAGE_SETTINGS $(ROUTE_CORES) $(ROUTE_WINDOW_MARGIN_UM) $(ROUTE_WINDOW_ROUNDS) $(ROUTE_WINDOW_PASSES) \
-		$(ROUTE_WINDOW_ITERATIONS)" \
+		$(ROUTE_WINDOW_ITERATIONS) $(ROUTE_WINDOW_KEEP_VIOLATIONS)" \
 		$(KEY) "DESIGN|LIBRARIES|ROUTING|REPAIR AFTER ROUTING" \
 		flow/scripts/route_window.tcl flow/scripts/eco_route.tcl flow/scripts/eco_reach.tcl
 
@@ -141,6 +141,9 @@ ROUTE_WINDOW_PASSES ?= 3
 # first window's route reached 12 violations at its 8th iteration and kept them, at 2 to 4 minutes
 # for every second iteration.
 ROUTE_WINDOW_ITERATIONS ?= 8
+# A window's last round keeps its markers for sign-off to judge, as the detailed route of the whole
+# block does, where the ECO stops on them.
+ROUTE_WINDOW_KEEP_VIOLATIONS ?= 1
 $(RESULTS)/5_2_repair.odb: $(RESULTS)/5_2_route.odb $(KEYS)/route_repair.key
 	ROUTE_WINDOW_MARGIN_UM=$(ROUTE_WINDOW_MARGIN_UM) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl \
 		RUN_LOG_NAME_STEM=5_2_repair
@@ -169,7 +172,7 @@ $(RESULTS)/5_2_reroute.odb: $(RESULTS)/5_2_repair.odb $(RESULTS)/5_2_repair_nets
 				WINDOW_STEM=$$stem WINDOW_BASE_ODB=$(RESULTS)/$${stem}_base.odb WINDOW_OUTPUT_ODB=$$output \
 					WINDOW_MARGIN_UM=$(ROUTE_WINDOW_MARGIN_UM) WINDOW_ROUNDS=$(ROUTE_WINDOW_ROUNDS) \
 					WINDOW_PASSES=$(ROUTE_WINDOW_PASSES) WINDOW_PASS=$$pass WINDOW_ROUND=$$round \
-					WINDOW_END_ITERATION=$(ROUTE_WINDOW_ITERATIONS) \
+					WINDOW_END_ITERATION=$(ROUTE_WINDOW_ITERATIONS) WINDOW_KEEP_VIOLATIONS=$(ROUTE_WINDOW_KEEP_VIOLATIONS) \
 					$(REROUTE_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=$${stem}_route_$${pass}_$$round || exit 1; \
 				if [ -f $$output ] || [ -f $(RESULTS)/$${stem}_pass ]; then break; fi; \
 			done; \

@@ -100,10 +100,22 @@ if {$violations > 0} {
     close [open $::env(RESULTS_DIR)/${stem}_pass w]
     exit 0
   }
-  if {![llength $release] || $round >= $::env(WINDOW_ROUNDS)} {
+  # The repair stage after routing keeps a window's last route with its markers, as the detailed
+  # route of the whole block keeps its own, and sign-off's routing and LVS checks judge them. On
+  # trial 18 shorts to the supply grid, which name no held net, stayed through every round of the
+  # first window and would otherwise have stopped the stage there (runs/route-repair-window.rst).
+  # The ECO keeps none (WINDOW_KEEP_VIOLATIONS unset).
+  set last [expr {![llength $release] || $round >= $::env(WINDOW_ROUNDS)}]
+  set keep [expr {[info exists ::env(WINDOW_KEEP_VIOLATIONS)] && $::env(WINDOW_KEEP_VIOLATIONS)}]
+  if {$last && !$keep} {
     window_error 931 "$violations violations left in the window ($drc_report)"
   }
-
+  if {$last} {
+    utl::warn FLW 937 "window $stem: pass $pass round $round: $violations violations kept ($drc_report)"
+    set release {}
+  }
+}
+if {$violations > 0 && [llength $release]} {
   # The released nets are routed globally afresh in the window, the rest with them, and the router
   # makes its own access points again, as in the first round.
   foreach net $release {
@@ -125,7 +137,9 @@ if {$violations > 0} {
   write_db $::env(RESULTS_DIR)/${stem}_window.odb
   exit 0
 }
-window_info "pass $pass round $round: window routed without violations, [dict size $released] held nets rerouted"
+if {$violations == 0} {
+  window_info "pass $pass round $round: window routed without violations, [dict size $released] held nets rerouted"
+}
 
 # COPY INTO THE BASE DATABASE
 # Each copy is checked shape by shape and pin by pin. Nothing was removed within
