@@ -67,6 +67,9 @@ $(KEYS)/reroute.key: FORCE
 		$(KEY) "DESIGN|LIBRARIES|ROUTING|REPAIR AFTER ROUTING" \
 		flow/scripts/route_window.tcl flow/scripts/eco_route.tcl flow/scripts/eco_reach.tcl
 
+$(KEYS)/markers.key: FORCE
+	@$(KEY) "DESIGN|LIBRARIES" flow/scripts/route_markers.tcl
+
 $(KEYS)/route_fill.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES" flow/scripts/route_fill.tcl flow/scripts/routed_parasitics.tcl \
 		flow/scripts/stage_summary.tcl
@@ -155,17 +158,18 @@ $(RESULTS)/5_2_repair_nets.txt: $(RESULTS)/5_2_repair.odb ;
 # in windows, one after another, each cut from the database that the last one wrote. Every window
 # takes up to ROUTE_WINDOW_PASSES passes of up to ROUTE_WINDOW_ROUNDS rounds, as in the ECO stage
 # (flow/eco.mk), with a session for each cut and for each round.
+# $(call reroute_windows,input database,net list,stem) routes the windows of the list into $@.
 REROUTE_RUN := LD_PRELOAD=$(JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts
-$(RESULTS)/5_2_reroute.odb: $(RESULTS)/5_2_repair.odb $(RESULTS)/5_2_repair_nets.txt $(KEYS)/reroute.key
+define reroute_windows
 	test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)" >&2; exit 1; }
-	rm -f $@ $(RESULTS)/reroute_*
-	input=$(RESULTS)/5_2_repair.odb; \
-	for window in $$(cut -d' ' -f1 $(RESULTS)/5_2_repair_nets.txt | sort -nu); do \
-		stem=reroute_$$window; \
+	rm -f $@ $(RESULTS)/$(3)_*
+	input=$(1); \
+	for window in $$(cut -d' ' -f1 $(2) | sort -nu); do \
+		stem=$(3)_$$window; \
 		output=$(RESULTS)/$${stem}.odb; \
 		for pass in $$(seq $(ROUTE_WINDOW_PASSES)); do \
 			rm -f $(RESULTS)/$${stem}_pass; \
-			ROUTE_WINDOW=$$window ROUTE_WINDOW_INPUT=$$input WINDOW_STEM=$$stem WINDOW_PASS=$$pass \
+			ROUTE_WINDOW=$$window ROUTE_WINDOW_INPUT=$$input WINDOW_NETS=$(2) WINDOW_STEM=$$stem WINDOW_PASS=$$pass \
 				WINDOW_MARGIN_UM=$(ROUTE_WINDOW_MARGIN_UM) $(REROUTE_RUN)/route_window.tcl \
 				RUN_LOG_NAME_STEM=$${stem}_cut_$$pass || exit 1; \
 			for round in $$(seq $(ROUTE_WINDOW_ROUNDS)); do \
@@ -182,10 +186,25 @@ $(RESULTS)/5_2_reroute.odb: $(RESULTS)/5_2_repair.odb $(RESULTS)/5_2_repair_nets
 		input=$$output; \
 	done; \
 	cp $$input $@
+endef
+
+$(RESULTS)/5_2_reroute.odb: $(RESULTS)/5_2_repair.odb $(RESULTS)/5_2_repair_nets.txt $(KEYS)/reroute.key
+	$(call reroute_windows,$(RESULTS)/5_2_repair.odb,$(RESULTS)/5_2_repair_nets.txt,reroute)
+
+# The nets that the last markers of the detailed route and of the repair's windows name are then
+# routed again in one more window (route_markers.tcl). With no marker left the list is empty, and
+# the database is copied as it is.
+$(RESULTS)/5_2_markers.odb: $(RESULTS)/5_2_reroute.odb $(KEYS)/markers.key
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_markers.tcl RUN_LOG_NAME_STEM=5_2_markers
+
+$(RESULTS)/5_2_marker_nets.txt: $(RESULTS)/5_2_markers.odb ;
+
+$(RESULTS)/5_2_markers_routed.odb: $(RESULTS)/5_2_markers.odb $(RESULTS)/5_2_marker_nets.txt $(KEYS)/reroute.key
+	$(call reroute_windows,$(RESULTS)/5_2_markers.odb,$(RESULTS)/5_2_marker_nets.txt,markers)
 
 # Fill goes in once every window is routed, in a session that also reports the timing on the
 # parasitics of the new wires. The flow's copy steps then give 5_route.odb and 5_route.sdc.
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_reroute.odb $(KEYS)/route_fill.key
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_markers_routed.odb $(KEYS)/route_fill.key
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb

@@ -17,7 +17,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # NETS OF THE WINDOW
 set nets {}
-set list_file $::env(RESULTS_DIR)/5_2_repair_nets.txt
+set list_file $::env(WINDOW_NETS)
 set file [open $list_file]
 while {[gets $file line] >= 0} {
   set words [regexp -all -inline {\S+} $line]
