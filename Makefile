@@ -48,7 +48,7 @@ $(KEYS)/place.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES|PLACEMENT" flow/scripts/scan_chains.tcl
 
 $(KEYS)/cts.key: FORCE
-	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE" flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
+	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE" flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_pins.tcl \
 		flow/scripts/port_clock_balance.tcl \
 		flow/scripts/scan_restitch.tcl $(SDC)
 
@@ -67,8 +67,8 @@ $(KEYS)/reroute.key: FORCE
 		$(KEY) "DESIGN|LIBRARIES|ROUTING|REPAIR AFTER ROUTING" \
 		flow/scripts/route_window.tcl flow/scripts/eco_route.tcl flow/scripts/eco_reach.tcl
 
-$(KEYS)/markers.key: FORCE
-	@$(KEY) "DESIGN|LIBRARIES" flow/scripts/route_markers.tcl
+$(KEYS)/fixes.key: FORCE
+	@$(KEY) "DESIGN|LIBRARIES|ROUTING" flow/scripts/route_fixes.tcl flow/scripts/clock_pins.tcl
 
 $(KEYS)/route_fill.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES" flow/scripts/route_fill.tcl flow/scripts/routed_parasitics.tcl \
@@ -191,20 +191,20 @@ endef
 $(RESULTS)/5_2_reroute.odb: $(RESULTS)/5_2_repair.odb $(RESULTS)/5_2_repair_nets.txt $(KEYS)/reroute.key
 	$(call reroute_windows,$(RESULTS)/5_2_repair.odb,$(RESULTS)/5_2_repair_nets.txt,reroute)
 
-# The nets that the last markers of the detailed route and of the repair's windows name are then
-# routed again in one more window (route_markers.tcl). With no marker left the list is empty, and
-# the database is copied as it is.
-$(RESULTS)/5_2_markers.odb: $(RESULTS)/5_2_reroute.odb $(KEYS)/markers.key
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_markers.tcl RUN_LOG_NAME_STEM=5_2_markers
+# The nets that the last markers of the detailed route and of the repair's windows name, and the
+# leaf nets that take a clock pin left open by the tree, are then routed again in one more window
+# (route_fixes.tcl). With nothing to fix the list is empty, and the database is copied as it is.
+$(RESULTS)/5_2_fixes.odb: $(RESULTS)/5_2_reroute.odb $(KEYS)/fixes.key
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fixes.tcl RUN_LOG_NAME_STEM=5_2_fixes
 
-$(RESULTS)/5_2_marker_nets.txt: $(RESULTS)/5_2_markers.odb ;
+$(RESULTS)/5_2_fix_nets.txt: $(RESULTS)/5_2_fixes.odb ;
 
-$(RESULTS)/5_2_markers_routed.odb: $(RESULTS)/5_2_markers.odb $(RESULTS)/5_2_marker_nets.txt $(KEYS)/reroute.key
-	$(call reroute_windows,$(RESULTS)/5_2_markers.odb,$(RESULTS)/5_2_marker_nets.txt,markers)
+$(RESULTS)/5_2_fixes_routed.odb: $(RESULTS)/5_2_fixes.odb $(RESULTS)/5_2_fix_nets.txt $(KEYS)/reroute.key
+	$(call reroute_windows,$(RESULTS)/5_2_fixes.odb,$(RESULTS)/5_2_fix_nets.txt,fixes)
 
 # Fill goes in once every window is routed, in a session that also reports the timing on the
 # parasitics of the new wires. The flow's copy steps then give 5_route.odb and 5_route.sdc.
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_markers_routed.odb $(KEYS)/route_fill.key
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_fixes_routed.odb $(KEYS)/route_fill.key
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb

@@ -1,6 +1,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_pins.tcl]
+connect_open_clock_pins
 estimate_parasitics -placement
 
 # ARRIVALS AND TAPS
@@ -280,3 +282,6 @@ check_placement -verbose
 estimate_parasitics -placement
 clock_summary
 timing_summary "after port clock balance"
+if {[llength [open_clock_pins]]} {
+  utl::error FLW 949 "[llength [open_clock_pins]] clock pins are on no net after the tree stage"
+}

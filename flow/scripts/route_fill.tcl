@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_2_markers_routed.odb 5_1_grt.sdc
+load_design 5_2_fixes_routed.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] stage_summary.tcl]
 source [file join [file dirname [info script]] routed_parasitics.tcl]
 set_propagated_clock [all_clocks]
@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 if {![design_is_routed]} {
   utl::error FLW 872 "route_repair: nets are left unrouted after the repair"
 }
-routed_parasitics $::env(RESULTS_DIR)/5_2_markers_routed.spef
+routed_parasitics $::env(RESULTS_DIR)/5_2_fixes_routed.spef
 stage_summary route_repair "after repair and routing"
 
 filler_placement $::env(FILL_CELLS)
