@@ -134,11 +134,14 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/route.key
 # REPAIR AFTER ROUTING
 # The repair runs in a session of its own on extracted parasitics. It writes the repaired database,
 # in which the changed nets are routed only globally, and lists those nets by window. A window
-# reaches ROUTE_WINDOW_MARGIN_UM beyond its nets' guides and pins. The window settings take the ECO
-# stage's values (flow/eco.mk), and are kept here because the reroute's loop needs them.
+# reaches ROUTE_WINDOW_MARGIN_UM beyond its nets' guides and pins, as the ECO's windows do
+# (flow/eco.mk). Each window gets one pass of two rounds, where the ECO takes up to three of three:
+# on trial 19 the first window's rounds took 12 and 8 minutes for 5 and then 3 markers, and a second
+# pass would have cut the window again. The markers that a window keeps are routed again in the
+# last window of the stage (route_fixes.tcl), once for the whole block.
 ROUTE_WINDOW_MARGIN_UM ?= 5
-ROUTE_WINDOW_ROUNDS ?= 3
-ROUTE_WINDOW_PASSES ?= 3
+ROUTE_WINDOW_ROUNDS ?= 2
+ROUTE_WINDOW_PASSES ?= 1
 # A round stops after ROUTE_WINDOW_ITERATIONS router iterations, since the violations against held
 # wiring that end a round are not cleared by more iterations. On trial 18's repaired database the
 # first window's route reached 12 violations at its 8th iteration and kept them, at 2 to 4 minutes

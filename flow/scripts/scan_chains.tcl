@@ -215,7 +215,8 @@ dict set chains $::scan_fabric_chain [order_stripe $fabric_flops]
 
 # STITCH
 # An SDFH has only a QN output, so every stage inverts the bit shifted through it. The tie cell on
-# each scan input is removed once its net has no load left.
+# each scan input is removed once its net has no load left. SCAN_OUT_BUFFER buffers both ends of
+# every chain.
 set buffer_master [lindex $::env(SCAN_OUT_BUFFER) 0]
 set buffer_in [lindex $::env(SCAN_OUT_BUFFER) 1]
 set buffer_out [lindex $::env(SCAN_OUT_BUFFER) 2]
@@ -255,7 +256,16 @@ dict for {chain flops} $chains {
   lassign [centre_um [$in_port getBBox]] px py
   lassign [lindex $flops 0] inst x y
   set port_hops [expr {abs($px - $x) + abs($py - $y)}]
-  set net [$in_port getNet]
+  # The first flop takes its scan input through a buffer by the pin. The flow's buffer_ports, which
+  # gives every other input its buffer, runs before this hook, so the scan inputs had none, and only
+  # hold repair put one on them. On trial 19 it could not on scan_in[4], which then drove its first
+  # flop directly and failed sign-off's port buffer rule (runs/trial-19.rst).
+  set in_buffer [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
+  $in_buffer setLocation [expr {round($px * $::scan_dbu)}] [expr {round($py * $::scan_dbu)}]
+  $in_buffer setPlacementStatus PLACED
+  [$in_buffer findITerm $buffer_in] connect [$in_port getNet]
+  set net [odb::dbNet_create $block "scan_in_link_$chain"]
+  [$in_buffer findITerm $buffer_out] connect $net
   set hops 0.0
   set position 0
   foreach flop $flops {
