@@ -165,7 +165,7 @@ $(RESULTS)/5_2_repair_nets.txt: $(RESULTS)/5_2_repair.odb ;
 REROUTE_RUN := LD_PRELOAD=$(JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts
 define reroute_windows
 	test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)" >&2; exit 1; }
-	rm -f $@ $(RESULTS)/$(3)_*
+	rm -f $@ $(RESULTS)/$(3)_* $(BUILD_DIR)/reports/$(3)_*
 	input=$(1); \
 	for window in $$(cut -d' ' -f1 $(2) | sort -nu); do \
 		stem=$(3)_$$window; \

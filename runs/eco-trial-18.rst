@@ -294,7 +294,27 @@ The window now holds three times the shapes of the first run (447,157 against 14
    * - signoff run --only lvs,frozen (t18fix-eco-lvs)
      - frozen 11 of 11 items pass; lvs finds only the base's 2 supply shorts (VDD and VSS), against 10 shorts before
 
-The ECO database of this run is in its own build folder. Its whole sign-off run, its scan shift simulation and its hand-off views have not been run; the figures of signoff-t18nr-eco above belong to the first ECO database.
+The ECO database of this run is in its own build folder. Its whole sign-off run (t18fix-eco, ``signoff run signoff/lomami_rrp_eco.toml -D results=<its folder> -j 3``, with the configuration of commit 3baea42) was started beside the repair stage of trial 19 and stopped after 47 minutes, when the machine had 4 GB left, before its routing, DRC, IR, slack, clocks and electrical checks had ended. The checks that had ended:
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 68 s
+   PASS  placement    4 of 4 items passed, 376 s
+   PASS  bench        16 of 16 items passed, 496 s
+   PASS  grid         7 of 7 items passed, 630 s
+   PASS  crossings    8 of 8 items passed, 711 s
+   PASS  frozen       11 of 11 items passed, 752 s
+   PASS  equiv        6 of 6 items passed, 811 s
+   PASS  coverage     7 of 7 items passed, 1712 s
+   OPEN  lvs          6 of 7 items passed, 1960 s
+           fail shorts: 2 shorts: VDD to _001608_ to _001881_ to _012577_, VSS to _010698_ to _012084_ to _038252_
+   PASS  power        4 of 4 items passed, 2286 s
+   PASS  macros       11 of 11 items passed, 2796 s
+
+Its scan shift simulation and its hand-off views have not been run; the slack, electrical and clock figures of signoff-t18nr-eco above belong to the first ECO database.
 
 Open
 ----

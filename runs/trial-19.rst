@@ -265,6 +265,69 @@ The two worst paths at SS on the routed database (probe t19paths, the same SPEF)
 
 The worst is again a clock-gate enable: the launching register sits behind a gate and is clocked 129 ps after the capturing gate, and the enable's last long-wire buffer drives 41 fF to a slew of 237 ps at the pin. The second is the bank select of the context pipe, whose placement buffers drive 61 and 78 loads and leave RVT gates with slews of 226 to 245 ps. Both are slews that design repair after routing addresses, and the stage's count of 1,401 slew misses says the same. Neither had been seen at global route.
 
+Sign-off before repair
+----------------------
+
+The unrepaired routed database was filled, reported and streamed to GDS (run t19nr) and given sign-off's layout checks, ``signoff run --only slack,electrical,clocks,ir,lvs,drc`` (run t19nr-layout), then its equivalence check alone (run t19nr-equiv), at commit 6bb5fa1. The layout run took 1:40:40 with 4 jobs and a largest process of 12.0 GB. Clock slew and every other clock item passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (t19nr-layout, t19nr-equiv)
+     - Trial 18 (signoff-t18nr)
+     - Trial 19, before repair
+   * - setup at SS, functional mode
+     - -132.4 ps, 2,628 endpoints, -96.45 ns
+     - -151.3 ps, 1,783 endpoints, -46.94 ns
+   * - hold at FF, both modes
+     - -2.5 ps, 3 endpoints
+     - -11.0 ps, 31 endpoints (worst atomic_data[45] into u_ingress.atomic_stage_data[45])
+   * - slew at SS
+     - 535 pins
+     - 1,349 pins, worst 627 ps
+   * - capacitance
+     - 1 driver
+     - none
+   * - port buffers
+     - pass
+     - scan_in[4] drives its chain's first flop directly
+   * - port-register skew, core_clk at SS, TT, FF
+     - 63.5, 58.3, 55.7 ps, 2 registers over
+     - 54.6, 52.6, 52.8 ps, 2 of 2,108 registers over (latest u_ctx_pipe.bank_g[2].u_wbq.words[7][76])
+   * - LVS shorts
+     - 2, VDD and VSS to signal nets
+     - 5, all between signal nets in the router's patch at (141 to 149, 113 to 115) um
+   * - DRC, rules that stock blocks do not break
+     - none
+     - 4 M4.S.2 markers in the same patch
+   * - static IR drop
+     - 5.37% VDD, 5.78% VSS
+     - not measured: the check stopped, because its workload fails on the final netlist
+   * - equivalence with the synthesized netlist
+     - pass
+     - 4 of 36,319 registers' clocks differ
+
+::
+
+   FAIL  equiv        5 of 6 items passed, 171 s
+           fail clocks: 4 of 36319 registers' clocks and edges differ from the synthesised netlist: u_ctx_pipe.bank_g[1].u_wbq.words[0][102], u_ctx_pipe.bank_g[1].u_wbq.words[0][83], u_ctx_pipe.bank_g[1].u_wbq.words[0][87], u_ctx_pipe.bank_g[1].u_wbq.words[0][95]
+   ERROR ir           0 of 1 items passed, 1499 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL after 4 errors, after: ERROR cycle 918: verdict tag 24 class 3, expected tag 24 class 0 for request 25 qp 9 psn 692225 opcode 14 ...
+
+Setup misses only in the functional mode at SS; the shift mode and the TT and FF corners pass. The grid of trial 19 left no DRC marker outside the router's patch, where trial 8's grid had 238 at its via stacks.
+
+The clock pin that the tree left open
+-------------------------------------
+
+The four registers hang on _223530__clone2696, one of the clock-gate copies that pre_cts.tcl adds. Its clock pin is on no net in 4_1_tree.odb, the tree builder's own output, while every clock pin of the placed database (3_place.odb) has one; it is the only open clock pin of the tree database. The gate does not share its place with another gate. Why the tree builder dropped it was not found. Its five registers were never clocked, so the workload's verdicts for two queue pairs came out wrong in the gate-level run, and the timer left the registers out of every path.
+
+The tree stage now joins each clock pin that the tree builder leaves open to the leaf of its original gate's tree whose driver lies nearest, and stops if one stays open (clock_pins.tcl, sourced by post_cts.tcl). For trial 19's routed database the repair stage's last window does the same (route_fixes.tcl below): a test on the routed database joined the pin to clknet_leaf_449_core_clk_root79322, whose driver is 1.5 um away.
+
+The scan inputs
+---------------
+
+All 16 scan inputs reach their chains' first flops with no buffer in the placed database, because the flow's buffer_ports runs before the hook that stitches the chains. Hold repair later put a buffer on 15 of them; on scan_in[4] the repair after routing could not (its first flop misses hold at FF by 1.4 ps on the flow's extraction). The chains now get a BUFx2 by each scan input pin when they are stitched. On trial 19's floorplan a global placement with the new script put the buffers in place and passed the floorplan check with the chains intact; the layout that follows the repair below still has the old scan inputs.
+
 Not run or not checked
 ----------------------
 

@@ -145,39 +145,6 @@ if {$violations == 0} {
 # Each copy is checked shape by shape and pin by pin. Nothing was removed within
 # WINDOW_MARGIN_UM of a touched net's guides and pins, so every routed shape must keep a micron
 # inside that.
-proc wire_shapes {wire} {
-  set shapes [odb::dbWirePathItr]
-  $shapes begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set found {}
-  while {[$shapes getNextPath $path]} {
-    while {[$shapes getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        lappend found [list [$via getName] {*}[$shape getViaXY]]
-      } else {
-        lappend found [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return [lsort $found]
-}
-
-proc wire_pins {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set pins {}
-  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $::odb::dbWireDecoder_ITERM} {
-      set iterm [$decoder getITerm]
-      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
-    }
-  }
-  return [lsort $pins]
-}
-
 if {[llength [$base_block getVias]] != [llength [$block getVias]]} {
   window_error 932 "the window route made new vias, which the copy cannot carry"
 }

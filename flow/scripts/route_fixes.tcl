@@ -17,6 +17,18 @@ proc fixes_error {id message} {
   utl::error FLW $id "route_fixes: $message"
 }
 
+# Every signal net but those of the list below must be routed.
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr open
+  }
+}
+if {$open} {
+  fixes_error 952 "$open signal nets have no wires after the repair's windows"
+}
+
 # MARKERS
 set reports [list $::env(REPORTS_DIR)/5_route_drc.rpt]
 set list_file $::env(RESULTS_DIR)/5_2_repair_nets.txt

@@ -145,6 +145,37 @@ dict for {name net} $touched {
 utl::info FLW 871 "route_repair: [dict size $touched] nets touched, wires removed from $rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
+# WIRES OF UNTOUCHED NETS
+# The global router's incremental end routes again every net that it holds dirty, the nets of a
+# flavor swap too, and takes their wires off. On trial 19, whose setup repair swapped 1,206 cells,
+# 3,021 nets that the repair had not touched were left without wires, and the windows below, which
+# route only the touched nets, left them open (runs/trial-19.rst). Each such net gets its wires back
+# from the routed database that the stage started from: its cells kept their places and footprints
+# and its pins their nets, so the old route still fits. Every copy is checked shape by shape and pin
+# by pin.
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $::env(RESULTS_DIR)/5_2_route.odb
+set routed_block [[$routed_db getChip] getBlock]
+set restored 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" ||
+      [dict exists $touched [$net getName]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set source [$routed_block findNet [$net getName]]
+  if {$source eq "NULL" || [$source getWire] eq "NULL"} {
+    utl::error FLW 876 "route_repair: net [$net getName] has no wires, and had none before the repair"
+  }
+  set wire [odb::dbWire_create $net]
+  $wire append [$source getWire]
+  if {[wire_shapes $wire] ne [wire_shapes [$source getWire]] || [wire_pins $wire] ne [wire_pins [$source getWire]]} {
+    utl::error FLW 877 "route_repair: the wires of net [$net getName] changed in the copy"
+  }
+  incr restored
+}
+odb::dbDatabase_destroy $routed_db
+utl::info FLW 878 "route_repair: wires of $restored untouched nets copied back from the routed database"
+
 # WINDOWS
 # The touched nets are split by region, ROUTE_REPAIR_COLUMNS by ROUTE_REPAIR_ROWS over the die,
 # each going with the region that holds the centre of its guides and pins. Windows are numbered
