@@ -314,7 +314,15 @@ The ECO database of this run is in its own build folder. Its whole sign-off run 
    PASS  power        4 of 4 items passed, 2286 s
    PASS  macros       11 of 11 items passed, 2796 s
 
-Its scan shift simulation and its hand-off views have not been run; the slack, electrical and clock figures of signoff-t18nr-eco above belong to the first ECO database.
+The scan shift simulation of its final netlist passed (``make scan-shift`` with SCAN_ODB and SCAN_CHAINS on its folder, 2:46)::
+
+   SCAN SHIFT PASS: 16 chains, 36303 flops, 4832 cycles
+
+Its hand-off views were built with ``make handoff handoff-check BUILD=<its folder> HANDOFF_NAME=lomami_rrp_eco``, the final database and GDS taken as they were, in 14:11 (LEF 28 s; the SDCs 184 s and 139 s at up to 4.1 GB; the Liberty views at SS, TT and FF, one session each, 159, 173 and 165 s at 2.5 GB)::
+
+   HANDOFF PASS: 41 ports (1538 bits) agree in the LEF, 3 Liberty views and the netlist, and every pin is on its edge
+
+The slack, electrical and clock figures of signoff-t18nr-eco above belong to the first ECO database; a run of sign-off's layout checks on this one (t18fix-eco-layout) was started after this record.
 
 Open
 ----

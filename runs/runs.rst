@@ -219,13 +219,13 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - trial-19
      - a0d3ee7
      - 32
-     - detailed route (fill, GDS and sign-off started after the record)
-     - 153,450 after the tree, 153,952 after global route and detailed route
-     - -54.9 (after the tree), -2.8 (global-route parasitics, fitted), -151.3 (routed, flow's extraction, vt19)
-     - -3.8 (after the tree), -0.003 (global route), -59.6 (routed)
-     - -1.7 after the tree; +30.3 at SS, +2.7 at FF after global route; +6.7 at SS, -9.7 at FF routed
+     - GDS without the repair stage (t19nr) and sign-off's layout checks (t19nr-layout, t19nr-equiv); the repair stage's first run (t19r1) stopped at its last window on 3,021 nets left open, its second (t19r2) was running at the record
+     - 153,450 after the tree, 153,952 after global route and detailed route, 154,170 after the repair session (t19r1)
+     - -54.9 (after the tree), -2.8 (global-route parasitics, fitted), -151.3 (routed, t19nr-layout), -104.3 after the repair session on the test_mode net, which sign-off does not time (t19r1, the session's extraction)
+     - -3.8 (after the tree), -0.003 (global route), -46.94 (routed, t19nr-layout), -5.70 after the repair session (t19r1)
+     - -1.7 after the tree; +30.3 at SS, +2.7 at FF after global route; -11.0 at FF routed (t19nr-layout); -1.4 at FF after the repair session (t19r1)
      - 0 after 12 extra rounds
-     - 62 router markers, 2 of them against VSS; sign-off not run
+     - 62 router markers; 4 M4.S.2 markers judged, all in the router's patch; LVS 5 shorts in the same patch; equivalence fails on 4 unclocked registers (t19nr-layout, t19nr-equiv)
      - 81,445
    * - vt18, probe on trial 18's routed database
      - a0d3ee7
@@ -302,11 +302,18 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - not run
      - not run
      - trial 18: extraction and design repair about 25 minutes, setup repair 1:21:19, hold repair 0:52; its reroute of the whole block reached 20.7 GB in two minutes and was stopped
-     - not run
+     - t19r1: repair session 26:37, 7.4 GB (flavor-swap setup pass included); six windows 2:18, rounds of 3 to 23 minutes, up to 20.6 GB
    * - fill, final report, GDS
      - 0:21, 8:29 (6.5 GB), 0:24
      - not run
      - not run
      - not run
      - trial 18 without the repair stage: 0:23, 9:35 (6.7 GB), 0:25
+     - t19nr, without the repair stage: 0:33, 14:20 (6.5 GB), 0:34 (fill, final report, GDS merge)
+   * - sign-off (GNU time of the signoff command)
+     - signoff-t8, whole run: 1:47
      - not run
+     - not run
+     - not run
+     - signoff-t18nr, whole run with 6 jobs: 2:12:22 beside other runs, of which its routing check took 2:11:45
+     - t19nr-layout, slack, electrical, clocks, IR, LVS and DRC with 4 jobs: 1:40:40, largest process 12.0 GB

@@ -328,9 +328,90 @@ The scan inputs
 
 All 16 scan inputs reach their chains' first flops with no buffer in the placed database, because the flow's buffer_ports runs before the hook that stitches the chains. Hold repair later put a buffer on 15 of them; on scan_in[4] the repair after routing could not (its first flop misses hold at FF by 1.4 ps on the flow's extraction). The chains now get a BUFx2 by each scan input pin when they are stitched. On trial 19's floorplan a global placement with the new script put the buffers in place and passed the floorplan check with the chains intact; the layout that follows the repair below still has the old scan inputs.
 
+Repair after routing, first run
+-------------------------------
+
+The repair stage ran on trial 19's routed database (run t19r1): its repair session at commit 6bb5fa1, and its reroute in windows from commit 3baea42, with one pass of two rounds a window and the markers of a window's last round kept for sign-off (``WINDOW_KEEP_VIOLATIONS``). A first start of the reroute at a07e9a6, with up to three passes of three rounds, was stopped after one pass of the first window, because six windows at that pace would have taken four to six hours.
+
+The repair session's own summaries, on the session's extraction with wire load models on the changed nets::
+
+   [INFO FLW-0870] route_repair: routed, before repair, 153952 instances, slow setup -151.3 hold 6.7, fast setup 92.1 hold -9.7; setup TNS -59647.2 ps; 1401 slew and 0 capacitance misses
+   [INFO FLW-0870] route_repair: after design repair, 154143 instances, slow setup -151.3 hold 6.7, fast setup 92.1 hold -9.7; setup TNS -54726.7 ps; 341 slew and 0 capacitance misses
+   [INFO FLW-0870] route_repair: after setup repair, 154143 instances, slow setup -104.3 hold 6.7, fast setup 91.9 hold -9.7; setup TNS -5700.4 ps; 338 slew and 0 capacitance misses
+   [INFO FLW-0870] route_repair: after hold repair, 154170 instances, slow setup -104.3 hold 6.7, fast setup 91.9 hold -1.4; setup TNS -5700.4 ps; 338 slew and 0 capacitance misses
+
+Design repair inserted 191 buffers in 289 nets, the setup pass swapped the flavor of 1,206 cells and nothing else, and hold repair inserted 27 buffers and stopped at -1.4 ps on the scan input of u_ctx_pipe.s3_word[41], the first flop of chain 4, which scan_in[4] drives with no buffer. The setup pass ends on _223224__clone1306/SE at -104.3 ps: that pin is on the test_mode net, which the flow times with its constant lifted, and sign-off holds at a constant in both modes. The session took 26:37 and peaked at 7.4 GB. Legalization placed the 222 new cells, one of them 59.1 um from where repair had put it; 8 nets with wires over them and 419 nets in all were touched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window (t19r1)
+     - Nets
+     - Die covered
+     - Shapes held
+     - Round 1
+     - Round 2
+     - Peak
+   * - 1
+     - 70
+     - 15.8%
+     - 923,121
+     - 5 markers, 711 s
+     - 3 kept, 474 s
+     - 18.2 GB
+   * - 2
+     - 142
+     - 20.9%
+     - 1,020,205
+     - 6, 1,392 s
+     - 1 kept, 741 s
+     - 20.6 GB
+   * - 3
+     - 45
+     - 17.8%
+     - 896,760
+     - 1, 1,067 s
+     - none, 517 s
+     - 16.7 GB
+   * - 4
+     - 87
+     - 22.6%
+     - 939,975
+     - 4, 760 s
+     - 2 kept, 551 s
+     - 16.5 GB
+   * - 5
+     - 70
+     - 16.6%
+     - 685,042
+     - 12, 879 s
+     - 3 kept, 635 s
+     - not read
+   * - 6
+     - 5
+     - 4.5%
+     - not read
+     - none, 176 s
+     - 
+     - not read
+
+The six windows took 2:18 in all, on 8 threads, beside sign-off runs and a CI run. They kept 9 markers between them.
+
+The last window's session (route_fixes.tcl) then stopped: net75666, named by a marker of the detailed route, had no wires. It was one of 3,021 signal nets, with 3 to 79 pins each, that had lost their wires in the repair session without being touched by it, and were on no window's list. Their cells are flavor-swapped cells: the global router's incremental end (``global_route -end_incremental``) routes every net that it holds dirty again, a flavor swap's nets too, and takes their detailed wires off. The windows then routed the touched nets around the space that those wires had held. Without the session's check the open nets would have reached the fill session, whose own check (``design_is_routed``) stops there too.
+
+The repair session now copies the wires of every untouched net that lost them back from the routed database it started from, and checks each copy shape by shape and pin by pin against its source (route_repair.tcl, FLW-0876 to 0878). Run on t19r1's rerouted database against trial 19's routed one, the copy restored all 3,021 nets with identical shapes and pins. The last window's session now also stops if any signal net is left without wires (FLW-0952). Trial 18's repair run rr19-p0 (runs/route-repair-window.rst) ran no setup pass and swapped no flavor; whether the nets of its 7 resized cells lost their wires the same way was not checked.
+
+Repair after routing, second run
+--------------------------------
+
+The stage was started again from trial 19's routed database at commit ee70ba2 (run t19r2), with the copy of the untouched nets' wires, the open clock pin joined in the last window, and the same windows. Its tree stage and earlier stages are trial 19's own: the stage's make was given ``-o 5_2_route.odb``, since the tree stage's key now holds clock_pins.tcl and would otherwise rebuild the tree. It was still running when this record was written.
+
 Not run or not checked
 ----------------------
 
-- The repair stage after routing, and sign-off. The flavor-swap probe (vt19), the fill, final report and GDS with and without its swaps (t19vt, t19nr), and a sign-off run of the layout checks on t19vt were started after this record was written.
-- The test_mode net's new buffers have not been timed after routing.
-- The IR drop of trial 19's own grid and placement (the figures above are probes on trial 18's placement), and its DRC with signal routing and fill.
+- The repaired database's fill, final report, GDS and sign-off (run t19r2 was still in its repair stage).
+- The flavor-swap probe vt19 (stopped at -104.1 ps by the end of a session) and the t19vt sign-off run planned after it were not run again; the repair stage's setup pass does the same swaps.
+- The test_mode net's new buffers have not been timed after routing in sign-off, which holds the net at a constant.
+- The IR drop of trial 19's own grid and placement: sign-off's IR check on t19nr stopped, because its workload ran on a netlist with five unclocked registers. The figures in the Power grid section are probes on trial 18's placement.
+- Why the tree builder left one clock-gate copy's clock pin open.
+- The scan-input buffers and the tree stage's clock-pin join have run only in tests: the first on a global placement of trial 19's floorplan, the second on the routed database.

@@ -8,7 +8,7 @@ The block is not signed off. Two revisions are built from one RTL, frozen at com
 
 The layout of record is trial 18, routed, filled and streamed to GDS without the repair stage after routing (t18nr). Its whole sign-off run, signoff-t18nr, gave SIGNOFF FAIL: setup at SS misses by 132.4 ps on 2,628 endpoints, hold at FF by 2.5 ps on 3, port-register skew at SS is 63.5 ps against 50 ps on 2 registers, 535 pins miss the slew limit and one the capacitance limit, the static drop is 5.37% on VDD and 5.78% on VSS against 3%, and LVS and the routing check find the 70 markers and 47 supply shorts that the detailed route left. Of its checks 21 passed, among them rtl, equiv, bench and crossings, and within the slack check the port budgets and the reset removal pass. DRC found no marker that it judges on the new grid and failed only on two pending rows of the old grid's markers, which are now removed, and the clocks check failed on port skew and on the pending row of clock slew, which now passes. The project's own checks pass on it, and the hand-off views of both revisions were built from it and from its ECO. Each miss stands in signoff/pending with its cause. The repair stage after routing brought the flow's own setup estimate from -132.4 to -46.9 ps, but its reroute turned into a detailed route of the whole block and was stopped (runs/trial-18.rst). Setup repair by flavor swaps alone, which changes no wire, then took the same routed database from -132.4 to -45.4 ps on the flow's own extraction (runs/route-repair-flavors.rst), and the stage's setup repair now uses only that move.
 
-Trial 19 takes the fixes that trial 18's reports called for: a clock tree and clock gates all in SLVT, a buffered test_mode net, a global-route estimate fitted to the extraction with a 50 ps setup margin, and a power grid that a probe on trial 18's placement put at 2.74% and 2.57%. It ended its tree stage at -54.9 ps (trial 18: -169.9 ps) and its global route stage at -2.8 ps on the fitted estimate, with no overflow. Its detailed route took 5:16 at 47.2 GB and left 62 markers in one small patch, with the supply shorts of trial 18 gone. On the flow's own extraction the routed database misses setup at SS by 151.3 ps, with the total halved to -59.6 ns, and hold at FF by 9.7 ps, and 1,401 pins miss the slew limit (probe vt19, runs/trial-19.rst). It has not been filled or signed off, so trial 18 stays the layout of record. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst).
+Trial 19 takes the fixes that trial 18's reports called for: a clock tree and clock gates all in SLVT, a buffered test_mode net, a global-route estimate fitted to the extraction with a 50 ps setup margin, and a power grid that a probe on trial 18's placement put at 2.74% and 2.57%. It ended its tree stage at -54.9 ps (trial 18: -169.9 ps) and its global route stage at -2.8 ps on the fitted estimate, with no overflow. Its detailed route took 5:16 at 47.2 GB and left 62 markers in one small patch, with the supply shorts of trial 18 gone. Sign-off's layout checks on it before any repair (t19nr-layout) found setup at SS missing by 151.3 ps with half of trial 18's total, hold at FF by 11.0 ps, port-register skew at 54.6 ps, 1,349 slew misses, 5 shorts and 4 judged DRC markers, all in the router's patch, and no DRC marker of the new grid elsewhere. They also found that the tree builder had left one clock-gate copy's clock pin open, so that five registers were never clocked: the equivalence check failed on them (t19nr-equiv), and the IR check's workload failed on the netlist (runs/trial-19.rst). The repair stage after routing then ran on it (t19r1): flavor swaps took the flow's own setup total from -54.7 to -5.7 ns, but the global router's incremental end had taken the wires off 3,021 untouched nets, and the stage's last window stopped on them. The stage now copies those wires back and joins the open clock pin, and its second run (t19r2) was still going when this landed, so trial 18 stays the layout of record. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst).
 
 ## Targets and results
 
@@ -16,10 +16,10 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -132.4 ps, 2,628 endpoints failing, -96.45 ns (trial 18, signoff-t18nr); -45.4 ps, -4.76 ns after flavor swaps on the flow's extraction (trial 18, probe vt18); -151.3 ps, 2,018 endpoints, -59.6 ns on the flow's extraction (trial 19, probe vt19); -1.354 ns, 13,162 endpoints (signoff-t8); after the tree: -169.9 ps (trial 18), -54.9 ps (trial 19); after the global route stage's repair: -4.7 ps on the platform's estimate (trial 18), -2.8 ps on the fitted estimate (trial 19) | -154.6 ps, 2,683 endpoints (signoff-t18nr-eco) |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -132.4 ps, 2,628 endpoints failing, -96.45 ns (trial 18, signoff-t18nr); -45.4 ps, -4.76 ns after flavor swaps on the flow's extraction (trial 18, probe vt18); -151.3 ps, 1,783 endpoints, -46.94 ns (trial 19 before repair, t19nr-layout); -5.7 ns in all after the repair session's flavor swaps on the flow's extraction (trial 19, t19r1); -1.354 ns, 13,162 endpoints (signoff-t8); after the tree: -169.9 ps (trial 18), -54.9 ps (trial 19); after the global route stage's repair: -4.7 ps on the platform's estimate (trial 18), -2.8 ps on the fitted estimate (trial 19) | -154.6 ps, 2,683 endpoints (signoff-t18nr-eco) |
 | fabric clock at SS, setup | 500 MHz | met (signoff-t18nr) | met (signoff-t18nr-eco) |
-| hold | slack at least 0 at every corner | routed: +9.3 ps at SS, -2.5 ps at FF on 3 endpoints (trial 18, signoff-t18nr); +6.7 ps at SS, -9.7 ps at FF on the flow's extraction (trial 19, probe vt19); -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the global route stage's repair +30.3 ps at SS, +2.7 ps at FF (trial 19) | -2.5 ps at FF on the base's 3 endpoints (signoff-t18nr-eco) |
-| port-register skew | at most 50 ps | 63.5 ps at SS, 58.3 ps at TT, 55.7 ps at FF, 2 of 2,108 registers over (trial 18, signoff-t18nr); 149.6 ps (signoff-t8) | not reported (signoff-t18nr-eco stopped) |
+| hold | slack at least 0 at every corner | routed: +9.3 ps at SS, -2.5 ps at FF on 3 endpoints (trial 18, signoff-t18nr); -11.0 ps at FF on 31 endpoints (trial 19 before repair, t19nr-layout); -1.4 ps at FF after the repair session on the flow's extraction (t19r1); -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the global route stage's repair +30.3 ps at SS, +2.7 ps at FF (trial 19) | -2.5 ps at FF on the base's 3 endpoints (signoff-t18nr-eco) |
+| port-register skew | at most 50 ps | 63.5 ps at SS, 58.3 ps at TT, 55.7 ps at FF, 2 of 2,108 registers over (trial 18, signoff-t18nr); 54.6 ps at SS, 2 registers over (trial 19 before repair, t19nr-layout); 149.6 ps (signoff-t8) | not reported (signoff-t18nr-eco stopped) |
 | idle ACK latency | at most 14 cycles | 13 cycles (signoff-t18nr bench) | 13 cycles (make eco-bench) |
 | transmit throughput | 512 Gb/s | 512 Gb/s (signoff-t18nr bench) | 512.00 Gb/s (make eco-bench) |
 | read-response delay spread under load | none set, stated for the customer | 45 cycles, deviation 8.11 (bench workload run) | 51 cycles, deviation 8.72 (make eco-bench) |
@@ -29,12 +29,12 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 | die outline | 82,756 to 82,758 um2 | 82,756.8 um2, 405.432 x 204.12 um (signoff-t18nr) | the same outline |
 | starting utilization | 52% | 51.94% (trial 18, make check-final) | the same |
 | SLVT share | at most 35% | 7.08% (trial 18, make check-final) | not counted |
-| static IR drop | 3% per rail | VDD 5.37% at a buffer SRAM, VSS 5.78% at two clock buffers beside a short row's end (trial 18, signoff-t18nr); trial 19's grid on trial 18's placement 2.74% and 2.57% (probe, runs/grid-trial-19.rst) | not reported (signoff-t18nr-eco stopped) |
+| static IR drop | 3% per rail | VDD 5.37% at a buffer SRAM, VSS 5.78% at two clock buffers beside a short row's end (trial 18, signoff-t18nr); trial 19's grid on trial 18's placement 2.74% and 2.57% (probe, runs/grid-trial-19.rst); not measured on trial 19's own layout, whose check stopped on the unclocked registers (t19nr-layout) | not reported (signoff-t18nr-eco stopped) |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (trial 18, 2,037,699 um with 29% on M6 and M7) | the same |
-| DRC | no class beyond a stock block's | no marker judged in 173 windows; 233,149 markers of 17 rules that stock blocks break too (trial 18, signoff-t18nr) | not reported (signoff-t18nr-eco stopped) |
-| LVS | clean | 2 shorts to VDD and VSS, left by the detailed route (trial 18, signoff-t18nr; the kit has no LVS deck) | 2 shorts, the base's (ECO built again with the wires over its new cells rerouted, run eco-t18fix, checked by t18fix-eco-lvs); 10 before that change (signoff-t18nr-eco) |
+| DRC | no class beyond a stock block's | no marker judged in 173 windows; 233,149 markers of 17 rules that stock blocks break too (trial 18, signoff-t18nr); 4 M4.S.2 markers judged, all in the router's patch (trial 19 before repair, t19nr-layout) | not reported (signoff-t18nr-eco stopped) |
+| LVS | clean | 2 shorts to VDD and VSS, left by the detailed route (trial 18, signoff-t18nr; the kit has no LVS deck); 5 shorts between signal nets in the router's patch (trial 19 before repair, t19nr-layout) | 2 shorts, the base's (ECO built again with the wires over its new cells rerouted, run eco-t18fix, checked by t18fix-eco-lvs); 10 before that change (signoff-t18nr-eco) |
 | power | none set | 210.38 mW at SS on the sign-off workload (signoff-t18nr) | not recorded |
-| scan shift on the final netlist | every chain | 16 chains, 36,295 flops, no mismatch (trial 18, make scan-shift) | 16 chains, 36,303 flops, no mismatch (make eco-scan-shift) |
+| scan shift on the final netlist | every chain | 16 chains, 36,295 flops, no mismatch (trial 18, make scan-shift) | 16 chains, 36,303 flops, no mismatch (make eco-scan-shift; again on eco-t18fix) |
 | control outputs after reset | none unknown | 9 of 9 known (trial 18, make four-state) | not run |
 
 The cell count is 2.7 times the plan's, because the state the plan asks for is held in flip-flops (runs/trial-1.rst). `ORDER_ENTRIES` is therefore 32, the allowed size nearest the planned count.
@@ -51,7 +51,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit 89f2ce6 ran `.ci/run` with an empty HOME in 22.8 minutes on the idle build machine, against the aim of 20, one of commit 4b2aa51 in 31.4 minutes beside a detailed route and a routing probe, one of commit b33ed8c in 29.3 minutes beside a sign-off run, and one of commit ee72355 in 34.3 minutes beside a detailed route.
+It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit 89f2ce6 ran `.ci/run` with an empty HOME in 22.8 minutes on the idle build machine, against the aim of 20, one of commit 4b2aa51 in 31.4 minutes beside a detailed route and a routing probe, one of commit b33ed8c in 29.3 minutes beside a sign-off run, one of commit ee72355 in 34.3 minutes beside a detailed route, and one of commit ee70ba2 in 33.2 minutes beside the repair stage of trial 19 and runs on the ECO database.
 
 `make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation, and builds its hand-off views in build/lomami_rrp_eco/handoff/ (`make signoff-eco`). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics, with the changed nets routed again in windows as the ECO routes its own, then fill) and `final`. Detailed routing, and the reroute in the repair stage after it, run on a pinned 8 threads with jemalloc in place of glibc's allocator. Trial 8's route, on 14 threads with glibc, grew to 47.8 GB and needed a swap file added outside the repository; trial 13's, on 8 threads with glibc's arenas capped at two, reached 36.8 GB in its first round but spent most of its time waiting on the allocator.
 
@@ -72,10 +72,11 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 Every failing sign-off check has a row in signoff/pending with its figure, its cause and what has been done since.
 
-- Setup: -132.4 ps at SS on trial 18 (signoff-t18nr), 860 of the 2,628 failing endpoints clock-gate enables. The causes were traced on its routed database: the launching gate's own RVT delay and the tree's mix of flavors put the launching register 63 ps after the capturing gate on average, and the global route stage's estimate ended 128 ps above the routed slack on M4, M6 and M7 nets of 50 to 100 um (runs/trial-19.rst). Trial 19 carried the fixes and is the third attempt: routed, it misses by 151.3 ps with half of trial 18's total, on a clock-gate enable behind a long-wire buffer with 237 ps of slew and on high-fanout placement buffers. The best figure so far is trial 18's -132.4 ps in sign-off, and -45.4 ps after flavor swaps on the flow's extraction. What limits it now is slew after routing, which the repair stage's design repair and flavor swaps address, and the clock-gate lead.
-- The repair stage after routing works on extracted parasitics, but on trial 18 its reroute became a detailed route of the whole block (about 4.5 hours and 46 GB), and it took the wires off the nets of 1,366 cells whose only change was their flavor (runs/trial-18.rst). It now keeps flavor swaps, repairs setup by flavor swaps alone (-132.4 to -45.4 ps on trial 18 in a probe, runs/route-repair-flavors.rst), and reroutes the nets of new cells in windows of a 3 by 2 grid of the die, with the ECO's window route. Without its setup pass on trial 18 it touched 296 nets, but its first window did not close: the router's shorts to the supply grid name no held net, so the window route cannot release anything for them (runs/route-repair-window.rst). Until the stage runs to its end, hold at FF (-2.5 ps on 3 endpoints), 521 marginal slew misses and one capacitance miss stay open, and so do the 70 router markers and 47 supply shorts.
-- Static IR drop: 5.37% on VDD and 5.78% on VSS on trial 18's grid (signoff-t18nr). The split by level put the SRAMs' drop in M8 and M9 and the VSS hot spot in the follow-pins of a short row fed from one strap. Trial 19's grid gave 2.74% and 2.57% in a probe on trial 18's placement (runs/grid-trial-19.rst) and has no DRC marker that sign-off judges before routing; sign-off has not measured it.
-- Port-register skew: 63.5 ps at SS on 2 of 2,108 registers (signoff-t18nr), against 149.6 ps on trial 8. The second balance of the port registers belongs to the repair stage after routing.
-- Run time: the flow from a clean checkout to sign-off does not fit a session. Trial 19 took about 2 minutes to floorplan, 16 to place, 32 for the tree and 1:13 for the global route stage; trial 18's detailed route took 4:28:40 at 46.1 GB on 8 threads and trial 19's 5:16:19 at 47.2 GB, 1 GB short of the machine, and its whole sign-off run about two hours with the other runs beside it. `make signoff` from a clean checkout has not been run.
-- The ECO revision was built from trial 18's final database: 41 cells added, none moved, and `make eco-compare`, `make eco-scan-shift`, sign-off's frozen and equiv checks and its hand-off views pass (runs/eco-trial-18.rst). Its sign-off run (signoff-t18nr-eco) found 8 shorts on the ECO's new nets that the window route's own check had not seen, and setup at -154.6 ps; it was stopped before its clocks, IR, DRC and routing checks. The shorts were base M2 wires over the new scan flops, held as fixed wiring in the window where the router does not check them. The stage now reroutes such wires, and the ECO built again that way (eco-t18fix) has only the base's 2 supply shorts in LVS and passes the frozen check; its other sign-off checks have not run. The ECO's sign-off configuration had read the base revision's RTL and bench through its design file's paths. That is mended, and its bench, gate-level, coverage, mutant and rtl checks pass on the patched copy (signoff-t18nr-eco-src). No release has been made.
+- Setup: -132.4 ps at SS on trial 18 (signoff-t18nr), 860 of the 2,628 failing endpoints clock-gate enables; the causes are traced in runs/trial-19.rst. Trial 19 carried the fixes and is the third attempt: before repair it misses by 151.3 ps in sign-off with half of trial 18's total (t19nr-layout), on a clock-gate enable behind a long-wire buffer with 237 ps of slew and on high-fanout placement buffers. The repair stage's flavor swaps took its total from -54.7 to -5.7 ns on the flow's extraction (t19r1), but that database was not signed off. The best signed-off figure is still trial 18's -132.4 ps. What limits it now is slew after routing, which design repair and flavor swaps address, and the clock-gate lead.
+- The repair stage after routing now runs to its windows' end: on trial 19 (t19r1) it repaired in 27 minutes, and six windows of one pass and two rounds took 2:18 at up to 20.6 GB and kept 9 markers. Its last window, which reroutes every net named by a marker of the detailed route or of a window, found two faults that are now fixed in the flow but not yet in a signed-off layout: the global router's incremental end had taken the wires off the 3,021 untouched nets of the flavor-swapped cells, and the tree builder had left one clock-gate copy's clock pin open (runs/trial-19.rst). The stage's second run (t19r2) started at the last commit and was still running at this landing. Hold at FF, slew, the router's markers and the supply shorts wait on it.
+- The scan inputs reach their chains with no buffer of their own, since buffer_ports runs before the chains are stitched; on trial 19 scan_in[4] was left unbuffered and fails sign-off's port-buffer rule. The chains now get a buffer by each scan input, which takes effect from the next placement.
+- Static IR drop: 5.37% on VDD and 5.78% on VSS on trial 18's grid (signoff-t18nr). Trial 19's grid gave 2.74% and 2.57% in a probe on trial 18's placement (runs/grid-trial-19.rst), and sign-off's DRC on trial 19's layout judged no marker of the grid; sign-off's IR check on that layout stopped on the unclocked registers.
+- Port-register skew: 63.5 ps at SS on trial 18 (signoff-t18nr) and 54.6 ps on trial 19 (t19nr-layout), each with 2 of 2,108 registers over 50 ps. The second balance of the port registers belongs to the repair stage after routing, which on t19r1 found no register early on the extracted parasitics.
+- Run time: the flow from a clean checkout to sign-off does not fit a session. Trial 19 took about 2 minutes to floorplan, 16 to place, 32 for the tree, 1:13 for the global route stage, 5:16 for the detailed route at 47.2 GB, 2:45 for the repair session and windows of the stage after routing, and 1:41 for sign-off's layout checks. `make signoff` from a clean checkout has not been run.
+- The ECO revision was built from trial 18's final database: 41 cells added, none moved, and `make eco-compare`, `make eco-scan-shift`, sign-off's frozen and equiv checks and its hand-off views pass (runs/eco-trial-18.rst). The base wires over its new scan flops are now rerouted with it (eco-t18fix); on that database sign-off's frozen, equiv, bench, coverage, crossings, grid, macros, placement and power checks pass and LVS finds only the base's 2 supply shorts (t18fix-eco, stopped before its routing, DRC, IR, slack, clocks and electrical checks ended, for memory), and its scan shift simulation and hand-off views with their port check pass. Its setup figure is still the first ECO database's -154.6 ps (signoff-t18nr-eco). The ECO has not run on trial 19. No release has been made.
 - The rtl check passes with 215 of 111,643 compare points resting on 20,000 random cycles instead of a proof. The project's final check leaves the scan ports out of the port-register set, since scan_en reaches every scan flop.
