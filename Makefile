@@ -68,7 +68,8 @@ $(KEYS)/reroute.key: FORCE
 		flow/scripts/route_window.tcl flow/scripts/eco_route.tcl flow/scripts/eco_reach.tcl
 
 $(KEYS)/fixes.key: FORCE
-	@$(KEY) "DESIGN|LIBRARIES|ROUTING" flow/scripts/route_fixes.tcl flow/scripts/clock_pins.tcl
+	@STAGE_SETTINGS="$$STAGE_SETTINGS $(ROUTE_WINDOW_MARGIN_UM)" $(KEY) "DESIGN|LIBRARIES|ROUTING|REPAIR AFTER ROUTING" \
+		flow/scripts/route_fixes.tcl flow/scripts/clock_pins.tcl flow/scripts/eco_reach.tcl
 
 $(KEYS)/route_fill.key: FORCE
 	@$(KEY) "DESIGN|LIBRARIES" flow/scripts/route_fill.tcl flow/scripts/routed_parasitics.tcl \
@@ -135,12 +136,13 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/route.key
 # The repair runs in a session of its own on extracted parasitics. It writes the repaired database,
 # in which the changed nets are routed only globally, and lists those nets by window. A window
 # reaches ROUTE_WINDOW_MARGIN_UM beyond its nets' guides and pins, as the ECO's windows do
-# (flow/eco.mk). Each window gets one pass of two rounds, where the ECO takes up to three of three:
-# on trial 19 the first window's rounds took 12 and 8 minutes for 5 and then 3 markers, and a second
-# pass would have cut the window again. The markers that a window keeps are routed again in the
-# last window of the stage (route_fixes.tcl), once for the whole block.
+# (flow/eco.mk). Each window gets one round, where the ECO takes up to three passes of three: a
+# later round routes its released nets globally again and starts the router afresh. On trial 19,
+# with the untouched nets' wires in place, the first window's second round went from 23 markers to
+# 410 and was still at 64 after its 8 iterations. The markers that a window keeps are routed again
+# in the stage's last windows (route_fixes.tcl).
 ROUTE_WINDOW_MARGIN_UM ?= 5
-ROUTE_WINDOW_ROUNDS ?= 2
+ROUTE_WINDOW_ROUNDS ?= 1
 ROUTE_WINDOW_PASSES ?= 1
 # A round stops after ROUTE_WINDOW_ITERATIONS router iterations, since the violations against held
 # wiring that end a round are not cleared by more iterations. On trial 18's repaired database the
@@ -198,7 +200,8 @@ $(RESULTS)/5_2_reroute.odb: $(RESULTS)/5_2_repair.odb $(RESULTS)/5_2_repair_nets
 # leaf nets that take a clock pin left open by the tree, are then routed again in one more window
 # (route_fixes.tcl). With nothing to fix the list is empty, and the database is copied as it is.
 $(RESULTS)/5_2_fixes.odb: $(RESULTS)/5_2_reroute.odb $(KEYS)/fixes.key
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fixes.tcl RUN_LOG_NAME_STEM=5_2_fixes
+	ROUTE_WINDOW_MARGIN_UM=$(ROUTE_WINDOW_MARGIN_UM) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fixes.tcl \
+		RUN_LOG_NAME_STEM=5_2_fixes
 
 $(RESULTS)/5_2_fix_nets.txt: $(RESULTS)/5_2_fixes.odb ;
 

@@ -251,3 +251,45 @@ proc wire_pins {wire} {
   }
   return [lsort $pins]
 }
+
+# WINDOWS BY REGION
+# The nets are split by region, ROUTE_REPAIR_COLUMNS by ROUTE_REPAIR_ROWS over the die, each going
+# with the region that holds the centre of its guides and pins, and listed as "window net" lines.
+# Windows are numbered from the south-west, row by row, and routed in that order.
+proc write_windows {stage nets margin path} {
+  set die [[ord::get_db_block] getDieArea]
+  set columns $::env(ROUTE_REPAIR_COLUMNS)
+  set rows $::env(ROUTE_REPAIR_ROWS)
+  set regions [dict create]
+  foreach net $nets {
+    set boxes [lmap guide [$net getGuides] { $guide getBox }]
+    foreach iterm [$net getITerms] { lappend boxes [[$iterm getInst] getBBox] }
+    foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+    if {![llength $boxes]} continue
+    set x1 [lindex [lsort -integer [lmap box $boxes { $box xMin }]] 0]
+    set y1 [lindex [lsort -integer [lmap box $boxes { $box yMin }]] 0]
+    set x2 [lindex [lsort -integer [lmap box $boxes { $box xMax }]] end]
+    set y2 [lindex [lsort -integer [lmap box $boxes { $box yMax }]] end]
+    set column [expr {min($columns - 1, $columns * (($x1 + $x2) / 2 - [$die xMin]) / [$die dx])}]
+    set row [expr {min($rows - 1, $rows * (($y1 + $y2) / 2 - [$die yMin]) / [$die dy])}]
+    dict lappend regions [expr {$row * $columns + $column}] $net
+  }
+
+  set die_area [expr {double([$die dx]) * [$die dy]}]
+  reach_build $nets $margin
+  utl::info FLW 873 [format "%s: one window for all %d nets would cover %.1f%% of the die" \
+    $stage [llength $nets] [expr {100 * [reach_share $die_area]}]]
+  set file [open $path w]
+  set window 0
+  foreach index [lsort -integer [dict keys $regions]] {
+    set members [dict get $regions $index]
+    incr window
+    foreach net $members {
+      puts $file "$window [$net getName]"
+    }
+    reach_build $members $margin
+    utl::info FLW 874 [format "%s: window %d, region %d, %d nets, covers %.1f%% of the die" \
+      $stage $window $index [llength $members] [expr {100 * [reach_share $die_area]}]]
+  }
+  close $file
+}

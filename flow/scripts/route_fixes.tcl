@@ -1,16 +1,17 @@
 # LAST FIXES
 # Two kinds of fault can be left in the database that the repair's windows wrote, and this session
-# lists their nets as one more window, which the reroute's loop then routes:
+# lists their nets in windows by region, which the reroute's loop then routes:
 # - the markers that the detailed route of the whole block ended with, and those that the last
 #   round of each repair window kept. Trial 19 ended its detailed route with 62, 61 of them in one
 #   patch of 8 by 2 um, among them five shorts between signal nets that LVS reported. Every signal
 #   net that they name loses its wires and is routed again on its own guides.
 # - clock pins that the tree stage left on no net (clock_pins.tcl). Each is joined to a leaf net,
-#   which is routed globally again for its new pin and then in the window.
+#   which is routed globally again for its new pin and then in its window.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design 5_2_reroute.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] clock_pins.tcl]
+source [file join [file dirname [info script]] eco_reach.tcl]
 set block [ord::get_db_block]
 
 proc fixes_error {id message} {
@@ -116,9 +117,6 @@ if {[llength [open_clock_pins]]} {
   fixes_error 951 "[llength [open_clock_pins]] clock pins are still on no net"
 }
 
-set file [open $::env(RESULTS_DIR)/5_2_fix_nets.txt w]
-dict for {name net} $nets {
-  puts $file "1 $name"
-}
-close $file
+set margin [expr {round($::env(ROUTE_WINDOW_MARGIN_UM) * [$block getDbUnitsPerMicron])}]
+write_windows route_fixes [dict values $nets] $margin $::env(RESULTS_DIR)/5_2_fix_nets.txt
 orfs_write_db $::env(RESULTS_DIR)/5_2_fixes.odb

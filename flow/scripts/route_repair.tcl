@@ -177,43 +177,6 @@ odb::dbDatabase_destroy $routed_db
 utl::info FLW 878 "route_repair: wires of $restored untouched nets copied back from the routed database"
 
 # WINDOWS
-# The touched nets are split by region, ROUTE_REPAIR_COLUMNS by ROUTE_REPAIR_ROWS over the die,
-# each going with the region that holds the centre of its guides and pins. Windows are numbered
-# from the south-west, row by row, and routed in that order.
 set margin [expr {round($::env(ROUTE_WINDOW_MARGIN_UM) * $dbu)}]
-set die [$block getDieArea]
-set columns $::env(ROUTE_REPAIR_COLUMNS)
-set rows $::env(ROUTE_REPAIR_ROWS)
-set regions [dict create]
-dict for {name net} $touched {
-  set boxes [lmap guide [$net getGuides] { $guide getBox }]
-  foreach iterm [$net getITerms] { lappend boxes [[$iterm getInst] getBBox] }
-  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
-  if {![llength $boxes]} continue
-  set x1 [lindex [lsort -integer [lmap box $boxes { $box xMin }]] 0]
-  set y1 [lindex [lsort -integer [lmap box $boxes { $box yMin }]] 0]
-  set x2 [lindex [lsort -integer [lmap box $boxes { $box xMax }]] end]
-  set y2 [lindex [lsort -integer [lmap box $boxes { $box yMax }]] end]
-  set column [expr {min($columns - 1, $columns * (($x1 + $x2) / 2 - [$die xMin]) / [$die dx])}]
-  set row [expr {min($rows - 1, $rows * (($y1 + $y2) / 2 - [$die yMin]) / [$die dy])}]
-  dict lappend regions [expr {$row * $columns + $column}] $net
-}
-
-set die_area [expr {double([$die dx]) * [$die dy]}]
-reach_build [dict values $touched] $margin
-utl::info FLW 873 [format "route_repair: one window for all touched nets would cover %.1f%% of the die" \
-  [expr {100 * [reach_share $die_area]}]]
-set file [open $::env(RESULTS_DIR)/5_2_repair_nets.txt w]
-set window 0
-foreach index [lsort -integer [dict keys $regions]] {
-  set nets [dict get $regions $index]
-  incr window
-  foreach net $nets {
-    puts $file "$window [$net getName]"
-  }
-  reach_build $nets $margin
-  utl::info FLW 874 [format "route_repair: window %d, region %d, %d nets, covers %.1f%% of the die" \
-    $window $index [llength $nets] [expr {100 * [reach_share $die_area]}]]
-}
-close $file
+write_windows route_repair [dict values $touched] $margin $::env(RESULTS_DIR)/5_2_repair_nets.txt
 orfs_write_db $::env(RESULTS_DIR)/5_2_repair.odb
