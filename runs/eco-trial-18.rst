@@ -322,7 +322,19 @@ Its hand-off views were built with ``make handoff handoff-check BUILD=<its folde
 
    HANDOFF PASS: 41 ports (1538 bits) agree in the LEF, 3 Liberty views and the netlist, and every pin is on its edge
 
-The slack, electrical and clock figures of signoff-t18nr-eco above belong to the first ECO database; a run of sign-off's layout checks on this one (t18fix-eco-layout) was started after this record.
+The slack, electrical and clock figures of signoff-t18nr-eco above belong to the first ECO database; sign-off's layout checks on this one (t18fix-eco-layout, ``--only slack,electrical,clocks,ir,drc`` with 3 jobs) gave the following before this record, with its clocks and DRC checks still running:
+
+::
+
+   OPEN  electrical   1 of 13 items passed, 1962 s
+   OPEN  slack        42 of 45 items passed, 1967 s
+           fail setup/func/SS: -0.15422 ns (at least 0), u_order_table.sel_onehot_q[4]$_DFF_P_/QN to rresp_in_ready$_SDFF_PN0_/D; 2685 of 79391 endpoints miss, by 101.7 ns in all
+           fail hold/func/FF: -0.002464 ns (at least 0), u_buffer.bank_g[0].u_alloc.free_rows[224]$_SDFF_PN1_/QN to u_framer.u_queue.places[2][219]$_DFFE_PP_/SI; 3 of 79247 endpoints miss
+   FAIL  ir           0 of 2 items passed, 2699 s
+           fail drop/VDD: 5.3735 % (at most 3), 33.9 mV at u_buffer.bank_g[0].lane_g[5].u_sram.u_ram (169.04, 21.912)
+           fail drop/VSS: 5.7846 % (at most 3), 36.4 mV at clkbuf_7_73_0_core_clk_root79275 (242.19, 85.86)
+
+The electrical misses are the base's 535 slew pins and one capacitance driver, and the IR drop is the base's to within 0.1 mV, so the ECO's cells add nothing measurable to either.
 
 Open
 ----

@@ -219,7 +219,7 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - trial-19
      - a0d3ee7
      - 32
-     - GDS without the repair stage (t19nr) and sign-off's layout checks (t19nr-layout, t19nr-equiv); the repair stage's first run (t19r1) stopped at its last window on 3,021 nets left open, its second (t19r2) was running at the record
+     - GDS without the repair stage (t19nr) and sign-off's layout checks (t19nr-layout, t19nr-equiv); the repair stage's first run (t19r1) stopped at its last window on 3,021 nets left open, its second (t19r2) was stopped after one window, and its third (t19r3) was in its windows at the record
      - 153,450 after the tree, 153,952 after global route and detailed route, 154,170 after the repair session (t19r1)
      - -54.9 (after the tree), -2.8 (global-route parasitics, fitted), -151.3 (routed, t19nr-layout), -104.3 after the repair session on the test_mode net, which sign-off does not time (t19r1, the session's extraction)
      - -3.8 (after the tree), -0.003 (global route), -46.94 (routed, t19nr-layout), -5.70 after the repair session (t19r1)

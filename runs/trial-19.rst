@@ -401,15 +401,21 @@ The last window's session (route_fixes.tcl) then stopped: net75666, named by a m
 
 The repair session now copies the wires of every untouched net that lost them back from the routed database it started from, and checks each copy shape by shape and pin by pin against its source (route_repair.tcl, FLW-0876 to 0878). Run on t19r1's rerouted database against trial 19's routed one, the copy restored all 3,021 nets with identical shapes and pins. The last window's session now also stops if any signal net is left without wires (FLW-0952). Trial 18's repair run rr19-p0 (runs/route-repair-window.rst) ran no setup pass and swapped no flavor; whether the nets of its 7 resized cells lost their wires the same way was not checked.
 
-Repair after routing, second run
---------------------------------
+Repair after routing, second and third runs
+-------------------------------------------
 
-The stage was started again from trial 19's routed database at commit ee70ba2 (run t19r2), with the copy of the untouched nets' wires, the open clock pin joined in the last window, and the same windows. Its tree stage and earlier stages are trial 19's own: the stage's make was given ``-o 5_2_route.odb``, since the tree stage's key now holds clock_pins.tcl and would otherwise rebuild the tree. It was still running when this record was written.
+The stage was started again from trial 19's routed database at commit ee70ba2 (run t19r2), with the copy of the untouched nets' wires and the open clock pin joined in the last window. Its tree stage and earlier stages are trial 19's own: the stage's make was given ``-o 5_2_route.odb``, since the tree stage's key now holds clock_pins.tcl and would otherwise rebuild the tree. The repair session gave the same figures as t19r1 and copied back the wires of 3,021 nets::
+
+   [INFO FLW-0878] route_repair: wires of 3021 untouched nets copied back from the routed database
+
+With those wires held, the first window was harder to route. Its first round ended with 23 markers (19 shorts, 14 of them on M2) and released 11 held nets. The second round routed those globally again and started the router afresh: it began at 410 markers and was still at 64 after its 8 iterations, so the window kept more than it had after its first round. The run was stopped after that window.
+
+Each window now takes one round, and the markers it keeps go to the stage's last windows, which route_fixes.tcl now splits by region as the repair's own windows are split (the split is shared in eco_reach.tcl). On trial 19's routed database the split put the 28 nets of the router's markers and the open clock pin into four windows of 1.5 to 7.8% of the die, against 13.9% for one. The third run (t19r3, commit 6735782) reuses t19r2's repair session (``-o 5_2_repair.odb``, whose script has since changed only by that move of the split) and was in its windows when this record was written.
 
 Not run or not checked
 ----------------------
 
-- The repaired database's fill, final report, GDS and sign-off (run t19r2 was still in its repair stage).
+- The repaired database's fill, final report, GDS and sign-off (run t19r3 was still in its windows).
 - The flavor-swap probe vt19 (stopped at -104.1 ps by the end of a session) and the t19vt sign-off run planned after it were not run again; the repair stage's setup pass does the same swaps.
 - The test_mode net's new buffers have not been timed after routing in sign-off, which holds the net at a constant.
 - The IR drop of trial 19's own grid and placement: sign-off's IR check on t19nr stopped, because its workload ran on a netlist with five unclocked registers. The figures in the Power grid section are probes on trial 18's placement.

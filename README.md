@@ -8,7 +8,7 @@ The block is not signed off. Two revisions are built from one RTL, frozen at com
 
 The layout of record is trial 18, routed, filled and streamed to GDS without the repair stage after routing (t18nr). Its whole sign-off run, signoff-t18nr, gave SIGNOFF FAIL: setup at SS misses by 132.4 ps on 2,628 endpoints, hold at FF by 2.5 ps on 3, port-register skew at SS is 63.5 ps against 50 ps on 2 registers, 535 pins miss the slew limit and one the capacitance limit, the static drop is 5.37% on VDD and 5.78% on VSS against 3%, and LVS and the routing check find the 70 markers and 47 supply shorts that the detailed route left. Of its checks 21 passed, among them rtl, equiv, bench and crossings, and within the slack check the port budgets and the reset removal pass. DRC found no marker that it judges on the new grid and failed only on two pending rows of the old grid's markers, which are now removed, and the clocks check failed on port skew and on the pending row of clock slew, which now passes. The project's own checks pass on it, and the hand-off views of both revisions were built from it and from its ECO. Each miss stands in signoff/pending with its cause. The repair stage after routing brought the flow's own setup estimate from -132.4 to -46.9 ps, but its reroute turned into a detailed route of the whole block and was stopped (runs/trial-18.rst). Setup repair by flavor swaps alone, which changes no wire, then took the same routed database from -132.4 to -45.4 ps on the flow's own extraction (runs/route-repair-flavors.rst), and the stage's setup repair now uses only that move.
 
-Trial 19 takes the fixes that trial 18's reports called for: a clock tree and clock gates all in SLVT, a buffered test_mode net, a global-route estimate fitted to the extraction with a 50 ps setup margin, and a power grid that a probe on trial 18's placement put at 2.74% and 2.57%. It ended its tree stage at -54.9 ps (trial 18: -169.9 ps) and its global route stage at -2.8 ps on the fitted estimate, with no overflow. Its detailed route took 5:16 at 47.2 GB and left 62 markers in one small patch, with the supply shorts of trial 18 gone. Sign-off's layout checks on it before any repair (t19nr-layout) found setup at SS missing by 151.3 ps with half of trial 18's total, hold at FF by 11.0 ps, port-register skew at 54.6 ps, 1,349 slew misses, 5 shorts and 4 judged DRC markers, all in the router's patch, and no DRC marker of the new grid elsewhere. They also found that the tree builder had left one clock-gate copy's clock pin open, so that five registers were never clocked: the equivalence check failed on them (t19nr-equiv), and the IR check's workload failed on the netlist (runs/trial-19.rst). The repair stage after routing then ran on it (t19r1): flavor swaps took the flow's own setup total from -54.7 to -5.7 ns, but the global router's incremental end had taken the wires off 3,021 untouched nets, and the stage's last window stopped on them. The stage now copies those wires back and joins the open clock pin, and its second run (t19r2) was still going when this landed, so trial 18 stays the layout of record. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst).
+Trial 19 takes the fixes that trial 18's reports called for: a clock tree and clock gates all in SLVT, a buffered test_mode net, a global-route estimate fitted to the extraction with a 50 ps setup margin, and a power grid that a probe on trial 18's placement put at 2.74% and 2.57%. It ended its tree stage at -54.9 ps (trial 18: -169.9 ps) and its global route stage at -2.8 ps on the fitted estimate, with no overflow. Its detailed route took 5:16 at 47.2 GB and left 62 markers in one small patch, with the supply shorts of trial 18 gone. Sign-off's layout checks on it before any repair (t19nr-layout) found setup at SS missing by 151.3 ps with half of trial 18's total, hold at FF by 11.0 ps, port-register skew at 54.6 ps, 1,349 slew misses, 5 shorts and 4 judged DRC markers, all in the router's patch, and no DRC marker of the new grid elsewhere. They also found that the tree builder had left one clock-gate copy's clock pin open, so that five registers were never clocked: the equivalence check failed on them (t19nr-equiv), and the IR check's workload failed on the netlist (runs/trial-19.rst). The repair stage after routing then ran on it (t19r1): flavor swaps took the flow's own setup total from -54.7 to -5.7 ns, but the global router's incremental end had taken the wires off 3,021 untouched nets, and the stage's last window stopped on them. The stage now copies those wires back and joins the open clock pin. Its second run (t19r2) showed that a window's second round, which starts the router afresh, leaves more markers than its first, so the windows now take one round, and a third run (t19r3) was in its windows when this landed. Trial 18 stays the layout of record. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst).
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -132.4 ps, 2,628 endpoints failing, -96.45 ns (trial 18, signoff-t18nr); -45.4 ps, -4.76 ns after flavor swaps on the flow's extraction (trial 18, probe vt18); -151.3 ps, 1,783 endpoints, -46.94 ns (trial 19 before repair, t19nr-layout); -5.7 ns in all after the repair session's flavor swaps on the flow's extraction (trial 19, t19r1); -1.354 ns, 13,162 endpoints (signoff-t8); after the tree: -169.9 ps (trial 18), -54.9 ps (trial 19); after the global route stage's repair: -4.7 ps on the platform's estimate (trial 18), -2.8 ps on the fitted estimate (trial 19) | -154.6 ps, 2,683 endpoints (signoff-t18nr-eco) |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -132.4 ps, 2,628 endpoints failing, -96.45 ns (trial 18, signoff-t18nr); -45.4 ps, -4.76 ns after flavor swaps on the flow's extraction (trial 18, probe vt18); -151.3 ps, 1,783 endpoints, -46.94 ns (trial 19 before repair, t19nr-layout); -5.7 ns in all after the repair session's flavor swaps on the flow's extraction (trial 19, t19r1); -1.354 ns, 13,162 endpoints (signoff-t8); after the tree: -169.9 ps (trial 18), -54.9 ps (trial 19); after the global route stage's repair: -4.7 ps on the platform's estimate (trial 18), -2.8 ps on the fitted estimate (trial 19) | -154.6 ps, 2,683 endpoints (signoff-t18nr-eco); -154.2 ps, 2,685 endpoints with the wires over its new cells rerouted (eco-t18fix, t18fix-eco-layout) |
 | fabric clock at SS, setup | 500 MHz | met (signoff-t18nr) | met (signoff-t18nr-eco) |
 | hold | slack at least 0 at every corner | routed: +9.3 ps at SS, -2.5 ps at FF on 3 endpoints (trial 18, signoff-t18nr); -11.0 ps at FF on 31 endpoints (trial 19 before repair, t19nr-layout); -1.4 ps at FF after the repair session on the flow's extraction (t19r1); -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the global route stage's repair +30.3 ps at SS, +2.7 ps at FF (trial 19) | -2.5 ps at FF on the base's 3 endpoints (signoff-t18nr-eco) |
 | port-register skew | at most 50 ps | 63.5 ps at SS, 58.3 ps at TT, 55.7 ps at FF, 2 of 2,108 registers over (trial 18, signoff-t18nr); 54.6 ps at SS, 2 registers over (trial 19 before repair, t19nr-layout); 149.6 ps (signoff-t8) | not reported (signoff-t18nr-eco stopped) |
@@ -29,7 +29,7 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 | die outline | 82,756 to 82,758 um2 | 82,756.8 um2, 405.432 x 204.12 um (signoff-t18nr) | the same outline |
 | starting utilization | 52% | 51.94% (trial 18, make check-final) | the same |
 | SLVT share | at most 35% | 7.08% (trial 18, make check-final) | not counted |
-| static IR drop | 3% per rail | VDD 5.37% at a buffer SRAM, VSS 5.78% at two clock buffers beside a short row's end (trial 18, signoff-t18nr); trial 19's grid on trial 18's placement 2.74% and 2.57% (probe, runs/grid-trial-19.rst); not measured on trial 19's own layout, whose check stopped on the unclocked registers (t19nr-layout) | not reported (signoff-t18nr-eco stopped) |
+| static IR drop | 3% per rail | VDD 5.37% at a buffer SRAM, VSS 5.78% at two clock buffers beside a short row's end (trial 18, signoff-t18nr); trial 19's grid on trial 18's placement 2.74% and 2.57% (probe, runs/grid-trial-19.rst); not measured on trial 19's own layout, whose check stopped on the unclocked registers (t19nr-layout) | VDD 5.37%, VSS 5.78%, the base's (eco-t18fix, t18fix-eco-layout) |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (trial 18, 2,037,699 um with 29% on M6 and M7) | the same |
 | DRC | no class beyond a stock block's | no marker judged in 173 windows; 233,149 markers of 17 rules that stock blocks break too (trial 18, signoff-t18nr); 4 M4.S.2 markers judged, all in the router's patch (trial 19 before repair, t19nr-layout) | not reported (signoff-t18nr-eco stopped) |
 | LVS | clean | 2 shorts to VDD and VSS, left by the detailed route (trial 18, signoff-t18nr; the kit has no LVS deck); 5 shorts between signal nets in the router's patch (trial 19 before repair, t19nr-layout) | 2 shorts, the base's (ECO built again with the wires over its new cells rerouted, run eco-t18fix, checked by t18fix-eco-lvs); 10 before that change (signoff-t18nr-eco) |
@@ -73,7 +73,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 Every failing sign-off check has a row in signoff/pending with its figure, its cause and what has been done since.
 
 - Setup: -132.4 ps at SS on trial 18 (signoff-t18nr), 860 of the 2,628 failing endpoints clock-gate enables; the causes are traced in runs/trial-19.rst. Trial 19 carried the fixes and is the third attempt: before repair it misses by 151.3 ps in sign-off with half of trial 18's total (t19nr-layout), on a clock-gate enable behind a long-wire buffer with 237 ps of slew and on high-fanout placement buffers. The repair stage's flavor swaps took its total from -54.7 to -5.7 ns on the flow's extraction (t19r1), but that database was not signed off. The best signed-off figure is still trial 18's -132.4 ps. What limits it now is slew after routing, which design repair and flavor swaps address, and the clock-gate lead.
-- The repair stage after routing now runs to its windows' end: on trial 19 (t19r1) it repaired in 27 minutes, and six windows of one pass and two rounds took 2:18 at up to 20.6 GB and kept 9 markers. Its last window, which reroutes every net named by a marker of the detailed route or of a window, found two faults that are now fixed in the flow but not yet in a signed-off layout: the global router's incremental end had taken the wires off the 3,021 untouched nets of the flavor-swapped cells, and the tree builder had left one clock-gate copy's clock pin open (runs/trial-19.rst). The stage's second run (t19r2) started at the last commit and was still running at this landing. Hold at FF, slew, the router's markers and the supply shorts wait on it.
+- The repair stage after routing now runs to its windows' end: on trial 19 (t19r1) it repaired in 27 minutes, and six windows of one pass and two rounds took 2:18 at up to 20.6 GB and kept 9 markers. Its last window, which reroutes every net named by a marker of the detailed route or of a window, found two faults that are now fixed in the flow but not yet in a signed-off layout: the global router's incremental end had taken the wires off the 3,021 untouched nets of the flavor-swapped cells, and the tree builder had left one clock-gate copy's clock pin open (runs/trial-19.rst). With those wires held, a window's second round left more markers than its first (t19r2), so each window now takes one round and the last windows take what they keep. The stage's third run (t19r3) was in its windows at this landing. Hold at FF, slew, the router's markers and the supply shorts wait on it.
 - The scan inputs reach their chains with no buffer of their own, since buffer_ports runs before the chains are stitched; on trial 19 scan_in[4] was left unbuffered and fails sign-off's port-buffer rule. The chains now get a buffer by each scan input, which takes effect from the next placement.
 - Static IR drop: 5.37% on VDD and 5.78% on VSS on trial 18's grid (signoff-t18nr). Trial 19's grid gave 2.74% and 2.57% in a probe on trial 18's placement (runs/grid-trial-19.rst), and sign-off's DRC on trial 19's layout judged no marker of the grid; sign-off's IR check on that layout stopped on the unclocked registers.
 - Port-register skew: 63.5 ps at SS on trial 18 (signoff-t18nr) and 54.6 ps on trial 19 (t19nr-layout), each with 2 of 2,108 registers over 50 ps. The second balance of the port registers belongs to the repair stage after routing, which on t19r1 found no register early on the extracted parasitics.
