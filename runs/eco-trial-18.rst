@@ -334,7 +334,15 @@ The slack, electrical and clock figures of signoff-t18nr-eco above belong to the
            fail drop/VDD: 5.3735 % (at most 3), 33.9 mV at u_buffer.bank_g[0].lane_g[5].u_sram.u_ram (169.04, 21.912)
            fail drop/VSS: 5.7846 % (at most 3), 36.4 mV at clkbuf_7_73_0_core_clk_root79275 (242.19, 85.86)
 
-The electrical misses are the base's 535 slew pins and one capacitance driver, and the IR drop is the base's to within 0.1 mV, so the ECO's cells add nothing measurable to either.
+The electrical misses are the base's 535 slew pins and one capacitance driver, and the IR drop is the base's to within 0.1 mV, so the ECO's cells add nothing measurable to either. Its DRC check then ended with markers that the base did not have in the same 173 windows (signoff-t18nr judged none):
+
+::
+
+   FAIL  drc          3 of 5 items passed, 5500 s
+           fail rule/M2.S.6: 3 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (214.84, 74.89) in lomami_rrp, (214.23, 72.96) in lomami_rrp, (215.24, 70.61) in lomami_rrp; stock blocks have none
+           fail rule/M3.S.6: 9 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (210.77, 75.40) in lomami_rrp, (214.66, 73.92) in lomami_rrp, (214.59, 74.01) in lomami_rrp and 6 more; stock blocks have none
+
+They lie between x = 210 and 216 um and y = 70 and 76 um, at the south-west corner of the area that the ECO's new cells take (x = 212 to 227 um, y = 70 to 98 um, read from the two databases). The ECO's window route had ended without a violation, so the router does not check this corner rule as the deck does. Which nets they touch was not traced.
 
 Open
 ----

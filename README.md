@@ -31,7 +31,7 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 | SLVT share | at most 35% | 7.08% (trial 18, make check-final) | not counted |
 | static IR drop | 3% per rail | VDD 5.37% at a buffer SRAM, VSS 5.78% at two clock buffers beside a short row's end (trial 18, signoff-t18nr); trial 19's grid on trial 18's placement 2.74% and 2.57% (probe, runs/grid-trial-19.rst); not measured on trial 19's own layout, whose check stopped on the unclocked registers (t19nr-layout) | VDD 5.37%, VSS 5.78%, the base's (eco-t18fix, t18fix-eco-layout) |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (trial 18, 2,037,699 um with 29% on M6 and M7) | the same |
-| DRC | no class beyond a stock block's | no marker judged in 173 windows; 233,149 markers of 17 rules that stock blocks break too (trial 18, signoff-t18nr); 4 M4.S.2 markers judged, all in the router's patch (trial 19 before repair, t19nr-layout) | not reported (signoff-t18nr-eco stopped) |
+| DRC | no class beyond a stock block's | no marker judged in 173 windows; 233,149 markers of 17 rules that stock blocks break too (trial 18, signoff-t18nr); 4 M4.S.2 markers judged, all in the router's patch (trial 19 before repair, t19nr-layout) | 12 corner-spacing markers on M2 and M3 where the ECO was routed, which the base does not have (eco-t18fix, t18fix-eco-layout) |
 | LVS | clean | 2 shorts to VDD and VSS, left by the detailed route (trial 18, signoff-t18nr; the kit has no LVS deck); 5 shorts between signal nets in the router's patch (trial 19 before repair, t19nr-layout) | 2 shorts, the base's (ECO built again with the wires over its new cells rerouted, run eco-t18fix, checked by t18fix-eco-lvs); 10 before that change (signoff-t18nr-eco) |
 | power | none set | 210.38 mW at SS on the sign-off workload (signoff-t18nr) | not recorded |
 | scan shift on the final netlist | every chain | 16 chains, 36,295 flops, no mismatch (trial 18, make scan-shift) | 16 chains, 36,303 flops, no mismatch (make eco-scan-shift; again on eco-t18fix) |
@@ -51,7 +51,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit 89f2ce6 ran `.ci/run` with an empty HOME in 22.8 minutes on the idle build machine, against the aim of 20, one of commit 4b2aa51 in 31.4 minutes beside a detailed route and a routing probe, one of commit b33ed8c in 29.3 minutes beside a sign-off run, one of commit ee72355 in 34.3 minutes beside a detailed route, and one of commit ee70ba2 in 33.2 minutes beside the repair stage of trial 19 and runs on the ECO database.
+It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit 89f2ce6 ran `.ci/run` with an empty HOME in 22.8 minutes on the idle build machine, against the aim of 20, one of commit 4b2aa51 in 31.4 minutes beside a detailed route and a routing probe, one of commit b33ed8c in 29.3 minutes beside a sign-off run, one of commit ee72355 in 34.3 minutes beside a detailed route, one of commit ee70ba2 in 33.2 minutes beside the repair stage of trial 19 and runs on the ECO database, and one of commit 6735782 in 38.8 minutes beside the same.
 
 `make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation, and builds its hand-off views in build/lomami_rrp_eco/handoff/ (`make signoff-eco`). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics, with the changed nets routed again in windows as the ECO routes its own, then fill) and `final`. Detailed routing, and the reroute in the repair stage after it, run on a pinned 8 threads with jemalloc in place of glibc's allocator. Trial 8's route, on 14 threads with glibc, grew to 47.8 GB and needed a swap file added outside the repository; trial 13's, on 8 threads with glibc's arenas capped at two, reached 36.8 GB in its first round but spent most of its time waiting on the allocator.
 
