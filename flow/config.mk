@@ -137,6 +137,12 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # REPAIR AFTER ROUTING
 # Runs on extracted parasitics, in a session of its own, ahead of the filler cells.
 export ROUTE_REPAIR_TNS_END_PERCENT = 10
+# Design repair is left out after routing. On trial 19 it put 191 buffers on 289 nets, 158 of them
+# splitting long wires, and once the wires of the untouched nets were held again, the window whose
+# new nets cross the crowded band at (230 to 270, 90 to 110) um kept 2,385 markers after its round,
+# 2,357 of them on the repair's new nets (run t19r3, runs/trial-19.rst). Slew is repaired at the
+# stages before routing.
+export ROUTE_REPAIR_DESIGN = 0
 export ROUTE_REPAIR_MAX_PASSES = 3
 # Setup repair only swaps flavors here. The kit's flavors of a cell share their layout, so the
 # swaps need no reroute. On trial 18's routed database they took setup at SS from -132.4 to

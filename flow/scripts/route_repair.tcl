@@ -64,8 +64,12 @@ global_route -start_incremental
 set ::port_clock_passes 1
 source [file join [file dirname [info script]] port_clock_balance.tcl]
 
-repair_design_helper
-stage_summary route_repair "after design repair"
+if {$::env(ROUTE_REPAIR_DESIGN)} {
+  repair_design_helper
+  stage_summary route_repair "after design repair"
+} else {
+  utl::info FLW 879 "route_repair: design repair left out (ROUTE_REPAIR_DESIGN = 0)"
+}
 if {$::env(ROUTE_REPAIR_MAX_PASSES) > 0} {
   set ::env(TNS_END_PERCENT) $::env(ROUTE_REPAIR_TNS_END_PERCENT)
   set ::env(SETUP_MOVE_SEQUENCE) $::env(ROUTE_REPAIR_SETUP_SEQUENCE)
