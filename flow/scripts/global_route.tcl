@@ -48,10 +48,16 @@ utl::info FLW 861 "global_route: non-default rule kept on [dict size $trunk] tru
 # nets. On trial 18's routes the extracted capacitance was 1.10 times the estimate on M2, 1.20 on
 # M4, 1.33 on M6 and 1.24 on M7, and the stage ended 128 ps above the routed setup slack at SS.
 # With these values the estimate on the same routes fell to -82.1 ps against the routed -132.4 ps.
-set_layer_rc -layer M2 -capacitance 0.203
-set_layer_rc -layer M4 -capacitance 0.227
-set_layer_rc -layer M6 -capacitance 0.234
-set_layer_rc -layer M7 -capacitance 0.182
+# set_layer_rc writes both values and takes a resistance it is not given as 0, on the timer's layers
+# and on the database's. Trials 18 and 19 set only the capacitance, so their stage had no wire
+# resistance on these four layers, for the router's resistance-aware layer choice too. With the
+# platform's resistances put back, trial 19's estimate on its own global routes went from -2.8 to
+# -140.5 ps at SS and from 95 to 1,121 slew misses, against -151.3 ps and 1,349 routed
+# (runs/trial-19.rst). Each call therefore repeats the platform's resistance (setRC.tcl).
+set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 0.203
+set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 0.227
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.234
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.182
 
 # REPAIR EFFORT
 # The stage's setup repair after global route covers the same share of violating endpoints as the
