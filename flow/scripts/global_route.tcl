@@ -66,6 +66,11 @@ set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.182
 # scaled estimate.
 set ::env(TNS_END_PERCENT) $::env(LAYOUT_TNS_END_PERCENT)
 set ::env(SETUP_SLACK_MARGIN) $::env(GLOBAL_ROUTE_SETUP_MARGIN)
+# Design repair leaves a slew margin for what the estimate still misses after routing, mostly the
+# detailed route's vias (55% more than the global routes' on trial 19's slew misses). On trial 19's
+# global routes with the platform's resistances, a 10% margin would have taken in 1,209 of the 1,349
+# pins that missed the limit at SS after routing (runs/trial-19.rst).
+set ::env(SLEW_MARGIN) $::env(GLOBAL_ROUTE_SLEW_MARGIN)
 
 # LEGALIZATION REACH
 # The stage legalizes its repair buffers with the placer's default reach of 27 um. On trial 13,
