@@ -150,19 +150,24 @@ utl::info FLW 871 "route_repair: [dict size $touched] nets touched, wires remove
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
 # WIRES OF UNTOUCHED NETS
-# The global router's incremental end routes again every net that it holds dirty, the nets of a
-# flavor swap too, and takes their wires off. On trial 19, whose setup repair swapped 1,206 cells,
-# 3,021 nets that the repair had not touched were left without wires, and the windows below, which
-# route only the touched nets, left them open (runs/trial-19.rst). Each such net gets its wires back
-# from the routed database that the stage started from: its cells kept their places and footprints
-# and its pins their nets, so the old route still fits. Every copy is checked shape by shape and pin
-# by pin.
+# Every untouched net gets its wires back from the routed database that the stage started from:
+# its cells kept their places and footprints and its pins their nets, so the old route still fits.
+# - The global router's incremental end routes again every net that it holds dirty, the nets of a
+#   flavor swap too, and takes their wires off. On trial 19, whose setup repair swapped 1,206
+#   cells, 3,021 nets that the repair had not touched were left without wires, and the windows
+#   below, which route only the touched nets, left them open (runs/trial-19.rst).
+# - The extraction at the start of the session orders every net's wires again, with the pins in
+#   the path. The shapes stay, but on t19r4, written that way, sign-off found 31 wire pieces on M2
+#   missing from the GDS, each a stub of 3 nm with an extension at a path's end (runs/trial-19.rst).
+#   The router's own encoding, as in the routed database, streams whole.
+# Every copy is checked shape by shape and pin by pin against its source.
 set routed_db [odb::dbDatabase_create]
 odb::read_db $routed_db $::env(RESULTS_DIR)/5_2_route.odb
 set routed_block [[$routed_db getChip] getBlock]
 set restored 0
+set replaced 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" ||
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} ||
       [dict exists $touched [$net getName]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
@@ -170,15 +175,21 @@ foreach net [$block getNets] {
   if {$source eq "NULL" || [$source getWire] eq "NULL"} {
     utl::error FLW 876 "route_repair: net [$net getName] has no wires, and had none before the repair"
   }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr replaced
+  } else {
+    incr restored
+  }
   set wire [odb::dbWire_create $net]
   $wire append [$source getWire]
   if {[wire_shapes $wire] ne [wire_shapes [$source getWire]] || [wire_pins $wire] ne [wire_pins [$source getWire]]} {
     utl::error FLW 877 "route_repair: the wires of net [$net getName] changed in the copy"
   }
-  incr restored
 }
 odb::dbDatabase_destroy $routed_db
-utl::info FLW 878 "route_repair: wires of $restored untouched nets copied back from the routed database"
+utl::info FLW 878 "route_repair: wires of [expr {$restored + $replaced}] untouched nets copied from the routed\
+  database, $restored of them without wires after the repair"
 
 # WINDOWS
 set margin [expr {round($::env(ROUTE_WINDOW_MARGIN_UM) * $dbu)}]
