@@ -163,7 +163,8 @@ $(RESULTS)/5_2_repair_nets.txt: $(RESULTS)/5_2_repair.odb ;
 # in windows, one after another, each cut from the database that the last one wrote. Every window
 # takes up to ROUTE_WINDOW_PASSES passes of up to ROUTE_WINDOW_ROUNDS rounds, as in the ECO stage
 # (flow/eco.mk), with a session for each cut and for each round.
-# $(call reroute_windows,input database,net list,stem) routes the windows of the list into $@.
+# $(call reroute_windows,input database,net list,stem[,settings of eco_route.tcl]) routes the windows
+# of the list into $@.
 REROUTE_RUN := LD_PRELOAD=$(JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts
 define reroute_windows
 	test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)" >&2; exit 1; }
@@ -182,7 +183,7 @@ define reroute_windows
 					WINDOW_MARGIN_UM=$(ROUTE_WINDOW_MARGIN_UM) WINDOW_ROUNDS=$(ROUTE_WINDOW_ROUNDS) \
 					WINDOW_PASSES=$(ROUTE_WINDOW_PASSES) WINDOW_PASS=$$pass WINDOW_ROUND=$$round \
 					WINDOW_END_ITERATION=$(ROUTE_WINDOW_ITERATIONS) WINDOW_KEEP_VIOLATIONS=$(ROUTE_WINDOW_KEEP_VIOLATIONS) \
-					$(REROUTE_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=$${stem}_route_$${pass}_$$round || exit 1; \
+					$(4) $(REROUTE_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=$${stem}_route_$${pass}_$$round || exit 1; \
 				if [ -f $$output ] || [ -f $(RESULTS)/$${stem}_pass ]; then break; fi; \
 			done; \
 			if [ -f $$output ]; then break; fi; \
@@ -203,10 +204,14 @@ $(RESULTS)/5_2_fixes.odb: $(RESULTS)/5_2_reroute.odb $(KEYS)/fixes.key
 	ROUTE_WINDOW_MARGIN_UM=$(ROUTE_WINDOW_MARGIN_UM) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fixes.tcl \
 		RUN_LOG_NAME_STEM=5_2_fixes
 
-$(RESULTS)/5_2_fix_nets.txt: $(RESULTS)/5_2_fixes.odb ;
+$(RESULTS)/5_2_fix_nets.txt $(RESULTS)/5_2_fix_markers.txt: $(RESULTS)/5_2_fixes.odb ;
 
-$(RESULTS)/5_2_fixes_routed.odb: $(RESULTS)/5_2_fixes.odb $(RESULTS)/5_2_fix_nets.txt $(KEYS)/reroute.key
-	$(call reroute_windows,$(RESULTS)/5_2_fixes.odb,$(RESULTS)/5_2_fix_nets.txt,fixes)
+# A window of these that ends with more markers than its nets had before keeps their old wires,
+# from the database ahead of route_fixes.tcl.
+$(RESULTS)/5_2_fixes_routed.odb: $(RESULTS)/5_2_fixes.odb $(RESULTS)/5_2_fix_nets.txt $(RESULTS)/5_2_fix_markers.txt \
+		$(KEYS)/reroute.key
+	$(call reroute_windows,$(RESULTS)/5_2_fixes.odb,$(RESULTS)/5_2_fix_nets.txt,fixes,\
+		WINDOW_FALLBACK_ODB=$(RESULTS)/5_2_reroute.odb WINDOW_MARKERS=$(RESULTS)/5_2_fix_markers.txt)
 
 # Fill goes in once every window is routed, in a session that also reports the timing on the
 # parasitics of the new wires. The flow's copy steps then give 5_route.odb and 5_route.sdc.

@@ -141,10 +141,69 @@ if {$violations == 0} {
   window_info "pass $pass round $round: window routed without violations, [dict size $released] held nets rerouted"
 }
 
+# OLD WIRES
+# The last windows (route_fixes.tcl) route again nets that had wires, and route_fixes.tcl counted
+# the markers that named each window's nets before (WINDOW_MARKERS). A window that ends with more
+# markers than that gives every net of it its old wires back, from the database ahead of
+# route_fixes.tcl (WINDOW_FALLBACK_ODB), unless one of them changed its pins. On t19r4 the window
+# over the detailed route's patch ended with 294 markers where the route had left 61, and LVS then
+# found 9 shorts where it had found 5 (runs/trial-19.rst).
+set old_wires 0
+if {$violations > 0 && [info exists ::env(WINDOW_FALLBACK_ODB)]} {
+  if {![regexp {_(\d+)$} $stem -> window]} {
+    window_error 957 "no window number in the stem $stem"
+  }
+  set entry {}
+  set file [open $::env(WINDOW_MARKERS)]
+  foreach line [split [string trim [read $file]] "\n"] {
+    set fields [split $line " "]
+    if {[llength $fields] != 3} {
+      window_error 957 "unparsed line '$line' of $::env(WINDOW_MARKERS)"
+    }
+    if {[lindex $fields 0] == $window} {
+      set entry $fields
+    }
+  }
+  close $file
+  if {![llength $entry]} {
+    window_error 957 "window $window is not in $::env(WINDOW_MARKERS)"
+  }
+  lassign $entry - before allowed
+  if {$allowed && $violations > $before} {
+    # The old wires come into the window, and go into the base with the window's other nets. An
+    # append of a wire that an extraction had ordered, with the pins in its path, left an empty
+    # wire in a test on t19r4's databases; the router's own wires, which the stage now keeps
+    # throughout (route_repair.tcl), copy whole. The check below stops on an empty copy.
+    set fallback [odb::dbDatabase_create]
+    odb::read_db $fallback $::env(WINDOW_FALLBACK_ODB)
+    set fallback_block [[$fallback getChip] getBlock]
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      set source [$fallback_block findNet [$net getName]]
+      if {$source eq "NULL" || [$source getWire] eq "NULL" ||
+          [llength [$source getITerms]] != [llength [[$base_block findNet [$net getName]] getITerms]]} {
+        window_error 957 "net [$net getName] has no old wires for its pins"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set wire [odb::dbWire_create $net]
+      $wire append [$source getWire]
+      if {[wire_shapes $wire] ne [wire_shapes [$source getWire]] || [wire_pins $wire] ne [wire_pins [$source getWire]]} {
+        window_error 957 "the old wires of net [$net getName] changed in the copy"
+      }
+      incr old_wires
+    }
+    odb::dbDatabase_destroy $fallback
+    utl::warn FLW 956 "window $stem: $violations markers, where its nets had $before before; its $old_wires\
+      nets keep their old wires from $::env(WINDOW_FALLBACK_ODB)"
+  }
+}
+
 # COPY INTO THE BASE DATABASE
 # Each copy is checked shape by shape and pin by pin. Nothing was removed within
 # WINDOW_MARGIN_UM of a touched net's guides and pins, so every routed shape must keep a micron
-# inside that.
+# inside that. Old wires lay there before, and are not held to it.
 if {[llength [$base_block getVias]] != [llength [$block getVias]]} {
   window_error 932 "the window route made new vias, which the copy cannot carry"
 }
@@ -169,7 +228,7 @@ foreach net [$block getNets] {
   }
   foreach shape $shapes {
     lassign [lrange $shape end-3 end] x1 y1 x2 y2
-    if {[llength $shape] == 5 && ![within_reach $x1 $y1 $x2 $y2 $clear]} {
+    if {!$old_wires && [llength $shape] == 5 && ![within_reach $x1 $y1 $x2 $y2 $clear]} {
       window_error 936 "net $name was routed within a micron of the window's edge, at {$shape}"
     }
   }

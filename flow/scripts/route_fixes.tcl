@@ -63,6 +63,7 @@ foreach window $windows {
 # The reports name nets as net:NAME, in the database's own form (bus bits with escaped brackets).
 set names {}
 set markers 0
+set marker_nets {}
 foreach report $reports {
   if {![file exists $report]} {
     fixes_error 944 "the route report $report is missing"
@@ -74,6 +75,12 @@ foreach report $reports {
   foreach word [regexp -all -inline {net:\S+} $text] {
     lappend names [string range $word 4 end]
   }
+  foreach marker [lrange [split [regsub -all {violation type:} $text "\x01"] "\x01"] 1 end] {
+    lappend marker_nets [lmap word [regexp -all -inline {net:\S+} $marker] { string range $word 4 end }]
+  }
+}
+if {[llength $marker_nets] != $markers} {
+  fixes_error 953 "[llength $marker_nets] markers split from the reports, against $markers counted"
 }
 
 set nets [dict create]
@@ -119,4 +126,47 @@ if {[llength [open_clock_pins]]} {
 
 set margin [expr {round($::env(ROUTE_WINDOW_MARGIN_UM) * [$block getDbUnitsPerMicron])}]
 write_windows route_fixes [dict values $nets] $margin $::env(RESULTS_DIR)/5_2_fix_nets.txt
+
+# MARKERS BEFORE
+# Each window's nets had wires before this session, and the markers that named them. A window that
+# ends its round with more markers than that keeps its nets' old wires instead (eco_route.tcl), as
+# long as no net of it changed its pins. On t19r4 the window over the detailed route's patch, whose
+# nets the route had left with 61 markers, ended its round with 294 (runs/trial-19.rst).
+set file [open $::env(RESULTS_DIR)/5_2_fix_nets.txt]
+set window_of [dict create]
+foreach line [split [string trim [read $file]] "\n"] {
+  if {$line eq ""} continue
+  # split, not list parsing: the names keep the database's escaped brackets, as the reports do
+  set fields [split $line " "]
+  if {[llength $fields] != 2 || ![string is integer -strict [lindex $fields 0]]} {
+    fixes_error 954 "unparsed line '$line' of 5_2_fix_nets.txt"
+  }
+  dict set window_of [lindex $fields 1] [lindex $fields 0]
+}
+close $file
+set before [dict create]
+set fallback [dict create]
+foreach window [lsort -unique [dict values $window_of]] {
+  dict set before $window 0
+  dict set fallback $window 1
+}
+foreach marker $marker_nets {
+  set windows {}
+  foreach name $marker {
+    if {[dict exists $window_of $name]} { lappend windows [dict get $window_of $name] }
+  }
+  foreach window [lsort -unique $windows] {
+    dict incr before $window
+  }
+}
+foreach net $joined {
+  dict set fallback [dict get $window_of [$net getName]] 0
+}
+set file [open $::env(RESULTS_DIR)/5_2_fix_markers.txt w]
+dict for {window count} $before {
+  puts $file "$window $count [dict get $fallback $window]"
+  utl::info FLW 955 "route_fixes: window $window, $count markers named its nets before,\
+    [expr {[dict get $fallback $window] ? "its old wires kept if it ends with more" : "a net with a new pin"}]"
+}
+close $file
 orfs_write_db $::env(RESULTS_DIR)/5_2_fixes.odb
