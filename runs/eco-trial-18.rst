@@ -344,6 +344,18 @@ The electrical misses are the base's 535 slew pins and one capacitance driver, a
 
 They lie between x = 210 and 216 um and y = 70 and 76 um, at the south-west corner of the area that the ECO's new cells take (x = 212 to 227 um, y = 70 to 98 um, read from the two databases). The ECO's window route had ended without a violation, so the router does not check this corner rule as the deck does. Which nets they touch was not traced.
 
+Corner spacing against held wiring
+----------------------------------
+
+The 12 markers were traced in eco-t18fix's databases (6_final.odb, eco_window.odb and base.odb, read with the database's own interface, and the GDS read with KLayout), without running the flow or the deck again:
+
+- Ten lie at x = 210 to 216 um, y = 70 to 76 um; two (one of them the only VIA34 case) lie at about (284, 90) um, on net76089, outside the new cells' area.
+- Every marker is a corner between a net that the ECO's window routed and a held net on the next M2 or M3 track, 18.0 to 18.25 nm apart against 20 nm. On the routed side, 11 are a 5 nm patch that the router put on its own line end past a via, and one a VIA34 enclosure; on the held side it is always a VIA23 or VIA34 enclosure. The routed nets are new eco_* nets or base nets that eco.tcl rerouted (_029790_, _061486_, _088069_, net76089). The held shapes near the markers are the same in base.odb and 6_final.odb, and no cell pin, supply, fill or tap shape lies within 40 nm.
+- The window's cut turns every held net into special wiring. The router's own checker (``drt::check_drc``) on eco_window.odb reports nothing as the window stood; with only those 12 held nets made regular again, same shapes, it reports exactly the 12 pairs that sign-off found. In a small test of the same geometry, the checker reports this corner rule against a regular neighbour at every gap from 0 to 14 nm along the track, but against special wiring not at gaps of 0 to 3 nm. All 12 pairs fall in that range.
+- The cut also reads held wires with ``dbWirePathItr``, which leaves out RECT patches, so held nets lose their patches in the window. That did not cause these 12.
+
+A check that turns the held nets near the routed wiring back into regular wires and runs the router's checker before the window is copied back, and a cut that keeps the patches, are being written outside main and were not in the flow at this record; a first whole ECO run with them on trial 18's base grew past 18 GB in its second pass and was not finished.
+
 Open
 ----
 

@@ -410,12 +410,75 @@ The stage was started again from trial 19's routed database at commit ee70ba2 (r
 
 With those wires held, the first window was harder to route. Its first round ended with 23 markers (19 shorts, 14 of them on M2) and released 11 held nets. The second round routed those globally again and started the router afresh: it began at 410 markers and was still at 64 after its 8 iterations, so the window kept more than it had after its first round. The run was stopped after that window.
 
-Each window now takes one round, and the markers it keeps go to the stage's last windows, which route_fixes.tcl now splits by region as the repair's own windows are split (the split is shared in eco_reach.tcl). On trial 19's routed database the split put the 28 nets of the router's markers and the open clock pin into four windows of 1.5 to 7.8% of the die, against 13.9% for one. The third run (t19r3, commit 6735782) reuses t19r2's repair session (``-o 5_2_repair.odb``, whose script has since changed only by that move of the split) and was in its windows when this record was written.
+Each window now takes one round, and the markers it keeps go to the stage's last windows, which route_fixes.tcl now splits by region as the repair's own windows are split (the split is shared in eco_reach.tcl). On trial 19's routed database the split put the 28 nets of the router's markers and the open clock pin into four windows of 1.5 to 7.8% of the die, against 13.9% for one. The third run (t19r3, commit 6735782) reused t19r2's repair session (``-o 5_2_repair.odb``, whose script has since changed only by that move of the split). Its first window kept 23 markers in 17 minutes. Its second window, 142 nets over 20.9% of the die, kept 2,385 markers after 36 minutes and released 829 held nets (1,505 shorts, 546 end-of-line keep-out markers, most of them on M2), almost all at x = 230 to 270 um, y = 90 to 110 um; 2,357 of the markers name a net that the repair created. Those nets are the design repair's: of its 191 buffers, 158 split long wires, and their new nets cross that band, for example net83314 between two BUFx12f at (228.6, 101.0) and (269.6, 111.5) um, while only one of the 218 new cells stands in the band. The third window was at 859 markers after 4 iterations when the session ended, and the run was not continued.
+
+Repair after routing without design repair (t19r4)
+---------------------------------------------------
+
+The repair after routing now leaves design repair out (``ROUTE_REPAIR_DESIGN = 0``, commit fd9c785): its long-wire buffers were what the held wiring could not take in. The fourth run (t19r4) started again from trial 19's routed database (``-o 5_2_route.odb``) at that commit, on 8 threads::
+
+   [INFO FLW-0870] route_repair: routed, before repair, 153952 instances, slow setup -151.3 hold 6.7, fast setup 92.1 hold -9.7; setup TNS -59647.2 ps; 1401 slew and 0 capacitance misses
+   [INFO FLW-0879] route_repair: design repair left out (ROUTE_REPAIR_DESIGN = 0)
+   [INFO FLW-0870] route_repair: after hold repair, 153979 instances, slow setup -104.3 hold 6.7, fast setup 91.9 hold -1.4; setup TNS -8171.4 ps; 1389 slew and 0 capacitance misses
+   [INFO FLW-0875] route_repair: 31 cells placed, 0 nets with wires over them
+   [INFO FLW-0871] route_repair: 62 nets touched, wires removed from 0
+   [INFO FLW-0878] route_repair: wires of 2732 untouched nets copied back from the routed database
+
+The setup pass swapped flavors as in t19r1 and left a total of -8.17 ns on the flow's extraction (-5.70 ns with design repair), its worst again the test_mode path; hold repair added 27 buffers. The session took 22 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (t19r4)
+     - Nets
+     - Share of the die
+     - Markers kept
+     - Time
+     - Peak of the router
+   * - repair windows 1 to 4
+     - 39, 2, 2, 19
+     - 4.0, 0.4, 0.4, 5.2%
+     - 0, 0, 0, 1
+     - 10 minutes in all
+     - 5.3 GB
+   * - last windows (route_fixes.tcl): 63 markers of 5 reports, 29 signal nets, and the open clock pin, joined to clknet_leaf_449 1.5 um away
+     - 2, 1, 6, 21
+     - 3.3, 1.5, and the rest up to 7.8%
+     - 0, 1, 1, 294
+     - 32 minutes in all, 19 of them in the fourth
+     - 8.9 GB
+
+The fourth last window, over the router's patch at (140 to 150, 110 to 120) um, where the detailed route had left 61 markers, ended its round with 294 (119 shorts, 113 end-of-line keep-out markers) and released 67 held nets. That window made the patch worse: 67 held nets ran into its wires, a round does not move held wiring, and the markers at its end are kept as they are.
+
+The global route stage's missing wire resistance
+------------------------------------------------
+
+The routed database missed setup by 151.3 ps with 1,349 slew misses at SS, where the global route stage had ended at -2.8 ps with 95. A study of the two databases, without any placement or routing, read the cause (study folder outside the repository; every session loaded trial 19's 5_1_grt.odb or 5_2_route.odb with the flow's SPEF, on 4 threads, up to 4.6 GB):
+
+- global_route.tcl set the fitted capacitances of M2, M4, M6 and M7 with ``set_layer_rc -layer Mx -capacitance c``. The installed ``set_layer_rc`` starts from a resistance of 0 and writes both values, on the timer's layers and, with no corner given, on the database's. After the four calls the database's layers read a resistance of 0.0 on M2, M4, M6 and M7; M3 and M5 kept the platform's. The stage's estimate therefore had wire resistance only on M3 and M5, and the router's resistance-aware layer choice saw none on the other four.
+- The stage's estimate on its own global routes was reproduced exactly (-2.8 ps, 95 slew misses), as were the routed figures on the SPEF (-151.3 ps, 1,401 slew misses over both corners, 1,349 of them at SS).
+- With the four resistances put back at the platform's values and nothing else changed, the same estimate gave -140.5 ps and 1,121 slew misses at SS, 917 of them among the routed misses: the resistances account for 74% of the summed rise in slew over the 1,349 pins.
+- Routing did not lengthen the failing nets: on their 280 nets the routed length is 0.92 to 1.18 times the guides' (median 1.005), and the extracted capacitance 0.77 to 1.27 times the estimate (median 1.04). Their resistance is 1.84 times the estimate (median), with 55% more vias than the global routes (32,650 against 21,118).
+- By net: the scan enable's tree holds 690 of the 1,349 pins (28 nets, BUFx5 buffers with a median of 62 loads), placement repair buffers drive 524 (178 nets), and 38 are clock-gate enables. Most drivers stand at x = 180 to 220 um, y = 40 to 100 um, west of the south SRAM pair, whose nets run north round it; the guides take the same way.
+
+Each of the four calls now repeats the platform's resistance (commit a68f34f), and design repair at the global route stage keeps a 10% slew margin (``GLOBAL_ROUTE_SLEW_MARGIN``, commit e8b2190): on the corrected estimate that margin would have taken in 1,209 of the 1,349 pins. Both take effect from the global route stage of the next trial. The comment in global_route.tcl that the stage's 50 ps setup margin covers "the resistance to the far sinks of long nets, which the estimate still misses" described this fault. The flow's upper_layer_rc.tcl gives M8 and M9 a resistance without a capacitance, which sets their capacitance to 0 in the final report's estimate; no signal is routed on them, and it was left as it is.
+
+Wires that the GDS lost (t19r4)
+-------------------------------
+
+Sign-off's LVS check on t19r4 found 31 wire pieces on M2 in the database that the GDS does not hold (``gds/wires``), where trial 19's unrepaired database had none (t19nr-layout). Each is a path end of 3 nm with an extension, for example on net _018767_ at (118.557, 45.783) um. The router had written such a stub as a path of its own that starts at the extended point; in t19r4's databases from 5_2_repair.odb on, every net's wires were ordered again with the pins in the path, so that the stub became the last point of a longer path, after a pin. For two of these nets (_018767_ and net80480) the database's own shape iterator gives the same shapes in both forms, but the GDS streamed from the second form lacks the stub; for two others the iterator splits the segments differently, and one of those (net78540) lacks three M2 segments in the second form, which was not followed further. The ordering comes from the extraction: the repair session extracts at its start and wrote its database after, and the fill session did the same. The flow's own final report writes its database before it extracts, which is why the unrepaired database kept the router's form.
+
+Two changes keep the router's form (commit f11eb41): the repair session now gives every untouched net its wires from the routed database, as it did before only for the nets that had lost them, each copy checked shape by shape and pin by pin; and the fill session writes its database before it extracts for its summary. In a test, 20,000 nets copied that way in 16 seconds. A wire in the ordered form also does not copy: appended into another database it came out empty, in each of three tests on t19r4's databases, which the copy checks would have stopped on.
+
+Last windows that end with more markers
+---------------------------------------
+
+route_fixes.tcl now counts, for each of its windows, the markers that named the window's nets before, and writes them with the window list (5_2_fix_markers.txt). A last window that ends its round with more markers than that gives its nets their old wires back, from the database ahead of route_fixes.tcl, unless one of its nets changed its pins (the joined clock leaf); eco_route.tcl logs it as FLW-0956 (commit 8e494dd). On t19r4's reports the count gave 3, 1, 7 and 58 markers for the four windows, and the third holds the joined clock leaf. A test on t19r4's second last window, told that its net had no marker before, ended its round with 1 marker and gave the net its wires from trial 19's routed database, checked shape by shape.
 
 Not run or not checked
 ----------------------
 
-- The repaired database's fill, final report, GDS and sign-off (run t19r3 was still in its windows).
+- t19r3's windows after the third, its fill and its sign-off: the run was not continued.
 - The flavor-swap probe vt19 (stopped at -104.1 ps by the end of a session) and the t19vt sign-off run planned after it were not run again; the repair stage's setup pass does the same swaps.
 - The test_mode net's new buffers have not been timed after routing in sign-off, which holds the net at a constant.
 - The IR drop of trial 19's own grid and placement: sign-off's IR check on t19nr stopped, because its workload ran on a netlist with five unclocked registers. The figures in the Power grid section are probes on trial 18's placement.
