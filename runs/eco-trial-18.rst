@@ -354,7 +354,13 @@ The 12 markers were traced in eco-t18fix's databases (6_final.odb, eco_window.od
 - The window's cut turns every held net into special wiring. The router's own checker (``drt::check_drc``) on eco_window.odb reports nothing as the window stood; with only those 12 held nets made regular again, same shapes, it reports exactly the 12 pairs that sign-off found. In a small test of the same geometry, the checker reports this corner rule against a regular neighbour at every gap from 0 to 14 nm along the track, but against special wiring not at gaps of 0 to 3 nm. All 12 pairs fall in that range.
 - The cut also reads held wires with ``dbWirePathItr``, which leaves out RECT patches, so held nets lose their patches in the window. That did not cause these 12.
 
-A check that turns the held nets near the routed wiring back into regular wires and runs the router's checker before the window is copied back, and a cut that keeps the patches, are being written outside main and were not in the flow at this record; a first whole ECO run with them on trial 18's base grew past 18 GB in its second pass and was not finished.
+A check that turns the held nets near the routed wiring back into regular wires and runs the router's checker in 20 um tiles after each round, and a cut that keeps the patches, were written and tried outside main; they are not in the flow:
+
+- On eco-t18fix's window the check finds 21 routed-against-held pairs in 186 s at 4.4 GB, the 12 of sign-off among them; the other 9 are corner pairs that sign-off's list does not hold, which was not followed further. With the 16 offending routed nets' wires taken off, it finds none.
+- A whole ECO run with it on trial 18's base took three rounds of its first pass, about 23 minutes each, with 17, 23 and 22 markers from the check, 14 of them in every round: the router cannot see them, so only a new pass, which rips up the held nets, can clear them. The second pass ripped up 19 nets, one of them a clock net, and its route reached 19.5 GB; it was stopped after 1:48 in all, with no ECO database written.
+- A check in the same session as a first one did not see nets turned regular in between, so the route and the check each take a session; the checker's memory grows with its box (16 GB for 100 by 50 um), hence the tiles.
+
+What would remove the cause is a window in which the held nets near the routed ones stay regular wires that the router sees but does not move; that was not tried.
 
 Open
 ----

@@ -219,13 +219,13 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - trial-19
      - a0d3ee7
      - 32
-     - GDS without the repair stage (t19nr) and sign-off's layout checks (t19nr-layout, t19nr-equiv); the repair stage's first run (t19r1) stopped at its last window on 3,021 nets left open, its second (t19r2) was stopped after one window, and its third (t19r3) was in its windows at the record
-     - 153,450 after the tree, 153,952 after global route and detailed route, 154,170 after the repair session (t19r1)
-     - -54.9 (after the tree), -2.8 (global-route parasitics, fitted), -151.3 (routed, t19nr-layout), -104.3 after the repair session on the test_mode net, which sign-off does not time (t19r1, the session's extraction)
-     - -3.8 (after the tree), -0.003 (global route), -46.94 (routed, t19nr-layout), -5.70 after the repair session (t19r1)
-     - -1.7 after the tree; +30.3 at SS, +2.7 at FF after global route; -11.0 at FF routed (t19nr-layout); -1.4 at FF after the repair session (t19r1)
+     - GDS without the repair stage (t19nr) and sign-off's layout checks (t19nr-layout, t19nr-equiv); the repair stage's first run (t19r1) stopped at its last window on 3,021 nets left open, its second (t19r2) was stopped after one window, its third (t19r3) after three; its fourth (t19r4, without design repair) went to GDS and its whole sign-off run, whose GDS had lost 31 wire stubs; its fifth (t19r5, the router's wire form kept) went to GDS and sign-off's equiv, LVS, DRC and slack checks
+     - 153,450 after the tree, 153,952 after global route and detailed route, 154,170 after the repair session (t19r1), 153,979 after the repair session without design repair (t19r4, t19r5)
+     - -54.9 (after the tree), -2.8 (global-route parasitics, fitted), -151.3 (routed, t19nr-layout), -104.3 after the repair session on the test_mode net, which sign-off does not time (t19r1, the session's extraction), -72.4 (t19r4)
+     - -3.8 (after the tree), -0.003 (global route), -46.94 (routed, t19nr-layout), -5.70 after the repair session (t19r1), -4.54 (t19r4)
+     - -1.7 after the tree; +30.3 at SS, +2.7 at FF after global route; -11.0 at FF routed (t19nr-layout); -1.4 at FF after the repair session (t19r1); -2.9 at FF (t19r4)
      - 0 after 12 extra rounds
-     - 62 router markers; 4 M4.S.2 markers judged, all in the router's patch; LVS 5 shorts in the same patch; equivalence fails on 4 unclocked registers (t19nr-layout, t19nr-equiv)
+     - 62 router markers; 4 M4.S.2 markers judged, all in the router's patch; LVS 5 shorts in the same patch; equivalence fails on 4 unclocked registers (t19nr-layout, t19nr-equiv); t19r4: equivalence passes, LVS 9 shorts and 31 wire stubs missing from the GDS, DRC over 47,000 judged markers; t19r5: LVS 3 shorts, no stub missing
      - 81,445
    * - vt18, probe on trial 18's routed database
      - a0d3ee7
@@ -302,18 +302,18 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - not run
      - not run
      - trial 18: extraction and design repair about 25 minutes, setup repair 1:21:19, hold repair 0:52; its reroute of the whole block reached 20.7 GB in two minutes and was stopped
-     - t19r1: repair session 26:37, 7.4 GB (flavor-swap setup pass included); six windows 2:18, rounds of 3 to 23 minutes, up to 20.6 GB
+     - t19r1: repair session 26:37, 7.4 GB (flavor-swap setup pass included); six windows 2:18, rounds of 3 to 23 minutes, up to 20.6 GB; t19r5 (no design repair): repair session about 22 minutes, four windows 10:38, last windows 31:07 (the fourth 19 minutes), router peak 8.9 GB (t19r4)
    * - fill, final report, GDS
      - 0:21, 8:29 (6.5 GB), 0:24
      - not run
      - not run
      - not run
      - trial 18 without the repair stage: 0:23, 9:35 (6.7 GB), 0:25
-     - t19nr, without the repair stage: 0:33, 14:20 (6.5 GB), 0:34 (fill, final report, GDS merge)
+     - t19nr, without the repair stage: 0:33, 14:20 (6.5 GB), 0:34 (fill, final report, GDS merge); t19r5: 7:43, 18:35, 0:36
    * - sign-off (GNU time of the signoff command)
      - signoff-t8, whole run: 1:47
      - not run
      - not run
      - not run
      - signoff-t18nr, whole run with 6 jobs: 2:12:22 beside other runs, of which its routing check took 2:11:45
-     - t19nr-layout, slack, electrical, clocks, IR, LVS and DRC with 4 jobs: 1:40:40, largest process 12.0 GB
+     - t19nr-layout, slack, electrical, clocks, IR, LVS and DRC with 4 jobs: 1:40:40, largest process 12.0 GB; t19r4, whole run with 6 jobs beside the repair stage, a global route and CI: its slack check ended after 1:21, its clocks, IR and routing checks had not ended after 3:30; t19r5, equiv, LVS, DRC and slack with 4 jobs: 57:08, largest process 12.0 GB

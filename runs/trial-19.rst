@@ -450,6 +450,63 @@ The setup pass swapped flavors as in t19r1 and left a total of -8.17 ns on the f
 
 The fourth last window, over the router's patch at (140 to 150, 110 to 120) um, where the detailed route had left 61 markers, ended its round with 294 (119 shorts, 113 end-of-line keep-out markers) and released 67 held nets. That window made the patch worse: 67 held nets ran into its wires, a round does not move held wiring, and the markers at its end are kept as they are.
 
+Sign-off of the repaired database (t19r4)
+-----------------------------------------
+
+The whole sign-off run on t19r4's final database (run t19r4, ``signoff run signoff/lomami_rrp.toml -D results=... -j 6``, started after the GDS merge at commit fd9c785):
+
+::
+
+    PASS  equiv        6 of 6 items passed, 125 s
+    PASS  gatesim      24 of 24 items passed, 1199 s
+    FAIL  lvs          5 of 7 items passed, 1333 s
+            fail gds/wires: 31 wires, vias or pins of the database are missing from the GDS: on M2 at 13.116 30.663 um, ...
+            fail shorts: 9 shorts: VDD to _045184_ to _053778_, _001551_ to _012044_ to _012052_ to _012084_, ...
+    FAIL  drc          2 of 13 items passed, 3390 s
+            fail rule/V1.M2.EN.2: 40843 of 'enclosure of V1 by M2 on one side : 5nm' ...
+            fail rule/M3.S.6: 5520 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+            fail rule/M2.S.6: 992 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+    FAIL  electrical   6 of 14 items passed, 4830 s
+            fail slew/func/SS: 1336 pins over; worst _177513_/B1 0.6268 ns (at most 0.32)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[4]
+    OPEN  slack        40 of 45 items passed, 4851 s
+            fail setup/func/SS: -0.072351 ns (at least 0), u_buffer.decide_first$_DFFE_PP_/QN to _223267__clone1797/ENA; 420 of 79401 endpoints miss, by 4.538 ns in all
+            fail hold/func/FF: -0.002945 ns (at least 0), scan_in[4] to u_ctx_pipe.s3_word[41]$_DFFE_PP_/SI; 5 of 79257 endpoints miss, by 0.00704 ns in all
+
+Setup at SS is the best of any routed database so far: -72.4 ps on 420 endpoints and -4.54 ns in all, against trial 18's -132.4 ps, 2,628 endpoints and -96.45 ns (signoff-t18nr), and -151.3 ps before the repair. It passes at TT and FF and in the shift mode. The worst path is still a clock-gate enable: u_buffer.decide_first through a chain of five placement buffers and two long-wire BUFx16f to _223267__clone1797/ENA, which it reaches at 237 ps of slew. Hold misses by 2.9 ps at FF on 5 endpoints, all behind scan_in[4], which has no buffer. The equivalence check passes, so the clock pin that the tree had left open is now on its leaf. bench, coverage, gatesim, crossings, mutants, placement, grid, rtl, parasitics, corners, power and the checks ahead of them pass.
+
+The DRC and LVS figures of this database are not the repair's: the 40,843 V1.M2.EN.2, 5,520 M3.S.6 and 992 M2.S.6 markers lie all over the die (up to 890 V1.M2.EN.2 in one 20 um square), where the unrepaired database had 4 judged markers (t19nr-layout). They are taken to come from the same cause as the 31 pieces that the GDS lost (next section), since the repair changed wires only in its windows; t19r5 tests that. The 9 shorts include the patch window that ended with 294 markers. t19r5 builds the same repair again with the router's wire form and the last windows' fallback.
+
+The repaired database in the router's wire form (t19r5)
+-------------------------------------------------------
+
+The fifth run (t19r5, commit 8e494dd) built the same repair again from trial 19's routed database, with the router's wire form kept and the last windows' fallback. Its repair session gave the same figures as t19r4 and copied the wires of 150,210 untouched nets from the routed database, 2,732 of them without wires after the repair::
+
+   [INFO FLW-0878] route_repair: wires of 150210 untouched nets copied from the routed database, 2732 of them without wires after the repair
+
+Its four repair windows ended as t19r4's (one marker kept, in window 4). Of the last windows, the fourth, over the router's patch, ended its round with 327 markers where its nets had 58, and gave its 21 nets their old wires::
+
+   [WARNING FLW-0956] window fixes_4: 327 markers, where its nets had 58 before; its 21 nets keep their old wires from .../5_2_reroute.odb
+
+The run took about 1:32 from the repair session to the GDS: repair session 22 minutes, repair windows 10:38, last windows 31:07, fill 7:43, final report 18:35, GDS merge 0:36. Sign-off's equiv, LVS, DRC and slack checks then ran on it (run t19r5, 4 jobs)::
+
+    PASS  equiv        6 of 6 items passed, 154 s
+    OPEN  lvs          6 of 7 items passed, 1834 s
+            fail shorts: 3 shorts: _003627_ to _004109_, _053336_ to _053419_ to _053461_ to _053891_, _053778_ to _053983_
+    OPEN  slack        42 of 45 items passed, 3332 s
+            fail setup/func/SS: -0.072286 ns (at least 0), u_buffer.decide_first$_DFFE_PP_/QN to _223267__clone1797/ENA; 419 of 79401 endpoints miss, by 4.534 ns in all
+            fail hold/func/FF: -0.002785 ns (at least 0), scan_in[4] to u_ctx_pipe.s3_word[41]$_DFFE_PP_/SI; 5 of 79257 endpoints miss, by 0.006239 ns in all
+
+The DRC check (57:08 for the four checks with 4 jobs, largest process 12.0 GB)::
+
+    FAIL  drc          3 of 7 items passed, 3422 s
+            fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (10.64, 18.15) in lomami_rrp
+            fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (52.91, 145.05), (128.40, 91.05), (27.35, 144.51)
+            fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm' at (141.47, 113.44) ... and 1 more
+            fail rule/V5.S.1-2-3: 2 of 'Min. spacing between V5 : 33nm' at (141.35, 114.00), (144.85, 111.25)
+
+No wire of the database is missing from the GDS now, and the judged DRC markers fell from over 47,000 (t19r4) to 10, which bears out the wire form as their cause. The 4 M4.S.2 markers are the unrepaired database's own, in the router's patch, and the 2 V5 markers lie in the same patch. The 4 corner-spacing markers lie in the regions of the repair's first and fourth windows; that they are the window route's blind spot against held wiring (runs/eco-trial-18.rst) is likely but was not traced. The picture runs/trial-19-final-small.png is t19r5's final database, drawn by ``make picture``. Of the 3 shorts, _003627_ to _004109_ is where repair window 4 kept its one marker, and the other two lie in the router's patch, against 5 there before repair (t19nr-layout). Setup and hold are t19r4's to within 0.2 ps; hold at TT now passes.
+
 The global route stage's missing wire resistance
 ------------------------------------------------
 
@@ -479,6 +536,9 @@ Not run or not checked
 ----------------------
 
 - t19r3's windows after the third, its fill and its sign-off: the run was not continued.
+- Sign-off's clocks, IR and routing checks on the repaired database: those of t19r4 had not ended at this record, and t19r5 ran only equiv, LVS, DRC and slack.
+- The ECO and the hand-off views on t19r5's database.
+- Trial 20 (placement onward with the corrected global-route estimate): its global route stage was in its congestion rounds at this record, after a first start was stopped for memory.
 - The flavor-swap probe vt19 (stopped at -104.1 ps by the end of a session) and the t19vt sign-off run planned after it were not run again; the repair stage's setup pass does the same swaps.
 - The test_mode net's new buffers have not been timed after routing in sign-off, which holds the net at a constant.
 - The IR drop of trial 19's own grid and placement: sign-off's IR check on t19nr stopped, because its workload ran on a netlist with five unclocked registers. The figures in the Power grid section are probes on trial 18's placement.

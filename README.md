@@ -2,13 +2,13 @@
 
 Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It classes every parsed request against its queue pair's context, returns a verdict to the receive transport, and sends ACKs, NAKs, atomic acknowledgments and read responses on a 512-bit transmit stream in PSN order per QP. The block is `lomami_rrp`, one flat ASAP7 design at 1.0 GHz with 22 SRAM macros: four context banks and two replay-log banks of `fakeram_256x128`, and a 32 KB packet buffer of sixteen `fakeram_256x64`. The NIC carries two copies.
 
-![trial 18 after detailed routing: standard cells grey, macros blue, pin channels red](runs/trial-18-route-small.png)
+![trial 19 after the repair stage, final database of t19r5 drawn by make picture: standard cells grey, macros blue, pin channels red](runs/trial-19-final-small.png)
 
 The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions).
 
-The layout of record is trial 18, routed, filled and streamed to GDS without the repair stage after routing (t18nr). Its whole sign-off run, signoff-t18nr, gave SIGNOFF FAIL: setup at SS misses by 132.4 ps on 2,628 endpoints, hold at FF by 2.5 ps on 3, port-register skew at SS is 63.5 ps against 50 ps on 2 registers, 535 pins miss the slew limit and one the capacitance limit, the static drop is 5.37% on VDD and 5.78% on VSS against 3%, and LVS and the routing check find the 70 markers and 47 supply shorts that the detailed route left. Of its checks 21 passed, among them rtl, equiv, bench and crossings, and within the slack check the port budgets and the reset removal pass. DRC found no marker that it judges on the new grid and failed only on two pending rows of the old grid's markers, which are now removed, and the clocks check failed on port skew and on the pending row of clock slew, which now passes. The project's own checks pass on it, and the hand-off views of both revisions were built from it and from its ECO. Each miss stands in signoff/pending with its cause. The repair stage after routing brought the flow's own setup estimate from -132.4 to -46.9 ps, but its reroute turned into a detailed route of the whole block and was stopped (runs/trial-18.rst). Setup repair by flavor swaps alone, which changes no wire, then took the same routed database from -132.4 to -45.4 ps on the flow's own extraction (runs/route-repair-flavors.rst), and the stage's setup repair now uses only that move.
+The layout of record is now trial 19 after the repair stage after routing (t19r5, at commit 8e494dd); no ECO, hand-off view or whole sign-off run has been made from it yet. Sign-off's equiv, LVS, DRC and slack checks on it (run t19r5) gave: setup at SS -72.3 ps on 419 endpoints, -4.53 ns in all, met at TT and FF; hold at FF -2.8 ps on 5 endpoints behind the unbuffered scan_in[4]; equivalence passing; LVS 3 shorts between signal nets and no wire missing from the GDS; and 10 judged DRC markers, 6 of them in the patch that the detailed route left and 4 corner-spacing markers in the repair windows' regions. The whole sign-off run of the same repair (t19r4), whose GDS had lost wire stubs, adds 1,336 slew misses at SS, no capacitance miss, the port-buffer rule failing on scan_in[4], and passing bench, coverage, gatesim, crossings, mutants, placement, grid, rtl, parasitics, corners and power checks; its clocks, IR and routing checks had not ended at this landing. The previous layout of record, trial 18 without the repair stage (t18nr), keeps its whole run signoff-t18nr (SIGNOFF FAIL): setup -132.4 ps on 2,628 endpoints, hold -2.5 ps at FF, port-register skew 63.5 ps, 535 slew misses and one capacitance miss, static drop 5.37% and 5.78%, and 70 router markers with 2 supply shorts. The ECO database and both revisions' hand-off views were built from trial 18. Each miss stands in signoff/pending with its cause.
 
-Trial 19 takes the fixes that trial 18's reports called for: a clock tree and clock gates all in SLVT, a buffered test_mode net, a global-route estimate fitted to the extraction with a 50 ps setup margin, and a power grid that a probe on trial 18's placement put at 2.74% and 2.57%. It ended its tree stage at -54.9 ps (trial 18: -169.9 ps) and its global route stage at -2.8 ps on the fitted estimate, with no overflow. Its detailed route took 5:16 at 47.2 GB and left 62 markers in one small patch, with the supply shorts of trial 18 gone. Sign-off's layout checks on it before any repair (t19nr-layout) found setup at SS missing by 151.3 ps with half of trial 18's total, hold at FF by 11.0 ps, port-register skew at 54.6 ps, 1,349 slew misses, 5 shorts and 4 judged DRC markers, all in the router's patch, and no DRC marker of the new grid elsewhere. They also found that the tree builder had left one clock-gate copy's clock pin open, so that five registers were never clocked: the equivalence check failed on them (t19nr-equiv), and the IR check's workload failed on the netlist (runs/trial-19.rst). The repair stage after routing then ran on it (t19r1): flavor swaps took the flow's own setup total from -54.7 to -5.7 ns, but the global router's incremental end had taken the wires off 3,021 untouched nets, and the stage's last window stopped on them. The stage now copies those wires back and joins the open clock pin. Its second run (t19r2) showed that a window's second round, which starts the router afresh, leaves more markers than its first, so the windows now take one round, and a third run (t19r3) was in its windows when this landed. Trial 18 stays the layout of record. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst).
+Trial 19 takes the fixes that trial 18's reports called for: a clock tree and clock gates all in SLVT, a buffered test_mode net, a global-route estimate fitted to the extraction with a 50 ps setup margin, and a power grid that a probe on trial 18's placement put at 2.74% and 2.57%. It ended its tree stage at -54.9 ps (trial 18: -169.9 ps) and its global route stage at -2.8 ps, with no overflow. Its detailed route took 5:16 at 47.2 GB and left 62 markers in one small patch. Before any repair, sign-off found setup at SS missing by 151.3 ps, hold at FF by 11.0 ps, 1,349 slew misses, 5 shorts and 4 judged DRC markers in the router's patch, and one clock-gate copy whose clock pin the tree builder had left open (t19nr-layout, t19nr-equiv). The repair stage after routing now swaps flavors for setup and adds hold buffers, but leaves design repair out, since its long-wire buffers could not be routed among the held wires (t19r3); it keeps the router's own form of every wire, joins the open clock pin, and lets a last window give its nets their old wires back when it ends with more markers than they had. Its fourth run (t19r4) swapped 1,206 flavors and added 27 hold buffers, and its whole sign-off run gave the best setup of any routed database so far: -72.4 ps at SS on 420 endpoints, -4.54 ns in all, met at TT and FF; hold at FF misses by 2.9 ps behind scan_in[4], 1,336 pins miss the slew limit, and the equivalence check passes. That run's GDS had lost 31 wire stubs, because the repair's extraction had ordered every wire again, and DRC found tens of thousands of markers with them. The fifth run (t19r5) keeps the router's form: its LVS check finds no lost stub and 3 shorts, 2 of them in the router's patch (runs/trial-19.rst). A study of trial 19's databases also found why its global-route estimate was 148 ps too kind: the stage had set the fitted layer capacitances without their resistance, which set M2, M4, M6 and M7 to no resistance at all; restored, the same estimate reads -140.5 ps against the routed -151.3 ps. Trial 20 starts from placement with that fix, a 10% slew margin at the global route stage, the scan-input buffers and the tree stage's clock-pin join; it was in its global route stage at this landing. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst).
 
 ## Targets and results
 
@@ -16,10 +16,11 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -132.4 ps, 2,628 endpoints failing, -96.45 ns (trial 18, signoff-t18nr); -45.4 ps, -4.76 ns after flavor swaps on the flow's extraction (trial 18, probe vt18); -151.3 ps, 1,783 endpoints, -46.94 ns (trial 19 before repair, t19nr-layout); -5.7 ns in all after the repair session's flavor swaps on the flow's extraction (trial 19, t19r1); -1.354 ns, 13,162 endpoints (signoff-t8); after the tree: -169.9 ps (trial 18), -54.9 ps (trial 19); after the global route stage's repair: -4.7 ps on the platform's estimate (trial 18), -2.8 ps on the fitted estimate (trial 19) | -154.6 ps, 2,683 endpoints (signoff-t18nr-eco); -154.2 ps, 2,685 endpoints with the wires over its new cells rerouted (eco-t18fix, t18fix-eco-layout) |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -132.4 ps, 2,628 endpoints failing, -96.45 ns (trial 18, signoff-t18nr); -45.4 ps, -4.76 ns after flavor swaps on the flow's extraction (trial 18, probe vt18); -151.3 ps, 1,783 endpoints, -46.94 ns (trial 19 before repair, t19nr-layout); -72.4 ps, 420 endpoints, -4.54 ns after the repair stage (trial 19, t19r4, best so far); -1.354 ns, 13,162 endpoints (signoff-t8); after the tree: -169.9 ps (trial 18), -54.9 ps (trial 19); after the global route stage's repair: -4.7 ps on the platform's estimate (trial 18), -2.8 ps on the fitted estimate (trial 19) | -154.6 ps, 2,683 endpoints (signoff-t18nr-eco); -154.2 ps, 2,685 endpoints with the wires over its new cells rerouted (eco-t18fix, t18fix-eco-layout) |
 | fabric clock at SS, setup | 500 MHz | met (signoff-t18nr) | met (signoff-t18nr-eco) |
-| hold | slack at least 0 at every corner | routed: +9.3 ps at SS, -2.5 ps at FF on 3 endpoints (trial 18, signoff-t18nr); -11.0 ps at FF on 31 endpoints (trial 19 before repair, t19nr-layout); -1.4 ps at FF after the repair session on the flow's extraction (t19r1); -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the global route stage's repair +30.3 ps at SS, +2.7 ps at FF (trial 19) | -2.5 ps at FF on the base's 3 endpoints (signoff-t18nr-eco) |
+| hold | slack at least 0 at every corner | routed: +9.3 ps at SS, -2.5 ps at FF on 3 endpoints (trial 18, signoff-t18nr); -11.0 ps at FF on 31 endpoints (trial 19 before repair, t19nr-layout); -2.9 ps at FF on 5 endpoints behind scan_in[4], -0.6 ps at TT on 1, after the repair stage (t19r4); -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the global route stage's repair +30.3 ps at SS, +2.7 ps at FF (trial 19) | -2.5 ps at FF on the base's 3 endpoints (signoff-t18nr-eco) |
 | port-register skew | at most 50 ps | 63.5 ps at SS, 58.3 ps at TT, 55.7 ps at FF, 2 of 2,108 registers over (trial 18, signoff-t18nr); 54.6 ps at SS, 2 registers over (trial 19 before repair, t19nr-layout); 149.6 ps (signoff-t8) | not reported (signoff-t18nr-eco stopped) |
+| slew and capacitance | the Liberty limits and 320 ps of slew | 535 slew misses at SS and 1 capacitance miss (trial 18, signoff-t18nr); 1,349 slew misses at SS before repair (trial 19, t19nr-layout); 1,336 slew misses at SS and no capacitance miss after the repair stage, which no longer runs design repair (t19r4) | 535 slew misses and the base's capacitance miss (eco-t18fix, t18fix-eco-layout) |
 | idle ACK latency | at most 14 cycles | 13 cycles (signoff-t18nr bench) | 13 cycles (make eco-bench) |
 | transmit throughput | 512 Gb/s | 512 Gb/s (signoff-t18nr bench) | 512.00 Gb/s (make eco-bench) |
 | read-response delay spread under load | none set, stated for the customer | 45 cycles, deviation 8.11 (bench workload run) | 51 cycles, deviation 8.72 (make eco-bench) |
@@ -31,8 +32,8 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 | SLVT share | at most 35% | 7.08% (trial 18, make check-final) | not counted |
 | static IR drop | 3% per rail | VDD 5.37% at a buffer SRAM, VSS 5.78% at two clock buffers beside a short row's end (trial 18, signoff-t18nr); trial 19's grid on trial 18's placement 2.74% and 2.57% (probe, runs/grid-trial-19.rst); not measured on trial 19's own layout, whose check stopped on the unclocked registers (t19nr-layout) | VDD 5.37%, VSS 5.78%, the base's (eco-t18fix, t18fix-eco-layout) |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (trial 18, 2,037,699 um with 29% on M6 and M7) | the same |
-| DRC | no class beyond a stock block's | no marker judged in 173 windows; 233,149 markers of 17 rules that stock blocks break too (trial 18, signoff-t18nr); 4 M4.S.2 markers judged, all in the router's patch (trial 19 before repair, t19nr-layout) | 12 corner-spacing markers on M2 and M3 where the ECO was routed, which the base does not have (eco-t18fix, t18fix-eco-layout) |
-| LVS | clean | 2 shorts to VDD and VSS, left by the detailed route (trial 18, signoff-t18nr; the kit has no LVS deck); 5 shorts between signal nets in the router's patch (trial 19 before repair, t19nr-layout) | 2 shorts, the base's (ECO built again with the wires over its new cells rerouted, run eco-t18fix, checked by t18fix-eco-lvs); 10 before that change (signoff-t18nr-eco) |
+| DRC | no class beyond a stock block's | no marker judged in 173 windows; 233,149 markers of 17 rules that stock blocks break too (trial 18, signoff-t18nr); 4 M4.S.2 markers judged, all in the router's patch (trial 19 before repair, t19nr-layout); over 47,000 judged markers where the GDS had lost wire stubs (t19r4); 10 judged markers, 6 in the router's patch and 4 corner-spacing markers in the repair windows' regions (t19r5) | 12 corner-spacing markers on M2 and M3 where the ECO was routed, which the base does not have (eco-t18fix, t18fix-eco-layout) |
+| LVS | clean | 2 shorts to VDD and VSS, left by the detailed route (trial 18, signoff-t18nr; the kit has no LVS deck); 5 shorts between signal nets in the router's patch (trial 19 before repair, t19nr-layout); 9 shorts and 31 wire stubs missing from the GDS (t19r4); 3 shorts, 2 of them in the router's patch, and no stub missing (t19r5) | 2 shorts, the base's (ECO built again with the wires over its new cells rerouted, run eco-t18fix, checked by t18fix-eco-lvs); 10 before that change (signoff-t18nr-eco) |
 | power | none set | 210.38 mW at SS on the sign-off workload (signoff-t18nr) | not recorded |
 | scan shift on the final netlist | every chain | 16 chains, 36,295 flops, no mismatch (trial 18, make scan-shift) | 16 chains, 36,303 flops, no mismatch (make eco-scan-shift; again on eco-t18fix) |
 | control outputs after reset | none unknown | 9 of 9 known (trial 18, make four-state) | not run |
@@ -51,7 +52,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit 89f2ce6 ran `.ci/run` with an empty HOME in 22.8 minutes on the idle build machine, against the aim of 20, one of commit 4b2aa51 in 31.4 minutes beside a detailed route and a routing probe, one of commit b33ed8c in 29.3 minutes beside a sign-off run, one of commit ee72355 in 34.3 minutes beside a detailed route, one of commit ee70ba2 in 33.2 minutes beside the repair stage of trial 19 and runs on the ECO database, and one of commit 6735782 in 38.8 minutes beside the same.
+It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit 89f2ce6 ran `.ci/run` with an empty HOME in 22.8 minutes on the idle build machine, against the aim of 20, one of commit 4b2aa51 in 31.4 minutes beside a detailed route and a routing probe, one of commit b33ed8c in 29.3 minutes beside a sign-off run, one of commit ee72355 in 34.3 minutes beside a detailed route, one of commit ee70ba2 in 33.2 minutes beside the repair stage of trial 19 and runs on the ECO database, one of commit 6735782 in 38.8 minutes beside the same, and one of commit 8e494dd in 38.8 minutes beside two repair-stage runs, a sign-off run and a global route.
 
 `make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation, and builds its hand-off views in build/lomami_rrp_eco/handoff/ (`make signoff-eco`). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics, with the changed nets routed again in windows as the ECO routes its own, then fill) and `final`. Detailed routing, and the reroute in the repair stage after it, run on a pinned 8 threads with jemalloc in place of glibc's allocator. Trial 8's route, on 14 threads with glibc, grew to 47.8 GB and needed a swap file added outside the repository; trial 13's, on 8 threads with glibc's arenas capped at two, reached 36.8 GB in its first round but spent most of its time waiting on the allocator.
 
@@ -72,11 +73,13 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 Every failing sign-off check has a row in signoff/pending with its figure, its cause and what has been done since.
 
-- Setup: -132.4 ps at SS on trial 18 (signoff-t18nr), 860 of the 2,628 failing endpoints clock-gate enables; the causes are traced in runs/trial-19.rst. Trial 19 carried the fixes and is the third attempt: before repair it misses by 151.3 ps in sign-off with half of trial 18's total (t19nr-layout), on a clock-gate enable behind a long-wire buffer with 237 ps of slew and on high-fanout placement buffers. The repair stage's flavor swaps took its total from -54.7 to -5.7 ns on the flow's extraction (t19r1), but that database was not signed off. The best signed-off figure is still trial 18's -132.4 ps. What limits it now is slew after routing, which design repair and flavor swaps address, and the clock-gate lead.
-- The repair stage after routing now runs to its windows' end: on trial 19 (t19r1) it repaired in 27 minutes, and six windows of one pass and two rounds took 2:18 at up to 20.6 GB and kept 9 markers. Its last window, which reroutes every net named by a marker of the detailed route or of a window, found two faults that are now fixed in the flow but not yet in a signed-off layout: the global router's incremental end had taken the wires off the 3,021 untouched nets of the flavor-swapped cells, and the tree builder had left one clock-gate copy's clock pin open (runs/trial-19.rst). With those wires held, a window's second round left more markers than its first (t19r2), so each window now takes one round and the last windows take what they keep. The stage's third run (t19r3) was in its windows at this landing. Hold at FF, slew, the router's markers and the supply shorts wait on it.
-- The scan inputs reach their chains with no buffer of their own, since buffer_ports runs before the chains are stitched; on trial 19 scan_in[4] was left unbuffered and fails sign-off's port-buffer rule. The chains now get a buffer by each scan input, which takes effect from the next placement.
-- Static IR drop: 5.37% on VDD and 5.78% on VSS on trial 18's grid (signoff-t18nr). Trial 19's grid gave 2.74% and 2.57% in a probe on trial 18's placement (runs/grid-trial-19.rst), and sign-off's DRC on trial 19's layout judged no marker of the grid; sign-off's IR check on that layout stopped on the unclocked registers.
-- Port-register skew: 63.5 ps at SS on trial 18 (signoff-t18nr) and 54.6 ps on trial 19 (t19nr-layout), each with 2 of 2,108 registers over 50 ps. The second balance of the port registers belongs to the repair stage after routing, which on t19r1 found no register early on the extracted parasitics.
-- Run time: the flow from a clean checkout to sign-off does not fit a session. Trial 19 took about 2 minutes to floorplan, 16 to place, 32 for the tree, 1:13 for the global route stage, 5:16 for the detailed route at 47.2 GB, 2:45 for the repair session and windows of the stage after routing, and 1:41 for sign-off's layout checks. `make signoff` from a clean checkout has not been run.
-- The ECO revision was built from trial 18's final database: 41 cells added, none moved, and `make eco-compare`, `make eco-scan-shift`, sign-off's frozen and equiv checks and its hand-off views pass (runs/eco-trial-18.rst). The base wires over its new scan flops are now rerouted with it (eco-t18fix); on that database sign-off's frozen, equiv, bench, coverage, crossings, grid, macros, placement and power checks pass and LVS finds only the base's 2 supply shorts (t18fix-eco, stopped before its routing, DRC, IR, slack, clocks and electrical checks ended, for memory), and its scan shift simulation and hand-off views with their port check pass. Its setup figure is still the first ECO database's -154.6 ps (signoff-t18nr-eco). The ECO has not run on trial 19. No release has been made.
+- Setup: the best signed-off figure is -72.4 ps at SS on 420 endpoints (trial 19 after the repair stage, t19r4), against -132.4 ps on trial 18 (signoff-t18nr). The worst paths are clock-gate enables behind chains of placement and long-wire buffers, at up to 237 ps of slew. Three different attempts have missed it (trials 18 and 19 and the repair stage). The global route stage's estimate had no wire resistance on four layers (runs/trial-19.rst), so its repair never saw the misses that routing then showed; trial 20 is the first build with that fixed.
+- Hold at FF: -2.9 ps on 5 endpoints behind scan_in[4] (t19r4), which has no buffer of its own: buffer_ports runs before the chains are stitched. The chains now get a buffer by each scan input, from trial 20's placement on; sign-off's port-buffer rule fails on the same port.
+- Slew: 1,336 pins over 320 ps at SS (t19r4), half of them on the scan enable's tree; the repair stage no longer runs design repair, and trial 20's global route stage repairs slew on the corrected estimate with a 10% margin.
+- Routing: the detailed route leaves a patch of about 60 markers (trial 19 at (140 to 150, 110 to 120) um), whose window in the repair stage ended worse (294 and 327 markers) and now keeps the old wires; LVS finds 3 shorts on t19r5. The detailed route takes 5:16 and 47 GB, most of it in its first three rounds.
+- Static IR drop: 5.37% on VDD and 5.78% on VSS on trial 18's grid (signoff-t18nr). Trial 19's grid gave 2.74% and 2.57% in a probe on trial 18's placement (runs/grid-trial-19.rst); sign-off's IR check on trial 19's own layout had not ended at this landing.
+- Port-register skew: 63.5 ps at SS on trial 18 (signoff-t18nr) and 54.6 ps on trial 19 before repair (t19nr-layout), each with 2 of 2,108 registers over 50 ps.
+- The window route does not see corner spacing against held wiring: the ECO database eco-t18fix has 12 such markers (runs/eco-trial-18.rst). A check with the router's own checker finds them, but rerunning passes to clear them did not converge within the machine's memory; it is not in the flow.
+- Run time: the flow from a clean checkout to sign-off does not fit a session. Trial 19 took about 2 minutes to floorplan, 16 to place, 32 for the tree, 1:13 for the global route stage, 5:16 for the detailed route at 47.2 GB, about 1:30 for the repair stage with its windows, fill and GDS (t19r5), and about 1:40 for sign-off's layout checks. `make signoff` from a clean checkout has not been run.
+- The ECO revision was built from trial 18's final database: 41 cells added, none moved, and `make eco-compare`, `make eco-scan-shift`, sign-off's frozen and equiv checks and its hand-off views pass (runs/eco-trial-18.rst); its setup is -154.2 ps (eco-t18fix). The ECO has not run on trial 19. No release has been made.
 - The rtl check passes with 215 of 111,643 compare points resting on 20,000 random cycles instead of a proof. The project's final check leaves the scan ports out of the port-register set, since scan_en reaches every scan flop.
