@@ -227,6 +227,17 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - 0 after 12 extra rounds
      - 62 router markers; 4 M4.S.2 markers judged, all in the router's patch; LVS 5 shorts in the same patch; equivalence fails on 4 unclocked registers (t19nr-layout, t19nr-equiv); t19r4: equivalence passes, LVS 9 shorts and 31 wire stubs missing from the GDS, DRC over 47,000 judged markers; t19r5: LVS 3 shorts, no stub missing
      - 81,445
+   * - trial-20
+     - a0d3ee7
+     - 32
+     - placement onward from trial 19's synthesis and floorplan, with the global route stage's resistances restored and a 10% slew margin; the global route stage stopped in its design repair with GRT-0183 (runs/trial-20.rst)
+     - 153,439 after the tree
+     - -50.8 (after the tree)
+     - -4.41 (after the tree)
+     - -1.3 after the tree's port-register balance
+     - 0 after 13 extra rounds
+     - not routed
+     - 81,445
    * - vt18, probe on trial 18's routed database
      - a0d3ee7
      - 32

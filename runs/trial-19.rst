@@ -538,7 +538,7 @@ Not run or not checked
 - t19r3's windows after the third, its fill and its sign-off: the run was not continued.
 - Sign-off's clocks, IR and routing checks on the repaired database: those of t19r4 had not ended at this record, and t19r5 ran only equiv, LVS, DRC and slack.
 - The ECO and the hand-off views on t19r5's database.
-- Trial 20 (placement onward with the corrected global-route estimate): its global route stage was in its congestion rounds at this record, after a first start was stopped for memory.
+- Trial 20 (placement onward with the corrected global-route estimate): its global route stage stopped in its design repair with GRT-0183 (runs/trial-20.rst).
 - The flavor-swap probe vt19 (stopped at -104.1 ps by the end of a session) and the t19vt sign-off run planned after it were not run again; the repair stage's setup pass does the same swaps.
 - The test_mode net's new buffers have not been timed after routing in sign-off, which holds the net at a constant.
 - The IR drop of trial 19's own grid and placement: sign-off's IR check on t19nr stopped, because its workload ran on a netlist with five unclocked registers. The figures in the Power grid section are probes on trial 18's placement.

@@ -8,7 +8,7 @@ The block is not signed off. Two revisions are built from one RTL, frozen at com
 
 The layout of record is now trial 19 after the repair stage after routing (t19r5, at commit 8e494dd); no ECO, hand-off view or whole sign-off run has been made from it yet. Sign-off's equiv, LVS, DRC and slack checks on it (run t19r5) gave: setup at SS -72.3 ps on 419 endpoints, -4.53 ns in all, met at TT and FF; hold at FF -2.8 ps on 5 endpoints behind the unbuffered scan_in[4]; equivalence passing; LVS 3 shorts between signal nets and no wire missing from the GDS; and 10 judged DRC markers, 6 of them in the patch that the detailed route left and 4 corner-spacing markers in the repair windows' regions. The whole sign-off run of the same repair (t19r4), whose GDS had lost wire stubs, adds 1,336 slew misses at SS, no capacitance miss, the port-buffer rule failing on scan_in[4], and passing bench, coverage, gatesim, crossings, mutants, placement, grid, rtl, parasitics, corners and power checks; its clocks, IR and routing checks had not ended at this landing. The previous layout of record, trial 18 without the repair stage (t18nr), keeps its whole run signoff-t18nr (SIGNOFF FAIL): setup -132.4 ps on 2,628 endpoints, hold -2.5 ps at FF, port-register skew 63.5 ps, 535 slew misses and one capacitance miss, static drop 5.37% and 5.78%, and 70 router markers with 2 supply shorts. The ECO database and both revisions' hand-off views were built from trial 18. Each miss stands in signoff/pending with its cause.
 
-Trial 19 takes the fixes that trial 18's reports called for: a clock tree and clock gates all in SLVT, a buffered test_mode net, a global-route estimate fitted to the extraction with a 50 ps setup margin, and a power grid that a probe on trial 18's placement put at 2.74% and 2.57%. It ended its tree stage at -54.9 ps (trial 18: -169.9 ps) and its global route stage at -2.8 ps, with no overflow. Its detailed route took 5:16 at 47.2 GB and left 62 markers in one small patch. Before any repair, sign-off found setup at SS missing by 151.3 ps, hold at FF by 11.0 ps, 1,349 slew misses, 5 shorts and 4 judged DRC markers in the router's patch, and one clock-gate copy whose clock pin the tree builder had left open (t19nr-layout, t19nr-equiv). The repair stage after routing now swaps flavors for setup and adds hold buffers, but leaves design repair out, since its long-wire buffers could not be routed among the held wires (t19r3); it keeps the router's own form of every wire, joins the open clock pin, and lets a last window give its nets their old wires back when it ends with more markers than they had. Its fourth run (t19r4) swapped 1,206 flavors and added 27 hold buffers, and its whole sign-off run gave the best setup of any routed database so far: -72.4 ps at SS on 420 endpoints, -4.54 ns in all, met at TT and FF; hold at FF misses by 2.9 ps behind scan_in[4], 1,336 pins miss the slew limit, and the equivalence check passes. That run's GDS had lost 31 wire stubs, because the repair's extraction had ordered every wire again, and DRC found tens of thousands of markers with them. The fifth run (t19r5) keeps the router's form: its LVS check finds no lost stub and 3 shorts, 2 of them in the router's patch (runs/trial-19.rst). A study of trial 19's databases also found why its global-route estimate was 148 ps too kind: the stage had set the fitted layer capacitances without their resistance, which set M2, M4, M6 and M7 to no resistance at all; restored, the same estimate reads -140.5 ps against the routed -151.3 ps. Trial 20 starts from placement with that fix, a 10% slew margin at the global route stage, the scan-input buffers and the tree stage's clock-pin join; it was in its global route stage at this landing. Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst).
+Trial 19 takes the fixes that trial 18's reports called for: a clock tree and clock gates all in SLVT, a buffered test_mode net, a global-route estimate fitted to the extraction with a 50 ps setup margin, and a power grid that a probe on trial 18's placement put at 2.74% and 2.57%. It ended its tree stage at -54.9 ps (trial 18: -169.9 ps) and its global route stage at -2.8 ps, with no overflow. Its detailed route took 5:16 at 47.2 GB and left 62 markers in one small patch. Before any repair, sign-off found setup at SS missing by 151.3 ps, hold at FF by 11.0 ps, 1,349 slew misses, 5 shorts and 4 judged DRC markers in the router's patch, and one clock-gate copy whose clock pin the tree builder had left open (t19nr-layout, t19nr-equiv). The repair stage after routing now swaps flavors for setup and adds hold buffers, but leaves design repair out, since its long-wire buffers could not be routed among the held wires (t19r3); it keeps the router's own form of every wire, joins the open clock pin, and lets a last window give its nets their old wires back when it ends with more markers than they had. Its fourth run (t19r4) swapped 1,206 flavors and added 27 hold buffers, and its whole sign-off run gave the best setup of any routed database so far: -72.4 ps at SS on 420 endpoints, -4.54 ns in all, met at TT and FF; hold at FF misses by 2.9 ps behind scan_in[4], 1,336 pins miss the slew limit, and the equivalence check passes. That run's GDS had lost 31 wire stubs, because the repair's extraction had ordered every wire again, and DRC found tens of thousands of markers with them. The fifth run (t19r5) keeps the router's form: its LVS check finds no lost stub and 3 shorts, 2 of them in the router's patch (runs/trial-19.rst). A study of trial 19's databases also found why its global-route estimate was 148 ps too kind: the stage had set the fitted layer capacitances without their resistance, which set M2, M4, M6 and M7 to no resistance at all; restored, the same estimate reads -140.5 ps against the routed -151.3 ps. Trial 20 started from placement with that fix, a 10% slew margin at the global route stage, the scan-input buffers and the tree stage's clock-pin join: after the tree it stood at -50.8 ps, and its global routing converged with no overflow in 40 minutes, but the stage's design repair then stopped on a router error, GRT-0183, on a net that the repair had just made (runs/trial-20.rst). Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst).
 
 ## Targets and results
 
@@ -16,9 +16,9 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -132.4 ps, 2,628 endpoints failing, -96.45 ns (trial 18, signoff-t18nr); -45.4 ps, -4.76 ns after flavor swaps on the flow's extraction (trial 18, probe vt18); -151.3 ps, 1,783 endpoints, -46.94 ns (trial 19 before repair, t19nr-layout); -72.4 ps, 420 endpoints, -4.54 ns after the repair stage (trial 19, t19r4, best so far); -1.354 ns, 13,162 endpoints (signoff-t8); after the tree: -169.9 ps (trial 18), -54.9 ps (trial 19); after the global route stage's repair: -4.7 ps on the platform's estimate (trial 18), -2.8 ps on the fitted estimate (trial 19) | -154.6 ps, 2,683 endpoints (signoff-t18nr-eco); -154.2 ps, 2,685 endpoints with the wires over its new cells rerouted (eco-t18fix, t18fix-eco-layout) |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -132.4 ps, 2,628 endpoints failing, -96.45 ns (trial 18, signoff-t18nr); -45.4 ps, -4.76 ns after flavor swaps on the flow's extraction (trial 18, probe vt18); -151.3 ps, 1,783 endpoints, -46.94 ns (trial 19 before repair, t19nr-layout); -72.3 ps, 419 endpoints, -4.53 ns after the repair stage (trial 19, t19r5, best so far; t19r4 -72.4 ps); -1.354 ns, 13,162 endpoints (signoff-t8); after the tree: -169.9 ps (trial 18), -54.9 ps (trial 19); after the global route stage's repair: -4.7 ps on the platform's estimate (trial 18), -2.8 ps on the fitted estimate (trial 19) | -154.6 ps, 2,683 endpoints (signoff-t18nr-eco); -154.2 ps, 2,685 endpoints with the wires over its new cells rerouted (eco-t18fix, t18fix-eco-layout) |
 | fabric clock at SS, setup | 500 MHz | met (signoff-t18nr) | met (signoff-t18nr-eco) |
-| hold | slack at least 0 at every corner | routed: +9.3 ps at SS, -2.5 ps at FF on 3 endpoints (trial 18, signoff-t18nr); -11.0 ps at FF on 31 endpoints (trial 19 before repair, t19nr-layout); -2.9 ps at FF on 5 endpoints behind scan_in[4], -0.6 ps at TT on 1, after the repair stage (t19r4); -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the global route stage's repair +30.3 ps at SS, +2.7 ps at FF (trial 19) | -2.5 ps at FF on the base's 3 endpoints (signoff-t18nr-eco) |
+| hold | slack at least 0 at every corner | routed: +9.3 ps at SS, -2.5 ps at FF on 3 endpoints (trial 18, signoff-t18nr); -11.0 ps at FF on 31 endpoints (trial 19 before repair, t19nr-layout); -2.8 ps at FF on 5 endpoints behind scan_in[4] after the repair stage (t19r5; t19r4 also -0.6 ps at TT); -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the global route stage's repair +30.3 ps at SS, +2.7 ps at FF (trial 19) | -2.5 ps at FF on the base's 3 endpoints (signoff-t18nr-eco) |
 | port-register skew | at most 50 ps | 63.5 ps at SS, 58.3 ps at TT, 55.7 ps at FF, 2 of 2,108 registers over (trial 18, signoff-t18nr); 54.6 ps at SS, 2 registers over (trial 19 before repair, t19nr-layout); 149.6 ps (signoff-t8) | not reported (signoff-t18nr-eco stopped) |
 | slew and capacitance | the Liberty limits and 320 ps of slew | 535 slew misses at SS and 1 capacitance miss (trial 18, signoff-t18nr); 1,349 slew misses at SS before repair (trial 19, t19nr-layout); 1,336 slew misses at SS and no capacitance miss after the repair stage, which no longer runs design repair (t19r4) | 535 slew misses and the base's capacitance miss (eco-t18fix, t18fix-eco-layout) |
 | idle ACK latency | at most 14 cycles | 13 cycles (signoff-t18nr bench) | 13 cycles (make eco-bench) |
@@ -73,8 +73,8 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 Every failing sign-off check has a row in signoff/pending with its figure, its cause and what has been done since.
 
-- Setup: the best signed-off figure is -72.4 ps at SS on 420 endpoints (trial 19 after the repair stage, t19r4), against -132.4 ps on trial 18 (signoff-t18nr). The worst paths are clock-gate enables behind chains of placement and long-wire buffers, at up to 237 ps of slew. Three different attempts have missed it (trials 18 and 19 and the repair stage). The global route stage's estimate had no wire resistance on four layers (runs/trial-19.rst), so its repair never saw the misses that routing then showed; trial 20 is the first build with that fixed.
-- Hold at FF: -2.9 ps on 5 endpoints behind scan_in[4] (t19r4), which has no buffer of its own: buffer_ports runs before the chains are stitched. The chains now get a buffer by each scan input, from trial 20's placement on; sign-off's port-buffer rule fails on the same port.
+- Setup: the best signed-off figure is -72.3 ps at SS on 419 endpoints (trial 19 after the repair stage, t19r5; -72.4 ps on 420 in t19r4's whole run), against -132.4 ps on trial 18 (signoff-t18nr). The worst paths are clock-gate enables behind chains of placement and long-wire buffers, at up to 237 ps of slew. Three different attempts have missed it (trials 18 and 19 and the repair stage). The global route stage's estimate had no wire resistance on four layers (runs/trial-19.rst), so its repair never saw the misses that routing then showed; trial 20 is the first build with that fixed, and its global route stage stopped in design repair on GRT-0183 (runs/trial-20.rst).
+- Hold at FF: -2.8 ps on 5 endpoints behind scan_in[4] (t19r5), which has no buffer of its own: buffer_ports runs before the chains are stitched. The chains now get a buffer by each scan input, from trial 20's placement on; sign-off's port-buffer rule fails on the same port.
 - Slew: 1,336 pins over 320 ps at SS (t19r4), half of them on the scan enable's tree; the repair stage no longer runs design repair, and trial 20's global route stage repairs slew on the corrected estimate with a 10% margin.
 - Routing: the detailed route leaves a patch of about 60 markers (trial 19 at (140 to 150, 110 to 120) um), whose window in the repair stage ended worse (294 and 327 markers) and now keeps the old wires; LVS finds 3 shorts on t19r5. The detailed route takes 5:16 and 47 GB, most of it in its first three rounds.
 - Static IR drop: 5.37% on VDD and 5.78% on VSS on trial 18's grid (signoff-t18nr). Trial 19's grid gave 2.74% and 2.57% in a probe on trial 18's placement (runs/grid-trial-19.rst); sign-off's IR check on trial 19's own layout had not ended at this landing.
