@@ -123,13 +123,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # The placement estimate takes about M3's resistance for every wire, and the stock router left long
 # nets on M2 to M4. Resistance-aware routing moves the critical nets' long runs up: on trial 17's tree
 # setup at SS before repair went from -372.6 ps (-881 ns TNS) to -95.1 ps (-43 ns), with no overflow.
-# Trials 18 and 19 ran it with no resistance on M2, M4, M6 and M7 (see global_route.tcl), so their
-# layer choice was resistance-aware in name only. Trial 20, with the resistances put back, took 40
-# minutes for 45% of the stage's design repair, whose incremental routes run the same choice for
-# every repaired net (trial 19: 335 s for all of it), and then stopped with GRT-0183 (heap underflow
-# in 3D maze routing) on a net that the repair had just made (runs/trial-20.rst). It is off until a
-# run shows that the router's choice and the repair's incremental routes go together.
-export ENABLE_RESISTANCE_AWARE = 0
+# It applies to the stage's routing, not to the repairs' own incremental routes (global_route.tcl).
+# Off altogether (trial 20, second start), the stage's setup repair started from -404.7 ps at SS on
+# 13,617 endpoints (runs/trial-20.rst).
+export ENABLE_RESISTANCE_AWARE = 1
 export GLOBAL_ROUTE_REPAIR_MAX_PASSES = 1
 export GLOBAL_ROUTE_SETUP_MARGIN = 50
 export GLOBAL_ROUTE_SLEW_MARGIN = 10

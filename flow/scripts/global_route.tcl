@@ -85,6 +85,24 @@ proc ::detailed_placement {args} {
   ::detailed_placement_default {*}$args
 }
 
+# REPAIRS' INCREMENTAL ROUTES
+# The repairs reroute each net that they change in the global router, with the layer choice that the
+# router last ran with; `global_route -start_incremental` alone turns the resistance-aware choice off,
+# `-end_incremental -resistance_aware` on. With the platform's resistances on every layer, trial 20's
+# design repair ran its reroutes with that choice on: 45% of the repair took 40 minutes (trial 19: 335
+# s for all of it) and it then stopped with GRT-0183, heap underflow in 3D maze routing, on a net that
+# it had just made. With the choice off for the whole stage, the repair ran to its end (1,489
+# buffers in 34 minutes), but the stage's routing without it left setup at -404.7 ps (runs/trial-20.rst).
+# The choice is therefore kept for the stage's routing and for its incremental ends, and turned off
+# for the repairs' own reroutes.
+if {[info commands ::repair_design_default] eq ""} {
+  rename ::repair_design_helper ::repair_design_default
+}
+proc ::repair_design_helper {} {
+  grt::set_resistance_aware 0
+  ::repair_design_default
+}
+
 # BOUNDED SETUP REPAIR
 # The stage's repair after global routing calls the flow's helper with no bound, and setup repair
 # after the tree of trial 8 ran 40 minutes without gaining. Its passes are bounded here.
@@ -92,5 +110,6 @@ if {[info commands ::repair_timing_unbounded] eq ""} {
   rename ::repair_timing_helper ::repair_timing_unbounded
 }
 proc ::repair_timing_helper {args} {
+  grt::set_resistance_aware 0
   ::repair_timing_unbounded -max_passes $::env(GLOBAL_ROUTE_REPAIR_MAX_PASSES) {*}$args
 }
