@@ -94,13 +94,55 @@ proc ::detailed_placement {args} {
 # it had just made. With the choice off for the whole stage, the repair ran to its end (1,489
 # buffers in 34 minutes), but the stage's routing without it left setup at -404.7 ps (runs/trial-20.rst).
 # The choice is therefore kept for the stage's routing and for its incremental ends, and turned off
-# for the repairs' own reroutes.
+# for the repairs' own reroutes. That made trial 20's design repair five times faster, but it stopped
+# with GRT-0183 on the same net at the same point (fourth start).
+#
+# A design repair that stops on GRT-0183 therefore goes on from where it stopped, up to twice: its
+# buffers so far are legalized and their nets routed again, as the flow does after the repair, and
+# the repair starts again on the new estimate. The log counts the cells that overlapped a macro when
+# it stopped, since a long-wire buffer left over a macro's blocked layers is one way for the router
+# to find no path to a pin; that cause is not proven.
+proc macro_overlaps {} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+  }
+  set overlaps 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isCore]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+      if {[$box xMax] > [$macro xMin] && [$box xMin] < [$macro xMax] &&
+          [$box yMax] > [$macro yMin] && [$box yMin] < [$macro yMax]} {
+        incr overlaps
+        break
+      }
+    }
+  }
+  return $overlaps
+}
 if {[info commands ::repair_design_default] eq ""} {
   rename ::repair_design_helper ::repair_design_default
 }
 proc ::repair_design_helper {} {
-  grt::set_resistance_aware 0
-  ::repair_design_default
+  set res_aware [expr {$::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
+  for {set attempt 1} {1} {incr attempt} {
+    grt::set_resistance_aware 0
+    if {![catch {::repair_design_default} message]} {
+      return
+    }
+    if {![string match *GRT-0183* $message] || $attempt > 2} {
+      error $message
+    }
+    utl::warn FLW 882 "global_route: design repair stopped on $message in attempt $attempt,\
+      with [macro_overlaps] cells over macros; legalizing and routing its buffers again"
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}$res_aware
+    estimate_parasitics -global_routing
+    utl::info FLW 883 "global_route: [macro_overlaps] cells over macros after legalizing"
+  }
 }
 
 # BOUNDED SETUP REPAIR
