@@ -94,14 +94,21 @@ proc ::detailed_placement {args} {
 # it had just made. With the choice off for the whole stage, the repair ran to its end (1,489
 # buffers in 34 minutes), but the stage's routing without it left setup at -404.7 ps (runs/trial-20.rst).
 # The choice is therefore kept for the stage's routing and for its incremental ends, and turned off
-# for the repairs' own reroutes. That made trial 20's design repair five times faster, but it stopped
-# with GRT-0183 on the same net at the same point (fourth start).
-#
-# A design repair that stops on GRT-0183 therefore goes on from where it stopped, up to twice: its
-# buffers so far are legalized and their nets routed again, as the flow does after the repair, and
-# the repair starts again on the new estimate. The log counts the cells that overlapped a macro when
-# it stopped, since a long-wire buffer left over a macro's blocked layers is one way for the router
-# to find no path to a pin; that cause is not proven.
+# for the setup and hold repair's own reroutes (below). Turned off for design repair too, it made
+# that repair five times faster, but it still stopped with GRT-0183 on the same net at the same point
+# (fourth start), and design repair now routes nothing.
+
+# DESIGN REPAIR ON THE ROUTED ESTIMATE, WITHOUT ROUTING ITS NEW NETS
+# The net of GRT-0183 was driven by a long-wire buffer that the repair had just put inside a context
+# SRAM, whose blockages left the router no path to the buffer's pin. The flow legalizes such
+# buffers only after the repair, but the repair routes every new net at once, and after the error
+# the router's state is broken (GRT-0229 on its next call, fifth start; runs/trial-20.rst).
+# The repair therefore keeps the global routes' parasitics of every net that it does not change and
+# estimates the nets that it makes or changes from their Steiner trees, as at placement, with no
+# routing; the flow then legalizes its buffers and routes their nets in one incremental pass. On
+# trial 19's global route database with the platform's resistances, the repair so set up found 433
+# nets over the slew limit with the 10% margin (1,121 pins over the limit itself) and inserted 397
+# buffers; on the placement estimate alone it found 77 nets (39 pins over the limit).
 proc macro_overlaps {} {
   set block [ord::get_db_block]
   set macros {}
@@ -126,23 +133,9 @@ if {[info commands ::repair_design_default] eq ""} {
   rename ::repair_design_helper ::repair_design_default
 }
 proc ::repair_design_helper {} {
-  set res_aware [expr {$::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
-  for {set attempt 1} {1} {incr attempt} {
-    grt::set_resistance_aware 0
-    if {![catch {::repair_design_default} message]} {
-      return
-    }
-    if {![string match *GRT-0183* $message] || $attempt > 2} {
-      error $message
-    }
-    utl::warn FLW 882 "global_route: design repair stopped on $message in attempt $attempt,\
-      with [macro_overlaps] cells over macros; legalizing and routing its buffers again"
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental {*}$res_aware
-    estimate_parasitics -global_routing
-    utl::info FLW 883 "global_route: [macro_overlaps] cells over macros after legalizing"
-  }
+  est::set_parasitics_src placement
+  ::repair_design_default
+  utl::info FLW 882 "global_route: design repair left [macro_overlaps] cells over macros, legalized next"
 }
 
 # BOUNDED SETUP REPAIR
