@@ -232,7 +232,7 @@ The read-response delay is counted for each read-response packet from the cycle 
 
 The change is smaller than the spread between seeds. Over the workload run with seeds 1 to 30 on each revision, the spread averaged 48.90 cycles in the base revision and 46.93 in the ECO revision, and the deviation 8.73 and 8.39 cycles. Those runs used bench builds compiled without C++ optimization from the same sources, and every one passed with 512.00 Gb/s.
 
-The ECO revision has its own sign-off configuration, signoff/lomami_rrp_eco.toml. It includes the base's limits and settings, reads the patched RTL and bench that ``make eco-src`` writes and the patched netlist of ``make eco-synth``, and freezes the ports, pins, pin order, outline, clock tree and the M8 and M9 grid against the routed base database that the ECO stage started from. The eight age registers are the only new clock-tree sinks it allows. ``make signoff`` runs it after the base revision, with the comparison of the two databases and the scan shift simulation of the ECO netlist. Its frozen and equiv checks passed on the ECO database built from trial 18's routed database (runs/eco-trial-18.rst), and its run on the ECO of trial 18's final database (signoff-t18nr-eco, stopped before its clocks, IR, DRC and routing checks) found 8 shorts on the ECO's new nets.
+The ECO revision has its own sign-off configuration, signoff/lomami_rrp_eco.toml. It includes the base's limits and settings, reads the patched RTL and bench that ``make eco-src`` writes and the patched netlist of ``make eco-synth``, and freezes the ports, pins, pin order, outline, clock tree and the M8 and M9 grid against the routed base database that the ECO stage started from. The eight age registers are the only new clock-tree sinks it allows. ``make signoff`` runs it after the base revision, with the comparison of the two databases and the scan shift simulation of the ECO netlist. Its frozen and equiv checks passed on the ECO database built from trial 18's routed database (runs/eco-trial-18.rst), and its run on the ECO of trial 18's final database (signoff-t18nr-eco, stopped before its clocks, IR, DRC and routing checks) found 8 shorts on the ECO's new nets. On trial 19's final database after the repair stage (t19r5), the ECO added 41 cells and moved none, its window routed without a marker, its scan shift simulation passed, and its frozen and equiv checks passed; its other checks have not run (run eco-t19, runs/eco-trial-19.rst).
 
 Hand-off views
 --------------
@@ -277,7 +277,7 @@ The models come from the ``func`` SDC with every ``set_driving_cell`` removed, b
 
 The models carry no derate, so the top must derate the block's arcs as it derates its own cells. Each output has one clock-to-output arc per corner, and it is the late one. Hold at the block's outputs must therefore be closed in flat timing with the netlist and SPEF, because the model can be far longer than the early path. The sign-off tool's notes ('signoff help closing', ASAP7 at 20,000 cells and more) give hold inside an ASAP7 block as 4 to 6 ps worse in flat timing than in the block alone, so the top should keep at least 6 ps of hold slack on every path into or out of the block.
 
-The figures below are from trial 18's final database, routed and filled without the repair stage after routing (t18nr, ``make handoff`` with that results folder). Clock arrival is the late arrival at the port registers' clock pins (``make check-final``, which times the slow and fast corners only), and clock-to-output is the median over all 653 output arcs of each model at the smallest load of its table (1.44 fF), the later of rise and fall.
+The figures below are from trial 19's final database after the repair stage after routing (t19r5, ``make handoff`` and ``make check-final`` with that results folder). Clock arrival is the late arrival at the port registers' clock pins (``make check-final``, which times the slow and fast corners only), and clock-to-output is the median over all 653 output arcs of each model at the smallest load of its table (1.44 fF), the later of rise and fall.
 
 .. list-table::
    :header-rows: 1
@@ -287,16 +287,16 @@ The figures below are from trial 18's final database, routed and filled without 
      - ``fabric_clk`` port registers
      - Clock-to-output, median
    * - SS
-     - 401.9 to 462.7 ps
-     - 328.6 to 359.0 ps
-     - 448 ps
+     - 382.7 to 437.4 ps
+     - 315.6 to 347.9 ps
+     - 412 ps
    * - TT
      - not measured
      - not measured
-     - 335 ps
+     - 314 ps
    * - FF
-     - 231.2 to 267.7 ps
-     - 189.6 to 205.4 ps
-     - 271 ps
+     - 225.3 to 266.6 ps
+     - 184.6 to 205.3 ps
+     - 260 ps
 
-On trial 8's database the medians were 603, 448 and 359 ps. The comparison with flat timing has not been repeated on trial 18's: against flat timing of trial 8's database at SS with the derates removed, the SS model's clock-to-output at 4 fF was 1 to 26 ps shorter than the late arrival on ``tx_tvalid``, ``req_ready`` and ``irq``, and 424 ps longer than the early arrival on ``req_ready`` (738 ps).
+On trial 18's final database (t18nr) the medians were 448, 335 and 271 ps, and the port registers' arrivals 401.9 to 462.7 ps (``core_clk``) and 328.6 to 359.0 ps (``fabric_clk``) at SS. On trial 8's database the medians were 603, 448 and 359 ps. The comparison with flat timing has not been repeated on trial 18's or trial 19's: against flat timing of trial 8's database at SS with the derates removed, the SS model's clock-to-output at 4 fF was 1 to 26 ps shorter than the late arrival on ``tx_tvalid``, ``req_ready`` and ``irq``, and 424 ps longer than the early arrival on ``req_ready`` (738 ps).

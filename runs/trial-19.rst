@@ -532,15 +532,53 @@ Last windows that end with more markers
 
 route_fixes.tcl now counts, for each of its windows, the markers that named the window's nets before, and writes them with the window list (5_2_fix_markers.txt). A last window that ends its round with more markers than that gives its nets their old wires back, from the database ahead of route_fixes.tcl, unless one of its nets changed its pins (the joined clock leaf); eco_route.tcl logs it as FLW-0956 (commit 8e494dd). On t19r4's reports the count gave 3, 1, 7 and 58 markers for the four windows, and the third holds the joined clock leaf. A test on t19r4's second last window, told that its net had no marker before, ended its round with 1 marker and gave the net its wires from trial 19's routed database, checked shape by shape.
 
+The whole sign-off run of t19r5 (t19r5w)
+----------------------------------------
+
+``signoff run signoff/lomami_rrp.toml -D results=<t19r5 results> -j 6`` started at commit ff5be44 beside the ECO, a global route and the hand-off views. After 1:30 it had reported 22 checks, each with t19r5's figures where t19r5 had run it::
+
+    PASS  size, structure, equiv, bench, coverage, gatesim, placement, grid, crossings, mutants, macros, rtl, power, parasitics, corners
+    OPEN  lvs          6 of 7 items passed    (the 3 shorts of t19r5)
+    OPEN  drc          3 of 7 items passed    (the 10 judged markers of t19r5)
+    OPEN  electrical   6 of 13 items passed   (slew: 1,336 pins at SS, 774 at TT, 721 at FF; port_buffers: scan_in[4])
+    OPEN  slack        42 of 45 items passed  (setup -72.3 ps at SS; hold -2.8 ps at FF in both modes)
+
+Its clocks, IR and routing checks then waited on the timing audit of each mode at SS, which took about 1:30 in the shift mode and was still running in the functional mode at this record (t19r4's took 1:26 and t18nr's about an hour in the shift mode). The IR check had written the drop of VDD.
+
+The router's patch
+------------------
+
+The detailed route left 61 of its 62 markers in one patch at x = 141 to 149 um, y = 113 to 115 um, the repair stage's last window made it worse, and LVS finds two of t19r5's three shorts there. A probe read trial 19's routed database (5_2_route.odb) in three OpenROAD sessions of a few minutes, outside the flow, and counted the cells in the box (139, 110) to (151, 118) um by their centres:
+
+- 580 cells fill 78% of the box's 96 um2 with 2,107 signal pins, 21 pins a square micron, where the whole die has 55% and 6. Over the box (120, 100) to (170, 130) um it is 35% and 9.
+- The box lies against the south edge of the context SRAM u_ctx_pipe.bank_g[2] (x = 127.2 to 143.9 um, from y = 119.0 um) and at the mouth of the 24 um channel between it and u_ctx_pipe.bank_g[3].
+- Among its cells are 111 OA211x2, 98 NAND2x1, 39 flops of u_order_table.pred_q and 52 BUFx10. Of the BUFx10, 51 are placement repair buffers (place71383 to place72071) on the write data of the north packet-buffer SRAM u_buffer.bank_g[1].lane_g[0], at (184.6, 161.0) um; their AOI21 drivers stand at x = 19.7 to 235.0 um, y = 16.7 to 106.1 um (median (56.5, 54.3) um), by the south bank.
+
+A fourth session read the write data of all 16 packet-buffer SRAMs in trial 19's tree-stage database (4_cts.odb), following each bit back through buffers to its first other driver. Lane k of the south bank and lane k of the north bank take their write data from the same drivers, and for lanes 0 to 5 those stand by the west edge, at medians from (24, 84) to (93, 53) um, where the payload enters; lanes 6 and 7 are driven from about (182, 116) and (203, 126) um. The north lanes 0 to 5 lie at x = 185 to 321 um, so their buses cross the die to the north row, through the channels between the context SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write data
+     - Bits more than 100 um from their SRAM
+     - Buffers on the bits
+   * - south bank, lanes 0 to 7
+     - 0, 0, 0, 48, 64, 64, 64, 64
+     - 564
+   * - north bank, lanes 0 to 7
+     - 63, then 64 on each of the others
+     - 1,282
+
+Trial 20's tree-stage database gives the same figures to within 1 um. So the patch follows from the floorplan: one 512-bit write bus that serves both rows of packet-buffer SRAMs from the west edge. Moving the north row's lanes, or the bus's drivers, is a floorplan change that the closure issue allows before the ECO starts; it was not tried.
+
 Not run or not checked
 ----------------------
 
 - t19r3's windows after the third, its fill and its sign-off: the run was not continued.
-- Sign-off's clocks, IR and routing checks on the repaired database: those of t19r4 had not ended at this record, and t19r5 ran only equiv, LVS, DRC and slack.
-- The ECO and the hand-off views on t19r5's database.
-- Trial 20 (placement onward with the corrected global-route estimate): its global route stage stopped in its design repair with GRT-0183 (runs/trial-20.rst).
+- Sign-off's clocks, IR and routing checks on t19r5: the whole run t19r5w had not reported them at this record.
+- Trial 20 (placement onward with the corrected global-route estimate): its global route stage has not yet ended; it stopped in its design repair with GRT-0183 three times, and its sixth start was running at this record (runs/trial-20.rst).
 - The flavor-swap probe vt19 (stopped at -104.1 ps by the end of a session) and the t19vt sign-off run planned after it were not run again; the repair stage's setup pass does the same swaps.
 - The test_mode net's new buffers have not been timed after routing in sign-off, which holds the net at a constant.
 - The IR drop of trial 19's own grid and placement: sign-off's IR check on t19nr stopped, because its workload ran on a netlist with five unclocked registers. The figures in the Power grid section are probes on trial 18's placement.
 - Why the tree builder left one clock-gate copy's clock pin open.
-- The scan-input buffers and the tree stage's clock-pin join have run only in tests: the first on a global placement of trial 19's floorplan, the second on the routed database.
+- The scan-input buffers and the tree stage's clock-pin join have run only in tests and in trial 20's placement and tree stages; trial 20's tree-stage database has no unbuffered input port and no open clock pin (runs/trial-20.rst).
