@@ -306,4 +306,4 @@ Not checked
 - DRC with signal routing and fill, and the front-end rules and V1 outside a 60 um window.
 - Routing. The grid takes fewer tracks in total, but the core M5 straps now come every 1.8 um and the M7 straps every 2.7 um, alternating rails. Access to the north pins on M5 and M7 and the SRAM pins in the channels is judged only at trial 19's global route.
 - Electromigration. The narrower M5 to M7 straps carry more current per width, and no current limit was checked.
-- The drop was judged on trial 18's routed placement. Trial 19 will place and build its clock tree again, so its row ends may hold other cells, and sign-off's IR check runs on its routed layout.
+- The drop was judged on trial 18's routed placement. Sign-off's IR check on trial 19's own routed and repaired layout (run t19r5w) later gave the same 2.74% on VDD and 2.57% on VSS, within the 3% limit (runs/trial-19.rst).

@@ -543,7 +543,18 @@ The whole sign-off run of t19r5 (t19r5w)
     OPEN  electrical   6 of 13 items passed   (slew: 1,336 pins at SS, 774 at TT, 721 at FF; port_buffers: scan_in[4])
     OPEN  slack        42 of 45 items passed  (setup -72.3 ps at SS; hold -2.8 ps at FF in both modes)
 
-Its clocks, IR and routing checks then waited on the timing audit of each mode at SS, which took about 1:30 in the shift mode and was still running in the functional mode at this record (t19r4's took 1:26 and t18nr's about an hour in the shift mode). The IR check had written the drop of VDD.
+Its clocks, IR and routing checks then waited on the timing audit of each mode at SS, which took about 1:30 in each mode (t19r4's took 1:26 and t18nr's about an hour in the shift mode). After 4:34 it had reported four more::
+
+    PASS  exceptions   3 of 3 items passed
+    OPEN  clocks       13 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.054631 ns (at most 0.05), u_ctx_pipe.bank_g[2].u_wbq.words[7][76]$_DFFE_PP_/CLK at 0.4348, mean 0.3802; 2 of 2108 port registers over
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    FAIL  ir           2 of 4 items passed
+            fail pending/drop/VDD: nothing fails under the pending row lomami_rrp:ir:drop/VDD: remove the row
+            fail pending/drop/VSS: nothing fails under the pending row lomami_rrp:ir:drop/VSS: remove the row
+
+The static drop on trial 19's own layout meets the 3% limit: the check's own solver logs give VDD 2.74% (17.2 mV worst, 2.8 mV on average) and VSS 2.57% (16.2 mV), with the 288 bump points of each rail, the figures that the probe with the M9 drawn as four 2 um straps had given on trial 18's placement (runs/grid-trial-19.rst). The two IR rows were taken out of signoff/pending. Port-register skew is 54.6, 52.6 and 52.8 ps at SS, TT and FF, as before repair, with the same two late registers. The routing check was still running at this record.
 
 The router's patch
 ------------------
@@ -575,10 +586,9 @@ Not run or not checked
 ----------------------
 
 - t19r3's windows after the third, its fill and its sign-off: the run was not continued.
-- Sign-off's clocks, IR and routing checks on t19r5: the whole run t19r5w had not reported them at this record.
+- Sign-off's routing check on t19r5: the whole run t19r5w had not reported it at this record.
 - Trial 20 (placement onward with the corrected global-route estimate): its global route stage has not yet ended; it stopped in its design repair with GRT-0183 three times, and its sixth start was running at this record (runs/trial-20.rst).
 - The flavor-swap probe vt19 (stopped at -104.1 ps by the end of a session) and the t19vt sign-off run planned after it were not run again; the repair stage's setup pass does the same swaps.
 - The test_mode net's new buffers have not been timed after routing in sign-off, which holds the net at a constant.
-- The IR drop of trial 19's own grid and placement: sign-off's IR check on t19nr stopped, because its workload ran on a netlist with five unclocked registers. The figures in the Power grid section are probes on trial 18's placement.
 - Why the tree builder left one clock-gate copy's clock pin open.
 - The scan-input buffers and the tree stage's clock-pin join have run only in tests and in trial 20's placement and tree stages; trial 20's tree-stage database has no unbuffered input port and no open clock pin (runs/trial-20.rst).

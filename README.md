@@ -6,7 +6,7 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions).
 
-The layout of record is trial 19 after the repair stage after routing (t19r5, at commit 8e494dd). Its whole sign-off run (t19r5w, 6 jobs) had reported 22 checks at this landing, and its clocks, IR and routing checks were still running behind the timing audit of each mode: setup at SS -72.3 ps on 419 endpoints, -4.53 ns in all, met at TT and FF; hold at FF -2.8 ps on 5 endpoints behind the unbuffered scan_in[4]; 1,336 slew misses at SS and no capacitance miss; the port-buffer rule failing on scan_in[4]; LVS 3 shorts between signal nets and no wire missing from the GDS; 10 judged DRC markers, 6 of them in the patch that the detailed route left and 4 corner-spacing markers in the repair windows' regions; and passing size, structure, equiv, bench, coverage, gatesim, placement, grid, crossings, mutants, macros, rtl, power, parasitics and corners checks. The project's own checks pass on it: final-database check (SLVT 12.52%), scan shift through all 16 chains and the four-state simulation. Both revisions' hand-off views and the ECO revision's database are now built from it (runs/eco-trial-19.rst); the ECO added 41 cells and moved none, and its sign-off run had passed frozen and equiv before it was stopped for memory. The previous layout of record, trial 18 without the repair stage (t18nr), keeps its whole run signoff-t18nr (SIGNOFF FAIL): setup -132.4 ps on 2,628 endpoints, hold -2.5 ps at FF, port-register skew 63.5 ps, 535 slew misses and one capacitance miss, static drop 5.37% and 5.78%, and 70 router markers with 2 supply shorts. Each miss stands in signoff/pending with its cause.
+The layout of record is trial 19 after the repair stage after routing (t19r5, at commit 8e494dd). Its whole sign-off run (t19r5w, 6 jobs) had reported 26 checks at this landing, and its routing check was still running: the static IR drop now meets the 3% limit on both rails (VDD 2.74%, VSS 2.57%), and port-register skew misses by 4.6 ps at SS on 2 of 2,108 registers; setup at SS -72.3 ps on 419 endpoints, -4.53 ns in all, met at TT and FF; hold at FF -2.8 ps on 5 endpoints behind the unbuffered scan_in[4]; 1,336 slew misses at SS and no capacitance miss; the port-buffer rule failing on scan_in[4]; LVS 3 shorts between signal nets and no wire missing from the GDS; 10 judged DRC markers, 6 of them in the patch that the detailed route left and 4 corner-spacing markers in the repair windows' regions; and passing size, structure, equiv, bench, coverage, gatesim, placement, grid, crossings, mutants, macros, rtl, power, parasitics, corners, exceptions, constrained and sdc checks. The project's own checks pass on it: final-database check (SLVT 12.52%), scan shift through all 16 chains and the four-state simulation. Both revisions' hand-off views and the ECO revision's database are now built from it (runs/eco-trial-19.rst); the ECO added 41 cells and moved none, and its sign-off run had passed frozen and equiv before it was stopped for memory. The previous layout of record, trial 18 without the repair stage (t18nr), keeps its whole run signoff-t18nr (SIGNOFF FAIL): setup -132.4 ps on 2,628 endpoints, hold -2.5 ps at FF, port-register skew 63.5 ps, 535 slew misses and one capacitance miss, static drop 5.37% and 5.78%, and 70 router markers with 2 supply shorts. Each miss stands in signoff/pending with its cause.
 
 Trial 19 takes the fixes that trial 18's reports called for: a clock tree and clock gates all in SLVT, a buffered test_mode net, a global-route estimate fitted to the extraction with a 50 ps setup margin, and a power grid that a probe on trial 18's placement put at 2.74% and 2.57%. It ended its tree stage at -54.9 ps (trial 18: -169.9 ps) and its global route stage at -2.8 ps, with no overflow. Its detailed route took 5:16 at 47.2 GB and left 62 markers in one small patch. Before any repair, sign-off found setup at SS missing by 151.3 ps, hold at FF by 11.0 ps, 1,349 slew misses, 5 shorts and 4 judged DRC markers in the router's patch, and one clock-gate copy whose clock pin the tree builder had left open (t19nr-layout, t19nr-equiv). The repair stage after routing now swaps flavors for setup and adds hold buffers, but leaves design repair out, since its long-wire buffers could not be routed among the held wires (t19r3); it keeps the router's own form of every wire, joins the open clock pin, and lets a last window give its nets their old wires back when it ends with more markers than they had. Its fourth run (t19r4) swapped 1,206 flavors and added 27 hold buffers, and its whole sign-off run gave the best setup of any routed database so far: -72.4 ps at SS on 420 endpoints, -4.54 ns in all, met at TT and FF; hold at FF misses by 2.9 ps behind scan_in[4], 1,336 pins miss the slew limit, and the equivalence check passes. That run's GDS had lost 31 wire stubs, because the repair's extraction had ordered every wire again, and DRC found tens of thousands of markers with them. The fifth run (t19r5) keeps the router's form: its LVS check finds no lost stub and 3 shorts, 2 of them in the router's patch (runs/trial-19.rst). A study of trial 19's databases also found why its global-route estimate was 148 ps too kind: the stage had set the fitted layer capacitances without their resistance, which set M2, M4, M6 and M7 to no resistance at all; restored, the same estimate reads -140.5 ps against the routed -151.3 ps. Trial 20 started from placement with that fix, a 10% slew margin at the global route stage, the scan-input buffers and the tree stage's clock-pin join: after the tree it stood at -50.8 ps, and its global routing converges with no overflow in about 37 minutes. Its design repair stopped on a router error, GRT-0183, because the repair had put a long-wire buffer inside a context SRAM and routed its new net at once; without the resistance-aware layer choice the stage ran through but began its setup repair at -419.9 ps. The design repair now keeps the global routes' parasitics of the nets it leaves and estimates its new nets without routing them, and the sixth start of the stage was running at this landing (runs/trial-20.rst). A probe on trial 19's routed database traced the router's patch to the packet buffer's write bus: lane k of both SRAM rows takes its write data from the same drivers, by the west edge for lanes 0 to 5, so the north row's buses cross the die with 1,282 long-wire buffers, 51 of them in the patch at the mouth of a channel between context SRAMs (runs/trial-19.rst). Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst).
 
@@ -19,7 +19,7 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 | core clock at SS, setup | 1.0 GHz, WNS at least 0 | routed: WNS -132.4 ps, 2,628 endpoints failing, -96.45 ns (trial 18, signoff-t18nr); -45.4 ps, -4.76 ns after flavor swaps on the flow's extraction (trial 18, probe vt18); -151.3 ps, 1,783 endpoints, -46.94 ns (trial 19 before repair, t19nr-layout); -72.3 ps, 419 endpoints, -4.53 ns after the repair stage (trial 19, t19r5, best so far; t19r4 -72.4 ps); -1.354 ns, 13,162 endpoints (signoff-t8); after the tree: -169.9 ps (trial 18), -54.9 ps (trial 19); after the global route stage's repair: -4.7 ps on the platform's estimate (trial 18), -2.8 ps on the fitted estimate (trial 19) | -154.6 ps, 2,683 endpoints (signoff-t18nr-eco); -154.2 ps, 2,685 endpoints with the wires over its new cells rerouted (eco-t18fix, t18fix-eco-layout) |
 | fabric clock at SS, setup | 500 MHz | met (signoff-t18nr) | met (signoff-t18nr-eco) |
 | hold | slack at least 0 at every corner | routed: +9.3 ps at SS, -2.5 ps at FF on 3 endpoints (trial 18, signoff-t18nr); -11.0 ps at FF on 31 endpoints (trial 19 before repair, t19nr-layout); -2.8 ps at FF on 5 endpoints behind scan_in[4] after the repair stage (t19r5; t19r4 also -0.6 ps at TT); -0.305 ns at SS, -0.170 ns at FF (signoff-t8); after the global route stage's repair +30.3 ps at SS, +2.7 ps at FF (trial 19) | -2.5 ps at FF on the base's 3 endpoints (signoff-t18nr-eco) |
-| port-register skew | at most 50 ps | 63.5 ps at SS, 58.3 ps at TT, 55.7 ps at FF, 2 of 2,108 registers over (trial 18, signoff-t18nr); 54.6 ps at SS, 2 registers over (trial 19 before repair, t19nr-layout); 149.6 ps (signoff-t8) | not reported (signoff-t18nr-eco stopped) |
+| port-register skew | at most 50 ps | 54.6 ps at SS, 52.6 ps at TT, 52.8 ps at FF, 2 of 2,108 registers over (t19r5w; the same before repair, t19nr-layout); 63.5 ps at SS (trial 18, signoff-t18nr); 149.6 ps (signoff-t8) | not reported (signoff-t18nr-eco stopped) |
 | slew and capacitance | the Liberty limits and 320 ps of slew | 535 slew misses at SS and 1 capacitance miss (trial 18, signoff-t18nr); 1,349 slew misses at SS before repair (trial 19, t19nr-layout); 1,336 slew misses at SS and no capacitance miss after the repair stage, which no longer runs design repair (t19r4) | 535 slew misses and the base's capacitance miss (eco-t18fix, t18fix-eco-layout) |
 | idle ACK latency | at most 14 cycles | 13 cycles (signoff-t18nr bench) | 13 cycles (make eco-bench) |
 | transmit throughput | 512 Gb/s | 512 Gb/s (signoff-t18nr bench) | 512.00 Gb/s (make eco-bench) |
@@ -30,7 +30,7 @@ Figures name the run that made them. "signoff-t8" is the whole sign-off run on t
 | die outline | 82,756 to 82,758 um2 | 82,756.8 um2, 405.432 x 204.12 um (signoff-t18nr) | the same outline |
 | starting utilization | 52% | 51.94% (t19r5 and trial 18, make check-final) | the same |
 | SLVT share | at most 35% | 12.52% after the repair stage (t19r5, make check-final); 7.08% (trial 18) | not counted |
-| static IR drop | 3% per rail | VDD 5.37% at a buffer SRAM, VSS 5.78% at two clock buffers beside a short row's end (trial 18, signoff-t18nr); trial 19's grid on trial 18's placement 2.74% and 2.57% (probe, runs/grid-trial-19.rst); not measured on trial 19's own layout, whose check stopped on the unclocked registers (t19nr-layout) | VDD 5.37%, VSS 5.78%, the base's (eco-t18fix, t18fix-eco-layout) |
+| static IR drop | 3% per rail | met: VDD 2.74% (17.2 mV), VSS 2.57% (16.2 mV) (trial 19 after the repair stage, t19r5w); VDD 5.37%, VSS 5.78% on trial 18's grid (signoff-t18nr) | VDD 5.37%, VSS 5.78%, the base's (eco-t18fix, t18fix-eco-layout) |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (trial 18, 2,037,699 um with 29% on M6 and M7) | the same |
 | DRC | no class beyond a stock block's | no marker judged in 173 windows; 233,149 markers of 17 rules that stock blocks break too (trial 18, signoff-t18nr); 4 M4.S.2 markers judged, all in the router's patch (trial 19 before repair, t19nr-layout); over 47,000 judged markers where the GDS had lost wire stubs (t19r4); 10 judged markers, 6 in the router's patch and 4 corner-spacing markers in the repair windows' regions (t19r5) | 12 corner-spacing markers on M2 and M3 where the ECO was routed, which the base does not have (eco-t18fix, t18fix-eco-layout) |
 | LVS | clean | 2 shorts to VDD and VSS, left by the detailed route (trial 18, signoff-t18nr; the kit has no LVS deck); 5 shorts between signal nets in the router's patch (trial 19 before repair, t19nr-layout); 9 shorts and 31 wire stubs missing from the GDS (t19r4); 3 shorts, 2 of them in the router's patch, and no stub missing (t19r5) | 2 shorts, the base's (ECO built again with the wires over its new cells rerouted, run eco-t18fix, checked by t18fix-eco-lvs); 10 before that change (signoff-t18nr-eco) |
@@ -77,8 +77,7 @@ Every failing sign-off check has a row in signoff/pending with its figure, its c
 - Hold at FF: -2.8 ps on 5 endpoints behind scan_in[4] (t19r5), which has no buffer of its own: buffer_ports runs before the chains are stitched. The chains now get a buffer by each scan input, from trial 20's placement on; sign-off's port-buffer rule fails on the same port.
 - Slew: 1,336 pins over 320 ps at SS (t19r5w), half of them on the scan enable's tree; the repair stage no longer runs design repair, and trial 20's global route stage repairs slew on the corrected estimate with a 10% margin.
 - Routing: the detailed route leaves a patch of about 60 markers (trial 19 at (140 to 150, 110 to 120) um), whose window in the repair stage ended worse (294 and 327 markers) and now keeps the old wires; LVS finds 3 shorts on t19r5. The patch lies at the mouth of the channel between two context SRAMs, where 51 long-wire buffers of the north packet-buffer SRAMs' write bus stand among 78% cell density and 21 pins a square micron (runs/trial-19.rst); moving that bus or those SRAMs is a floorplan change that has not been tried. The detailed route takes 5:16 and peaks at 46 to 47 GB in its first three rounds at 8 threads, which leaves no memory to spare; its later rounds run at about 5.5 GB, most of them on one thread.
-- Static IR drop: 5.37% on VDD and 5.78% on VSS on trial 18's grid (signoff-t18nr). Trial 19's grid gave 2.74% and 2.57% in a probe on trial 18's placement (runs/grid-trial-19.rst); sign-off's IR check on trial 19's own layout (t19r5w) had not ended at this landing.
-- Port-register skew: 63.5 ps at SS on trial 18 (signoff-t18nr) and 54.6 ps on trial 19 before repair (t19nr-layout), each with 2 of 2,108 registers over 50 ps.
+- Port-register skew: 54.6 ps at SS on t19r5 (t19r5w), as before repair, with 2 of 2,108 registers over 50 ps, both late; 63.5 ps on trial 18 (signoff-t18nr).
 - The window route does not see corner spacing against held wiring: the ECO database eco-t18fix has 12 such markers (runs/eco-trial-18.rst). A check with the router's own checker finds them, but rerunning passes to clear them did not converge within the machine's memory; it is not in the flow.
 - Run time: the flow from a clean checkout to sign-off does not fit a session. Trial 19 took about 2 minutes to floorplan, 16 to place, 32 for the tree, 1:13 for the global route stage, 5:16 for the detailed route at 47.2 GB, about 1:30 for the repair stage with its windows, fill and GDS (t19r5), and about 1:40 for sign-off's layout checks. `make signoff` from a clean checkout has not been run.
 - The ECO revision was built from trial 19's final database (eco-t19): 41 cells added, none moved, its window routed without a marker in one pass of three rounds, and `make eco-compare`, `make eco-scan-shift`, its hand-off views and sign-off's frozen and equiv checks pass (runs/eco-trial-19.rst). Its whole sign-off run was stopped twice for memory and has not been made; on trial 18's final database the ECO's setup was -154.2 ps (eco-t18fix). No release has been made.
