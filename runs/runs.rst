@@ -219,13 +219,13 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - trial-19
      - a0d3ee7
      - 32
-     - GDS without the repair stage (t19nr) and sign-off's layout checks (t19nr-layout, t19nr-equiv); the repair stage's first run (t19r1) stopped at its last window on 3,021 nets left open, its second (t19r2) was stopped after one window, its third (t19r3) after three; its fourth (t19r4, without design repair) went to GDS and its whole sign-off run, whose GDS had lost 31 wire stubs; its fifth (t19r5, the router's wire form kept) went to GDS and sign-off's equiv, LVS, DRC and slack checks
+     - GDS without the repair stage (t19nr) and sign-off's layout checks (t19nr-layout, t19nr-equiv); the repair stage's first run (t19r1) stopped at its last window on 3,021 nets left open, its second (t19r2) was stopped after one window, its third (t19r3) after three; its fourth (t19r4, without design repair) went to GDS and its whole sign-off run, whose GDS had lost 31 wire stubs; its fifth (t19r5, the router's wire form kept) went to GDS, sign-off's equiv, LVS, DRC and slack checks and its whole run (t19r5w: 26 checks reported at this record, static IR met at 2.74% and 2.57%, routing still running), the ECO (eco-t19) and both revisions' hand-off views
      - 153,450 after the tree, 153,952 after global route and detailed route, 154,170 after the repair session (t19r1), 153,979 after the repair session without design repair (t19r4, t19r5)
-     - -54.9 (after the tree), -2.8 (global-route parasitics, fitted), -151.3 (routed, t19nr-layout), -104.3 after the repair session on the test_mode net, which sign-off does not time (t19r1, the session's extraction), -72.4 (t19r4)
-     - -3.8 (after the tree), -0.003 (global route), -46.94 (routed, t19nr-layout), -5.70 after the repair session (t19r1), -4.54 (t19r4)
-     - -1.7 after the tree; +30.3 at SS, +2.7 at FF after global route; -11.0 at FF routed (t19nr-layout); -1.4 at FF after the repair session (t19r1); -2.9 at FF (t19r4)
+     - -54.9 (after the tree), -2.8 (global-route parasitics, fitted), -151.3 (routed, t19nr-layout), -104.3 after the repair session on the test_mode net, which sign-off does not time (t19r1, the session's extraction), -72.4 (t19r4), -72.3 (t19r5, t19r5w)
+     - -3.8 (after the tree), -0.003 (global route), -46.94 (routed, t19nr-layout), -5.70 after the repair session (t19r1), -4.54 (t19r4), -4.53 (t19r5)
+     - -1.7 after the tree; +30.3 at SS, +2.7 at FF after global route; -11.0 at FF routed (t19nr-layout); -1.4 at FF after the repair session (t19r1); -2.9 at FF (t19r4); -2.8 at FF (t19r5)
      - 0 after 12 extra rounds
-     - 62 router markers; 4 M4.S.2 markers judged, all in the router's patch; LVS 5 shorts in the same patch; equivalence fails on 4 unclocked registers (t19nr-layout, t19nr-equiv); t19r4: equivalence passes, LVS 9 shorts and 31 wire stubs missing from the GDS, DRC over 47,000 judged markers; t19r5: LVS 3 shorts, no stub missing
+     - 62 router markers; 4 M4.S.2 markers judged, all in the router's patch; LVS 5 shorts in the same patch; equivalence fails on 4 unclocked registers (t19nr-layout, t19nr-equiv); t19r4: equivalence passes, LVS 9 shorts and 31 wire stubs missing from the GDS, DRC over 47,000 judged markers; t19r5: LVS 3 shorts, no stub missing, 10 judged DRC markers
      - 81,445
    * - trial-20
      - a0d3ee7
