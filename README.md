@@ -52,7 +52,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit 89f2ce6 ran `.ci/run` with an empty HOME in 22.8 minutes on the idle build machine, against the aim of 20, one of commit 4b2aa51 in 31.4 minutes beside a detailed route and a routing probe, one of commit b33ed8c in 29.3 minutes beside a sign-off run, one of commit ee72355 in 34.3 minutes beside a detailed route, one of commit ee70ba2 in 33.2 minutes beside the repair stage of trial 19 and runs on the ECO database, one of commit 6735782 in 38.8 minutes beside the same, and one of commit 8e494dd in 38.8 minutes beside two repair-stage runs, a sign-off run and a global route.
+It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit 89f2ce6 ran `.ci/run` with an empty HOME in 22.8 minutes on the idle build machine, against the aim of 20, one of commit 4b2aa51 in 31.4 minutes beside a detailed route and a routing probe, one of commit b33ed8c in 29.3 minutes beside a sign-off run, one of commit ee72355 in 34.3 minutes beside a detailed route, one of commit ee70ba2 in 33.2 minutes beside the repair stage of trial 19 and runs on the ECO database, one of commit 6735782 in 38.8 minutes beside the same, one of commit 8e494dd in 38.8 minutes beside two repair-stage runs, a sign-off run and a global route, and one of commit dd1a882 in 36.8 minutes beside a sign-off run and a global route.
 
 `make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation, and builds its hand-off views in build/lomami_rrp_eco/handoff/ (`make signoff-eco`). It has not yet been run from a clean checkout. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics, with the changed nets routed again in windows as the ECO routes its own, then fill) and `final`. Detailed routing, and the reroute in the repair stage after it, run on a pinned 8 threads with jemalloc in place of glibc's allocator. Trial 8's route, on 14 threads with glibc, grew to 47.8 GB and needed a swap file added outside the repository; trial 13's, on 8 threads with glibc's arenas capped at two, reached 36.8 GB in its first round but spent most of its time waiting on the allocator.
 
