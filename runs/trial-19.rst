@@ -554,7 +554,17 @@ Its clocks, IR and routing checks then waited on the timing audit of each mode a
             fail pending/drop/VDD: nothing fails under the pending row lomami_rrp:ir:drop/VDD: remove the row
             fail pending/drop/VSS: nothing fails under the pending row lomami_rrp:ir:drop/VSS: remove the row
 
-The static drop on trial 19's own layout meets the 3% limit: the check's own solver logs give VDD 2.74% (17.2 mV worst, 2.8 mV on average) and VSS 2.57% (16.2 mV), with the 288 bump points of each rail, the figures that the probe with the M9 drawn as four 2 um straps had given on trial 18's placement (runs/grid-trial-19.rst). The two IR rows were taken out of signoff/pending. Port-register skew is 54.6, 52.6 and 52.8 ps at SS, TT and FF, as before repair, with the same two late registers. The routing check was still running at this record.
+The static drop on trial 19's own layout meets the 3% limit: the check's own solver logs give VDD 2.74% (17.2 mV worst, 2.8 mV on average) and VSS 2.57% (16.2 mV), with the 288 bump points of each rail, the figures that the probe with the M9 drawn as four 2 um straps had given on trial 18's placement (runs/grid-trial-19.rst). The two IR rows were taken out of signoff/pending. Port-register skew is 54.6, 52.6 and 52.8 ps at SS, TT and FF, as before repair, with the same two late registers.
+
+The run ended after 5:10:28, with 20.1 GB in its largest process::
+
+    OPEN  routing      4 of 27 items passed, 18577 s
+    FAIL  record       17 of 19 items passed
+            fail power_mw: 217.97, recorded as 210.38 (within 4.21)
+            fail setup_slack_ns: -0.072286, recorded as -0.13238 (within 0.02)
+    SIGNOFF FAIL lomami_rrp (not signed off): 21 passed; failed: ir, record; open: routing, drc, lvs, slack, clocks, electrical
+
+The routing check finds no open net among 150,318 and 134 markers of the technology LEF's rules: 53 end-of-line keep-out, 40 shorts, 17 corner spacing, 8 cut shorts, 7 metal spacing, 6 end-of-line spacing and 2 V5 cut spacing markers. 106 of them lie inside (139, 109) to (151, 118) um, the router's patch; of the other 28, 14 are corner-spacing markers and 3 are shorts, at (20.6, 87.9) um, where repair window 4 kept its marker, and at (131 to 135, 96) um. The record check compares the run's figures with runs/signoff.csv, which still holds trial 18's power and setup slack; a run with ``--record`` over the power and slack checks renews them, and was not made.
 
 The router's patch
 ------------------
@@ -586,7 +596,7 @@ Not run or not checked
 ----------------------
 
 - t19r3's windows after the third, its fill and its sign-off: the run was not continued.
-- Sign-off's routing check on t19r5: the whole run t19r5w had not reported it at this record.
+- The figures of runs/signoff.csv were not renewed from t19r5 (``signoff run --record``), so the record check fails on power and setup slack.
 - Trial 20 (placement onward with the corrected global-route estimate): its global route stage has not yet ended; it stopped in its design repair with GRT-0183 three times, and its sixth start was running at this record (runs/trial-20.rst).
 - The flavor-swap probe vt19 (stopped at -104.1 ps by the end of a session) and the t19vt sign-off run planned after it were not run again; the repair stage's setup pass does the same swaps.
 - The test_mode net's new buffers have not been timed after routing in sign-off, which holds the net at a constant.

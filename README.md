@@ -6,7 +6,7 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 The block is not signed off. Two revisions are built from one RTL, frozen at commit c72cac1 and changed since only where a sign-off miss called for it: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions).
 
-The layout of record is trial 19 after the repair stage after routing (t19r5, at commit 8e494dd). Its whole sign-off run (t19r5w, 6 jobs) had reported 26 checks at this landing, and its routing check was still running: the static IR drop now meets the 3% limit on both rails (VDD 2.74%, VSS 2.57%), and port-register skew misses by 4.6 ps at SS on 2 of 2,108 registers; setup at SS -72.3 ps on 419 endpoints, -4.53 ns in all, met at TT and FF; hold at FF -2.8 ps on 5 endpoints behind the unbuffered scan_in[4]; 1,336 slew misses at SS and no capacitance miss; the port-buffer rule failing on scan_in[4]; LVS 3 shorts between signal nets and no wire missing from the GDS; 10 judged DRC markers, 6 of them in the patch that the detailed route left and 4 corner-spacing markers in the repair windows' regions; and passing size, structure, equiv, bench, coverage, gatesim, placement, grid, crossings, mutants, macros, rtl, power, parasitics, corners, exceptions, constrained and sdc checks. The project's own checks pass on it: final-database check (SLVT 12.52%), scan shift through all 16 chains and the four-state simulation. Both revisions' hand-off views and the ECO revision's database are now built from it (runs/eco-trial-19.rst); the ECO added 41 cells and moved none, and its sign-off run had passed frozen and equiv before it was stopped for memory. The previous layout of record, trial 18 without the repair stage (t18nr), keeps its whole run signoff-t18nr (SIGNOFF FAIL): setup -132.4 ps on 2,628 endpoints, hold -2.5 ps at FF, port-register skew 63.5 ps, 535 slew misses and one capacitance miss, static drop 5.37% and 5.78%, and 70 router markers with 2 supply shorts. Each miss stands in signoff/pending with its cause.
+The layout of record is trial 19 after the repair stage after routing (t19r5, at commit 8e494dd). Its whole sign-off run (t19r5w, 6 jobs, 5:10) ended SIGNOFF FAIL with 21 checks passed: the static IR drop now meets the 3% limit on both rails (VDD 2.74%, VSS 2.57%), and the ir check failed only because its pending rows were still in place; the record check fails because runs/signoff.csv still holds trial 18's power and setup figures; routing finds no open net and 134 rule markers with 24 shorts, 106 of the markers in the router's patch; port-register skew misses by 4.6 ps at SS on 2 of 2,108 registers; setup at SS -72.3 ps on 419 endpoints, -4.53 ns in all, met at TT and FF; hold at FF -2.8 ps on 5 endpoints behind the unbuffered scan_in[4]; 1,336 slew misses at SS and no capacitance miss; the port-buffer rule failing on scan_in[4]; LVS 3 shorts between signal nets and no wire missing from the GDS; 10 judged DRC markers, 6 of them in the patch that the detailed route left and 4 corner-spacing markers in the repair windows' regions; and passing size, structure, equiv, bench, coverage, gatesim, placement, grid, crossings, mutants, macros, rtl, power, parasitics, corners, exceptions, constrained and sdc checks. The project's own checks pass on it: final-database check (SLVT 12.52%), scan shift through all 16 chains and the four-state simulation. Both revisions' hand-off views and the ECO revision's database are now built from it (runs/eco-trial-19.rst); the ECO added 41 cells and moved none, and its sign-off run had passed frozen and equiv before it was stopped for memory. The previous layout of record, trial 18 without the repair stage (t18nr), keeps its whole run signoff-t18nr (SIGNOFF FAIL): setup -132.4 ps on 2,628 endpoints, hold -2.5 ps at FF, port-register skew 63.5 ps, 535 slew misses and one capacitance miss, static drop 5.37% and 5.78%, and 70 router markers with 2 supply shorts. Each miss stands in signoff/pending with its cause.
 
 Trial 19 takes the fixes that trial 18's reports called for: a clock tree and clock gates all in SLVT, a buffered test_mode net, a global-route estimate fitted to the extraction with a 50 ps setup margin, and a power grid that a probe on trial 18's placement put at 2.74% and 2.57%. It ended its tree stage at -54.9 ps (trial 18: -169.9 ps) and its global route stage at -2.8 ps, with no overflow. Its detailed route took 5:16 at 47.2 GB and left 62 markers in one small patch. Before any repair, sign-off found setup at SS missing by 151.3 ps, hold at FF by 11.0 ps, 1,349 slew misses, 5 shorts and 4 judged DRC markers in the router's patch, and one clock-gate copy whose clock pin the tree builder had left open (t19nr-layout, t19nr-equiv). The repair stage after routing now swaps flavors for setup and adds hold buffers, but leaves design repair out, since its long-wire buffers could not be routed among the held wires (t19r3); it keeps the router's own form of every wire, joins the open clock pin, and lets a last window give its nets their old wires back when it ends with more markers than they had. Its fourth run (t19r4) swapped 1,206 flavors and added 27 hold buffers, and its whole sign-off run gave the best setup of any routed database so far: -72.4 ps at SS on 420 endpoints, -4.54 ns in all, met at TT and FF; hold at FF misses by 2.9 ps behind scan_in[4], 1,336 pins miss the slew limit, and the equivalence check passes. That run's GDS had lost 31 wire stubs, because the repair's extraction had ordered every wire again, and DRC found tens of thousands of markers with them. The fifth run (t19r5) keeps the router's form: its LVS check finds no lost stub and 3 shorts, 2 of them in the router's patch (runs/trial-19.rst). A study of trial 19's databases also found why its global-route estimate was 148 ps too kind: the stage had set the fitted layer capacitances without their resistance, which set M2, M4, M6 and M7 to no resistance at all; restored, the same estimate reads -140.5 ps against the routed -151.3 ps. Trial 20 started from placement with that fix, a 10% slew margin at the global route stage, the scan-input buffers and the tree stage's clock-pin join: after the tree it stood at -50.8 ps, and its global routing converges with no overflow in about 37 minutes. Its design repair stopped on a router error, GRT-0183, because the repair had put a long-wire buffer inside a context SRAM and routed its new net at once; without the resistance-aware layer choice the stage ran through but began its setup repair at -419.9 ps. The design repair now keeps the global routes' parasitics of the nets it leaves and estimates its new nets without routing them, and the sixth start of the stage was running at this landing (runs/trial-20.rst). A probe on trial 19's routed database traced the router's patch to the packet buffer's write bus: lane k of both SRAM rows takes its write data from the same drivers, by the west edge for lanes 0 to 5, so the north row's buses cross the die with 1,282 buffers, 51 of them in the patch at the mouth of a channel between context SRAMs (runs/trial-19.rst). Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst).
 
@@ -76,9 +76,10 @@ Every failing sign-off check has a row in signoff/pending with its figure, its c
 - Setup: the best signed-off figure is -72.3 ps at SS on 419 endpoints (trial 19 after the repair stage, t19r5; -72.4 ps on 420 in t19r4's whole run), against -132.4 ps on trial 18 (signoff-t18nr). The worst paths are clock-gate enables behind chains of placement and long-wire buffers, at up to 237 ps of slew. Three different attempts have missed it (trials 18 and 19 and the repair stage). The global route stage's estimate had no wire resistance on four layers (runs/trial-19.rst), so its repair never saw the misses that routing then showed; trial 20 is the first build with that fixed, and its global route stage has not yet ended: its design repair stopped on GRT-0183 at a long-wire buffer inside a context SRAM, and now routes none of its new nets (runs/trial-20.rst).
 - Hold at FF: -2.8 ps on 5 endpoints behind scan_in[4] (t19r5), which has no buffer of its own: buffer_ports runs before the chains are stitched. The chains now get a buffer by each scan input, from trial 20's placement on; sign-off's port-buffer rule fails on the same port.
 - Slew: 1,336 pins over 320 ps at SS (t19r5w), half of them on the scan enable's tree; the repair stage no longer runs design repair, and trial 20's global route stage repairs slew on the corrected estimate with a 10% margin.
-- Routing: the detailed route leaves a patch of about 60 markers (trial 19 at (140 to 150, 110 to 120) um), whose window in the repair stage ended worse (294 and 327 markers) and now keeps the old wires; LVS finds 3 shorts on t19r5. The patch lies at the mouth of the channel between two context SRAMs, where 51 long-wire buffers of the north packet-buffer SRAMs' write bus stand among 78% cell density and 21 pins a square micron (runs/trial-19.rst); moving that bus or those SRAMs is a floorplan change that has not been tried. The detailed route takes 5:16 and peaks at 46 to 47 GB in its first three rounds at 8 threads, which leaves no memory to spare; its later rounds run at about 5.5 GB, most of them on one thread.
+- Routing: the detailed route leaves a patch of about 60 markers (trial 19 at (140 to 150, 110 to 120) um), whose window in the repair stage ended worse (294 and 327 markers) and now keeps the old wires; on t19r5 sign-off's routing check finds 134 rule markers, 106 of them in the patch, and LVS 3 shorts (t19r5w). The patch lies at the mouth of the channel between two context SRAMs, where 51 long-wire buffers of the north packet-buffer SRAMs' write bus stand among 78% cell density and 21 pins a square micron (runs/trial-19.rst); moving that bus or those SRAMs is a floorplan change that has not been tried. The detailed route takes 5:16 and peaks at 46 to 47 GB in its first three rounds at 8 threads, which leaves no memory to spare; its later rounds run at about 5.5 GB, most of them on one thread.
 - Port-register skew: 54.6 ps at SS on t19r5 (t19r5w), as before repair, with 2 of 2,108 registers over 50 ps, both late; 63.5 ps on trial 18 (signoff-t18nr).
 - The window route does not see corner spacing against held wiring: the ECO database eco-t18fix has 12 such markers (runs/eco-trial-18.rst). A check with the router's own checker finds them, but rerunning passes to clear them did not converge within the machine's memory; it is not in the flow.
 - Run time: the flow from a clean checkout to sign-off does not fit a session. Trial 19 took about 2 minutes to floorplan, 16 to place, 32 for the tree, 1:13 for the global route stage, 5:16 for the detailed route at 47.2 GB, about 1:30 for the repair stage with its windows, fill and GDS (t19r5), and about 1:40 for sign-off's layout checks. `make signoff` from a clean checkout has not been run.
+- runs/signoff.csv still holds trial 18's power and setup figures, so sign-off's record check fails on t19r5 until a run with `--record` renews them.
 - The ECO revision was built from trial 19's final database (eco-t19): 41 cells added, none moved, its window routed without a marker in one pass of three rounds, and `make eco-compare`, `make eco-scan-shift`, its hand-off views and sign-off's frozen and equiv checks pass (runs/eco-trial-19.rst). Its whole sign-off run was stopped twice for memory and has not been made; on trial 18's final database the ECO's setup was -154.2 ps (eco-t18fix). No release has been made.
 - The rtl check passes with 215 of 111,643 compare points resting on 20,000 random cycles instead of a proof. The project's final check leaves the scan ports out of the port-register set, since scan_en reaches every scan flop.
