@@ -132,10 +132,20 @@ proc macro_overlaps {} {
 if {[info commands ::repair_design_default] eq ""} {
   rename ::repair_design_helper ::repair_design_default
 }
+# The global router learns of the nets that the repair makes only while it is in incremental mode:
+# in trial 20's sixth start the repair ran outside it, and the legalization after it crashed in the
+# router's callback for a moved cell whose net it did not know (signal 11 in addDirtyNet). The repair
+# therefore runs inside an incremental round of its own, which legalizes its buffers and routes their
+# nets, as an ECO round does; the flow's own round after it then finds nothing to do.
 proc ::repair_design_helper {} {
+  set res_aware [expr {$::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
   est::set_parasitics_src placement
+  global_route -start_incremental
   ::repair_design_default
   utl::info FLW 882 "global_route: design repair left [macro_overlaps] cells over macros, legalized next"
+  detailed_placement
+  global_route -end_incremental {*}$res_aware
+  utl::info FLW 883 "global_route: [macro_overlaps] cells over macros after legalizing"
 }
 
 # BOUNDED SETUP REPAIR
