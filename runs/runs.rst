@@ -230,7 +230,7 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - trial-20
      - a0d3ee7
      - 32
-     - placement onward from trial 19's synthesis and floorplan, with the global route stage's resistances restored and a 10% slew margin; the global route stage stopped in its design repair with GRT-0183 at a long-wire buffer inside a context SRAM (second, fourth and fifth starts), and without the resistance-aware layer choice reached setup repair at -419.9 ps (third start, t20c); its sixth start (t20f), whose design repair routes nothing, had not ended at this record (runs/trial-20.rst)
+     - placement onward from trial 19's synthesis and floorplan, with the global route stage's resistances restored and a 10% slew margin; the global route stage stopped in its design repair with GRT-0183 at a long-wire buffer inside a context SRAM (second, fourth and fifth starts), and without the resistance-aware layer choice reached setup repair at -419.9 ps (third start, t20c); its sixth start (t20f), whose design repair routes nothing, found 637 nets over the slew limit and crashed in the legalization after it, and its seventh (t20g), with the repair in an incremental round of its own, had not ended at this record (runs/trial-20.rst)
      - 153,439 after the tree
      - -50.8 (after the tree); -419.9 at the start of the global route stage's setup repair without the resistance-aware choice (t20c)
      - -4.41 (after the tree); -675.7 (t20c)

@@ -123,7 +123,23 @@ A probe checked the set-up on trial 19's global route database, in two OpenROAD 
      - 39
      - 77 nets found, 149 buffers
 
-So a repair on the placement estimate alone would miss most of what routing shows, while the mixed set-up sees the global routes' slews. The sixth start (run t20f) runs the stage with it; it had not reached its design repair at this record.
+So a repair on the placement estimate alone would miss most of what routing shows, while the mixed set-up sees the global routes' slews.
+
+The sixth start (run t20f) ran the stage with it: pin access 23:00, global routing 36:59 with no overflow, and a design repair of 74 s that found 637 nets over the slew limit with the margin and 3 over the capacitance limit, inserted 532 buffers and resized 74 cells, with no router error. It left 143 cells over macros. The legalization after it then crashed::
+
+   [INFO FLW-0882] global_route: design repair left 143 cells over macros, legalized next
+   global_route -start_incremental
+   detailed_placement
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+
+The global router learns of new nets through its database callbacks, which are active only between ``-start_incremental`` and ``-end_incremental``; the repair had made its nets before that, so moving one of its buffers named a net that the router did not hold. The stage took 1:02:16 at 6.3 GB.
+
+Seventh start: the repair in an incremental round of its own
+------------------------------------------------------------
+
+global_route.tcl now runs the design repair inside an incremental round of its own: ``global_route -start_incremental``, the repair on the mixed estimate, legalization, and ``global_route -end_incremental`` with the resistance-aware choice, as an ECO round does ('signoff help closing', ECOs). The flow's own round after it then has nothing to move (commit a48df9c). The seventh start (run t20g) was in its pin access at this record.
 
 Not run
 -------

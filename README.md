@@ -8,7 +8,7 @@ The block is not signed off. Two revisions are built from one RTL, frozen at com
 
 The layout of record is trial 19 after the repair stage after routing (t19r5, at commit 8e494dd). Its whole sign-off run (t19r5w, 6 jobs, 5:10) ended SIGNOFF FAIL with 21 checks passed: the static IR drop now meets the 3% limit on both rails (VDD 2.74%, VSS 2.57%), and the ir check failed only because its pending rows were still in place; the record check fails because runs/signoff.csv still holds trial 18's power and setup figures; routing finds no open net and 134 rule markers with 24 shorts, 106 of the markers in the router's patch; port-register skew misses by 4.6 ps at SS on 2 of 2,108 registers; setup at SS -72.3 ps on 419 endpoints, -4.53 ns in all, met at TT and FF; hold at FF -2.8 ps on 5 endpoints behind the unbuffered scan_in[4]; 1,336 slew misses at SS and no capacitance miss; the port-buffer rule failing on scan_in[4]; LVS 3 shorts between signal nets and no wire missing from the GDS; 10 judged DRC markers, 6 of them in the patch that the detailed route left and 4 corner-spacing markers in the repair windows' regions; and passing size, structure, equiv, bench, coverage, gatesim, placement, grid, crossings, mutants, macros, rtl, power, parasitics, corners, exceptions, constrained and sdc checks. The project's own checks pass on it: final-database check (SLVT 12.52%), scan shift through all 16 chains and the four-state simulation. Both revisions' hand-off views and the ECO revision's database are now built from it (runs/eco-trial-19.rst); the ECO added 41 cells and moved none, and its sign-off run had passed frozen and equiv before it was stopped for memory. The previous layout of record, trial 18 without the repair stage (t18nr), keeps its whole run signoff-t18nr (SIGNOFF FAIL): setup -132.4 ps on 2,628 endpoints, hold -2.5 ps at FF, port-register skew 63.5 ps, 535 slew misses and one capacitance miss, static drop 5.37% and 5.78%, and 70 router markers with 2 supply shorts. Each miss stands in signoff/pending with its cause.
 
-Trial 19 takes the fixes that trial 18's reports called for: a clock tree and clock gates all in SLVT, a buffered test_mode net, a global-route estimate fitted to the extraction with a 50 ps setup margin, and a power grid that a probe on trial 18's placement put at 2.74% and 2.57%. It ended its tree stage at -54.9 ps (trial 18: -169.9 ps) and its global route stage at -2.8 ps, with no overflow. Its detailed route took 5:16 at 47.2 GB and left 62 markers in one small patch. Before any repair, sign-off found setup at SS missing by 151.3 ps, hold at FF by 11.0 ps, 1,349 slew misses, 5 shorts and 4 judged DRC markers in the router's patch, and one clock-gate copy whose clock pin the tree builder had left open (t19nr-layout, t19nr-equiv). The repair stage after routing now swaps flavors for setup and adds hold buffers, but leaves design repair out, since its long-wire buffers could not be routed among the held wires (t19r3); it keeps the router's own form of every wire, joins the open clock pin, and lets a last window give its nets their old wires back when it ends with more markers than they had. Its fourth run (t19r4) swapped 1,206 flavors and added 27 hold buffers, and its whole sign-off run gave the best setup of any routed database so far: -72.4 ps at SS on 420 endpoints, -4.54 ns in all, met at TT and FF; hold at FF misses by 2.9 ps behind scan_in[4], 1,336 pins miss the slew limit, and the equivalence check passes. That run's GDS had lost 31 wire stubs, because the repair's extraction had ordered every wire again, and DRC found tens of thousands of markers with them. The fifth run (t19r5) keeps the router's form: its LVS check finds no lost stub and 3 shorts, 2 of them in the router's patch (runs/trial-19.rst). A study of trial 19's databases also found why its global-route estimate was 148 ps too kind: the stage had set the fitted layer capacitances without their resistance, which set M2, M4, M6 and M7 to no resistance at all; restored, the same estimate reads -140.5 ps against the routed -151.3 ps. Trial 20 started from placement with that fix, a 10% slew margin at the global route stage, the scan-input buffers and the tree stage's clock-pin join: after the tree it stood at -50.8 ps, and its global routing converges with no overflow in about 37 minutes. Its design repair stopped on a router error, GRT-0183, because the repair had put a long-wire buffer inside a context SRAM and routed its new net at once; without the resistance-aware layer choice the stage ran through but began its setup repair at -419.9 ps. The design repair now keeps the global routes' parasitics of the nets it leaves and estimates its new nets without routing them, and the sixth start of the stage was running at this landing (runs/trial-20.rst). A probe on trial 19's routed database traced the router's patch to the packet buffer's write bus: lane k of both SRAM rows takes its write data from the same drivers, by the west edge for lanes 0 to 5, so the north row's buses cross the die with 1,282 buffers, 51 of them in the patch at the mouth of a channel between context SRAMs (runs/trial-19.rst). Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst).
+Trial 19 takes the fixes that trial 18's reports called for: a clock tree and clock gates all in SLVT, a buffered test_mode net, a global-route estimate fitted to the extraction with a 50 ps setup margin, and a power grid that a probe on trial 18's placement put at 2.74% and 2.57%. It ended its tree stage at -54.9 ps (trial 18: -169.9 ps) and its global route stage at -2.8 ps, with no overflow. Its detailed route took 5:16 at 47.2 GB and left 62 markers in one small patch. Before any repair, sign-off found setup at SS missing by 151.3 ps, hold at FF by 11.0 ps, 1,349 slew misses, 5 shorts and 4 judged DRC markers in the router's patch, and one clock-gate copy whose clock pin the tree builder had left open (t19nr-layout, t19nr-equiv). The repair stage after routing now swaps flavors for setup and adds hold buffers, but leaves design repair out, since its long-wire buffers could not be routed among the held wires (t19r3); it keeps the router's own form of every wire, joins the open clock pin, and lets a last window give its nets their old wires back when it ends with more markers than they had. Its fourth run (t19r4) swapped 1,206 flavors and added 27 hold buffers, and its whole sign-off run gave the best setup of any routed database so far: -72.4 ps at SS on 420 endpoints, -4.54 ns in all, met at TT and FF; hold at FF misses by 2.9 ps behind scan_in[4], 1,336 pins miss the slew limit, and the equivalence check passes. That run's GDS had lost 31 wire stubs, because the repair's extraction had ordered every wire again, and DRC found tens of thousands of markers with them. The fifth run (t19r5) keeps the router's form: its LVS check finds no lost stub and 3 shorts, 2 of them in the router's patch (runs/trial-19.rst). A study of trial 19's databases also found why its global-route estimate was 148 ps too kind: the stage had set the fitted layer capacitances without their resistance, which set M2, M4, M6 and M7 to no resistance at all; restored, the same estimate reads -140.5 ps against the routed -151.3 ps. Trial 20 started from placement with that fix, a 10% slew margin at the global route stage, the scan-input buffers and the tree stage's clock-pin join: after the tree it stood at -50.8 ps, and its global routing converges with no overflow in about 37 minutes. Its design repair stopped on a router error, GRT-0183, because the repair had put a long-wire buffer inside a context SRAM and routed its new net at once; without the resistance-aware layer choice the stage ran through but began its setup repair at -419.9 ps. The design repair now keeps the global routes' parasitics of the nets it leaves and estimates its new nets without routing them; so set up it found 637 nets over the slew limit with its margin, but the legalization after it crashed because the router had not been told of the new nets, and the seventh start, with the repair inside an incremental round of its own, was running at this landing (runs/trial-20.rst). A probe on trial 19's routed database traced the router's patch to the packet buffer's write bus: lane k of both SRAM rows takes its write data from the same drivers, by the west edge for lanes 0 to 5, so the north row's buses cross the die with 1,282 buffers, 51 of them in the patch at the mouth of a channel between context SRAMs (runs/trial-19.rst). Since the freeze, two RTL changes were made for trial 8's misses: synthesis keeps the RTL's register names (runs/rtl-names.rst), and the ports close through reset synchronizers of their own (runs/port-resets.rst).
 
 ## Targets and results
 
