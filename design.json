@@ -68,12 +68,12 @@
       "+test=latency",
       "+test=workload",
       "+test=ordering",
-      "+test=sequence",
+      "+test=sequence,padding",
       "+test=atomics",
       "+test=checkbits",
       "+test=backpressure +seed=3",
       "+test=config",
-      "+test=resets +seed=5",
+      "+test=resets,fabric_reset +seed=5",
       "+test=banks",
       "+test=buffer",
       "+test=random +seed=1"

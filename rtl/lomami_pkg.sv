@@ -134,6 +134,7 @@ package lomami_pkg;
     logic [MSN_W-1:0] msn;
     logic [7:0] syndrome;
     logic [PKT_W-1:0] packets;               // read response packets
+    logic [1:0] pad;                         // pad bytes after a read's last payload byte
     logic atomic_duplicate;                  // atomic only: look the result up in the replay log
     logic [SLOT_W-1:0] slot;                 // new atomic: allocated slot; duplicate: chain head
     logic slot_valid;                        // duplicate: the chain head is valid

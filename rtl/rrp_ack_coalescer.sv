@@ -16,6 +16,7 @@ module rrp_ack_coalescer
   input  logic [PSN_W-1:0] next_psn,         // ePSN after the request when it is new
   input  logic [PSN_W-1:0] last_psn,         // PSN of a read's last response packet
   input  logic [PKT_W-1:0] packets,
+  input  logic [1:0] pad,
   input  logic [TAG_W-1:0] tag,
   input  logic opcode_ok,
   input  logic too_long,
@@ -203,6 +204,7 @@ module rrp_ack_coalescer
     record.dest_qpn = current.dest_qpn;
     record.msn = next_word.msn;
     record.packets = packets;
+    record.pad = pad;
     record.atomic_duplicate = duplicate & atomic;
     record.slot = new_request ? alloc_slot : current.replay_head;
     record.slot_valid = new_request | current.replay_valid;

@@ -54,6 +54,9 @@ module rrp_ahb_slave (
   logic access_valid;
   logic access_write;
   logic [5:0] access_index;
+  logic access_size_ok;
+  logic held;                                // address phase taken while still in reset
+  logic held_late;
   logic [3:0] irq_status;
   logic [3:0] irq_enable;
   logic [127:0] result;
@@ -61,10 +64,36 @@ module rrp_ahb_slave (
   // ADDRESS PHASE
   logic address_phase;
   logic open_phase;
+  logic start;
+  logic start_write;
+  logic [5:0] start_index;
+  logic start_size_ok;
 
   assign open_phase = phase == PHASE_IDLE || phase == PHASE_ERROR_SECOND;
-  assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready && open_phase;
-  assign ahb_hreadyout = open_phase;
+  assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready && open_phase && !held;
+  assign ahb_hreadyout = open_phase && !held;
+
+  // A master on the same reset pin can start a transfer on the first edge after the pin rises,
+  // while the synchronizer still holds this slave in reset for two edges. That address phase is
+  // held, and its data phase waits until the slave has left reset. Masters drive IDLE while the
+  // pin is low, so a hold still waiting after two edges in reset means the pin fell again, and
+  // the transfer is dropped.
+  always_ff @(posedge clk) begin
+    if (rst_n || held_late) begin
+      held <= 1'b0;
+      held_late <= 1'b0;
+    end else if (held) begin
+      held_late <= 1'b1;
+    end else begin
+      held <= address_phase;
+      held_late <= 1'b0;
+    end
+  end
+
+  assign start = held || address_phase;
+  assign start_write = held ? access_write : ahb_hwrite;
+  assign start_index = held ? access_index : ahb_haddr[7:2];
+  assign start_size_ok = held ? access_size_ok : ahb_hsize == 3'd2;
   assign ahb_hresp = phase == PHASE_ERROR_FIRST || phase == PHASE_ERROR_SECOND;
 
   // TRANSFER AND HANDSHAKE CONTROL
@@ -79,11 +108,11 @@ module rrp_ahb_slave (
       case (phase)
         PHASE_IDLE, PHASE_ERROR_SECOND: begin
           phase <= PHASE_IDLE;
-          if (address_phase && ahb_hsize != 3'd2) begin
+          if (start && !start_size_ok) begin
             phase <= PHASE_ERROR_FIRST;
-          end else if (address_phase && ahb_hwrite && ahb_haddr[7:2] == REG_CMD) begin
+          end else if (start && start_write && start_index == REG_CMD) begin
             phase <= PHASE_CMD_CHECK;
-          end else if (address_phase) begin
+          end else if (start) begin
             access_valid <= 1'b1;
           end
         end
@@ -125,6 +154,7 @@ module rrp_ahb_slave (
     if (address_phase) begin
       access_write <= ahb_hwrite;
       access_index <= ahb_haddr[7:2];
+      access_size_ok <= ahb_hsize == 3'd2;
     end
   end
 

@@ -63,6 +63,7 @@ module rrp_ctx_pipe
     logic uses_credit;
     logic too_long;
     logic [PKT_W-1:0] packets;
+    logic [1:0] pad;
     logic command_read;
     logic command_write;
     logic command_add;
@@ -295,6 +296,7 @@ module rrp_ctx_pipe
     s2_info.command_add = s2_command_add;
     s2_info.too_long = s2_too_long;
     s2_info.packets = s2_packets;
+    s2_info.pad = 2'd0 - s2_length[1:0];
   end
 
   // STAGE 2, READ PACKETS
@@ -533,6 +535,7 @@ module rrp_ctx_pipe
     .next_psn          (s5_next_psn),
     .last_psn          (s5_last_psn),
     .packets           (s5_info.packets),
+    .pad               (s5_info.pad),
     .tag               (s5_info.tag),
     .opcode_ok         (s5_info.opcode_ok),
     .too_long          (s5_info.too_long),

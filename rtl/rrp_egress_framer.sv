@@ -39,6 +39,8 @@ module rrp_egress_framer
   // ALIGNMENT
   logic first_now;
   logic [4:0] length;
+  logic [511:0] payload;
+  logic [6:0] padded_bytes;
   logic [127:0] low_bytes;
   logic [511:0] shifted;
   logic [511:0] aligned;
@@ -46,7 +48,17 @@ module rrp_egress_framer
 
   assign first_now = beat_valid & beat_first;
   assign length = first_now ? beat_hdr_bytes : header_length;
-  assign total = 7'(length) + beat_bytes;
+
+  // A read's last packet ends on a 4-byte boundary, as its header's PadCnt says. The bytes past
+  // beat_bytes are cleared, so the pad goes out as zero.
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      payload[8 * i +: 8] = 7'(i) < beat_bytes ? beat_data[8 * i +: 8] : 8'd0;
+    end
+  end
+
+  assign padded_bytes = {beat_bytes[6:2] + 5'(|beat_bytes[1:0]), 2'b00};
+  assign total = 7'(length) + padded_bytes;
 
   always_comb begin
     if (first_now) begin
@@ -58,9 +70,9 @@ module rrp_egress_framer
     end
     if (length == 5'd12) begin
       low_bytes[127:96] = 32'd0;
-      shifted = {beat_data[415:0], 96'd0};
+      shifted = {payload[415:0], 96'd0};
     end else begin
-      shifted = {beat_data[383:0], 128'd0};
+      shifted = {payload[383:0], 128'd0};
     end
     if (beat_valid & beat_is_header) begin
       aligned = beat_data;
@@ -116,7 +128,7 @@ module rrp_egress_framer
 
   always_ff @(posedge clk) begin
     if (beat_valid & ~beat_is_header) begin
-      carry <= beat_data[511:384];
+      carry <= payload[511:384];
     end
     if (first_now & ~beat_is_header) begin
       header_length <= beat_hdr_bytes;

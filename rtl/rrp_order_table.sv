@@ -80,10 +80,11 @@ module rrp_order_table
     input logic [23:0] dest_qpn,
     input logic [PSN_W-1:0] psn,
     input logic [7:0] syndrome,
-    input logic [MSN_W-1:0] msn
+    input logic [MSN_W-1:0] msn,
+    input logic [1:0] pad
   );
     return {swap24(msn), syndrome, swap24(psn), 8'h00, swap24(dest_qpn), 8'h00,
-            partition_key[7:0], partition_key[15:8], 8'h00, opcode};
+            partition_key[7:0], partition_key[15:8], {2'b00, pad, 4'h0}, opcode};
   endfunction
 
   // ENTRY NUMBERS
@@ -121,6 +122,7 @@ module rrp_order_table
   logic [ENTRIES-1:0] pred_q [ENTRIES];
   logic [PKT_W-1:0] unclaimed_q [ENTRIES];
   logic [PKT_W-1:0] remaining_q [ENTRIES];         // packets not yet sent
+  logic [1:0] pad_q [ENTRIES];                     // pad bytes of a read's last packet
   logic [COMPLETE_W-1:0] complete_q [ENTRIES];     // packets buffered and not yet sent
   logic [PSN_W-1:0] arrival_psn_q [ENTRIES];       // PSN the next claim must carry
 
@@ -306,6 +308,7 @@ module rrp_order_table
   logic [4:0] offer_hdr_bytes [ENTRIES];
   logic [ENTRIES-1:0] offer_aeth;                  // AETH present, so not a middle packet
   logic [ENTRIES-1:0] offer_final;
+  logic [1:0] offer_pad [ENTRIES];
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -327,6 +330,7 @@ module rrp_order_table
       offer_aeth[i] = ~middle;
       offer_retire[i] = (kind_q[i] != KIND_READ) | last_packet[i];
       offer_final[i] = (kind_q[i] == KIND_READ) & last_packet[i];
+      offer_pad[i] = offer_final[i] ? pad_q[i] : 2'd0;
     end
   end
 
@@ -340,6 +344,7 @@ module rrp_order_table
   logic [7:0] selected_opcode;
   logic [4:0] selected_hdr_bytes;
   logic selected_final;
+  logic [1:0] selected_pad;
 
   always_comb begin
     selected_entry = '0;
@@ -354,6 +359,7 @@ module rrp_order_table
     selected_remaining = '0;
     selected_retire = 1'b0;
     selected_final = 1'b0;
+    selected_pad = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (sel_onehot_q[i]) begin
         selected_entry = selected_entry | 6'(i);
@@ -366,6 +372,7 @@ module rrp_order_table
         selected_remaining = selected_remaining | remaining_q[i];
         selected_retire = selected_retire | offer_retire[i];
         selected_final = selected_final | offer_final[i];
+        selected_pad = selected_pad | offer_pad[i];
       end
       if (sel_onehot_q[i] & offer_aeth[i]) begin
         selected_msn = selected_msn | msn_q[i];
@@ -392,7 +399,8 @@ module rrp_order_table
   assign sel_kind = selected_kind;
   assign sel_retire = selected_retire;
   assign sel_final = selected_final;
-  assign sel_header = build_header(selected_opcode, pkey, selected_dest_qpn, selected_psn, selected_syndrome, selected_msn);
+  assign sel_header = build_header(selected_opcode, pkey, selected_dest_qpn, selected_psn, selected_syndrome,
+                                   selected_msn, selected_pad);
   assign sel_hdr_bytes = selected_hdr_bytes;
   assign sel_qpn = selected_qpn;
 
@@ -605,11 +613,11 @@ module rrp_order_table
       atomic_hdr_entry <= atomic_record.entry;
       if (atomic_record.nak) begin
         atomic_hdr_data <= {64'h0, build_header(OP_ACKNOWLEDGE, pkey, atomic_dest_qpn, atomic_psn,
-                                                {SYN_NAK, atomic_record.nak_code}, atomic_msn)};
+                                                {SYN_NAK, atomic_record.nak_code}, atomic_msn, 2'd0)};
       end else begin
         atomic_hdr_data <= {swap64(atomic_record.value),
                             build_header(OP_ATOMIC_ACKNOWLEDGE, pkey, atomic_dest_qpn, atomic_psn,
-                                         atomic_syndrome, atomic_msn)};
+                                         atomic_syndrome, atomic_msn, 2'd0)};
       end
     end
   end
@@ -646,6 +654,7 @@ module rrp_order_table
       if (insert_write[i]) begin
         kind_q[i] <= resp.kind;
         qpn_q[i] <= resp.qpn;
+        pad_q[i] <= resp.pad;
       end
 
       if (insert_write[i]) begin

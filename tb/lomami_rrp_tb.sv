@@ -985,7 +985,7 @@ module lomami_rrp_tb;
 
   // HELPERS
   task automatic start_test(longint watchdog);
-    watchdog_cycles = watchdog;
+    watchdog_cycles = cycle + watchdog;
     wait_core_ready();
   endtask
 
@@ -2395,6 +2395,341 @@ module lomami_rrp_tb;
     check_counters("after random traffic");
   endtask
 
+  // TRANSMIT CAPTURE
+  typedef struct {
+    logic [511:0] data;
+    logic [63:0] keep;
+    logic last;
+    logic [9:0] user;
+  } tx_beat_t;
+
+  bit tx_capture = 0;
+  tx_beat_t tx_captured[$];
+
+  always @(posedge core_clk) begin
+    if (tx_capture && core_rst_n && tx_tvalid && tx_tready) tx_captured.push_back('{tx_tdata, tx_tkeep, tx_tlast, tx_tuser});
+  end
+
+  function automatic bit byte_is(ref logic [7:0] bytes[$], input int index, input logic [7:0] value);
+    return index < bytes.size() && bytes[index] == value;
+  endfunction
+
+  function automatic string byte_text(ref logic [7:0] bytes[$], input int index);
+    return index < bytes.size() ? $sformatf("%02h", bytes[index]) : "--";
+  endfunction
+
+  // READ PADDING
+  // A packet carries whole 4-byte words (InfiniBand Architecture Specification, Volume 1, Base
+  // Transport Header): the payload, then PadCnt zero bytes, all under tx_tkeep.
+  function automatic void check_read_padding(rrp_request r, int mtu);
+    int packets;
+    int beat;
+    string what;
+    packets = r.length == 0 ? 1 : int'((longint'(r.length) + mtu - 1) / mtu);
+    what = $sformatf("read of %0d bytes at psn %0d", r.length, r.psn);
+    beat = 0;
+    for (int k = 0; k < packets; k++) begin
+      logic [7:0] opcode;
+      logic [7:0] got[$];
+      logic [63:0] last_keep;
+      logic [63:0] want_keep;
+      logic [23:0] psn;
+      int header;
+      int payload;
+      int pad;
+      int total;
+      int beats;
+      int first_beat;
+      int wrong_byte;
+      bit pad_wrong;
+      string problems;
+
+      if (packets == 1) opcode = OP_READ_ONLY;
+      else if (k == 0) opcode = OP_READ_FIRST;
+      else if (k == packets - 1) opcode = OP_READ_LAST;
+      else opcode = OP_READ_MIDDLE;
+      header = opcode == OP_READ_MIDDLE ? 12 : 16;
+      payload = k < packets - 1 ? mtu : int'(r.length) - (packets - 1) * mtu;
+      pad = (4 - payload % 4) % 4;
+      total = header + payload + pad;
+      beats = (total + 63) / 64;
+      want_keep = total % 64 == 0 ? '1 : (64'd1 << (total % 64)) - 64'd1;
+      psn = r.psn + 24'(k);
+
+      first_beat = beat;
+      last_keep = '0;
+      problems = "";
+      while (beat < tx_captured.size()) begin
+        for (int i = 0; i < 64; i++) if (tx_captured[beat].keep[i]) got.push_back(tx_captured[beat].data[8*i +: 8]);
+        if (tx_captured[beat].user !== r.qpn) problems = {problems, $sformatf("; tx_tuser %0d", tx_captured[beat].user)};
+        last_keep = tx_captured[beat].keep;
+        beat++;
+        if (tx_captured[beat - 1].last) break;
+      end
+      if (beat == first_beat) begin
+        fail($sformatf("%s: packet %0d of %0d (opcode %02h) not sent", what, k + 1, packets, opcode));
+        return;
+      end
+
+      if (beat - first_beat != beats) problems = {problems, $sformatf("; %0d beats, expected %0d", beat - first_beat, beats)};
+      if (last_keep !== want_keep) problems = {problems, $sformatf("; last tx_tkeep %h, expected %h", last_keep, want_keep)};
+      if (got.size() != total) problems = {problems, $sformatf("; %0d bytes kept, expected %0d", got.size(), total)};
+      if (!byte_is(got, 0, opcode)) problems = {problems, $sformatf("; opcode %s", byte_text(got, 0))};
+      if (!byte_is(got, 1, {2'b00, 2'(pad), 4'h0})) begin
+        problems = {problems, $sformatf("; byte 1 %s, expected %02h (PadCnt %0d)", byte_text(got, 1), {2'b00, 2'(pad), 4'h0}, pad)};
+      end
+      if (!byte_is(got, 9, psn[23:16]) || !byte_is(got, 10, psn[15:8]) || !byte_is(got, 11, psn[7:0])) begin
+        problems = {problems, $sformatf("; psn %s%s%s, expected %06h", byte_text(got, 9), byte_text(got, 10), byte_text(got, 11), psn)};
+      end
+      wrong_byte = -1;
+      for (int i = 0; i < payload; i++) begin
+        if (!byte_is(got, header + i, payload_byte(r.serial, psn, i))) begin
+          wrong_byte = i;
+          break;
+        end
+      end
+      if (wrong_byte >= 0) begin
+        problems = {problems, $sformatf("; payload byte %0d (byte %0d) %s, expected %02h", wrong_byte, header + wrong_byte,
+                                        byte_text(got, header + wrong_byte), payload_byte(r.serial, psn, wrong_byte))};
+      end
+      pad_wrong = 0;
+      for (int i = 0; i < pad; i++) if (!byte_is(got, header + payload + i, 8'h00)) pad_wrong = 1;
+      if (pad_wrong) begin
+        string text;
+        text = "";
+        for (int i = 0; i < pad; i++) text = {text, " ", byte_text(got, header + payload + i)};
+        problems = {problems, $sformatf("; pad bytes %0d to %0d read%s, expected zeros", header + payload, total - 1, text)};
+      end
+      if (problems != "") begin
+        fail($sformatf("%s, packet %0d of %0d (opcode %02h): %s", what, k + 1, packets, opcode, problems.substr(2, problems.len() - 1)));
+      end
+    end
+    if (beat < tx_captured.size()) fail($sformatf("%s: %0d more beats after its last packet", what, tx_captured.size() - beat));
+  endfunction
+
+  task automatic test_padding();
+    int lengths[$] = '{5, 1, 2, 3, 4, 66, 4097, 0};
+    int qpns[$] = '{33};
+    rrp_request r;
+    rrp_request split;
+    start_test(40000);
+    set_config(4, 4, 1, 16'h9C35);
+    setup_qp(33, 24'h00_0C00, 8'd16);
+    tx_capture = 1;
+
+    // One read at a time, so the captured beats are its packets
+    foreach (lengths[i]) begin
+      tx_captured.delete();
+      r = issue(33, OP_READ, 1, lengths[i]);
+      if (lengths[i] == 4097) split = r;
+      wait_quiet();
+      check_read_padding(r, 4096);
+    end
+
+    // A duplicate is padded as its original
+    tx_captured.delete();
+    r = issue_at(33, split.psn, OP_READ, 1, 4097);
+    wait_quiet();
+    check_read_padding(r, 4096);
+    tx_capture = 0;
+    check_contexts(qpns, "after the padded reads");
+    check_counters("after the padded reads", 1);
+  endtask
+
+  // FIRST TRANSFER AFTER A FABRIC RESET
+  // fabric_rst_n falls 0.6 ns after an edge and stays low for four fabric cycles, so it rises between two edges.
+  task automatic fabric_reset_window(string what);
+    @(posedge fabric_clk);
+    #0.6;
+    fabric_rst_n = 1'b0;
+    repeat (2) @(posedge fabric_clk);
+    #0.6;
+    if (ahb_hreadyout !== 1'b1) fail($sformatf("%s: HREADYOUT is %0d in the middle of the fabric reset", what, ahb_hreadyout));
+    repeat (2) @(posedge fabric_clk);
+    #0.6;
+    fabric_rst_n = 1'b1;
+  endtask
+
+  // Read lengths are whole words, so this traffic needs no pad bytes.
+  function automatic void core_traffic(int qpns[$]);
+    foreach (qpns[i]) begin
+      void'(issue(qpns[i], OP_WRITE_ONLY, 1));
+      void'(issue(qpns[i], OP_READ, 0, 32'd192 + 32'd4 * 32'($urandom_range(63))));
+      void'(issue(qpns[i], OP_FETCH_ADD));
+      void'(issue(qpns[i], OP_SEND_ONLY, 0));
+    end
+  endfunction
+
+  // The master shares the reset, so it may drive its first address phase as soon as the reset rises,
+  // for the edge named by edge_number. The edge that ends the data phase is counted from the release too.
+  task automatic first_transfer(int edge_number, bit write, logic [7:0] address, logic [31:0] wdata, string what,
+                                output logic [31:0] rdata, output int result, output int end_edge);
+    realtime released;
+    fabric_reset_window(what);
+    released = $realtime;
+    repeat (edge_number - 1) @(posedge fabric_clk);
+
+    // Taking the present time as the master's edge makes ahb_access drive without waiting for one.
+    ahb_edge_time = $realtime;
+    ahb_access(write, address, wdata, rdata, result);
+    end_edge = int'(($realtime - released + 0.6) / 2.0);
+    note($sformatf("%s: data phase ended at edge %0d with %0d", what, end_edge, result));
+  endtask
+
+  task automatic test_fabric_reset();
+    int qpns[$] = '{90, 91, 92, 93};
+    logic [31:0] data;
+    logic [127:0] got;
+    logic [127:0] want;
+    context_word_t word;
+    int result;
+    int end_edge;
+    longint released;
+    longint rise[3];
+    string ports[3] = '{"req_ready", "rresp_tready", "atomic_ready"};
+    start_test(60000);
+    foreach (qpns[i]) setup_qp(qpns[i], 24'h00_9000 * 24'(i + 1), 8'd200);
+    setup_qp(94, 24'h94_0000, 8'd7);
+    tx_ready_percent = 60;
+    dma_delay_min = 2;
+    dma_delay_max = 10;
+    engine_delay_min = 2;
+    engine_delay_max = 8;
+
+    // IRQ_ENABLE written by the first transfer
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      string what;
+      what = $sformatf("IRQ_ENABLE write at edge %0d after a fabric reset", edge_number);
+      reg_write(REG_IRQ_ENABLE, 32'hA);
+      core_traffic(qpns);
+      first_transfer(edge_number, 1'b1, REG_IRQ_ENABLE, 32'h5, what, data, result, end_edge);
+      if (result != AHB_OKAY) fail($sformatf("%s ended with %0d", what, result));
+      reg_expect(REG_IRQ_ENABLE, 32'h5, what);
+    end
+
+    // ID read by the first transfer
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      string what;
+      what = $sformatf("ID read at edge %0d after a fabric reset", edge_number);
+      core_traffic(qpns);
+      first_transfer(edge_number, 1'b0, REG_ID, 32'h0, what, data, result, end_edge);
+      if (result != AHB_OKAY || data !== ID_VALUE) fail($sformatf("%s ended with %0d and %08h, expected OKAY and %08h", what, result, data, ID_VALUE));
+    end
+
+    // A read-context command as the first transfer, of a word written just before the reset
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      string what;
+      what = $sformatf("CMD read context at edge %0d after a fabric reset", edge_number);
+      word = '0;
+      word.epsn = 24'h94_0000 + 24'(edge_number);
+      word.msn = 24'($urandom);
+      word.dest_qpn = 24'($urandom);
+      word.credits = 8'(edge_number);
+      word.state = STATE_READY;
+      write_context(94, word);
+      core_traffic(qpns);
+      first_transfer(edge_number, 1'b1, REG_CMD, {6'b0, 10'd94, 12'b0, CMD_READ_CONTEXT}, what, data, result, end_edge);
+      if (result != AHB_OKAY) fail($sformatf("%s ended with %0d", what, result));
+      read_result(got);
+      want = {check_bits(word, 8'(94 >> 2)), word};
+      if (got !== want) fail($sformatf("%s: RESULT reads %032h, expected %032h", what, got, want));
+    end
+
+    wait_quiet();
+    qpns.push_back(94);
+    check_contexts(qpns, "after the fabric resets");
+    check_counters("after the fabric resets");
+
+    // Core ports offered a transfer from the first core edge after a core reset. Only a request
+    // and a stray read-response packet can be offered there, since the atomic engine takes the
+    // same reset and has no completion to give.
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+    released = cycle;
+    void'(issue_at(95, 24'd0, OP_SEND_ONLY, 1));
+    dma_stray(96, 24'h00_0123, 48);
+    rise = '{-1, -1, -1};
+    for (int i = 0; i < 2000 && (rise[0] < 0 || rise[1] < 0 || rise[2] < 0); i++) begin
+      @(posedge core_clk);
+      if (i == 1 && !(req_valid && rresp_tvalid)) fail("request and read-response beat not offered from the first edge after the core reset");
+      if (req_ready && rise[0] < 0) rise[0] = cycle - released;
+      if (rresp_tready && rise[1] < 0) rise[1] = cycle - released;
+      if (atomic_ready && rise[2] < 0) rise[2] = cycle - released;
+    end
+    foreach (rise[p]) begin
+      note($sformatf("%s rose %0d cycles after the core reset release", ports[p], rise[p]));
+      if (rise[p] < 0) fail($sformatf("%s never rose after a core reset", ports[p]));
+      else if (rise[p] <= SWEEP_CYCLES) fail($sformatf("%s rose %0d cycles after the core reset release, inside the sweep", ports[p], rise[p]));
+    end
+    wait_core_ready();
+    wait_quiet();
+    check_counters("after transfers offered from the first edge after a core reset", 1);
+  endtask
+
+  // FRESH START
+  // A later test of a run starts as a run of its own would: both domains go through a full reset,
+  // which clears the scoreboard and the model, and the neighbor models return to their first
+  // settings. Only the error count and the run's totals carry over.
+  task automatic fresh_start();
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+
+    // Cleared only in reset, where req_ready is low, so a request dropped here cannot still be taken
+    generator_on = 0;
+    generator_kind = GEN_WORKLOAD;
+    request_queue.delete();
+    request_offered = null;
+    next_psn = '{default: '0};
+
+    // Neighbor models
+    request_gap = 0;
+    tx_ready_percent = 100;
+    dma_delay_min = 4;
+    dma_delay_max = 12;
+    dma_gap = 0;
+    dma_order = 0;
+    engine_delay_min = 1;
+    engine_delay_max = 3;
+    engine_gap = 0;
+    engine_hold = 0;
+    engine_bad_tag = 0;
+    dma_hold = '{default: 1'b0};
+    hready_hold = 1'b0;
+    test_mode = 1'b0;
+
+    // Generators and watches
+    workload_step = 0;
+    random_qps.delete();
+    random_duplicate = 0;
+    random_ahead = 0;
+    random_malformed = 0;
+    random_read_max = 700;
+    window_open = 0;
+    stream_watch = 0;
+    tx_capture = 0;
+    tx_captured.delete();
+    rresp_last_beat.delete();
+    completion_cycle = -1;
+    board.keep_log = 0;
+    cmd_armed = 0;
+    cmd_data_known = '{default: 1'b0};
+
+    // Release as after power-on, the fabric first
+    repeat (8) @(posedge core_clk);
+    @(posedge fabric_clk);
+    #0.6;
+    fabric_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+    wait_fabric_release();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "latency": test_latency();
@@ -2409,13 +2744,37 @@ module lomami_rrp_tb;
       "banks": test_banks();
       "buffer": test_buffer();
       "random": test_random();
+      "padding": test_padding();
+      "fabric_reset": test_fabric_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
   endtask
 
+  // TEST LIST
+  // +test takes one name or several separated by commas, run in that order in one simulation.
+  string test_names[$];
+
+  function automatic void parse_tests(string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        test_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   // MAIN
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    string tests;
+    int errors_before;
+    longint accepted_before;
+    longint slowest;
+    tests = "";
+    slowest = 0;
+    void'($value$plusargs("test=%s", tests));
+    parse_tests(tests);
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     board.max_errors = 4;
@@ -2432,13 +2791,27 @@ module lomami_rrp_tb;
     #(core_period * 0.3);
     core_rst_n = 1'b1;
 
-    run_test();
-
-    if (board.errors == 0 && !traffic_idle()) begin
-      fail("traffic left at the end of the test");
-      board.report_leftovers();
+    // Each test's errors count toward the run
+    foreach (test_names[i]) begin
+      test_name = test_names[i];
+      if (i > 0) fresh_start();
+      errors_before = board.errors;
+      accepted_before = board.accepted;
+      board.slowest_verdict = 0;
+      if (test_names.size() > 1) note($sformatf("test %s", test_name));
+      run_test();
+      if (board.errors == errors_before && !traffic_idle()) begin
+        fail("traffic left at the end of the test");
+        board.report_leftovers();
+      end
+      if (test_names.size() > 1) begin
+        note($sformatf("test %s: %0d requests, slowest verdict %0d cycles after acceptance, %0d errors",
+                       test_name, board.accepted - accepted_before, board.slowest_verdict, board.errors - errors_before));
+      end
+      if (board.slowest_verdict > slowest) slowest = board.slowest_verdict;
     end
-    note($sformatf("%0d requests, slowest verdict %0d cycles after acceptance", board.accepted, board.slowest_verdict));
+
+    note($sformatf("%0d requests, slowest verdict %0d cycles after acceptance", board.accepted, slowest));
     if (board.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", board.errors);
     $finish;

@@ -1,7 +1,7 @@
 package rrp_bench;
   import rrp_ref_model::*;
 
-  localparam int VERDICT_LIMIT = 16;         // cycles from acceptance to verdict
+  localparam int VERDICT_LIMIT = 8;          // cycles from acceptance to verdict
 
   // SCOREBOARD
   class rrp_scoreboard;

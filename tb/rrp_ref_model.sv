@@ -173,10 +173,15 @@ package rrp_ref_model;
     longint sent_cycle = -1;                 // first cycle with tx_tvalid for this packet
     longint end_cycle = -1;
 
+    // Only a read's final packet can need pad bytes, since every path MTU is a multiple of 4.
+    function int pad_count();
+      return kind == RESP_READ ? (4 - payload_bytes % 4) % 4 : 0;
+    endfunction
+
     function void packet_bytes(ref logic [7:0] bytes[$]);
       bytes.delete();
       bytes.push_back(opcode);
-      bytes.push_back(8'h00);
+      bytes.push_back({2'b00, 2'(pad_count()), 4'h0});
       bytes.push_back(pkey[15:8]);
       bytes.push_back(pkey[7:0]);
       bytes.push_back(8'h00);
@@ -197,6 +202,7 @@ package rrp_ref_model;
         for (int i = 7; i >= 0; i--) bytes.push_back(value[8*i +: 8]);
       end
       for (int i = 0; i < payload_bytes; i++) bytes.push_back(payload_byte(serial, psn, i));
+      repeat (pad_count()) bytes.push_back(8'h00);
     endfunction
 
     function string describe();
