@@ -20,11 +20,11 @@ Clocks
      - 10 ns
      - every core-side port, the request pipeline, the buffer and the 22 macros
    * - ``fabric_clk``
-     - 500 MHz, asynchronous to ``core_clk``
+     - any frequency from 150 to 500 MHz, asynchronous to ``core_clk``
      - 10 ns
      - the AHB-Lite slave, its registers and ``irq``
 
-The two clocks may come from unrelated sources. Every crossing between them is inside the block, through synchronizers.
+The two clocks may come from unrelated sources. Every crossing between them is inside the block, through synchronizers. The lower limit of ``fabric_clk`` holds because each interrupt event crosses as a toggle that keeps its level for 8 ``core_clk`` cycles.
 
 Resets
 ------
@@ -49,6 +49,8 @@ Both resets are active low and asynchronous. Each one asserts at once and is rel
 
 When ``core_rst_n`` is asserted, ``req_ready``, ``atomic_ready``, ``rresp_tready`` and ``tx_tvalid`` fall in the same cycle, and a ``tx_`` packet in flight is cut. The DMA read-response side and the transmit sink must therefore take the same ``core_rst_n``, so that both ends of ``rresp_`` and ``tx_`` start again at a packet boundary. After release the block sweeps its context and replay memories for 256 cycles, leaving every QP in state reset, and only then raises the readies and STATUS core ready. Firmware must poll core ready and then write the contexts and the configuration again, because a CMD write ends with ERROR until the sweep has finished.
 
+An AHB master on the same ``fabric_rst_n`` may start its first transfer on the first ``fabric_clk`` edge after release. While the slave is still held in reset, that transfer is taken and stretched with wait states (interface note, Resets).
+
 A core reset also loses the requests that had no verdict yet and the atomics that had no completion yet. The atomic engine must not return, after a core reset, a completion for an atomic whose verdict came before it.
 
 A fabric reset alone does not disturb the core side. A command that the core had already taken runs as written, and the next one waits until the handshake has closed. IRQ_ENABLE is 0 afterwards, so firmware must enable the interrupts again. Both resets together behave as each alone.
@@ -60,7 +62,8 @@ Each neighbor must keep the rules below. Every valid/ready port follows the AXI4
 
 Receive transport (``req_``, ``req_verdict_``):
 
-- It sends one descriptor per parsed request and receives exactly one verdict for each, in request order, at most 8 cycles after the request was accepted. The verdict port has no back-pressure, so every verdict must be taken in the cycle it is valid.
+- It sends one descriptor per parsed request and receives exactly one verdict for each, in request order, within the bound of the interface note (Verdicts). The verdict port has no back-pressure, so every verdict must be taken in the cycle it is valid.
+- It takes the same ``core_rst_n`` and ignores verdicts while it is low.
 - It acts on the verdict before touching host memory. Only atomics whose verdict is new go to the atomic engine, and a duplicate atomic is never executed.
 - It starts the DMA read for every read whose verdict is new or duplicate, because a duplicate read is answered again from fresh DMA data.
 - It drops the payload of duplicate sends and writes, and drops out-of-sequence and rejected requests.
@@ -70,7 +73,7 @@ DMA read-response side (``rresp_``):
 - It delivers each read response packet as one ``rresp_`` packet, with ``{psn, qpn}`` in ``rresp_tuser`` on the first beat.
 - The packets of one QP come in the order of that QP's read requests, duplicates included. Packets of different QPs may come in any order.
 - ``rresp_tkeep`` is all ones on every beat except the last beat of a read's final packet, where it is a run from byte 0.
-- ``rresp_tready`` falls while the 448-beat payload buffer is full, and in the ECO revision also for single cycles under load (see Revisions). A packet whose QP has no read awaiting packets, or whose PSN is not the next one that read awaits, is accepted and dropped, and it is counted as a read-response drop (IRQ_STATUS bit 2).
+- ``rresp_tready`` falls while the buffer is full, or while the bank that the read sequencer is not reading has no free row (interface note, Read-response stream). In the ECO revision it also falls for single cycles under load (see Revisions). A packet whose QP has no read awaiting packets, or whose PSN is not the next one that read awaits, is accepted and dropped, and it is counted as a read-response drop (IRQ_STATUS bit 2).
 
 Atomic engine (``atomic_``):
 
@@ -175,7 +178,7 @@ The cell power will come from the activity of the workload run, once that run an
 Scan
 ----
 
-The block has full scan with 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``). Fifteen chains hold core-clock registers and one holds the fabric-clock registers, so no chain changes clock. The chains are stitched by location after global placement. Every scan flop is an SDFH with only a QN output, so each stage inverts the shifted bit. The order of each chain is written with the run's results (``scan_chains.txt``) for the tester.
+The block has full scan with 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``). Fifteen chains hold core-clock registers and one holds the fabric-clock registers, so no chain changes clock. The chains are stitched by location after global placement and again leaf by leaf after the clock tree, and the ECO revision splices its new flops in. Every scan flop is an SDFH with only a QN output, so each stage inverts the shifted bit. The final order of each chain, which the scan shift simulation of the final netlist follows, is handed over with the views (``_scan_chains.txt``) for the tester.
 
 - ``scan_en`` selects shift and drives the test enable of every clock gate.
 - ``test_mode`` bypasses both reset synchronizers, so the reset pins reach the logic directly, and holds the SRAM chip enables low.
@@ -263,6 +266,9 @@ The views of a revision are written from its final database by ``make handoff``,
    * - ``_func.sdc``, ``_shift.sdc``
      - the block's constraints in each mode
      - ``write_sdc`` after the project SDC, with the slow and fast corners loaded
+   * - ``_scan_chains.txt``
+     - final order of each scan chain, one line per flop (chain, position, instance, inverting)
+     - copy of the chain file that the clock tree stage, or the ECO, wrote last
 
 In the LEF, every layer that the block uses (M1 to M9) is blocked over the whole block, so the top routes around it. Signal routing fills M1 to M7 across the core, and a top wire between the M8 straps would couple to the block's M7 nets, which the block's SPEF does not contain. The supply pins ``VDD`` and ``VSS`` are the M9 straps.
 

@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      -
-     - configuration clock, 500 MHz; reset, active low
+     - configuration clock, any frequency from 150 to 500 MHz; reset, active low
    * - ``req_valid``, ``req_data``, ``req_ready``
      - in, in, out
      - 1, 128, 1
@@ -112,7 +112,7 @@ A read asks for ``N`` response packets, where ``N`` is ``length`` divided by the
 Verdicts
 --------
 
-Each accepted request gets exactly one verdict, in request order, at most 16 cycles after it was accepted. The block takes a request only when every queue behind the pipeline has room for it, so a full ordering table or header queue lowers ``req_ready`` and never delays a verdict. Only the context banks' own conflicts (see Order) hold a request inside the pipeline. Configuration commands get none.
+Each accepted request gets exactly one verdict, in request order, at most 8 cycles after it was accepted. The block takes a request only when every queue behind the pipeline has room for it, so a full ordering table or header queue lowers ``req_ready`` and never delays a verdict. Only the context banks' own conflicts (see Order) hold a request inside the pipeline. Configuration commands get none.
 
 .. list-table::
    :header-rows: 1
@@ -184,34 +184,34 @@ Each QP context holds the expected PSN (ePSN), the MSN, the requester's QP numbe
      - see below
      - none
 
-Responses to new requests: a send or write gets an ACK at its PSN, unless it is folded as described below. A read gets ``N`` read response packets with PSNs from its PSN upward. An atomic gets an atomic acknowledgment with the original value that the engine returns. Responses to duplicates: a send or write gets an ACK at ePSN - 1. A read gets its ``N`` packets again, from the DMA data delivered for it. An atomic gets the value logged for its QP and PSN, or a NAK invalid request when the replay log no longer holds it.
+Responses to new requests: a send or write gets an ACK at its PSN, unless it is folded as described below. A read gets ``N`` read response packets with PSNs from its PSN upward. An atomic gets an atomic acknowledgment with the original value that the engine returns. Responses to duplicates: a send or write gets an ACK at ePSN - 1. A read gets its ``N`` packets again, from the DMA data delivered for it. An atomic gets the value logged for its QP and PSN, or a NAK invalid request at its PSN when the replay log no longer holds it. The log is searched when the lookup reaches each slot, so an original that is overwritten while the lookup walks is no longer held.
 
-Every ACK, NAK and read response carries an AETH whose MSN is the context's MSN after the request. An ACK's syndrome holds the credit code of the credits after the request, as the largest code of the AETH credit table whose count is not above them.
+Every ACK, NAK and read response carries an AETH whose MSN is the context's MSN after the request. Read responses with an AETH and atomic acknowledgments carry the ACK syndrome and MSN that an ACK of their request would carry. An ACK's syndrome holds the credit code of the credits after the request, as the largest code of the AETH credit table whose count is not above them.
 
 Folding and replacement
 -----------------------
 
 Two rules let the block send fewer ACKs than requests. Both depend on timing, so a checker treats them as allowed omissions.
 
-- Folding: the ACK of a new send or write without AckReq is not sent when a later request on the same QP is already in the pipeline behind it (accepted within about 4 cycles after it) and fewer than ``coalesce_limit - 1`` ACKs in a row have been folded on that QP. The later request's response then acknowledges it. A limit of 0 or 1 turns folding off.
+- Folding: the ACK of a new send or write without AckReq is not sent when a later request on the same QP is already in the pipeline behind it (accepted within about 4 cycles after it) and fewer than ``coalesce_limit - 1`` ACKs in a row have been folded on that QP (a NAK or a response to a duplicate does not end the row). The later request's response then acknowledges it. A limit of 0 or 1 turns folding off.
 - Replacement: when a QP's newest pending response is an ACK (not a NAK) that has not started to leave and still waits behind an earlier read response or atomic acknowledgment of that QP, a new ACK or NAK of that QP takes its place and the older ACK is never sent. An ACK that waits only behind other ACKs or NAKs is never replaced.
 
-So an ACK may be missing from the transmit stream only when the next response sent on its QP is a later ACK, NAK, read response or atomic acknowledgment, and an ACK requested with AckReq may be missing only by replacement. The idle latency bound below holds for every ACK that is sent.
+A write-context command that leaves the QP in state reset or error ends its responses, so an ACK folded into a request that the command then rejects is not sent. Otherwise an ACK may be missing from the transmit stream only when the next response sent on its QP is a later ACK, NAK, read response or atomic acknowledgment, and an ACK requested with AckReq may be missing only by replacement. The idle latency bound below holds for every ACK that is sent.
 
 Order
 -----
 
 - Responses of one QP leave in the order of their requests. An ACK never passes an earlier read response or atomic acknowledgment of its QP.
-- Responses of different QPs leave in any order. The block sends the oldest response that is ready, so a QP whose read data is late does not hold back other QPs.
+- Responses of different QPs leave in any order. The block sends the oldest response that is ready, so a QP whose read data is late does not hold back other QPs. A read stays the oldest response until its last packet leaves, so while its packets arrive at full rate the responses of other QPs wait for the whole read.
 - Requests of one QP see each other in order, even back to back. Requests of distinct QPs in one context bank (equal ``qpn[1:0]``) are accepted at up to one every two cycles. Requests of one QP, or of distinct banks, are accepted at one a cycle.
 - Atomic results are logged in the order of their requests. The replay log holds the 512 most recent atomic requests of all QPs. A duplicate of an atomic whose original has no completion yet waits for it and is answered with its value.
 
 Read-response stream
 --------------------
 
-The DMA side delivers each read response packet as one ``rresp_`` packet. ``rresp_tuser`` carries ``{psn, qpn}`` (PSN in bits 33:10, QPN in bits 9:0) on the first beat and is ignored on the others. Byte ``i`` of a beat is ``tdata[8i+7:8i]``, and ``tkeep`` is all ones on every beat except the last of the read's final packet, where it is a contiguous run from byte 0. Packets of one QP come in the order of that QP's read requests, duplicates included, and each packet belongs to the oldest read of its QP that still awaits packets. A packet whose QP has no read awaiting packets, or whose PSN is not the next one that read awaits, is accepted and dropped, and it counts as a read-response drop.
+The DMA side delivers each read response packet as one ``rresp_`` packet. ``rresp_tuser`` carries ``{psn, qpn}`` (PSN in bits 33:10, QPN in bits 9:0) on the first beat and is ignored on the others. Byte ``i`` of a beat is ``tdata[8i+7:8i]``, and ``tkeep`` is all ones on every beat except the last of the read's final packet, where it is a contiguous run from byte 0. Packets of one QP come in the order of that QP's read requests, duplicates included, and each packet belongs to the oldest read of its QP that still awaits packets. A packet whose QP has no read awaiting packets, or whose PSN is not the next one that read awaits, is accepted and dropped, and it counts as a read-response drop. The packet of a zero-length read is one beat with ``rresp_tkeep`` 0 and ``rresp_tlast`` 1, and its response is a 16-byte Only packet.
 
-The buffer holds 448 payload beats. ``rresp_tready`` falls while it is full, and a response that has to wait for earlier responses of its QP can wait there. In the ECO revision it also falls for one cycle each time an ACK or atomic header that has waited 8 cycles takes a buffer write slot from the payload.
+The buffer holds 448 payload beats, and a response that has to wait for earlier responses of its QP can wait there. ``rresp_tready`` falls while the buffer is full, or while the bank that the read sequencer is not reading has no free row. In the ECO revision it also falls for one cycle each time an ACK or atomic header that has waited 8 cycles takes a buffer write slot from the payload.
 
 Transmit stream
 ---------------
@@ -228,11 +228,11 @@ Each ``tx_`` packet is one IB transport packet, from the BTH to the end of the p
      - BTH opcode
      - 0x11 ACK and NAK, 0x12 atomic acknowledgment, 0x0D to 0x10 read response First, Middle, Last, Only
    * - 1
-     - SE, M, pad, version
-     - 0
+     - SE, M, PadCnt, version
+     - PadCnt in bits 5:4, the other bits 0
    * - 2, 3
      - P_Key
-     - configured P_Key, high byte first
+     - the P_Key configured when the packet is selected to leave; for an atomic acknowledgment, or a NAK that answers a duplicate atomic, when its header is offered to the buffer for writing. High byte first.
    * - 4
      - reserved
      - 0
@@ -255,7 +255,7 @@ Each ``tx_`` packet is one IB transport packet, from the BTH to the end of the p
      - AtomicAckETH
      - original value, high byte first, atomic acknowledgment only
 
-An ACK or NAK is 16 bytes, an atomic acknowledgment 24. A read response First, Last or Only packet has the 16-byte BTH and AETH and a Middle packet the 12-byte BTH, followed by its payload bytes in order. The NAK codes are 0 PSN sequence error, 1 invalid request, 2 remote access error and 3 remote operational error.
+An ACK or NAK is 16 bytes, an atomic acknowledgment 24. A read response First, Last or Only packet has the 16-byte BTH and AETH and a Middle packet the 12-byte BTH, followed by its payload bytes in order and then PadCnt zero bytes, which ``tx_tkeep`` covers. In the Last or Only packet of a read whose length is not a multiple of 4, PadCnt is the number of pad bytes (1 to 3) that make the packet end on a 4-byte boundary. It is 0 in every other packet. The NAK codes are 0 PSN sequence error, 1 invalid request, 2 remote access error and 3 remote operational error.
 
 Latency and throughput
 ----------------------
@@ -266,7 +266,7 @@ Latency and throughput
 Registers
 ---------
 
-The AHB-Lite slave takes 32-bit accesses (``ahb_hsize`` 2). Any other size ends with an ERROR response and has no effect. Unlisted addresses read as 0 and ignore writes.
+The AHB-Lite slave takes 32-bit accesses (``ahb_hsize`` 2). Any other size ends with an ERROR response and has no effect. Unlisted addresses read as 0 and ignore writes. CMD reads as 0, unlisted CMD bits are ignored and unlisted IRQ_ENABLE bits read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +285,7 @@ The AHB-Lite slave takes 32-bit accesses (``ahb_hsize`` 2). Any other size ends 
      - STATUS
      - RO
      - 0
-     - [0] core ready (out of reset and sweep finished), [1] command busy
+     - [0] core ready (out of reset and sweep finished), [1] command busy (a CMD write is held, or its handshake is still closing)
    * - 0x08
      - IRQ_STATUS
      - W1C
@@ -346,7 +346,7 @@ The AHB-Lite slave takes 32-bit accesses (``ahb_hsize`` 2). Any other size ends 
      - [0] context, [1] replay log, [10:8] check bit
      - 0
 
-Commands pass through the context pipeline in order with requests, so a request accepted after a command's CMD write has ended sees its effect. An inject flips the named check bit in the next write to each chosen memory after the command, so the next read of that row finds an error. Commands do not judge check bits.
+Commands pass through the context pipeline in order with requests, so a request accepted after a command's CMD write has ended sees its effect. An inject flips the named check bit in the next write to each chosen memory after the command, so the next read of that row finds an error. A later inject command replaces the check-bit number of an inject still waiting for its write. Commands do not judge check bits. Command codes 0 and 7 to 15 do nothing, end with OKAY and leave RESULT 0.
 
 Context word
 ~~~~~~~~~~~~
@@ -390,9 +390,9 @@ Each counter is 32 bits, wraps, and is cleared by ``core_rst_n``. Indexes 11 and
    * - 0
      - accepted requests
    * - 1
-     - responses entered for sending (ACK, NAK, atomic, read)
+     - responses entered for sending: one for each ACK, NAK or atomic record and one for each read, whatever its packet count; a replaced ACK counts, a folded one does not
    * - 2
-     - NAKs among them
+     - NAKs and RNR NAKs among them; a NAK that answers a duplicate atomic counts only under 5 or 10
    * - 3
      - duplicate verdicts
    * - 4
@@ -415,8 +415,10 @@ Resets
 
 Each domain's reset asserts at once and is released on the domain's own clock after two edges. Both clocks run during reset.
 
-- ``core_rst_n`` low for at least 4 ``core_clk`` cycles is a full core reset. It clears every core-domain register, including the configuration set by command and the counters. ``req_ready``, ``atomic_ready``, ``rresp_tready`` and ``tx_tvalid`` fall in the same cycle as ``core_rst_n``, so no core-side port accepts a transfer in reset, and a ``tx_`` packet in flight is cut. The neighbors on ``tx_``, ``rresp_`` and ``atomic_`` take the same reset, so no payload or completion of a request from before the reset arrives after it. After release the block writes every context and replay row with zeros and valid check bits (a sweep of 256 cycles), which leaves every QP in state reset, and only then raises the readies and STATUS core ready.
-- ``fabric_rst_n`` low for at least 4 ``fabric_clk`` cycles clears the AHB slave, IRQ_STATUS, IRQ_ENABLE and RESULT. CMD_DATA keeps its contents. A command that the core has already taken runs as written, and the next command waits until its handshake has closed. The core side is not disturbed.
+- ``core_rst_n`` low for at least 4 ``core_clk`` cycles is a full core reset. It clears every core-domain register, including the configuration set by command and the counters. ``req_ready``, ``atomic_ready``, ``rresp_tready`` and ``tx_tvalid`` fall in the same cycle as ``core_rst_n``, so no core-side port accepts a transfer in reset, and a ``tx_`` packet in flight is cut. Requests that have no verdict when ``core_rst_n`` falls are lost. ``req_verdict_valid`` may still pulse on the first two ``core_clk`` edges after ``core_rst_n`` falls; those requests are lost like the others. The neighbors on ``tx_``, ``rresp_`` and ``atomic_`` take the same reset, so no payload or completion of a request from before the reset arrives after it. After release the block writes every context and replay row with zeros and valid check bits (a sweep of 256 cycles), which leaves every QP in state reset, and only then raises the readies and STATUS core ready.
+- ``fabric_rst_n`` low for at least 4 ``fabric_clk`` cycles clears the AHB slave, IRQ_STATUS, IRQ_ENABLE and RESULT. CMD_DATA keeps its contents. A command that the core has already taken runs as written, and one that it has not yet taken is dropped, so a CMD write cut by a fabric reset may have run or not. The next command waits until the handshake has closed. The core side is not disturbed. ``ahb_hreadyout`` is high from the second ``fabric_clk`` edge after ``fabric_rst_n`` falls until the reset ends. An address phase on the first or second ``fabric_clk`` edge after ``fabric_rst_n`` rises, while the slave is still held in reset, is taken, and its data phase is stretched with wait states (``ahb_hreadyout`` low) until the slave has left reset. The core-side ports need no such rule, because their readies stay low until the sweep ends.
 - Both together behave as each alone.
+
+An interrupt event in the last 8 ``core_clk`` cycles before ``core_rst_n`` falls may be lost, and one that is crossing when ``fabric_rst_n`` falls may still set IRQ_STATUS after the fabric reset.
 
 Until the sweep ends, every CMD write ends with ERROR, so a context written during the sweep is never lost.

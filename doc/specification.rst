@@ -136,7 +136,7 @@ A check-bit error moves the QP to the error state: stage 5 writes back the word 
 Coalescer
 ~~~~~~~~~
 
-The coalescer decides in stage 5 whether a new send or write without AckReq is folded. It compares the request's QP with the valid requests in stages 1 to 4. On a match, and while the QP's coalescing count plus one is below the configured limit, the ACK is folded and the count rises. Otherwise the ACK is sent and the count returns to 0. Every response clears the count. The verdict is registered in stage 6.
+The coalescer decides in stage 5 whether a new send or write without AckReq is folded. It compares the request's QP with the valid requests in stages 1 to 4. On a match, and while the QP's coalescing count plus one is below the configured limit, the ACK is folded. Otherwise it is sent. Only a new request changes the count: a fold raises it, and any other new request clears it. The verdict is registered in stage 6.
 
 Flow control
 ~~~~~~~~~~~~
@@ -246,7 +246,7 @@ The atomic terms are the ACK terms with ``atomic`` in place of ``ack``. Each age
 Egress framer
 -------------
 
-The framer receives beats with their header and byte counts. A header beat leaves as it is, with 16 or 24 bytes kept. A read packet's first beat leaves with the 16-byte (First, Last, Only) or 12-byte (Middle) header in front, and the rest of the payload is shifted by the header length, with the carried bytes taken from the previous beat. The output queue of 8 beats feeds the ``tx_`` register. The read sequencer holds a credit for each free place, so ``tx_tready`` never reaches the read path in one cycle.
+The framer receives beats with their header and byte counts. A header beat leaves as it is, with 16 or 24 bytes kept. A read packet's first beat leaves with the 16-byte (First, Last, Only) or 12-byte (Middle) header in front, and the rest of the payload is shifted by the header length, with the carried bytes taken from the previous beat. Payload bytes past the beat's byte count are cleared, and the last beat of a packet is kept to the next 4-byte boundary, so a read's Last or Only packet carries the zero pad bytes that the PadCnt of its header counts. The output queue of 8 beats feeds the ``tx_`` register. The read sequencer holds a credit for each free place, so ``tx_tready`` never reaches the read path in one cycle.
 
 Configuration
 -------------
@@ -346,46 +346,42 @@ Power and clock
 
 - The block is fed at flip-chip bumps on its M9 straps at a 50 um pitch per rail. IR drop is judged at those points at the SS corner, with 4 mW per 256x64 and 6 mW per 256x128 macro. The budget is 3% of 0.63 V, 18.9 mV per rail. Trial 8's sign-off run measured 208.93 mW (164.22 mW of it in the SRAMs), about 330 mA per rail, so every layer of the grid must be sized for current, not only for connection.
 - Every layer from M5 to M9 is about 0.4 ohm a square in ASAP7, and the M1 and M2 follow-pins (18 nm) about 0.8 to 1.3 ohm a square. The follow-pins therefore carry current only a few microns to the nearest M5 strap, and the straps above carry it to the bumps. Signals use M1 to M7 only.
-- Core grid: M1 and M2 follow-pins, M5 straps of 0.408 um, M6 straps of 0.544 um and M7 straps of 0.544 um, one pair of each every 10.8 um, then M8 straps of 1.6 um every 20 um and M9 straps of 1.6 um every 25 um. Each via stack joins two adjacent layers inside their straps. Trial 8 had 0.12 um M5 straps joined straight to M8, which left M6 and M7 pads as tall as the M8 strap (over M6's 640 nm width limit) and put all the current of a strap through one stack.
+- Core grid, per rail: M1 and M2 follow-pins, M5 straps of 0.12 um every 3.6 um, M6 straps of 0.288 um every 10.8 um, M7 straps of 0.16 um every 5.4 um, M8 straps of 2.0 um every 6.4 um, and on M9 two 2.0 um straps 4 um apart every 25 um, under the bump columns. M8 and M9 carry no signals, and their straps are at the width limit of 2.0 um. M5 to M7 hold routing tracks, so their straps are narrow. Above M5 each via stack joins two adjacent layers inside their straps, because a stack from M5 straight to M8 leaves M6 and M7 pads as tall as the M8 strap, over M6's 640 nm width limit (trial 8).
 - The M6 straps stop at the edges of the macro channels, which hold no cells, so that the channels keep their M6 tracks for the SRAM pins (trial 12). The grid stays joined through M5 and M7 on either side.
-- Macro grid: M5 straps of 0.408 um every 2.16 um over each SRAM, across all of its M4 rails, joined to the core grid's M6. The SRAMs were the worst points of trial 8 (7.82% on VDD), fed only where the sparse M5 straps crossed their rails.
-- Before the grid was chosen, OpenROAD's drop analysis on trial 8's placement (bumps of 16 um at 50 um, the SRAMs at 4 and 6 mW) compared the candidates. The table gives the worst drop on VDD. These are the flow's own estimates, which read lower than sign-off's, so only the comparison counts.
+- Macro grid: M5 straps of 0.12 um every 2.16 um over each SRAM, across all of its M4 rails, joined to the core grid's M6. It has no halo, because a halo takes the M5 straps off the rows next to every SRAM.
+- The grid was chosen on trial 18's routed layout, where the grid before it gave 5.37% on VDD and 5.78% on VSS (run signoff-t18nr). The SRAMs lost most of their drop in M8 and M9. The worst VSS cells were two clock buffers at the end of the short rows at the replay channel's mouth, 10 um along their follow-pins from the only ground M5 strap that reached those rows.
+- The candidates were compared by the grid probe on that layout (Grid for trial 19, Candidates), which builds each grid in place of the old one and runs sign-off's own IR setup. For the old grid it gives the figures of signoff-t18nr. The table gives the probe's worst drop on each rail and the share of each layer's tracks that the grid blocks. Each row adds its change to the row above.
 
   .. list-table::
      :header-rows: 1
 
      * - Grid
-       - Worst SRAM
-       - Worst cell
-       - Median cell
-       - Cells over 18.9 mV
-       - Area of M5, M6, M7
-     * - trial 8 (M5 straight to M8)
-       - 27.5 mV
-       - 29.1 mV
-       - 3.1 mV
-       - 109
-       - 2.1%, 0.1%, 0%
-     * - M6 and M7 straps every 21.6 um
-       - 41.9 mV
-       - 32.2 mV
-       - 7.2 mV
-       - 880
-       - 7.3%, 4.9%, 4.6%
-     * - M6 and M7 straps every 10.8 um
-       - 18.5 mV
-       - 22.7 mV
-       - 2.3 mV
-       - 13
-       - 7.4%, 9.7%, 9.3%
-     * - the same, with the macro grid (chosen)
-       - 11.5 mV
-       - 22.4 mV
-       - 2.2 mV
-       - 13
-       - 14.1%, 9.7%, 9.3%
+       - Worst VDD
+       - Worst VSS
+       - Tracks of M5, M6, M7
+     * - the old grid with M8 of 2.0 um every 8 um and M9 of 8.0 um
+       - 2.05%
+       - 5.16%
+       - 16.41%, 9.96%, 11.41%
+     * - core M5 of 0.12 um every 3.6 um
+       - 1.87%
+       - 1.95%
+       - 17.01%, 10.03%, 11.41%
+     * - M8 every 6.4 um, M6 and M7 of 0.288 um, macro M5 of 0.12 um
+       - 2.55%
+       - 2.46%
+       - 10.82%, 5.96%, 6.88%
+     * - M7 every 5.4 um
+       - 1.82%
+       - 1.61%
+       - 10.82%, 5.97%, 13.86%
+     * - M7 of 0.16 um (chosen)
+       - 2.14%
+       - 1.95%
+       - 10.82%, 5.97%, 9.24%
 
-- The 13 cells over budget in the chosen grid sit in the short rows of a context channel mouth (x = 114 to 116 um, y = 118.5 um), whose nearest M5 strap is 9 um away along the follow-pins. A macro grid with a 2 um halo took the M5 straps off the rows next to every SRAM and raised the worst cell to 43.5 mV, so the macro grid has no halo.
+- The wider M8 and M9 fix the SRAMs but not the row ends. Of the core M5 pitches tried, 3.6 um is the widest that clears the replay channel's mouth. Once M8 and M9 carry the current, the M6, M7 and macro M5 straps can be narrowed to free tracks. M7 carries the SRAM current from M6 up to M8, and its straps come twice as often as M6's. M6 is the only horizontal layer over the macros and the busiest of M5 to M7, so it keeps one strap every 10.8 um.
+- The built grid has the two 2.0 um M9 straps in place of the 8.0 um one. On trial 19's own routed layout sign-off measured VDD 2.74% (17.2 mV) and VSS 2.57% (16.2 mV) (run t19r5w), the figures that the probe gave for the built grid on trial 18's layout.
 - The core reset synchronizer drives six registered copies, one beside each large unit (ingress, context pipeline, ordering table, atomic unit, buffer manager, framer), and the configuration unit. The units' resets therefore assert and release one cycle after the synchronizer's. A single net to every register with a reset missed the period by 72 ps after placement (runs/trial-6.rst).
 - The readies on the west edge and ``tx_tvalid`` on the east edge are gated by two more synchronizers of ``core_rst_n``, one by each edge's pins, so the ports close in the cycle ``core_rst_n`` falls. Gated by the core synchronizer in the middle of the die, ``atomic_ready`` missed its output budget by 179 ps (trial 8). A port synchronizer may release a cycle before or after the core synchronizer, which cannot open a port early, because each port also waits for a register of its unit (``port_open`` in the ingress, ``tx_valid`` in the framer) that the unit's own reset copy clears.
 - ``core_clk`` enters at the middle of the north edge. One tree serves registers, clock gates and macro clock pins, and the 22 macro clock pins are scheduled about 30 ps early for hold at FF. ``fabric_clk`` serves only the configuration unit next to the AHB pins.

@@ -9,7 +9,7 @@ HANDOFF_MODES := func shift
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)_$(corner).lib)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF),.odb .gds .v .lef) $(HANDOFF_LIBERTY) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)_$(mode).sdc)
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)_$(mode).sdc) $(HANDOFF)_scan_chains.txt
 HANDOFF_MODELS := $(BUILD_DIR)/objects/handoff
 HANDOFF_MODEL_SDC := $(HANDOFF_MODELS)/model.sdc
 HANDOFF_PINS := flow/constraints/lomami_rrp.pins
@@ -34,6 +34,13 @@ $(HANDOFF).odb $(HANDOFF).gds $(HANDOFF).v: $(HANDOFF).%: $(RESULTS)/6_final.%
 
 $(HANDOFF).lef: $(RESULTS)/6_final.odb flow/scripts/handoff_abstract.tcl
 	$(call handoff_run,handoff_lef,handoff_abstract.tcl,HANDOFF_LEF=$@)
+
+# SCAN CHAINS
+# The clock tree stage stitches the chains again leaf by leaf, and the ECO splices its flops in, so
+# the tester gets the last chain file of the revision and not the placement's.
+$(HANDOFF)_scan_chains.txt: $(RESULTS)/scan_chains_cts.txt
+	mkdir -p $(@D)
+	cp $< $@
 
 # PARASITICS
 # ASAP7 has one set of extraction rules, so every corner gets the final report's extraction.
