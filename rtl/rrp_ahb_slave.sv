@@ -55,8 +55,8 @@ module rrp_ahb_slave (
   logic access_write;
   logic [5:0] access_index;
   logic access_size_ok;
-  logic held;                                // address phase taken while still in reset
-  logic held_late;
+  logic [1:0] held_edges;                    // address phase taken in reset, by edges since
+  logic held;
   logic [3:0] irq_status;
   logic [3:0] irq_enable;
   logic [127:0] result;
@@ -77,18 +77,17 @@ module rrp_ahb_slave (
   // while the synchronizer still holds this slave in reset for two edges. That address phase is
   // held, and its data phase waits until the slave has left reset. Masters drive IDLE while the
   // pin is low, so a hold still waiting after two edges in reset means the pin fell again, and
-  // the transfer is dropped.
+  // the transfer is dropped. The hold is a shift of the address phase, not a loop, so that it
+  // starts known in reset.
   always_ff @(posedge clk) begin
-    if (rst_n || held_late) begin
-      held <= 1'b0;
-      held_late <= 1'b0;
-    end else if (held) begin
-      held_late <= 1'b1;
+    if (rst_n) begin
+      held_edges <= '0;
     end else begin
-      held <= address_phase;
-      held_late <= 1'b0;
+      held_edges <= {held_edges[0], address_phase};
     end
   end
+
+  assign held = |held_edges;
 
   assign start = held || address_phase;
   assign start_write = held ? access_write : ahb_hwrite;
