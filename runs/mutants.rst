@@ -38,3 +38,7 @@ On commit c72cac1, after the transmit fix and the reset copies, the check caught
 - ``rrp_config_core.sv:96``, a state bit inverted in the arm where ``cmd_ready`` is low. Coverage also finds that arm never taken (its else branch is the one uncovered branch there); a command is taken only after core ready, and the previous command's done clears busy first, so the arm may be unreachable. No proof was run.
 
 The order-table survivor at line 718 was not drawn in this run.
+
+On commit 726c5cd, with read-response padding and the AHB hold, the CI run of a clean clone caught 27 of 30 and 15 of 20 (90% and 75%), with one mutant over all modules and three in control logic proved equivalent. Its survivors are those of the table above at ``rrp_ctx_wbq.sv:115``, ``rrp_row_alloc.sv:51`` (the same free-row tree), ``rrp_ctx_pipe.sv:653`` (the same queue-hit term), ``rrp_beat_list.sv:52`` and ``rrp_config_core.sv:67``, the two of lead_src7 at ``rrp_buffer_manager.sv:426`` and ``rrp_config_core.sv:96``, and one new one:
+
+- ``rrp_reset_sync.sv:21`` in the west synchronizer, ``test_mode`` inverted, so that in functional mode the west readies and ``tx_tvalid`` follow the reset pin itself. The pin and the synchronizer assert together, and after release each port still waits for its unit's ``port_open`` or ``tx_valid``, which the sweep keeps low for 256 cycles, so no port shows the difference. Reasoned from the RTL and not checked by a run; the bench runs no test mode, in which the mutant would keep the synchronizer.

@@ -230,12 +230,34 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - trial-20
      - a0d3ee7
      - 32
-     - placement onward from trial 19's synthesis and floorplan, with the global route stage's resistances restored and a 10% slew margin; the global route stage stopped in its design repair with GRT-0183 at a long-wire buffer inside a context SRAM (second, fourth and fifth starts), and without the resistance-aware layer choice reached setup repair at -419.9 ps (third start, t20c); its sixth start (t20f), whose design repair routes nothing, found 637 nets over the slew limit and crashed in the legalization after it, and its seventh (t20g), with the repair in an incremental round of its own, had not ended at this record (runs/trial-20.rst)
+     - placement onward from trial 19's synthesis and floorplan, with the global route stage's resistances restored and a 10% slew margin; the global route stage stopped in its design repair with GRT-0183 at a long-wire buffer inside a context SRAM (second, fourth and fifth starts), and without the resistance-aware layer choice reached setup repair at -419.9 ps (third start, t20c); its sixth start (t20f), whose design repair routes nothing, found 637 nets over the slew limit and crashed in the legalization after it, and its seventh (t20g), with the repair in an incremental round of its own, never ended, because the build machine was replaced (runs/trial-20.rst)
      - 153,439 after the tree
      - -50.8 (after the tree); -419.9 at the start of the global route stage's setup repair without the resistance-aware choice (t20c)
      - -4.41 (after the tree); -675.7 (t20c)
      - -1.3 after the tree's port-register balance
      - 0 after 13 extra rounds; 0 without the resistance-aware choice (t20c)
+     - not routed
+     - 81,445
+   * - trial-21
+     - 3f0d385
+     - 32
+     - synthesis onward with read-response padding and the first AHB hold, whose four-state simulation then failed; the global route stage's design repair ran in an incremental round of its own without a router error (555 buffers on 729 nets), and its setup repair started at -231.0 ps on the write data of replay-log SRAM 0 (runs/trial-21.rst)
+     - 133,851 synthesized; 151,558 after the tree
+     - -77.6 (after the tree); -231.0 at the start of the global route stage's setup repair, -134.6 after its 40th iteration
+     - -1.73 (after the tree)
+     - -11.6 after the tree's port-register balance
+     - 0 after 14 extra rounds
+     - not routed
+     - 81,445
+   * - trial-22
+     - 726c5cd
+     - 32
+     - synthesis onward with the corrected AHB hold, the RTL of record; in its clock tree stage at this record (runs/trial-21.rst)
+     - 133,538 synthesized
+     - not reached
+     - not reached
+     - not reached
+     - not reached
      - not routed
      - 81,445
    * - vt18, probe on trial 18's routed database

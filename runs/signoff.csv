@@ -1,7 +1,7 @@
 name,figure,value
 lomami_rrp,bench_ack_latency_cycles,13
-lomami_rrp,bench_rresp_delay_spread_cycles,45
-lomami_rrp,bench_rresp_delay_stddev_cycles,8.11
+lomami_rrp,bench_rresp_delay_spread_cycles,51
+lomami_rrp,bench_rresp_delay_stddev_cycles,8.15
 lomami_rrp,bench_tx_gbps,512
 lomami_rrp,cell_area_um2,25634
 lomami_rrp,core_area_um2,81444.8

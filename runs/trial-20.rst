@@ -139,9 +139,9 @@ The global router learns of new nets through its database callbacks, which are a
 Seventh start: the repair in an incremental round of its own
 ------------------------------------------------------------
 
-global_route.tcl now runs the design repair inside an incremental round of its own: ``global_route -start_incremental``, the repair on the mixed estimate, legalization, and ``global_route -end_incremental`` with the resistance-aware choice, as an ECO round does ('signoff help closing', ECOs). The flow's own round after it then has nothing to move (commit a48df9c). The seventh start (run t20g) was in its pin access at this record.
+global_route.tcl now runs the design repair inside an incremental round of its own: ``global_route -start_incremental``, the repair on the mixed estimate, legalization, and ``global_route -end_incremental`` with the resistance-aware choice, as an ECO round does ('signoff help closing', ECOs). The flow's own round after it then has nothing to move (commit a48df9c). The seventh start (run t20g) was in its pin access when the build machine was replaced, and it never ended. The stage first ran to the end of its design repair in trial 21 (runs/trial-21.rst).
 
 Not run
 -------
 
-- The rest of the global route stage, and everything after it.
+- The rest of the global route stage, and everything after it. Trial 20's databases were lost with the build machine, and the next builds start from synthesis.
