@@ -58,7 +58,18 @@ The setup repair then started on the global routes' parasitics with the restored
           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -231.003 |   -64890.0 |   -95073.5 |   7812 | u_atomic.bank_g\[0\].u_sram.u_ram/wd_in[125
           2* |       0 |       2 |        0 |      0 |     0 |    +0.0% | -144.248 |   -63460.9 |   -94880.4 |   7812 | u_atomic.bank_g\[0\].u_sram.u_ram/wd_in[124
 
-The worst endpoints are the write data of replay-log SRAM 0, and the worst slack stood at -134.6 ps from its 40th iteration on, while the rest improved: after 494 iterations, about an hour, the total over the repaired endpoints had gone from -95.1 to -18.6 ns. Trial 19's stage, whose estimate lacked the resistance of four layers, began its repair far closer to met and ended at -2.8 ps; its routed database then missed by 151.3 ps before repair (runs/trial-19.rst). An estimate that reads this far from met at the stage is what that record called for, so the repair now works on the misses that routing would show. The paths into the replay SRAM were not read at this record, since the stage had not written its database.
+The worst endpoints are the write data of replay-log SRAM 0, and the worst slack stood at -134.6 ps from its 40th iteration on, while the rest improved: after 494 iterations, about an hour, the total over the repaired endpoints had gone from -95.1 to -18.6 ns. Trial 19's stage, whose estimate lacked the resistance of four layers, began its repair far closer to met and ended at -2.8 ps; its routed database then missed by 151.3 ps before repair (runs/trial-19.rst). An estimate that reads this far from met at the stage is what that record called for, so the repair now works on the misses that routing would show. The stage had not written its database at this record, so the path was read on the tree stage's database with placement parasitics instead (a probe with the flow's own loading, 4_cts.odb and 4_cts.sdc, slow corner), where it already misses by 38.2 ps::
+
+   u_atomic.u_log_jobs.read_index$_SDFFE_PN0P_/CLK   425.5   clock arrival
+   place76545/Y (BUFx6f, fanout 30)                  601.7
+   _157460_/Y (AOI21x1, 180 ps slew)                 717.1
+   five XNOR2x2 of the check-bit tree               1114.1
+   _158020_, _158021_ (AO21, AO221), place67981     1258.0
+   u_atomic.bank_g[0].u_sram.u_ram/wd_in[125]       1288.4   arrival
+   u_atomic.bank_g[0].u_sram.u_ram/clk              1309.4   clock arrival, required 1250.2
+   slack                                             -38.2
+
+The launching register hangs on a leaf at 424.6 ps, and the SRAM's own clock buffer reaches the macro at 309.4 ps, so the macro is clocked 116 ps before the register that feeds it, where the tree aims the macros about 30 ps early for hold. The path itself is the read of the replay log's job FIFO, a 30-load buffer and an AOI with 180 ps of slew, and the five-level check-bit tree in RVT XNOR2x2 at 50 to 107 ps a level. Both the macro's early clock against this register and the check-bit tree ahead of the write data are causes that the global route stage's repair cannot reach by sizing; neither was changed.
 
 Not run
 -------
