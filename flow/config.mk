@@ -128,6 +128,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # 13,617 endpoints (runs/trial-20.rst).
 export ENABLE_RESISTANCE_AWARE = 1
 export GLOBAL_ROUTE_REPAIR_MAX_PASSES = 1
+export GLOBAL_ROUTE_REPAIR_MAX_ITERATIONS = 150
 export GLOBAL_ROUTE_SETUP_MARGIN = 50
 export GLOBAL_ROUTE_SLEW_MARGIN = 10
 # Trial 17's design repair after global routing left a long-wire buffer more than 60 um from any

@@ -252,12 +252,12 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - trial-22
      - 726c5cd
      - 32
-     - synthesis onward with the corrected AHB hold, the RTL of record; in its clock tree stage at this record (runs/trial-21.rst)
-     - 133,538 synthesized
-     - not reached
-     - not reached
-     - not reached
-     - not reached
+     - synthesis onward with the corrected AHB hold, the RTL of record; the global route stage's setup repair bounded to 150 iterations from its second start (runs/trial-22.rst)
+     - 133,538 synthesized; 152,259 after the tree
+     - -64.6 (after the tree); -146.4 at the start of the global route stage's setup repair
+     - -8.61 (after the tree)
+     - -16.9 after the tree's port-register balance
+     - 0 after 11 extra rounds
      - not routed
      - 81,445
    * - vt18, probe on trial 18's routed database

@@ -150,11 +150,15 @@ proc ::repair_design_helper {} {
 
 # BOUNDED SETUP REPAIR
 # The stage's repair after global routing calls the flow's helper with no bound, and setup repair
-# after the tree of trial 8 ran 40 minutes without gaining. Its passes are bounded here.
+# after the tree of trial 8 ran 40 minutes without gaining. Its passes are bounded here, and so are
+# its iterations: on trial 22 one pass over 677 endpoints went at 3.4 iterations a minute, its worst
+# slack stood at -126.2 ps from the 15th iteration to the 57th, and the pass would have taken over
+# three hours (runs/trial-22.rst). The repair after routing takes up what it leaves.
 if {[info commands ::repair_timing_unbounded] eq ""} {
   rename ::repair_timing_helper ::repair_timing_unbounded
 }
 proc ::repair_timing_helper {args} {
   grt::set_resistance_aware 0
-  ::repair_timing_unbounded -max_passes $::env(GLOBAL_ROUTE_REPAIR_MAX_PASSES) {*}$args
+  ::repair_timing_unbounded -max_passes $::env(GLOBAL_ROUTE_REPAIR_MAX_PASSES) \
+    -max_iterations $::env(GLOBAL_ROUTE_REPAIR_MAX_ITERATIONS) {*}$args
 }
