@@ -98,7 +98,7 @@ export PORT_CLOCK_PASSES = 2
 export POST_CTS_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 # Hold repair aims this far beyond the SDC's 10 ps of hold uncertainty.
 export HOLD_SLACK_MARGIN = 10
-# Setup repair after the tree and after global route covers this share of the violating endpoints.
+# Hold repair after the tree covers this share of the violating endpoints.
 export LAYOUT_TNS_END_PERCENT = 10
 # Setup repair after the tree runs one pass over this share of the violating endpoints.
 export LAYOUT_SETUP_REPAIR = 1
@@ -128,7 +128,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # 13,617 endpoints (runs/trial-20.rst).
 export ENABLE_RESISTANCE_AWARE = 1
 export GLOBAL_ROUTE_REPAIR_MAX_PASSES = 1
-export GLOBAL_ROUTE_REPAIR_MAX_ITERATIONS = 150
+# The stage's setup repair covers this share of the violating endpoints (global_route.tcl).
+export GLOBAL_ROUTE_TNS_END_PERCENT = 2
 export GLOBAL_ROUTE_SETUP_MARGIN = 50
 export GLOBAL_ROUTE_SLEW_MARGIN = 10
 # Trial 17's design repair after global routing left a long-wire buffer more than 60 um from any

@@ -252,9 +252,9 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - trial-22
      - 726c5cd
      - 32
-     - synthesis onward with the corrected AHB hold, the RTL of record; the global route stage's setup repair bounded to 150 iterations from its second start (runs/trial-22.rst)
+     - synthesis onward with the corrected AHB hold, the RTL of record; its global route stage was stopped in its setup repair once and ended on an assertion at the 150 iterations of its bound the second time, without a database (runs/trial-22.rst)
      - 133,538 synthesized; 152,259 after the tree
-     - -64.6 (after the tree); -146.4 at the start of the global route stage's setup repair
+     - -64.6 (after the tree); -146.4 at the start of the global route stage's setup repair, -120.8 at its 150th iteration
      - -8.61 (after the tree)
      - -16.9 after the tree's port-register balance
      - 0 after 11 extra rounds

@@ -27,6 +27,9 @@ Stages
    * - global route, first start
      - routing 40:54 (GRT-0303), design repair 79 s; stopped in its setup repair after 57 iterations
      - no overflow after 11 extra rounds, 2,455,859 um; design repair: 609 slew and 6 capacitance violations, 665 buffers on 606 nets, 183 cells moved off macros; setup repair from -146.4 ps, 6,776 endpoints inside the 50 ps margin
+   * - global route, second start (-max_iterations 150)
+     - 1:49:35 to its end, 6.7 GB; pin access 18:24, routing 39:38, design repair 98 s
+     - the same routes (2,455,859 um) and design repair; setup repair -120.8 ps and -39.18 ns over the repaired endpoints at its 150th iteration, then signal 6; no database
 
 The tree stage's log (post_cts, FLW-0859)::
 
@@ -86,4 +89,6 @@ The tree stage's setup repair ended at -50.4 ps and -2.00 ns, and its hold repai
 The global route stage's setup repair
 -------------------------------------
 
-The first start of the global route stage ran its setup repair on 677 of the 6,776 endpoints inside the 50 ps margin, at 3.4 iterations a minute; trial 21's had gone at about 8. The worst slack went from -146.4 to -126.2 ps by the 15th iteration and stood there to the 57th, on u_buffer.take_ready, while the total over the repaired endpoints went from -91.1 to -56.4 ns. At that rate the one pass would have taken over three hours, and the stage would not have written its database within the session. The run was stopped, and the stage's setup repair is now bounded to 150 iterations (GLOBAL_ROUTE_REPAIR_MAX_ITERATIONS in flow/config.mk, global_route.tcl); the repair after routing takes up what it leaves. The second start ran the stage again from the tree stage's database. The first start's log was removed by the flow when it was stopped; its figures above were read from it while it ran.
+The first start of the global route stage ran its setup repair on 677 of the 6,776 endpoints inside the 50 ps margin, at 3.4 iterations a minute; trial 21's had gone at about 8. The worst slack went from -146.4 to -126.2 ps by the 15th iteration and stood there to the 57th, on u_buffer.take_ready, while the total over the repaired endpoints went from -91.1 to -56.4 ns. At that rate the one pass would have taken over three hours, and the stage would not have written its database within the session. The run was stopped, and the second start ran the stage again from the tree stage's database with the setup repair bounded to 150 iterations (``-max_iterations``, commit 7f81040). The first start's log was removed by the flow when it was stopped; its figures above were read from it while it ran.
+
+The second start gave the same routes and the same design repair, and its setup repair went at about 3.5 iterations a minute to -120.8 ps (from the 79th iteration on, at u_order_table.sel_onehot_q[10]) and -39.18 ns over the repaired endpoints. At its 150th iteration, the bound, OpenROAD stopped with an assertion on an empty journal stack (``odb::dbDatabase::commitEco`` called from ``rsz::Resizer::journalEnd`` in ``RepairSetup::repairSetup_Legacy``, signal 6), and the stage wrote no database. The bound by iterations was therefore taken out again. The stage's setup repair now covers GLOBAL_ROUTE_TNS_END_PERCENT, 2% of the violating endpoints (135 of trial 22's 6,776) in place of the 10% that it shared with the tree stage's hold repair; that setting has not run yet.

@@ -60,11 +60,13 @@ set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.234
 set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.182
 
 # REPAIR EFFORT
-# The stage's setup repair after global route covers the same share of violating endpoints as the
-# repair after the tree. Its margin covers the resistance to the far sinks of long nets, which the
-# estimate still misses: on trial 18, 99% of the routed misses lay within 50 ps of failing on the
-# scaled estimate.
-set ::env(TNS_END_PERCENT) $::env(LAYOUT_TNS_END_PERCENT)
+# The stage's setup repair covers GLOBAL_ROUTE_TNS_END_PERCENT of the violating endpoints. On
+# trial 22 one pass over 10% (677 of 6,776 endpoints) went at 3.4 iterations a minute, its worst
+# slack stood at -126.2 ps from the 15th iteration to the 57th, and the pass would have taken over
+# three hours (runs/trial-22.rst); the repair after routing takes up what the stage leaves. Its
+# margin covers the resistance to the far sinks of long nets, which the estimate still misses: on
+# trial 18, 99% of the routed misses lay within 50 ps of failing on the scaled estimate.
+set ::env(TNS_END_PERCENT) $::env(GLOBAL_ROUTE_TNS_END_PERCENT)
 set ::env(SETUP_SLACK_MARGIN) $::env(GLOBAL_ROUTE_SETUP_MARGIN)
 # Design repair leaves a slew margin for what the estimate still misses after routing, mostly the
 # detailed route's vias (55% more than the global routes' on trial 19's slew misses). On trial 19's
@@ -150,15 +152,14 @@ proc ::repair_design_helper {} {
 
 # BOUNDED SETUP REPAIR
 # The stage's repair after global routing calls the flow's helper with no bound, and setup repair
-# after the tree of trial 8 ran 40 minutes without gaining. Its passes are bounded here, and so are
-# its iterations: on trial 22 one pass over 677 endpoints went at 3.4 iterations a minute, its worst
-# slack stood at -126.2 ps from the 15th iteration to the 57th, and the pass would have taken over
-# three hours (runs/trial-22.rst). The repair after routing takes up what it leaves.
+# after the tree of trial 8 ran 40 minutes without gaining. Its passes are bounded here. Its
+# iterations are not: with -max_iterations 150, trial 22's repair stopped with an assertion in the
+# database's journal (odb::dbDatabase::commitEco, signal 6) at its 150th iteration, and the stage
+# wrote no database (runs/trial-22.rst).
 if {[info commands ::repair_timing_unbounded] eq ""} {
   rename ::repair_timing_helper ::repair_timing_unbounded
 }
 proc ::repair_timing_helper {args} {
   grt::set_resistance_aware 0
-  ::repair_timing_unbounded -max_passes $::env(GLOBAL_ROUTE_REPAIR_MAX_PASSES) \
-    -max_iterations $::env(GLOBAL_ROUTE_REPAIR_MAX_ITERATIONS) {*}$args
+  ::repair_timing_unbounded -max_passes $::env(GLOBAL_ROUTE_REPAIR_MAX_PASSES) {*}$args
 }

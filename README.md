@@ -8,7 +8,7 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 The block is not signed off. Two revisions are built from one RTL: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions).
 
-The RTL now pads the last packet of a read to a 4-byte boundary with PadCnt in its BTH, and its AHB slave takes a transfer that starts while its reset synchronizer still holds it in reset (commits 3f0d385 and 726c5cd). No layout of this RTL has been routed yet. Its first build, trial 22, was in its clock tree stage at this landing. Trial 21, built from the RTL of commit 3f0d385 before its four-state fix, is the first run of the global route stage whose design repair runs in an incremental round of its own, and that repair ended without a router error (runs/trial-21.rst).
+The RTL now pads the last packet of a read to a 4-byte boundary with PadCnt in its BTH, and its AHB slave takes a transfer that starts while its reset synchronizer still holds it in reset (commits 3f0d385 and 726c5cd). No layout of this RTL has been routed yet. Its build, trial 22, has a tree-stage database (setup -64.6 ps at SS). Its global route stage routed with no overflow twice, but it has no database: the first start was stopped in its setup repair, and the second ended on an assertion in OpenROAD at the 150-iteration bound of that repair (runs/trial-22.rst). Trials 23 and 24 ran its tree stage again with a clock trim for each SRAM and a setup margin for the tree stage's hold repair; those changes are kept as patches outside the flow (runs/trial-23.rst).
 
 The layout of record is still trial 19 after the repair stage after routing (t19r5, commit 8e494dd), built from the RTL before those two changes. Its whole sign-off run (t19r5w) ended SIGNOFF FAIL with 21 checks passed. The figures below are of t19r5 unless a run is named, and each miss stands in signoff/pending with its figure and run.
 
@@ -80,8 +80,8 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-- Layout of the current RTL: trial 21 has not been routed, so neither revision has a layout, sign-off run, scan shift simulation or hand-off views of the RTL with the PadCnt and AHB changes.
-- Setup at SS: -72.3 ps on t19r5, at clock-gate enables behind chains of placement and long-wire buffers. Three attempts have missed it (trials 18 and 19 and the repair stage's flavor swaps). The global route stage's estimate had no wire resistance on four layers until trial 20 (runs/trial-19.rst), and the global route stage with the corrected estimate has not yet run to its end (runs/trial-20.rst).
+- Layout of the current RTL: trial 22 has not been routed, so neither revision has a layout, sign-off run, scan shift simulation or hand-off views of the RTL with the PadCnt and AHB changes. Its detailed route takes about 5:16 on 8 threads and 47 GB, which leaves no memory for another run beside it.
+- Setup at SS: -72.3 ps on t19r5, at clock-gate enables behind chains of placement and long-wire buffers. Three attempts have missed it (trials 18 and 19 and the repair stage's flavor swaps). On trial 22 the global route stage's repair started at -146.4 ps and reached -120.8 ps in 150 iterations; one pass over 10% of the violating endpoints would have taken over three hours, so the stage now covers 2%, which has not run yet. After trial 22's tree, 275 of the 500 worst setup paths ran through hold cells, 138 ps of them on average, and every SRAM was clocked 16 to 122 ps before the registers that write it (runs/trial-22.rst).
 - Hold at FF: -2.8 ps behind scan_in[4], which had no buffer of its own; the chains now get a buffer by each scan input.
 - Slew: 1,336 pins over 320 ps at SS, half of them on the scan enable's tree. The repair stage after routing runs no design repair, and the global route stage now repairs slew on the corrected estimate with a 10% margin.
 - Routing: the detailed route leaves a patch of about 60 markers at the mouth of the channel between two context SRAMs, where 51 long-wire buffers of the north packet-buffer write bus stand among 78% cell density (runs/trial-19.rst). Moving that bus or those SRAMs is a floorplan change that has not been tried. The router's 46 to 47 GB peak leaves no memory to spare at 8 threads.
