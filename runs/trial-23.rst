@@ -61,3 +61,33 @@ Trial 24: a setup margin for the tree stage's hold repair
 --------------------------------------------------------
 
 On trial 22 the tree stage's hold repair took setup from -2.00 to -8.62 ns, and hold cells stood on 275 of the 500 worst setup paths after the stage. Trial 24 adds to trial 23's trim a setup margin of CTS_HOLD_SETUP_MARGIN (50 ps, again the global route stage's) for that hold repair alone; the stage's setup repair keeps its margin of 0. Hold misses that the margin leaves go to the global route stage, whose repair keeps 50 ps of setup on the global routes.
+
+Trial 24's tree stage ran to its end (post_cts, FLW-0859; RSZ-0032 and the instance counts from the same log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, SS setup and FF hold
+     - Trial 22
+     - Trial 23 (trim)
+     - Trial 24 (trim and hold-repair margin)
+   * - after setup repair
+     - -50.4 ps, -2.00 ns
+     - -64.2 ps, -6.54 ns
+     - -64.2 ps, -6.54 ns
+   * - after hold repair
+     - -65.0 ps, -8.62 ns; hold +8.8 ps; 426 hold buffers reported, 152,239 instances; 17:37
+     - -72.2 ps, -9.09 ns; hold +5.9 ps; 201 hold buffers reported, 152,488 instances
+     - -66.4 ps, -7.17 ns; hold +5.9 ps; 1,941 hold buffers reported, 152,448 instances; 19:48
+   * - after the port-register balance
+     - -64.6 ps, -8.61 ns; hold -16.9 ps
+     - -72.2 ps, -9.09 ns; hold -16.9 ps
+     - -66.4 ps, -7.18 ns; hold -16.9 ps
+
+With the margin the hold repair still met hold before the port-register balance, and it cost 0.63 ns of total setup slack where trial 23's, from the same start, cost 2.55 ns. The margin alone, without the trim, was not run.
+
+Not run
+-------
+
+- The global route stages of trials 23 and 24. Trial 23's was running at this record, with the bound of 150 iterations that trial 22's second start ended on (runs/trial-22.rst), and trial 24 had just ended its tree stage; the session's end stops both.
+- The tree-stage margin for hold repair on trial 22's flow without the trim.
