@@ -98,6 +98,10 @@ export PORT_CLOCK_PASSES = 2
 export POST_CTS_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 # Hold repair aims this far beyond the SDC's 10 ps of hold uncertainty.
 export HOLD_SLACK_MARGIN = 10
+# Hold repair after the tree keeps this much setup slack on the placement estimate, the global
+# route stage's margin (GLOBAL_ROUTE_SETUP_MARGIN), so that its hold cells stay off the paths that the
+# global routes then read as failing.
+export CTS_HOLD_SETUP_MARGIN = 50
 # Hold repair after the tree covers this share of the violating endpoints.
 export LAYOUT_TNS_END_PERCENT = 10
 # Setup repair after the tree runs one pass over this share of the violating endpoints.

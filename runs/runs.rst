@@ -260,6 +260,17 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - 0 after 11 extra rounds
      - not routed
      - 81,445
+   * - trial-25
+     - 726c5cd
+     - 32
+     - the tree stage onward from trial 22's placement, with a 50 ps setup margin for the tree stage's hold repair, which the flow now carries (runs/trial-25.rst)
+     - 152,263 after the tree
+     - -64.6 (after the tree)
+     - -3.07 (after the tree)
+     - -16.9 after the tree's port-register balance, +8.8 before it
+     - not yet routed
+     - not routed
+     - 81,445
    * - vt18, probe on trial 18's routed database
      - a0d3ee7
      - 32

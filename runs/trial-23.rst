@@ -90,4 +90,4 @@ Not run
 -------
 
 - The global route stages of trials 23 and 24. Trial 23's was running at this record, with the bound of 150 iterations that trial 22's second start ended on (runs/trial-22.rst), and trial 24 had just ended its tree stage; the session's end stops both.
-- The tree-stage margin for hold repair on trial 22's flow without the trim.
+- The tree-stage margin for hold repair on trial 22's flow without the trim; it ran later as trial 25 (runs/trial-25.rst), and the flow now carries it.

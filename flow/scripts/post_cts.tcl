@@ -265,7 +265,15 @@ if {$::env(LAYOUT_SETUP_REPAIR)} {
   timing_summary "after setup repair"
 }
 set ::env(TNS_END_PERCENT) $::env(LAYOUT_TNS_END_PERCENT)
+# Hold repair keeps CTS_HOLD_SETUP_MARGIN of setup slack on the placement estimate, which reads setup
+# short of the global routes. On trial 22's tree, hold repair with no margin took the setup TNS
+# from -2.0 to -8.6 ns, and 275 of the 500 worst endpoints after the stage lay behind hold cells,
+# 138 ps of them on average (runs/trial-22.rst). Hold misses that this leaves go to the global
+# route stage's hold repair, which keeps its own setup margin on the routed estimate.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_HOLD_SETUP_MARGIN)
 repair_timing_helper -hold
+set ::env(SETUP_SLACK_MARGIN) $setup_margin
 detailed_placement {*}$::env(POST_CTS_PLACEMENT_ARGS)
 estimate_parasitics -placement
 timing_summary "after repair"

@@ -1,0 +1,40 @@
+Trial 25: a setup margin for the tree stage's hold repair
+========================================================
+
+Trial 25 reruns the tree stage of trial 22 from its placement, with one change: the stage's hold repair keeps CTS_HOLD_SETUP_MARGIN (50 ps) of setup slack on the placement estimate, which is the margin of trial 24 without that trial's SRAM clock trim (runs/trial-23.rst). The RTL (726c5cd), synthesis, floorplan and placement are trial 22's: the keys of those stages matched, so their results were copied and not run again. It ran in a worktree of main at commit 7cbad9f with the change applied, on the pinned 8 threads, with the build folder t25, beside the global route stages of trials 22 and 24. The change is the one that main now carries (flow/config.mk, CLOCK TREE; flow/scripts/post_cts.tcl), and main's tree-stage key equals trial 25's.
+
+Why
+---
+
+On trial 22 the tree stage's hold repair, which kept no setup margin, took the total setup slack from -2.00 to -8.62 ns, and 275 of the 500 worst setup endpoints after the stage lay behind hold cells, with 138.5 ps of hold-cell delay on average (runs/trial-22.rst). Trial 24 showed that with the margin the hold repair still met hold, on a start that also had the trim.
+
+Tree stage
+----------
+
+The stage ran from the same start as trial 22, and its figures are the same up to the hold repair, line for line (post_cts, FLW-0859; RSZ-0046 and RSZ-0032 from the same log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, SS setup and FF hold
+     - Trial 22 (no margin)
+     - Trial 25 (50 ps margin)
+   * - after setup repair
+     - -50.4 ps, -2.00 ns
+     - -50.4 ps, -2.00 ns
+   * - hold repair
+     - 3,696 endpoints to repair, 426 hold buffers reported, 152,239 instances after it
+     - 3,696 endpoints to repair, 1,156 hold buffers reported, 152,243 instances after it; 21:29
+   * - after hold repair
+     - -65.0 ps, -8.62 ns; hold +8.8 ps
+     - -65.0 ps, -3.08 ns; hold +8.8 ps
+   * - after the port-register balance
+     - -64.6 ps, -8.61 ns; hold -16.9 ps
+     - -64.6 ps, -3.07 ns; hold -16.9 ps
+   * - whole stage
+     - 1:54:40, 4.5 GB
+     - 2:07:10, 4.5 GB, beside two global route stages
+
+The margin met hold as well as no margin did, and the hold repair cost 1.08 ns of total setup slack instead of 6.62 ns. The worst setup slack after it is the same, -65.0 ps; which path it lies on was not read. Against trial 24 (the trim and the margin) the stage ended 1.8 ps and 4.11 ns nearer met.
+
+Both counts of hold buffers are the repair's own (RSZ-0032). Why the instance counts after the repair differ by only 4 while the reported counts differ by 730 was not traced.

@@ -8,7 +8,7 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 The block is not signed off. Two revisions are built from one RTL: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions).
 
-The RTL now pads the last packet of a read to a 4-byte boundary with PadCnt in its BTH, and its AHB slave takes a transfer that starts while its reset synchronizer still holds it in reset (commits 3f0d385 and 726c5cd). No layout of this RTL has been routed yet. Its build, trial 22, has a tree-stage database (setup -64.6 ps at SS). Its global route stage routed with no overflow twice, but it has no database: the first start was stopped in its setup repair, and the second ended on an assertion in OpenROAD at the 150-iteration bound of that repair (runs/trial-22.rst). Trials 23 and 24 ran its tree stage again with a clock trim for each SRAM and a setup margin for the tree stage's hold repair; those changes are kept as patches outside the flow (runs/trial-23.rst). On the tree stage's own estimate the trim ended 7.6 ps and 0.48 ns further from met than trial 22, and the margin then gained 5.8 ps and 1.91 ns back (-66.4 ps and -7.18 ns against trial 22's -64.6 ps and -8.61 ns); neither has reached the global route stage.
+The RTL now pads the last packet of a read to a 4-byte boundary with PadCnt in its BTH, and its AHB slave takes a transfer that starts while its reset synchronizer still holds it in reset (commits 3f0d385 and 726c5cd). No layout of this RTL has been routed yet. The tree stage's hold repair now keeps 50 ps of setup slack (CTS_HOLD_SETUP_MARGIN). Its build, trial 25, ended the tree stage at -64.6 ps and -3.07 ns of setup at SS, where trial 22, the same build without the margin, ended at -64.6 ps and -8.61 ns, and both met hold before the port-register balance (runs/trial-25.rst). A clock trim for each SRAM (trials 23 and 24) ended the tree stage further from met and is kept as a patch outside the flow (runs/trial-23.rst).
 
 The layout of record is still trial 19 after the repair stage after routing (t19r5, commit 8e494dd), built from the RTL before those two changes. Its whole sign-off run (t19r5w) ended SIGNOFF FAIL with 21 checks passed. The figures below are of t19r5 unless a run is named, and each miss stands in signoff/pending with its figure and run.
 
