@@ -264,11 +264,11 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - 726c5cd
      - 32
      - the tree stage onward from trial 22's placement, with a 50 ps setup margin for the tree stage's hold repair, which the flow now carries (runs/trial-25.rst)
-     - 152,263 after the tree
-     - -64.6 (after the tree)
-     - -3.07 (after the tree)
-     - -16.9 after the tree's port-register balance, +8.8 before it
-     - not yet routed
+     - 152,263 after the tree; 153,366 after global route
+     - -64.6 (after the tree); -75.0 after the global route stage
+     - -3.07 (after the tree); -5.70 after the global route stage
+     - -16.9 after the tree's port-register balance, +8.8 before it; +4.1 at FF after the global route stage
+     - 0 after 12 extra rounds
      - not routed
      - 81,445
    * - vt18, probe on trial 18's routed database

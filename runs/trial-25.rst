@@ -38,3 +38,50 @@ The stage ran from the same start as trial 22, and its figures are the same up t
 The margin met hold as well as no margin did, and the hold repair cost 1.08 ns of total setup slack instead of 6.62 ns. The worst setup slack after it is the same, -65.0 ps; which path it lies on was not read. Against trial 24 (the trim and the margin) the stage ended 1.8 ps and 4.11 ns nearer met.
 
 Both counts of hold buffers are the repair's own (RSZ-0032). Why the instance counts after the repair differ by only 4 while the reported counts differ by 730 was not traced.
+
+Global route stage
+------------------
+
+Trial 25's global route stage ran on main's flow (2c609da; its route key equals commit d126b00's), beside trial 22's third start of the same stage on d126b00's flow, and trial 24's (runs/trial-23.rst) in a worktree of 7cbad9f with trial 24's patch. All three cover 2% of the violating endpoints in their setup repair (GLOBAL_ROUTE_TNS_END_PERCENT). Figures from each stage's log (FLW-0870 after the stage's repair, with resistance-aware routes; the repair's own table for the rest):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route stage
+     - Trial 22 (no margin)
+     - Trial 24 (trim and margin)
+     - Trial 25 (margin)
+   * - pin access, routing
+     - 17:27, 43:28; no overflow after 11 extra rounds
+     - no overflow after 11 extra rounds
+     - 16:58, 46:25; no overflow after 12 extra rounds
+   * - design repair
+     - 609 slew misses, 665 buffers on 606 nets
+     - 211 cells over macros legalized
+     - 694 slew misses, 731 buffers on 694 nets
+   * - setup repair, start
+     - -146.4 ps, 135 of 6,776 endpoints
+     - -169.7 ps, 127 of 6,369 endpoints
+     - -143.7 ps, 140 of 7,037 endpoints
+   * - setup repair, end (the repair's estimate)
+     - -94.7 ps at its 1,200th iteration (RSZ-0062)
+     - -100.6 ps at its 1,200th iteration (RSZ-0062)
+     - not read
+   * - hold repair
+     - 355 endpoints, 312 hold buffers
+     - 307 endpoints, 281 hold buffers
+     - 320 endpoints, 287 hold buffers
+   * - setup and hold repair together
+     - 2:50:41
+     - 3:06:32
+     - 2:48:47
+   * - after the stage's repair
+     - SS -68.7 ps, -7.95 ns; FF hold +4.1 ps; 123 slew and 1 capacitance misses; 153,294 instances
+     - not written: the stage was stopped in its report after the repair, by mistake, and wrote no database
+     - SS -75.0 ps, -5.70 ns; FF hold +4.1 ps; 129 slew and 1 capacitance misses; 153,366 instances
+   * - whole stage
+     - 4:12:41, 7.0 GB
+     - stopped
+     - 4:13:22, 7.3 GB
+
+At the global route stage the margin left 2.25 ns less total setup slack to repair and 6.3 ps more on the worst path. Which path is worst in each was not read. The flow keeps the margin, and trial 25's global route database (build folder t25) is the one that is routed next. Trial 22's is kept beside it.
