@@ -3,7 +3,7 @@ Trials 23 and 24: a clock trim for each SRAM, and a setup margin for the tree st
 
 Trials 23 and 24 rerun the tree stage of trial 22 from its placement (the same RTL, 726c5cd, and the same synthesis, floorplan and placement; the keys of those stages matched, so they were copied and not run again), each with one more change to the tree stage, from the two causes that the probes on trial 22's tree-stage database found (runs/trial-22.rst). They ran beside trial 22's global route stage, in worktrees of their own on the pinned 8 threads, with build folders t23 and t24.
 
-Both changes are kept outside the flow of record as patches on commit 7f81040, runs/trial-23.patch and runs/trial-24.patch (``git apply`` in a checkout of that commit), since trial 22, built by that commit's flow, is the layout that is routed next. Each patch holds the whole change of its trial; trial 24's holds trial 23's too.
+Both changes are kept outside the flow of record as patches on commit 7f81040, runs/trial-23.patch and runs/trial-24.patch (``git apply`` in a checkout of that commit), since trial 22, built by that commit's flow, was then the layout to be routed next (trial 25 took its place, runs/trial-25.rst). Each patch holds the whole change of its trial; trial 24's holds trial 23's too.
 
 Trial 23: the SRAM clock trim
 -----------------------------

@@ -66,7 +66,7 @@ Trial 25's global route stage ran on main's flow (2c609da; its route key equals 
    * - setup repair, end (the repair's estimate)
      - -94.7 ps at its 1,200th iteration (RSZ-0062)
      - -100.6 ps at its 1,200th iteration (RSZ-0062)
-     - not read
+     - -80.0 ps at its 1,200th iteration (RSZ-0062)
    * - hold repair
      - 355 endpoints, 312 hold buffers
      - 307 endpoints, 281 hold buffers

@@ -8,7 +8,7 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 The block is not signed off. Two revisions are built from one RTL: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions).
 
-The RTL now pads the last packet of a read to a 4-byte boundary with PadCnt in its BTH, and its AHB slave takes a transfer that starts while its reset synchronizer still holds it in reset (commits 3f0d385 and 726c5cd). No layout of this RTL has been routed yet. The tree stage's hold repair now keeps 50 ps of setup slack (CTS_HOLD_SETUP_MARGIN). Its build, trial 25, ended the tree stage at -64.6 ps and -3.07 ns of setup at SS, where trial 22, the same build without the margin, ended at -64.6 ps and -8.61 ns, and both met hold before the port-register balance (runs/trial-25.rst). Trial 25's global route stage ended at -75.0 ps and -5.70 ns at SS with hold met at FF (+4.1 ps), 129 slew and 1 capacitance misses, and trial 22's at -68.7 ps and -7.95 ns with the same hold; neither has been routed in detail. A clock trim for each SRAM (trials 23 and 24) ended the tree stage further from met and is kept as a patch outside the flow (runs/trial-23.rst).
+The RTL now pads the last packet of a read to a 4-byte boundary with PadCnt in its BTH, and its AHB slave takes a transfer that starts while its reset synchronizer still holds it in reset (commits 3f0d385 and 726c5cd). No layout of this RTL has been routed yet. The tree stage's hold repair now keeps 50 ps of setup slack (CTS_HOLD_SETUP_MARGIN). Its build, trial 25, ended the tree stage at -64.6 ps and -3.07 ns of setup at SS, where trial 22, the same build without the margin, ended at -64.6 ps and -8.61 ns, and both met hold before the port-register balance (runs/trial-25.rst). Trial 25's global route stage ended at -75.0 ps and -5.70 ns at SS with hold met at FF (+4.1 ps), 129 slew and 1 capacitance misses, and trial 22's at -68.7 ps and -7.95 ns with the same hold; neither has been routed in detail. A clock trim for each SRAM (trials 23 and 24) ended the tree stage further from met and is kept outside the flow as runs/trial-23.patch and runs/trial-24.patch, which apply to commit 7f81040 (runs/trial-23.rst).
 
 The layout of record is still trial 19 after the repair stage after routing (t19r5, commit 8e494dd), built from the RTL before those two changes. Its whole sign-off run (t19r5w) ended SIGNOFF FAIL with 21 checks passed. The figures below are of t19r5 unless a run is named, and each miss stands in signoff/pending with its figure and run.
 
