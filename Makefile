@@ -1,7 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/lomami_rrp
 NUM_CORES := 8
-ROUTE_CORES := 8
+# The detailed router takes 14 threads and runs alone; the repair stage's window routes take 8.
+ROUTE_CORES := 14
+WINDOW_CORES := 8
 
 BUILD_DIR := $(CURDIR)/$(BUILD)
 RESULTS := $(BUILD_DIR)/results
@@ -53,8 +55,11 @@ $(KEYS)/cts.key: FORCE
 		flow/scripts/scan_restitch.tcl $(SDC)
 
 $(KEYS)/route.key: FORCE
-	@STAGE_SETTINGS="$$STAGE_SETTINGS $(ROUTE_CORES)" $(KEY) "DESIGN|LIBRARIES|CLOCK TREE|ROUTING" flow/scripts/global_route.tcl \
+	@$(KEY) "DESIGN|LIBRARIES|CLOCK TREE|ROUTING" flow/scripts/global_route.tcl \
 		flow/scripts/global_route_report.tcl flow/scripts/stage_summary.tcl
+
+$(KEYS)/detail_route.key: FORCE
+	@STAGE_SETTINGS="$$STAGE_SETTINGS $(ROUTE_CORES)" $(KEY) "DESIGN|LIBRARIES|DETAILED ROUTING"
 
 $(KEYS)/route_repair.key: FORCE
 	@STAGE_SETTINGS="$$STAGE_SETTINGS $(ROUTE_WINDOW_MARGIN_UM)" $(KEY) "DESIGN|LIBRARIES|CLOCK TREE|ROUTING|REPAIR AFTER ROUTING" flow/scripts/route_repair.tcl \
@@ -62,7 +67,7 @@ $(KEYS)/route_repair.key: FORCE
 		flow/scripts/eco_reach.tcl
 
 $(KEYS)/reroute.key: FORCE
-	@STAGE_SETTINGS="$$STAGE_SETTINGS $(ROUTE_CORES) $(ROUTE_WINDOW_MARGIN_UM) $(ROUTE_WINDOW_ROUNDS) $(ROUTE_WINDOW_PASSES) \
+	@STAGE_SETTINGS="$$STAGE_SETTINGS $(WINDOW_CORES) $(ROUTE_WINDOW_MARGIN_UM) $(ROUTE_WINDOW_ROUNDS) $(ROUTE_WINDOW_PASSES) \
 		$(ROUTE_WINDOW_ITERATIONS) $(ROUTE_WINDOW_KEEP_VIOLATIONS)" \
 		$(KEY) "DESIGN|LIBRARIES|ROUTING|REPAIR AFTER ROUTING" \
 		flow/scripts/route_window.tcl flow/scripts/eco_route.tcl flow/scripts/eco_reach.tcl
@@ -127,8 +132,12 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(KEYS)/route.key
 # glibc's allocator trial 8 grew to 47.8 GB on 14 threads, and with its arenas capped at two the
 # threads queued on the allocator: trial 18's pin access had used 130 minutes of CPU time for half
 # its rows after 27 minutes. With jemalloc it took 5:55 and 46 minutes of CPU time (runs/trial-18.rst).
+# Its memory follows its batches of work rather than its threads. On this machine trial 25's route
+# on 8 threads took 1:11:31 for its first round and would have taken about 9 hours, beyond a
+# session; on 14 threads pin access took 5:02 in place of 11:55 and the first round's first half
+# 16:57 in place of 28:26, at the same memory (runs/trial-25.rst).
 JEMALLOC := /lib/x86_64-linux-gnu/libjemalloc.so.2
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/route.key
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/detail_route.key
 	test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)" >&2; exit 1; }
 	LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route NUM_CORES=$(ROUTE_CORES)
 
@@ -165,7 +174,7 @@ $(RESULTS)/5_2_repair_nets.txt: $(RESULTS)/5_2_repair.odb ;
 # (flow/eco.mk), with a session for each cut and for each round.
 # $(call reroute_windows,input database,net list,stem[,settings of eco_route.tcl]) routes the windows
 # of the list into $@.
-REROUTE_RUN := LD_PRELOAD=$(JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts
+REROUTE_RUN := LD_PRELOAD=$(JEMALLOC) $(ORFS) NUM_CORES=$(WINDOW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts
 define reroute_windows
 	test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)" >&2; exit 1; }
 	rm -f $@ $(RESULTS)/$(3)_* $(BUILD_DIR)/reports/$(3)_*

@@ -140,6 +140,8 @@ export GLOBAL_ROUTE_SLEW_MARGIN = 10
 # row, and legalization stopped with DPL-0036. The stages after the tree reach 150 um instead.
 export ROUTE_PLACEMENT_ARGS = -max_displacement {150 150}
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route_report.tcl
+
+# DETAILED ROUTING
 # Detailed routing stops after 20 rounds, in place of the flow's 64, so that a route that does not
 # converge ends within the session and its remaining markers are recorded with the run.
 export DETAILED_ROUTE_END_ITERATION = 20
