@@ -134,8 +134,8 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(KEYS)/route.key
 # its rows after 27 minutes. With jemalloc it took 5:55 and 46 minutes of CPU time (runs/trial-18.rst).
 # Its memory follows its batches of work rather than its threads. On this machine trial 25's route
 # on 8 threads took 1:11:31 for its first round and would have taken about 9 hours, beyond a
-# session; on 14 threads pin access took 5:02 in place of 11:55 and the first round's first half
-# 16:57 in place of 28:26, at the same memory (runs/trial-25.rst).
+# session; on 14 threads pin access took 5:02 in place of 11:55 and the first round 43:13, at the
+# same peak of about 48 GB (runs/trial-25.rst).
 JEMALLOC := /lib/x86_64-linux-gnu/libjemalloc.so.2
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(KEYS)/detail_route.key
 	test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)" >&2; exit 1; }

@@ -142,9 +142,12 @@ export ROUTE_PLACEMENT_ARGS = -max_displacement {150 150}
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route_report.tcl
 
 # DETAILED ROUTING
-# Detailed routing stops after 20 rounds, in place of the flow's 64, so that a route that does not
-# converge ends within the session and its remaining markers are recorded with the run.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Detailed routing stops after 16 rounds, in place of the flow's 64, so that it ends within a
+# session; the markers that it leaves are routed again in the repair stage's last windows
+# (route_fixes.tcl). On this machine trial 25's pin access and rounds 0 to 9 on 14 threads took
+# 3:45, with 1,190 markers left and 7 to 14 minutes a round from round 4 on. At 14 minutes a round,
+# 16 rounds take about 5 hours and 20 rounds over 6 (runs/trial-25.rst).
+export DETAILED_ROUTE_END_ITERATION = 16
 
 # REPAIR AFTER ROUTING
 # Runs on extracted parasitics, in a session of its own, ahead of the filler cells.

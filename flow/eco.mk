@@ -18,6 +18,8 @@ ECO_CHECK := $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts
 ECO_WINDOW_MARGIN_UM ?= 5
 ECO_ROUTE_ROUNDS ?= 3
 ECO_PASSES ?= 3
+# Each round of the window's router stops after this many iterations, the count that eco-t19 ran with.
+ECO_ROUTE_ITERATIONS ?= 20
 
 .PHONY: eco eco-synth eco-compare test-eco-compare eco-scan-shift
 eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
@@ -49,7 +51,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/base.odb $(ECO_RESULTS)/base_scan_ch
 		for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
 			WINDOW_STEM=eco WINDOW_BASE_ODB=$(ECO_RESULTS)/5_1_grt.odb WINDOW_OUTPUT_ODB=$@ \
 				WINDOW_MARGIN_UM=$(ECO_WINDOW_MARGIN_UM) WINDOW_ROUNDS=$(ECO_ROUTE_ROUNDS) WINDOW_PASSES=$(ECO_PASSES) \
-				WINDOW_PASS=$$pass WINDOW_ROUND=$$round $(ECO_CHECK)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$${pass}_$$round \
+				WINDOW_PASS=$$pass WINDOW_ROUND=$$round WINDOW_END_ITERATION=$(ECO_ROUTE_ITERATIONS) $(ECO_CHECK)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$${pass}_$$round \
 				|| exit 1; \
 			if [ -f $@ ] || [ -f $(ECO_RESULTS)/eco_pass ]; then break; fi; \
 		done; \

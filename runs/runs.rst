@@ -269,7 +269,7 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - -3.07 (after the tree); -5.70 after the global route stage
      - -16.9 after the tree's port-register balance, +8.8 before it; +4.1 at FF after the global route stage
      - 0 after 12 extra rounds
-     - not routed
+     - not routed: its detailed route was stopped after its second round's first 30% on 8 threads (t25-dr8) and at the start of its round 10 on 14 (t25-dr14), with 1,190 markers
      - 81,445
    * - vt18, probe on trial 18's routed database
      - a0d3ee7
