@@ -271,6 +271,28 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - 0 after 12 extra rounds
      - not routed: its detailed route was stopped after its second round's first 30% on 8 threads (t25-dr8) and at the start of its round 10 on 14 (t25-dr14), with 1,190 markers
      - 81,445
+   * - trial-26
+     - 726c5cd
+     - 32
+     - main at ce17992 from a clean start on a replaced machine, to the tree stage, whose slack and instance counts (FLW-0859) equal trial 25's (runs/trial-26.rst)
+     - 133,538 synthesized; 142,942 placed; 152,263 after the tree
+     - -188.3 before the placement's repair, +0.1 after it; -64.6 after the tree
+     - -3.07 after the tree
+     - -16.9 after the tree's port-register balance, +8.8 before it
+     - not run
+     - not run
+     - 81,445
+   * - trial-27
+     - 726c5cd
+     - 32
+     - trial 26's synthesis with buffer bank 1 at the north row's west end and the replay pair at the south row's (runs/trial-27.patch, runs/trial-27.rst)
+     - 142,921 placed
+     - -145.5 before the placement's repair, +0.2 after it
+     - -10.35 before the placement's repair, 0 after it
+     -
+     - not run
+     - not run
+     - 81,445
    * - vt18, probe on trial 18's routed database
      - a0d3ee7
      - 32

@@ -1,0 +1,57 @@
+Trial 27: buffer bank 1 under the north edge's west end, the context pairs east of it
+=====================================================================================
+
+Trial 27 tries a change of the macro rows against trial 26 (runs/trial-26.rst), which is main at commit ce17992 built from a clean start. Its one change is runs/trial-27.patch, which applies to ce17992 (checked with ``git apply --check``): flow/scripts/macros.tcl lays the north row west to east as buffer bank 1 (lanes 0 to 7), then the two context pairs, and the south row as the replay pair, then buffer bank 0. Everything else, the row starts (north row ending at the east column, south row 40 um from the core's west edge), channels, band and pins, is the flow's. It ran in a worktree of ce17992 with the patch, in the build folder t27, on the pinned 8 threads, from trial 26's synthesis (the synthesis and constraint keys matched, so its results were copied), beside trial 26's tree stage. The project's floorplan check (flow/scripts/check_floorplan.tcl) still expects the plan's row order and would fail this floorplan; it was not run.
+
+Why
+---
+
+Lane k of both packet-buffer banks takes its write data from the same drivers (runs/trial-19.rst, The router's patch). In the plan's rows, bank 0 lies under the context pairs and bank 1 east of them, so bank 1's write data crosses the die from drivers by the west edge: on trial 19 the north bank's buses carried 1,282 buffers and left the detailed router's patch of 61 markers at the mouth of a context channel. With bank 1 at the north row's west end, its lane k stands 28.8 um west of bank 0's lane k, across the band. The replay pair moves to the south row's west end, where no 84 um macro faces it, since the context pairs now stand over bank 0's east end and the east of the band. The context pairs move away from the request pins at the north-west, 180 um further east, and nearer the east column's framer.
+
+Placement
+---------
+
+A probe read each placement (3_place.odb) in OpenROAD outside the flow and, for each packet-buffer SRAM, followed each write-data bit back through buffers to its first other driver. Timing from the placement's repair step (3_6_place_repair_timing, ideal clocks, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Trial 26 (plan's rows)
+     - Trial 27 (patch)
+   * - global placement
+     - 18:51; routability inflation 0%
+     - 24:01; 6.62% routability inflation, and the placer reverted once on divergence (GPL-0998) and ended at its minimum routing congestion without reaching its target (GPL-0089)
+   * - before the placement's repair
+     - -188.3 ps, 562 endpoints, -22.86 ns
+     - -145.5 ps, 411 endpoints, -10.35 ns
+   * - after it
+     - met (+0.1 ps)
+     - met (+0.2 ps)
+   * - instances, buffers
+     - 142,942, 13,888
+     - 142,921, 13,782
+   * - buffers on the write data, south bank (lanes 0 to 7)
+     - 54, 60, 64, 64, 64, 72, 77, 85: 540
+     - 51, 64, 64, 61, 94, 96, 147, 188: 765
+   * - buffers on the write data, north bank
+     - 184, 188, 192, 143, 166, 174, 83, 64: 1,194
+     - 85, 76, 66, 74, 98, 86, 128, 128: 741
+   * - write-data bits more than 100 um from their first driver, south and north
+     - 266 and 512
+     - 249 and 490
+   * - densest 10 um square of cells
+     - 65%
+     - 62%
+
+A buffer that drives both banks' lane k counts in both rows, so the sums are comparable between the trials but are not buffer counts. The write bus carries 228 fewer buffers in all. The drivers of lanes 0 to 5 moved east with bank 0, by 41 to 73 um, and those of lanes 6 and 7, which stood by (193, 118) and (202, 124) um in trial 26, moved to (25, 113) and (35, 159) um, by the west pins, into the space that the context pairs left; so bank 0's lanes 6 and 7, at the south row's east end, are now the far ones. The bits more than 100 um away barely changed. Which trial's layout routes better is judged at the global route stage.
+
+Tree stage
+----------
+
+Trial 27's tree stage was started at 01:16, beside nothing else; its figures are below when it ended within the session.
+
+Not run
+-------
+
+- The floorplan check, global route and later stages on trial 27.
