@@ -286,10 +286,10 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - 726c5cd
      - 32
      - trial 26's synthesis with buffer bank 1 at the north row's west end and the replay pair at the south row's (runs/trial-27.patch, runs/trial-27.rst)
-     - 142,921 placed
-     - -145.5 before the placement's repair, +0.2 after it
-     - -10.35 before the placement's repair, 0 after it
-     -
+     - 142,921 placed; 152,827 after the tree
+     - -145.5 before the placement's repair, +0.2 after it; -106.4 after the tree
+     - -10.35 before the placement's repair, 0 after it; -1.39 after the tree
+     - -16.9 after the tree's port-register balance, +5.9 before it
      - not run
      - not run
      - 81,445

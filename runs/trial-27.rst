@@ -49,9 +49,39 @@ A buffer that drives both banks' lane k counts in both rows, so the sums are com
 Tree stage
 ----------
 
-Trial 27's tree stage was started at 01:16, beside nothing else; its figures are below when it ended within the session.
+Trial 27's tree stage ran alone on the machine after trial 26's, on the pinned 8 threads. Figures from each stage's log (post_cts, FLW-0858, FLW-0859, RSZ-0032):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, SS setup and FF hold
+     - Trial 26 (plan's rows)
+     - Trial 27 (patch)
+   * - core clock at its 36,013 registers
+     - 327.9 to 522.7 ps at SS, 174.1 to 304.9 ps at FF
+     - 316.0 to 470.1 ps at SS, 168.0 to 269.6 ps at FF
+   * - after design repair
+     - -270.8 ps, -150.67 ns
+     - -309.9 ps, -226.08 ns
+   * - after setup repair (one pass over 5% of the violating endpoints)
+     - -50.4 ps, -2.00 ns, 198 endpoints left; 1:29:15
+     - -106.4 ps, -1.48 ns, 127 endpoints left; 51:09
+   * - hold repair
+     - 3,696 endpoints, 1,156 hold buffers
+     - 4,078 endpoints, 3,453 hold buffers
+   * - after the port-register balance
+     - -64.6 ps, -3.07 ns; hold -16.9 ps; 152,263 instances
+     - -106.4 ps, -1.39 ns; hold -16.9 ps; 152,827 instances
+   * - whole stage
+     - 2:08:41, 4.5 GB
+     - 1:24:18, 4.2 GB
+
+A probe read each tree-stage database (4_cts.odb with its SDC, placement parasitics, the SS libraries, outside the flow) and reported the worst paths; its slacks are not the flow's, since it does not take the flow's fitted layer capacitances. Trial 27's worst path, -116.3 ps in the probe, runs from u_order_table.unclaimed_q[19][1] to claim_hit through the flop and 19 cells (934 ps from its clock pin); its launch clock passes ten tree buffers and a clock-gate copy and arrives at 477.0 ps, while the capture register, on the ungated registers' tree, gets its clock at 328.7 ps. The 148 ps between them costs the path its slack. Trial 26's worst paths in the same probe end at the context pipeline's search_hit registers (-58.9 ps) and the ordering table's sel_onehot_q[20] (-55.9 ps).
+
+With the changed rows the tree stage ended 41.8 ps further from met on its worst path and 1.68 ns nearer on the total, with three times the hold buffers. Why the hold repair needed 3,453 buffers against 1,156 was not traced. Neither figure decides: both trials go through the global route stage, whose repair and routes the choice rests on.
 
 Not run
 -------
 
 - The floorplan check, global route and later stages on trial 27.
+- Whether the context pipeline's request path, which now crosses 180 um more of the die, limits timing: none of the three worst core-clock paths that the probe read is on it.

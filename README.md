@@ -8,7 +8,7 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 The block is not signed off. Two revisions are built from one RTL: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions).
 
-The RTL now pads the last packet of a read to a 4-byte boundary with PadCnt in its BTH, and its AHB slave takes a transfer that starts while its reset synchronizer still holds it in reset (commits 3f0d385 and 726c5cd). No layout of this RTL has been routed yet. The tree stage's hold repair now keeps 50 ps of setup slack (CTS_HOLD_SETUP_MARGIN). Its build, trial 25, ended the tree stage at -64.6 ps and -3.07 ns of setup at SS, where trial 22, the same build without the margin, ended at -64.6 ps and -8.61 ns, and both met hold before the port-register balance (runs/trial-25.rst). Trial 25's global route stage ended at -75.0 ps and -5.70 ns at SS with hold met at FF (+4.1 ps), 129 slew and 1 capacitance misses, and trial 22's at -68.7 ps and -7.95 ns with the same hold. Trial 25's detailed route was started on 8 threads and on 14 and stopped both times, since on this machine 8 threads ran 1.7 times slower than 14 and a route of 20 rounds would not have ended within a session; the flow now routes on 14 threads for 16 rounds (runs/trial-25.rst), and trial 25 has no routed database yet. The build machine was then replaced and its build folders lost; trial 26 rebuilt main from a clean start to the tree stage, whose figures equal trial 25's line for line (runs/trial-26.rst), and trial 27, a change of the macro rows that puts buffer bank 1 across the band from bank 0, took the placement's worst slack before repair from -188.3 to -145.5 ps and the buffers on the packet buffer's write data, counted per SRAM, from 1,734 to 1,506 (runs/trial-27.rst). Both go through the global route stage next, and the better one is routed. A clock trim for each SRAM (trials 23 and 24) ended the tree stage further from met and is kept outside the flow as runs/trial-23.patch and runs/trial-24.patch, which apply to commit 7f81040 (runs/trial-23.rst).
+The RTL now pads the last packet of a read to a 4-byte boundary with PadCnt in its BTH, and its AHB slave takes a transfer that starts while its reset synchronizer still holds it in reset (commits 3f0d385 and 726c5cd). No layout of this RTL has been routed yet. The tree stage's hold repair now keeps 50 ps of setup slack (CTS_HOLD_SETUP_MARGIN). Its build, trial 25, ended the tree stage at -64.6 ps and -3.07 ns of setup at SS, where trial 22, the same build without the margin, ended at -64.6 ps and -8.61 ns, and both met hold before the port-register balance (runs/trial-25.rst). Trial 25's global route stage ended at -75.0 ps and -5.70 ns at SS with hold met at FF (+4.1 ps), 129 slew and 1 capacitance misses, and trial 22's at -68.7 ps and -7.95 ns with the same hold. Trial 25's detailed route was started on 8 threads and on 14 and stopped both times, since on this machine 8 threads ran 1.7 times slower than 14 and a route of 20 rounds would not have ended within a session; the flow now routes on 14 threads for 16 rounds (runs/trial-25.rst), and trial 25 has no routed database yet. The build machine was then replaced and its build folders lost; trial 26 rebuilt main from a clean start to the tree stage, whose figures equal trial 25's line for line (runs/trial-26.rst), and trial 27, a change of the macro rows that puts buffer bank 1 across the band from bank 0, took the placement's worst slack before repair from -188.3 to -145.5 ps and the buffers on the packet buffer's write data, counted per SRAM, from 1,734 to 1,506, and ended the tree stage at -106.4 ps and -1.39 ns against trial 26's -64.6 ps and -3.07 ns, with 3,453 hold buffers against 1,156 (runs/trial-27.rst). Both go through the global route stage next, and the better one is routed. A clock trim for each SRAM (trials 23 and 24) ended the tree stage further from met and is kept outside the flow as runs/trial-23.patch and runs/trial-24.patch, which apply to commit 7f81040 (runs/trial-23.rst).
 
 The layout of record is still trial 19 after the repair stage after routing (t19r5, commit 8e494dd), built from the RTL before those two changes. Its whole sign-off run (t19r5w) ended SIGNOFF FAIL with 21 checks passed. The figures below are of t19r5 unless a run is named, and each miss stands in signoff/pending with its figure and run.
 
@@ -80,7 +80,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-- Layout of the current RTL: trial 26 (the flow of record) has a tree-stage database and trial 27 (the changed macro rows) a placement, and trial 25's global route database was lost with the machine, so neither revision has a layout, sign-off run, scan shift simulation or hand-off views of the RTL with the PadCnt and AHB changes. Their global route stages take about 4:15 each (trial 25's took 4:13), and the chosen one's detailed route about 5 hours on 14 threads for 16 rounds and 48 GB, and must start at a session's start and run alone. How many markers 16 rounds leave for the repair stage's last windows has not been seen.
+- Layout of the current RTL: trial 26 (the flow of record) and trial 27 (the changed macro rows) have tree-stage databases, and trial 25's global route database was lost with the machine, so neither revision has a layout, sign-off run, scan shift simulation or hand-off views of the RTL with the PadCnt and AHB changes. Their global route stages take about 4:15 each (trial 25's took 4:13), and the chosen one's detailed route about 5 hours on 14 threads for 16 rounds and 48 GB, and must start at a session's start and run alone. How many markers 16 rounds leave for the repair stage's last windows has not been seen.
 - Setup at SS: -72.3 ps on t19r5, at clock-gate enables behind chains of placement and long-wire buffers. Three attempts have missed it (trials 18 and 19 and the repair stage's flavor swaps). The global route stage's setup repair over 2% of the violating endpoints took 2:49 on trial 25 and ended the stage at -75.0 ps (runs/trial-25.rst). After trial 22's tree, 275 of the 500 worst setup paths ran through hold cells, 138 ps of them on average, and every SRAM was clocked 16 to 122 ps before the registers that write it (runs/trial-22.rst).
 - Hold at FF: -2.8 ps behind scan_in[4], which had no buffer of its own; the chains now get a buffer by each scan input.
 - Slew: 1,336 pins over 320 ps at SS, half of them on the scan enable's tree. The repair stage after routing runs no design repair, and the global route stage now repairs slew on the corrected estimate with a 10% margin.
