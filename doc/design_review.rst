@@ -72,7 +72,7 @@ The tests are bench runs of the top-level testbench, named by their run, the Mur
    * - R10
      - The north edge held six 256x128 macros (148.3 um) and buffer bank 1 (181.8 um), which with the 38 um east column needs 368 um of a 340 um core.
      - serious
-     - The north edge holds the context pairs and bank 1 (280.6 um), the south edge holds bank 0 and the replay pair (231.2 um), and no two 84 um macros face each other.
+     - The north edge holds bank 1 and the context pairs (296.6 um), the south edge holds the replay pair and bank 0 (239.2 um), and no two 84 um macros face each other.
      - floorplan run, CI floorplan check (legal macros, utilization, band width)
      - floorplan check passed on the placed trial runs
    * - R11

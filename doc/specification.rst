@@ -334,8 +334,8 @@ Floorplan
 The outline is a rectangle about twice as wide as tall, at 52% starting utilization. The first estimate was 340 x 170 um of core for 19,663 um2 of macros and about 10,000 um2 of cells. The outline is computed by the floorplan script from the synthesized cell area, so that cells and macros fill 52% of a core twice as wide as tall, and it is fixed at RTL freeze. The second trial measured 26,791 um2 of cells and gave 89,339 um2 of core (runs/trial-2.rst). The RTL was frozen at commit c72cac1, whose synthesized netlist (trial 8) has 22,683.17 um2 of cells: the flow now takes that figure (``FROZEN_CELL_AREA_UM2``) in place of the measured area, so the core stays at 403.272 x 201.96 um (81,445 um2, 52.0% with the 19,662.72 um2 of macros) and the die at 405.432 x 204.12 um, with four rows (1.08 um) of margin on each side.
 
 - Macros sit on the north and south edges, flush with the core, in facing pairs whose pin edges face a channel (12 um for 256x64, 24 um for 256x128; trial 9's global route overflowed mostly in the 256x128 channels at 16 um). Pairs abut back to back. The channels carry routing only, under a hard placement blockage, because their rows are too short for taps, so pin buffers sit at the channel mouths.
-- North edge, west to east: the two context pairs, then buffer bank 1 (four pairs), 296.6 um in all, ending at the east column. In the frozen core of 403.3 x 202.0 um the context banks start about 70 um from the west edge, and the context pipeline fills the space between them and the request pins. South edge: buffer bank 0 from x = 40 um, under the context row, then the replay pair under bank 1, 239.2 um in all. Two 84 um macros never face each other, so a band of at least 44 um runs from the west pins to the east pins for the 512-bit datapath.
-- The context pipeline and coalescer sit under the context banks next to the request pins. The atomic unit sits by the replay pair. The write staging, bank multiplexers, read register and ordering table fill the band between the buffer rows. The write arbiter sits at the channel mouths, with local density held low for the ECO.
+- North edge, west to east: buffer bank 1 (four pairs), then the two context pairs, 296.6 um in all, ending at the east column, from x = 68.6 um of the frozen core of 403.3 x 202.0 um. South edge, from x = 40 um: the replay pair, then buffer bank 0, 239.2 um in all, so that lane k of bank 0 lies about 29 um east of lane k of bank 1 across the band. Lane k of both banks takes its write data from the same drivers, and with bank 1 east of the context pairs its write buses crossed the die: with bank 1 across the band, the global route stage on the same synthesis found 117 nets over the slew limit where it had found 694, 5,522 violating setup endpoints where it had found 7,037, and needed 5 extra rounds to clear overflow where it had needed 12 (runs/trial-27.rst). The context pairs stand over bank 0's east end and the replay pair under bank 1's west end, so two 84 um macros never face each other, and a band of at least 44 um (76 um where the rows overlap) runs from the west pins to the east pins for the 512-bit datapath.
+- The context pipeline and coalescer sit between the request pins and the context banks. The atomic unit sits by the replay pair. The write staging, bank multiplexers, read register and ordering table fill the band between the buffer rows. The write arbiter sits at the channel mouths, with local density held low for the ECO.
 - An east column of about 38 um, full height, holds the framer and the transmit output registers next to the ``tx_`` pins.
 - West and east pins use M4 and M6, north pins M5 and M7. Stream pins keep bit order, with each ``tkeep`` bit beside its byte lane.
 - Over a macro M1 to M4 are blocked, so M6 is the only horizontal routing layer there, and every net from the south row's read data to the east runs over the abutted buffer and replay macros. Global routing keeps 25% of M2 to M5 in reserve for the detailed router, as the platform does, but only 10% of M6 and M7, which hold no cell pins. With 25% on every layer trials 9, 10 and 12 did not converge over the 84 um macros, and with 10% on M6 and M7 trial 13 converged in 20 rounds (runs/trial-13.rst).

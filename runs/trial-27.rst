@@ -80,8 +80,42 @@ A probe read each tree-stage database (4_cts.odb with its SDC, placement parasit
 
 With the changed rows the tree stage ended 41.8 ps further from met on its worst path and 1.68 ns nearer on the total, with three times the hold buffers. Why the hold repair needed 3,453 buffers against 1,156 was not traced. Neither figure decides: both trials go through the global route stage, whose repair and routes the choice rests on.
 
+Second build and the global route stage
+---------------------------------------
+
+The build machine was replaced again and its build folders were lost, so trials 26 and 27 were built again from a clean start, as runs t26b and t27b: t26b is main at 812c8a3 (``make .../build/t26/results/5_1_grt.odb BUILD=build/t26``), t27b the same commit with runs/trial-27.patch in a worktree (build folder t27), from t26b's synthesis (its synthesis and constraint keys matched, so the results were copied). Both ran side by side on the pinned 8 threads on a machine of the same kind (AMD EPYC, 15 cores, 48 GiB), which ran each stage in about half the time of the machine of the first builds: t26b's tree stage took 1:05:11 and t27b's 43:19, against 2:08:41 and 1:24:18. Every figure of the placement's repair and of the tree stage that the sections above give came out the same in both, line for line (3_6_place_repair_timing; FLW-0859, RSZ-0046, RSZ-0032).
+
+The project's floorplan check, with the row order that trial 27 lays, passed on t27b's placement (FLOORPLAN PASS, band at least 75.96 um).
+
+The global route stage's log gives, before its setup repair (GRT-0096, GRT-0018, RSZ-0034, RSZ-0038, FLW-0882, RSZ-0094, and the repair's first line):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route stage
+     - t26b (plan's rows)
+     - t27b (trial 27's rows)
+   * - pin access, global routing
+     - 8:13, 26:23
+     - 7:35, 10:21
+   * - extra rounds to clear overflow
+     - 12, none left
+     - 5, none left
+   * - wire length, usage of M2 to M7
+     - 2,463,165 um; 42.9%, 39.5%, 41.2%, 25.6%, 41.3%, 12.2%; 33.7% in all
+     - 2,192,209 um; 39.2%, 37.2%, 38.4%, 23.0%, 34.8%, 7.3%; 29.9% in all
+   * - design repair
+     - 694 slew and 7 capacitance misses, 731 buffers on 694 nets; 235 cells over macros legalized
+     - 117 slew misses, 164 buffers on 114 nets; 15 cells over macros legalized
+   * - setup at the start of the repair (SS)
+     - -143.7 ps, 7,037 violating endpoints, -84.0 ns of endpoint slack in all
+     - -174.2 ps, 5,522 violating endpoints, -47.0 ns of endpoint slack in all
+
+t26b's figures are trial 25's (runs/trial-25.rst), as far as that record gives them. With bank 1 across the band, the global routes are 11% shorter, M6, the one horizontal layer over the macros, carries 16% less, the router cleared overflow in 5 rounds instead of 12 and in 40% of the time, and design repair met six times fewer slew misses. The worst setup endpoint is claim_hit, as after the tree stage, where the worst path's launch clock passes a clock-gate copy and arrives 148 ps after the capture clock; the repair's first iteration took it to -138.0 ps and by its 160th it stood at -107.9 ps, where it stayed.
+
+The flow now lays trial 27's rows (flow/scripts/macros.tcl, flow/scripts/check_floorplan.tcl, the specification's Floorplan section), since the route was what kept the layout from sign-off (runs/trial-19.rst, runs/trial-25.rst), at the cost of the worst setup path, which the stage's repair does not reach.
+
 Not run
 -------
 
-- The floorplan check, global route and later stages on trial 27.
 - Whether the context pipeline's request path, which now crosses 180 um more of the die, limits timing: none of the three worst core-clock paths that the probe read is on it.

@@ -73,21 +73,21 @@ foreach net {VDD VSS} {
 }
 
 # MACROS
-# Rows west to east: the context pairs and buffer bank 1 on the north edge, buffer bank 0 and the
-# replay pair on the south edge. In each pair the pin edges face each other across the channel.
+# Rows west to east: buffer bank 1 and the context pairs on the north edge, the replay pair and
+# buffer bank 0 on the south edge. In each pair the pin edges face each other across the channel.
 set rows {north {} south {}}
 set order {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
-  if {[regexp {^u_ctx_pipe\.bank_g\\?\[(\d+)\\?\]\.u_sram\.u_ram$} $name -> bank]} {
-    dict set order $name [list north [expr {$bank}]]
-  } elseif {[regexp {^u_buffer\.bank_g\\?\[1\\?\]\.lane_g\\?\[(\d+)\\?\]\.u_sram\.u_ram$} $name -> lane]} {
-    dict set order $name [list north [expr {4 + $lane}]]
-  } elseif {[regexp {^u_buffer\.bank_g\\?\[0\\?\]\.lane_g\\?\[(\d+)\\?\]\.u_sram\.u_ram$} $name -> lane]} {
-    dict set order $name [list south [expr {$lane}]]
+  if {[regexp {^u_buffer\.bank_g\\?\[1\\?\]\.lane_g\\?\[(\d+)\\?\]\.u_sram\.u_ram$} $name -> lane]} {
+    dict set order $name [list north [expr {$lane}]]
+  } elseif {[regexp {^u_ctx_pipe\.bank_g\\?\[(\d+)\\?\]\.u_sram\.u_ram$} $name -> bank]} {
+    dict set order $name [list north [expr {8 + $bank}]]
   } elseif {[regexp {^u_atomic\.bank_g\\?\[(\d+)\\?\]\.u_sram\.u_ram$} $name -> bank]} {
-    dict set order $name [list south [expr {8 + $bank}]]
+    dict set order $name [list south [expr {$bank}]]
+  } elseif {[regexp {^u_buffer\.bank_g\\?\[0\\?\]\.lane_g\\?\[(\d+)\\?\]\.u_sram\.u_ram$} $name -> lane]} {
+    dict set order $name [list south [expr {2 + $lane}]]
   } else {
     fail "macro $name has no place in the floorplan"
   }

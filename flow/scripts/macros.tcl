@@ -28,13 +28,13 @@ foreach {group count} {context 4 replay 2 buffer_north 8 buffer_south 8} {
 }
 
 # ROWS, WEST TO EAST
-# North: the context pairs, then buffer bank 1. South: buffer bank 0, then the replay pair.
+# North: buffer bank 1, then the context pairs. South: the replay pair, then buffer bank 0.
 set north {}
 set south {}
-foreach key [lsort -integer [dict keys $context]] { lappend north [dict get $context $key] }
 foreach key [lsort -integer [dict keys $buffer_north]] { lappend north [dict get $buffer_north $key] }
-foreach key [lsort -integer [dict keys $buffer_south]] { lappend south [dict get $buffer_south $key] }
+foreach key [lsort -integer [dict keys $context]] { lappend north [dict get $context $key] }
 foreach key [lsort -integer [dict keys $replay]] { lappend south [dict get $replay $key] }
+foreach key [lsort -integer [dict keys $buffer_south]] { lappend south [dict get $buffer_south $key] }
 
 # Pins are on the macro's west edge. The first macro of a pair is mirrored so that the two pin
 # edges face across the channel; pairs abut back to back. Global routing of trial 9 overflowed
