@@ -293,6 +293,28 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - not run
      - not run
      - 81,445
+   * - t26b
+     - 726c5cd
+     - 32
+     - trial 26 built again from a clean start (main at 812c8a3) on a replaced machine, whose placement and tree stage repeat trial 26's line for line; its global route stage repeated trial 25's figures up to its setup repair's start and was stopped in that repair, at -80.0 ps (runs/trial-27.rst)
+     - 152,263 after the tree
+     - -64.6 (after the tree); -143.7 at the start of the global route stage's setup repair
+     - -3.07 (after the tree)
+     - -16.9 after the tree's port-register balance
+     - 0 after 12 extra rounds; 2,463,165 um of wire
+     - not routed
+     - 81,445
+   * - t27b
+     - 726c5cd
+     - 32
+     - trial 27 built again beside t26b; its global route stage decided the flow's macro rows, which main carries from commit 564546e (runs/trial-27.rst)
+     - 152,827 after the tree; 153,199 after global route
+     - -106.4 (after the tree); -174.2 at the start of the global route stage's setup repair, -92.4 after the stage
+     - -1.39 (after the tree); -1.81 after the global route stage
+     - +0.7 at FF after the global route stage
+     - 0 after 5 extra rounds; 2,192,209 um of wire
+     - detailed route started
+     - 81,445
    * - vt18, probe on trial 18's routed database
      - a0d3ee7
      - 32
@@ -308,7 +330,7 @@ Every run that decided something, newest last. Times and slacks are at the SS co
 Stage times and peak memory
 ---------------------------
 
-Wall-clock time and peak resident memory of each stage, from GNU time and the flow's own log lines, on the 15-core, 48 GiB build machine with 8 threads unless noted.
+Wall-clock time and peak resident memory of each stage, from GNU time and the flow's own log lines, on the 15-core, 48 GiB build machine with 8 threads unless noted; t27b ran on the machine that replaced it, of the same kind, which ran the same stages in about half the time (runs/trial-27.rst).
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +342,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - trials 12 and 13
      - trials 17 and 18
      - trial 19
+     - t27b (replaced machine, 2026-12-30)
    * - floorplan
      - 3:23, 1.5 GB
      - 2:00, 1.5 GB
@@ -327,6 +350,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - 1:51, 1.5 GB
      - 2:07, 1.5 GB (trial 17)
      - 2:13, 1.5 GB
+     - 2:06 in its four steps, 1.5 GB
    * - global placement
      - 15:18, 3.1 GB
      - 18:17, 3.1 GB
@@ -334,6 +358,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - 14:19, 3.1 GB
      - 11:11, 3.1 GB
      - 9:46, 3.1 GB
+     - 13:50, 3.1 GB
    * - resizing, detailed placement, repair step
      - 4:37, 4:45, 5:47
      - 1:19, 2:29, 1:21
@@ -341,6 +366,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - 1:04, 2:36, 1:50
      - 1:23, 3:47, 1:48
      - 1:02, 3:08, 1:37
+     - 1:23, 2:55, 1:56
    * - clock tree and its repair
      - 23:16, 4.2 GB (no setup repair)
      - 49:42, 4.6 GB
@@ -348,6 +374,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - 56:28, 4.4 GB
      - 49:00, 4.0 GB (trial 17); 37:20, 4.2 GB (trial 18)
      - 31:48, 3.9 GB
+     - 43:19, 4.2 GB
    * - global route
      - 1:37:49, 6.0 GB (12 threads, no repair)
      - stopped after 1:59 (5.2 GB resident when last read)
@@ -355,6 +382,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - 1:44:12, 6.3 GB (trial 13, with its repair)
      - 1:36:17, 6.8 GB (trial 17); 1:09:56, 6.7 GB (trial 18), both with the resistance-aware layer choice and their repair
      - 1:12:41, 6.6 GB, with the fitted capacitances and its repair
+     - 1:39:01, 6.8 GB, with its repair (setup and hold repair 1:15:59)
    * - detailed route
      - 1:48:11, 49.0 GB (14 threads, 40 GB of swap added)
      - not run
@@ -362,6 +390,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - trial 13: pin access 47:59, first round at 60% after 70 minutes, 36.8 GB (8 threads); stopped in its second round when the machine was replaced
      - trial 18 (jemalloc, 8 threads): the first start was stopped in its third round; the second took 4:28:40 in all (pin access 7:14, rounds 0 to 2 about 38 minutes each, 20 rounds) and left 70 violations, peak 46.1 GB with no swap; trial 19 (jemalloc, 8 threads): 5:16:19 in all, rounds 0 to 2 took 42, 54 and 37 minutes and rounds 10 to 19 8 to 18 minutes each, 62 violations left, peak 47.2 GB with no swap
      - not run
+     - started at 02:26:52 on 14 threads
    * - repair after routing
      - not run
      - not run
@@ -369,6 +398,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - not run
      - trial 18: extraction and design repair about 25 minutes, setup repair 1:21:19, hold repair 0:52; its reroute of the whole block reached 20.7 GB in two minutes and was stopped
      - t19r1: repair session 26:37, 7.4 GB (flavor-swap setup pass included); six windows 2:18, rounds of 3 to 23 minutes, up to 20.6 GB; t19r5 (no design repair): repair session about 22 minutes, four windows 10:38, last windows 31:07 (the fourth 19 minutes), router peak 8.9 GB (t19r4)
+     - not run
    * - fill, final report, GDS
      - 0:21, 8:29 (6.5 GB), 0:24
      - not run
@@ -376,6 +406,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - not run
      - trial 18 without the repair stage: 0:23, 9:35 (6.7 GB), 0:25
      - t19nr, without the repair stage: 0:33, 14:20 (6.5 GB), 0:34 (fill, final report, GDS merge); t19r5: 7:43, 18:35, 0:36
+     - not run
    * - sign-off (GNU time of the signoff command)
      - signoff-t8, whole run: 1:47
      - not run
@@ -383,3 +414,4 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - not run
      - signoff-t18nr, whole run with 6 jobs: 2:12:22 beside other runs, of which its routing check took 2:11:45
      - t19nr-layout, slack, electrical, clocks, IR, LVS and DRC with 4 jobs: 1:40:40, largest process 12.0 GB; t19r4, whole run with 6 jobs beside the repair stage, a global route and CI: its slack check ended after 1:21, its clocks, IR and routing checks had not ended after 3:30; t19r5, equiv, LVS, DRC and slack with 4 jobs: 57:08, largest process 12.0 GB
+     - not run

@@ -113,9 +113,40 @@ The global route stage's log gives, before its setup repair (GRT-0096, GRT-0018,
 
 t26b's figures are trial 25's (runs/trial-25.rst), as far as that record gives them. With bank 1 across the band, the global routes are 11% shorter, M6, the one horizontal layer over the macros, carries 16% less, the router cleared overflow in 5 rounds instead of 12 and in 40% of the time, and design repair met six times fewer slew misses. The worst setup endpoint is claim_hit, as after the tree stage, where the worst path's launch clock passes a clock-gate copy and arrives 148 ps after the capture clock; the repair's first iteration took it to -138.0 ps and by its 160th it stood at -107.9 ps, where it stayed.
 
+After the stage's repair (t27b's FLW-0870 and the repair's own table; t25's from runs/trial-25.rst, since t26b's stage was stopped in its setup repair at its 510th iteration, at -80.0 ps, to give the router t27b's memory):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route stage
+     - Trial 25 (plan's rows, old machine)
+     - t27b (trial 27's rows)
+   * - setup repair, end (the repair's estimate)
+     - -80.0 ps at its 1,200th iteration (RSZ-0062)
+     - -93.1 ps, 3,053 violating endpoints, -1.88 ns of endpoint slack, after 1,915 resized and 45 inserted cells (RSZ-0062)
+   * - hold repair
+     - 320 endpoints, 287 hold buffers
+     - 162 endpoints, 163 hold buffers (RSZ-0064: not every hold check within the 10 ps margin)
+   * - setup and hold repair together
+     - 2:48:47
+     - 1:15:59
+   * - after the stage's repair
+     - SS -75.0 ps, -5.70 ns; FF hold +4.1 ps; 129 slew and 1 capacitance misses; 153,366 instances
+     - SS -92.4 ps, -1.81 ns; FF hold +0.7 ps, SS hold +22.3 ps, FF setup +182.6 ps; 7 slew and no capacitance misses; 153,199 instances
+   * - whole stage
+     - 4:13:22, 7.3 GB
+     - 1:39:01, 6.8 GB
+
+The stage's repair took the worst setup path only as far as -93.1 ps, and it ends at claim_hit as before. At the end of the stage t27b stands 17.4 ps further from met on the worst path than trial 25 and 3.89 ns nearer on the total, with 122 fewer slew misses. The picture runs/trial-27-grt.png (and -small) is t27b's global route database, drawn by ``make picture``: standard cells grey, macros blue, pin channels red.
+
 The flow now lays trial 27's rows (flow/scripts/macros.tcl, flow/scripts/check_floorplan.tcl, the specification's Floorplan section), since the route was what kept the layout from sign-off (runs/trial-19.rst, runs/trial-25.rst), at the cost of the worst setup path, which the stage's repair does not reach.
+
+t27b's detailed route started at 02:26:52 from main at commit 564546e, whose keys equal the worktree's, on the pinned 14 threads (``make route BUILD=build/t27``), alone on the machine after a CI run of the same commit had ended.
+
+A clean clone of commit 564546e ran ``.ci/run`` with an empty HOME, niced, beside the two global route stages, and passed in 32:06: its source run passed design, bench, coverage and mutants, its early run placement, exceptions, constrained and sdc, and each planted bad input of the floorplan and chain checks failed as it should.
 
 Not run
 -------
 
+- The probe of the worst paths was not run on t27b's global route database, so which start point leads its worst path to claim_hit is not known.
 - Whether the context pipeline's request path, which now crosses 180 um more of the die, limits timing: none of the three worst core-clock paths that the probe read is on it.

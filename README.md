@@ -2,15 +2,19 @@
 
 Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It classes every parsed request against its queue pair's context, returns a verdict to the receive transport, and sends ACKs, NAKs, atomic acknowledgments and read responses on a 512-bit transmit stream in PSN order per QP. The block is `lomami_rrp`, one flat ASAP7 design at 1.0 GHz with 22 SRAM macros: four context banks and two replay-log banks of `fakeram_256x128`, and a 32 KB packet buffer of sixteen `fakeram_256x64`. The NIC carries two copies.
 
-![trial 19 after the repair stage, final database of t19r5 drawn by make picture: standard cells grey, macros blue, pin channels red](runs/trial-19-final-small.png)
-
 ## Status
 
 The block is not signed off. Two revisions are built from one RTL: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions).
 
-The RTL now pads the last packet of a read to a 4-byte boundary with PadCnt in its BTH, and its AHB slave takes a transfer that starts while its reset synchronizer still holds it in reset (commits 3f0d385 and 726c5cd). No layout of this RTL has been routed yet. The tree stage's hold repair now keeps 50 ps of setup slack (CTS_HOLD_SETUP_MARGIN). Its build, trial 25, ended the tree stage at -64.6 ps and -3.07 ns of setup at SS, where trial 22, the same build without the margin, ended at -64.6 ps and -8.61 ns, and both met hold before the port-register balance (runs/trial-25.rst). Trial 25's global route stage ended at -75.0 ps and -5.70 ns at SS with hold met at FF (+4.1 ps), 129 slew and 1 capacitance misses, and trial 22's at -68.7 ps and -7.95 ns with the same hold. Trial 25's detailed route was started on 8 threads and on 14 and stopped both times, since on this machine 8 threads ran 1.7 times slower than 14 and a route of 20 rounds would not have ended within a session; the flow now routes on 14 threads for 16 rounds (runs/trial-25.rst), and trial 25 has no routed database yet. The build machine was then replaced and its build folders lost; trial 26 rebuilt main from a clean start to the tree stage, whose figures equal trial 25's line for line (runs/trial-26.rst), and trial 27, a change of the macro rows that puts buffer bank 1 across the band from bank 0, took the placement's worst slack before repair from -188.3 to -145.5 ps and the buffers on the packet buffer's write data, counted per SRAM, from 1,734 to 1,506, and ended the tree stage at -106.4 ps and -1.39 ns against trial 26's -64.6 ps and -3.07 ns, with 3,453 hold buffers against 1,156 (runs/trial-27.rst). Both go through the global route stage next, and the better one is routed. A clock trim for each SRAM (trials 23 and 24) ended the tree stage further from met and is kept outside the flow as runs/trial-23.patch and runs/trial-24.patch, which apply to commit 7f81040 (runs/trial-23.rst).
+The layout of record is trial 19 after the repair stage after routing (t19r5, commit 8e494dd). Its netlist and GDS are built from the RTL before commits 3f0d385 and 726c5cd and lack both of their mends: their read responses carry no PadCnt and no pad bytes, and their AHB slave ends a transfer that starts on the first or second `fabric_clk` edge after `fabric_rst_n` rises OKAY without effect. Its hand-off views carry no final chain order. Its whole sign-off run (t19r5w) ended SIGNOFF FAIL with 21 checks passed. The figures below are of t19r5 unless a run is named, and each miss stands in signoff/pending with its figure and run.
 
-The layout of record is still trial 19 after the repair stage after routing (t19r5, commit 8e494dd), built from the RTL before those two changes. Its whole sign-off run (t19r5w) ended SIGNOFF FAIL with 21 checks passed. The figures below are of t19r5 unless a run is named, and each miss stands in signoff/pending with its figure and run.
+![trial 19 after the repair stage, final database of t19r5 drawn by make picture: standard cells grey, macros blue, pin channels red](runs/trial-19-final-small.png)
+
+No layout of the current RTL has been routed. The flow lays buffer bank 1 across the band from bank 0 (doc/specification.rst, Floorplan). Its build t27b ended the global route stage with no overflow, -92.4 ps and -1.81 ns of setup at SS, *estimate*, hold met at FF (+0.7 ps), *estimate*, and 7 slew misses, and its detailed route was started (runs/trial-27.rst). Build databases stay on the machine that made them: a replaced machine starts again from synthesis.
+
+![t27b's global route database, drawn by make picture: standard cells grey, macros blue, pin channels red](runs/trial-27-grt-small.png)
+
+A clock trim for each SRAM is kept outside the flow as runs/trial-23.patch and runs/trial-24.patch, which apply to commit 7f81040 (runs/trial-23.rst).
 
 ## Targets and results
 
@@ -28,7 +32,7 @@ Figures marked *estimate* rest on the SRAMs' timing view, which is typical only 
 | read-response delay spread under load | none set, stated for the customer | 51 cycles, deviation 8.15 (bench, workload run) | 48 cycles, deviation 8.60 (make eco-bench) |
 | coverage | 90% of lines and branches | 100% of lines, 99.59% of branches (CI run of a clean clone of 726c5cd) | 7 of 7 items (signoff-t18nr-eco-src) |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 and 15 of 20 (the same run; survivors in runs/mutants.rst) | 2 of 2 items (signoff-t18nr-eco-src) |
-| cells | about 50,000 (ceiling 150,000 synthesized) | 133,538 synthesized (trial 22, the current RTL); 153,952 after global route (trial 19) | 41 added to t19r5's, none removed, moved or resized (eco-t19, make eco-compare) |
+| cells | about 50,000 (ceiling 150,000 synthesized) | 133,538 synthesized (trial 22, the current RTL); 153,199 after global route (t27b) | 41 added to t19r5's, none removed, moved or resized (eco-t19, make eco-compare) |
 | die outline | 82,756 to 82,758 um2 | 82,756.8 um2, 405.432 x 204.12 um | the same outline |
 | starting utilization | 52% | 51.94% (make check-final on t19r5) | the same |
 | SLVT share | at most 35% | 12.52% (make check-final on t19r5) | not counted |
@@ -59,11 +63,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit ce17992 ran `.ci/run` with an empty HOME on a newly replaced machine in 47.8 minutes, niced, beside trial 26's synthesis and placement, against the aim of 20; on the idle machine commit 89f2ce6 took 22.8 minutes.
+It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit 564546e ran `.ci/run` with an empty HOME in 32.1 minutes, niced, beside two global route stages, against the aim of 20; on an idle machine of the kind before, commit 89f2ce6 took 22.8 minutes.
 
 `make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation, and builds its hand-off views in build/lomami_rrp_eco/handoff/ (`make signoff-eco`). It has not been run from a clean checkout, since it takes longer than a working session. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics, with the changed nets routed again in windows as the ECO routes its own, then fill) and `final`. Each stage is redone when the content of its inputs changes. Detailed routing runs on a pinned 14 threads for 16 rounds, and the reroute in the repair stage after it on a pinned 8, both with jemalloc in place of glibc's allocator. The detailed router peaks at 46 to 48 GB in its first three rounds on either count, so it runs alone.
 
-Trial 19's stage times, on another machine of the same kind: floorplan 2 minutes, placement 16, tree 32, global route stage 1:13, detailed route 5:16 on 8 threads, repair stage with its windows, fill and GDS about 1:30, and sign-off's layout checks about 1:40 (runs/runs.rst). On this machine trial 25's global route stage took 4:13 with its setup repair over 2% of the violating endpoints, and its detailed route on 14 threads took 3:45 to the end of its round 9, with 1,190 markers left (runs/trial-25.rst).
+Stage times of t27b, on the current machine: floorplan 2 minutes, placement 20, tree 43, global route stage 1:39 with its repair (runs/runs.rst). On the machine before it, which ran the same stages in about twice the time, trial 25's detailed route on 14 threads took 3:45 to the end of its round 9 with 1,190 markers left (runs/trial-25.rst); trial 19's repair stage with its windows, fill and GDS took about 1:30 and sign-off's layout checks about 1:40.
 
 The ECO revision: `make eco-src` applies eco/rtl.patch and eco/tb.patch to a copy of the RTL and bench in build/eco/src, `make eco-bench` runs its bench, and `make eco-bench-test` shows each revision's buffer-arbitration check failing on the other revision's RTL and on an arbiter whose headers go after 7 cycles. Other targets: `make picture`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
 
@@ -80,11 +84,11 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-- Layout of the current RTL: trial 26 (the flow of record) and trial 27 (the changed macro rows) have tree-stage databases, and trial 25's global route database was lost with the machine, so neither revision has a layout, sign-off run, scan shift simulation or hand-off views of the RTL with the PadCnt and AHB changes. Their global route stages take about 4:15 each (trial 25's took 4:13), and the chosen one's detailed route about 5 hours on 14 threads for 16 rounds and 48 GB, and must start at a session's start and run alone. How many markers 16 rounds leave for the repair stage's last windows has not been seen.
-- Setup at SS: -72.3 ps on t19r5, at clock-gate enables behind chains of placement and long-wire buffers. Three attempts have missed it (trials 18 and 19 and the repair stage's flavor swaps). The global route stage's setup repair over 2% of the violating endpoints took 2:49 on trial 25 and ended the stage at -75.0 ps (runs/trial-25.rst). After trial 22's tree, 275 of the 500 worst setup paths ran through hold cells, 138 ps of them on average, and every SRAM was clocked 16 to 122 ps before the registers that write it (runs/trial-22.rst).
+- Layout of the current RTL: t27b's detailed route was started and has not ended at this commit; the repair stage after routing, fill, sign-off of both revisions, the scan shift simulations of their final netlists and their hand-off views with the final chain files have not been run. How many markers 16 rounds of the router leave for the repair stage's last windows has not been seen. The router peaks at 46 to 48 GB and runs alone.
+- Setup at SS: -72.3 ps on t19r5, at clock-gate enables behind chains of placement and long-wire buffers. Three attempts have missed it (trials 18 and 19 and the repair stage's flavor swaps). On t27b the global route stage ends at -92.4 ps at claim_hit, which its repair does not reach; after the tree stage the worst path to it had its launch clock through a clock-gate copy, 148 ps after the capture clock (runs/trial-27.rst).
 - Hold at FF: -2.8 ps behind scan_in[4], which had no buffer of its own; the chains now get a buffer by each scan input.
 - Slew: 1,336 pins over 320 ps at SS, half of them on the scan enable's tree. The repair stage after routing runs no design repair, and the global route stage now repairs slew on the corrected estimate with a 10% margin.
-- Routing: the detailed route leaves a patch of about 60 markers at the mouth of the channel between two context SRAMs, where 51 long-wire buffers of the north packet-buffer write bus stand among 78% cell density (runs/trial-19.rst). Trial 27 moves buffer bank 1 to the north row's west end, across the band from bank 0, and has been judged at placement only (runs/trial-27.rst). The router's 46 to 48 GB peak leaves no memory to spare at 8 or 14 threads.
+- Routing: on t19r5 the detailed route left a patch of about 60 markers at the mouth of the channel between two context SRAMs, where 51 long-wire buffers of the north packet-buffer write bus stood among 78% cell density (runs/trial-19.rst). The flow's rows now put that bank across the band from bank 0; whether its route leaves no such patch is not yet known.
 - Port-register skew: 2 late registers of 2,108 at 54.6 ps.
 - The window route does not see corner spacing against held wiring, which leaves corner-spacing markers where an ECO or a repair window routed (runs/eco-trial-18.rst).
 - runs/signoff.csv holds trial 18's power and setup figures, so sign-off's record check fails until a run with `--record` renews them on a routed database. Its bench figures are those of the current RTL (`signoff run --only bench --record`, run bench-rec).
