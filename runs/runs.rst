@@ -307,13 +307,13 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - t27b
      - 726c5cd
      - 32
-     - trial 27 built again beside t26b; its global route stage decided the flow's macro rows, which main carries from commit 564546e (runs/trial-27.rst)
-     - 152,827 after the tree; 153,199 after global route
-     - -106.4 (after the tree); -174.2 at the start of the global route stage's setup repair, -92.4 after the stage
-     - -1.39 (after the tree); -1.81 after the global route stage
-     - +0.7 at FF after the global route stage
+     - trial 27 built again beside t26b; its global route stage decided the flow's macro rows, which main carries from commit 564546e; routed with no violation after 8 rounds, then the repair stage and fill (runs/trial-27.rst)
+     - 152,827 after the tree; 153,199 after global route; 153,201 after the repair after routing
+     - -106.4 (after the tree); -92.4 after the global route stage; -108.6 routed, -83.9 after the repair after routing
+     - -1.39 (after the tree); -1.81 after the global route stage; -0.27 after the repair after routing
+     - +0.7 at FF after the global route stage, +0.6 after the repair after routing
      - 0 after 5 extra rounds; 2,192,209 um of wire
-     - detailed route started
+     - no router violation
      - 81,445
    * - vt18, probe on trial 18's routed database
      - a0d3ee7
@@ -390,7 +390,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - trial 13: pin access 47:59, first round at 60% after 70 minutes, 36.8 GB (8 threads); stopped in its second round when the machine was replaced
      - trial 18 (jemalloc, 8 threads): the first start was stopped in its third round; the second took 4:28:40 in all (pin access 7:14, rounds 0 to 2 about 38 minutes each, 20 rounds) and left 70 violations, peak 46.1 GB with no swap; trial 19 (jemalloc, 8 threads): 5:16:19 in all, rounds 0 to 2 took 42, 54 and 37 minutes and rounds 10 to 19 8 to 18 minutes each, 62 violations left, peak 47.2 GB with no swap
      - not run
-     - started at 02:26:52 on 14 threads
+     - 1:25:33, 47.97 GB (14 threads, 8 rounds, no violation left)
    * - repair after routing
      - not run
      - not run
@@ -398,7 +398,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - not run
      - trial 18: extraction and design repair about 25 minutes, setup repair 1:21:19, hold repair 0:52; its reroute of the whole block reached 20.7 GB in two minutes and was stopped
      - t19r1: repair session 26:37, 7.4 GB (flavor-swap setup pass included); six windows 2:18, rounds of 3 to 23 minutes, up to 20.6 GB; t19r5 (no design repair): repair session about 22 minutes, four windows 10:38, last windows 31:07 (the fourth 19 minutes), router peak 8.9 GB (t19r4)
-     - not run
+     - repair session 11:36 (file times), its one window 1:22, last windows under a minute
    * - fill, final report, GDS
      - 0:21, 8:29 (6.5 GB), 0:24
      - not run
@@ -406,7 +406,7 @@ Wall-clock time and peak resident memory of each stage, from GNU time and the fl
      - not run
      - trial 18 without the repair stage: 0:23, 9:35 (6.7 GB), 0:25
      - t19nr, without the repair stage: 0:33, 14:20 (6.5 GB), 0:34 (fill, final report, GDS merge); t19r5: 7:43, 18:35, 0:36
-     - not run
+     - fill 0:33 (file times); the route stage in all, from detailed routing to 5_route.odb, 1:45:52
    * - sign-off (GNU time of the signoff command)
      - signoff-t8, whole run: 1:47
      - not run

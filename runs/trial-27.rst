@@ -141,7 +141,53 @@ The stage's repair took the worst setup path only as far as -93.1 ps, and it end
 
 The flow now lays trial 27's rows (flow/scripts/macros.tcl, flow/scripts/check_floorplan.tcl, the specification's Floorplan section), since the route was what kept the layout from sign-off (runs/trial-19.rst, runs/trial-25.rst), at the cost of the worst setup path, which the stage's repair does not reach.
 
-t27b's detailed route started at 02:26:52 from main at commit 564546e, whose keys equal the worktree's, on the pinned 14 threads (``make route BUILD=build/t27``), alone on the machine after a CI run of the same commit had ended.
+Detailed route and the repair stage
+-----------------------------------
+
+t27b's route stage (``make route BUILD=build/t27``) ran from main at commit 564546e, whose stage keys equal the worktree's, alone on the machine after a CI run of the same commit had ended: detailed routing on the pinned 14 threads with jemalloc, then the repair after routing, its window route, the last windows and fill. The whole stage took 1:45:52 (GNU time), peak 47,970,796 KB in the router.
+
+The router's log (DRT-0199 and DRT-0267 at each round's end):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route
+     - t27b (14 threads)
+     - t25-dr14 (plan's rows, old machine, runs/trial-25.rst)
+   * - pin access
+     - 3:31
+     - 5:02
+   * - round 0
+     - 22:47, 70,685 violations
+     - 43:13, 82,442
+   * - round 1
+     - 25:59, 13,097
+     - 52:27, 22,093
+   * - round 2
+     - 19:31, 9,822
+     - 38:10, 20,481
+   * - round 3
+     - 7:42, 353
+     - 25:54, 4,658
+   * - round 4
+     - 1:24, 26
+     - 10:39, 2,905
+   * - later rounds
+     - 0:42 and 0:31 (9 left after each), then 0:58 to none
+     - 1,190 left after round 9, then stopped
+   * - whole route
+     - 1:19:43 (router), 1:25:33 with reading and writing; peak 46,846 MB in round 0
+     - stopped after 3:45
+
+With bank 1 across the band the router met no patch: it ended with no violation after 8 rounds, where trial 19's left 62 after 20 and trial 25's had 1,190 left after 10.
+
+The repair stage after routing (5_2_repair, FLW-0870 on extracted parasitics):
+
+- routed, before repair: SS setup -108.6 ps, -3.13 ns; FF hold -1.5 ps; FF setup +145.2 ps, SS hold +12.0 ps; 128 slew and no capacitance misses; 153,199 instances.
+- after its setup repair: SS setup -83.9 ps, -0.27 ns; after its hold repair FF hold +0.6 ps; 153,201 instances; 4 nets touched.
+- its one window (4 nets, 2.9% of the die) routed without violations in 79 s; the last windows found 0 markers in the router's reports; after fill (5_3_fillcell) the figures were those after repair.
+
+The 128 slew misses are the timer's count against the Liberty limits at SS on the routed parasitics; the stage runs no design repair (ROUTE_REPAIR_DESIGN = 0).
 
 A clean clone of commit 564546e ran ``.ci/run`` with an empty HOME, niced, beside the two global route stages, and passed in 32:06: its source run passed design, bench, coverage and mutants, its early run placement, exceptions, constrained and sdc, and each planted bad input of the floorplan and chain checks failed as it should.
 

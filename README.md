@@ -10,7 +10,7 @@ The layout of record is trial 19 after the repair stage after routing (t19r5, co
 
 ![trial 19 after the repair stage, final database of t19r5 drawn by make picture: standard cells grey, macros blue, pin channels red](runs/trial-19-final-small.png)
 
-No layout of the current RTL has been routed. The flow lays buffer bank 1 across the band from bank 0 (doc/specification.rst, Floorplan). Its build t27b ended the global route stage with no overflow, -92.4 ps and -1.81 ns of setup at SS, *estimate*, hold met at FF (+0.7 ps), *estimate*, and 7 slew misses, and its detailed route was started (runs/trial-27.rst). Build databases stay on the machine that made them: a replaced machine starts again from synthesis.
+The flow lays buffer bank 1 across the band from bank 0 (doc/specification.rst, Floorplan). Its build of the current RTL, t27b (commit 564546e), routed with no router violation, and after the repair stage after routing its estimate stands at -83.9 ps and -0.27 ns of setup at SS, *estimate*, hold met at FF (+0.6 ps), *estimate*, with 128 slew misses at SS (runs/trial-27.rst). Its final step, sign-off, scan shift simulation and hand-off views, and the ECO revision built on it, had not ended at this commit. Build databases stay on the machine that made them: a replaced machine starts again from synthesis.
 
 ![t27b's global route database, drawn by make picture: standard cells grey, macros blue, pin channels red](runs/trial-27-grt-small.png)
 
@@ -84,11 +84,11 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-- Layout of the current RTL: t27b's detailed route was started and has not ended at this commit; the repair stage after routing, fill, sign-off of both revisions, the scan shift simulations of their final netlists and their hand-off views with the final chain files have not been run. How many markers 16 rounds of the router leave for the repair stage's last windows has not been seen. The router peaks at 46 to 48 GB and runs alone.
+- Layout of the current RTL: t27b is routed and filled; its final step, sign-off run, scan shift simulation and hand-off views with the final chain file, and the whole ECO revision on it, had not ended at this commit, so the figures in the table are still t19r5's.
 - Setup at SS: -72.3 ps on t19r5, at clock-gate enables behind chains of placement and long-wire buffers. Three attempts have missed it (trials 18 and 19 and the repair stage's flavor swaps). On t27b the global route stage ends at -92.4 ps at claim_hit, which its repair does not reach; after the tree stage the worst path to it had its launch clock through a clock-gate copy, 148 ps after the capture clock (runs/trial-27.rst).
 - Hold at FF: -2.8 ps behind scan_in[4], which had no buffer of its own; the chains now get a buffer by each scan input.
 - Slew: 1,336 pins over 320 ps at SS, half of them on the scan enable's tree. The repair stage after routing runs no design repair, and the global route stage now repairs slew on the corrected estimate with a 10% margin.
-- Routing: on t19r5 the detailed route left a patch of about 60 markers at the mouth of the channel between two context SRAMs, where 51 long-wire buffers of the north packet-buffer write bus stood among 78% cell density (runs/trial-19.rst). The flow's rows now put that bank across the band from bank 0; whether its route leaves no such patch is not yet known.
+- Routing: on t19r5 the detailed route left a patch of about 60 markers at the mouth of the channel between two context SRAMs, where 51 long-wire buffers of the north packet-buffer write bus stood among 78% cell density (runs/trial-19.rst). With the flow's rows, t27b's router ended with no violation after 8 rounds in 1:25 on 14 threads.
 - Port-register skew: 2 late registers of 2,108 at 54.6 ps.
 - The window route does not see corner spacing against held wiring, which leaves corner-spacing markers where an ECO or a repair window routed (runs/eco-trial-18.rst).
 - runs/signoff.csv holds trial 18's power and setup figures, so sign-off's record check fails until a run with `--record` renews them on a routed database. Its bench figures are those of the current RTL (`signoff run --only bench --record`, run bench-rec).
