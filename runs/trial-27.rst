@@ -141,6 +141,8 @@ The stage's repair took the worst setup path only as far as -93.1 ps, and it end
 
 The flow now lays trial 27's rows (flow/scripts/macros.tcl, flow/scripts/check_floorplan.tcl, the specification's Floorplan section), since the route was what kept the layout from sign-off (runs/trial-19.rst, runs/trial-25.rst), at the cost of the worst setup path, which the stage's repair does not reach.
 
+A clean clone of commit 564546e ran ``.ci/run`` with an empty HOME, niced, beside the two global route stages, and passed in 32:06: its source run passed design, bench, coverage and mutants, its early run placement, exceptions, constrained and sdc, and each planted bad input of the floorplan and chain checks failed as it should.
+
 Detailed route and the repair stage
 -----------------------------------
 
@@ -189,7 +191,18 @@ The repair stage after routing (5_2_repair, FLW-0870 on extracted parasitics):
 
 The 128 slew misses are the timer's count against the Liberty limits at SS on the routed parasitics; the stage runs no design repair (ROUTE_REPAIR_DESIGN = 0).
 
-A clean clone of commit 564546e ran ``.ci/run`` with an empty HOME, niced, beside the two global route stages, and passed in 32:06: its source run passed design, bench, coverage and mutants, its early run placement, exceptions, constrained and sdc, and each planted bad input of the floorplan and chain checks failed as it should.
+Final step, own checks and the ECO revision
+-------------------------------------------
+
+Run t27b-final: ``make final power-sources`` on t27b's routed database (build folder t27, reached as build/lomami_rrp through a link, so that the default targets and sign-off read it; every stage key matched), 11:31 in all (GNU time), the final report 9:46 at 6.6 GB. The IR check's bump file signoff/lomami_rrp.sources.toml was written again from the final database.
+
+Run t27b-own: ``make -k own-checks`` on the final database, beside the sign-off run, ended with status 0:
+
+- scan shift simulation of the final netlist (6_final.v) with the tree stage's chain file (scan_chains_cts.txt): SCAN SHIFT PASS, 16 chains, 36,310 flops, 4,818 cycles, no mismatch; its planted broken chain failed as it should;
+- four-state simulation of the synthesized netlist: FOUR-STATE PASS, 9 control outputs known in every cycle after release; its planted fault failed as it should;
+- final check: FINAL PASS; 13.82% of the standard cells SLVT (20,323 of 147,009); cells and macros 51.97% of the core; port-register skew 46.4 ps at SS and 35.4 ps at FF on the core clock's 2,036 port registers, 13.1 ps and 8.9 ps on the fabric clock's 298; its planted SLVT swap failed as it should.
+
+Run t27b-eco: ``make eco eco-src eco-synth`` stopped after 48 s with FLW-0923 (flow/scripts/eco.tcl: no ACK grant gate or free offer on ack_valid), so the ECO revision has no layout of the current RTL. The script finds the arbiter's gates in the base netlist by their form, and this synthesis maps them otherwise. A probe read the final database and listed the loads of ack_hdr_valid's output family: the ACK grant is now _154542_, an OR3 of ~ack_valid, the slot's complement and side_grant, which gives the complement of the grant where the script looks for an AND3 that gives the grant; and the one AO21 that takes ~ack_valid on pin B, _128988_, or's it with the slot and'ed with the output of an OR5 (_088416_) rather than with ~side_grant, so the script does not class it as the free offer. The script was not changed.
 
 Not run
 -------

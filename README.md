@@ -10,7 +10,7 @@ The layout of record is trial 19 after the repair stage after routing (t19r5, co
 
 ![trial 19 after the repair stage, final database of t19r5 drawn by make picture: standard cells grey, macros blue, pin channels red](runs/trial-19-final-small.png)
 
-The flow lays buffer bank 1 across the band from bank 0 (doc/specification.rst, Floorplan). Its build of the current RTL, t27b (commit 564546e), routed with no router violation, and after the repair stage after routing its estimate stands at -83.9 ps and -0.27 ns of setup at SS, *estimate*, hold met at FF (+0.6 ps), *estimate*, with 128 slew misses at SS (runs/trial-27.rst). Its final step, sign-off, scan shift simulation and hand-off views, and the ECO revision built on it, had not ended at this commit. Build databases stay on the machine that made them: a replaced machine starts again from synthesis.
+The flow lays buffer bank 1 across the band from bank 0 (doc/specification.rst, Floorplan). Its build of the current RTL, t27b (commit 564546e), routed with no router violation, and after the repair stage after routing its estimate stands at -83.9 ps and -0.27 ns of setup at SS, *estimate*, hold met at FF (+0.6 ps), *estimate*, with 128 slew misses at SS (runs/trial-27.rst). Its final netlist passed the scan shift simulation (16 chains, 36,310 flops, no mismatch) and the final check (13.82% SLVT, port-register skew 46.4 ps at SS), and its sign-off run and hand-off views had not ended at this commit. The ECO revision could not be built on it: the ECO script (flow/scripts/eco.tcl) finds the arbiter's gates by their form, and this synthesis maps the ACK grant and the free offer otherwise, so it stops with FLW-0923 (runs/trial-27.rst). Build databases stay on the machine that made them: a replaced machine starts again from synthesis.
 
 ![t27b's global route database, drawn by make picture: standard cells grey, macros blue, pin channels red](runs/trial-27-grt-small.png)
 
@@ -84,7 +84,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-- Layout of the current RTL: t27b is routed and filled; its final step, sign-off run, scan shift simulation and hand-off views with the final chain file, and the whole ECO revision on it, had not ended at this commit, so the figures in the table are still t19r5's.
+- Layout of the current RTL: t27b has a final database (runs/trial-27.rst); its sign-off run and hand-off views had not ended at this commit, so the figures in the table are still t19r5's. The ECO revision has no layout of the current RTL, since its script does not find the ACK grant and the free offer in this netlist (FLW-0923); the script must learn their new forms, with its comparison and sign-off as the check.
 - Setup at SS: -72.3 ps on t19r5, at clock-gate enables behind chains of placement and long-wire buffers. Three attempts have missed it (trials 18 and 19 and the repair stage's flavor swaps). On t27b the global route stage ends at -92.4 ps at claim_hit, which its repair does not reach; after the tree stage the worst path to it had its launch clock through a clock-gate copy, 148 ps after the capture clock (runs/trial-27.rst).
 - Hold at FF: -2.8 ps behind scan_in[4], which had no buffer of its own; the chains now get a buffer by each scan input.
 - Slew: 1,336 pins over 320 ps at SS, half of them on the scan enable's tree. The repair stage after routing runs no design repair, and the global route stage now repairs slew on the corrected estimate with a 10% margin.
