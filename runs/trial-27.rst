@@ -204,6 +204,20 @@ Run t27b-own: ``make -k own-checks`` on the final database, beside the sign-off 
 
 Run t27b-eco: ``make eco eco-src eco-synth`` stopped after 48 s with FLW-0923 (flow/scripts/eco.tcl: no ACK grant gate or free offer on ack_valid), so the ECO revision has no layout of the current RTL. The script finds the arbiter's gates in the base netlist by their form, and this synthesis maps them otherwise. A probe read the final database and listed the loads of ack_hdr_valid's output family: the ACK grant is now _154542_, an OR3 of ~ack_valid, the slot's complement and side_grant, which gives the complement of the grant where the script looks for an AND3 that gives the grant; and the one AO21 that takes ~ack_valid on pin B, _128988_, or's it with the slot and'ed with the output of an OR5 (_088416_) rather than with ~side_grant, so the script does not class it as the free offer. The script was not changed.
 
+Sign-off run and hand-off views
+-------------------------------
+
+Run t27b-w: ``signoff run signoff/lomami_rrp.toml -j 6 --out build/signoff/lomami_rrp`` on t27b's final database, started after run t27b-final. The session ended before the run did, and the build machine was replaced before the next session, so its folder and report.json went with it. What it had printed by then:
+
+- passed: lock, design, size, structure, equiv, bench, coverage, gatesim, crossings, grid, mutants, placement, rtl, power, macros, parasitics, corners, ir (both rails), lvs and drc;
+- slack: setup/func/SS -83.9 ps on 14 of 79,718 endpoints, -0.238 ns in all, from u_order_table.kind_q[6][0] to claim_hit; hold/func/FF and hold/shift/FF -3.2 ps on 1 endpoint, scan_in[13] to the scan input of u_ctx_pipe.bank_g[3].u_wbq.words[4][104]; removal/shift/FF -0.7 ps on 1 of 8 endpoints, core_rst_n to the RESETN pin of u_east_reset.stages[1]; the other slack items passed;
+- electrical: slew over 320 ps on 109 pins at SS (worst _222938__clone1021/SE, 355 ps), 106 at TT (354.9 ps) and 124 at FF (_223396__clone3821/SE, 369.4 ps), the same count in both modes; no capacitance miss, and port_buffers passed;
+- not reported when the session ended: clocks, routing, antenna, sdc, constrained, exceptions, levels, goals, faults, record, rebuilt and frozen. Its figures of power, drop and wire length were not copied out of the report before it was lost.
+
+Its verdict would have been SIGNOFF FAIL in any case: the removal miss and the record (runs/signoff.csv holds trial 18's setup, power and wire-length figures) had no row in signoff/pending. Both now stand there with their figures, until a run with ``--record`` on the flow's final database renews the file.
+
+Run t27b-handoff: ``make handoff handoff-check test-handoff-check`` on the final database wrote the LEF, the netlist, a Liberty view for each of SS, TT and FF, the SPEF, the SDC of the functional and shift modes and the final chain order (lomami_rrp_scan_chains.txt, the tree stage's chain file); the port check passed (HANDOFF PASS, 41 ports, 1,538 bits) and its planted bad views failed as they should. The views were on the replaced machine and are not kept.
+
 Not run
 -------
 

@@ -6,13 +6,13 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 The block is not signed off. Two revisions are built from one RTL: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions).
 
-The layout of record is trial 19 after the repair stage after routing (t19r5, commit 8e494dd). Its netlist and GDS are built from the RTL before commits 3f0d385 and 726c5cd and lack both of their mends: their read responses carry no PadCnt and no pad bytes, and their AHB slave ends a transfer that starts on the first or second `fabric_clk` edge after `fabric_rst_n` rises OKAY without effect. Its hand-off views carry no final chain order. Its whole sign-off run (t19r5w) ended SIGNOFF FAIL with 21 checks passed. The figures below are of t19r5 unless a run is named, and each miss stands in signoff/pending with its figure and run.
-
-![trial 19 after the repair stage, final database of t19r5 drawn by make picture: standard cells grey, macros blue, pin channels red](runs/trial-19-final-small.png)
-
-The flow lays buffer bank 1 across the band from bank 0 (doc/specification.rst, Floorplan). Its build of the current RTL, t27b (commit 564546e), routed with no router violation, and after the repair stage after routing its estimate stands at -83.9 ps and -0.27 ns of setup at SS, *estimate*, hold met at FF (+0.6 ps), *estimate*, with 128 slew misses at SS (runs/trial-27.rst). Its final netlist passed the scan shift simulation (16 chains, 36,310 flops, no mismatch) and the final check (13.82% SLVT, port-register skew 46.4 ps at SS), and its sign-off run and hand-off views had not ended at this commit. The ECO revision could not be built on it: the ECO script (flow/scripts/eco.tcl) finds the arbiter's gates by their form, and this synthesis maps the ACK grant and the free offer otherwise, so it stops with FLW-0923 (runs/trial-27.rst). Build databases stay on the machine that made them: a replaced machine starts again from synthesis.
+The layout that the flow builds from the current RTL is t27b (trial 27's macro rows, commit 564546e; buffer bank 1 across the band from bank 0, doc/specification.rst, Floorplan). It routed with no router violation. Its whole sign-off run, t27b-w, had not ended when its session did, and its report was lost with the build machine, which was then replaced; the checks it had printed are in runs/trial-27.rst, and each miss among them stands in signoff/pending with its figure and run. The figures below are of t27b where a t27b run is named, and of trial 19 after the repair stage (t19r5, commit 8e494dd, whole run t19r5w, SIGNOFF FAIL with 21 checks passed) where t27b's were not kept. t19r5 is built from the RTL before commits 3f0d385 and 726c5cd and lacks both of their mends. t27b's hand-off views, with the final chain order, passed the port check (run t27b-handoff). The ECO revision could not be built on t27b: the ECO script (flow/scripts/eco.tcl) finds the arbiter's gates by their form, and this synthesis maps the ACK grant and the free offer otherwise, so it stops with FLW-0923 (runs/trial-27.rst). Build databases stay on the machine that made them: a replaced machine starts again from synthesis.
 
 ![t27b's global route database, drawn by make picture: standard cells grey, macros blue, pin channels red](runs/trial-27-grt-small.png)
+
+t27b's final database has no committed picture. Trial 19 after the repair stage:
+
+![trial 19 after the repair stage, final database of t19r5 drawn by make picture: standard cells grey, macros blue, pin channels red](runs/trial-19-final-small.png)
 
 A clock trim for each SRAM is kept outside the flow as runs/trial-23.patch and runs/trial-24.patch, which apply to commit 7f81040 (runs/trial-23.rst).
 
@@ -22,11 +22,11 @@ Figures marked *estimate* rest on the SRAMs' timing view, which is typical only 
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz, WNS at least 0 | -72.3 ps on 419 endpoints, -4.53 ns in all, *estimate* (t19r5w); met at TT and FF | -154.2 ps on 2,685 endpoints, *estimate* (ECO of trial 18, t18fix-eco-layout); the ECO of t19r5 has no slack run |
-| fabric clock at SS, setup | 500 MHz | met (t19r5w) | met (signoff-t18nr-eco) |
-| hold | slack at least 0 at every corner | -2.8 ps at FF on 5 endpoints behind scan_in[4], *estimate*; met at TT and SS (t19r5w) | -2.5 ps at FF on 3 endpoints, *estimate* (t18fix-eco-layout) |
-| port-register skew | at most 50 ps | 54.6 ps at SS, *estimate*, 52.6 ps at TT, 52.8 ps at FF, *estimate*; 2 of 2,108 registers over (t19r5w) | not run |
-| slew and capacitance | the Liberty limits and 320 ps of slew | 1,336 slew misses at SS, 774 at TT, 721 at FF; no capacitance miss (t19r5w) | 535 slew misses and 1 capacitance miss (t18fix-eco-layout) |
+| core clock at SS, setup | 1.0 GHz, WNS at least 0 | -83.9 ps on 14 of 79,718 endpoints, -0.238 ns in all, *estimate* (t27b-w); met at TT and FF | -154.2 ps on 2,685 endpoints, *estimate* (ECO of trial 18, t18fix-eco-layout); the ECO of t19r5 has no slack run |
+| fabric clock at SS, setup | 500 MHz | met (t27b-w) | met (signoff-t18nr-eco) |
+| hold | slack at least 0 at every corner | -3.2 ps at FF on 1 endpoint behind scan_in[13], *estimate*; met at TT and SS; removal -0.7 ps at FF in the shift mode, at the core reset's synchronizer (t27b-w) | -2.5 ps at FF on 3 endpoints, *estimate* (t18fix-eco-layout) |
+| port-register skew | at most 50 ps | 46.4 ps at SS, 35.4 ps at FF, *estimate* (make check-final on t27b, run t27b-own); sign-off's clocks check of t27b did not report; 54.6 ps at SS on trial 19 (t19r5w) | not run |
+| slew and capacitance | the Liberty limits and 320 ps of slew | 109 slew misses at SS, 106 at TT, 124 at FF; no capacitance miss (t27b-w) | 535 slew misses and 1 capacitance miss (t18fix-eco-layout) |
 | idle ACK latency | at most 14 cycles | 13 cycles (bench, latency run) | 13 cycles (make eco-bench) |
 | transmit throughput | 512 Gb/s | 512.00 Gb/s (bench, workload run) | 512.00 Gb/s (make eco-bench) |
 | read-response delay spread under load | none set, stated for the customer | 51 cycles, deviation 8.15 (bench, workload run) | 48 cycles, deviation 8.60 (make eco-bench) |
@@ -34,16 +34,16 @@ Figures marked *estimate* rest on the SRAMs' timing view, which is typical only 
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 and 15 of 20 (the same run; survivors in runs/mutants.rst) | 2 of 2 items (signoff-t18nr-eco-src) |
 | cells | about 50,000 (ceiling 150,000 synthesized) | 133,538 synthesized (trial 22, the current RTL); 153,199 after global route (t27b) | 41 added to t19r5's, none removed, moved or resized (eco-t19, make eco-compare) |
 | die outline | 82,756 to 82,758 um2 | 82,756.8 um2, 405.432 x 204.12 um | the same outline |
-| starting utilization | 52% | 51.94% (make check-final on t19r5) | the same |
-| SLVT share | at most 35% | 12.52% (make check-final on t19r5) | not counted |
-| static IR drop | 3% per rail | VDD 2.74% (17.2 mV), VSS 2.57% (16.2 mV) (t19r5w) | VDD 5.37%, VSS 5.78% on trial 18's grid (t18fix-eco-layout) |
+| starting utilization | 52% | 51.97% (make check-final on t27b, run t27b-own) | the same |
+| SLVT share | at most 35% | 13.82% (make check-final on t27b, run t27b-own) | not counted |
+| static IR drop | 3% per rail | both rails within 3% (t27b-w, figures not kept); VDD 2.74% (17.2 mV), VSS 2.57% (16.2 mV) on trial 19 (t19r5w) | VDD 5.37%, VSS 5.78% on trial 18's grid (t18fix-eco-layout) |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 | the same |
-| routing | no marker, no open, no short | no open net; 134 rule markers, 24 shorts, 106 markers in one patch (t19r5w) | not run on the ECO of t19r5 |
-| DRC | no class beyond a stock block's | 10 judged markers: 6 in the router's patch and 4 corner-spacing markers in repair windows (t19r5w) | 12 corner-spacing markers on M2 and M3 by the ECO's new cells (t18fix-eco-layout) |
-| LVS | clean | 3 shorts between signal nets, 2 of them in the router's patch (t19r5w) | 2 supply shorts (t18fix-eco-lvs) |
-| power | none set | 217.97 mW at SS on the sign-off workload (t19r5w) | not recorded |
-| scan shift on the final netlist | every chain | 16 chains, 36,295 flops, no mismatch (make scan-shift on t19r5) | 16 chains, 36,303 flops, no mismatch (eco-t19, make eco-scan-shift) |
-| control outputs after reset | none unknown | 9 of 9 known (make four-state, trial 18) | not run |
+| routing | no marker, no open, no short | no violation left by t27b's detailed router after 8 rounds (runs/trial-27.rst); sign-off's routing check of t27b did not report; 134 rule markers and 24 shorts on trial 19 (t19r5w) | not run on the ECO of t19r5 |
+| DRC | no class beyond a stock block's | passed (t27b-w) | 12 corner-spacing markers on M2 and M3 by the ECO's new cells (t18fix-eco-layout) |
+| LVS | clean | passed (t27b-w) | 2 supply shorts (t18fix-eco-lvs) |
+| power | none set | t27b-w's figure not kept; 217.97 mW at SS on the sign-off workload on trial 19 (t19r5w) | not recorded |
+| scan shift on the final netlist | every chain | 16 chains, 36,310 flops, no mismatch (make scan-shift on t27b, run t27b-own) | 16 chains, 36,303 flops, no mismatch (eco-t19, make eco-scan-shift) |
+| control outputs after reset | none unknown | 9 of 9 known (make four-state, run t27b-own) | not run |
 
 The cell count is 2.7 times the plan's, because the state the plan asks for is held in flip-flops (runs/trial-1.rst). `ORDER_ENTRIES` is therefore 32, the allowed size nearest the planned count.
 
@@ -65,7 +65,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,mutants` beside synthesis, floorplan and global placement with the scan chains, then the constraint checks in all three modes, the floorplan and scan-chain check, `signoff run --early` on the global placement, the four-state simulation of the synthesized netlist, and each of the project's checks against its planted bad input. On the global placement the floorplan check leaves the placement's legality and the cells' supply pins to the later stages, and checks the grid in the floorplanning mode of `check_power_grid`. A clean clone of commit 564546e ran `.ci/run` with an empty HOME in 32.1 minutes, niced, beside two global route stages, against the aim of 20; on an idle machine of the kind before, commit 89f2ce6 took 22.8 minutes.
 
-`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation, and builds its hand-off views in build/lomami_rrp_eco/handoff/ (`make signoff-eco`). It has not been run from a clean checkout, since it takes longer than a working session. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics, with the changed nets routed again in windows as the ECO routes its own, then fill) and `final`. Each stage is redone when the content of its inputs changes. Detailed routing runs on a pinned 14 threads for 16 rounds, and the reroute in the repair stage after it on a pinned 8, both with jemalloc in place of glibc's allocator. The detailed router peaks at 46 to 48 GB in its first three rounds on either count, so it runs alone.
+`make signoff` builds the flow to GDS, writes the IR sources, runs the whole `signoff run signoff/lomami_rrp.toml`, the project's own checks (scan shift simulation, four-state simulation, final-database check) and builds the hand-off views with their port check (`make handoff handoff-check test-handoff-check`, views in build/lomami_rrp/handoff/). It then builds the ECO revision from the base's final database and runs its sign-off, the comparison of the two databases and the ECO netlist's scan shift simulation, and builds its hand-off views in build/lomami_rrp_eco/handoff/ (`make signoff-eco`). It has not been run here from a clean checkout to its end, since it takes longer than a working session. The stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route` (detailed routing, then the repair after routing on extracted parasitics, with the changed nets routed again in windows as the ECO routes its own, then fill) and `final`. Each stage is redone when the content of its inputs changes. Detailed routing runs on a pinned 14 threads for 16 rounds, and the reroute in the repair stage after it on a pinned 8, both with jemalloc in place of glibc's allocator. The detailed router peaks at 46 to 48 GB in its first three rounds on either count, so it runs alone.
 
 Stage times of t27b, on the current machine: floorplan 2 minutes, placement 20, tree 43, global route stage 1:39 with its repair (runs/runs.rst). On the machine before it, which ran the same stages in about twice the time, trial 25's detailed route on 14 threads took 3:45 to the end of its round 9 with 1,190 markers left (runs/trial-25.rst); trial 19's repair stage with its windows, fill and GDS took about 1:30 and sign-off's layout checks about 1:40.
 
@@ -84,13 +84,12 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-- Layout of the current RTL: t27b has a final database (runs/trial-27.rst); its sign-off run and hand-off views had not ended at this commit, so the figures in the table are still t19r5's. The ECO revision has no layout of the current RTL, since its script does not find the ACK grant and the free offer in this netlist (FLW-0923); the script must learn their new forms, with its comparison and sign-off as the check.
-- Setup at SS: -72.3 ps on t19r5, at clock-gate enables behind chains of placement and long-wire buffers. Three attempts have missed it (trials 18 and 19 and the repair stage's flavor swaps). On t27b the global route stage ends at -92.4 ps at claim_hit, which its repair does not reach; after the tree stage the worst path to it had its launch clock through a clock-gate copy, 148 ps after the capture clock (runs/trial-27.rst).
-- Hold at FF: -2.8 ps behind scan_in[4], which had no buffer of its own; the chains now get a buffer by each scan input.
-- Slew: 1,336 pins over 320 ps at SS, half of them on the scan enable's tree. The repair stage after routing runs no design repair, and the global route stage now repairs slew on the corrected estimate with a 10% margin.
-- Routing: on t19r5 the detailed route left a patch of about 60 markers at the mouth of the channel between two context SRAMs, where 51 long-wire buffers of the north packet-buffer write bus stood among 78% cell density (runs/trial-19.rst). With the flow's rows, t27b's router ended with no violation after 8 rounds in 1:25 on 14 threads.
-- Port-register skew: 2 late registers of 2,108 at 54.6 ps.
+- Sign-off of t27b: its whole run (t27b-w) ended with its session before the clocks, routing, antenna, sdc, constrained, exceptions, levels, goals, faults, record, rebuilt and frozen checks reported, and nothing of it was kept but what it printed (runs/trial-27.rst). The layout must be built again on the current machine from synthesis and run again whole; the rows of signoff/pending that rest on t19r5w (port-register skew, routing) stay until that run reads them on t27b. The ECO revision has no layout of the current RTL, since its script does not find the ACK grant and the free offer in this netlist (FLW-0923); the script must learn their new forms, with its comparison and sign-off as the check.
+- Setup at SS: -83.9 ps on 14 endpoints on t27b (t27b-w), from u_order_table.kind_q[6][0] to claim_hit, which neither the global route stage's repair nor the repair stage after routing reached; after the tree stage the worst path to it had its launch clock through a clock-gate copy, 148 ps after the capture clock (runs/trial-27.rst).
+- Hold at FF: -3.2 ps on 1 endpoint behind scan_in[13] (t27b-w).
+- Removal in the shift mode at FF: -0.7 ps at the RESETN pin of u_east_reset.stages[1], behind core_rst_n (t27b-w). The flow gives the reset pins the shift mode's hold relation so that its hold repair meets removal there, and after the repair stage after routing this pin stayed 0.7 ps short.
+- Slew: 109 pins over 320 ps at SS, 124 at FF, the worst on scan-enable pins (t27b-w). The repair stage after routing runs no design repair.
 - The window route does not see corner spacing against held wiring, which leaves corner-spacing markers where an ECO or a repair window routed (runs/eco-trial-18.rst).
-- runs/signoff.csv holds trial 18's power and setup figures, so sign-off's record check fails until a run with `--record` renews them on a routed database. Its bench figures are those of the current RTL (`signoff run --only bench --record`, run bench-rec).
+- runs/signoff.csv holds trial 18's setup, power and wire-length figures (run signoff-t18nr), so sign-off's record check fails on setup_slack_ns, power_mw and wire_length_um, which stand in signoff/pending, until a whole run with `--record` on the flow's final database renews them. Its bench figures are those of the current RTL (`signoff run --only bench --record`, run bench-rec).
 - The rtl check passes with 215 of 111,643 compare points resting on 20,000 random cycles instead of a proof. The project's final check leaves the scan ports out of the port-register set, since scan_en reaches every scan flop.
 - No release has been made.
