@@ -218,6 +218,35 @@ Its verdict would have been SIGNOFF FAIL in any case: the removal miss and the r
 
 Run t27b-handoff: ``make handoff handoff-check test-handoff-check`` on the final database wrote the LEF, the netlist, a Liberty view for each of SS, TT and FF, the SPEF, the SDC of the functional and shift modes and the final chain order (lomami_rrp_scan_chains.txt, the tree stage's chain file); the port check passed (HANDOFF PASS, 41 ports, 1,538 bits) and its planted bad views failed as they should. The views were on the replaced machine and are not kept.
 
+Rebuild on the next machine
+---------------------------
+
+Run t27c: ``make final power-sources`` on main at commit bc59871 (the flow files of 564546e) in an empty build folder, on the machine that replaced t27b's (15 cores of an Intel Xeon at 2.0 GHz, 48 GiB with 40 GiB of swap added), 8 threads, started at 14:31 UTC on 2026-12-31. Stage times from the flow's logs, against t27b's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - t27c
+     - t27b
+   * - synthesis (1_2_yosys)
+     - 12:56
+     - not kept
+   * - floorplan, four steps
+     - 6:52
+     - 2:06
+   * - global placement (3_3_place_gp)
+     - 21:07
+     - 13:50
+   * - resizing, detailed placement, repair step
+     - 1:59, 5:15, 2:51
+     - 1:23, 2:55, 1:56
+   * - clock tree and its repair
+     - 1:20:49
+     - 43:19
+
+Its tree stage ended with t27b's figures (FLW-0859): -106.4 ps and -1.39 ns of setup at SS, hold -16.9 ps and 152,827 instances after the port-register balance, the figures that t27b's tree stage gave (Tree stage, above). The flow therefore repeats t27b on this machine at the pinned thread count so far, and the figures of run t27b-w stand for what a clean build of main makes, until t27c's own sign-off run reads them.
+
 Not run
 -------
 

@@ -84,7 +84,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-- Sign-off of t27b: its whole run (t27b-w) ended with its session before the clocks, routing, antenna, sdc, constrained, exceptions, levels, goals, faults, record, rebuilt and frozen checks reported, and nothing of it was kept but what it printed (runs/trial-27.rst). The layout must be built again on the current machine from synthesis and run again whole; the rows of signoff/pending that rest on t19r5w (port-register skew, routing) stay until that run reads them on t27b. The ECO revision has no layout of the current RTL, since its script does not find the ACK grant and the free offer in this netlist (FLW-0923); the script must learn their new forms, with its comparison and sign-off as the check.
+- Sign-off of t27b: its whole run (t27b-w) ended with its session before the clocks, routing, antenna, sdc, constrained, exceptions, levels, goals, faults, record, rebuilt and frozen checks reported, and nothing of it was kept but what it printed (runs/trial-27.rst). The layout must be built again on the current machine from synthesis and run again whole: that rebuild, t27c, repeated t27b's tree stage figure for figure and was in its global route stage at this commit (runs/trial-27.rst); the rows of signoff/pending that rest on t19r5w (port-register skew, routing) stay until that run reads them on t27b. The ECO revision has no layout of the current RTL, since its script does not find the ACK grant and the free offer in this netlist (FLW-0923); the script must learn their new forms, with its comparison and sign-off as the check.
 - Setup at SS: -83.9 ps on 14 endpoints on t27b (t27b-w), from u_order_table.kind_q[6][0] to claim_hit, which neither the global route stage's repair nor the repair stage after routing reached; after the tree stage the worst path to it had its launch clock through a clock-gate copy, 148 ps after the capture clock (runs/trial-27.rst).
 - Hold at FF: -3.2 ps on 1 endpoint behind scan_in[13] (t27b-w).
 - Removal in the shift mode at FF: -0.7 ps at the RESETN pin of u_east_reset.stages[1], behind core_rst_n (t27b-w). The flow gives the reset pins the shift mode's hold relation so that its hold repair meets removal there, and after the repair stage after routing this pin stayed 0.7 ps short.
