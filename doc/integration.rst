@@ -235,7 +235,7 @@ The read-response delay is counted for each read-response packet from the cycle 
 
 The change is smaller than the spread between seeds. Over the workload run with seeds 1 to 30 on each revision, the spread averaged 48.90 cycles in the base revision and 46.93 in the ECO revision, and the deviation 8.73 and 8.39 cycles. Those runs used bench builds compiled without C++ optimization from the same sources, and every one passed with 512.00 Gb/s.
 
-The ECO revision has its own sign-off configuration, signoff/lomami_rrp_eco.toml. It includes the base's limits and settings, reads the patched RTL and bench that ``make eco-src`` writes and the patched netlist of ``make eco-synth``, and freezes the ports, pins, pin order, outline, clock tree and the M8 and M9 grid against the routed base database that the ECO stage started from. The eight age registers are the only new clock-tree sinks it allows. ``make signoff`` runs it after the base revision, with the comparison of the two databases and the scan shift simulation of the ECO netlist. Its frozen and equiv checks passed on the ECO database built from trial 18's routed database (runs/eco-trial-18.rst), and its run on the ECO of trial 18's final database (signoff-t18nr-eco, stopped before its clocks, IR, DRC and routing checks) found 8 shorts on the ECO's new nets. On trial 19's final database after the repair stage (t19r5), the ECO added 41 cells and moved none, its window routed without a marker, its scan shift simulation passed, and its frozen and equiv checks passed; its other checks have not run (run eco-t19, runs/eco-trial-19.rst).
+The ECO revision has its own sign-off configuration, signoff/lomami_rrp_eco.toml. It includes the base's limits and settings, reads the patched RTL and bench that ``make eco-src`` writes and the patched netlist of ``make eco-synth``, and freezes the ports, pins, pin order, outline, clock tree and the M8 and M9 grid against the routed base database that the ECO stage started from. The eight age registers are the only new clock-tree sinks it allows. ``make signoff`` runs it after the base revision, with the comparison of the two databases and the scan shift simulation of the ECO netlist. The ECO stage finds the gates that it changes by their Boolean function, not by their cell types. The last ECO layout is that of trial 19's final database after the repair stage (t19r5, of the RTL before the PadCnt and AHB reset mends): it added 41 cells, moved none, routed without a marker, and passed its frozen and equiv checks and its scan shift simulation (run eco-t19, runs/eco-trial-19.rst). On the current RTL only the netlist edit has run so far. On t27c's tree-stage database it added 40 cells and passed the equiv check (runs/eco-trial-27.rst).
 
 Hand-off views
 --------------

@@ -95,6 +95,46 @@ test-eco-compare: $(ECO_BASE_ODB)
 	grep -q "^FAIL 151 cells added, over the limit of 150" $(ECO_DIR)/logs/compare_eco_breach.log
 	grep -q "^ECO COMPARE FAIL" $(ECO_DIR)/logs/compare_eco_breach.log
 
+# NETLIST EDIT ALONE
+# The ECO's netlist edit, with its placement and chain splice but no routing, on a base that is
+# not routed yet (by default the tree stage's database), compared with that base and proved by
+# sign-off's equiv check against the patched synthesis before the base is routed. test-eco-forms does the same on a copy of that
+# base in which tests/cases/eco_forms.tcl has rebuilt every gate at the ECO's points in another
+# form, which the ECO must find as well.
+ECO_NETLIST_BASE ?= $(RESULTS)/4_cts.odb
+ECO_NETLIST_DIR := $(CURDIR)/build/lomami_rrp_eco_netlist
+ECO_FORMS_DIR := $(CURDIR)/build/lomami_rrp_eco_forms
+
+# $(call eco_netlist,folder,base database)
+define eco_netlist
+	mkdir -p $(1)/results
+	cp $(ECO_RESULTS)/1_2_yosys.v $(1)/results/
+	cp $(basename $(ECO_NETLIST_BASE)).sdc $(1)/results/5_route.sdc
+	ECO_BASE_ODB=$(2) ECO_BASE_CHAINS=$(RESULTS)/scan_chains_cts.txt ECO_NETLIST_ODB=$(1)/results/6_final.odb \
+		$(ORFS) WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports \
+		OBJECTS_DIR=$(1)/objects run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_netlist
+	ECO_BASE_ODB=$(2) ECO_ODB=$(1)/results/6_final.odb ECO_COMPARE_REPORT=$(1)/reports/compare_eco.rpt \
+		$(ORFS) WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports \
+		OBJECTS_DIR=$(1)/objects run RUN_SCRIPT=$(CURDIR)/flow/scripts/compare_eco.tcl RUN_LOG_NAME_STEM=compare_eco
+	signoff run signoff/lomami_rrp_eco.toml --only equiv -D results=$(1)/results -j $(NUM_CORES) \
+		--out $(1)/signoff | tee $(1)/logs/signoff.log
+	grep -q "^SIGNOFF PARTIAL" $(1)/logs/signoff.log
+endef
+
+.PHONY: eco-netlist test-eco-forms
+eco-netlist: $(ECO_RESULTS)/1_2_yosys.v eco-src
+	rm -rf $(ECO_NETLIST_DIR)
+	$(call eco_netlist,$(ECO_NETLIST_DIR),$(ECO_NETLIST_BASE))
+
+test-eco-forms: $(ECO_RESULTS)/1_2_yosys.v eco-src
+	rm -rf $(ECO_FORMS_DIR)
+	mkdir -p $(ECO_FORMS_DIR)
+	FORMS_BASE_ODB=$(ECO_NETLIST_BASE) FORMS_ODB=$(ECO_FORMS_DIR)/forms.odb \
+		$(ORFS) WORK_HOME=$(ECO_FORMS_DIR) RESULTS_DIR=$(ECO_FORMS_DIR) LOG_DIR=$(ECO_FORMS_DIR)/logs \
+		REPORTS_DIR=$(ECO_FORMS_DIR)/reports OBJECTS_DIR=$(ECO_FORMS_DIR)/objects \
+		run RUN_SCRIPT=$(CURDIR)/tests/cases/eco_forms.tcl RUN_LOG_NAME_STEM=eco_forms
+	$(call eco_netlist,$(ECO_FORMS_DIR),$(ECO_FORMS_DIR)/forms.odb)
+
 # SCAN SHIFT
 eco-scan-shift: $(ECO_ODB) $(ECO_RESULTS)/scan_chains_cts.txt
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_ODB) SCAN_CHAINS=$(ECO_RESULTS)/scan_chains_cts.txt SCAN_RUN=eco

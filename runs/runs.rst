@@ -315,6 +315,17 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - 0 after 5 extra rounds; 2,192,209 um of wire
      - no router violation
      - 81,445
+   * - t27c
+     - 726c5cd
+     - 32
+     - main's flow (commit bc59871) from an empty build folder on the current machine, whose tree stage repeats t27b's; the ECO's netlist edit on its tree-stage database (t27c-eco-netlist, t27c-eco-forms, runs/eco-trial-27.rst); in its global route stage at this record
+     - 152,827 after the tree
+     - -106.4 (after the tree)
+     - -1.39 (after the tree)
+     - -16.9 after the tree's port-register balance
+     - not yet
+     - not routed
+     - 81,445
    * - vt18, probe on trial 18's routed database
      - a0d3ee7
      - 32

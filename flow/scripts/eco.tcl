@@ -31,8 +31,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
 set_global_routing_layer_adjustment $::env(UPPER_ROUTE_LAYERS) $::env(UPPER_ROUTE_ADJUSTMENT)
-global_route -start_incremental
-eco_info "base read, fill removed, incremental global route started"
+# A netlist run (make eco-netlist) edits a database that is not routed yet, and routes nothing.
+set netlist_run [info exists ::env(ECO_NETLIST_ODB)]
+if {!$netlist_run} {
+  global_route -start_incremental
+}
+eco_info "base read, fill removed[expr {$netlist_run ? "" : ", incremental global route started"}]"
 
 # NETLIST QUERIES
 proc find_inst {name} {
@@ -153,6 +157,34 @@ proc move_pin {inst pin net} {
   touch $net
 }
 
+# A gate whose output has lost its last load is removed, and so in turn are the gates that fed only
+# it. The removed cells are counted by make eco-compare.
+set removed_cells {}
+proc drop_unloaded {net} {
+  if {[llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} return
+  set inst [$driver getInst]
+  if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock] || [pin_function [[$inst getMaster] getName] [[$driver getMTerm] getName]] eq ""} return
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  lappend ::removed_cells "[$inst getName] ([[$inst getMaster] getName])"
+  odb::dbInst_destroy $inst
+  dict unset ::touched [$net getName]
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    touch $input
+    drop_unloaded $input
+  }
+}
+
 # Nets that carry one signal through repair buffers and inverters, each with 1 where it carries the
 # signal itself and 0 where it carries the complement.
 proc family {net} {
@@ -198,44 +230,6 @@ proc family_root {net} {
   return [list $net $polarity]
 }
 
-# The family of a net together with that of its complement where synthesis built the complement
-# by a gate of its own from the same inputs (a NOR2 beside an OR2).
-proc family_with_twins {net} {
-  set members [family $net]
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    return $members
-  }
-  set gate [$driver getInst]
-  if {![regexp {^(N?)(AND|OR)([0-9])x} [[$gate getMaster] getName] -> inverted kind size]} {
-    return $members
-  }
-  set inputs [lsort [lmap iterm [$gate getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    [unbuffered [$iterm getNet]] getName
-  }]]
-  set twin_master [expr {$inverted eq "" ? "N$kind$size" : "$kind$size"}]
-  set first [$::block findNet [lindex $inputs 0]]
-  dict for {name polarity} [family $first] {
-    if {!$polarity} continue
-    foreach iterm [[$::block findNet $name] getITerms] {
-      set other [$iterm getInst]
-      if {$other eq $gate || ![$iterm isInputSignal] ||
-          ![string match ${twin_master}x* [[$other getMaster] getName]]} continue
-      set other_inputs [lsort [lmap pin [$other getITerms] {
-        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
-        [unbuffered [$pin getNet]] getName
-      }]]
-      if {$other_inputs ne $inputs} continue
-      dict for {twin_name twin_polarity} [family [pin_net $other Y]] {
-        dict set members $twin_name [expr {!$twin_polarity}]
-      }
-      eco_info "[[pin_net $other Y] getName] ([[$other getMaster] getName]) is the complement of [$net getName]"
-    }
-  }
-  return $members
-}
-
 # Logic loads of a family, as instance, pin and polarity.
 proc family_loads {members} {
   set loads {}
@@ -265,16 +259,175 @@ proc output_value {inst values} {
   return [expr [string map {* && + ||} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$value(&)}]]]
 }
 
-proc input_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+# BOOLEAN FUNCTIONS
+# Synthesis may build each signal that the ECO changes in any form of gates, so the points are found
+# by their functions and not by cell types. A net's function over a few leaf signals is a bit mask
+# with a bit for each case of the leaves, from the Liberty functions of the gates between them.
+set function_exprs [dict create]
+proc pin_function {master pin} {
+  set key $master/$pin
+  if {![dict exists $::function_exprs $key]} {
+    set expression ""
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$cell ne ""} {
+      set ports [$cell liberty_port_iterator]
+      while {[$ports has_next]} {
+        set port [$ports next]
+        if {[$port name] eq $pin && [$port function] ne ""} {
+          set expression [string map {* & + | ! ~} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} [$port function] {$v(&)}]]
+        }
+      }
+      $ports finish
+    }
+    dict set ::function_exprs $key $expression
+  }
+  return [dict get $::function_exprs $key]
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Leaves are given as families (see family), and the key "" holds the mask of all cases.
+proc make_leaves {families} {
+  set cases [expr {1 << [llength $families]}]
+  set full [expr {(1 << $cases) - 1}]
+  set leaves [dict create "" $full]
+  set index 0
+  foreach members $families {
+    set mask 0
+    for {set case 0} {$case < $cases} {incr case} {
+      if {($case >> $index) & 1} { set mask [expr {$mask | (1 << $case)}] }
+    }
+    dict for {name polarity} $members {
+      dict set leaves $name [expr {$polarity ? $mask : ~$mask & $full}]
+    }
+    incr index
+  }
+  return $leaves
+}
+
+# The function of a net over the leaves, or "" where its cone reaches a register, a port or a net
+# that is not a leaf within the given depth of gates.
+proc net_function {net leaves {depth 8}} {
+  if {$net eq "NULL"} { return "" }
+  if {[dict exists $leaves [$net getName]]} {
+    return [dict get $leaves [$net getName]]
+  }
+  set driver [driver_of $net]
+  if {$depth == 0 || $driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  set expression [pin_function [[$inst getMaster] getName] [[$driver getMTerm] getName]]
+  if {$expression eq "" || [$inst findITerm CLK] ne "NULL"} { return "" }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set value [net_function [$iterm getNet] $leaves [expr {$depth - 1}]]
+    if {$value eq ""} { return "" }
+    set v([[$iterm getMTerm] getName]) $value
+  }
+  return [expr "($expression) & [dict get $leaves {}]"]
+}
+
+# The mask of a condition over named leaves, in the order that make_leaves numbers them.
+proc truth_table {names condition} {
+  set mask 0
+  for {set case 0} {$case < (1 << [llength $names])} {incr case} {
+    set index 0
+    foreach name $names {
+      set $name [expr {($case >> $index) & 1}]
+      incr index
+    }
+    if [expr $condition] { set mask [expr {$mask | (1 << $case)}] }
+  }
+  return $mask
+}
+
+# 1 where a function equals the target on every case of the care mask, 0 where it equals the
+# target's complement there, and "" otherwise.
+proc match {function target care} {
+  if {$function eq ""} { return "" }
+  if {(($function ^ $target) & $care) == 0} { return 1 }
+  if {((~$function ^ $target) & $care) == 0} { return 0 }
+  return ""
+}
+
+# A family with inverted polarities, for a net that carries the complement of the signal.
+proc complement {members} {
+  return [dict map {name polarity} $members { expr {!$polarity} }]
+}
+
+# Nets that other gates build from the same inputs as the gate that drives a net, with its function
+# (1) or its complement (0), as net and polarity: a NOR2 beside an OR2, say.
+proc twins {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [is_buffer [$driver getInst]] || [is_inverter [$driver getInst]] ||
+      [[$driver getInst] findITerm CLK] ne "NULL"} {
+    return {}
+  }
+  set gate [$driver getInst]
+  set inputs {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [family [lindex [family_root [$iterm getNet]] 0]]
+    }
+  }
+  if {![llength $inputs] || [llength $inputs] > 6} {
+    return {}
+  }
+  set leaves [make_leaves $inputs]
+  set own [net_function $net $leaves 1]
+  set full [dict get $leaves {}]
+  set seen [dict create [$gate getName] 1]
+  set found {}
+  dict for {name polarity} [lindex $inputs 0] {
+    foreach iterm [[$::block findNet $name] getITerms] {
+      set other [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $seen [$other getName]] || [is_buffer $other] ||
+          [is_inverter $other]} continue
+      dict set seen [$other getName] 1
+      set output [output_net $other]
+      set same [match [net_function $output $leaves 1] $own $full]
+      if {$same eq ""} continue
+      lappend found [list $output $same]
+    }
+  }
+  return $found
+}
+
+# The family of a net, from the head of its chain of buffers and inverters, together with the
+# families of that head's twins.
+proc family_with_twins {net} {
+  lassign [family_root $net] root polarity
+  set members [family $root]
+  foreach twin [twins $root] {
+    lassign $twin other same
+    eco_info "[$other getName] is [expr {$same ? "a copy" : "the complement"}] of [$root getName]"
+    dict for {name twin_polarity} [family $other] {
+      dict set members $name [expr {$same ? $twin_polarity : !$twin_polarity}]
+    }
+  }
+  return [expr {$polarity ? $members : [complement $members]}]
 }
 
 # ARBITER IN THE BASE
-# The arbiter's nets lose their names in synthesis or to the repair buffers of the routed base
-# (u_buffer.payload_grant survives synthesis, but not repair). The named net u_buffer.any_grant is the slot (slot_free) and'ed with payload_request or an
-# atomic header without an ACK, so both terms are found from its driver, and the header
-# registers from their names.
+# The arbiter's nets lose their names in synthesis or to the repair buffers of the routed base.
+# The header registers keep theirs, and so do the nets u_buffer.any_grant and u_buffer.side_grant.
+# any_grant is slot_free & (payload_request | (atomic_valid & ~ack_valid)), so the slot and the
+# payload request are the two nets of its cone over which it has that function.
 set ack_register [find_inst {ack_hdr_valid$_SDFFE_PN0P_}]
 set atomic_register [find_inst {atomic_hdr_valid$_SDFFE_PN0P_}]
 set reset_register [find_inst {buffer_rst_n$_DFF_P_}]
@@ -294,97 +447,174 @@ set side_grant [$block findNet u_buffer.side_grant]
 if {$any_grant eq "NULL" || $side_grant eq "NULL"} {
   eco_error 920 "u_buffer.any_grant or u_buffer.side_grant is gone from the base"
 }
-set any_gate [[driver_of $any_grant] getInst]
-set header_gate ""
-foreach pin {A B} {
-  set gate [[driver_of [pin_net $any_gate $pin]] getInst]
-  if {[string match AO21* [[$gate getMaster] getName]] &&
-      ([in_family $ack_family [input_net $gate A2]] && [in_family $atomic_family [input_net $gate A1]] ||
-       [in_family $ack_family [input_net $gate A1]] && [in_family $atomic_family [input_net $gate A2]])} {
-    set header_gate $gate
-  } else {
-    set slot_free [unbuffered [pin_net $any_gate $pin]]
-  }
-}
-if {$header_gate eq ""} {
-  eco_error 921 "u_buffer.any_grant is not driven by the slot and the header term"
-}
-set payload_request [unbuffered [pin_net $header_gate B]]
-set slot_family [family_with_twins $slot_free]
-set payload_family [family $payload_request]
-set side_driver [[driver_of $side_grant] getInst]
-if {![is_inverter $side_driver]} {
-  eco_error 922 "u_buffer.side_grant is not driven by an inverter"
-}
-set side_family [family [unbuffered [pin_net $side_driver A]]]
-eco_info "slot [$slot_free getName], payload request [$payload_request getName]"
 
-# ACK VALID IN THE ARBITER
-# Gates that combine ack_valid with the slot or the payload request belong to the arbiter, and take
-# the arbiter's view of ack_valid, which an old atomic header clears. The one exception is the
-# order table's free offer, ~ack_valid | (slot & ~side_grant), in which the slot term stands for the
-# ACK grant: it takes the new ACK grant on both of those inputs instead.
-set arbiter_pins {}
-set offer_gate ""
-set ack_grant_gate ""
-foreach load [family_loads $ack_family] {
-  lassign $load inst pin polarity
-  set classes {}
-  foreach other [$inst getITerms] {
-    if {![$other isInputSignal] || [[$other getMTerm] getName] eq $pin || [$other getNet] eq "NULL"} continue
-    foreach {class members} [list slot $slot_family payload $payload_family side $side_family] {
-      if {[in_family $members [$other getNet]]} { lappend classes $class }
+# Nets of a cone up to a number of gates deep, buffers and inverters not counted, each at the head
+# of its buffer chain.
+proc cone_nets {net levels} {
+  set found [dict create]
+  set queue [list [list $net $levels]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry current left
+    set current [unbuffered $current]
+    if {[dict exists $found [$current getName]]} continue
+    dict set found [$current getName] $current
+    set driver [driver_of $current]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] ne "NULL"} continue
+    set inst [$driver getInst]
+    set next [expr {[is_inverter $inst] ? $left : $left - 1}]
+    if {$next < 0} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [list [$iterm getNet] $next]
+      }
     }
   }
-  set classes [lsort $classes]
-  if {"slot" ni $classes && "payload" ni $classes} {
-    eco_info "gate [$inst getName] ([[$inst getMaster] getName]) keeps ack_valid on $pin, outside the arbiter"
-    continue
-  }
-  set master [[$inst getMaster] getName]
-  if {[string match AO21* $master] && $pin eq "B" && $classes eq {side slot}} {
-    set offer_gate $inst
-    continue
-  }
-  if {[string match AND3* $master] && $polarity == 0 && $classes eq {side slot}} {
-    set ack_grant_gate $inst
-  }
-  lappend arbiter_pins $load
-}
-if {$offer_gate eq "" || $ack_grant_gate eq ""} {
-  eco_error 923 "no ACK grant gate or free offer on ack_valid"
-}
-set ack_grant [pin_net $ack_grant_gate Y]
-foreach load $arbiter_pins {
-  lassign $load inst pin polarity
-  eco_info "arbiter gate [$inst getName] ([[$inst getMaster] getName]) takes [expr {$polarity ? "~" : ""}]ack_valid on $pin"
+  return [dict values $found]
 }
 
-# The atomic header's grant is complemented by the OA21 that takes payload_request and ~side_grant,
-# and the atomic offer nands it with atomic_valid.
-set atomic_grant_not ""
-foreach load [family_loads $payload_family] {
-  lassign $load inst pin
-  if {[string match OA21* [[$inst getMaster] getName]] && $pin in {A1 A2} && [in_family $side_family [input_net $inst B]]} {
-    set atomic_grant_not [pin_net $inst Y]
-  }
+set cuts {}
+set cone [cone_nets $any_grant 3]
+set cone_families [dict create]
+foreach net $cone {
+  dict set cone_families [$net getName] [family $net]
 }
-set atomic_offer_gate ""
-if {$atomic_grant_not ne ""} {
-  foreach load [family_loads [dict create [$atomic_grant_not getName] 1]] {
-    lassign $load inst pin
-    foreach other {A B} {
-      if {$other ne $pin && [string match NAND2* [[$inst getMaster] getName]] &&
-          [in_family $atomic_family [input_net $inst $other]] && [dict get $atomic_family [[input_net $inst $other] getName]] == 0} {
-        set atomic_offer_gate $inst
+set any_target [truth_table {s p ack atomic} {$s && ($p || ($atomic && !$ack))}]
+set header_families [list [complement $ack_family] [complement $atomic_family]]
+foreach slot_net $cone {
+  if {[in_family $ack_family $slot_net] || [in_family $atomic_family $slot_net]} continue
+  foreach request_net $cone {
+    if {$request_net eq $slot_net || [in_family $ack_family $request_net] ||
+        [in_family $atomic_family $request_net]} continue
+    foreach slot_sense {1 0} {
+      foreach request_sense {1 0} {
+        set slot_members [dict get $cone_families [$slot_net getName]]
+        set request_members [dict get $cone_families [$request_net getName]]
+        set leaves [make_leaves [list \
+          [expr {$slot_sense ? $slot_members : [complement $slot_members]}] \
+          [expr {$request_sense ? $request_members : [complement $request_members]}] \
+          {*}$header_families]]
+        if {[net_function $any_grant $leaves] eq $any_target} {
+          lappend cuts [list $slot_net $slot_sense $request_net $request_sense]
+        }
       }
     }
   }
 }
-if {$atomic_offer_gate eq ""} {
-  eco_error 924 "no atomic offer gate on the atomic grant"
+if {![llength $cuts]} {
+  eco_error 921 "no two nets of the cone of u_buffer.any_grant give it the function slot & (payload_request | (atomic_valid & ~ack_valid))"
 }
-eco_info "ACK grant [$ack_grant getName], ACK offer [[pin_net $offer_gate Y] getName], atomic offer [[pin_net $atomic_offer_gate Y] getName]"
+# A cut on the nets themselves is taken before one on their complements.
+set cuts [lsort -decreasing -integer -index 3 [lsort -decreasing -integer -index 1 $cuts]]
+lassign [lindex $cuts 0] slot_free slot_sense payload_request request_sense
+# The payload request is changed at the head of its chain, so that every copy of it changes.
+lassign [family_root $payload_request] payload_request root_polarity
+set request_sense [expr {$request_sense == $root_polarity}]
+set slot_family [family_with_twins $slot_free]
+set payload_family [family_with_twins $payload_request]
+if {!$slot_sense} { set slot_family [complement $slot_family] }
+if {!$request_sense} { set payload_family [complement $payload_family] }
+lassign [family_root $side_grant] side_root side_sense
+set side_family [family $side_root]
+if {!$side_sense} { set side_family [complement $side_family] }
+eco_info "slot [expr {$slot_sense ? "" : "~"}][$slot_free getName], payload request\
+  [expr {$request_sense ? "" : "~"}][$payload_request getName], side grant [expr {$side_sense ? "" : "~"}][$side_root getName],\
+  [llength $cuts] cuts of u_buffer.any_grant"
+
+# The five signals that the arbiter's points are functions of. side_grant is raised only with
+# payload_grant and atomic_valid, so the cases in which it is high without them are free.
+set arbiter_names {ack s sg p atomic}
+set arbiter_leaves [make_leaves [list [complement $ack_family] $slot_family $side_family $payload_family \
+  [complement $atomic_family]]]
+set arbiter_care [truth_table $arbiter_names {!$sg || ($s && $p && $atomic)}]
+
+# Gates that a family drives directly and through one more gate, as instances.
+proc near_gates {members} {
+  set gates [dict create]
+  foreach load [family_loads $members] {
+    set inst [lindex $load 0]
+    dict set gates [$inst getName] $inst
+    set output [output_net $inst]
+    if {$output eq "NULL"} continue
+    foreach next [family_loads [family $output]] {
+      dict set gates [[lindex $next 0] getName] [lindex $next 0]
+    }
+  }
+  return [dict values $gates]
+}
+
+# The points, each as a list of gate and polarity of its output.
+proc find_points {gates target} {
+  set points {}
+  foreach inst $gates {
+    if {[$inst findITerm CLK] ne "NULL"} continue
+    set polarity [match [net_function [output_net $inst] $::arbiter_leaves] $target $::arbiter_care]
+    if {$polarity ne ""} {
+      lappend points [list $inst $polarity]
+    }
+  }
+  return $points
+}
+
+# ACK VALID IN THE ARBITER
+# The ACK grant, ack_hdr_grant, is slot & ack_valid & ~side_grant, and the order table's free ACK
+# offer is ~ack_valid | ack_hdr_grant. Gates that combine ack_valid with the slot or the payload
+# request belong to the arbiter and take the arbiter's view of ack_valid, which an old atomic header
+# clears, directly or through the cone of their output. The free offer instead takes the new ACK
+# grant in place of its other term.
+set ack_gates [near_gates $ack_family]
+set ack_grants [find_points $ack_gates [truth_table $arbiter_names {$s && $ack && !$sg}]]
+set offers [find_points $ack_gates [truth_table $arbiter_names {!$ack || ($s && !$sg)}]]
+# Only a free offer that takes ack_valid itself can be rewired at its pins.
+set direct [lmap load [family_loads $ack_family] { [lindex $load 0] getName }]
+set offers [lmap point $offers { if {[[lindex $point 0] getName] ni $direct} continue; set point }]
+if {![llength $ack_grants] || [llength $offers] != 1} {
+  eco_error 923 "[llength $ack_grants] ACK grant gates and [llength $offers] free ACK offers that take ack_valid found by function"
+}
+lassign [lindex $ack_grants 0] ack_grant_gate ack_grant_sense
+lassign [lindex $offers 0] offer_gate offer_sense
+set arbiter_pins {}
+foreach load [family_loads $ack_family] {
+  lassign $load inst pin polarity
+  if {$inst eq $offer_gate || [$inst findITerm CLK] ne "NULL"} continue
+  set classes {}
+  foreach other [$inst getITerms] {
+    if {![$other isInputSignal] || [[$other getMTerm] getName] eq $pin || [$other getNet] eq "NULL"} continue
+    foreach {class members} [list slot $slot_family payload $payload_family] {
+      if {[in_family $members [$other getNet]]} { lappend classes $class }
+    }
+  }
+  set function [net_function [output_net $inst] $arbiter_leaves]
+  if {![llength $classes] && $function ne ""} {
+    # A cone that closes over the five signals belongs to the arbiter where it depends on the slot
+    # or the payload request.
+    foreach name {s p} {
+      set mask [truth_table $arbiter_names "\$$name"]
+      set shift [expr {1 << [lsearch $arbiter_names $name]}]
+      set low [expr {$function & ~$mask & [dict get $arbiter_leaves {}]}]
+      set high [expr {($function & $mask) >> $shift}]
+      if {$low != $high} { lappend classes $name }
+    }
+  }
+  if {![llength $classes]} {
+    eco_info "gate [$inst getName] ([[$inst getMaster] getName]) keeps ack_valid on $pin, outside the arbiter"
+    continue
+  }
+  lappend arbiter_pins $load
+  eco_info "arbiter gate [$inst getName] ([[$inst getMaster] getName]) takes [expr {$polarity ? "~" : ""}]ack_valid on $pin"
+}
+# The atomic offer is free, ~atomic_valid | atomic_hdr_grant, where atomic_hdr_grant is the slot's
+# atomic grant, slot & ~payload_request & ~ack_valid & atomic_valid, or the side grant.
+set atomic_offers [find_points [near_gates $atomic_family] \
+  [truth_table $arbiter_names {!$atomic || ($s && !$p && !$ack) || $sg}]]
+if {![llength $atomic_offers]} {
+  eco_error 924 "no free atomic offer found by function"
+}
+lassign [lindex $atomic_offers 0] atomic_offer_gate atomic_offer_sense
+eco_info "ACK grant [expr {$ack_grant_sense ? "" : "~"}][[output_net $ack_grant_gate] getName]\
+  ([[$ack_grant_gate getMaster] getName]), free ACK offer [expr {$offer_sense ? "" : "~"}][[output_net $offer_gate] getName]\
+  ([[$offer_gate getMaster] getName]), free atomic offer [expr {$atomic_offer_sense ? "" : "~"}][[output_net $atomic_offer_gate] getName]\
+  ([[$atomic_offer_gate getMaster] getName])"
 
 # RESET
 # The ages clear with the buffer manager's reset register, which sits by the bank logic. The counts
@@ -447,8 +677,19 @@ proc age_counter {source offer_not} {
   add_cell OA21x2_ASAP7_75t_R eco_${source}_next_3_gate [list A1 $old A2 $full B $counting Y $next3]
   return [list $not3 $next3]
 }
-lassign [age_counter ack [pin_net $offer_gate Y]] ack_young ack_next_old
-lassign [age_counter atomic [pin_net $atomic_offer_gate Y]] atomic_young atomic_next_old
+
+# The net of a signal, through a new inverter where the net found carries its complement.
+proc signal_net {net sense name} {
+  if {$sense} {
+    return $net
+  }
+  set signal [new_net eco_$name]
+  add_cell INVx2_ASAP7_75t_R eco_${name}_gate [list A $net Y $signal] [[driver_of $net] getInst]
+  return $signal
+}
+lassign [age_counter ack [signal_net [output_net $offer_gate] $offer_sense ack_offer_free]] ack_young ack_next_old
+lassign [age_counter atomic [signal_net [output_net $atomic_offer_gate] $atomic_offer_sense atomic_offer_free]] \
+  atomic_young atomic_next_old
 
 # GRANT
 # An old header is a valid one whose age has reached 8. Payload_request is and'ed with neither
@@ -544,7 +785,8 @@ dict for {name inst} $candidates {
       set inverse 0
       break
     }
-    set grant [expr {$slot && [output_value $request_gate [input_values $request_gate $slot $term_values]]}]
+    set request [output_value $request_gate [input_values $request_gate $slot $term_values]]
+    set grant [expr {$slot && $request == $request_sense}]
     set value [output_value $inst $values]
     if {$value != $grant} { set same 0 }
     if {$value == $grant} { set inverse 0 }
@@ -555,7 +797,15 @@ dict for {name inst} $candidates {
   lappend grant_roots [list $output $same]
 }
 
-hold_for_old_headers $payload_request 1 payload_request
+set request_twin_list [twins $payload_request]
+hold_for_old_headers $payload_request $request_sense payload_request
+set request_twins 0
+foreach twin $request_twin_list {
+  lassign $twin net same
+  lassign [family_root $net] net polarity
+  hold_for_old_headers $net [expr {($same == $polarity) == $request_sense}] payload_request_twin_$request_twins
+  incr request_twins
+}
 set grant_gates 0
 foreach root $grant_roots {
   hold_for_old_headers {*}$root payload_grant_$grant_gates
@@ -566,8 +816,70 @@ foreach load $arbiter_pins {
   lassign $load inst pin polarity
   move_pin $inst $pin [expr {$polarity ? $ack_arbiter_not : $ack_arbiter}]
 }
-move_pin $offer_gate A1 $ack_grant
-move_pin $offer_gate A2 $ack_grant
+
+# The free ACK offer takes the new ACK grant: each of its pins that does not carry ack_valid takes
+# the grant or its complement, whichever gives ~ack_valid | ack_hdr_grant at its output, with the
+# polarity that the ACK grant gate gives where that serves.
+set offer_ack_pins [dict create]
+set offer_other_pins {}
+foreach iterm [$offer_gate getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set net [$iterm getNet]
+  if {[in_family $ack_family $net]} {
+    dict set offer_ack_pins [[$iterm getMTerm] getName] [dict get $ack_family [$net getName]]
+  } else {
+    lappend offer_other_pins [[$iterm getMTerm] getName]
+  }
+}
+set offer_expression [pin_function [[$offer_gate getMaster] getName] [output_pin $offer_gate]]
+set ack_mask [truth_table {ack grant} {$ack}]
+set grant_mask [truth_table {ack grant} {$grant}]
+set offer_target [truth_table {ack grant} "[expr {$offer_sense ? "" : "!"}](!\$ack || \$grant)"]
+set offer_choice ""
+for {set choice 0} {$choice < (1 << [llength $offer_other_pins])} {incr choice} {
+  array unset v
+  dict for {pin polarity} $offer_ack_pins {
+    set v($pin) [expr {$polarity ? ~$ack_mask & 15 : $ack_mask}]
+  }
+  set cost 0
+  set index 0
+  foreach pin $offer_other_pins {
+    set positive [expr {($choice >> $index) & 1}]
+    set v($pin) [expr {$positive ? $grant_mask : ~$grant_mask & 15}]
+    if {$positive != $ack_grant_sense} { incr cost }
+    incr index
+  }
+  if {[expr "($offer_expression) & 15"] == $offer_target && ($offer_choice eq "" || $cost < [lindex $offer_choice 1])} {
+    set offer_choice [list $choice $cost]
+  }
+}
+if {$offer_choice eq ""} {
+  eco_error 926 "the free ACK offer [$offer_gate getName] ([[$offer_gate getMaster] getName]) cannot take the ACK grant at its pins"
+}
+set ack_grant [output_net $ack_grant_gate]
+set offer_old_nets [lmap pin $offer_other_pins { [pin_net $offer_gate $pin] getName }]
+set index 0
+foreach pin $offer_other_pins {
+  set positive [expr {([lindex $offer_choice 0] >> $index) & 1}]
+  if {$positive == $ack_grant_sense} {
+    move_pin $offer_gate $pin $ack_grant
+  } else {
+    if {![info exists ack_grant_other]} {
+      set ack_grant_other [new_net eco_ack_grant_inverted]
+      add_cell INVx1_ASAP7_75t_R eco_ack_grant_inverted_gate [list A $ack_grant Y $ack_grant_other] $offer_gate
+    }
+    move_pin $offer_gate $pin $ack_grant_other
+  }
+  eco_info "free ACK offer [$offer_gate getName] takes [expr {$positive ? "" : "~"}]ack_hdr_grant on $pin"
+  incr index
+}
+foreach net $offer_old_nets {
+  if {![dict exists $touched $net] || [$block findNet $net] eq "NULL"} continue
+  drop_unloaded [$block findNet $net]
+}
+if {[llength $removed_cells]} {
+  eco_info "removed, with no load left: [join $removed_cells {, }]"
+}
 
 # INPUT READY
 # Ready rises only when the decide stage is sure to move, and payload_wins_next now joins that
@@ -728,6 +1040,12 @@ dict for {chain members} $chains {
   }
 }
 close $file
+
+if {$netlist_run} {
+  write_db $::env(ECO_NETLIST_ODB)
+  eco_info "edited netlist written to $::env(ECO_NETLIST_ODB), unrouted"
+  exit
+}
 
 # ROUTING
 # The wires of every touched net are destroyed, so that both routers take the net afresh.

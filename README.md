@@ -6,7 +6,11 @@ Lomami-RRP is the responder side of one RoCEv2 port of a 400GbE RDMA NIC. It cla
 
 The block is not signed off. Two revisions are built from one RTL: the base revision `lomami_rrp`, in which read payload wins every write slot of the packet buffer, and the ECO revision `lomami_rrp_eco`, in which an ACK or atomic header that has waited 8 cycles takes the next slot (doc/integration.rst, Revisions).
 
-The layout that the flow builds from the current RTL is t27b (trial 27's macro rows, commit 564546e; buffer bank 1 across the band from bank 0, doc/specification.rst, Floorplan). It routed with no router violation. Its whole sign-off run, t27b-w, had not ended when its session did, and its report was lost with the build machine, which was then replaced; the checks it had printed are in runs/trial-27.rst, and each miss among them stands in signoff/pending with its figure and run. The figures below are of t27b where a t27b run is named, and of trial 19 after the repair stage (t19r5, commit 8e494dd, whole run t19r5w, SIGNOFF FAIL with 21 checks passed) where t27b's were not kept. t19r5 is built from the RTL before commits 3f0d385 and 726c5cd and lacks both of their mends. t27b's hand-off views, with the final chain order, passed the port check (run t27b-handoff). The ECO revision could not be built on t27b: the ECO script (flow/scripts/eco.tcl) finds the arbiter's gates by their form, and this synthesis maps the ACK grant and the free offer otherwise, so it stops with FLW-0923 (runs/trial-27.rst). Build databases stay on the machine that made them: a replaced machine starts again from synthesis.
+No layout of the current RTL has been signed off or handed over. The last finished layout is trial 19 after the repair stage (t19r5, commit 8e494dd) with its ECO (eco-t19): both were routed to GDS, t19r5's whole sign-off run t19r5w ended SIGNOFF FAIL with 21 checks passed, and both revisions' hand-off views were built. That netlist and GDS are of the RTL before commits 3f0d385 and 726c5cd and lack both of their mends, and those views carry no final chain order.
+
+The layout that the flow builds from the current RTL is t27b (trial 27's macro rows, commit 564546e; buffer bank 1 across the band from bank 0, doc/specification.rst, Floorplan). It routed with no router violation. Its whole sign-off run, t27b-w, had not ended when its session did, and its databases, report and hand-off views were lost with the build machine, which was then replaced. The checks it had printed are in runs/trial-27.rst, and each miss among them stands in signoff/pending with its figure and run. The rebuild t27c, main's flow from an empty build folder on the current machine, repeated t27b's tree stage figure for figure and was in its global route stage at this commit. The figures below are of t27b where a t27b run is named, and of t19r5 where t27b's were not kept. Build databases stay on the machine that made them, so a replaced machine starts again from synthesis.
+
+The ECO stage (flow/scripts/eco.tcl) finds the gates that it changes by their Boolean function over the arbiter's signals, not by their cell types. On t27c's tree-stage database its edit added 40 cells, moved none and passed sign-off's equiv check against the patched synthesis (`make eco-netlist`, run t27c-eco-netlist), and so did its edit of a copy of that database in which every gate at its points had been rebuilt in another form (`make test-eco-forms`, run t27c-eco-forms). The ECO revision has no layout of the current RTL yet, since its stage starts from the base's final database (runs/eco-trial-27.rst).
 
 ![t27b's global route database, drawn by make picture: standard cells grey, macros blue, pin channels red](runs/trial-27-grt-small.png)
 
@@ -32,7 +36,7 @@ Figures marked *estimate* rest on the SRAMs' timing view, which is typical only 
 | read-response delay spread under load | none set, stated for the customer | 51 cycles, deviation 8.15 (bench, workload run) | 48 cycles, deviation 8.60 (make eco-bench) |
 | coverage | 90% of lines and branches | 100% of lines, 99.59% of branches (CI run of a clean clone of 726c5cd) | 7 of 7 items (signoff-t18nr-eco-src) |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 and 15 of 20 (the same run; survivors in runs/mutants.rst) | 2 of 2 items (signoff-t18nr-eco-src) |
-| cells | about 50,000 (ceiling 150,000 synthesized) | 133,538 synthesized (trial 22, the current RTL); 153,199 after global route (t27b) | 41 added to t19r5's, none removed, moved or resized (eco-t19, make eco-compare) |
+| cells | about 50,000 (ceiling 150,000 synthesized) | 133,538 synthesized (trial 22, the current RTL); 153,199 after global route (t27b) | 40 added to t27c's tree-stage database, none moved (make eco-netlist, run t27c-eco-netlist); 41 added to t19r5's, none removed, moved or resized (eco-t19, make eco-compare) |
 | die outline | 82,756 to 82,758 um2 | 82,756.8 um2, 405.432 x 204.12 um | the same outline |
 | starting utilization | 52% | 51.97% (make check-final on t27b, run t27b-own) | the same |
 | SLVT share | at most 35% | 13.82% (make check-final on t27b, run t27b-own) | not counted |
@@ -69,7 +73,7 @@ It runs `signoff run signoff/lomami_rrp.toml --only lock,design,bench,coverage,m
 
 Stage times of t27b, on the current machine: floorplan 2 minutes, placement 20, tree 43, global route stage 1:39 with its repair (runs/runs.rst). On the machine before it, which ran the same stages in about twice the time, trial 25's detailed route on 14 threads took 3:45 to the end of its round 9 with 1,190 markers left (runs/trial-25.rst); trial 19's repair stage with its windows, fill and GDS took about 1:30 and sign-off's layout checks about 1:40.
 
-The ECO revision: `make eco-src` applies eco/rtl.patch and eco/tb.patch to a copy of the RTL and bench in build/eco/src, `make eco-bench` runs its bench, and `make eco-bench-test` shows each revision's buffer-arbitration check failing on the other revision's RTL and on an arbiter whose headers go after 7 cycles. Other targets: `make picture`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
+The ECO revision: `make eco-src` applies eco/rtl.patch and eco/tb.patch to a copy of the RTL and bench in build/eco/src, `make eco-bench` runs its bench, and `make eco-bench-test` shows each revision's buffer-arbitration check failing on the other revision's RTL and on an arbiter whose headers go after 7 cycles. `make eco-netlist` runs the ECO's netlist edit on the tree stage's database, compares it with that database and proves it with sign-off's equiv check, and `make test-eco-forms` does the same on a copy whose gates at the ECO's points are rebuilt in other forms (tests/cases/eco_forms.tcl). Other targets: `make picture`, `make model` (the Murphi models, outside CI) and `make -f tb/bench.mk bench` (the bench without sign-off).
 
 Tools the project needs, all installed on the build machine: the `signoff` command, which is the project's sign-off; OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform; Yosys with `read_slang`; Verilator 5; Icarus Verilog (Debian package `iverilog`) for the four-state simulation; `patch` for the ECO revision's copy; jemalloc (Debian package `libjemalloc2`) for the detailed router; KLayout for the GDS and the layout pictures; rumur for `make model` (Debian package `rumur`); Python 3 with PyYAML for the flow's scripts.
 
@@ -84,9 +88,9 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-- Sign-off of t27b: its whole run (t27b-w) ended with its session before the clocks, routing, antenna, sdc, constrained, exceptions, levels, goals, faults, record, rebuilt and frozen checks reported, and nothing of it was kept but what it printed (runs/trial-27.rst). The layout must be built again on the current machine from synthesis and run again whole: that rebuild, t27c, repeated t27b's tree stage figure for figure and was in its global route stage at this commit (runs/trial-27.rst); the rows of signoff/pending that rest on t19r5w (port-register skew, routing) stay until that run reads them on t27b. The ECO revision has no layout of the current RTL, since its script does not find the ACK grant and the free offer in this netlist (FLW-0923); the script must learn their new forms, with its comparison and sign-off as the check.
-- Setup at SS: -83.9 ps on 14 endpoints on t27b (t27b-w), from u_order_table.kind_q[6][0] to claim_hit, which neither the global route stage's repair nor the repair stage after routing reached; after the tree stage the worst path to it had its launch clock through a clock-gate copy, 148 ps after the capture clock (runs/trial-27.rst).
-- Hold at FF: -3.2 ps on 1 endpoint behind scan_in[13] (t27b-w).
+- Sign-off of the current RTL's layout: t27b's whole run (t27b-w) ended with its session before the clocks, routing, antenna, sdc, constrained, exceptions, levels, goals, faults, record, rebuilt and frozen checks reported, and nothing of it was kept but what it printed (runs/trial-27.rst). The rebuild t27c was in its global route stage at this commit. Its whole run with `--record`, its scan shift simulation and its hand-off views are still to come, and the rows of signoff/pending that rest on t19r5w (port-register skew, routing) stay until that run reads them. The ECO revision of the current RTL is then built from t27c's final database, with its comparison, sign-off and views.
+- Setup at SS: -83.9 ps on 14 endpoints on t27b (t27b-w, an estimate), from u_order_table.kind_q[6][0] to claim_hit, which neither the global route stage's repair nor the repair stage after routing reached; after the tree stage the worst path to it had its launch clock through a clock-gate copy, 148 ps after the capture clock (runs/trial-27.rst).
+- Hold at FF: -3.2 ps on 1 endpoint behind scan_in[13] (t27b-w, an estimate).
 - Removal in the shift mode at FF: -0.7 ps at the RESETN pin of u_east_reset.stages[1], behind core_rst_n (t27b-w). The flow gives the reset pins the shift mode's hold relation so that its hold repair meets removal there, and after the repair stage after routing this pin stayed 0.7 ps short.
 - Slew: 109 pins over 320 ps at SS, 124 at FF, the worst on scan-enable pins (t27b-w). The repair stage after routing runs no design repair.
 - The window route does not see corner spacing against held wiring, which leaves corner-spacing markers where an ECO or a repair window routed (runs/eco-trial-18.rst).
