@@ -48,6 +48,8 @@ All on t27c's tree-stage database (main's flow at commit 5825f0d, run t27c, runs
      - 
      - equiv FAIL, 2,118 of 36,334 registers' next states differ and the 8 age registers have no partner, so ``make eco-netlist``'s verdict line check fails
 
+The scan shift simulation of the netlist of t27c-eco-netlist against the chain file that the edit wrote (``make scan-shift SCAN_ODB=build/lomami_rrp_eco_netlist/results/6_final.odb SCAN_CHAINS=build/lomami_rrp_eco_netlist/results/scan_chains_cts.txt SCAN_RUN=eco-netlist``, run t27c-eco-netlist-scan, 3:48) passed: 16 chains, 36,318 flops, no mismatch, with chain 6 grown from 2,400 to 2,408 flops.
+
 On the database itself the ACK grant is found as a complement, so the free ACK offer takes the grant through one new inverter on its A1 and A2 pins, as the AND3 of trial 19 did without one. The age registers hang on the leaf clknet_leaf_93_core_clk_root76087_regs, 6.8 to 9.9 um away, and join chain 6 at positions 1,483 to 1,490. The equiv check notes that it compares only with scan_en at 0 and leaves the 16 scan outputs out.
 
 Not done

@@ -93,6 +93,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 - Hold at FF: -3.2 ps on 1 endpoint behind scan_in[13] (t27b-w, an estimate).
 - Removal in the shift mode at FF: -0.7 ps at the RESETN pin of u_east_reset.stages[1], behind core_rst_n (t27b-w). The flow gives the reset pins the shift mode's hold relation so that its hold repair meets removal there, and after the repair stage after routing this pin stayed 0.7 ps short.
 - Slew: 109 pins over 320 ps at SS, 124 at FF, the worst on scan-enable pins (t27b-w). The repair stage after routing runs no design repair.
+- The ECO stage needs each point's function on a net of its own: a free offer merged into the gate that uses it, say, stops the stage. Its padding of the new cells misses the 8 age registers, whose escaped names get_cells does not find (STA-0349, runs/eco-trial-27.rst). The rows of `lomami_rrp_eco` in signoff/pending come from the ECO of trial 18, and stay until the ECO revision of the current RTL has its own sign-off run.
 - The window route does not see corner spacing against held wiring, which leaves corner-spacing markers where an ECO or a repair window routed (runs/eco-trial-18.rst).
 - runs/signoff.csv holds trial 18's setup, power and wire-length figures (run signoff-t18nr), so sign-off's record check fails on setup_slack_ns, power_mw and wire_length_um, which stand in signoff/pending, until a whole run with `--record` on the flow's final database renews them. Its bench figures are those of the current RTL (`signoff run --only bench --record`, run bench-rec).
 - The rtl check passes with 215 of 111,643 compare points resting on 20,000 random cycles instead of a proof. The project's final check leaves the scan ports out of the port-register set, since scan_en reaches every scan flop.
