@@ -189,7 +189,7 @@ Revisions
 
 The base and ECO revisions differ only in the arbiter of the packet buffer's write slot (specification, ECO write arbiter). In the base revision read payload wins every slot, so an atomic acknowledgment waits for as long as payload arrives in every cycle and the read sequencer is busy. In the ECO revision an ACK or atomic header that has waited 8 cycles takes the next slot. Each such slot costs the read-response stream one input beat, so ``rresp_tready`` falls for one cycle. The DMA side must accept this, as it accepts any low ``rresp_tready``.
 
-We measured both revisions with the same bench runs. The base figures come from ``make -f tb/bench.mk bench`` (build/bench_base) and the ECO figures from ``make eco-bench`` (build/eco/bench), on the frozen RTL of commit c72cac1 and on the same RTL with eco/rtl.patch.
+We measured both revisions with the same bench runs. The base figures come from ``make -f tb/bench.mk bench`` (build/bench_base) and the ECO figures from ``make eco-bench`` (build/eco/bench), on the RTL of commit 726c5cd and on the same RTL with eco/rtl.patch (runs bench-726c5cd and eco-bench-726c5cd).
 
 .. list-table::
    :header-rows: 1
@@ -208,32 +208,32 @@ We measured both revisions with the same bench runs. The base figures come from 
      - 512.00 Gb/s
    * - read-response delay, least and most
      - ``workload``
-     - 35 and 80 cycles
-     - 26 and 77 cycles
+     - 27 and 78 cycles
+     - 29 and 77 cycles
    * - read-response delay, spread (``rresp_delay_spread_cycles``)
      - ``workload``
-     - 45 cycles
      - 51 cycles
+     - 48 cycles
    * - read-response delay, standard deviation (``rresp_delay_stddev_cycles``)
      - ``workload``
-     - 8.11 cycles
-     - 8.72 cycles
+     - 8.15 cycles
+     - 8.60 cycles
    * - read-response delay, mean
      - ``workload``
-     - 57.21 cycles
-     - 55.38 cycles
+     - 55.80 cycles
+     - 54.39 cycles
    * - cycles with ``rresp_tready`` low in the window
      - ``workload``
      - 0
-     - 63
+     - 72
    * - atomic acknowledgment after its completion, alone and behind about 300 cycles of payload
      - ``buffer``
      - 10 and 308 cycles
      - 10 and 18 cycles
 
-The read-response delay is counted for each read-response packet from the cycle its last ``rresp_`` beat is taken to the first cycle of its first ``tx_`` beat. The workload run counts the packets whose last beat falls in its fixed window of 4,000 cycles (869 packets in the base revision, 851 in the ECO revision). In this run the ECO revision widens the spread by 6 cycles and the deviation by 0.61 cycles, while the mean falls by 1.83 cycles.
+The read-response delay is counted for each read-response packet from the cycle its last ``rresp_`` beat is taken to the first cycle of its first ``tx_`` beat. The workload run counts the packets whose last beat falls in its fixed window of 4,000 cycles (827 packets in the base revision, 842 in the ECO revision). In this run the ECO revision narrows the spread by 3 cycles and widens the deviation by 0.45 cycles, while the mean falls by 1.41 cycles.
 
-The change is smaller than the spread between seeds. Over the workload run with seeds 1 to 30 on each revision, the spread averaged 48.90 cycles in the base revision and 46.93 in the ECO revision, and the deviation 8.73 and 8.39 cycles. Those runs used bench builds compiled without C++ optimization from the same sources, and every one passed with 512.00 Gb/s.
+The change is smaller than the spread between seeds. Over the workload run with seeds 1 to 30 on each revision of the frozen RTL of commit c72cac1, which has not been repeated on the current RTL, the spread averaged 48.90 cycles in the base revision and 46.93 in the ECO revision, and the deviation 8.73 and 8.39 cycles. Those runs used bench builds compiled without C++ optimization from the same sources, and every one passed with 512.00 Gb/s.
 
 The ECO revision has its own sign-off configuration, signoff/lomami_rrp_eco.toml. It includes the base's limits and settings, reads the patched RTL and bench that ``make eco-src`` writes and the patched netlist of ``make eco-synth``, and freezes the ports, pins, pin order, outline, clock tree and the M8 and M9 grid against the routed base database that the ECO stage started from. The eight age registers are the only new clock-tree sinks it allows. ``make signoff`` runs it after the base revision, with the comparison of the two databases and the scan shift simulation of the ECO netlist. The ECO stage finds the gates that it changes by their Boolean function, not by their cell types. The last ECO layout is that of trial 19's final database after the repair stage (t19r5, of the RTL before the PadCnt and AHB reset mends): it added 41 cells, moved none, routed without a marker, and passed its frozen and equiv checks and its scan shift simulation (run eco-t19, runs/eco-trial-19.rst). On the current RTL only the netlist edit has run so far. On t27c's tree-stage database it added 40 cells and passed the equiv check (runs/eco-trial-27.rst).
 

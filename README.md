@@ -31,9 +31,9 @@ Figures marked *estimate* rest on the SRAMs' timing view, which is typical only 
 | hold | slack at least 0 at every corner | -3.2 ps at FF on 1 endpoint behind scan_in[13], *estimate*; met at TT and SS; removal -0.7 ps at FF in the shift mode, at the core reset's synchronizer (t27b-w) | -2.5 ps at FF on 3 endpoints, *estimate* (t18fix-eco-layout) |
 | port-register skew | at most 50 ps | 46.4 ps at SS, 35.4 ps at FF, *estimate* (make check-final on t27b, run t27b-own); sign-off's clocks check of t27b did not report; 54.6 ps at SS on trial 19 (t19r5w) | not run |
 | slew and capacitance | the Liberty limits and 320 ps of slew | 109 slew misses at SS, 106 at TT, 124 at FF; no capacitance miss (t27b-w) | 535 slew misses and 1 capacitance miss (t18fix-eco-layout) |
-| idle ACK latency | at most 14 cycles | 13 cycles (bench, latency run) | 13 cycles (make eco-bench) |
-| transmit throughput | 512 Gb/s | 512.00 Gb/s (bench, workload run) | 512.00 Gb/s (make eco-bench) |
-| read-response delay spread under load | none set, stated for the customer | 51 cycles, deviation 8.15 (bench, workload run) | 48 cycles, deviation 8.60 (make eco-bench) |
+| idle ACK latency | at most 14 cycles | 13 cycles (bench, latency run, run bench-726c5cd) | 13 cycles (make eco-bench, latency run, run eco-bench-726c5cd) |
+| transmit throughput | 512 Gb/s | 512.00 Gb/s (bench, workload run, run bench-726c5cd) | 512.00 Gb/s (make eco-bench, workload run, run eco-bench-726c5cd) |
+| read-response delay spread under load | none set, stated for the customer | 51 cycles, deviation 8.15 (run bench-726c5cd) | 48 cycles, deviation 8.60 (run eco-bench-726c5cd) |
 | coverage | 90% of lines and branches | 100% of lines, 99.59% of branches (CI run of a clean clone of 726c5cd) | 7 of 7 items (signoff-t18nr-eco-src) |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 and 15 of 20 (the same run; survivors in runs/mutants.rst) | 2 of 2 items (signoff-t18nr-eco-src) |
 | cells | about 50,000 (ceiling 150,000 synthesized) | 133,538 synthesized (trial 22, the current RTL); 153,199 after global route (t27b) | 40 added to t27c's tree-stage database, none moved (make eco-netlist, run t27c-eco-netlist); 41 added to t19r5's, none removed, moved or resized (eco-t19, make eco-compare) |
