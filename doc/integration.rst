@@ -189,7 +189,7 @@ Revisions
 
 The base and ECO revisions differ only in the arbiter of the packet buffer's write slot (specification, ECO write arbiter). In the base revision read payload wins every slot, so an atomic acknowledgment waits for as long as payload arrives in every cycle and the read sequencer is busy. In the ECO revision an ACK or atomic header that has waited 8 cycles takes the next slot. Each such slot costs the read-response stream one input beat, so ``rresp_tready`` falls for one cycle. The DMA side must accept this, as it accepts any low ``rresp_tready``.
 
-We measured both revisions with the same bench runs. The base figures come from ``make -f tb/bench.mk bench`` (build/bench_base) and the ECO figures from ``make eco-bench`` (build/eco/bench), on the RTL of commit 726c5cd and on the same RTL with eco/rtl.patch (runs bench-726c5cd and eco-bench-726c5cd).
+We measured both revisions with the same bench runs. The base figures come from ``make -f tb/bench.mk bench`` (build/bench_base) and the ECO figures from ``make eco-bench`` (build/eco/bench), on the RTL of commit 726c5cd and on the same RTL with eco/rtl.patch (runs bench-726c5cd and eco-bench-726c5cd, runs/bench-726c5cd.rst).
 
 .. list-table::
    :header-rows: 1
