@@ -318,12 +318,12 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - t27c
      - 726c5cd
      - 32
-     - main's flow (commit bc59871) from an empty build folder on the current machine, whose tree stage repeats t27b's; the ECO's netlist edit on its tree-stage database (t27c-eco-netlist, t27c-eco-forms, runs/eco-trial-27.rst); in its global route stage at this record
-     - 152,827 after the tree
-     - -106.4 (after the tree)
-     - -1.39 (after the tree)
-     - -16.9 after the tree's port-register balance
-     - not yet
+     - main's flow (commit bc59871) from an empty build folder on the current machine, whose tree and global route stages repeat t27b's; the ECO's netlist edit on its tree-stage database (t27c-eco-netlist, t27c-eco-forms, runs/eco-trial-27.rst); in its detailed route at this record
+     - 152,827 after the tree; 153,199 after global route
+     - -106.4 (after the tree); -92.4 after the global route stage
+     - -1.39 (after the tree); -1.81 after the global route stage
+     - +0.7 at FF after the global route stage
+     - 0 after 5 extra rounds; 2,192,209 um of wire
      - not routed
      - 81,445
    * - vt18, probe on trial 18's routed database
