@@ -22,7 +22,7 @@ A clock trim for each SRAM is kept outside the flow as runs/trial-23.patch and r
 
 ## Targets and results
 
-Figures marked *estimate* rest on the SRAMs' timing view, which is typical only (0.7 V, 25 C) and is used at every corner, so every path through a macro is timed at typical there.
+Figures marked *estimate* rest on the SRAMs' timing view, which is typical only (0.7 V, 25 C) and is used at every corner, so every path through a macro is timed at typical there. The ECO revision's layout figures are those of the ECOs of trials 18 and 19, of the RTL before the PadCnt and AHB reset mends, where the column names no t27c run.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
@@ -36,7 +36,7 @@ Figures marked *estimate* rest on the SRAMs' timing view, which is typical only 
 | read-response delay spread under load | none set, stated for the customer | 51 cycles, deviation 8.15 (run bench-726c5cd) | 48 cycles, deviation 8.60 (run eco-bench-726c5cd) |
 | coverage | 90% of lines and branches | 100% of lines, 99.59% of branches (CI run of a clean clone of 726c5cd) | 7 of 7 items (signoff-t18nr-eco-src) |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 and 15 of 20 (the same run; survivors in runs/mutants.rst) | 2 of 2 items (signoff-t18nr-eco-src) |
-| cells | about 50,000 (ceiling 150,000 synthesized) | 133,538 synthesized (trial 22, the current RTL); 153,199 after global route (t27b) | 40 added to t27c's tree-stage database, none moved (make eco-netlist, run t27c-eco-netlist); 41 added to t19r5's, none removed, moved or resized (eco-t19, make eco-compare) |
+| cells | about 50,000 (ceiling 150,000 synthesized) | 133,538 synthesized (trial 22, the current RTL); 153,199 after global route (t27b, t27c) | 40 added to t27c's tree-stage database, none moved (make eco-netlist, run t27c-eco-netlist); 41 added to t19r5's, none removed, moved or resized (eco-t19, make eco-compare) |
 | die outline | 82,756 to 82,758 um2 | 82,756.8 um2, 405.432 x 204.12 um | the same outline |
 | starting utilization | 52% | 51.97% (make check-final on t27b, run t27b-own) | the same |
 | SLVT share | at most 35% | 13.82% (make check-final on t27b, run t27b-own) | not counted |
@@ -46,7 +46,7 @@ Figures marked *estimate* rest on the SRAMs' timing view, which is typical only 
 | DRC | no class beyond a stock block's | passed (t27b-w) | 12 corner-spacing markers on M2 and M3 by the ECO's new cells (t18fix-eco-layout) |
 | LVS | clean | passed (t27b-w) | 2 supply shorts (t18fix-eco-lvs) |
 | power | none set | t27b-w's figure not kept; 217.97 mW at SS on the sign-off workload on trial 19 (t19r5w) | not recorded |
-| scan shift on the final netlist | every chain | 16 chains, 36,310 flops, no mismatch (make scan-shift on t27b, run t27b-own) | 16 chains, 36,303 flops, no mismatch (eco-t19, make eco-scan-shift) |
+| scan shift on the final netlist | every chain | 16 chains, 36,310 flops, no mismatch (make scan-shift on t27b, run t27b-own) | 16 chains, 36,318 flops, no mismatch on the ECO's netlist edit of t27c's tree-stage database (run t27c-eco-netlist-scan); 16 chains, 36,303 flops on eco-t19 |
 | control outputs after reset | none unknown | 9 of 9 known (make four-state, run t27b-own) | not run |
 
 The cell count is 2.7 times the plan's, because the state the plan asks for is held in flip-flops (runs/trial-1.rst). `ORDER_ENTRIES` is therefore 32, the allowed size nearest the planned count.
