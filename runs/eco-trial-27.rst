@@ -42,6 +42,11 @@ All on t27c's tree-stage database (main's flow at commit 5825f0d, run t27c, runs
      - the same nets, the ACK grant now positive at the NOR3, both offers now as their complements
      - 41 added (one inverter into each offer's age count instead of one for the grant); none removed, moved or resized (ECO COMPARE PASS)
      - equiv PASS, 6 of 6 items, 158 s; the whole target 4:55, exit 0
+   * - t27c-eco-netlist-grt
+     - ``make eco-netlist ECO_NETLIST_BASE=build/lomami_rrp/results/5_1_grt.odb ECO_NETLIST_DIR=build/lomami_rrp_eco_netlist_grt``, on t27c's global route database after that stage's repair
+     - the same nets and gates as t27c-eco-netlist
+     - 40 added; none removed, moved or resized (ECO COMPARE PASS)
+     - equiv PASS, 6 of 6 items, 121 s; the whole target 3:27, exit 0
    * - t27c-eco-negative
      - an ECO netlist of the same edit, checked against the base's synthesis instead of the patched one
      - 
