@@ -17,7 +17,7 @@ A netlist run (``make eco-netlist``) takes the edit, its placement and its chain
 Runs
 ----
 
-All on t27c's tree-stage database (main's flow at commit 5825f0d, run t27c, runs/trial-27.rst), with the scripts of the commit that adds this record unless the table says otherwise, at 4 threads, beside t27c's global route stage.
+On t27c's tree-stage database (main's flow at commit 5825f0d, run t27c, runs/trial-27.rst) unless the table names another, with the scripts of commit 8b2b245 unless the table says otherwise, at 4 threads, beside t27c's global route stage.
 
 .. list-table::
    :header-rows: 1
