@@ -62,4 +62,5 @@ Not done
 
 - Neither run is routed, timed or signed off. The ECO revision's layout of the current RTL starts from the base's final database, which t27c had not reached.
 - The netlist runs print STA-0349 for each age register: set_placement_padding names them by their escaped names, which get_cells does not find, so the two sites of padding a side are not given to the 8 registers (the other new cells get them). This is so in the script before this change as well, and was left alone.
+- Some paths of the script did not run on any of these databases: holding a twin of the payload request, removing a gate left with no load, and holding a payload grant built from the request's terms (which trial 18's synthesis had). Neither database has such a form.
 - A point whose function no single net carries (a free offer merged into the gate that uses it, say) still stops the stage, with FLW-0921, FLW-0923, FLW-0924 or FLW-0926.
