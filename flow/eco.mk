@@ -98,9 +98,9 @@ test-eco-compare: $(ECO_BASE_ODB)
 # NETLIST EDIT ALONE
 # The ECO's netlist edit, with its placement and chain splice but no routing, on a base that is
 # not routed yet (by default the tree stage's database), compared with that base and proved by
-# sign-off's equiv check against the patched synthesis before the base is routed. test-eco-forms does the same on a copy of that
-# base in which tests/cases/eco_forms.tcl has rebuilt every gate at the ECO's points in another
-# form, which the ECO must find as well.
+# sign-off's equiv check against the patched synthesis. test-eco-forms does the same on a copy of
+# that base in which tests/cases/eco_forms.tcl has rebuilt the gates at the ECO's points in other
+# forms, with a twin of the payload request and the offer's other term in a gate of its own.
 ECO_NETLIST_BASE ?= $(RESULTS)/4_cts.odb
 ECO_NETLIST_DIR := $(CURDIR)/build/lomami_rrp_eco_netlist
 ECO_FORMS_DIR := $(CURDIR)/build/lomami_rrp_eco_forms

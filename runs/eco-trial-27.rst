@@ -12,7 +12,7 @@ The script now finds every point by its Boolean function, from the Liberty funct
 - A gate that takes ack_valid belongs to the arbiter, and takes the arbiter's view of it, where another of its inputs is the slot or the payload request or its output depends on them.
 - The free ACK offer keeps its pins of ack_valid, and its other pins take the new ACK grant or its complement, whichever gives the offer's function. An inverter is added where the grant is only found in the other polarity, and where an offer is found as its complement it goes through an inverter into its age count. A gate left with no load is removed.
 
-A netlist run (``make eco-netlist``) takes the edit, its placement and its chain splice on the tree stage's database, writes it unrouted, compares it with that database (flow/scripts/compare_eco.tcl) and runs sign-off's equiv check on it against the patched synthesis of ``make eco-synth``. ``make test-eco-forms`` does the same on a copy of the tree stage's database in which tests/cases/eco_forms.tcl has replaced each gate at the ECO's points by its complement gate and an inverter.
+A netlist run (``make eco-netlist``) takes the edit, its placement and its chain splice on the tree stage's database, writes it unrouted, compares it with that database (flow/scripts/compare_eco.tcl) and runs sign-off's equiv check on it against the patched synthesis of ``make eco-synth``. ``make test-eco-forms`` does the same on a copy of the tree stage's database in which tests/cases/eco_forms.tcl has built the free ACK offer's other term in a gate of its own, added a twin of the payload request, and replaced each gate at the ECO's points by its complement gate and an inverter.
 
 Runs
 ----
@@ -38,10 +38,10 @@ On t27c's tree-stage database (main's flow at commit 5825f0d, run t27c, runs/tri
      - 40 added, 8 of them registers; none removed, moved or resized (ECO COMPARE PASS)
      - equiv PASS, 6 of 6 items, 159 s; the whole target 4:36, exit 0
    * - t27c-eco-forms
-     - ``make test-eco-forms``: 11 gates rebuilt in other forms (AO21 as AOI21, OR3 as NOR3, NAND2 as AND2, the slot's OR2 as a NOR2 and its NOR2 twin as an OR2, each with an inverter)
-     - the same nets, the ACK grant now positive at the NOR3, both offers now as their complements
-     - 41 added (one inverter into each offer's age count instead of one for the grant); none removed, moved or resized (ECO COMPARE PASS)
-     - equiv PASS, 6 of 6 items, 158 s; the whole target 4:55, exit 0
+     - ``make test-eco-forms``: the free ACK offer split into an AND2 into an OR2, a twin of the payload request (an AO211 beside its AOI211, with an inverter) feeding the NAND2 _128972_, then 11 gates rebuilt as their complement gate and an inverter (AO21 as AOI21, OR3 as NOR3, NAND2 as AND2, the offer's OR2 as a NOR2, the slot's OR2 as a NOR2 and its NOR2 twin as an OR2)
+     - the same nets, the payload request's twin, the ACK grant now positive at the NOR3, both offers as their complements
+     - 43 added: one inverter into each offer's age count instead of one for the grant, and the twin's hold; the offer's AND2, left without load, removed (ECO COMPARE PASS)
+     - equiv PASS, 6 of 6 items, 122 s; the whole target 3:39, exit 0
    * - t27c-eco-netlist-grt
      - ``make eco-netlist ECO_NETLIST_BASE=build/lomami_rrp/results/5_1_grt.odb ECO_NETLIST_DIR=build/lomami_rrp_eco_netlist_grt``, on t27c's global route database after that stage's repair
      - the same nets and gates as t27c-eco-netlist
@@ -62,5 +62,5 @@ Not done
 
 - Neither run is routed, timed or signed off. The ECO revision's layout of the current RTL starts from the base's final database, which t27c had not reached.
 - The netlist runs print STA-0349 for each age register: set_placement_padding names them by their escaped names, which get_cells does not find, so the two sites of padding a side are not given to the 8 registers (the other new cells get them). This is so in the script before this change as well, and was left alone.
-- Some paths of the script did not run on any of these databases: holding a twin of the payload request, removing a gate left with no load, and holding a payload grant built from the request's terms (which trial 18's synthesis had). Neither database has such a form.
+- Holding a payload grant built from the payload request's terms, which trial 18's synthesis had, ran on none of these databases.
 - A point whose function no single net carries (a free offer merged into the gate that uses it, say) still stops the stage, with FLW-0921, FLW-0923, FLW-0924 or FLW-0926.

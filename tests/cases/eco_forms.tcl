@@ -88,6 +88,102 @@ proc copies {net} {
   return $found
 }
 
+set new_cells {}
+proc place_at {cell location} {
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  lappend ::new_cells $cell
+}
+
+proc new_gate {master name connections location} {
+  set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  if {$cell eq "NULL"} {
+    forms_error "cannot create $name of $master"
+  }
+  foreach {pin net} $connections {
+    [$cell findITerm $pin] connect $net
+  }
+  place_at $cell $location
+  return $cell
+}
+
+set ack_register [$block findInst {ack_hdr_valid$_SDFFE_PN0P_}]
+if {$ack_register eq "NULL"} {
+  forms_error "no ACK header register"
+}
+set not_ack [[$ack_register findITerm QN] getNet]
+
+# OFFER THROUGH A GATE OF ITS OWN
+# The free ACK offer, the AO21 with ~ack_valid on B, becomes an AND2 of its A pins into an OR2,
+# so that the ECO leaves the AND2 without a load and has to remove it.
+set offer ""
+foreach gate [logic_loads $not_ack] {
+  if {[string match AO21x* [[$gate getMaster] getName]] && [root_of [[$gate findITerm B] getNet]] eq $not_ack} {
+    set offer $gate
+  }
+}
+if {$offer eq ""} {
+  forms_error "no AO21 takes ~ack_valid on B"
+}
+set offer_name [$offer getName]
+set location [$offer getLocation]
+set pins [dict create]
+foreach pin {A1 A2 B Y} {
+  dict set pins $pin [[$offer findITerm $pin] getNet]
+}
+odb::dbInst_destroy $offer
+set term [odb::dbNet_create $block forms_${offer_name}_term]
+new_gate AND2x2_ASAP7_75t_R forms_${offer_name}_and [list A [dict get $pins A1] B [dict get $pins A2] Y $term] $location
+new_gate OR2x2_ASAP7_75t_R forms_${offer_name}_or [list A $term B [dict get $pins B] Y [dict get $pins Y]] $location
+puts "eco forms: free ACK offer $offer_name as an AND2 into an OR2"
+
+# A TWIN OF THE PAYLOAD REQUEST
+# The payload request is pin B of the AO21 at u_buffer.any_grant that takes ~ack_valid. A gate of
+# the complement type with the same inputs, and an inverter, now feed one of its other loads, so
+# that the ECO must hold this twin as well.
+set header ""
+foreach iterm [[[driver_of [$block findNet u_buffer.any_grant]] getInst] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set gate [[driver_of [root_of [$iterm getNet]]] getInst]
+  if {[string match AO21x* [[$gate getMaster] getName]] && [root_of [[$gate findITerm A2] getNet]] eq $not_ack} {
+    set header $gate
+  }
+}
+if {$header eq ""} {
+  forms_error "no AO21 header term at u_buffer.any_grant"
+}
+set request [root_of [[$header findITerm B] getNet]]
+set request_gate [[driver_of $request] getInst]
+set twin_master [complement_master [[$request_gate getMaster] getName]]
+if {$twin_master eq ""} {
+  forms_error "no complement of [[$request_gate getMaster] getName]"
+}
+set connections {}
+foreach iterm [$request_gate getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+  }
+}
+set twin_not [odb::dbNet_create $block forms_request_twin_n]
+set twin [odb::dbNet_create $block forms_request_twin]
+set location [$request_gate getLocation]
+new_gate $twin_master forms_request_twin_gate [concat $connections [list Y $twin_not]] $location
+new_gate INVx2_ASAP7_75t_R forms_request_twin_inv [list A $twin_not Y $twin] $location
+set moved ""
+foreach copy [copies $request] {
+  foreach iterm [$copy getITerms] {
+    set inst [$iterm getInst]
+    if {$moved ne "" || ![$iterm isInputSignal] || $inst eq $header || [is_repeater $inst] || [is_sequential $inst]} continue
+    $iterm disconnect
+    $iterm connect $twin
+    set moved "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+}
+if {$moved eq ""} {
+  forms_error "no other load of the payload request [$request getName]"
+}
+puts "eco forms: $moved takes the payload request from a $twin_master twin of [$request_gate getName]"
+
 # GATES TO CHANGE
 set gates [dict create]
 foreach register {{ack_hdr_valid$_SDFFE_PN0P_} {atomic_hdr_valid$_SDFFE_PN0P_}} {
@@ -131,7 +227,6 @@ foreach iterm [$any_gate getITerms] {
 # An OR3 becomes a NOR3 and an inverter, an AO21 an AOI21 and an inverter, and so on, so every net
 # keeps its function but no point of the ECO keeps its form.
 set inverter [$db findMaster INVx2_ASAP7_75t_R]
-set new_cells {}
 set changed {}
 dict for {name gate} $gates {
   set master [[$gate getMaster] getName]

@@ -10,7 +10,7 @@ No layout of the current RTL has been signed off or handed over. The last finish
 
 The layout that the flow builds from the current RTL is t27b (trial 27's macro rows, commit 564546e; buffer bank 1 across the band from bank 0, doc/specification.rst, Floorplan). It routed with no router violation. Its whole sign-off run, t27b-w, had not ended when its session did, and its databases, report and hand-off views were lost with the build machine, which was then replaced. The checks it had printed are in runs/trial-27.rst, and each miss among them stands in signoff/pending with its figure and run. The rebuild t27c, main's flow from an empty build folder on the current machine, repeated t27b's tree and global route stages figure for figure (runs/trial-27.rst) and was in its detailed route at this commit. The figures below are of t27b where a t27b run is named, and of t19r5 where t27b's were not kept. Build databases stay on the machine that made them, so a replaced machine starts again from synthesis.
 
-The ECO stage (flow/scripts/eco.tcl) finds the gates that it changes by their Boolean function over the arbiter's signals, not by their cell types. On t27c's tree-stage database its edit added 40 cells, moved none and passed sign-off's equiv check against the patched synthesis (`make eco-netlist`, run t27c-eco-netlist), and so did its edit of a copy of that database in which every gate at its points had been rebuilt in another form (`make test-eco-forms`, run t27c-eco-forms). The ECO revision has no layout of the current RTL yet, since its stage starts from the base's final database (runs/eco-trial-27.rst).
+The ECO stage (flow/scripts/eco.tcl) finds the gates that it changes by their Boolean function over the arbiter's signals, not by their cell types. On t27c's tree-stage database its edit added 40 cells, moved none and passed sign-off's equiv check against the patched synthesis (`make eco-netlist`, run t27c-eco-netlist), and so did its edit of a copy of that database in which the gates at its points had been rebuilt in other forms, with a twin of the payload request added (`make test-eco-forms`, run t27c-eco-forms). The ECO revision has no layout of the current RTL yet, since its stage starts from the base's final database (runs/eco-trial-27.rst).
 
 ![t27b's global route database, drawn by make picture: standard cells grey, macros blue, pin channels red](runs/trial-27-grt-small.png)
 
