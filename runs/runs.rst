@@ -318,7 +318,7 @@ Every run that decided something, newest last. Times and slacks are at the SS co
    * - t27c
      - 726c5cd
      - 32
-     - main's flow (commit bc59871) from an empty build folder on the current machine, whose tree and global route stages repeat t27b's; the ECO's netlist edit on its tree-stage database (t27c-eco-netlist, t27c-eco-forms, runs/eco-trial-27.rst); in its detailed route at this record
+     - main's flow (commit bc59871) from an empty build folder on the current machine, whose tree and global route stages repeat t27b's; the ECO's netlist edit on its tree-stage database (t27c-eco-netlist, t27c-eco-forms, runs/eco-trial-27.rst); its detailed route stopped in round 1 at a session's end
      - 152,827 after the tree; 153,199 after global route
      - -106.4 (after the tree); -92.4 after the global route stage
      - -1.39 (after the tree); -1.81 after the global route stage

@@ -248,7 +248,7 @@ Run t27c: ``make final power-sources`` on main at commit bc59871 (the flow files
      - 3:12:48 (restarted from the tree's database at 20:55 UTC in the next session), of which setup and hold repair 2:25:31
      - 1:39:01
 
-Its tree stage ended with t27b's figures (FLW-0859): -106.4 ps and -1.39 ns of setup at SS, hold -16.9 ps and 152,827 instances after the port-register balance, the figures that t27b's tree stage gave (Tree stage, above). Its global route stage did too (FLW-0870): 0 overflow after 5 extra rounds, 2,192,209 um of wire, and after the stage's repair 153,199 instances, -92.4 ps of setup and -1,812.1 ps of TNS at SS, hold +0.7 ps at FF and 7 slew misses. The flow therefore repeats t27b on this machine at the pinned thread count so far, and the figures of run t27b-w stand for what a clean build of main makes, until t27c's own sign-off run reads them. Its detailed route started at 00:20 UTC on 2027-01-01, on 14 threads.
+Its tree stage ended with t27b's figures (FLW-0859): -106.4 ps and -1.39 ns of setup at SS, hold -16.9 ps and 152,827 instances after the port-register balance, the figures that t27b's tree stage gave (Tree stage, above). Its global route stage did too (FLW-0870): 0 overflow after 5 extra rounds, 2,192,209 um of wire, and after the stage's repair 153,199 instances, -92.4 ps of setup and -1,812.1 ps of TNS at SS, hold +0.7 ps at FF and 7 slew misses. The flow therefore repeats t27b on this machine at the pinned thread count so far, and the figures of run t27b-w stand for what a clean build of main makes, until t27c's own sign-off run reads them. Its detailed route started at 00:20 UTC on 2027-01-01, on 14 threads. Its round 0 ended after about 50 minutes with 70,685 violations, and it was stopped in its round 1 at 01:30, since it could not end before the session did. The stage starts again from the global route database.
 
 Not run
 -------
