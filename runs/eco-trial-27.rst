@@ -47,6 +47,11 @@ On t27c's tree-stage database (main's flow at commit 5825f0d, run t27c, runs/tri
      - the same nets and gates as t27c-eco-netlist
      - 40 added; none removed, moved or resized (ECO COMPARE PASS)
      - equiv PASS, 6 of 6 items, 121 s; the whole target 3:27, exit 0
+   * - t27d-eco-netlist
+     - ``make eco-netlist`` on t27d's tree-stage database, the rebuild on the next machine (runs/trial-27.rst), with the scripts of commit 1f239f9
+     - the same nets and gates as t27c-eco-netlist
+     - 40 added, 8 of them registers; none removed, moved or resized (ECO COMPARE PASS)
+     - equiv PASS, 6 of 6 items, 124 s; the whole target 3:42, exit 0
    * - t27c-eco-negative
      - an ECO netlist of the same edit, checked against the base's synthesis instead of the patched one
      - 

@@ -326,6 +326,17 @@ Every run that decided something, newest last. Times and slacks are at the SS co
      - 0 after 5 extra rounds; 2,192,209 um of wire
      - not routed
      - 81,445
+   * - t27d
+     - 726c5cd
+     - 32
+     - main's flow (commit 1f239f9) from an empty build folder on the machine that replaced t27c's, whose tree and global route stages repeat t27b's; the ECO's netlist edit on its tree-stage database (t27d-eco-netlist); its detailed route stopped before landing, at a session's end (runs/trial-27.rst)
+     - 152,827 after the tree; 153,199 after global route
+     - -106.4 (after the tree); -92.4 after the global route stage
+     - -1.39 (after the tree); -1.81 after the global route stage
+     - +0.7 at FF after the global route stage
+     - 0 after 5 extra rounds; 2,192,209 um of wire
+     - not routed
+     - 81,445
    * - vt18, probe on trial 18's routed database
      - a0d3ee7
      - 32

@@ -250,6 +250,35 @@ Run t27c: ``make final power-sources`` on main at commit bc59871 (the flow files
 
 Its tree stage ended with t27b's figures (FLW-0859): -106.4 ps and -1.39 ns of setup at SS, hold -16.9 ps and 152,827 instances after the port-register balance, the figures that t27b's tree stage gave (Tree stage, above). Its global route stage did too (FLW-0870): 0 overflow after 5 extra rounds, 2,192,209 um of wire, and after the stage's repair 153,199 instances, -92.4 ps of setup and -1,812.1 ps of TNS at SS, hold +0.7 ps at FF and 7 slew misses. The flow therefore repeats t27b on this machine at the pinned thread count so far, and the figures of run t27b-w stand for what a clean build of main makes, until t27c's own sign-off run reads them. Its detailed route started at 00:20 UTC on 2027-01-01, on 14 threads. Its round 0 ended after about 50 minutes with 70,685 violations, and it was stopped in its round 1 at 01:30, since it could not end before the session did. The stage starts again from the global route database.
 
+Rebuild on a third machine
+--------------------------
+
+Run t27d: ``make final power-sources`` on main at commit 1f239f9 (the flow files of 564546e) in an empty build folder, on a machine that replaced t27c's, of the same kind (15 cores of an Intel Xeon at 2.0 GHz, 48 GiB, with 40 GiB of swap added), 8 threads, started at 06:27 UTC on 2027-01-01. t27c's build folder was not on it. Stage times from the flow's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - t27d
+   * - synthesis (1_2_yosys)
+     - 13:13
+   * - floorplan, four steps
+     - 7:18
+   * - global placement (3_3_place_gp)
+     - 23:02
+   * - resizing, detailed placement, repair step
+     - 2:12, 5:00, 2:42
+   * - clock tree and its repair (4_1_cts)
+     - 1:13:41
+   * - global route stage with its repair (5_1_grt)
+     - 2:56:23, of which setup and hold repair 2:12:18 (7,938 s); peak 6.8 GB
+
+Every figure that the sections above give for t27b's placement repair, tree stage and global route stage came out the same (3_6_place_repair_timing, FLW-0858, FLW-0859, GRT-0018, RSZ-0034, RSZ-0038, FLW-0882, RSZ-0094, FLW-0870): core clock at 316.0 to 470.1 ps at SS, -309.9 ps after design repair, -106.4 ps and -1.39 ns with hold -16.9 ps and 152,827 instances after the tree stage; 2,192,209 um of global routes, 117 slew misses and 164 buffers, 5,522 violating endpoints at the start of the setup repair; after the stage's repair 153,199 instances, -92.4 ps and -1,812.1 ps at SS, hold +0.7 ps at FF, +22.3 ps at SS, 7 slew misses.
+
+The ECO's netlist edit on t27d's tree-stage database (``make eco-netlist``, run t27d-eco-netlist, 3:42) found the points of t27c-eco-netlist, added 40 cells, 8 of them registers, and passed the comparison (ECO COMPARE PASS) and sign-off's equiv check (6 of 6 items, 124 s) against ``make eco-synth`` of the patched RTL (runs/eco-trial-27.rst).
+
+t27d's detailed route started from its global route database at 11:34 UTC on 14 threads. At t27c's pace on this kind of machine (round 0 in about 50 minutes, against t27b's 22:47) the route with the repair stage, fill and final step needs about four and a half hours more, which the session did not have, so the route was stopped before landing, and the stage starts again from the global route database if the build folder is still on the machine.
+
 Not run
 -------
 

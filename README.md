@@ -8,9 +8,9 @@ The block is not signed off. Two revisions are built from one RTL: the base revi
 
 No layout of the current RTL has been signed off or handed over. The last finished layout is trial 19 after the repair stage (t19r5, commit 8e494dd) with its ECO (eco-t19): both were routed to GDS, t19r5's whole sign-off run t19r5w ended SIGNOFF FAIL with 21 checks passed, and both revisions' hand-off views were built. That netlist and GDS are of the RTL before commits 3f0d385 and 726c5cd and lack both of their mends, and those views carry no final chain order.
 
-The layout that the flow builds from the current RTL is t27b (trial 27's macro rows, commit 564546e; buffer bank 1 across the band from bank 0, doc/specification.rst, Floorplan). It routed with no router violation. Its whole sign-off run, t27b-w, had not ended when its session did, and its databases, report and hand-off views were lost with the build machine, which was then replaced. The checks it had printed are in runs/trial-27.rst, and each miss among them stands in signoff/pending with its figure and run. The rebuild t27c, main's flow from an empty build folder on the current machine, repeated t27b's tree and global route stages figure for figure (runs/trial-27.rst). Its detailed route was stopped in its second round at the end of a session, and starts again from the global route database. The figures below are of t27b where a t27b run is named, and of t19r5 where t27b's were not kept. Build databases stay on the machine that made them, so a replaced machine starts again from synthesis.
+The layout that the flow builds from the current RTL is t27b (trial 27's macro rows, commit 564546e; buffer bank 1 across the band from bank 0, doc/specification.rst, Floorplan). It routed with no router violation. Its whole sign-off run, t27b-w, had not ended when its session did, and its databases, report and hand-off views were lost with the build machine, which was then replaced. The checks it had printed are in runs/trial-27.rst, and each miss among them stands in signoff/pending with its figure and run. The rebuilds t27c and t27d, main's flow from an empty build folder on each of the two machines that followed, repeated t27b's tree and global route stages figure for figure (runs/trial-27.rst). Each one's detailed route was stopped at the end of a session, since the stages from synthesis to the final database take longer than a session on this kind of machine, and the route starts again from t27d's global route database while that build folder is still on the machine. The figures below are of t27b where a t27b run is named, and of t19r5 where t27b's were not kept. Build databases stay on the machine that made them, so a replaced machine starts again from synthesis.
 
-The ECO stage (flow/scripts/eco.tcl) finds the gates that it changes by their Boolean function over the arbiter's signals, not by their cell types. On t27c's tree-stage database its edit added 40 cells, moved none and passed sign-off's equiv check against the patched synthesis (`make eco-netlist`, run t27c-eco-netlist), and so did its edit of a copy of that database in which the gates at its points had been rebuilt in other forms, with a twin of the payload request added (`make test-eco-forms`, run t27c-eco-forms). The ECO revision has no layout of the current RTL yet, since its stage starts from the base's final database (runs/eco-trial-27.rst).
+The ECO stage (flow/scripts/eco.tcl) finds the gates that it changes by their Boolean function over the arbiter's signals, not by their cell types. On t27c's and t27d's tree-stage databases its edit added 40 cells, moved none and passed sign-off's equiv check against the patched synthesis (`make eco-netlist`, runs t27c-eco-netlist and t27d-eco-netlist), and so did its edit of a copy of t27c's in which the gates at its points had been rebuilt in other forms, with a twin of the payload request added (`make test-eco-forms`, run t27c-eco-forms). The ECO revision has no layout of the current RTL yet, since its stage starts from the base's final database (runs/eco-trial-27.rst).
 
 ![t27b's global route database, drawn by make picture: standard cells grey, macros blue, pin channels red](runs/trial-27-grt-small.png)
 
@@ -88,7 +88,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-- Sign-off of the current RTL's layout: t27b's whole run (t27b-w) ended with its session before the clocks, routing, antenna, sdc, constrained, exceptions, levels, goals, faults, record, rebuilt and frozen checks reported, and nothing of it was kept but what it printed (runs/trial-27.rst). The rebuild t27c has reached its global route database, and its detailed route is still to run. Its whole run with `--record`, its scan shift simulation and its hand-off views are still to come, and the rows of signoff/pending that rest on t19r5w (port-register skew, routing) stay until that run reads them. The ECO revision of the current RTL is then built from t27c's final database, with its comparison, sign-off and views.
+- Sign-off of the current RTL's layout: t27b's whole run (t27b-w) ended with its session before the clocks, routing, antenna, sdc, constrained, exceptions, levels, goals, faults, record, rebuilt and frozen checks reported, and nothing of it was kept but what it printed (runs/trial-27.rst). The rebuild t27d has reached its global route database, and its detailed route is still to run. Its whole run with `--record`, its scan shift simulation and its hand-off views are still to come, and the rows of signoff/pending that rest on t19r5w (port-register skew, routing shorts) stay until that run reads them. The ECO revision of the current RTL is then built from t27d's final database, with its comparison, sign-off and views.
 - Setup at SS: -83.9 ps on 14 endpoints on t27b (t27b-w, an estimate), from u_order_table.kind_q[6][0] to claim_hit, which neither the global route stage's repair nor the repair stage after routing reached; after the tree stage the worst path to it had its launch clock through a clock-gate copy, 148 ps after the capture clock (runs/trial-27.rst).
 - Hold at FF: -3.2 ps on 1 endpoint behind scan_in[13] (t27b-w, an estimate).
 - Removal in the shift mode at FF: -0.7 ps at the RESETN pin of u_east_reset.stages[1], behind core_rst_n (t27b-w). The flow gives the reset pins the shift mode's hold relation so that its hold repair meets removal there, and after the repair stage after routing this pin stayed 0.7 ps short.
