@@ -277,7 +277,7 @@ Every figure that the sections above give for t27b's placement repair, tree stag
 
 The ECO's netlist edit on t27d's tree-stage database (``make eco-netlist``, run t27d-eco-netlist, 3:42) found the points of t27c-eco-netlist, added 40 cells, 8 of them registers, and passed the comparison (ECO COMPARE PASS) and sign-off's equiv check (6 of 6 items, 124 s) against ``make eco-synth`` of the patched RTL (runs/eco-trial-27.rst).
 
-t27d's detailed route started from its global route database at 11:34 UTC on 14 threads. At t27c's pace on this kind of machine (round 0 in about 50 minutes, against t27b's 22:47) the route with the repair stage, fill and final step needs about four and a half hours more, which the session did not have, so the route was stopped before landing, and the stage starts again from the global route database if the build folder is still on the machine.
+t27d's detailed route started from its global route database at 11:34 UTC on 14 threads, and was stopped at 11:48 in its first round, after pin access, to land the records within the session. At t27c's pace on this kind of machine (round 0 in about 50 minutes, against t27b's 22:47) the route with the repair stage, fill and final step needs about four and a half hours more, which the session did not have, so the stage starts again from the global route database if the build folder is still on the machine.
 
 Not run
 -------
